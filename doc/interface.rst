@@ -1,0 +1,212 @@
+..  ==========================================================================
+..  interface.rst
+..  Slough-TSF ports, registers and shared resources
+..  ==========================================================================
+
+==========================
+Slough-TSF interface
+==========================
+
+1. Overview
+===========
+
+Slough-TSF has four cluster streams on its north edge, one segment stream on
+its south edge, an APB slave and a TAP on its west edge and the core clock at
+its southwest corner. Formats and function are given in the Slough-TSF
+specification, sections 2 to 6. All ports are active high unless their name
+ends in ``_n``.
+
+2. Top-level ports
+==================
+
+The ports of ``tsf_top`` are given in the following table. Every port is
+registered within one cell of its pin.
+
+===================  =====  ======  ========  ===============================
+Port                 Dir    Width   Clock     Function
+===================  =====  ======  ========  ===============================
+clk                  in     1       clk       Core clock, southwest corner
+rst_n                in     1       async     Core reset
+clu0_data ...        in     40      clk       Cluster word of sector 0 to 3
+clu3_data
+clu0_valid ...       in     1       clk       Cluster word valid
+clu0_ready ...       out    1       clk       Cluster word accepted
+seg_tdata            out    64      clk       Record
+seg_tvalid           out    1       clk       Record valid
+seg_tready           in     1       clk       Record accepted
+seg_tlast            out    1       clk       Window-end record of the merger
+pclk                 in     1       pclk      APB clock
+presetn              in     1       async     APB reset
+paddr                in     12      pclk      APB address (byte address)
+psel                 in     1       pclk      APB select
+penable              in     1       pclk      APB enable
+pwrite               in     1       pclk      APB write
+pwdata               in     32      pclk      APB write data
+prdata               out    32      pclk      APB read data
+pready               out    1       pclk      APB ready
+pslverr              out    1       pclk      APB error
+tck                  in     1       tck       Test clock
+trst_n               in     1       async     TAP reset
+tms                  in     1       tck       TAP mode select
+tdi                  in     1       tck       TAP data in
+tdo                  out    1       tck       TAP data out (falling edge)
+scan_in              in     8       tck       Scan chain inputs
+scan_out             out    8       tck       Scan chain outputs
+scan_en              in     1       static    Scan shift enable
+test_mode            in     1       static    Test mode, selects tck as the
+                                              core and APB clock
+===================  =====  ======  ========  ===============================
+
+The cluster and segment streams follow the valid and ready rules of
+AXI4-Stream. A word is transferred in a cycle in which both are high, and a
+word offered with ``ready`` low is held unchanged until it is taken.
+
+3. Slice ports
+==============
+
+The ports of ``tsf_slice`` are given in the following table, with the edge
+on which each lies. Every slice port is driven by a register and captured by
+a register, with at most buffers between.
+
+=================  =====  =====  =====  ====================================
+Port               Dir    Width  Edge   Function
+=================  =====  =====  =====  ====================================
+clk                in     1      south  Core clock (``tck`` in shift)
+rst_n              in     1      south  Core reset, synchronized inside
+scan_en            in     1      south  Scan shift enable
+test_mode          in     1      south  Test mode
+scan_in            in     8      west   Scan chain inputs
+scan_out           out    8      east   Scan chain outputs
+clu_data           in     40     north  Distributor's head word
+clu_pend           in     1      north  Head word present
+clu_valid          in     1      north  Head word offered
+clu_ready          out    1      north  Offered word accepted
+win_open           out    1      north  Clusters of ``win_row`` may be
+                                        offered
+win_row            out    7      north  Row that is open
+win_pad            out    8      north  Highest pad that may be offered
+win_mark           out    1      north  A marker may be offered
+seg_data           out    64     south  Slice record
+seg_valid          out    1      south  Slice record valid
+seg_ready          in     1      south  Slice record accepted
+cfg_min_hits       in     4      south  Hits for a segment
+cfg_tol_x          in     7      south  Position tolerance, 1/8 pad
+cfg_tol_t          in     7      south  Time tolerance, 1/2 time bin
+evt_stored         out    1      south  A cluster was stored (pulse)
+evt_dropped        out    1      south  A cluster found its row full
+evt_segment        out    1      south  A segment record was queued
+evt_window         out    1      south  An end record was queued
+idle               out    1      south  No cluster, write or record in
+                                        flight and the output queue empty
+bist_en            in     1      south  BIST enable of the four SRAMs
+bist_men           in     1      south  BIST operation valid
+bist_wen           in     1      south  BIST write
+bist_ren           in     1      south  BIST read, compared two cycles on
+bist_portb         in     1      south  Operation on port B of the bucket
+                                        SRAMs (candidate banks idle)
+bist_data          in     1      south  Data background (word of all 0 or
+                                        all 1)
+bist_addr          in     8      south  BIST address
+bist_fail          out    4      south  Sticky fail flags (bucket 0,
+                                        bucket 1, bank 0, bank 1)
+=================  =====  =====  =====  ====================================
+
+The slice's ``seg_*`` stream follows the same valid and ready rules as the
+top's streams. The rules for ``clu_*`` and ``win_*`` are given in the
+Slough-TSF specification, section 4.1.
+
+4. Registers
+============
+
+The APB registers are 32 bits wide at word addresses. Every register is in
+the core domain, so every access takes the bridge's handshake, and
+``pready`` is low until the core has answered. The map is given in the
+following table.
+
+=======  ===============  ======  =========  ==================================
+Offset   Name             Access  Reset      Fields
+=======  ===============  ======  =========  ==================================
+0x000    ID               RO      0x54534601 Identification
+0x004    CTRL             RW      0x0000000F [3:0] sector enables
+0x008    KILL             WO      0          [3:0] 1 forces a sector's window
+                                             end and disables it (reads 0)
+0x00C    CFG              RW      0x00101004 [3:0] min_hits, [14:8] tol_x,
+                                             [22:16] tol_t
+0x010    STATUS           RO      0          [3:0] sectors enabled in
+                                             effect, [7:4] sectors joined,
+                                             [8] BIST busy, [9] BIST done,
+                                             [10] BIST pass, [11] ports
+                                             closed after BIST
+0x014    BIST_FAIL        RO      0          [4s+i] fail flag of SRAM i of
+                                             slice s
+0x020    STORED0..3       RO      0          Clusters stored, sector s at
+                                             0x020 + 4s
+0x030    DROPPED0..3      RO      0          Clusters that found their row
+                                             full
+0x040    DISCARDED0..3    RO      0          Clusters and markers discarded
+                                             (order, disabled sector, before
+                                             the first marker)
+0x050    SEGMENTS0..3     RO      0          Segment records emitted
+0x060    WINDOWS          RO      0          Window-end records sent
+0x064    LATE             RO      0          Records discarded by the merger
+=======  ===============  ======  =========  ==================================
+
+Counters are 32 bits and wrap. A write to a read-only register, or any
+access to an offset not in the table, completes with ``pslverr`` and has no
+effect. Reads of ``KILL`` return 0.
+
+5. TAP
+======
+
+The TAP follows the IEEE 1149.1 state machine, with a 4-bit instruction
+register that captures ``0001``. Test-Logic-Reset selects IDCODE. ``tdo``
+changes on the falling edge of ``tck`` and is driven only in Shift-IR and
+Shift-DR (it is 0 otherwise). The instructions are given in the following
+table. Every other code selects BYPASS.
+
+===========  =====  =====  ================================================
+Instruction  Code   DR     Function
+===========  =====  =====  ================================================
+IDCODE       0001   32     Captures 0x1A5F0C9D
+BIST_CTRL    0010   1      Update-DR with 1 requests a BIST run
+BIST_STATUS  0011   19     Captures [18] busy, [17] done, [16] pass,
+                           [15:0] the fail flags of ``BIST_FAIL``
+BYPASS       1111   1      Captures 0
+===========  =====  =====  ================================================
+
+A BIST request while a run is busy is ignored. ``done`` and ``pass`` hold
+until the next core reset or the next run.
+
+6. Shared resources
+===================
+
+Where two requests can meet on one address or resource, the outcome is given
+in the following table.
+
+==============================  =============================================
+Requests                        Outcome
+==============================  =============================================
+Bucket write (port A) and       Never on one word in one cycle. The refill
+refill read (port B)            reads a hit only after it is written.
+State write and a state read    The read takes the bank, the write waits in
+two rows back (bank hold)       the write buffer, and the slice takes no
+                                cluster for one cycle.
+Emitter read and pipeline       The pipeline and write buffer go first. The
+access to a bank                emitter reads in a free cycle, and a row that
+                                needs the slot waits for it.
+Two clusters that extend one    Both extend it. Each state starts from the
+hit                             same old state.
+Records of several sectors      The order between sectors is free. Every
+in one window                   segment of a window comes before the
+                                window's end record.
+APB access during core reset    Completes with ``pslverr``, no effect.
+APB reset during a core write   The write lands whole or not at all.
+Configuration write during a    Takes effect at the next window of each
+window                          slice.
+Enable change during a window   Takes effect at the sector's next marker.
+BIST start during traffic       The ports close, the start waits for every
+                                slice to be idle. The ports stay closed until
+                                a core reset.
+TAP and APB reads of BIST       Both read the same flags. Order is free.
+status
+==============================  =============================================

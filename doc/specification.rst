@@ -1,0 +1,516 @@
+..  ==========================================================================
+..  specification.rst
+..  Slough-TSF functional and timing specification
+..  ==========================================================================
+
+=============================
+Slough-TSF specification
+=============================
+
+1. Design
+=========
+
+Slough-TSF is the track-segment finder of a TPC readout concentrator. It
+serves four readout sectors. Each sector has a slice (``tsf_slice``), a
+hardened partition that is laid out once and placed four times, as
+``u_slice0`` to ``u_slice3`` from west to east, under the top level
+(``tsf_top``). The top holds the cluster distributor, the segment merger, the
+APB registers, the memory BIST controller and a JTAG-style TAP. The process
+is IHP SG13G2 with the kit's standard cells and SRAM macros. The core clock
+runs at 137 MHz (7.299 ns).
+
+Clusters arrive on four 40-bit streams, sorted by time window, pad row and
+pad. A slice tests each cluster against the hits of the two previous rows of
+its time window. It either extends the candidate of the best matching hit,
+with a fixed-point helix-fit update, or starts a new candidate. A candidate
+that is not extended in the next two rows ends, and if it has enough hits it
+leaves as a 64-bit segment record. The merger sends the records of all four
+slices on one AXI4-Stream, with one window-end record per time window.
+
+Ports and registers are given in the interface description (Slough-TSF
+interface, sections 2 to 5). This document gives the function, the formats
+and the timing that a testbench needs.
+
+2. Formats
+==========
+
+2.1 Cluster word
+----------------
+
+Each cluster stream carries 40-bit words. Bit 39 separates clusters from
+end-of-window markers. The cluster fields are given in the following table.
+
+=========  =======  ========================================================
+Bits       Field    Meaning
+=========  =======  ========================================================
+39         marker   0 for a cluster
+38:32      row      Pad row, 0 to 127
+31:24      pad      Pad within the row, 0 to 255
+23:22      subpad   Position within the pad, in quarter pads
+21:12      time     Time bin within the window, 0 to 1023
+11:0       charge   Cluster charge, carried for monitoring and not used
+=========  =======  ========================================================
+
+The position of a cluster is ``x = {pad, subpad}``, a 10-bit value in
+quarter pads. Within a time window a stream must be sorted by row and, within
+a row, by pad. The order of clusters on the same pad is free.
+
+A marker (bit 39 set) ends a time window. Its bits 7:0 hold the number of the
+window that it ends. Bits 38:8 are ignored at the top's ports. Inside the
+design, the distributor uses two of them on the marker that it forwards to a
+slice, as given in the following table.
+
+=========  ==========  =====================================================
+Bits       Field       Meaning
+=========  ==========  =====================================================
+39         marker      1
+9          start       The marker only names the window before the first
+                       window of the sector (no flush, no record)
+8          leave       The sector leaves the merge after this window
+7:0        window      Window number
+=========  ==========  =====================================================
+
+2.2 Hit word
+------------
+
+Each stored cluster becomes a hit, written to a bucket SRAM after its fit
+update, as the following 32-bit word.
+
+=========  =====  ==========================================================
+Bits       Field  Meaning
+=========  =====  ==========================================================
+31:22      x      Measured position, quarter pads
+21:12      t      Measured time, time bins
+11:6       sx     Pad slope of the candidate that ends at the hit, two's
+                  complement, 1/8 pad per row (``sxf >>> 2``)
+5:0        st     Time slope, two's complement, 1/2 time bin per row
+                  (``stf >>> 2``)
+=========  =====  ==========================================================
+
+2.3 Candidate state
+-------------------
+
+The state of the candidate that ends at a hit is a 64-bit word in a candidate
+bank. Positions and slopes carry three fraction bits, so ``xf`` and ``sxf``
+count 1/32 pad and ``tf`` and ``stf`` count 1/8 time bin.
+
+=========  ==========  =====================================================
+Bits       Field       Meaning
+=========  ==========  =====================================================
+63:57      first_row   Row of the candidate's first hit
+56:53      nhits       Hit count, 1 to 15, saturating
+52:42      quality     Sum of scaled residuals, saturating at 2047
+41:29      xf          Fitted position, unsigned
+28:21      sxf         Fitted pad slope, two's complement
+20:8       tf          Fitted time, unsigned
+7:0        stf         Fitted time slope, two's complement
+=========  ==========  =====================================================
+
+2.4 Segment record
+------------------
+
+Every record is 64 bits. Bits 63:62 give its type. A segment record (type 0)
+holds the fields in the following table.
+
+=========  ==========  =====================================================
+Bits       Field       Meaning
+=========  ==========  =====================================================
+63:62      type        0
+61:60      sector      Sector number, set by the merger (0 from a slice)
+59:52      window      Window number
+51:45      first_row   First row of the segment
+44:38      last_row    Row of the segment's last hit
+37:34      nhits       Hit count
+33:24      x           ``xf[12:3]``, quarter pads
+23:16      sx          ``sxf``
+15:8       st          ``stf``
+7:0        quality     ``quality``, saturated at 255
+=========  ==========  =====================================================
+
+A window-end record (type 1) closes a window. A slice sends one to the merger
+for each window, and the merger replaces the four by one of its own, which is
+the only record with TLAST. The two forms are given in the following table.
+All bits not listed are 0.
+
+=========  =====================================  =========================
+Bits       Slice end record                       Merger end record
+=========  =====================================  =========================
+63:62      1                                      1
+59:52      window                                 window
+47:44      0                                      sectors that took part
+16         leave flag of the window's marker      0
+15:0       segments of the slice in the window    segments of the window
+=========  =====================================  =========================
+
+Counts saturate at 65,535.
+
+3. Slice function
+=================
+
+3.1 Rows and storage
+--------------------
+
+A slice keeps the hits of the last four rows of the current window in four
+row slots. Row ``r`` uses slot ``r[1:0]``. Each slot holds up to 128 hits,
+counted by rank, the order in which the row's clusters were stored. Hit ``k``
+of row ``r`` is in bucket SRAM ``k[0] ^ r[0]`` at address ``{r[1:0], k[6:1]}``,
+so consecutive hits of a row alternate between the two bucket SRAMs and every
+SRAM holds four rows of 64 hits. The starting SRAM changes with each row.
+
+A cluster is stored when its row has fewer than 128 hits. Otherwise it is
+accepted, counted (``evt_dropped``) and discarded. It then starts no
+candidate and extends none.
+
+The state of hit ``k`` of row ``r`` is in candidate bank ``r[0]`` at address
+``{r[1], k}``. Each bank therefore holds two rows, and banks alternate by
+row.
+
+Beside the banks, the slice keeps two flags for every hit of the four slots
+(4 x 128 of each). ``matched`` is set when a later cluster extends the hit's
+candidate. ``enough`` is set when the hit's candidate has at least
+``cfg_min_hits`` hits. Both are cleared for a slot when its row's first
+cluster is stored.
+
+Rows may be skipped. Rows ``r - 1`` and ``r - 2`` are found by number. A
+previous row that holds no hits, or whose slot holds another row, is empty.
+
+3.2 Neighbor search
+-------------------
+
+A cluster of row ``r`` at position ``xc``, pad ``pc`` and time ``tc`` is tested
+against hits of rows ``r - 1`` and ``r - 2`` (row distance ``d`` of 1 or 2).
+
+**Tested set.** In each previous row, the tested hits are those with
+``pad >= pc - 4``, in rank order, limited to the first four (``C``), and of
+those only the ones with ``pad <= pc + 4``. The pad half-width of 4 and the
+limit ``C = 4`` are fixed. ``C`` equals ``LANES / 2``, since each previous row
+has half of the comparator lanes. The result never depends on timing.
+
+**Extrapolation.** A hit is extrapolated to row ``r`` in units of 1/8 pad and
+1/2 time bin::
+
+    xe = 2*x + sx*d        te = 2*t + st*d
+    dx = 2*xc - xe         dt = 2*tc - te
+
+**Match.** A tested hit matches when ``|dx| <= cfg_tol_x`` and
+``|dt| <= cfg_tol_t``. Its score is ``|dx| + |dt|``.
+
+**Best match.** The best match is the matching hit with the smallest key
+``(d, score, rank)``, so any match in row ``r - 1`` is preferred to one in
+row ``r - 2``. Several clusters may extend the same hit. Each then forks the
+candidate, and each new state starts from the same old state.
+
+3.3 Fit update
+--------------
+
+A stored cluster with a best match extends that candidate. Its new state is
+computed from the old state ``S`` of the matched hit, the cluster and ``d``.
+All values are integers, ``>>>`` is an arithmetic shift (rounding towards minus
+infinity), and ``clamp(v, lo, hi)`` saturates::
+
+    Xm  = xc << 3                  Tm  = tc << 3
+    Xp  = xf + sxf*d               Tp  = tf + stf*d
+    Rx  = clamp(Xm - Xp, -1024, 1023)
+    Rt  = clamp(Tm - Tp, -1024, 1023)
+    a   = GA[min(nhits, 8)]        b   = GB[min(nhits, 8)]
+    cx  = (a*Rx) >>> 7             ct  = (a*Rt) >>> 7
+    csx = (b*Rx) >>> 7             cst = (b*Rt) >>> 7
+    if d == 2:  csx = csx >>> 1;   cst = cst >>> 1
+    xf'      = clamp(Xp + cx, 0, 8191)
+    tf'      = clamp(Tp + ct, 0, 8191)
+    sxf'     = clamp(sxf + csx, -128, 127)
+    stf'     = clamp(stf + cst, -128, 127)
+    nhits'   = min(nhits + 1, 15)
+    quality' = min(quality + ((|Rx| + |Rt|) >> 3), 2047)
+    first_row' = first_row
+
+The gains are the growing-memory least-squares gains of a straight line,
+``A = 2(2k-1)/(k(k+1))`` and ``B = 6/(k(k+1))`` with ``k = nhits + 1``, in
+units of 1/128, and constant from eight hits on. They are given in the
+following table.
+
+========  ====  ====  ====  ====  ====  ====  ====  ====
+nhits     1     2     3     4     5     6     7     8+
+========  ====  ====  ====  ====  ====  ====  ====  ====
+GA        128   107   90    77    67    59    53    48
+GB        128   64    38    26    18    14    11    9
+========  ====  ====  ====  ====  ====  ====  ====  ====
+
+A stored cluster without a match starts a candidate with ``xf = xc << 3``,
+``tf = tc << 3``, ``sxf = stf = 0``, ``nhits = 1``, ``quality = 0`` and
+``first_row = r``.
+
+The new state is written to the cluster's own location, together with its hit
+word (``x = xc``, ``t = tc``, ``sx = sxf' >>> 2``, ``st = stf' >>> 2``). The
+``enough`` flag of the cluster's hit is set when ``nhits' >= cfg_min_hits``,
+and the ``matched`` flag of the matched hit is set.
+
+3.4 Emission
+------------
+
+A candidate whose last hit is in row ``q`` has ended once the slice has started
+a row above ``q + 2``, or at the end of its window. Every ended candidate
+with ``enough`` set and ``matched`` clear leaves as one segment record, with
+``last_row = q`` and the current window number. A slice emits the rows in
+ascending order, and the hits of a row in rank order. The records of one
+window therefore leave a slice sorted by ``(last_row, rank)``, followed by
+the slice's end record of that window.
+
+3.5 Time windows and configuration
+----------------------------------
+
+A marker ends the window. The slice finishes the clusters in flight, emits
+all candidates of the window that are still due, sends its end record with
+the marker's window number and leave flag, and clears its row slots. The next
+window then starts with empty buckets. The window number of the records of a
+window is one more than that of the previous marker (modulo 256). A start
+marker sets this number without a flush or a record.
+
+The slice copies ``cfg_min_hits``, ``cfg_tol_x`` and ``cfg_tol_t`` at the
+start of each window (after reset, after a start marker and after each
+flush), so a configuration change never splits a window.
+
+4. Slice timing
+===============
+
+4.1 Offer and acceptance
+------------------------
+
+The distributor decides which cluster may be offered to a slice, from the
+window status that the slice publishes. This keeps every accepted cluster
+testable at once, so the time from acceptance to the state write is bounded.
+The rules are as follows.
+
+- ``clu_pend`` is high whenever the distributor's output register holds a
+  word, and ``clu_data`` then shows it, offered or not. The slice reads the
+  head's row and pad from it to move its windows.
+- The distributor raises ``clu_valid`` in cycle ``t + 1`` for a cluster only
+  if, in cycle ``t``, ``win_open`` was high, the cluster's row equalled
+  ``win_row`` and its pad was at most ``win_pad``. It raises it for a marker
+  only if ``win_mark`` was high in cycle ``t``.
+- A word is accepted in a cycle with ``clu_valid`` and ``clu_ready`` both
+  high. ``clu_data`` is stable while ``clu_valid`` is high and ``clu_ready``
+  is low.
+- Every status that the slice publishes stays true for a word offered in the
+  next cycle. Within a row, ``win_pad`` never falls while ``win_open`` is
+  high. Before it opens a new row, the slice holds ``win_open`` low for at
+  least one cycle.
+
+4.2 Windows and refill
+----------------------
+
+Each previous row has a window of four lanes. A lane holds a hit's
+extrapolated ``xe`` and ``te``, its pad and its rank. The refill reads one
+hit from each bucket SRAM per cycle on port B, two in all, and a read of two
+consecutive hits of one row always uses both SRAMs. A hit leaves its window
+when its pad is below ``pc - 4`` for the head cluster ``pc`` on ``clu_data``.
+The refill reads a hit of the row being written only after the hit has been
+written (the row-completion scoreboard), so the two ports of a bucket SRAM
+never touch one word in the same cycle.
+
+The slice computes ``win_pad`` as the smallest of the two windows' limits. A
+window's limit is ``min(F, L)``, where ``F`` is ``head pad + 4`` if the
+window is full and 255 otherwise, and ``L`` is 255 if the row has no further
+hits to load and ``last loaded pad - 5`` otherwise. A window that is empty
+and still waits for hits closes the row (``win_open`` low).
+
+4.3 Pipeline
+------------
+
+The stages of a cluster after its acceptance in cycle 0 are given in the
+following table. A stage's registers load at the end of its cycle.
+
+=====  ===================================================================
+Cycle  Work
+=====  ===================================================================
+1      Port register, slot allocation, lane compares
+2      Best-match select over the eight lanes, ``matched`` flag
+3      State read address at the bank (the SRAM takes it at the cycle's end)
+4      Read data registered at the macro edge, with no logic before it
+5      Prediction and residuals
+6      Gain products
+7      Updates, saturation, hit word and ``enough`` flag
+8      State and hit-word write (the SRAMs take them at the cycle's end)
+=====  ===================================================================
+
+The state of a cluster is therefore written 8 cycles after its acceptance
+when nothing holds it.
+
+**Bank hold.** A match two rows back reads bank ``r[0]``, which the row is
+writing. The read takes the bank, and the state write of that cycle waits in
+a write buffer until a free bank cycle. The slice takes no cluster in one
+cycle for each such match, so that the buffer drains. The buffer holds at
+most four writes, and the hit-word write waits with its state write, so the
+scoreboard counts a hit as written only when both are written.
+
+**Row-change hold.** The first state read of a new row (cycle 3) uses bank
+``~r[0]``, which the previous row's last writes (cycle 8) may still use.
+The first cluster of a row is therefore accepted no earlier than 7 cycles
+after the last cluster of the previous row, 6 cycles without an acceptance.
+This also covers the refill of the new row's windows.
+
+**Latency bound.** With the row-change hold ahead of acceptance, a cluster's
+flight holds 8 stages and at most four buffered writes, so its state is
+written within 12 cycles. The specification's limit is 14. An assertion in
+the RTL checks the bound on every stored cluster.
+
+**Emitter reads.** The emitter reads the state of an ended candidate in a
+cycle in which neither the pipeline nor the write buffer uses that bank. A
+new row may take slot ``r[1:0]`` only when the emitter has finished the row
+that held it, so the first cluster of row ``q + 4`` waits for the emission of
+row ``q``.
+
+4.4 Throughput
+--------------
+
+A row with ``N`` accepted clusters, whose two previous rows of the same
+window hold ``H`` stored hits together, takes::
+
+    cycles = max(N, ceil(H / 2)) + 6
+
+from its first acceptance to the next row's first acceptance. The term 6 is
+the row-change hold. This equals the requirement's figure of one cycle per
+cluster and one more for each two previous-row hits beyond twice the
+clusters, with the fixed hold added. Further cycles come only from the stall
+terms of this specification, which are the bank hold (one cycle for each
+match two rows back), emitter reads that find no free bank cycle, the
+turnaround after a short row (the new row's first window waits for hits of
+the previous row that are not yet written) and the flush at a window's end.
+
+The sustained workload runs all four slices at full cluster rate. Its tracks
+cross every row, and its rows hold at least 16 clusters, so only the
+row-change hold applies. The testbench sums, over every row but the last of
+each window, the measured cycles and the formula's cycles. Both are taken at
+the top's cluster ports. The distributor's queue moves a window's sum by at
+most its depth. The testbench prints ``FIGURE throughput_pct X``, where ``X``
+is 100 times the formula's sum over the measured sum for the slowest sector,
+and ``FIGURE flush_cycles X``, the most cycles from the last marker of a
+window accepted at a cluster port to that window's end record on
+``seg_tdata``.
+
+5. Top function
+===============
+
+5.1 Cluster distributor
+-----------------------
+
+The distributor has one stage per sector. It registers the port, queues the
+words (four deep) and forwards them to the slice under the rules of section
+4.1. It discards, and counts in ``DISCARDED``, every cluster that breaks the
+order (a row below the previous cluster's row, or the same row and a smaller
+pad, within a window).
+
+Each sector has an enable, set by software. A disabled sector's words are
+accepted at the port and discarded, so its link never stalls. A change of
+enable takes effect when the sector's next marker passes the distributor, as
+follows.
+
+- Enabling: the marker is forwarded as a start marker. The sector joins the
+  merge from the next window.
+- Disabling: the marker is forwarded with the leave flag. The slice flushes
+  as usual, and the merger stops waiting for the sector only after it has
+  taken that window's end record, so every segment of the window comes
+  before the merger's end record.
+- After a core reset, each enabled sector discards its input up to and
+  including its first marker, which is forwarded as a start marker. Window
+  numbers then count from it.
+
+A forced disable (``KILL``) is for a dead link. The distributor stops taking
+the sector's port, drops the words queued for it, and forwards a marker with
+the leave flag for the sector's current window (one more than the last
+marker). The sector is then disabled.
+
+5.2 Segment merger
+------------------
+
+The merger sends the records of one window at a time, in window order. A
+record of a sector is sent when it belongs to the current window. The order
+between sectors within a window is free. When every sector that takes part
+has delivered its end record of the window, the merger sends its own end
+record, with TLAST. A sector that has not joined, or that joins at a later
+window, is finished with the current window.
+
+After a core reset the merger's first window is the first window of the first
+sector to join. A sector whose first window is earlier has the records of its
+earlier windows discarded and counted (``LATE``).
+
+``seg_tvalid``, ``seg_tdata`` and ``seg_tlast`` follow AXI4-Stream. Data are
+held while ``seg_tvalid`` is high and ``seg_tready`` low.
+
+5.3 Memory BIST
+---------------
+
+A BIST run is started from the TAP (``BIST_CTRL``). The controller closes
+every cluster port (``clu*_ready`` low) and waits until every slice reports
+``idle``. It then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0) over all 16 SRAMs at once, at core speed, with all-zero
+and all-one words. The first pass uses port A of every SRAM, and the second
+pass port B of the bucket SRAMs. Each SRAM has a sticky fail flag.
+
+The BIST enable of a macro changes only with both of its memory enables low
+in the cycle before and the cycle after, as the macro's datasheet requires.
+A core reset clears the memory enables at once and the BIST enable one cycle
+later. A TAP reset does not stop a running BIST. BIST overwrites the buckets
+and banks, so after a run the cluster ports stay closed until the next core
+reset.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The three clocks are mutually asynchronous. They are given in the following
+table.
+
+=====  ========  ==================================================
+Clock  Period    Domain
+=====  ========  ==================================================
+clk    7.299 ns  Slices, distributor, merger, BIST, core registers
+pclk   20 ns     APB bridge
+tck    50 ns     TAP, and every scan flop in shift mode
+=====  ========  ==================================================
+
+Every register of the APB map is in the core domain. The APB bridge passes
+each access to the core through a four-phase handshake whose address and
+data registers are held stable and are not reset.
+
+6.2 Resets
+----------
+
+Each domain has its own reset. ``rst_n`` and ``presetn`` are asserted
+asynchronously and released through a synchronizer in their domain, and each
+slice has its own synchronizer for ``rst_n``. ``trst_n`` resets the TAP. The
+effect of each reset alone is given in the following table.
+
+=========  ===================================================================
+Reset      Effect
+=========  ===================================================================
+rst_n      Slices, distributor, merger, BIST and core registers return to
+           their reset values. Every ``clu*_ready`` and ``seg_tvalid`` is low
+           from the reset's assertion until the first edge after its
+           release, and the sectors then wait for their first marker. An APB
+           access to a core register during core reset completes with
+           ``pslverr`` and has no effect, and so does an access that was
+           waiting for the core when the reset came.
+presetn    The bridge returns to idle. A core write in flight lands whole or
+           not at all, and is never changed into a write of other data or to
+           another address. A new access waits until the previous handshake
+           has ended. Core registers keep their values.
+trst_n     The TAP goes to Test-Logic-Reset with IDCODE selected. A running
+           BIST goes on, and its result stays readable.
+=========  ===================================================================
+
+6.3 Modes
+---------
+
+The sign-off modes are ``func``, ``shift`` and ``bist``. In ``shift``,
+``test_mode`` and ``scan_en`` are 1 and a clock mux at the southwest corner
+drives the core and APB trees from ``tck``. A slice then sees ``tck`` on its
+``clk`` port. ``bist`` is ``func`` with the BIST enable held at 1. In test
+mode the reset synchronizers are bypassed, so ``rst_n`` resets the core
+directly.
+
+Scan has eight chains. Chain ``k`` runs from ``scan_in[k]`` through the top's
+segment ``k`` and then through chain ``k`` of slices 0 to 3, to
+``scan_out[k]``.

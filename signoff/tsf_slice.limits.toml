@@ -1,0 +1,42 @@
+# Slough-TSF slice partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned 18,000 cells; this is the ceiling (twice the estimate)
+cells = 36000
+
+[timing]
+
+# Core clock in functional and memory BIST modes
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 7.299
+uncertainty_ns = [0.05, 0.22]
+
+# Scan shift: the top drives tck into the slice's clk pin
+[[timing.clock]]
+name = "tck"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.22]
+
+# Static drop at full-load workload power: 0.8% here and 0.8% at the top,
+# so 2.0% in sum at 1.25 times full load
+[limits]
+ir_drop_pct = 0.8
+
+# Signals on Metal1 to Metal4; Metal5 and TopMetal1 carry the grid
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "TopMetal1"
+
+# The final GDS is filled
+[decks]
+density = true
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
