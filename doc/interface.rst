@@ -133,7 +133,8 @@ Offset   Name             Access  Reset      Fields
 0x00C    CFG              RW      0x00101004 [3:0] min_hits, [14:8] tol_x,
                                              [22:16] tol_t
 0x010    STATUS           RO      0          [3:0] sectors enabled in
-                                             effect, [7:4] sectors joined,
+                                             effect, [7:4] sectors in the
+                                             merge,
                                              [8] BIST busy, [9] BIST done,
                                              [10] BIST pass, [11] ports
                                              closed after BIST
@@ -145,10 +146,13 @@ Offset   Name             Access  Reset      Fields
                                              full
 0x040    DISCARDED0..3    RO      0          Clusters and markers discarded
                                              (order, disabled sector, before
-                                             the first marker)
-0x050    SEGMENTS0..3     RO      0          Segment records emitted
+                                             the first marker, dropped by
+                                             KILL)
+0x050    SEGMENTS0..3     RO      0          Segment records emitted by the
+                                             slice
 0x060    WINDOWS          RO      0          Window-end records sent
 0x064    LATE             RO      0          Records discarded by the merger
+                                             (segment and end records)
 =======  ===============  ======  =========  ==================================
 
 Counters are 32 bits and wrap. A write to a read-only register, or any

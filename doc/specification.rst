@@ -56,7 +56,8 @@ quarter pads. Within a time window a stream must be sorted by row and, within
 a row, by pad. The order of clusters on the same pad is free.
 
 A marker (bit 39 set) ends a time window. Its bits 7:0 hold the number of the
-window that it ends. Bits 38:8 are ignored at the top's ports. Inside the
+window that it ends, and consecutive markers of a stream carry consecutive
+numbers (modulo 256). Bits 38:8 are ignored at the top's ports. Inside the
 design, the distributor uses two of them on the marker that it forwards to a
 slice, as given in the following table.
 
@@ -243,7 +244,8 @@ A stored cluster without a match starts a candidate with ``xf = xc << 3``,
 The new state is written to the cluster's own location, together with its hit
 word (``x = xc``, ``t = tc``, ``sx = sxf' >>> 2``, ``st = stf' >>> 2``). The
 ``enough`` flag of the cluster's hit is set when ``nhits' >= cfg_min_hits``,
-and the ``matched`` flag of the matched hit is set.
+also for a new candidate (``nhits' = 1``), and the ``matched`` flag of the
+matched hit is set.
 
 3.4 Emission
 ------------
@@ -264,7 +266,8 @@ all candidates of the window that are still due, sends its end record with
 the marker's window number and leave flag, and clears its row slots. The next
 window then starts with empty buckets. The window number of the records of a
 window is one more than that of the previous marker (modulo 256). A start
-marker sets this number without a flush or a record.
+marker sets this number without a flush or a record. Window numbers are
+compared modulo 256, by the sign of their 8-bit difference.
 
 The slice copies ``cfg_min_hits``, ``cfg_tol_x`` and ``cfg_tol_t`` at the
 start of each window (after reset, after a start marker and after each
@@ -363,8 +366,9 @@ row ``q``.
 4.4 Throughput
 --------------
 
-A row with ``N`` accepted clusters, whose two previous rows of the same
-window hold ``H`` stored hits together, takes::
+A row with ``N`` clusters forwarded to the slice (stored or dropped), whose two
+previous rows of the same window hold ``H`` stored hits together (at most 128
+each), takes::
 
     cycles = max(N, ceil(H / 2)) + 6
 
@@ -398,7 +402,8 @@ The distributor has one stage per sector. It registers the port, queues the
 words (four deep) and forwards them to the slice under the rules of section
 4.1. It discards, and counts in ``DISCARDED``, every cluster that breaks the
 order (a row below the previous cluster's row, or the same row and a smaller
-pad, within a window).
+pad, within a window). A discarded cluster does not change the reference of
+the order check.
 
 Each sector has an enable, set by software. A disabled sector's words are
 accepted at the port and discarded, so its link never stalls. A change of
@@ -411,14 +416,16 @@ follows.
   as usual, and the merger stops waiting for the sector only after it has
   taken that window's end record, so every segment of the window comes
   before the merger's end record.
-- After a core reset, each enabled sector discards its input up to and
-  including its first marker, which is forwarded as a start marker. Window
-  numbers then count from it.
+- After a core reset, each enabled sector discards its clusters up to its
+  first marker, which is forwarded as a start marker and is not counted as
+  discarded. Window numbers then count from it.
 
 A forced disable (``KILL``) is for a dead link. The distributor stops taking
 the sector's port, drops the words queued for it, and forwards a marker with
 the leave flag for the sector's current window (one more than the last
-marker). The sector is then disabled.
+marker). The sector is then disabled, and its enable bit in ``CTRL`` is
+cleared. On a sector that is not enabled in effect, ``KILL`` only clears the
+enable bit.
 
 5.2 Segment merger
 ------------------
@@ -431,8 +438,16 @@ record, with TLAST. A sector that has not joined, or that joins at a later
 window, is finished with the current window.
 
 After a core reset the merger's first window is the first window of the first
-sector to join. A sector whose first window is earlier has the records of its
-earlier windows discarded and counted (``LATE``).
+sector to join, and sectors that join in one cycle count in ascending sector
+order. A sector whose first window is earlier has the records of its earlier
+windows discarded and counted (``LATE``), end records included. A late end
+record with the leave flag still takes its sector out of the merge. When no
+sector takes part, the merger restarts at the first window of the next sector
+to join, as after reset.
+
+The merger's end record counts the segment records that it sent for the
+window, and its mask holds the sectors whose end record of the window it
+took.
 
 ``seg_tvalid``, ``seg_tdata`` and ``seg_tlast`` follow AXI4-Stream. Data are
 held while ``seg_tvalid`` is high and ``seg_tready`` low.
