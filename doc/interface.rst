@@ -96,8 +96,9 @@ evt_stored         out    1      south  A cluster was stored (pulse)
 evt_dropped        out    1      south  A cluster found its row full
 evt_segment        out    1      south  A segment record was queued
 evt_window         out    1      south  An end record was queued
-idle               out    1      south  No cluster, write or record in
-                                        flight and the output queue empty
+idle               out    1      south  No head word, no cluster, refill
+                                        read, write or record in flight
+                                        and the output queue empty
 bist_en            in     1      south  BIST enable of the four SRAMs
 bist_men           in     1      south  BIST operation valid
 bist_wen           in     1      south  BIST write
@@ -213,4 +214,9 @@ BIST start during traffic       The ports close, the start waits for every
                                 a core reset.
 TAP and APB reads of BIST       Both read the same flags. Order is free.
 status
+A sector joins in the cycle in  The order is free. Its records of that window
+which the merger closes the     are either merged or counted in ``LATE``.
+window that it joins with
+Core reset while a BIST         The order is free. The run either starts
+request crosses from the TAP    after the reset or is lost.
 ==============================  =============================================

@@ -302,20 +302,29 @@ The rules are as follows.
 4.2 Windows and refill
 ----------------------
 
-Each previous row has a window of four lanes. A lane holds a hit's
-extrapolated ``xe`` and ``te``, its pad and its rank. The refill reads one
-hit from each bucket SRAM per cycle on port B, two in all, and a read of two
-consecutive hits of one row always uses both SRAMs. A hit leaves its window
-when its pad is below ``pc - 4`` for the head cluster ``pc`` on ``clu_data``.
-The refill reads a hit of the row being written only after the hit has been
-written (the row-completion scoreboard), so the two ports of a bucket SRAM
-never touch one word in the same cycle.
+Each previous row has a queue of eight hits, in rank order. Its first four
+entries are that row's comparator lanes. An entry holds a hit's extrapolated
+``xe`` and ``te``, its pad and its rank. The refill reads one hit from each
+bucket SRAM per cycle on port B, two in all, and a read of two consecutive
+hits of one row always uses both SRAMs. The refill reads a hit of the row
+being written only after the hit has been written (the row-completion
+scoreboard), so the two ports of a bucket SRAM never touch one word in the
+same cycle.
 
-The slice computes ``win_pad`` as the smallest of the two windows' limits. A
-window's limit is ``min(F, L)``, where ``F`` is ``head pad + 4`` if the
-window is full and 255 otherwise, and ``L`` is 255 if the row has no further
-hits to load and ``last loaded pad - 5`` otherwise. A window that is empty
-and still waits for hits closes the row (``win_open`` low).
+A hit leaves its queue when its pad is below ``p - 4`` for every cluster of
+the row that is not yet compared, that is the clusters accepted but not past
+the compare stage and the head word on ``clu_data``. All hits that qualify
+leave in one cycle, and the later entries move up, so the lanes always hold
+the first four remaining hits.
+
+The slice computes ``win_pad`` as the smallest of the two rows' limits. A
+row that has no further hits to load has the limit 255. Otherwise its limit
+is ``last - 5``, raised to ``h + 4`` when the queue holds at least four hits,
+where ``last`` is the pad of the last hit in the queue and ``h`` is the pad of
+the fourth hit from the end. The limit saturates at 255. A row whose limit is
+below 0 closes the window (``win_open`` low). These limits guarantee that,
+once the hits below ``pc - 4`` have left, the lanes hold the tested set of
+any cluster with ``pc <= win_pad``.
 
 4.3 Pipeline
 ------------
@@ -326,42 +335,52 @@ following table. A stage's registers load at the end of its cycle.
 =====  ===================================================================
 Cycle  Work
 =====  ===================================================================
-1      Port register, slot allocation, lane compares
-2      Best-match select over the eight lanes, ``matched`` flag
-3      State read address at the bank (the SRAM takes it at the cycle's end)
-4      Read data registered at the macro edge, with no logic before it
-5      Prediction and residuals
-6      Gain products
-7      Updates, saturation, hit word and ``enough`` flag
-8      State and hit-word write (the SRAMs take them at the cycle's end)
+1      Port register, slot allocation
+2      Lane compares (the queues have moved for this cluster's pad)
+3      Best-match select over the eight lanes, ``matched`` flag
+4      State read address at the bank (the SRAM takes it at the cycle's end)
+5      Read data registered at the macro edge, with no logic before it
+6      Prediction and residuals
+7      Gain products
+8      Updates, saturation, hit word and ``enough`` flag
+9      State and hit-word write (the SRAMs take them at the cycle's end)
 =====  ===================================================================
 
-The state of a cluster is therefore written 8 cycles after its acceptance
+The state of a cluster is therefore written 9 cycles after its acceptance
 when nothing holds it.
 
-**Bank hold.** A match two rows back reads bank ``r[0]``, which the row is
-writing. The read takes the bank, and the state write of that cycle waits in
-a write buffer until a free bank cycle. The slice takes no cluster in one
-cycle for each such match, so that the buffer drains. The buffer holds at
-most four writes, and the hit-word write waits with its state write, so the
-scoreboard counts a hit as written only when both are written.
+**Bank access.** In each cycle a candidate bank serves, in this order of
+priority, the state read of cycle 4, then the oldest pending write (the write
+buffer's first, else the write of cycle 9), then an emitter read. A write
+that cannot be done waits in the write buffer, in order, and its hit-word
+write waits with it, so the scoreboard counts a hit as written only when both
+are written. A read that displaces a write only happens for a match two rows
+back (bank ``r[0]``, which the row is writing), or at a row change (see
+below).
 
-**Row-change hold.** The first state read of a new row (cycle 3) uses bank
-``~r[0]``, which the previous row's last writes (cycle 8) may still use.
-The first cluster of a row is therefore accepted no earlier than 7 cycles
-after the last cluster of the previous row, 6 cycles without an acceptance.
-This also covers the refill of the new row's windows.
+**Bank hold.** In each cycle in which a read displaces a write, the stages
+before the read stage hold for one cycle and the slice takes no cluster, so
+that a gap reaches the write stage five cycles later. This costs one cycle
+for each such read. The write buffer then holds at most three writes.
 
-**Latency bound.** With the row-change hold ahead of acceptance, a cluster's
-flight holds 8 stages and at most four buffered writes, so its state is
-written within 12 cycles. The specification's limit is 14. An assertion in
-the RTL checks the bound on every stored cluster.
+**Row-change hold.** The first state read of a new row (cycle 4) uses bank
+``~r[0]``, which the previous row's last writes (cycle 9) may still use. The
+first cluster of a row is therefore accepted no earlier than 7 cycles after
+the last cluster of the previous row, 6 cycles without an acceptance. This
+also covers the refill of the new row's queues. A write of the previous row
+still in the buffer is served like any other, under the bank hold.
+
+**Latency bound.** A cluster's flight holds 9 stages and at most three
+buffered writes ahead of its own, so its state is written within 12 cycles.
+The specification's limit is 14. An assertion in the RTL checks the bound on
+every stored cluster.
 
 **Emitter reads.** The emitter reads the state of an ended candidate in a
 cycle in which neither the pipeline nor the write buffer uses that bank. A
 new row may take slot ``r[1:0]`` only when the emitter has finished the row
 that held it, so the first cluster of row ``q + 4`` waits for the emission of
-row ``q``.
+row ``q``. The emitter also waits while the output queue (eight records) is
+full.
 
 4.4 Throughput
 --------------
@@ -377,9 +396,11 @@ the row-change hold. This equals the requirement's figure of one cycle per
 cluster and one more for each two previous-row hits beyond twice the
 clusters, with the fixed hold added. Further cycles come only from the stall
 terms of this specification, which are the bank hold (one cycle for each
-match two rows back), emitter reads that find no free bank cycle, the
-turnaround after a short row (the new row's first window waits for hits of
-the previous row that are not yet written) and the flush at a window's end.
+read that displaces a write), emitter reads that find no free bank cycle or
+a full output queue (the merger serves one record per cycle for all four
+slices, and waits for the slowest sector at each window), the turnaround
+after a short row (the new row's first window waits for hits of the previous
+row that are not yet written) and the flush at a window's end.
 
 The sustained workload runs all four slices at full cluster rate. Its tracks
 cross every row, and its rows hold at least 16 clusters, so only the
@@ -421,11 +442,13 @@ follows.
   discarded. Window numbers then count from it.
 
 A forced disable (``KILL``) is for a dead link. The distributor stops taking
-the sector's port, drops the words queued for it, and forwards a marker with
-the leave flag for the sector's current window (one more than the last
-marker). The sector is then disabled, and its enable bit in ``CTRL`` is
-cleared. On a sector that is not enabled in effect, ``KILL`` only clears the
-enable bit.
+the sector's port, drops the words queued for it (counted in ``DISCARDED``), and
+forwards a marker with the leave flag for the sector's current window (one
+more than the last marker forwarded to the slice). The sector is then
+disabled, and its enable bit in ``CTRL`` is
+cleared. On a sector that is not enabled in effect, or that has not yet
+passed its first marker, ``KILL`` only clears the enable bit and drops the
+queued words.
 
 5.2 Segment merger
 ------------------
@@ -456,8 +479,12 @@ held while ``seg_tvalid`` is high and ``seg_tready`` low.
 ---------------
 
 A BIST run is started from the TAP (``BIST_CTRL``). The controller closes
-every cluster port (``clu*_ready`` low) and waits until every slice reports
-``idle``. It then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+every cluster port (``clu*_ready`` low), the distributor discards every word
+that it holds for the slices (counted in ``DISCARDED``), and the merger takes
+and discards every slice record from then on, so no window can hold the run
+up. The controller then waits until every slice reports ``idle``, which
+requires no head word (``clu_pend`` low), no cluster, refill read, buffered
+write or emitter read in flight, and an empty output queue. It then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0) over all 16 SRAMs at once, at core speed, with all-zero
 and all-one words. The first pass uses port A of every SRAM, and the second
 pass port B of the bucket SRAMs. Each SRAM has a sticky fail flag.

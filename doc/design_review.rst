@@ -1,0 +1,289 @@
+..  ==========================================================================
+..  design_review.rst
+..  Slough-TSF design review findings and their fixes
+..  ==========================================================================
+
+=============================
+Slough-TSF design review
+=============================
+
+1. Review
+=========
+
+The plan of Slough-TSF, the track-segment finder with four hardened slices
+under one top, was given an independent review before design work started.
+Concrete cases were worked through it step by step: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. Its budgets were recomputed,
+and only faults that could be shown with a failing case were reported. The
+plan was then fixed, and the Slough-TSF specification carries the result.
+
+A second review of the same kind took the fixed plan (section 3). Changes of
+the architecture made since then are listed in section 4.
+
+A finding is closed when the test or run that covers it passes. The runs
+marked as not yet run need the layout.
+
+2. First review
+===============
+
+The findings of the first review are given in the following table. Where the
+second review changed a fix, the table gives the fix now in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix now in the design
+     - Covered by
+   * - 1.1
+     - Rows of 20 clusters at full rate, with the state read at stage S and
+       the write at S + 3. Row r's first clusters read bank ``~r[0]`` in the
+       cycles in which row r - 1's last three clusters write it. The bank is
+       a single-port macro, so either a write is lost or three stalls follow
+       that the plan did not list (87% of the formula), and the 14-cycle
+       count misses them.
+     - High
+     - A row-change hold. The first cluster of a row is accepted no earlier
+       than 7 cycles after the last cluster of the previous row. The hold is
+       the fixed term 6 of the throughput formula and lies inside the
+       12-cycle latency bound (Slough-TSF specification, sections 4.3 and 4.4).
+     - Directed rows whose first cluster matches the previous row's last
+       hits. The 14-cycle assertion. The workload run (throughput).
+   * - 1.2
+     - N = 10 clusters and H = 20 previous-row hits, 14 of them in even pad
+       bins.
+       Port B of the even bucket gives one hit per cycle, so the row takes 14
+       cycles where ``max(N, ceil(H / 2))`` gives 10. At H = 2N with random
+       bins the expected loss is 10 to 15%. A row also holds only 64 hits of
+       each parity.
+     - High
+     - Rank bins replace the pad-parity bins (finding 2.6). A row holds 128
+       hits in any mix, and a cluster that finds its row full is accepted,
+       counted and discarded.
+     - The workload run (throughput). The dense run.
+   * - 1.3
+     - A window ends with 100 ended candidates, 10 of them tracks. The hit
+       count is only in the 64-bit state, so all 100 states are read, 70 of
+       them from one bank, against a flush term of 10 cycles. Four slices
+       that flush together also share the merger's one record per cycle.
+     - Medium
+     - An ``enough`` flag for every hit beside its ``matched`` flag, so the
+       emitter reads only the states of candidates that leave as records.
+       The flush is reported apart from the throughput figure
+       (``flush_cycles``).
+     - A window end with noise candidates, checking the emitted set and
+       ``flush_cycles``.
+   * - 1.4
+     - Sector 2 is disabled at row 40 of window 7 while ``seg_tready`` is low.
+       The distributor drops the marker of window 7 and slice 2 never
+       flushes. The merger then either waits for an end record that never
+       comes or sends the TLAST of window 7 before slice 2's segments.
+     - High
+     - A change of enable takes effect when the sector's next marker passes
+       the distributor. A disable forwards that marker with the leave flag
+       (finding 2.1).
+     - The enable run.
+   * - 1.5
+     - BIST starts at row 40 of window 5 and leaves every word at 0. When
+       ``ready`` returns, the scoreboard still marks rows 39 and 40 as
+       written, so zero hits and zero states enter the search. A core reset
+       during the march clears the BIST enable one cycle after an access,
+       which the SRAM's datasheet forbids.
+     - Medium
+     - A BIST start waits until every cluster port is closed and every slice
+       is idle, and the ports stay closed after the run until the next core
+       reset. A core reset clears the memory enables at once and the BIST
+       enable one cycle later, and an assertion in each SRAM wrapper checks
+       the rule. A TAP reset does not stop a running BIST.
+     - The BIST run, with ``rst_n`` and ``trst_n`` asserted during the march.
+       The SRAM wrapper assertion.
+   * - 1.6
+     - A lockup latch (``sg13g2_dllrq_1``) passes its data after the falling
+       edge, about 0.5 ns later at the slow corner. With half the period
+       outside the slice, each ``scan_out`` of a slice misses setup in shift
+       by 0.5 to 0.85 ns.
+     - Medium
+     - No lockup latch in the slices. Each ``scan_out`` of a slice comes
+       straight from a flop, and latches stand only at the top, where a chain
+       changes trees.
+     - Shift-mode timing of the slice. Not yet run.
+   * - 1.7
+     - In shift, the TAP's registers take ``tck`` after about 0.5 ns, while
+       the first flop after ``scan_in[k]`` is on the core tree behind the test
+       mux, at about 4 to 5 ns. The clocks check allows 3% of 50 ns at most,
+       so it fails in shift.
+     - High
+     - The first and last flop of each chain are on the TAP's tree at the
+       west end, joined to the core and APB trees by lockup latches. The
+       functional ports carry no budget in shift, where the tester holds
+       their inputs and masks their outputs.
+     - The clocks check in shift. The scan shift simulation. Not yet run.
+   * - 1.8
+     - A write of 0x0F to one register has been launched, and the core's
+       first synchronizer stage has taken the request. ``presetn`` then
+       clears request, address and data together. The core writes 0 to
+       address 0, and a toggle request cleared from 1 raises a second, false
+       write.
+     - Medium
+     - The bridge's address and data registers are held stable and never
+       reset. A write in flight lands whole or not at all, and a new access
+       waits until the previous handshake has ended (Slough-TSF
+       specification, section 6.2).
+     - The ``reset_apb`` run, with ``presetn`` asserted at each phase of a
+       write.
+   * - 1.9
+     - Over the slices TopMetal1 belongs to the slices and TopMetal2 runs
+       east and west, so the top carries current north only in channels of
+       at most 40 um. The SRAM current alone drops about 7.9 mV through them,
+       against the top's share of 7.2 mV, before any logic current.
+     - High
+     - The slices' TopMetal1 straps are the north-south path. They join the
+       top's TopMetal2 along each slice's north and south edges, and each
+       slice's IR analysis is fed at those joints. The limit is split as
+       0.8% in a slice and 0.8% at the top at workload power, 2.0% in sum at
+       1.25 times full load (Slough-TSF specification, section 7.6).
+     - The IR check at both levels, fed as planned. Not yet run.
+   * - 1.10
+     - A balanced H from the middle of the die gives every slice 4.0 mm of
+       trunk, not 3.5 mm. A clock pin at the centre of the slice's south edge
+       lies under a candidate bank, which blocks every signal layer of the
+       slice, so the slice's tree climbs about 2.4 mm. With buffers every
+       200 um on 6.4 mm of wire, the insertion reaches about 5.2 ns against
+       5.1 ns.
+     - Medium
+     - The slice's clock pin is at the foot of its east logic column. The
+       trunk and the H are built by script on Metal5 with buffers placed by
+       hand, within 3.0 ns to each slice's pin and 1.8 ns inside the slice.
+       The top's registers take the clock from the H (Slough-TSF
+       specification, section 8).
+     - Insertion and skew from the flat timing script. Not yet run.
+
+3. Second review
+================
+
+The second review worked six cases through the fixed plan. They are given in
+the following table, with the outcome now in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Covered by
+   * - 2.1
+     - Sector 1 is disabled during window 9. The merger stopped waiting for
+       the sector when the enable changed, before slice 1 had flushed, so
+       slice 1's segments of window 9 could follow the merger's end record of
+       window 9. With link 1 dead, no marker arrives at all, so the disable
+       never takes effect and the merger waits for window 9 forever.
+     - High
+     - Fixed. The distributor forwards the sector's next marker with the
+       leave flag, the slice copies the flag into its end record, and the
+       merger stops waiting for the sector only after that end record. A
+       forced disable (``KILL``) inserts the missing marker for a dead link.
+     - The enable run.
+   * - 2.2
+     - The plan kept the candidate flags for three rows (3 x 128), but four
+       are live. A track whose last hit is in row 10 has ended once row 13
+       starts, and the emitter reads it during row 13. Row 13 uses the same
+       flags as row 10, and its first stored cluster clears them before the
+       emission, so the track's record is lost.
+     - High
+     - Fixed. Four rows of both flags, indexed by ``row[1:0]`` like the
+       buckets. The first cluster of row q + 4 waits until the emitter has
+       finished row q.
+     - The dense run, with many candidates ending in one row.
+   * - 2.3
+     - The 14-cycle count took the stages, the row-change hold and the bank
+       holds, but not the wait for the refill nor the turnaround. A row of
+       two clusters at pads 200 and 250 follows rows that hold 40 hits in
+       all. Both clusters are accepted at once, the refill brings two hits
+       per cycle, and the second cluster's state is written about 28 cycles
+       after its acceptance.
+     - High
+     - Fixed. The slice publishes its window status (``win_open``,
+       ``win_row``, ``win_pad``), and the distributor offers only clusters
+       that the windows already cover, so every accepted cluster is tested
+       at once. The state is written within 12 cycles (Slough-TSF
+       specification, section 4.3).
+     - The 14-cycle assertion, on every stored cluster in every run.
+   * - 2.4
+     - After a core reset in mid-stream, link 0 next ends window 41 and
+       link 2, one window behind, ends window 40. The slices' window numbers
+       are unknown after the reset, so the merger pairs slice 0's window 41
+       with slice 2's window 40.
+     - High
+     - Fixed. Each sector discards its input up to and including its first
+       marker, which the distributor forwards as a start marker that numbers
+       the windows. The merger merges by window number and counts a sector
+       that starts later as finished with the earlier windows. Records of
+       windows before the merger's first are discarded and counted
+       (``LATE``).
+     - The ``reset_core`` run, with the links out of step.
+   * - 2.5
+     - A cluster at pad 100 continues a track from a hit on pad 100 of row
+       r - 1, where that row also holds hits on pads 96 to 99. The four lanes
+       of the row held whichever hits the refill had loaded, so the model and
+       the RTL tested different sets.
+     - Medium
+     - Partly fixed. The tested set is defined (Slough-TSF specification,
+       section 3.2), so the result no longer depends on timing, and the model
+       and the RTL agree. In the case above it holds the hits on pads 96 to
+       99, so the hit on pad 100 is not tested. Open: the limit of four hits
+       per row is tied to ``LANES`` (``LANES / 2``), and a cluster with more
+       than four hits of one previous row within its reach can miss the
+       continuation of its track.
+     - The dense run.
+   * - 2.6
+     - A row of 16 clusters follows rows that hold 32 hits, 20 of them in
+       even pad bins. Port B of the even bucket gives one hit per cycle, so
+       the refill takes 20 cycles where the required figure allows 16. Fixed
+       pad bins cannot reach the required throughput.
+     - High
+     - Fixed. Bins by rank, so consecutive hits of a row alternate between
+       the two bucket SRAMs and the starting SRAM changes with each row. The
+       refill reads two hits per cycle in any mix, and the deviation in the
+       plan's formula is removed (Slough-TSF specification, section 4.4).
+     - The workload run (throughput). The dense run.
+
+Finding 2.5 is the only finding that stays open.
+
+4. Changes during design
+========================
+
+The architecture was changed during design in the ways given in the following
+table. Each change gets the same review before RTL freeze, and that review is
+pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Change
+     - Reason
+     - Review
+   * - Bucket bins by rank (Slough-TSF specification, section 3.1)
+     - Two hits per cycle in any mix (finding 2.6)
+     - Pending
+   * - Offer by window status (Slough-TSF specification, section 4.1)
+     - Every accepted cluster is tested at once, which bounds the latency
+       (finding 2.3)
+     - Pending
+   * - Write buffer for the bank hold (Slough-TSF specification, section 4.3)
+     - The state write of a bank-hold cycle waits in the buffer, and the
+       slice skips one acceptance instead of stalling the pipeline
+     - Pending
+   * - Order check in the distributor (Slough-TSF specification, section 5.1)
+     - The slice sees only ordered words, and discarded words are counted at
+       the top (``DISCARDED``)
+     - Pending
+   * - Fixed tested set (Slough-TSF specification, section 3.2)
+     - The result does not depend on timing (finding 2.5)
+     - Pending

@@ -1,0 +1,242 @@
+..  ==========================================================================
+..  integration.rst
+..  Slough-TSF notes for chip integration
+..  ==========================================================================
+
+=============================
+Slough-TSF integration notes
+=============================
+
+1. Design
+=========
+
+Slough-TSF is the track-segment finder of a TPC readout concentrator, handed
+to chip integration as one hardened block (``tsf_top``) in IHP SG13G2. It
+serves four readout sectors with four identical slices (``tsf_slice``,
+instances ``u_slice0`` to ``u_slice3``) and 16 SRAM macros. It takes each
+sector's clusters from that sector's link receiver on its north edge and
+sends the segment records to the compression encoder on one AXI4-Stream on
+its south edge. An APB slave and a TAP are on its west edge, and the core
+clock enters at its southwest corner. The core clock runs at 137 MHz
+(7.299 ns).
+
+The function is given in the Slough-TSF specification, and the ports and
+registers in the Slough-TSF interface. The block is 4,660.64 x 1,560.80 um
+and is placed unrotated, with the cluster ports facing the link receivers.
+This outline is derived in the Slough-TSF specification, section 7.3, and is
+fixed at RTL freeze.
+
+2. Hand-off views
+=================
+
+``make handoff`` builds every view from a clean checkout and writes it to
+``build/handoff/``. The views are given in the following table. ``CORNER`` is
+one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+==============  ==========================  ==================================
+View            File                        Contents
+==============  ==========================  ==================================
+GDS             ``tsf_top.gds``             Filled layout, with the four slices
+                                            and the 16 SRAMs merged
+LEF             ``tsf_top.lef``             Outline, pins, supply taps and
+                                            obstructions
+Liberty         ``tsf_top_CORNER.lib``      Timing model at the ports, one for
+                                            each corner
+Netlists        ``tsf_top.v``,              Final netlists with scan, clock
+                ``tsf_slice.v``             tree and spare cells, without fill
+SPEF            ``tsf_top_CORNER.spef``,    Extracted parasitics of each
+                ``tsf_slice_CORNER.spef``   level, one for each corner
+SDC             ``tsf_top_func.sdc``,       Constraints of each mode
+                ``tsf_top_shift.sdc``,
+                ``tsf_top_bist.sdc``
+IR-drop report  ``tsf_top_ir.rpt``          Static drop of each rail at both
+                                            levels
+Spare-cell map  ``tsf_top_spares.csv``      Level, instance, cells and
+                                            location of every spare cluster
+==============  ==========================  ==================================
+
+Each Liberty view is written with only its own corner loaded. With several
+corners loaded, the fast view takes the slow clock-to-output, which would
+hide hold faults at the chip. The SRAMs have no view at -40 °C, and their fast
+view at 1.32 V and -55 °C stands in at the fast corner.
+
+3. Clock
+========
+
+The core clock pin ``clk`` is at the south end of the west edge, beside the
+chip's clock buffer, which must drive it at least as strongly as an
+``sg13g2_buf_8``. The block's limits for the core clock are given in the
+following table. They hold at the slow and the fast corner.
+
+=================================================  =======
+Limit                                              Value
+=================================================  =======
+Insertion from ``clk`` to any register or SRAM       5.1 ns
+clock pin
+Skew across the hierarchy                          0.7 ns
+=================================================  =======
+
+The port budgets of section 6 count from the mean clock arrival at the block's
+port registers. The chip's clock tree must therefore reach the link receivers
+and the encoder at the block's mean register arrival, which the Liberty views
+give. A difference between the two arrivals is taken from the budgets.
+
+``pclk`` (20 ns) and ``tck`` (50 ns) enter on the west edge. The three clocks
+are mutually asynchronous, and the chip need not balance them against each
+other.
+
+In test mode, plain multiplexer cells at the southwest corner drive the core
+and APB trees from ``tck``. These cells are not glitch-free, so ``test_mode``
+must change only while ``clk``, ``pclk`` and ``tck`` are stopped.
+
+4. Resets
+=========
+
+Each clock domain has its own reset. The resets are given in the following
+table, and their effect is given in the Slough-TSF specification,
+section 6.2.
+
+===========  ========  ==================================================
+Reset        Domain    Synchronization
+===========  ========  ==================================================
+``rst_n``    clk       Asserted asynchronously, released through a
+                       two-stage synchronizer at the top and one in each
+                       slice
+``presetn``  pclk      Asserted asynchronously, released through a
+                       two-stage synchronizer
+``trst_n``   tck       Asynchronous, resets the TAP only
+===========  ========  ==================================================
+
+The release of a reset needs no timing relation to its clock. The top and
+the slices have their own synchronizers, so they may leave reset one
+``clk`` cycle apart. This is not visible at the ports, because every sector
+waits for its first marker after a core reset.
+
+``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at
+least two ``clk`` cycles. A core reset clears the SRAMs' memory enables at
+once and their BIST enables one cycle later, which needs a clock edge.
+
+In test mode the synchronizers are bypassed, and ``rst_n`` and ``presetn``
+reach the registers directly under the tester's control.
+
+5. Power
+========
+
+The block has two supply nets, ``VDD`` at 1.20 V and ``VSS``. It has no ring of
+its own. The chip's core ring feeds it through five TopMetal2 taps per rail,
+three on the south edge and two on the north. The tap positions are given in
+the following table, in block coordinates. Each tap is a ``VDD`` pin 20 um west
+of its centre and a ``VSS`` pin 20 um east of it, both 30 um wide, and the LEF
+holds their exact shapes.
+
+=====  ========================================
+Edge   Tap centres, x (um)
+=====  ========================================
+South  776.77, 2,330.32, 3,883.87
+North  1,165.16, 3,495.48
+=====  ========================================
+
+The static IR-drop budgets of the block are given in the following table,
+counted from the taps. The drop of the core ring up to the taps belongs to
+the chip.
+
+======================================  ====================================
+Part                                    Budget per rail
+======================================  ====================================
+Each slice                              0.8% at workload power
+Top                                     0.8% at workload power
+Sum                                     2.0% at 1.25 times full load
+======================================  ====================================
+
+Workload power is that of the sustained workload with every slice at full
+cluster rate. The hand-off's IR-drop report gives the figures.
+
+6. Port budgets
+===============
+
+The port budgets are given in the following table. A budget is the time that
+the chip may take outside the block, on inputs and outputs alike, counted from
+the mean clock arrival at the block's port registers. The minimum external
+delay is 0 ns, and hold is checked against it. Every data port is taken as
+driven by an ``sg13g2_buf_2`` and as loaded with 20 fF.
+
+==========  =====  =======  ============  ==================================
+Interface   Clock  Budget   Modes         Ports
+==========  =====  =======  ============  ==================================
+Cluster     clk    2.9 ns   func, bist    ``clu*_data``, ``clu*_valid``,
+                                          ``clu*_ready``
+Segment     clk    3.65 ns  func, bist    ``seg_tdata``, ``seg_tvalid``,
+                                          ``seg_tready``, ``seg_tlast``
+APB         pclk   9 ns     func, bist    ``paddr``, ``psel``, ``penable``,
+                                          ``pwrite``, ``pwdata``, ``prdata``,
+                                          ``pready``, ``pslverr``
+TAP, scan   tck    22 ns    func, shift,  ``tms``, ``tdi``, ``tdo``,
+                            bist          ``scan_in``, ``scan_out``
+==========  =====  =======  ============  ==================================
+
+``tdo`` changes on the falling edge of ``tck``. It is 0 outside Shift-IR and
+Shift-DR and never floats, so a chip-level TAP chain must select it. The
+resets, ``scan_en`` and ``test_mode`` have no budget. The tester holds
+``scan_en`` and ``test_mode`` steady for a whole shift or capture phase.
+
+7. Test modes
+=============
+
+The modes are set by ``test_mode`` and ``scan_en`` as given in the following
+table.
+
+=======  =============  ===========  ==========  ==========================
+Mode     ``test_mode``  ``scan_en``  Core clock  Use
+=======  =============  ===========  ==========  ==========================
+func     0              0            ``clk``     Normal operation
+shift    1              1            ``tck``     Load and unload of the
+                                                 eight scan chains
+capture  1              0            ``tck``     Capture pulses of a
+                                                 pattern
+bist     0              0            ``clk``     Memory BIST at core speed
+=======  =============  ===========  ==========  ==========================
+
+In shift, the core and APB trees run on ``tck``, every slice sees ``tck`` on
+its ``clk`` pin, and the clock gates are held open. Data go in on
+``scan_in[k]`` and come out on ``scan_out[k]`` on the rising edge of ``tck``.
+The sign-off modes are func, shift and bist (Slough-TSF specification, section
+6.3), so capture has no timing sign-off of its own.
+
+Memory BIST is run through the TAP, with ``test_mode`` at 0 and ``clk`` at its
+functional rate. The steps are as follows.
+
+1. Release ``rst_n`` and reset the TAP.
+2. Load the instruction ``BIST_CTRL`` (``0010``) and shift a 1 into its data
+   register. Update-DR requests the run.
+3. The block closes every cluster port and starts once every slice is idle.
+   The run takes at least 5,120 ``clk`` cycles (10 operations on each of 256
+   words in each of two passes), about 37 us.
+4. Load ``BIST_STATUS`` (``0011``) and read its 19 bits until ``done`` is
+   set.
+   ``pass`` and the 16 fail flags give the result, which ``STATUS`` and
+   ``BIST_FAIL`` also show over APB.
+5. Assert ``rst_n`` to open the cluster ports again, since they stay closed
+   after a run.
+
+8. Layers
+=========
+
+The block routes its signals on Metal1 to Metal5 and its power on TopMetal1
+and TopMetal2. Its LEF blocks every layer from Metal1 to TopMetal2 over the
+whole block, so the chip routes nothing across it and connects only at the
+pins. The pin layers are given in the following table.
+
+=======================  ==================================  ==========
+Edge                     Ports                               Layer
+=======================  ==================================  ==========
+North                    Cluster streams, each above its     Metal4
+                         slice
+South                    Segment stream, at the centre       Metal4
+West                     APB, TAP, resets, scan and test     Metal3
+                         controls, in the southern 500 um
+West, south end          ``clk``                             Metal5
+North and south          ``VDD`` and ``VSS`` taps            TopMetal2
+=======================  ==================================  ==========
+
+Every port and supply carries a text label in the GDS, so LVS at the chip
+matches them by name.
