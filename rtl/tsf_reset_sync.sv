@@ -24,7 +24,13 @@ module tsf_reset_sync (
     end
   end
 
-  // In test mode the tester drives the reset directly, so scan can control it.
-  assign rst_n_sync = test_mode ? rst_n : stage2;
+  // In test mode the tester drives the reset directly, so scan can control
+  // it. A kit mux keeps the select glitch-free through synthesis.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule
