@@ -52,7 +52,7 @@ second review changed a fix, the table gives the fix now in the design.
        the fixed term 6 of the throughput formula and lies inside the
        12-cycle latency bound (Slough-TSF specification, sections 4.3 and 4.4).
      - Directed rows whose first cluster matches the previous row's last
-       hits. The 14-cycle assertion. The workload run (throughput).
+       hits. The 14-cycle assertion. The ``workload`` run (throughput).
    * - 1.2
      - N = 10 clusters and H = 20 previous-row hits, 14 of them in even pad
        bins.
@@ -64,7 +64,7 @@ second review changed a fix, the table gives the fix now in the design.
      - Rank bins replace the pad-parity bins (finding 2.6). A row holds 128
        hits in any mix, and a cluster that finds its row full is accepted,
        counted and discarded.
-     - The workload run (throughput). The dense run.
+     - The ``workload`` run (throughput). The ``dense`` run.
    * - 1.3
      - A window ends with 100 ended candidates, 10 of them tracks. The hit
        count is only in the 64-bit state, so all 100 states are read, 70 of
@@ -86,7 +86,7 @@ second review changed a fix, the table gives the fix now in the design.
      - A change of enable takes effect when the sector's next marker passes
        the distributor. A disable forwards that marker with the leave flag
        (finding 2.1).
-     - The enable run.
+     - The ``enable`` run.
    * - 1.5
      - BIST starts at row 40 of window 5 and leaves every word at 0. When
        ``ready`` returns, the scoreboard still marks rows 39 and 40 as
@@ -99,7 +99,8 @@ second review changed a fix, the table gives the fix now in the design.
        reset. A core reset clears the memory enables at once and the BIST
        enable one cycle later, and an assertion in each SRAM wrapper checks
        the rule. A TAP reset does not stop a running BIST.
-     - The BIST run, with ``rst_n`` and ``trst_n`` asserted during the march.
+     - The ``bist`` run, with ``rst_n`` and ``trst_n`` asserted during the
+       march.
        The SRAM wrapper assertion.
    * - 1.6
      - A lockup latch (``sg13g2_dllrq_1``) passes its data after the falling
@@ -188,7 +189,7 @@ the following table, with the outcome now in the design.
        leave flag, the slice copies the flag into its end record, and the
        merger stops waiting for the sector only after that end record. A
        forced disable (``KILL``) inserts the missing marker for a dead link.
-     - The enable run.
+     - The ``enable`` run.
    * - 2.2
      - The plan kept the candidate flags for three rows (3 x 128), but four
        are live. A track whose last hit is in row 10 has ended once row 13
@@ -199,7 +200,7 @@ the following table, with the outcome now in the design.
      - Fixed. Four rows of both flags, indexed by ``row[1:0]`` like the
        buckets. The first cluster of row q + 4 waits until the emitter has
        finished row q.
-     - The dense run, with many candidates ending in one row.
+     - The ``dense`` run, with many candidates ending in one row.
    * - 2.3
      - The 14-cycle count took the stages, the row-change hold and the bank
        holds, but not the wait for the refill nor the turnaround. A row of
@@ -240,7 +241,7 @@ the following table, with the outcome now in the design.
        per row is tied to ``LANES`` (``LANES / 2``), and a cluster with more
        than four hits of one previous row within its reach can miss the
        continuation of its track.
-     - The dense run.
+     - The ``dense`` run.
    * - 2.6
      - A row of 16 clusters follows rows that hold 32 hits, 20 of them in
        even pad bins. Port B of the even bucket gives one hit per cycle, so
@@ -251,7 +252,7 @@ the following table, with the outcome now in the design.
        the two bucket SRAMs and the starting SRAM changes with each row. The
        refill reads two hits per cycle in any mix, and the deviation in the
        plan's formula is removed (Slough-TSF specification, section 4.4).
-     - The workload run (throughput). The dense run.
+     - The ``workload`` run (throughput). The ``dense`` run.
 
 Finding 2.5 is the only finding that stays open.
 
@@ -276,9 +277,11 @@ pending.
      - Every accepted cluster is tested at once, which bounds the latency
        (finding 2.3)
      - Pending
-   * - Write buffer for the bank hold (Slough-TSF specification, section 4.3)
-     - The state write of a bank-hold cycle waits in the buffer, and the
-       slice skips one acceptance instead of stalling the pipeline
+   * - Write buffer for the bank hold (Slough-TSF specification,
+       section 4.3)
+     - A write that a read displaces waits in the buffer, and the stages
+       before the read hold for one cycle, so the buffer holds at most three
+       writes
      - Pending
    * - Order check in the distributor (Slough-TSF specification, section 5.1)
      - The slice sees only ordered words, and discarded words are counted at
@@ -286,4 +289,13 @@ pending.
      - Pending
    * - Fixed tested set (Slough-TSF specification, section 3.2)
      - The result does not depend on timing (finding 2.5)
+     - Pending
+   * - Eight-hit queue for each previous row, with the lane compares in
+       cycle 2 (Slough-TSF specification, sections 4.2 and 4.3)
+     - A full window could stop the offer, and the refill could not keep one
+       cluster per cycle
+     - Pending
+   * - BIST start that discards queued words and slice records
+       (Slough-TSF specification, section 5.3)
+     - No window can hold the start of a run
      - Pending

@@ -21,7 +21,7 @@ clock enters at its southwest corner. The core clock runs at 137 MHz
 (7.299 ns).
 
 The function is given in the Slough-TSF specification, and the ports and
-registers in the Slough-TSF interface. The block is 4,660.64 x 1,560.80 um
+registers in the Slough-TSF interface. The block is 4,628.64 x 1,632.96 um
 and is placed unrotated, with the cluster ports facing the link receivers.
 This outline is derived in the Slough-TSF specification, section 7.3, and is
 fixed at RTL freeze.
@@ -63,8 +63,8 @@ view at 1.32 V and -55 °C stands in at the fast corner.
 3. Clock
 ========
 
-The core clock pin ``clk`` is at the south end of the west edge, beside the
-chip's clock buffer, which must drive it at least as strongly as an
+The core clock pin ``clk`` is on the south edge, 60 um from the west corner,
+beside the chip's clock buffer, which must drive it at least as strongly as an
 ``sg13g2_buf_8``. The block's limits for the core clock are given in the
 following table. They hold at the slow and the fast corner.
 
@@ -122,18 +122,17 @@ reach the registers directly under the tester's control.
 5. Power
 ========
 
-The block has two supply nets, ``VDD`` at 1.20 V and ``VSS``. It has no ring of
-its own. The chip's core ring feeds it through five TopMetal2 taps per rail,
-three on the south edge and two on the north. The tap positions are given in
-the following table, in block coordinates. Each tap is a ``VDD`` pin 20 um west
-of its centre and a ``VSS`` pin 20 um east of it, both 30 um wide, and the LEF
-holds their exact shapes.
+The block has two supply nets, ``VDD`` at 1.20 V and ``VSS``. The chip's core
+ring feeds them through five TopMetal2 taps per rail, three on the south edge
+and two on the north. Inside the block the taps join a supply ring of its own
+in the 30.24 um margin of its core. The tap positions are given in the
+following table, in block coordinates, and the LEF gives their shapes.
 
 =====  ========================================
 Edge   Tap centres, x (um)
 =====  ========================================
-South  776.77, 2,330.32, 3,883.87
-North  1,165.16, 3,495.48
+South  771.44, 2,314.32, 3,857.20
+North  1,157.16, 3,471.48
 =====  ========================================
 
 The static IR-drop budgets of the block are given in the following table,
@@ -208,7 +207,8 @@ functional rate. The steps are as follows.
 1. Release ``rst_n`` and reset the TAP.
 2. Load the instruction ``BIST_CTRL`` (``0010``) and shift a 1 into its data
    register. Update-DR requests the run.
-3. The block closes every cluster port and starts once every slice is idle.
+3. The block closes every cluster port, discards the words and records in
+   flight, and starts once every slice is idle.
    The run takes at least 5,120 ``clk`` cycles (10 operations on each of 256
    words in each of two passes), about 37 us.
 4. Load ``BIST_STATUS`` (``0011``) and read its 19 bits until ``done`` is
@@ -231,10 +231,12 @@ Edge                     Ports                               Layer
 =======================  ==================================  ==========
 North                    Cluster streams, each above its     Metal4
                          slice
-South                    Segment stream, at the centre       Metal4
+South                    Segment stream, within 300 um at    Metal4
+                         the centre
+South, west end          ``clk``, 60 um from the corner      Metal4
 West                     APB, TAP, resets, scan and test     Metal3
-                         controls, in the southern 500 um
-West, south end          ``clk``                             Metal5
+                         controls, in the southern 700 um
+                         of the core
 North and south          ``VDD`` and ``VSS`` taps            TopMetal2
 =======================  ==================================  ==========
 
