@@ -420,11 +420,12 @@ window accepted at a cluster port to that window's end record on
 -----------------------
 
 The distributor has one stage per sector. It registers the port, queues the
-words (four deep) and forwards them to the slice under the rules of section
-4.1. It discards, and counts in ``DISCARDED``, every cluster that breaks the
+words (four deep, behind the port register and ahead of the output register)
+and forwards them to the slice under the rules of section 4.1. A forwarded
+marker has bits 38:10 cleared. It discards, and counts in ``DISCARDED``, every cluster that breaks the
 order (a row below the previous cluster's row, or the same row and a smaller
-pad, within a window). A discarded cluster does not change the reference of
-the order check.
+pad, within a window). The reference is the last cluster forwarded, and it
+restarts at every marker, so a discarded cluster does not change it.
 
 Each sector has an enable, set by software. A disabled sector's words are
 accepted at the port and discarded, so its link never stalls. A change of
@@ -436,12 +437,16 @@ follows.
 - Disabling: the marker is forwarded with the leave flag. The slice flushes
   as usual, and the merger stops waiting for the sector only after it has
   taken that window's end record, so every segment of the window comes
-  before the merger's end record.
+  before the merger's end record. A sector that has left rejoins only after
+  the merger has closed its leave window, and its markers are discarded as
+  a disabled sector's until then.
 - After a core reset, each enabled sector discards its clusters up to its
   first marker, which is forwarded as a start marker and is not counted as
   discarded. Window numbers then count from it.
 
-A forced disable (``KILL``) is for a dead link. The distributor stops taking
+A forced disable (``KILL``) is for a dead link. A word already offered to
+the slice is completed first, and ``KILL`` has no effect while the ports are
+closed for BIST. The distributor stops taking
 the sector's port, drops the words queued for it (counted in ``DISCARDED``), and
 forwards a marker with the leave flag for the sector's current window (one
 more than the last marker forwarded to the slice). The sector is then
@@ -470,7 +475,11 @@ to join, as after reset.
 
 The merger's end record counts the segment records that it sent for the
 window, and its mask holds the sectors whose end record of the window it
-took.
+took. A sector whose next record belongs to a later window is finished with
+the current one. A window in which no sector takes part gets no end record,
+and the merger moves on to the next window in which one does. Records of a
+sector that is not in the merge, or of a window before the current one, are
+discarded and counted in ``LATE`` at any time.
 
 ``seg_tvalid``, ``seg_tdata`` and ``seg_tlast`` follow AXI4-Stream. Data are
 held while ``seg_tvalid`` is high and ``seg_tready`` low.
@@ -485,7 +494,8 @@ and discards every slice record from then on, so no window can hold the run
 up. The controller then waits until every slice reports ``idle``, which
 requires no head word (``clu_pend`` low), no cluster, refill read, buffered
 write or emitter read in flight, and an empty output queue. It then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
-down r1 w0; up r0) over all 16 SRAMs at once, at core speed, with all-zero
+down r1 w0; up r0) over all 16 SRAMs at once, after eight quiet cycles in a
+row, at core speed, with all-zero
 and all-one words. The first pass uses port A of every SRAM, and the second
 pass port B of the bucket SRAMs. Each SRAM has a sticky fail flag.
 
