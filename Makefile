@@ -1,0 +1,173 @@
+# ============================================================================
+# Makefile
+# Builds, checks and signs off Slough-TSF
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+BUILD      := build
+REAL_BUILD := $(shell mkdir -p $(BUILD) && realpath $(BUILD))
+STAMPS     := $(BUILD)/stamps
+SIGNOFF    := signoff
+DESIGN_DIR := designs
+
+export BUILD
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The design descriptions that sign-off reads also list the RTL to build.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_DIR)/$(1).json 2>/dev/null)
+
+SLICE_RTL := $(call design_files,tsf_slice)
+TOP_RTL   := $(call design_files,tsf_top)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage is
+# redone for new content and never for a new date alone.
+# $(call stamp,FILES)
+define stamp
+	$(if $(strip $(1)),,$(error $@ has no inputs))
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' "$(TOOL_VERSIONS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+need_sources = $(if $(strip $(2)),,$(error $(DESIGN_DIR)/$(1).json lists no sources))
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SLICE_NETLIST := $(BUILD)/tsf_slice/1_synth.v
+TOP_NETLIST   := $(BUILD)/tsf_top/1_synth.v
+
+$(STAMPS)/synth-slice: FORCE
+	$(call need_sources,tsf_slice,$(SLICE_RTL))
+	$(call stamp,$(DESIGN_DIR)/tsf_slice.json $(SLICE_RTL) $(wildcard constraints/tsf_slice.*.sdc) \
+	  $(SYNTH_SCRIPTS) $(SLOW_LIBS))
+
+$(SLICE_NETLIST): $(STAMPS)/synth-slice
+	$(call synthesize,tsf_slice,$@,$(BUILD)/tsf_slice/synth,constraints/tsf_slice.func.sdc,,$(SLICE_RTL))
+
+# The top takes the slice as a hardened block.
+$(STAMPS)/synth-top: FORCE
+	$(call need_sources,tsf_top,$(TOP_RTL))
+	$(call stamp,$(DESIGN_DIR)/tsf_top.json $(TOP_RTL) $(wildcard constraints/tsf_top.*.sdc) \
+	  $(SYNTH_SCRIPTS) $(SLOW_LIBS))
+
+$(TOP_NETLIST): $(STAMPS)/synth-top
+	$(call synthesize,tsf_top,$@,$(BUILD)/tsf_top/synth,constraints/tsf_top.func.sdc,tsf_slice,$(TOP_RTL))
+
+.PHONY: synth-slice synth-top
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/equiv-slice: $(SLICE_NETLIST) FORCE
+	$(call stamp,$(DESIGN_DIR)/tsf_slice.json $(SLICE_RTL) $(SLICE_NETLIST) $(EQUIV_SCRIPTS) $(SLOW_LIBS))
+
+$(BUILD)/tsf_slice/equiv/equivalent: $(STAMPS)/equiv-slice
+	$(call equivalence,tsf_slice,$(REAL_BUILD)/tsf_slice/equiv,$(SLICE_NETLIST),\
+	  $(BUILD)/tsf_slice/synth/stages,$(SLICE_RTL),,clk,synthesis,)
+	touch $@
+
+$(STAMPS)/equiv-top: $(TOP_NETLIST) FORCE
+	$(call stamp,$(DESIGN_DIR)/tsf_top.json $(TOP_RTL) $(TOP_NETLIST) $(EQUIV_SCRIPTS) $(SLOW_LIBS))
+
+$(BUILD)/tsf_top/equiv/equivalent: $(STAMPS)/equiv-top
+	$(call equivalence,tsf_top,$(REAL_BUILD)/tsf_top/equiv,$(TOP_NETLIST),\
+	  $(BUILD)/tsf_top/synth/stages,$(TOP_RTL),tsf_slice,clk pclk tck,synthesis,)
+	touch $@
+
+# The placed slice holds stitched scan chains. It is compared in functional
+# mode, with the scan outputs taken off both designs.
+SLICE_PLACED_NETLIST ?= $(BUILD)/tsf_slice/3_place.v
+
+$(STAMPS)/equiv-slice-placed: $(SLICE_PLACED_NETLIST) FORCE
+	$(call stamp,$(DESIGN_DIR)/tsf_slice.json $(SLICE_RTL) $(SLICE_PLACED_NETLIST) $(EQUIV_SCRIPTS) $(SLOW_LIBS))
+
+$(BUILD)/tsf_slice/equiv_placed/equivalent: $(STAMPS)/equiv-slice-placed
+	$(call equivalence,tsf_slice,$(REAL_BUILD)/tsf_slice/equiv_placed,$(SLICE_PLACED_NETLIST),\
+	  $(BUILD)/tsf_slice/synth/stages,$(SLICE_RTL),,clk,placement,scan_out)
+	touch $@
+
+.PHONY: equiv-slice equiv-top equiv-slice-placed
+equiv-slice: $(BUILD)/tsf_slice/equiv/equivalent
+equiv-top: $(BUILD)/tsf_top/equiv/equivalent
+equiv-slice-placed: $(BUILD)/tsf_slice/equiv_placed/equivalent
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+-include flow/layout.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: bench bench-slice bench-top
+bench: bench-slice bench-top
+
+bench-slice:
+	$(SIGNOFF) run signoff/tsf_slice.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_slice.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/tsf_top.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top.bench
+
+# Constraints before routing, with the slice on its placed layout and the top on
+# its synthesized netlist
+SLICE_EARLY ?= $(BUILD)/tsf_slice/3_place.def
+TOP_EARLY   ?= $(TOP_NETLIST)
+
+.PHONY: signoff-early signoff-early-slice signoff-early-top
+signoff-early: signoff-early-slice signoff-early-top
+
+signoff-early-slice: $(SLICE_EARLY)
+	$(SIGNOFF) run signoff/tsf_slice.toml --early $(SLICE_EARLY) --out $(BUILD)/signoff/tsf_slice.early
+
+signoff-early-top: $(TOP_EARLY) $(SLICE_VIEWS)
+	$(SIGNOFF) run signoff/tsf_top.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/tsf_top.early
+
+# The whole run, slice first since the top reads its views and its verdict
+.PHONY: signoff
+signoff: $(SLICE_FINAL) $(TOP_FINAL)
+	$(if $(and $(SLICE_FINAL),$(TOP_FINAL)),,$(error the layout rules give no final layout of each level))
+	$(SIGNOFF) run signoff/tsf_slice.toml
+	$(SIGNOFF) run signoff/tsf_top.toml
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci check-floorplan
+CI_STEPS := bench place-slice equiv-slice-placed signoff-early check-floorplan
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+check-floorplan: place-slice
+	python3 checks/check_floorplan.py
+
+# ----------------------------------------------------------------------------
+# Everything
+# ----------------------------------------------------------------------------
+
+.PHONY: all
+all: synth-slice synth-top $(SLICE_FINAL) $(TOP_FINAL)
