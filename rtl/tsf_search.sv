@@ -1,0 +1,793 @@
+// ============================================================================
+// tsf_search.sv
+// Row windows, bucket refill, comparator lanes and best match
+// ============================================================================
+
+module tsf_search #(
+  parameter int LANES = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  input  logic [39:12]            head_data,
+  input  logic                    head_pend,
+  input  logic                    head_offered,
+  input  logic                    accept_cluster,
+  input  logic                    accept_marker,
+  input  logic                    store,
+  input  logic [6:0]              store_rank,
+
+  input  logic [3:0]              slot_used,
+  input  logic [3:0][6:0]         slot_row,
+  input  logic [3:0][7:0]         slot_count,
+  input  logic [3:0][7:0]         slot_written,
+
+  input  logic [6:0]              tol_x,
+  input  logic [6:0]              tol_t,
+  input  logic                    buffer_low,
+  input  logic                    flush_busy,
+  input  logic                    window_reset,
+
+  output logic [1:0]              bucket_men,
+  output logic [1:0][7:0]         bucket_addr,
+  input  logic [1:0][31:0]        bucket_dout_q,
+
+  output logic                    win_open,
+  output logic [6:0]              win_row,
+  output logic [7:0]              win_pad,
+  output logic                    win_mark,
+  output logic [7:0]              due_limit,
+  output logic                    refill_busy,
+
+  output logic                    s2_valid,
+  output logic                    s3_valid,
+  output logic                    s3_matched,
+  output logic                    s3_far,
+  output logic [1:0]              s3_match_slot,
+  output logic [6:0]              s3_match_rank,
+  output logic [9:0]              s3_x,
+  output logic [9:0]              s3_t,
+  output logic [6:0]              s3_row,
+  output logic [6:0]              s3_rank
+);
+
+  localparam int C     = LANES / 2;
+  localparam int DEPTH = LANES + 2;
+  localparam int OCCW  = $clog2(DEPTH + 1);
+
+  // one-hot rotation, positive shifts towards higher entries
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] value, input int shift);
+    logic [DEPTH-1:0] result;
+    for (int index = 0; index < DEPTH; index++) begin
+      result[(index + shift + 2 * DEPTH) % DEPTH] = value[index];
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Head preview
+  // ==========================================================================
+
+  logic       head_marker;
+  logic [6:0] head_row;
+  logic [7:0] head_pad;
+  logic [8:0] head_pad_high;
+
+  assign head_marker   = head_data[39];
+  assign head_row      = head_data[38:32];
+  assign head_pad      = head_data[31:24];
+  assign head_pad_high = {1'b0, head_pad} + 9'd4;
+
+  // ==========================================================================
+  // Row sequencer
+  // ==========================================================================
+
+  logic [6:0] current_row;
+  logic       row_active;
+  logic       row_started;
+  logic [2:0] gap;
+  logic [2:0] distance;
+  logic       head_current;
+  logic       new_row;
+
+  assign head_current = head_pend & ~head_marker & row_active & (head_row == current_row);
+  assign new_row      = head_pend & ~head_marker & ~flush_busy
+                      & (~row_active | (head_row != current_row));
+
+  // cycles since the last accepted cluster, saturating
+  assign distance = accept_cluster ? 3'd1 : gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_row <= 7'd0;
+      row_active  <= 1'b0;
+      row_started <= 1'b0;
+      gap         <= 3'd7;
+      due_limit   <= 8'd0;
+    end else begin
+      if (accept_cluster) begin
+        gap <= 3'd2;
+      end else if (gap != 3'd7) begin
+        gap <= gap + 3'd1;
+      end
+
+      if (window_reset) begin
+        row_active  <= 1'b0;
+        row_started <= 1'b0;
+        due_limit   <= 8'd0;
+      end else if (new_row) begin
+        current_row <= head_row;
+        row_active  <= 1'b1;
+        row_started <= 1'b0;
+      end else if (accept_cluster) begin
+        row_started <= 1'b1;
+      end
+
+      // rows three or more below a started row have ended
+      if (!window_reset && row_active && !new_row && (distance >= 3'd4) && (current_row >= 7'd2)) begin
+        due_limit <= {1'b0, current_row} - 8'd2;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Window state
+  // ==========================================================================
+
+  // window 0 holds row r-1, window 1 holds row r-2
+  logic [1:0][6:0]             window_row;
+  logic [1:0][7:0]             window_count;
+  logic [1:0][7:0]             window_next;
+  logic [1:0][DEPTH-1:0]       window_head;
+  logic [1:0][DEPTH-1:0]       window_tail;
+  logic [1:0][7:0]             window_last_pad;
+  logic [1:0]                  window_last_valid;
+
+  logic [1:0][DEPTH-1:0]       entry_valid;
+  logic [1:0][DEPTH-1:0]       entry_landed;
+  logic [1:0][DEPTH-1:0][7:0]  entry_pad;
+  logic [1:0][DEPTH-1:0][12:0] entry_xe;
+  logic [1:0][DEPTH-1:0][12:0] entry_te;
+  logic [1:0][DEPTH-1:0][6:0]  entry_rank;
+
+  // ==========================================================================
+  // Drop and lane selection
+  // ==========================================================================
+
+  logic                        drop_enable;
+  logic [1:0][DEPTH-1:0]       stale;
+  logic [1:0][DEPTH-1:0]       in_reach;
+  logic [1:0][DEPTH-1:0]       first_good;
+  logic [1:0][DEPTH-1:0]       head_next;
+  logic [1:0][DEPTH-1:0]       keep;
+
+  assign drop_enable = head_current & ~flush_busy;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int index = 0; index < DEPTH; index++) begin
+        stale[w][index] = drop_enable & entry_valid[w][index] & entry_landed[w][index]
+                        & (({1'b0, entry_pad[w][index]} + 9'd4) < {1'b0, head_pad});
+        in_reach[w][index] = {1'b0, entry_pad[w][index]} <= head_pad_high;
+      end
+
+      // the stale entries are a run from the head, so the first good one ends it
+      for (int index = 0; index < DEPTH; index++) begin
+        first_good[w][index] = ~stale[w][index]
+                             & (window_head[w][index] | stale[w][(index + DEPTH - 1) % DEPTH]);
+      end
+
+      head_next[w] = (|first_good[w]) ? first_good[w] : window_tail[w];
+      keep[w]      = entry_valid[w] & ~stale[w];
+    end
+  end
+
+  logic [1:0][C-1:0]           lane_tested;
+  logic [1:0][C-1:0][12:0]     lane_xe;
+  logic [1:0][C-1:0][12:0]     lane_te;
+  logic [1:0][C-1:0][6:0]      lane_rank;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int lane = 0; lane < C; lane++) begin
+        logic [DEPTH-1:0] pick;
+
+        pick = rotate(first_good[w], lane);
+        lane_tested[w][lane] = |(pick & keep[w] & entry_landed[w] & in_reach[w]);
+        lane_xe[w][lane]     = 13'd0;
+        lane_te[w][lane]     = 13'd0;
+        lane_rank[w][lane]   = 7'd0;
+        for (int index = 0; index < DEPTH; index++) begin
+          lane_xe[w][lane]   = lane_xe[w][lane]   | ({13{pick[index]}} & entry_xe[w][index]);
+          lane_te[w][lane]   = lane_te[w][lane]   | ({13{pick[index]}} & entry_te[w][index]);
+          lane_rank[w][lane] = lane_rank[w][lane] | ({7{pick[index]}}  & entry_rank[w][index]);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Refill requests
+  // ==========================================================================
+
+  // the read amounts of both windows, at most one read per bucket
+  function automatic logic [1:0][1:0] decide(input logic [1:0] one, input logic [1:0] two,
+                                             input logic [1:0] bucket, input logic far_first);
+    logic [1:0][1:0] amount;
+
+    amount = '0;
+    if (one[0] && one[1] && (bucket[0] != bucket[1])) begin
+      amount[0] = 2'd1;
+      amount[1] = 2'd1;
+    end else if (one[0] && one[1]) begin
+      if (far_first) begin
+        amount[1] = two[1] ? 2'd2 : 2'd1;
+      end else begin
+        amount[0] = two[0] ? 2'd2 : 2'd1;
+      end
+    end else if (one[0]) begin
+      amount[0] = two[0] ? 2'd2 : 2'd1;
+    end else if (one[1]) begin
+      amount[1] = two[1] ? 2'd2 : 2'd1;
+    end
+    return amount;
+  endfunction
+
+  logic                        refill_active;
+  logic [1:0][7:0]             run_written;
+  logic [1:0]                  run_one;
+  logic [1:0]                  run_two;
+  logic [1:0]                  run_bucket;
+  logic [1:0][OCCW-1:0]        run_fill;
+  logic [1:0][1:0]             run_amount;
+  logic [1:0][6:0]             fresh_row;
+  logic [1:0][7:0]             fresh_count;
+  logic [1:0][7:0]             fresh_written;
+  logic [1:0]                  fresh_one;
+  logic [1:0]                  fresh_two;
+  logic [1:0][1:0]             fresh_amount;
+
+  logic [1:0][6:0]             load_row;
+  logic [1:0][7:0]             load_count;
+  logic [1:0][7:0]             load_next;
+  logic [1:0][DEPTH-1:0]       load_tail;
+  logic [1:0]                  next_bucket;
+  logic [1:0][1:0]             load_amount;
+
+  assign refill_active = ~flush_busy & ~window_reset;
+
+  // Reads of the running windows and of a new row's windows are decided side
+  // by side, so the new-row compare only picks between the two.
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      logic [1:0] fresh_slot;
+      logic       fresh_held;
+
+      run_written[w] = slot_written[window_row[w][1:0]];
+      run_one[w]     = refill_active & row_active & ~|(entry_valid[w] & window_tail[w])
+                     & (window_next[w] < window_count[w]) & (window_next[w] < run_written[w]);
+      run_two[w]     = run_one[w] & ~|(entry_valid[w] & rotate(window_tail[w], 1))
+                     & ((window_next[w] + 8'd1) < window_count[w])
+                     & ((window_next[w] + 8'd1) < run_written[w]);
+      run_bucket[w]  = window_next[w][0] ^ window_row[w][0];
+      run_fill[w]    = '0;
+      for (int index = 0; index < DEPTH; index++) begin
+        run_fill[w] = run_fill[w] + OCCW'(entry_valid[w][index]);
+      end
+
+      fresh_row[w]     = head_row - 7'(w + 1);
+      fresh_slot       = fresh_row[w][1:0];
+      fresh_held       = (head_row > 7'(w)) & slot_used[fresh_slot] & (slot_row[fresh_slot] == fresh_row[w]);
+      fresh_count[w]   = fresh_held ? slot_count[fresh_slot] : 8'd0;
+      fresh_written[w] = slot_written[fresh_slot];
+      fresh_one[w]     = refill_active & (fresh_count[w] != 8'd0) & (fresh_written[w] != 8'd0);
+      fresh_two[w]     = fresh_one[w] & (fresh_count[w] > 8'd1) & (fresh_written[w] > 8'd1);
+    end
+
+    run_amount   = decide(run_one, run_two, run_bucket, run_fill[1] < run_fill[0]);
+    fresh_amount = decide(fresh_one, fresh_two, {fresh_row[1][0], fresh_row[0][0]}, 1'b0);
+
+    for (int w = 0; w < 2; w++) begin
+      if (new_row) begin
+        load_row[w]     = fresh_row[w];
+        load_count[w]   = fresh_count[w];
+        load_next[w]    = 8'd0;
+        load_tail[w]    = DEPTH'(1);
+        next_bucket[w]  = fresh_row[w][0];
+        load_amount[w]  = fresh_amount[w];
+      end else begin
+        load_row[w]     = window_row[w];
+        load_count[w]   = window_count[w];
+        load_next[w]    = window_next[w];
+        load_tail[w]    = window_tail[w];
+        next_bucket[w]  = run_bucket[w];
+        load_amount[w]  = run_amount[w];
+      end
+    end
+  end
+
+  // read tags follow the data through the macro and its register
+  logic [1:0]                  tag_valid;
+  logic [1:0]                  tag_window;
+  logic [1:0]                  tag_second;
+  logic [1:0][6:0]             tag_rank;
+  logic [1:0][DEPTH-1:0]       tag_entry;
+
+  logic [1:0][DEPTH-1:0]       allocate;
+
+  logic [1:0][6:0] second_rank;
+
+  always_comb begin
+    bucket_men  = '0;
+    bucket_addr = '0;
+    tag_valid   = '0;
+    tag_window  = '0;
+    tag_second  = '0;
+    tag_rank    = '0;
+    tag_entry   = '0;
+    allocate    = '0;
+    for (int w = 0; w < 2; w++) begin
+      second_rank[w] = load_next[w][6:0] + 7'd1;
+      if (load_amount[w] != 2'd0) begin
+        allocate[w] = allocate[w] | load_tail[w];
+        for (int bucket = 0; bucket < 2; bucket++) begin
+          if (next_bucket[w] == 1'(bucket)) begin
+            bucket_men[bucket]  = 1'b1;
+            bucket_addr[bucket] = {load_row[w][1:0], load_next[w][6:1]};
+            tag_valid[bucket]   = 1'b1;
+            tag_window[bucket]  = 1'(w);
+            tag_rank[bucket]    = load_next[w][6:0];
+            tag_entry[bucket]   = load_tail[w];
+          end
+        end
+      end
+      if (load_amount[w] == 2'd2) begin
+        allocate[w] = allocate[w] | rotate(load_tail[w], 1);
+        for (int bucket = 0; bucket < 2; bucket++) begin
+          if (next_bucket[w] != 1'(bucket)) begin
+            bucket_men[bucket]  = 1'b1;
+            bucket_addr[bucket] = {load_row[w][1:0], second_rank[w][6:1]};
+            tag_valid[bucket]   = 1'b1;
+            tag_window[bucket]  = 1'(w);
+            tag_second[bucket]  = 1'b1;
+            tag_rank[bucket]    = second_rank[w];
+            tag_entry[bucket]   = rotate(load_tail[w], 1);
+          end
+        end
+      end
+    end
+  end
+
+  logic [1:0]                  read_valid;
+  logic [1:0]                  read_window;
+  logic [1:0]                  read_second;
+  logic [1:0][6:0]             read_rank;
+  logic [1:0][DEPTH-1:0]       read_entry;
+  logic [1:0]                  land_valid;
+  logic [1:0]                  land_window;
+  logic [1:0]                  land_second;
+  logic [1:0][6:0]             land_rank;
+  logic [1:0][DEPTH-1:0]       land_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      land_valid <= '0;
+    end else if (new_row || window_reset) begin
+      read_valid <= new_row ? tag_valid : 2'd0;
+      land_valid <= '0;
+    end else begin
+      read_valid <= tag_valid;
+      land_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_window <= tag_window;
+    read_second <= tag_second;
+    read_rank   <= tag_rank;
+    read_entry  <= tag_entry;
+    land_window <= read_window;
+    land_second <= read_second;
+    land_rank   <= read_rank;
+    land_entry  <= read_entry;
+  end
+
+  assign refill_busy = (|bucket_men) | (|read_valid) | (|land_valid);
+
+  // ==========================================================================
+  // Landing and extrapolation
+  // ==========================================================================
+
+  // xe = 2x + sx*d and te = 2t + st*d, in 1/8 pad and 1/2 time bin
+  logic [1:0][40:0] land_word;
+
+  always_comb begin
+    for (int bucket = 0; bucket < 2; bucket++) begin
+      logic [9:0]  hit_x;
+      logic [9:0]  hit_t;
+      logic [12:0] slope_x;
+      logic [12:0] slope_t;
+      logic [12:0] land_xe;
+      logic [12:0] land_te;
+
+      hit_x   = bucket_dout_q[bucket][31:22];
+      hit_t   = bucket_dout_q[bucket][21:12];
+      slope_x = 13'(signed'(bucket_dout_q[bucket][11:6]));
+      slope_t = 13'(signed'(bucket_dout_q[bucket][5:0]));
+      if (land_window[bucket]) begin
+        slope_x = slope_x << 1;
+        slope_t = slope_t << 1;
+      end
+      land_xe = {2'b00, hit_x, 1'b0} + slope_x;
+      land_te = {2'b00, hit_t, 1'b0} + slope_t;
+      land_word[bucket] = {land_rank[bucket], hit_x[9:2], land_xe, land_te};
+    end
+  end
+
+  logic [1:0][DEPTH-1:0] land_from;
+  logic [1:0][DEPTH-1:0] land_any;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int index = 0; index < DEPTH; index++) begin
+        land_from[w][index] = land_valid[1] & (land_window[1] == 1'(w)) & land_entry[1][index];
+        land_any[w][index]  = land_from[w][index]
+                            | (land_valid[0] & (land_window[0] == 1'(w)) & land_entry[0][index]);
+      end
+    end
+  end
+
+  genvar gw;
+  genvar gi;
+
+  generate
+    for (gw = 0; gw < 2; gw++) begin : g_window
+      for (gi = 0; gi < DEPTH; gi++) begin : g_entry
+        logic        entry_clk;
+        logic [40:0] entry_word;
+
+        tsf_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (land_any[gw][gi]),
+          .test_enable (scan_en),
+          .gclk        (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          entry_word <= land_from[gw][gi] ? land_word[1] : land_word[0];
+        end
+
+        assign {entry_rank[gw][gi], entry_pad[gw][gi], entry_xe[gw][gi], entry_te[gw][gi]} = entry_word;
+      end
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Window registers
+  // ==========================================================================
+
+  logic [1:0][DEPTH-1:0] tail_moved;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      case (load_amount[w])
+        2'd1:    tail_moved[w] = rotate(load_tail[w], 1);
+        2'd2:    tail_moved[w] = rotate(load_tail[w], 2);
+        default: tail_moved[w] = load_tail[w];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_row        <= '0;
+      window_count      <= '0;
+      window_next       <= '0;
+      window_head       <= '0;
+      window_tail       <= '0;
+      window_last_pad   <= '0;
+      window_last_valid <= '0;
+      entry_valid       <= '0;
+      entry_landed      <= '0;
+    end else if (window_reset) begin
+      window_count      <= '0;
+      window_next       <= '0;
+      window_last_valid <= '0;
+      entry_valid       <= '0;
+      entry_landed      <= '0;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        if (new_row) begin
+          window_row[w]        <= load_row[w];
+          window_count[w]      <= load_count[w];
+          window_head[w]       <= DEPTH'(1);
+          window_last_valid[w] <= 1'b0;
+          entry_valid[w]       <= allocate[w];
+          entry_landed[w]      <= '0;
+        end else begin
+          window_head[w]  <= head_next[w];
+          entry_valid[w]  <= keep[w] | allocate[w];
+          entry_landed[w] <= (entry_landed[w] & keep[w] & ~allocate[w]) | land_any[w];
+          if (land_valid[0] && (land_window[0] == 1'(w))) begin
+            if (!(land_valid[1] && (land_window[1] == 1'(w)) && land_second[1])) begin
+              window_last_pad[w] <= land_word[0][33:26];
+            end
+            window_last_valid[w] <= 1'b1;
+          end
+          if (land_valid[1] && (land_window[1] == 1'(w))) begin
+            if (!(land_valid[0] && (land_window[0] == 1'(w)) && land_second[0])) begin
+              window_last_pad[w] <= land_word[1][33:26];
+            end
+            window_last_valid[w] <= 1'b1;
+          end
+        end
+        window_tail[w] <= tail_moved[w];
+        window_next[w] <= load_next[w] + 8'(load_amount[w]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Window status
+  // ==========================================================================
+
+  // A window serves a cluster at pad p when the row is fully requested, when
+  // the C newest entries all have pad p-4 or more, or when the last landed
+  // pad is above p+4 so that no unloaded hit can be tested. The limit is
+  // formed for each possible read amount and picked by the amount last.
+  logic [1:0][9:0] window_limit;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      logic [2:0][9:0] limit_for;
+      logic [9:0]      limit_last;
+      logic [9:0]      limit_above;
+
+      limit_last  = window_last_valid[w] ? ({2'b00, window_last_pad[w]} - 10'd5) : 10'h3ff;
+      limit_above = {2'b00, window_last_pad[w]} + 10'd4;
+
+      for (int amount = 0; amount < 3; amount++) begin
+        logic [DEPTH-1:0] oldest_needed;
+        logic [DEPTH-1:0] allocated;
+        logic [7:0]       oldest_pad;
+        logic [9:0]       limit_oldest;
+        logic             oldest_exists;
+        logic             oldest_landed;
+
+        oldest_needed = rotate(window_tail[w], amount - C);
+        allocated     = '0;
+        if (amount >= 1) begin
+          allocated = allocated | window_tail[w];
+        end
+        if (amount >= 2) begin
+          allocated = allocated | rotate(window_tail[w], 1);
+        end
+
+        oldest_exists = |(oldest_needed & (keep[w] | allocated));
+        oldest_landed = |(oldest_needed & entry_landed[w] & keep[w] & ~allocated);
+        oldest_pad    = 8'd0;
+        for (int index = 0; index < DEPTH; index++) begin
+          oldest_pad = oldest_pad | ({8{oldest_needed[index]}} & entry_pad[w][index]);
+        end
+        limit_oldest = {2'b00, oldest_pad} + 10'd4;
+        if ($signed(limit_last) > $signed(limit_oldest)) begin
+          limit_oldest = limit_last;
+        end
+
+        if ((window_next[w] + 8'(amount)) == window_count[w]) begin
+          limit_for[amount] = 10'd255;
+        end else if (oldest_exists && oldest_landed) begin
+          limit_for[amount] = limit_oldest;
+        end else if (oldest_exists && window_last_valid[w]) begin
+          limit_for[amount] = limit_above;
+        end else begin
+          limit_for[amount] = limit_last;
+        end
+      end
+
+      window_limit[w] = limit_for[run_amount[w]];
+    end
+  end
+
+  logic [9:0] limit;
+  logic [7:0] pad_limit;
+  logic       slot_ready;
+  logic       gap_ready;
+  logic       buffer_ready;
+  logic       head_ready;
+  logic       open_next;
+  logic       mark_next;
+  logic [1:0] mark_wait;
+
+  assign limit        = ($signed(window_limit[0]) < $signed(window_limit[1])) ? window_limit[0]
+                                                                              : window_limit[1];
+  assign slot_ready   = ~slot_used[current_row[1:0]] | (slot_row[current_row[1:0]] == current_row);
+  assign gap_ready    = row_started | accept_cluster | (distance >= 3'd5);
+  assign buffer_ready = row_started | accept_cluster | buffer_low;
+  assign head_ready   = ~head_pend | head_current;
+  assign open_next    = row_active & ~new_row & ~flush_busy & ~window_reset & head_ready
+                      & slot_ready & gap_ready & buffer_ready & ~limit[9];
+
+  // A head cluster beyond win_pad can drop hits and lower a limit, but no
+  // later cluster of the row can then use the old value, so it is held.
+  always_comb begin
+    pad_limit = limit[8] ? 8'd255 : limit[7:0];
+    if (open_next && win_open && (pad_limit < win_pad)) begin
+      pad_limit = win_pad;
+    end
+  end
+
+  // A marker is offered for one cycle and then not before the slice has seen
+  // whether it was taken, so a second marker never follows unseen.
+  assign mark_next = head_pend & head_marker & ~flush_busy & ~accept_marker
+                   & ~head_offered & (mark_wait == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_open  <= 1'b0;
+      win_pad   <= 8'd0;
+      win_mark  <= 1'b0;
+      mark_wait <= 2'd0;
+    end else begin
+      win_open <= open_next;
+      win_pad  <= pad_limit;
+      win_mark <= mark_next;
+      if (mark_next) begin
+        mark_wait <= 2'd2;
+      end else if (mark_wait != 2'd0) begin
+        mark_wait <= mark_wait - 2'd1;
+      end
+    end
+  end
+
+  assign win_row = current_row;
+
+  // ==========================================================================
+  // Lane registers
+  // ==========================================================================
+
+  logic                        lane_clk;
+  logic [9:0]                  s2_x;
+  logic [9:0]                  s2_t;
+  logic [6:0]                  s2_row;
+  logic [6:0]                  s2_rank;
+  logic [1:0][C-1:0]           s2_tested;
+  logic [1:0][C-1:0][12:0]     s2_xe;
+  logic [1:0][C-1:0][12:0]     s2_te;
+  logic [1:0][C-1:0][6:0]      s2_lane_rank;
+
+  tsf_clock_gate u_gate_lanes (
+    .clk         (clk),
+    .enable      (store),
+    .test_enable (scan_en),
+    .gclk        (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    s2_x         <= head_data[31:22];
+    s2_t         <= head_data[21:12];
+    s2_row       <= head_row;
+    s2_rank      <= store_rank;
+    s2_tested    <= lane_tested;
+    s2_xe        <= lane_xe;
+    s2_te        <= lane_te;
+    s2_lane_rank <= lane_rank;
+  end
+
+  // ==========================================================================
+  // Lane compares
+  // ==========================================================================
+
+  logic [1:0][C-1:0]      compare_match;
+  logic [1:0][C-1:0][7:0] compare_score;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int lane = 0; lane < C; lane++) begin
+        logic signed [13:0] delta_x;
+        logic signed [13:0] delta_t;
+        logic signed [13:0] minus_x;
+        logic signed [13:0] minus_t;
+        logic [7:0]         size_x;
+        logic [7:0]         size_t;
+
+        // both signs of each difference at once, to keep one adder per path
+        delta_x = $signed({3'b000, s2_x, 1'b0}) - $signed({s2_xe[w][lane][12], s2_xe[w][lane]});
+        delta_t = $signed({3'b000, s2_t, 1'b0}) - $signed({s2_te[w][lane][12], s2_te[w][lane]});
+        minus_x = $signed({s2_xe[w][lane][12], s2_xe[w][lane]}) - $signed({3'b000, s2_x, 1'b0});
+        minus_t = $signed({s2_te[w][lane][12], s2_te[w][lane]}) - $signed({3'b000, s2_t, 1'b0});
+        size_x  = delta_x[13] ? minus_x[7:0] : delta_x[7:0];
+        size_t  = delta_t[13] ? minus_t[7:0] : delta_t[7:0];
+        compare_match[w][lane] = s2_tested[w][lane]
+                               & (delta_x <= $signed({7'd0, tol_x})) & (minus_x <= $signed({7'd0, tol_x}))
+                               & (delta_t <= $signed({7'd0, tol_t})) & (minus_t <= $signed({7'd0, tol_t}));
+        compare_score[w][lane] = size_x + size_t;
+      end
+    end
+  end
+
+  logic                        s3_clk;
+  logic [1:0][C-1:0]           s3_match;
+  logic [1:0][C-1:0][7:0]      s3_score;
+  logic [1:0][C-1:0][6:0]      s3_lane_rank;
+  logic [1:0]                  s3_slot_near;
+  logic [1:0]                  s3_slot_far;
+
+  tsf_clock_gate u_gate_compare (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gclk        (s3_clk)
+  );
+
+  // The match bits choose the bank and the flag row, so they start cleared.
+  always_ff @(posedge s3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_match <= '0;
+    end else begin
+      s3_match <= compare_match;
+    end
+  end
+
+  always_ff @(posedge s3_clk) begin
+    s3_score     <= compare_score;
+    s3_lane_rank <= s2_lane_rank;
+    s3_x         <= s2_x;
+    s3_t         <= s2_t;
+    s3_row       <= s2_row;
+    s3_rank      <= s2_rank;
+    s3_slot_near <= s2_row[1:0] - 2'd1;
+    s3_slot_far  <= s2_row[1:0] - 2'd2;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s2_valid <= store;
+      s3_valid <= s2_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Best match
+  // ==========================================================================
+
+  // smallest (d, score, rank); within a window the lanes are in rank order
+  logic [1:0][C-1:0] winner;
+  logic [1:0]        window_match;
+  logic [1:0][6:0]   window_rank;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int lane = 0; lane < C; lane++) begin
+        winner[w][lane] = s3_match[w][lane];
+        for (int other = 0; other < C; other++) begin
+          if (other < lane) begin
+            if (s3_match[w][other] && (s3_score[w][other] <= s3_score[w][lane])) begin
+              winner[w][lane] = 1'b0;
+            end
+          end else if (other > lane) begin
+            if (s3_match[w][other] && (s3_score[w][other] < s3_score[w][lane])) begin
+              winner[w][lane] = 1'b0;
+            end
+          end
+        end
+      end
+      window_match[w] = |s3_match[w];
+      window_rank[w]  = 7'd0;
+      for (int lane = 0; lane < C; lane++) begin
+        window_rank[w] = window_rank[w] | ({7{winner[w][lane]}} & s3_lane_rank[w][lane]);
+      end
+    end
+  end
+
+  assign s3_matched    = window_match[0] | window_match[1];
+  assign s3_far        = ~window_match[0];
+  assign s3_match_slot = window_match[0] ? s3_slot_near : s3_slot_far;
+  assign s3_match_rank = window_match[0] ? window_rank[0] : window_rank[1];
+
+endmodule
