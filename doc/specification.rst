@@ -182,10 +182,10 @@ A cluster of row ``r`` at position ``xc``, pad ``pc`` and time ``tc`` is tested
 against hits of rows ``r - 1`` and ``r - 2`` (row distance ``d`` of 1 or 2).
 
 **Tested set.** In each previous row, the tested hits are those with
-``pad >= pc - 4``, in rank order, limited to the first four (``C``), and of
-those only the ones with ``pad <= pc + 4``. The pad half-width of 4 and the
-limit ``C = 4`` are fixed. ``C`` equals ``LANES / 2``, since each previous row
-has half of the comparator lanes. The result never depends on timing.
+``pad >= pc - 4``, in rank order, limited to the first ``C``, and of those
+only the ones with ``pad <= pc + 4``. The pad half-width is 4, and
+``C = LANES / 2``, since each previous row has half of the comparator lanes.
+The result never depends on timing.
 
 **Extrapolation.** A hit is extrapolated to row ``r`` in units of 1/8 pad and
 1/2 time bin::
@@ -302,29 +302,32 @@ The rules are as follows.
 4.2 Windows and refill
 ----------------------
 
-Each previous row has a queue of eight hits, in rank order. Its first four
-entries are that row's comparator lanes. An entry holds a hit's extrapolated
-``xe`` and ``te``, its pad and its rank. The refill reads one hit from each
-bucket SRAM per cycle on port B, two in all, and a read of two consecutive
-hits of one row always uses both SRAMs. The refill reads a hit of the row
-being written only after the hit has been written (the row-completion
-scoreboard), so the two ports of a bucket SRAM never touch one word in the
-same cycle.
+Each previous row has a queue of ``LANES + 2`` hits (ten at eight lanes), in
+rank order. Its first ``LANES / 2`` entries are that row's comparator lanes.
+An entry holds a hit's extrapolated ``xe`` and ``te``, its pad and its rank.
+The refill reads one hit from each bucket SRAM per cycle on port B, two in
+all, and a read of two consecutive hits of one row always uses both SRAMs.
+The refill reads a hit of the row being written only after the hit has been
+written (the row-completion scoreboard), so the two ports of a bucket SRAM
+never touch one word in the same cycle.
 
 A hit leaves its queue when its pad is below ``p - 4`` for every cluster of
 the row that is not yet compared, that is the clusters accepted but not past
-the compare stage and the head word on ``clu_data``. All hits that qualify
-leave in one cycle, and the later entries move up, so the lanes always hold
-the first four remaining hits.
+the compare stage and the head word on ``clu_data``. The lanes of a cluster
+are selected in the cycle after its acceptance as the first ``LANES / 2``
+queue entries with ``pad >= pc - 4``, so they hold the cluster's tested set.
 
 The slice computes ``win_pad`` as the smallest of the two rows' limits. A
 row that has no further hits to load has the limit 255. Otherwise its limit
-is ``last - 5``, raised to ``h + 4`` when the queue holds at least four hits,
-where ``last`` is the pad of the last hit in the queue and ``h`` is the pad of
-the fourth hit from the end. The limit saturates at 255. A row whose limit is
-below 0 closes the window (``win_open`` low). These limits guarantee that,
-once the hits below ``pc - 4`` have left, the lanes hold the tested set of
-any cluster with ``pc <= win_pad``.
+is ``last - 5``, raised to ``h + 4`` when the queue and the reads in flight
+hold at least ``LANES / 2`` hits, where ``last`` is the pad of the last hit
+in the queue and ``h`` is the pad of the ``LANES / 2``-th hit from the end.
+The limit saturates at 255. A row whose limit is below 0 closes the window
+(``win_open`` low). Within an open row, ``win_pad`` holds its highest value.
+These limits guarantee that the queue holds the tested set of any cluster
+with ``pc <= win_pad`` when it is compared. ``win_mark`` is a one-cycle pulse
+followed by at least two cycles low, so a second marker cannot be offered
+before the first has been seen.
 
 4.3 Pipeline
 ------------
@@ -335,42 +338,42 @@ following table. A stage's registers load at the end of its cycle.
 =====  ===================================================================
 Cycle  Work
 =====  ===================================================================
-1      Port register, slot allocation
-2      Lane compares (the queues have moved for this cluster's pad)
-3      Best-match select over the eight lanes, ``matched`` flag
-4      State read address at the bank (the SRAM takes it at the cycle's end)
-5      Read data registered at the macro edge, with no logic before it
-6      Prediction and residuals
-7      Gain products
-8      Updates, saturation, hit word and ``enough`` flag
-9      State and hit-word write (the SRAMs take them at the cycle's end)
+1      Port register, slot allocation, queue move and lane selection
+2      Lane compares
+3      Best-match select over the lanes, state read address at the bank
+       (the SRAM takes it at the cycle's end)
+4      Read data registered at the macro edge, with no logic before it,
+       ``matched`` flag
+5      Prediction and residuals
+6      Gain products
+7      Updates, saturation, hit word and ``enough`` flag
+8      State and hit-word write (the SRAMs take them at the cycle's end)
 =====  ===================================================================
 
-The state of a cluster is therefore written 9 cycles after its acceptance
+The state of a cluster is therefore written 8 cycles after its acceptance
 when nothing holds it.
 
 **Bank access.** In each cycle a candidate bank serves, in this order of
-priority, the state read of cycle 4, then the oldest pending write (the write
-buffer's first, else the write of cycle 9), then an emitter read. A write
+priority, the state read of cycle 3, then the oldest pending write (the write
+buffer's first, else the write of cycle 8), then an emitter read. A write
 that cannot be done waits in the write buffer, in order, and its hit-word
 write waits with it, so the scoreboard counts a hit as written only when both
-are written. A read that displaces a write only happens for a match two rows
-back (bank ``r[0]``, which the row is writing), or at a row change (see
-below).
+are written. A read displaces a write only for a match two rows back (bank
+``r[0]``, which the row is writing), or at a row change (see below).
 
-**Bank hold.** In each cycle in which a read displaces a write, the stages
-before the read stage hold for one cycle and the slice takes no cluster, so
-that a gap reaches the write stage five cycles later. This costs one cycle
-for each such read. The write buffer then holds at most three writes.
+**Bank hold.** The slice holds ``clu_ready`` low while the buffered writes
+and the clusters that have not yet made their state read could together
+exceed four. The write buffer therefore holds at most four writes. A read
+that displaces a write costs about one acceptance cycle.
 
-**Row-change hold.** The first state read of a new row (cycle 4) uses bank
-``~r[0]``, which the previous row's last writes (cycle 9) may still use. The
+**Row-change hold.** The first state read of a new row (cycle 3) uses bank
+``~r[0]``, which the previous row's last writes (cycle 8) may still use. The
 first cluster of a row is therefore accepted no earlier than 7 cycles after
 the last cluster of the previous row, 6 cycles without an acceptance. This
 also covers the refill of the new row's queues. A write of the previous row
 still in the buffer is served like any other, under the bank hold.
 
-**Latency bound.** A cluster's flight holds 9 stages and at most three
+**Latency bound.** A cluster's flight holds 8 stages and at most four
 buffered writes ahead of its own, so its state is written within 12 cycles.
 The specification's limit is 14. An assertion in the RTL checks the bound on
 every stored cluster.
