@@ -1,0 +1,27 @@
+..  ==========================================================================
+..  runs.rst
+..  Table of the layout runs that decided something
+..  ==========================================================================
+
+==================
+Slough-TSF runs
+==================
+
+1. Run table
+============
+
+Every layout run that decided something is listed in the following table,
+with its record. Slack is at the slow corner with 5% derate and 0.22 ns
+setup uncertainty unless the record says otherwise. Figures at placement are
+taken with ideal clocks and estimated wires, so they are estimates.
+
+====  ==================  =========  =========  ========  ======  =========  =====  ==============
+Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC    Area (um2)
+====  ==================  =========  =========  ========  ======  =========  =====  ==============
+01    tsf_slice           placement  +0.926     0         n/a     40         n/a    471,650 cells
+01    tsf_top             placement  +0.432     0         n/a     30         n/a    4,628.64 x
+                                                                                    1,791.72 die
+====  ==================  =========  =========  ========  ======  =========  =====  ==============
+
+Overflow counts global-route tracks over capacity. Hold is not judged before
+the clock tree.
