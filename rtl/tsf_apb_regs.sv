@@ -4,41 +4,41 @@
 // ============================================================================
 
 module tsf_apb_regs (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
 
-  input  logic        request,
-  input  logic [11:0] request_address,
-  input  logic        request_write,
+  input  logic            request,
+  input  logic [11:0]     request_address,
+  input  logic            request_write,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] request_data,
+  input  logic [31:0]     request_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        ack,
-  output logic [31:0] read_data,
-  output logic        error,
-  output logic        alive,
+  output logic            ack,
+  output logic [31:0]     read_data,
+  output logic            error,
+  output logic            alive,
 
-  output logic [3:0]  sector_enable,
-  output logic [3:0]  kill,
-  output logic [3:0]  cfg_min_hits,
-  output logic [6:0]  cfg_tol_x,
-  output logic [6:0]  cfg_tol_t,
+  output logic [3:0]      sector_enable,
+  output logic [3:0]      kill,
+  output logic [3:0]      cfg_min_hits,
+  output logic [6:0]      cfg_tol_x,
+  output logic [6:0]      cfg_tol_t,
 
-  input  logic [3:0]  sectors_active,
-  input  logic [3:0]  sectors_joined,
-  input  logic        bist_busy,
-  input  logic        bist_done,
-  input  logic        bist_pass,
-  input  logic        ports_closed,
-  input  logic [15:0] bist_fail,
+  input  logic [3:0]      sectors_active,
+  input  logic [3:0]      sectors_joined,
+  input  logic            bist_busy,
+  input  logic            bist_done,
+  input  logic            bist_pass,
+  input  logic            ports_closed,
+  input  logic [15:0]     bist_fail,
 
-  input  logic [3:0]  evt_stored,
-  input  logic [3:0]  evt_dropped,
-  input  logic [3:0]  evt_segment,
-  input  logic [3:0]  evt_discard,
-  input  logic        evt_window_sent,
-  input  logic        evt_late
+  input  logic [3:0]      evt_stored,
+  input  logic [3:0]      evt_dropped,
+  input  logic [3:0]      evt_segment,
+  input  logic [3:0][2:0] evt_discard,
+  input  logic            evt_window_sent,
+  input  logic            evt_late
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5453_4601;
@@ -100,25 +100,43 @@ module tsf_apb_regs (
   // Event counters
   // --------------------------------------------------------------------------
 
-  // order: stored, dropped, discarded, segments (four each), windows, late
-  logic [17:0] event_pulse;
-  logic [31:0] counter [18];
+  // Counter order: stored, dropped, discarded, segments (four each), windows
+  // and late. A flush of the distributor discards several words in one cycle.
+  logic [13:0]     event_pulse;
+  logic [3:0][2:0] discard_step;
+  logic [31:0]     counter [18];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_pulse <= '0;
+      event_pulse  <= '0;
+      discard_step <= '0;
     end else begin
-      event_pulse <= {evt_late, evt_window_sent, evt_segment, evt_discard, evt_dropped, evt_stored};
+      event_pulse  <= {evt_late, evt_window_sent, evt_segment, evt_dropped, evt_stored};
+      discard_step <= evt_discard;
     end
   end
 
-  for (genvar index = 0; index < 18; index++) begin : g_counter
+  for (genvar index = 0; index < 14; index++) begin : g_counter
+    localparam int SLOT = (index < 8) ? index : index + 4;
+
     tsf_event_counter u_counter (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .increment (event_pulse[index]),
-      .count     (counter[index])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .step    (event_pulse[index]),
+      .count   (counter[SLOT])
+    );
+  end
+
+  for (genvar sector = 0; sector < 4; sector++) begin : g_discarded
+    tsf_event_counter #(
+      .STEP_WIDTH (3)
+    ) u_counter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .step    (discard_step[sector]),
+      .count   (counter[8 + sector])
     );
   end
 
@@ -199,7 +217,8 @@ module tsf_apb_regs (
       if (write_ok & (request_address == ADDR_CTRL)) begin
         sector_enable <= request_data[3:0];
       end
-      if (write_ok & (request_address == ADDR_KILL)) begin
+      // KILL has no effect while BIST holds the ports closed.
+      if (write_ok & (request_address == ADDR_KILL) & ~ports_closed) begin
         kill          <= request_data[3:0];
         sector_enable <= sector_enable & ~request_data[3:0];
       end

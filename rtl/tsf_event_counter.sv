@@ -3,19 +3,21 @@
 // Wrapping 32-bit event counter
 // ============================================================================
 
-module tsf_event_counter (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        increment,
-  output logic [31:0] count
+module tsf_event_counter #(
+  parameter int STEP_WIDTH = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic [STEP_WIDTH-1:0] step,
+  output logic [31:0]           count
 );
 
   logic count_clk;
 
   tsf_clock_gate u_gate (
     .clk         (clk),
-    .enable      (increment),
+    .enable      (step != '0),
     .test_enable (scan_en),
     .gclk        (count_clk)
   );
@@ -24,7 +26,7 @@ module tsf_event_counter (
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + 32'd1;
+      count <= count + ((STEP_WIDTH == 1) ? 32'd1 : 32'(step));
     end
   end
 

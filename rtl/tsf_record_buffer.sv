@@ -3,33 +3,35 @@
 // Two-record input buffer of the merger
 // ============================================================================
 
-module tsf_record_buffer (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module tsf_record_buffer #(
+  parameter int WIDTH = 61
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
-  input  logic [63:0] in_data,
-  input  logic        in_valid,
-  output logic        in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  input  logic             in_valid,
+  output logic             in_ready,
 
-  output logic [63:0] out_data,
-  output logic        out_valid,
-  input  logic        out_pop
+  output logic [WIDTH-1:0] out_data,
+  output logic             out_valid,
+  input  logic             out_pop
 );
 
-  logic [63:0] entry_data [2];
-  logic        write_pointer;
-  logic        read_pointer;
-  logic [1:0]  count;
-  logic        take;
-  logic [1:0]  count_next;
+  logic [WIDTH-1:0] entry_data [2];
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [1:0]       count;
+  logic             take;
+  logic [1:0]       count_next;
 
   assign take       = in_valid & in_ready;
   assign count_next = count + 2'(take) - 2'(out_pop);
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic        entry_clk;
-    logic [63:0] entry_word;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_word;
 
     tsf_clock_gate u_gate (
       .clk         (clk),

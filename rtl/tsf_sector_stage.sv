@@ -17,7 +17,7 @@ module tsf_sector_stage (
   input  logic        close,
   input  logic        merge_member,
   output logic        active,
-  output logic        discard,
+  output logic [2:0]  discard_count,
   output logic        join_pulse,
   output logic [7:0]  join_window,
   output logic        offer_idle,
@@ -104,9 +104,7 @@ module tsf_sector_stage (
       active            <= 1'b0;
       have_previous     <= 1'b0;
       previous_position <= '0;
-      discard           <= 1'b0;
     end else begin
-      discard <= take & ~push;
       if (kill_start) begin
         active <= 1'b0;
       end else if (take & word_is_marker) begin
@@ -200,6 +198,11 @@ module tsf_sector_stage (
   assign valid_next  = (clu_valid & ~accept)
                      | (next_present & offer_ok & ~close & (kill_state != KILL_FLUSH) & ~kill_start);
 
+  // A word that waits in the output register without an offer is dropped
+  // when the ports close or a KILL flushes. An offered word is completed.
+  logic drop_output;
+
+  assign drop_output   = clu_pend & ~clu_valid & (close | (kill_state == KILL_FLUSH));
   assign forced_load   = (kill_state == KILL_FLUSH) & ~clu_valid;
   assign forced_marker = {1'b1, 29'd0, 1'b0, 1'b1, last_window + 8'd1};
 
@@ -228,7 +231,7 @@ module tsf_sector_stage (
       clu_valid <= valid_next;
       if (forced_load) begin
         clu_pend <= slice_joined & ~close;
-      end else if (close & ~clu_valid) begin
+      end else if (drop_output) begin
         clu_pend <= 1'b0;
       end else if (head_load) begin
         clu_pend <= 1'b1;
@@ -239,6 +242,29 @@ module tsf_sector_stage (
   end
 
   assign offer_idle = ~clu_valid;
+
+  // --------------------------------------------------------------------------
+  // Discard count
+  // --------------------------------------------------------------------------
+
+  // Port words that never reach the slice: refused by the order check or the
+  // enable, flushed from the port register or the queue, or dropped from the
+  // output register. The forced leave marker is not a port word.
+  logic       port_dropped;
+  logic [2:0] queue_dropped;
+  logic       output_dropped;
+
+  assign port_dropped   = word_valid & ~push;
+  assign queue_dropped  = (flushing | kill_start) ? queue_count : 3'd0;
+  assign output_dropped = drop_output & (kill_state != KILL_MARK);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_count <= '0;
+    end else begin
+      discard_count <= 3'(port_dropped) + queue_dropped + 3'(output_dropped);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Markers taken by the slice
@@ -267,6 +293,10 @@ module tsf_sector_stage (
   // --------------------------------------------------------------------------
   // Forced leave
   // --------------------------------------------------------------------------
+
+  // The leave marker goes only to a slice that has taken its start marker and
+  // not yet a leave marker. Otherwise KILL just drops the queued words. A
+  // queued leave marker is dropped too, and the forced one carries its number.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -17,23 +17,25 @@ module tsf_tap (
   output logic        status_ack
 );
 
+  // Test-Logic-Reset is 0, so the state register resets to 0 and is kept
+  // in its own polarity behind the tms selects.
   typedef enum logic [3:0] {
-    TEST_LOGIC_RESET = 4'hF,
-    RUN_TEST_IDLE    = 4'hC,
-    SELECT_DR        = 4'h7,
-    CAPTURE_DR       = 4'h6,
-    SHIFT_DR         = 4'h2,
-    EXIT1_DR         = 4'h1,
-    PAUSE_DR         = 4'h3,
-    EXIT2_DR         = 4'h0,
-    UPDATE_DR        = 4'h5,
-    SELECT_IR        = 4'h4,
-    CAPTURE_IR       = 4'hE,
-    SHIFT_IR         = 4'hA,
-    EXIT1_IR         = 4'h9,
-    PAUSE_IR         = 4'hB,
-    EXIT2_IR         = 4'h8,
-    UPDATE_IR        = 4'hD
+    TEST_LOGIC_RESET = 4'h0,
+    RUN_TEST_IDLE    = 4'h3,
+    SELECT_DR        = 4'h8,
+    CAPTURE_DR       = 4'h9,
+    SHIFT_DR         = 4'hD,
+    EXIT1_DR         = 4'hE,
+    PAUSE_DR         = 4'hC,
+    EXIT2_DR         = 4'hF,
+    UPDATE_DR        = 4'hA,
+    SELECT_IR        = 4'hB,
+    CAPTURE_IR       = 4'h1,
+    SHIFT_IR         = 4'h5,
+    EXIT1_IR         = 4'h6,
+    PAUSE_IR         = 4'h4,
+    EXIT2_IR         = 4'h7,
+    UPDATE_IR        = 4'h2
   } tap_state_t;
 
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
@@ -45,11 +47,12 @@ module tsf_tap (
   // State machine
   // --------------------------------------------------------------------------
 
-  // Both successors come from the state alone, so tms only drives the last
-  // select before the state register.
+  // Both successors come from the state alone. tms reaches the state
+  // register through one kit multiplexer per bit, which synthesis keeps.
   tap_state_t state;
   tap_state_t next_if_high;
   tap_state_t next_if_low;
+  logic [3:0] state_next;
 
   always_comb begin
     case (state)
@@ -93,42 +96,72 @@ module tsf_tap (
     endcase
   end
 
+  for (genvar index = 0; index < 4; index++) begin : g_state_select
+    sg13g2_mux2_1 u_tms_select (
+      .A0 (next_if_low[index]),
+      .A1 (next_if_high[index]),
+      .S  (tms),
+      .X  (state_next[index])
+    );
+  end
+
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
-      state <= tms ? next_if_high : next_if_low;
+      state <= tap_state_t'(state_next);
     end
   end
+
+  logic capture_ir;
+  logic shift_ir;
+  logic capture_dr;
+  logic shift_dr;
+
+  assign capture_ir = state == CAPTURE_IR;
+  assign shift_ir   = state == SHIFT_IR;
+  assign capture_dr = state == CAPTURE_DR;
+  assign shift_dr   = state == SHIFT_DR;
 
   // --------------------------------------------------------------------------
   // Instruction register
   // --------------------------------------------------------------------------
 
+  // Like tms, tdi reaches each register that takes it through one kit
+  // multiplexer. The other bits of a shift register load the held value.
   logic [3:0] instruction_shift;
   logic [3:0] instruction;
+  logic [3:0] instruction_held;
+  logic       instruction_top;
+
+  always_comb begin
+    if (capture_ir) begin
+      instruction_held = 4'b0001;
+    end else if (shift_ir) begin
+      instruction_held = {1'b0, instruction_shift[3:1]};
+    end else begin
+      instruction_held = instruction_shift;
+    end
+  end
+
+  sg13g2_mux2_1 u_tdi_instruction (
+    .A0 (instruction_held[3]),
+    .A1 (tdi),
+    .S  (shift_ir),
+    .X  (instruction_top)
+  );
 
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       instruction_shift <= IR_IDCODE;
       instruction       <= IR_IDCODE;
     end else begin
-      case (state)
-        TEST_LOGIC_RESET: begin
-          instruction <= IR_IDCODE;
-        end
-        CAPTURE_IR: begin
-          instruction_shift <= 4'b0001;
-        end
-        SHIFT_IR: begin
-          instruction_shift <= {tdi, instruction_shift[3:1]};
-        end
-        UPDATE_IR: begin
-          instruction <= instruction_shift;
-        end
-        default: begin
-        end
-      endcase
+      instruction_shift <= {instruction_top, instruction_held[2:0]};
+      if (state == TEST_LOGIC_RESET) begin
+        instruction <= IR_IDCODE;
+      end else if (state == UPDATE_IR) begin
+        instruction <= instruction_shift;
+      end
     end
   end
 
@@ -136,38 +169,64 @@ module tsf_tap (
   // Data registers
   // --------------------------------------------------------------------------
 
-  // One shift register serves every data register, tdi entering at the
-  // selected register's length.
+  // One shift register serves every data register. tdi enters at the
+  // selected register's length: bit 31 for IDCODE, bit 18 for BIST_STATUS
+  // and bit 0 for the one-bit registers.
   logic [31:0] data_shift;
-  logic [31:0] shifted;
+  logic [31:0] data_held;
   logic [31:0] captured;
   logic [18:0] status_copy;
+  logic [2:0]  tdi_enters;
+  logic [2:0]  tdi_taken;
 
   always_comb begin
-    shifted = {1'b0, data_shift[31:1]};
     case (instruction)
-      IR_IDCODE: begin
-        shifted[31] = tdi;
-        captured    = IDCODE_VALUE;
-      end
-      IR_BIST_STATUS: begin
-        shifted[18] = tdi;
-        captured    = {13'd0, status_copy};
-      end
-      default: begin
-        shifted[0] = tdi;
-        captured   = 32'd0;
-      end
+      IR_IDCODE:      captured = IDCODE_VALUE;
+      IR_BIST_STATUS: captured = {13'd0, status_copy};
+      default:        captured = 32'd0;
     endcase
   end
+
+  always_comb begin
+    if (capture_dr) begin
+      data_held = captured;
+    end else if (shift_dr) begin
+      data_held = {1'b0, data_shift[31:1]};
+    end else begin
+      data_held = data_shift;
+    end
+  end
+
+  assign tdi_enters[2] = shift_dr & (instruction == IR_IDCODE);
+  assign tdi_enters[1] = shift_dr & (instruction == IR_BIST_STATUS);
+  assign tdi_enters[0] = shift_dr & (instruction != IR_IDCODE) & (instruction != IR_BIST_STATUS);
+
+  sg13g2_mux2_1 u_tdi_idcode (
+    .A0 (data_held[31]),
+    .A1 (tdi),
+    .S  (tdi_enters[2]),
+    .X  (tdi_taken[2])
+  );
+
+  sg13g2_mux2_1 u_tdi_status (
+    .A0 (data_held[18]),
+    .A1 (tdi),
+    .S  (tdi_enters[1]),
+    .X  (tdi_taken[1])
+  );
+
+  sg13g2_mux2_1 u_tdi_single (
+    .A0 (data_held[0]),
+    .A1 (tdi),
+    .S  (tdi_enters[0]),
+    .X  (tdi_taken[0])
+  );
 
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       data_shift <= '0;
-    end else if (state == CAPTURE_DR) begin
-      data_shift <= captured;
-    end else if (state == SHIFT_DR) begin
-      data_shift <= shifted;
+    end else begin
+      data_shift <= {tdi_taken[2], data_held[30:19], tdi_taken[1], data_held[17:1], tdi_taken[0]};
     end
   end
 
@@ -175,7 +234,7 @@ module tsf_tap (
     if (!rst_n) begin
       tdo <= 1'b0;
     end else begin
-      tdo <= ((state == SHIFT_IR) & instruction_shift[0]) | ((state == SHIFT_DR) & data_shift[0]);
+      tdo <= (shift_ir & instruction_shift[0]) | (shift_dr & data_shift[0]);
     end
   end
 

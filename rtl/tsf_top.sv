@@ -55,7 +55,6 @@ module tsf_top (
   logic core_clk;
   logic apb_clk;
   logic apb_rst_n;
-  logic tap_rst_n;
 
   // The BIST enable and the assertions also sample the core reset as data.
   /* verilator lint_off SYNCASYNCNET */
@@ -90,15 +89,6 @@ module tsf_top (
     .rst_n_sync (apb_rst_n)
   );
 
-  // The TAP state machine leaves Test-Logic-Reset on a tck edge, so its
-  // reset is released through a synchronizer too.
-  tsf_reset_sync u_tap_reset_sync (
-    .clk        (tck),
-    .rst_n      (trst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (tap_rst_n)
-  );
-
   // --------------------------------------------------------------------------
   // Internal signals
   // --------------------------------------------------------------------------
@@ -127,7 +117,7 @@ module tsf_top (
   logic [6:0]       cfg_tol_x;
   logic [6:0]       cfg_tol_t;
   logic [3:0]       sectors_active;
-  logic [3:0]       discard;
+  logic [3:0][2:0]  discard_count;
   logic [3:0]       join_pulse;
   logic [3:0][7:0]  join_window;
   logic [3:0]       offer_idle;
@@ -164,7 +154,7 @@ module tsf_top (
     .close         (ports_closed),
     .merge_member  (merge_member),
     .active        (sectors_active),
-    .discard       (discard),
+    .discard_count (discard_count),
     .join_pulse    (join_pulse),
     .join_window   (join_window),
     .offer_idle    (offer_idle),
@@ -334,13 +324,26 @@ module tsf_top (
   // Segment merger
   // --------------------------------------------------------------------------
 
+  // Record bit 63 and the sector field are 0 from every slice, so the merger
+  // takes no register for them.
+  logic [3:0][60:0] slice_record;
+
+  for (genvar sector = 0; sector < 4; sector++) begin : g_record
+    assign slice_record[sector] = {slice_seg_data[sector][62], slice_seg_data[sector][59:0]};
+
+    record_zero_bits: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                                       slice_seg_valid[sector] |-> (slice_seg_data[sector][63] == 1'b0)
+                                                                 & (slice_seg_data[sector][61:60] == 2'd0));
+  end
+
   tsf_merger u_merger (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .slice_data   (slice_seg_data),
+    .slice_data   (slice_record),
     .slice_valid  (slice_seg_valid),
     .slice_ready  (slice_seg_ready),
+    .discard_all  (ports_closed),
     .join_pulse   (join_pulse),
     .join_window  (join_window),
     .member       (merge_member),
@@ -414,7 +417,7 @@ module tsf_top (
     .evt_stored      (evt_stored),
     .evt_dropped     (evt_dropped),
     .evt_segment     (evt_segment),
-    .evt_discard     (discard),
+    .evt_discard     (discard_count),
     .evt_window_sent (window_sent),
     .evt_late        (late_discard)
   );
@@ -455,9 +458,11 @@ module tsf_top (
     .bist_addr       (bist_addr)
   );
 
+  // trst_n acts on the TAP directly. IEEE 1149.1 has the controller leave
+  // Test-Logic-Reset on the first rising tck edge after the release.
   tsf_tap u_tap (
     .tck              (tck),
-    .rst_n            (tap_rst_n),
+    .rst_n            (trst_n),
     .tms              (tms),
     .tdi              (tdi),
     .tdo              (tdo),
