@@ -148,7 +148,8 @@ Offset   Name             Access  Reset      Fields
 0x040    DISCARDED0..3    RO      0          Clusters and markers discarded
                                              (order, disabled sector, before
                                              the first marker, dropped by
-                                             KILL)
+                                             KILL or when the ports close
+                                             for BIST)
 0x050    SEGMENTS0..3     RO      0          Segment records emitted by the
                                              slice
 0x060    WINDOWS          RO      0          Window-end records sent

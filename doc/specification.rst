@@ -128,7 +128,7 @@ Bits       Field       Meaning
 7:0        quality     ``quality``, saturated at 255
 =========  ==========  =====================================================
 
-A window-end record (type 1) closes a window. A slice sends one to the merger
+Bit 63 of every record is 0. A window-end record (type 1) closes a window. A slice sends one to the merger
 for each window, and the merger replaces the four by one of its own, which is
 the only record with TLAST. The two forms are given in the following table.
 All bits not listed are 0.
@@ -449,7 +449,9 @@ follows.
 
 A forced disable (``KILL``) is for a dead link. A word already offered to
 the slice is completed first, and ``KILL`` has no effect while the ports are
-closed for BIST. The distributor stops taking
+closed for BIST. A sector whose leave marker is still queued counts as
+enabled in effect, so it still gets its forced marker. ``KILL`` closes the
+port for a few cycles even when it only drops queued words. The distributor stops taking
 the sector's port, drops the words queued for it (counted in ``DISCARDED``), and
 forwards a marker with the leave flag for the sector's current window (one
 more than the last marker forwarded to the slice). The sector is then
@@ -494,7 +496,8 @@ A BIST run is started from the TAP (``BIST_CTRL``). The controller closes
 every cluster port (``clu*_ready`` low), the distributor discards every word
 that it holds for the slices (counted in ``DISCARDED``), and the merger takes
 and discards every slice record from then on, so no window can hold the run
-up. The controller then waits until every slice reports ``idle``, which
+up. Those records count in ``LATE``, and a window cut short by BIST gets no
+end record. The controller then waits until every slice reports ``idle``, which
 requires no head word (``clu_pend`` low), no cluster, refill read, buffered
 write or emitter read in flight, and an empty output queue. It then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0) over all 16 SRAMs at once, after eight quiet cycles in a
@@ -535,7 +538,10 @@ data registers are held stable and are not reset.
 
 Each domain has its own reset. ``rst_n`` and ``presetn`` are asserted
 asynchronously and released through a synchronizer in their domain, and each
-slice has its own synchronizer for ``rst_n``. ``trst_n`` resets the TAP. The
+slice has its own synchronizer for ``rst_n``. ``trst_n`` resets the TAP
+directly, so that the controller moves on the first rising edge of ``tck``
+after its release, as IEEE 1149.1 requires. Its release must therefore meet
+recovery to ``tck``. The
 effect of each reset alone is given in the following table.
 
 =========  ===================================================================
