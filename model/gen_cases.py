@@ -1,0 +1,837 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Stimulus and expected data of the top-level testbench
+# ============================================================================
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import tsf_model as m
+
+ROOT = Path(__file__).resolve().parent.parent
+OUT = ROOT / "tests" / "cases"
+SECTORS = m.SECTORS
+CLK_NS = 7.299
+
+# ============================================================================
+# File codes, as tb/tsf_tb.sv reads them
+# ============================================================================
+
+KIND_WORD = 0x0
+KIND_BARRIER = 0x1
+KIND_PHASE = 0x2
+LIST_END = 0xFFFF_FFFF_FFFF_FFFF
+LIST_PHASE = 0xC0
+
+TAG_RESET_VALUES = 0
+TAG_PHASE0 = 1
+TAG_AFTER_RESET = 2
+TAG_LAST_PHASE = 3
+TAG_FORMULA = 0xF0
+TAG_WATCHDOG = 0xF1
+TAG_PARAM = 0xF2
+TAG_SCRIPT = 0xF3
+
+OP_WAIT_BARRIER = 1
+OP_RELEASE = 2
+OP_WAIT_ENDS = 3
+OP_WRITE = 4
+OP_WAIT_CLK = 5
+OP_READY = 6
+
+COUNTER_REGS = ([m.REG_STORED + 4 * s for s in range(SECTORS)]
+                + [m.REG_DROPPED + 4 * s for s in range(SECTORS)]
+                + [m.REG_DISCARDED + 4 * s for s in range(SECTORS)]
+                + [m.REG_SEGMENTS + 4 * s for s in range(SECTORS)]
+                + [m.REG_WINDOWS, m.REG_LATE])
+STATE_REGS = [m.REG_CTRL, m.REG_CFG, m.REG_STATUS, m.REG_BIST_FAIL]
+ALL_REGS = [m.REG_ID, m.REG_CTRL, m.REG_KILL, m.REG_CFG, m.REG_STATUS,
+            m.REG_BIST_FAIL] + COUNTER_REGS
+
+
+# ============================================================================
+# Clusters and tracks
+# ============================================================================
+
+class Track:
+    """A straight line of hits, x in quarter pads and t in time bins."""
+
+    def __init__(self, first_row, rows, x0, slope_x, t0, slope_t, skip=()):
+        self.first_row = first_row
+        self.rows = rows
+        self.x0 = x0
+        self.slope_x = slope_x
+        self.t0 = t0
+        self.slope_t = slope_t
+        self.skip = set(skip)
+
+    def hits(self):
+        for step in range(self.rows):
+            row = self.first_row + step
+            if row > 127:
+                break
+            if row in self.skip:
+                continue
+            x = round(self.x0 + self.slope_x * step)
+            t = round(self.t0 + self.slope_t * step)
+            if 0 <= x <= 1023 and 0 <= t <= 1023:
+                yield row, x, t
+
+
+def cluster(rng, row, x, t):
+    return m.pack_cluster(row, x >> 2, x & 3, t, rng.randrange(4096))
+
+
+def sorted_window(rng, points):
+    """Cluster words of one window, sorted by row and pad."""
+    points = sorted(points, key=lambda p: (p[0], p[1] >> 2, rng.random()))
+    return [cluster(rng, row, x, t) for row, x, t in points]
+
+
+def random_track(rng, rows_in_window, length, slope=2.0):
+    """A track of the given length that stays inside the pad and time range."""
+    first = rng.randrange(0, max(1, rows_in_window - length + 1))
+    slope_x = rng.uniform(-slope, slope)
+    slope_t = rng.uniform(-2.5, 2.5)
+    span_x = abs(slope_x) * length
+    span_t = abs(slope_t) * length
+    x0 = rng.uniform(8 + (span_x if slope_x < 0 else 0), 1015 - (span_x if slope_x > 0 else 0))
+    t0 = rng.uniform(8 + (span_t if slope_t < 0 else 0), 1015 - (span_t if slope_t > 0 else 0))
+    return Track(first, length, x0, slope_x, t0, slope_t)
+
+
+def soup_window(rng, rows, long_tracks, short_tracks, noise_max):
+    """Tracks across the window, short tracks that end inside it, and noise."""
+    points = []
+    for _ in range(long_tracks):
+        points += random_track(rng, rows, rows).hits()
+    for _ in range(short_tracks):
+        points += random_track(rng, rows, rng.randrange(3, 8)).hits()
+    for row in range(rows):
+        for _ in range(rng.randrange(noise_max + 1)):
+            points.append((row, rng.randrange(1024), rng.randrange(1024)))
+    return sorted_window(rng, points)
+
+
+def lane_window(rng, rows, lanes, spacing=48):
+    """Tracks of random length in separate pad lanes, so that no hit is ever
+    tested against another track."""
+    points = []
+    for lane in rng.sample(range(1024 // spacing), lanes):
+        row = rng.randrange(4)
+        while row < rows - 2:
+            length = min(rng.randrange(3, 12), rows - row)
+            slope_t = rng.uniform(-2.5, 2.5)
+            t0 = rng.uniform(40, 980)
+            if not 0 <= t0 + slope_t * length <= 1023:
+                slope_t = -slope_t
+            points += Track(row, length, lane * spacing + 12, rng.uniform(-1.0, 1.0), t0, slope_t).hits()
+            row += length + 2 + rng.randrange(2)
+    return sorted_window(rng, points)
+
+
+def parallel_window(rng, tracks, spacing=48):
+    """The sustained workload: parallel tracks through all 128 rows, one
+    cluster of each in every row and never two within the pad window."""
+    slope_x = rng.uniform(-1.8, 1.8)
+    span = spacing * (tracks - 1)
+    drift = abs(slope_x) * 127
+    low = 4 + (drift if slope_x < 0 else 0)
+    high = 1019 - span - (drift if slope_x > 0 else 0)
+    base = rng.uniform(low, high)
+    points = []
+    for k in range(tracks):
+        slope_t = rng.uniform(-2.5, 2.5)
+        drift_t = abs(slope_t) * 127
+        t0 = rng.uniform(4 + (drift_t if slope_t < 0 else 0), 1019 - (drift_t if slope_t > 0 else 0))
+        x0 = base + spacing * k + rng.uniform(-0.4, 0.4)
+        points += Track(0, 128, x0, slope_x + rng.uniform(-0.1, 0.1), t0, slope_t).hits()
+    return sorted_window(rng, points)
+
+
+# ============================================================================
+# Streams, phases and cases
+# ============================================================================
+
+class Phase:
+    def __init__(self):
+        self.streams = [[] for _ in range(SECTORS)]
+        self.actions = {}
+
+    def words(self, sector, words, gap=0, rng=None, gap_chance=0.0, gap_max=0):
+        for word in words:
+            pause = gap
+            if rng is not None and rng.random() < gap_chance:
+                pause = rng.randrange(1, gap_max + 1)
+            self.streams[sector].append(("word", word, pause))
+
+    def barrier(self, sector, ident):
+        self.streams[sector].append(("barrier", ident))
+
+    def action(self, ident, *steps):
+        self.actions.setdefault(ident, []).extend(steps)
+
+    def cluster_words(self, sector):
+        return [entry[1] for entry in self.streams[sector] if entry[0] == "word"]
+
+
+class Case:
+    def __init__(self, name, enables=0xF, cfg=(4, 16, 16)):
+        self.name = name
+        self.enables = enables
+        self.cfg = cfg
+        self.phases = []
+        self.models = []
+        self.registers = []
+        self.script = []
+        self.extra_us = 0.0
+
+    def phase(self):
+        phase = Phase()
+        self.phases.append(phase)
+        return phase
+
+    def param(self, key, value):
+        self.registers.append((TAG_PARAM, key, value))
+
+    def step(self, op, first=0, second=0):
+        """One step of the run's script, which the testbench runs in order."""
+        self.script.append((op, first, second))
+
+    def check(self, tag, model, offsets):
+        for offset in offsets:
+            value = model.read(offset)
+            if value is None:
+                raise ValueError(f"model has no register {offset:03x}")
+            self.registers.append((tag, offset, value))
+
+
+def run_phase(phase, enables=0xF, cfg=(4, 16, 16), watch=None):
+    """Feeds a phase to a fresh model in the order the testbench allows.
+
+    Sectors take turns word by word. A sector stops at a barrier until every
+    sector is stopped or finished; the barrier's actions then run before the
+    sectors that wait at it go on.
+    """
+    model = m.Top(enables=enables, min_hits=cfg[0], tol_x=cfg[1], tol_t=cfg[2])
+    position = [0] * SECTORS
+    streams = phase.streams
+    while True:
+        moved = False
+        for sector in range(SECTORS):
+            if position[sector] < len(streams[sector]) and streams[sector][position[sector]][0] == "word":
+                model.feed(sector, streams[sector][position[sector]][1])
+                position[sector] += 1
+                moved = True
+        if moved:
+            continue
+        waiting = [(streams[s][position[s]][1], s) for s in range(SECTORS)
+                   if position[s] < len(streams[s])]
+        if not waiting:
+            break
+        ident = min(waiting)[0]
+        for step in phase.actions.get(ident, []):
+            step(model)
+        for s in range(SECTORS):
+            if position[s] < len(streams[s]) and streams[s][position[s]][1] == ident:
+                position[s] += 1
+    return model
+
+
+# ============================================================================
+# Output files
+# ============================================================================
+
+HEADER = "// made by model/gen_cases.py from model/tsf_model.py; do not edit\n"
+
+# memory depths of the testbench, by file kind
+DEPTHS = {"s": 8192, "seg": 2048, "end": 512, "regs": 512}
+
+
+def write_list(path, lines):
+    kind = path.stem.rsplit("_", 1)[1].rstrip("0123456789")
+    if len(lines) > DEPTHS[kind]:
+        raise ValueError(f"{path.name} has {len(lines)} entries, the testbench holds {DEPTHS[kind]}")
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        for value in lines:
+            handle.write(f"{value:016x}\n")
+
+
+def phase_mark(number):
+    return (LIST_PHASE << 56) | number
+
+
+def write_case(case):
+    # stimulus
+    for sector in range(SECTORS):
+        lines = []
+        for number, phase in enumerate(case.phases):
+            if number:
+                lines.append((KIND_PHASE << 60) | number)
+            for entry in phase.streams[sector]:
+                if entry[0] == "word":
+                    if entry[2] > 0xFFF:
+                        raise ValueError("gap too long")
+                    lines.append((KIND_WORD << 60) | (entry[2] << 40) | entry[1])
+                else:
+                    lines.append((KIND_BARRIER << 60) | entry[1])
+        lines.append(LIST_END)
+        write_list(OUT / f"{case.name}_s{sector}.hex", lines)
+
+    # expected records
+    for sector in range(SECTORS):
+        lines = []
+        for number, model in enumerate(case.models):
+            if number:
+                lines.append(phase_mark(number))
+            lines += model.sector_records(sector)
+        lines.append(LIST_END)
+        write_list(OUT / f"{case.name}_seg{sector}.hex", lines)
+    lines = []
+    for number, model in enumerate(case.models):
+        if number:
+            lines.append(phase_mark(number))
+        lines += model.end_records()
+    lines.append(LIST_END)
+    write_list(OUT / f"{case.name}_end.hex", lines)
+
+    # register checks, figures and parameters
+    estimate = 0
+    for phase in case.phases:
+        longest = 0
+        for sector in range(SECTORS):
+            words = phase.cluster_words(sector)
+            _, cycles = m.row_workload(words)
+            gaps = sum(entry[2] for entry in phase.streams[sector] if entry[0] == "word")
+            longest = max(longest, cycles + gaps + len(words) + 200 * (1 + sum(map(m.is_marker, words))))
+        estimate += longest
+    watchdog_us = int(estimate * CLK_NS * 4 / 1000 + case.extra_us + 100)
+    lines = [(tag << 56) | (key << 32) | value for tag, key, value in case.registers]
+    lines += [(TAG_SCRIPT << 56) | (op << 48) | (first << 32) | second
+              for op, first, second in case.script]
+    lines.append((TAG_WATCHDOG << 56) | watchdog_us)
+    lines.append(LIST_END)
+    write_list(OUT / f"{case.name}_regs.hex", lines)
+
+    segments = sum(len(model.sector_records(s)) for model in case.models for s in range(SECTORS))
+    ends = sum(len(model.end_records()) for model in case.models)
+    words = sum(len(phase.cluster_words(s)) for phase in case.phases for s in range(SECTORS))
+    print(f"{case.name:13s} {len(case.phases)} phases, {words:6d} words, "
+          f"{segments:5d} segments, {ends:4d} end records, watchdog {watchdog_us} us")
+
+
+def finish(case, models):
+    case.models = models
+    write_case(case)
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+def traffic(phase, rng, start, windows, rows, long_tracks, short_tracks, noise,
+            gap_chance=0.0, gap_max=0, sectors=range(SECTORS)):
+    """Start marker, then full windows on every listed sector."""
+    for sector in sectors:
+        phase.words(sector, [m.pack_marker(start)])
+        for step in range(windows):
+            window = (start + 1 + step) & 0xFF
+            words = soup_window(rng, rows, long_tracks, short_tracks, noise)
+            phase.words(sector, words, rng=rng, gap_chance=gap_chance, gap_max=gap_max)
+            phase.words(sector, [m.pack_marker(window)])
+
+
+def steady_cycles(words):
+    """Formula cycles of every row but the first and the last of each window,
+    the rows that the testbench times at the ports."""
+    total = 0
+    window = None
+    for word in words:
+        if m.is_marker(word):
+            if window is not None:
+                pairs, _ = m.row_workload([m.pack_marker(0)] + window + [word])
+                total += sum(m.formula_cycles(n, h) for n, h in pairs[1:])
+            window = []
+        elif window is not None:
+            window.append(word)
+    return total
+
+
+def case_workload():
+    rng = random.Random(4401)
+    case = Case("workload")
+    phase = case.phase()
+    for sector in range(SECTORS):
+        phase.words(sector, [m.pack_marker(0xFE)])
+        for window in (0xFF, 0x00, 0x01):
+            phase.words(sector, parallel_window(rng, 16))
+            phase.words(sector, [m.pack_marker(window)])
+
+    # Every cluster must extend a hit of the row just before, so that no bank
+    # hold or short-row stall enters the figure.
+    matches = {1: 0, 2: 0, None: 0}
+    original = m.Slice.search
+
+    def counting_search(self, row, xc, pad, tc):
+        best = original(self, row, xc, pad, tc)
+        matches[None if best is None else best[3]] += 1
+        return best
+
+    m.Slice.search = counting_search
+    model = run_phase(phase)
+    m.Slice.search = original
+    if matches[2] or matches[None] != 3 * 16 * SECTORS:
+        raise RuntimeError(f"workload is not clean: {matches}")
+
+    for sector in range(SECTORS):
+        case.registers.append((TAG_FORMULA, sector, steady_cycles(phase.cluster_words(sector))))
+    case.check(TAG_PHASE0, model, COUNTER_REGS + STATE_REGS)
+    finish(case, [model])
+
+
+def case_backpressure():
+    rng = random.Random(4402)
+    case = Case("backpressure")
+    phase = case.phase()
+    for sector in range(SECTORS):
+        phase.words(sector, [m.pack_marker(0x10)])
+        for step in range(6):
+            if step % 2:
+                words = burst_window(rng)
+            else:
+                words = soup_window(rng, 30, 5, 6, 2)
+            phase.words(sector, words, rng=rng, gap_chance=0.1, gap_max=5)
+            phase.words(sector, [m.pack_marker(0x11 + step)])
+    model = run_phase(phase)
+    case.check(TAG_PHASE0, model, COUNTER_REGS + STATE_REGS)
+    finish(case, [model])
+
+
+def dense_full_row(rng):
+    """A row of 140 clusters, then a crowd of hits inside one pad window."""
+    points = []
+    for k in range(3):
+        points += Track(0, 24, 100 + 300 * k, 1.0, 200 + 250 * k, 1.5).hits()
+    for k in range(140):
+        pad = (k * 255) // 139
+        points.append((10, pad * 4 + rng.randrange(4), rng.randrange(1024)))
+    # row 15: seven hits on pads 60 to 64, the sixth in line with row 16
+    crowd = [(60, 100), (60, 300), (61, 500), (61, 700), (62, 900), (63, 402), (64, 20)]
+    for pad, t in crowd:
+        points.append((15, pad * 4 + 1, t))
+    points.append((16, 63 * 4 + 1, 403))
+    # row 18: the same crowd with the matching hit among the first four
+    for pad, t in crowd:
+        points.append((18, pad * 4 + 2, t if t != 500 else 611))
+    points.append((19, 61 * 4 + 2, 612))
+    words = sorted_window(rng, points)
+    return words
+
+
+def dense_order_and_skips(rng):
+    """Out-of-order clusters and tracks that miss a row."""
+    points = []
+    points += Track(0, 30, 200, 1.5, 300, 2.0, skip={5, 9, 14, 20}).hits()
+    points += Track(2, 25, 600, -1.0, 700, -1.5, skip={6, 11, 12}).hits()
+    points += Track(1, 20, 900, 0.5, 100, 3.0, skip={4, 8}).hits()
+    words = sorted_window(rng, points)
+    out = []
+    for index, word in enumerate(words):
+        out.append(word)
+        if index in (7, 19):
+            # a cluster from two rows back, then one on a lower pad of the row
+            row = (word >> 32) & 0x7F
+            out.append(m.pack_cluster(max(row - 2, 0), 30, 1, 400))
+        if index == 28:
+            row = (word >> 32) & 0x7F
+            pad = (word >> 24) & 0xFF
+            if pad > 0:
+                out.append(m.pack_cluster(row, pad - 1, 0, 10))
+    return out
+
+
+def dense_short_rows(rng):
+    """Short rows, skipped rows and candidates that fork."""
+    points = []
+    points += Track(0, 12, 120, 2.0, 500, 1.0).hits()
+    points += Track(12, 6, 700, 0.0, 900, -2.0).hits()
+    # fork: two clusters of row 4 close to the same hit of row 3
+    points += Track(0, 4, 400, 1.0, 250, 1.0).hits()
+    points += Track(4, 6, 403 + 1, 1.5, 254, 1.0).hits()
+    points += Track(4, 6, 403 - 1, 0.5, 254, 1.2).hits()
+    # rows 30 and 31 empty, then a track across the gap and beyond
+    points += Track(26, 4, 800, 1.0, 100, 1.0).hits()
+    points += Track(32, 5, 804, 1.0, 106, 1.0).hits()
+    # tracks that run into the edges of the pad and time range, where the
+    # fitted position saturates
+    for step in range(10):
+        points.append((64 + step, max(0, 10 - 3 * step), 300 + step))
+        points.append((64 + step, min(1023, 1013 + 3 * step), 600 - step))
+        points.append((64 + step, 500 - step, min(1023, 1013 + 3 * step)))
+        points.append((64 + step, 250 + step, max(0, 10 - 3 * step)))
+    # single-cluster rows far apart
+    for row in (40, 43, 47, 52, 60, 80):
+        points.append((row, rng.randrange(1024), rng.randrange(1024)))
+    return sorted_window(rng, points)
+
+
+def dense_full_window(rng):
+    """All 128 rows, with tracks across the window and some noise."""
+    points = []
+    for k in range(4):
+        points += Track(0, 128, 60 + 240 * k, 0.8 - 0.5 * k, 100 + 200 * k, 1.5 - k * 0.9).hits()
+    for row in range(128):
+        if row % 3 == 0:
+            points.append((row, rng.randrange(1024), rng.randrange(1024)))
+    return sorted_window(rng, points)
+
+
+def crowd_window(rng, rows=24, tracks=60):
+    """Parallel tracks four pads apart, so that rows hold 60 hits and matches
+    reach ranks above 32."""
+    points = []
+    slope_x = rng.uniform(-0.8, 0.8)
+    for k in range(tracks):
+        t0 = 40 + (k * 157) % 900
+        points += Track(0, rows, 20 + 16 * k, slope_x, t0, rng.uniform(-1.5, 1.5)).hits()
+    return sorted_window(rng, points)
+
+
+def burst_window(rng, rows=24):
+    """Many short tracks that end in the same rows, so that the emitter has
+    long runs of records while clusters go on."""
+    points = []
+    for k in range(3):
+        points += random_track(rng, rows, rows).hits()
+    for end_row in (7, 15, 22):
+        for lane in rng.sample(range(1024 // 48), 14):
+            first = end_row - rng.randrange(3, 6)
+            points += Track(first, end_row - first + 1, lane * 48 + 20, rng.uniform(-1, 1),
+                            rng.uniform(100, 900), rng.uniform(-2, 2)).hits()
+    return sorted_window(rng, points)
+
+
+def skip_window(rng, rows=32, tracks=22):
+    """Parallel tracks that each miss every third row at their own phase, so
+    that many clusters match two rows back."""
+    points = []
+    slope_x = rng.uniform(-1.0, 1.0)
+    for k in range(tracks):
+        phase = k % 3
+        skip = {row for row in range(rows) if row % 3 == phase and row > 1}
+        t0 = 60 + (k * 211) % 880
+        points += Track(0, rows, 30 + 44 * k, slope_x, t0, rng.uniform(-2.0, 2.0), skip=skip).hits()
+    return sorted_window(rng, points)
+
+
+def case_dense():
+    rng = random.Random(4403)
+    case = Case("dense")
+    phase = case.phase()
+    scenarios = [dense_full_row, dense_order_and_skips, dense_short_rows, dense_full_window,
+                 skip_window]
+    for sector in range(SECTORS):
+        phase.words(sector, [m.pack_marker(0x80)])
+    # every sector meets every scenario, in a different window
+    for step in range(len(scenarios)):
+        for sector in range(SECTORS):
+            words = scenarios[(sector + step) % len(scenarios)](rng)
+            phase.words(sector, words + [m.pack_marker(0x81 + step)])
+    last = 0x81 + len(scenarios)
+    for sector in range(SECTORS):
+        phase.words(sector, crowd_window(rng) + [m.pack_marker(last)])
+        phase.words(sector, [m.pack_marker(last + 1)])
+    model = run_phase(phase)
+    counters = model.counters()
+    for sector in range(SECTORS):
+        if not (counters[f"DROPPED{sector}"] and counters[f"DISCARDED{sector}"]):
+            raise RuntimeError(f"dense case lacks drops or discards: {counters}")
+    case.check(TAG_PHASE0, model, COUNTER_REGS + STATE_REGS)
+    finish(case, [model])
+
+
+def case_enable():
+    """Every sector is disabled and enabled again, and later loses its link,
+    is killed and comes back. Window 0x20 + i is window i, and window i has
+    the i-th merger end record.
+
+    A sector that comes back joins from the window after its next marker, so
+    the other sectors wait at the start of that window until its marker has
+    passed. Otherwise the merger could close the window without it.
+    """
+    rng = random.Random(4404)
+    case = Case("enable")
+    phase = case.phase()
+    windows = 21
+    gaps = dict(rng=rng, gap_chance=0.1, gap_max=4)
+    places = {}
+    enables = [0xF]
+
+    def place(sector, index, where, ident):
+        places.setdefault((sector, index, where), []).append(ident)
+        places[(sector, index, where)].sort()
+
+    def others(sector):
+        return [other for other in range(SECTORS) if other != sector]
+
+    def come_back(sector, join, ident):
+        """Steps that let a sector's start marker pass before the others go on."""
+        for other in range(SECTORS):
+            case.step(OP_WAIT_BARRIER, other, ident)
+        case.step(OP_WAIT_ENDS, join - 2)
+        enables[0] |= 1 << sector
+        mask = enables[0]
+        case.step(OP_WRITE, m.REG_CTRL, mask)
+        phase.action(ident, lambda model, mask=mask: model.set_enables(mask))
+        case.step(OP_RELEASE, sector, ident)
+        case.step(OP_WAIT_BARRIER, sector, ident + 1)
+        case.step(OP_WAIT_CLK, 50)
+        case.step(OP_RELEASE, sector, ident + 1)
+        for other in others(sector):
+            case.step(OP_RELEASE, other, ident)
+
+    # Disables in windows 2 to 5, enables in mid-window 4 to 7. The barrier
+    # numbers follow the order in which the sources reach them.
+    disables = {0: (2, 4, 1, 4), 1: (3, 5, 2, 7), 2: (4, 6, 3, 9), 3: (5, 7, 6, 11)}
+    for sector, (off, on, off_ident, on_ident) in disables.items():
+        place(sector, off, "mid", off_ident)
+        place(sector, on, "mid", on_ident)
+        place(sector, on, "end", on_ident + 1)
+        for other in others(sector):
+            place(other, on + 1, "start", on_ident)
+    for sector, (off, on, off_ident, on_ident) in sorted(disables.items(), key=lambda d: d[1][2]):
+        enables[0] &= ~(1 << sector)
+        mask = enables[0]
+        case.step(OP_WAIT_BARRIER, sector, off_ident)
+        case.step(OP_WRITE, m.REG_CTRL, mask)
+        case.step(OP_RELEASE, sector, off_ident)
+        phase.action(off_ident, lambda model, mask=mask: model.set_enables(mask))
+        if sector == 2:
+            # sector 0 comes back between the disables of sectors 2 and 3
+            come_back(0, disables[0][1] + 1, disables[0][3])
+        elif sector == 3:
+            for back in (1, 2, 3):
+                come_back(back, disables[back][1] + 1, disables[back][3])
+
+    # Links die in windows 9, 12, 15 and 18 and come back two windows later.
+    # The queued words of a dead link are dropped, so they drain first.
+    kills = {3: (9, 11, 100), 0: (12, 14, 110), 1: (15, 17, 120), 2: (18, 20, 130)}
+    for sector, (dies, back, ident) in kills.items():
+        for other in others(sector):
+            place(other, back, "start", ident + 1)
+    for sector, (dies, back, ident) in sorted(kills.items(), key=lambda k: k[1][2]):
+        case.step(OP_WAIT_BARRIER, sector, ident)
+        case.step(OP_READY, 1)
+        case.step(OP_WAIT_CLK, 400)
+        case.step(OP_WRITE, m.REG_KILL, 1 << sector)
+        enables[0] &= ~(1 << sector)
+        case.step(OP_RELEASE, sector, ident)
+        case.step(OP_READY, 2)
+        phase.action(ident, lambda model, sector=sector: model.kill(sector))
+        come_back(sector, back, ident + 1)
+
+    for sector in range(SECTORS):
+        dies, back, ident = kills[sector]
+        phase.words(sector, [m.pack_marker(0x20)])
+        index = 1
+        while index <= windows:
+            words = soup_window(rng, 12, 4, 3, 1)
+            half = len(words) // 2
+            for barrier in places.get((sector, index, "start"), []):
+                phase.barrier(sector, barrier)
+            if index == dies:
+                phase.words(sector, words[:half], **gaps)
+                phase.barrier(sector, ident)
+                phase.barrier(sector, ident + 1)
+                phase.words(sector, [m.pack_marker(0x20 + back - 1)])
+                phase.barrier(sector, ident + 2)
+                index = back
+                continue
+            middle = places.get((sector, index, "mid"), [])
+            phase.words(sector, words[:half] if middle else words, **gaps)
+            for barrier in middle:
+                phase.barrier(sector, barrier)
+            if middle:
+                phase.words(sector, words[half:], **gaps)
+            phase.words(sector, [m.pack_marker(0x20 + index)])
+            for barrier in places.get((sector, index, "end"), []):
+                phase.barrier(sector, barrier)
+            index += 1
+
+    model = run_phase(phase)
+    if model.status() != 0xFF or model.counters()["WINDOWS"] != windows:
+        raise RuntimeError(f"enable case ends in status {model.status():02x}")
+    case.check(TAG_PHASE0, model, COUNTER_REGS + [m.REG_CTRL, m.REG_STATUS])
+    finish(case, [model])
+
+
+def case_reset_core():
+    rng = random.Random(4405)
+    case = Case("reset_core")
+    first = case.phase()
+    traffic(first, rng, 0x40, 4, 24, 4, 5, 1)
+    second = case.phase()
+    for sector in range(SECTORS):
+        # clusters offered at once after the reset, before the first marker
+        second.words(sector, [m.pack_cluster(3, 10 + sector, 0, 100), m.pack_cluster(4, 12, 2, 105)])
+    traffic(second, rng, 0x90, 2, 20, 4, 4, 1)
+    first_model = run_phase(first)
+    second_model = run_phase(second)
+    case.param(0, len(first.cluster_words(0)) // 2)
+    case.check(TAG_PHASE0, second_model, COUNTER_REGS + STATE_REGS)
+    finish(case, [first_model, second_model])
+
+
+def case_reset_apb():
+    rng = random.Random(4406)
+    case = Case("reset_apb")
+    phase = case.phase()
+    for sector in range(SECTORS):
+        phase.words(sector, [m.pack_marker(0x60)])
+        for window in range(0x61, 0x69):
+            phase.words(sector, lane_window(rng, 32, 8), rng=rng, gap_chance=0.05, gap_max=3)
+            phase.words(sector, [m.pack_marker(window)])
+    normal = (4, 16, 16)
+    wide = (4, 23, 27)
+    model = run_phase(phase, cfg=normal)
+    other = run_phase(phase, cfg=wide)
+    # The interrupted writes may leave either value in force, so both must
+    # give the same records.
+    for sector in range(SECTORS):
+        if model.sector_records(sector) != other.sector_records(sector):
+            raise RuntimeError("reset_apb traffic depends on the tolerance")
+    case.param(0, normal[0] | normal[1] << 8 | normal[2] << 16)
+    case.param(1, wide[0] | wide[1] << 8 | wide[2] << 16)
+    case.extra_us = 200
+    case.check(TAG_PHASE0, model, COUNTER_REGS + [m.REG_CTRL, m.REG_STATUS])
+    finish(case, [model])
+
+
+def case_reset_tap():
+    rng = random.Random(4407)
+    case = Case("reset_tap")
+    first = case.phase()
+    traffic(first, rng, 0x05, 2, 16, 3, 3, 1)
+    second = case.phase()
+    for sector in range(SECTORS):
+        second.words(sector, [m.pack_cluster(0, 1, 0, 1)])
+    traffic(second, rng, 0xA0, 1, 16, 3, 3, 1)
+    first_model = run_phase(first)
+    second_model = run_phase(second)
+    case.extra_us = 500
+    case.check(TAG_PHASE0, second_model, COUNTER_REGS + STATE_REGS)
+    finish(case, [first_model, second_model])
+
+
+def case_bist():
+    rng = random.Random(4408)
+    case = Case("bist")
+    phases = [case.phase() for _ in range(4)]
+    traffic(phases[0], rng, 0x30, 4, 24, 4, 5, 1)
+    traffic(phases[1], rng, 0x31, 1, 12, 3, 3, 1)
+    traffic(phases[2], rng, 0x32, 1, 12, 3, 3, 1)
+    traffic(phases[3], rng, 0x33, 1, 12, 3, 3, 1)
+    models = [run_phase(phase) for phase in phases]
+    case.param(0, len(phases[0].cluster_words(0)) // 2)
+    case.extra_us = 1500
+    case.check(TAG_LAST_PHASE, models[3], COUNTER_REGS + STATE_REGS)
+    finish(case, models)
+
+
+def steep_window(rng, rows=16):
+    """Tracks of 4 pads and 20 time bins per row, which only a wide
+    tolerance follows and whose fitted slopes saturate."""
+    points = []
+    for k, (slope_x, slope_t) in enumerate(((16, 22), (-16.5, -21), (16, -20), (-17, 25))):
+        x0 = 100 + 250 * k if slope_x > 0 else 450 + 250 * k
+        t0 = 80 if slope_t > 0 else 900
+        points += Track(0, rows, min(x0, 1015), slope_x, t0, slope_t).hits()
+    return sorted_window(rng, points)
+
+
+def case_apb():
+    rng = random.Random(4409)
+    case = Case("apb")
+    first = case.phase()
+    new_cfg = (3, 120, 100)
+    for sector in range(SECTORS):
+        first.barrier(sector, 1)
+        first.words(sector, [m.pack_marker(0x30)])
+        for window in (0x31, 0x32, 0x33):
+            words = soup_window(rng, 20, 3, 6, 1)
+            if window == 0x33:
+                words = steep_window(rng)
+            if window == 0x32:
+                half = len(words) // 2
+                first.words(sector, words[:half])
+                first.barrier(sector, 2)
+                first.words(sector, words[half:])
+            else:
+                first.words(sector, words)
+            first.words(sector, [m.pack_marker(window)])
+    first.action(2, lambda model: model.set_cfg(*new_cfg))
+    # Sector 0 joins first, with window 0x6F. Sector 2 starts two windows
+    # earlier, so its first two windows are late. Sectors 1 and 3 start
+    # later and then send nothing until the merger has closed the windows
+    # before theirs, which it must do without them.
+    second = case.phase()
+    starts = {0: 0x6E, 1: 0x70, 2: 0x6C, 3: 0x6F}
+    holds = {0: 4, 1: 6, 3: 5}
+    for sector, start in starts.items():
+        second.barrier(sector, 3)
+        second.words(sector, [m.pack_marker(start)])
+        if sector in holds:
+            second.barrier(sector, holds[sector])
+        for window in range(start + 1, 0x72):
+            second.words(sector, soup_window(rng, 12, 3, 4, 1) + [m.pack_marker(window)])
+
+    case.check(TAG_RESET_VALUES, m.Top(), ALL_REGS)
+    first_model = run_phase(first)
+    second_model = run_phase(second)
+
+    # the new configuration must change the records of the next window
+    actions = first.actions
+    first.actions = {}
+    plain = run_phase(first)
+    first.actions = actions
+    if all(plain.sector_records(s) == first_model.sector_records(s) for s in range(SECTORS)):
+        raise RuntimeError("apb case: the configuration change has no effect")
+    ends = [m.unpack_record(word) for word in second_model.end_records()]
+    if not second_model.counters()["LATE"] or [e["sectors"] for e in ends] != [0x5, 0xD, 0xF]:
+        raise RuntimeError(f"apb case: joins not as planned: {ends}")
+    case.param(0, new_cfg[0] | new_cfg[1] << 8 | new_cfg[2] << 16)
+    case.extra_us = 200
+    case.check(TAG_PHASE0, first_model, COUNTER_REGS + STATE_REGS)
+    case.check(TAG_AFTER_RESET, m.Top(), [m.REG_CTRL, m.REG_CFG, m.REG_STATUS] + COUNTER_REGS)
+    case.check(TAG_LAST_PHASE, second_model, COUNTER_REGS + STATE_REGS)
+    finish(case, [first_model, second_model])
+
+
+CASES = {
+    "workload": case_workload,
+    "backpressure": case_backpressure,
+    "dense": case_dense,
+    "enable": case_enable,
+    "reset_core": case_reset_core,
+    "reset_apb": case_reset_apb,
+    "reset_tap": case_reset_tap,
+    "bist": case_bist,
+    "apb": case_apb,
+}
+
+
+def main(names):
+    OUT.mkdir(parents=True, exist_ok=True)
+    for name in names or CASES:
+        if name not in CASES:
+            sys.exit(f"unknown case {name}")
+        CASES[name]()
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

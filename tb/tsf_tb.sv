@@ -1,0 +1,1257 @@
+// ============================================================================
+// tsf_tb.sv
+// Self-checking top-level testbench of Slough-TSF
+// ============================================================================
+
+module tsf_tb;
+
+  // ==========================================================================
+  // Sizes and codes
+  // ==========================================================================
+  localparam int SECTORS    = 4;
+  localparam int STIM_DEPTH = 8192;
+  localparam int SEG_DEPTH  = 2048;
+  localparam int END_DEPTH  = 512;
+  localparam int REG_DEPTH  = 512;
+
+  localparam logic [3:0] KIND_WORD    = 4'h0;
+  localparam logic [3:0] KIND_BARRIER = 4'h1;
+  localparam logic [3:0] KIND_PHASE   = 4'h2;
+  localparam logic [3:0] KIND_END     = 4'hF;
+
+  localparam logic [63:0] LIST_END    = 64'hFFFF_FFFF_FFFF_FFFF;
+  localparam logic [7:0]  LIST_PHASE  = 8'hC0;
+
+  localparam logic [7:0]  TAG_FORMULA  = 8'hF0;
+  localparam logic [7:0]  TAG_WATCHDOG = 8'hF1;
+  localparam logic [7:0]  TAG_PARAM    = 8'hF2;
+  localparam logic [7:0]  TAG_SCRIPT   = 8'hF3;
+
+  // register map
+  localparam logic [11:0] REG_ID        = 12'h000;
+  localparam logic [11:0] REG_CTRL      = 12'h004;
+  localparam logic [11:0] REG_KILL      = 12'h008;
+  localparam logic [11:0] REG_CFG       = 12'h00C;
+  localparam logic [11:0] REG_STATUS    = 12'h010;
+  localparam logic [11:0] REG_BIST_FAIL = 12'h014;
+  localparam logic [11:0] REG_STORED    = 12'h020;
+  localparam logic [11:0] REG_DROPPED   = 12'h030;
+  localparam logic [11:0] REG_DISCARDED = 12'h040;
+  localparam logic [11:0] REG_SEGMENTS  = 12'h050;
+  localparam logic [11:0] REG_WINDOWS   = 12'h060;
+  localparam logic [11:0] REG_LATE      = 12'h064;
+
+  localparam logic [31:0] ID_VALUE      = 32'h5453_4601;
+  localparam logic [31:0] CTRL_RESET    = 32'h0000_000F;
+  localparam logic [31:0] CFG_RESET     = 32'h0010_1004;
+  localparam logic [31:0] IDCODE_VALUE  = 32'h1A5F_0C9D;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE      = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL   = 4'b0010;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
+  localparam logic [3:0] IR_BYPASS      = 4'b1111;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+  logic        clk;
+  logic        rst_n;
+  logic [39:0] clu_data [SECTORS];
+  logic [3:0]  clu_valid;
+  wire  [3:0]  clu_ready;
+  wire  [63:0] seg_tdata;
+  wire         seg_tvalid;
+  logic        seg_tready;
+  wire         seg_tlast;
+  logic        pclk;
+  logic        presetn;
+  logic [11:0] paddr;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [31:0] pwdata;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+  logic        tck;
+  logic        trst_n;
+  logic        tms;
+  logic        tdi;
+  wire         tdo;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+  logic        scan_en;
+  logic        test_mode;
+
+  tsf_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clu0_data  (clu_data[0]),
+    .clu0_valid (clu_valid[0]),
+    .clu0_ready (clu_ready[0]),
+    .clu1_data  (clu_data[1]),
+    .clu1_valid (clu_valid[1]),
+    .clu1_ready (clu_ready[1]),
+    .clu2_data  (clu_data[2]),
+    .clu2_valid (clu_valid[2]),
+    .clu2_ready (clu_ready[2]),
+    .clu3_data  (clu_data[3]),
+    .clu3_valid (clu_valid[3]),
+    .clu3_ready (clu_ready[3]),
+    .seg_tdata  (seg_tdata),
+    .seg_tvalid (seg_tvalid),
+    .seg_tready (seg_tready),
+    .seg_tlast  (seg_tlast),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .paddr      (paddr),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .tck        (tck),
+    .trst_n     (trst_n),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode)
+  );
+
+  // ==========================================================================
+  // Run selection and failure
+  // ==========================================================================
+  string test;
+  real   period_ns;
+  bit    failed;
+
+  function automatic void fail(string message);
+    if (!failed) $display("BENCH FAIL %s: %s (at %0t)", test, message, $time);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // The three clocks start at odd offsets and never share an edge pattern.
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.299;
+    clk = 1'b0;
+    #1.13;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #3.71;
+    forever #10.0 pclk = ~pclk;
+  end
+
+  initial begin
+    tck = 1'b0;
+    #11.37;
+    forever #25.0 tck = ~tck;
+  end
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+  logic [63:0] stim     [SECTORS * STIM_DEPTH];
+  logic [63:0] exp_seg  [SECTORS * SEG_DEPTH];
+  logic [63:0] exp_end  [END_DEPTH];
+  logic [63:0] reg_list [REG_DEPTH];
+
+  task automatic load_cases();
+    string name;
+
+    // Sentinels first, so that a missing or short file is caught below.
+    foreach (stim[i])     stim[i]     = 64'hDEAD_DEAD_DEAD_DEAD;
+    foreach (exp_seg[i])  exp_seg[i]  = 64'hDEAD_DEAD_DEAD_DEAD;
+    foreach (exp_end[i])  exp_end[i]  = 64'hDEAD_DEAD_DEAD_DEAD;
+    foreach (reg_list[i]) reg_list[i] = 64'hDEAD_DEAD_DEAD_DEAD;
+
+    for (int s = 0; s < SECTORS; s++) begin
+      name = $sformatf("tests/cases/%s_s%0d.hex", test, s);
+      $readmemh(name, stim, s * STIM_DEPTH);
+      if (stim[s * STIM_DEPTH] === 64'hDEAD_DEAD_DEAD_DEAD) fail({"cannot read ", name});
+      name = $sformatf("tests/cases/%s_seg%0d.hex", test, s);
+      $readmemh(name, exp_seg, s * SEG_DEPTH);
+      if (!list_end_found(1, s * SEG_DEPTH, SEG_DEPTH)) fail({"cannot read ", name});
+    end
+    name = $sformatf("tests/cases/%s_end.hex", test);
+    $readmemh(name, exp_end);
+    if (!list_end_found(2, 0, END_DEPTH)) fail({"cannot read ", name});
+    name = $sformatf("tests/cases/%s_regs.hex", test);
+    $readmemh(name, reg_list);
+    if (!list_end_found(3, 0, REG_DEPTH)) fail({"cannot read ", name});
+    for (int s = 0; s < SECTORS; s++) begin
+      bit found = 1'b0;
+      for (int i = 0; i < STIM_DEPTH; i++)
+        if (stim[s * STIM_DEPTH + i][63:60] == KIND_END) begin
+          found = 1'b1;
+          break;
+        end
+      if (!found) fail($sformatf("stimulus of sector %0d has no end entry", s));
+    end
+  endtask
+
+  function automatic bit list_end_found(int which, int base, int depth);
+    for (int i = 0; i < depth; i++) begin
+      logic [63:0] entry;
+      case (which)
+        1:       entry = exp_seg[base + i];
+        2:       entry = exp_end[base + i];
+        default: entry = reg_list[base + i];
+      endcase
+      if (entry === LIST_END) return 1'b1;
+      if (entry === 64'hDEAD_DEAD_DEAD_DEAD) return 1'b0;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit is_list_mark(logic [63:0] entry);
+    return entry === LIST_END || entry[63:56] == LIST_PHASE;
+  endfunction
+
+  // Looks up a value that the generator gave for this run.
+  function automatic logic [31:0] case_value(logic [7:0] tag, logic [15:0] key);
+    for (int i = 0; i < REG_DEPTH; i++) begin
+      if (reg_list[i] === LIST_END) break;
+      if (reg_list[i][63:56] == tag && reg_list[i][47:32] == key) return reg_list[i][31:0];
+    end
+    fail($sformatf("case data lacks value %02h/%0d", tag, key));
+    return '0;
+  endfunction
+
+  // ==========================================================================
+  // Cluster sources and segment monitor
+  // ==========================================================================
+  longint cycle;
+
+  int     src_ptr     [SECTORS];
+  int     src_gap     [SECTORS];
+  int     src_at      [SECTORS];
+  int     src_release [SECTORS];
+  bit     src_idle    [SECTORS];
+  int     accepted    [SECTORS];
+
+  int     exp_ptr [SECTORS];
+  int     end_ptr;
+  int     segments_seen;
+  int     ends_seen;
+
+  // port timing for the throughput figure
+  int     row_count  [SECTORS][128];
+  bit     row_open   [SECTORS];
+  bit     row_first  [SECTORS];
+  int     cur_row    [SECTORS];
+  int     last_pad   [SECTORS];
+  longint row_start  [SECTORS];
+  longint meas_sum   [SECTORS];
+  longint form_sum   [SECTORS];
+  longint mark_cycle [256];
+  bit     mark_valid [256];
+  longint flush_max;
+  realtime traffic_start;
+  realtime traffic_end;
+
+  bit          seg_hold;
+  logic [63:0] seg_held_data;
+  logic        seg_held_last;
+
+  function automatic int stored_hits(int s, int row);
+    if (row < 0) return 0;
+    return row_count[s][row] > 128 ? 128 : row_count[s][row];
+  endfunction
+
+  function automatic void note_accept(int s, logic [39:0] word);
+    if (traffic_start == 0) traffic_start = $realtime;
+    accepted[s]++;
+    if (word[39]) begin
+      mark_cycle[word[7:0]] = cycle;
+      mark_valid[word[7:0]] = 1'b1;
+      row_open[s] = 1'b0;
+      last_pad[s] = 0;
+      for (int r = 0; r < 128; r++) row_count[s][r] = 0;
+    end else begin
+      int row;
+      int pad;
+      row = int'(word[38:32]);
+      pad = int'(word[31:24]);
+      // out-of-order clusters never reach a slice
+      if (row_open[s] && (row < cur_row[s] || (row == cur_row[s] && pad < last_pad[s]))) return;
+      // The port takes the first words of a window while the slice still
+      // flushes the previous one, so the first row of each window is left
+      // out along with the last.
+      if (!row_open[s] || row != cur_row[s]) begin
+        if (row_open[s] && !row_first[s]) begin
+          int n;
+          int h;
+          n = row_count[s][cur_row[s]];
+          h = stored_hits(s, cur_row[s] - 1) + stored_hits(s, cur_row[s] - 2);
+          meas_sum[s] += cycle - row_start[s];
+          form_sum[s] += longint'((n > (h + 1) / 2 ? n : (h + 1) / 2) + 6);
+        end
+        row_first[s] = !row_open[s];
+        row_open[s]  = 1'b1;
+        cur_row[s]   = row;
+        row_start[s] = cycle;
+      end
+      row_count[s][row]++;
+      last_pad[s] = pad;
+    end
+  endfunction
+
+  function automatic string record_text(logic [63:0] r);
+    if (r[63:62] == 2'd0)
+      return $sformatf("segment %016h (sector %0d window %0d rows %0d..%0d hits %0d x %0d sx %0d st %0d q %0d)",
+                       r, r[61:60], r[59:52], r[51:45], r[44:38], r[37:34], r[33:24],
+                       $signed(r[23:16]), $signed(r[15:8]), r[7:0]);
+    if (r[63:62] == 2'd1)
+      return $sformatf("end record %016h (window %0d mask %04b leave %0d count %0d)",
+                       r, r[59:52], r[47:44], r[16], r[15:0]);
+    return $sformatf("record %016h of unknown type", r);
+  endfunction
+
+  function automatic void check_record(logic [63:0] r, logic last);
+    logic [63:0] expected;
+    case (r[63:62])
+      2'd0: begin
+        int s;
+        s = int'(r[61:60]);
+        if (last) fail({"TLAST on ", record_text(r)});
+        expected = exp_seg[s * SEG_DEPTH + exp_ptr[s]];
+        if (is_list_mark(expected))
+          fail($sformatf("sector %0d: unexpected %s", s, record_text(r)));
+        if (r !== expected)
+          fail($sformatf("sector %0d record %0d: got %s, expected %s", s, exp_ptr[s],
+                         record_text(r), record_text(expected)));
+        if (is_list_mark(exp_end[end_ptr]) || r[59:52] != exp_end[end_ptr][59:52])
+          fail($sformatf("%s arrived while window %0d was open", record_text(r), exp_end[end_ptr][59:52]));
+        exp_ptr[s]++;
+        segments_seen++;
+      end
+      2'd1: begin
+        if (!last) fail({"no TLAST on ", record_text(r)});
+        expected = exp_end[end_ptr];
+        if (is_list_mark(expected)) fail({"unexpected ", record_text(r)});
+        if (r !== expected)
+          fail($sformatf("end record %0d: got %s, expected %s", end_ptr, record_text(r),
+                         record_text(expected)));
+        for (int s = 0; s < SECTORS; s++) begin
+          logic [63:0] pending;
+          pending = exp_seg[s * SEG_DEPTH + exp_ptr[s]];
+          if (!is_list_mark(pending) && pending[59:52] == r[59:52])
+            fail($sformatf("%s came before %s", record_text(r), record_text(pending)));
+        end
+        end_ptr++;
+        ends_seen++;
+        traffic_end = $realtime;
+      end
+      default: fail({"bad ", record_text(r)});
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // sources
+    for (int s = 0; s < SECTORS; s++) begin
+      if (!rst_n) begin
+        clu_valid[s] <= 1'b0;
+        src_gap[s] = 0;
+      end else begin
+        bit          take;
+        logic [63:0] entry;
+        take = clu_valid[s] && clu_ready[s];
+        if (take) begin
+          note_accept(s, clu_data[s]);
+          src_ptr[s]++;
+        end
+        if (take || !clu_valid[s]) begin
+          entry = stim[s * STIM_DEPTH + src_ptr[s]];
+          case (entry[63:60])
+            KIND_WORD: begin
+              if (src_gap[s] < int'(entry[51:40])) begin
+                src_gap[s]++;
+                clu_valid[s] <= 1'b0;
+              end else begin
+                src_gap[s] = 0;
+                clu_valid[s] <= 1'b1;
+                clu_data[s]  <= entry[39:0];
+              end
+            end
+            KIND_BARRIER: begin
+              clu_valid[s] <= 1'b0;
+              src_at[s] = int'(entry[15:0]);
+              if (src_release[s] >= src_at[s]) src_ptr[s]++;
+            end
+            KIND_PHASE, KIND_END: begin
+              clu_valid[s] <= 1'b0;
+              src_idle[s] = 1'b1;
+            end
+            default: fail($sformatf("bad stimulus entry %016h of sector %0d", entry, s));
+          endcase
+        end
+      end
+    end
+
+    // segment stream
+    if (!rst_n) begin
+      seg_hold = 1'b0;
+    end else begin
+      if (seg_hold && !(seg_tvalid === 1'b1 && seg_tdata === seg_held_data && seg_tlast === seg_held_last))
+        fail($sformatf("segment stream changed a stalled word (%016h to valid %b data %016h)",
+                       seg_held_data, seg_tvalid, seg_tdata));
+      if (seg_tvalid === 1'b1 && !seg_hold && seg_tdata[63:62] == 2'd1 && mark_valid[seg_tdata[59:52]]) begin
+        if (cycle - mark_cycle[seg_tdata[59:52]] > flush_max) flush_max = cycle - mark_cycle[seg_tdata[59:52]];
+        mark_valid[seg_tdata[59:52]] = 1'b0;
+      end
+      if (seg_tvalid === 1'b1 && seg_tready) check_record(seg_tdata, seg_tlast);
+      else if (seg_tvalid !== 1'b0 && seg_tvalid !== 1'b1) fail("seg_tvalid is unknown");
+      seg_hold      = seg_tvalid === 1'b1 && !seg_tready;
+      seg_held_data = seg_tdata;
+      seg_held_last = seg_tlast;
+    end
+  end
+
+  // ==========================================================================
+  // Segment stream ready
+  // ==========================================================================
+  // 0 holds it low, 1 holds it high, 2 draws random stretches.
+  int ready_mode;
+  int ready_left;
+  int ready_style;
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      0: seg_tready <= 1'b0;
+      1: seg_tready <= 1'b1;
+      default: begin
+        if (ready_left == 0) begin
+          ready_style = $urandom_range(0, 9);
+          case (ready_style)
+            0, 1, 2, 3: ready_left = $urandom_range(1, 40);
+            4, 5, 6:    ready_left = $urandom_range(1, 120);
+            default:    ready_left = $urandom_range(50, 400);
+          endcase
+        end
+        ready_left--;
+        case (ready_style)
+          0, 1, 2, 3: seg_tready <= 1'($urandom_range(0, 1));
+          4, 5, 6:    seg_tready <= 1'b1;
+          default:    seg_tready <= 1'b0;
+        endcase
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Reset and port-closure checks
+  // ==========================================================================
+  bit release_edge_pending;
+  bit ports_closed_expected;
+
+  always @(posedge rst_n) release_edge_pending = 1'b1;
+
+  always @(posedge clk) release_edge_pending <= 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst_n || release_edge_pending) begin
+      if (clu_ready !== 4'b0000) fail($sformatf("clu_ready %04b during core reset", clu_ready));
+      if (seg_tvalid !== 1'b0) fail("seg_tvalid high during core reset");
+    end
+    if (ports_closed_expected && rst_n && clu_ready !== 4'b0000)
+      fail($sformatf("clu_ready %04b while the ports should be closed", clu_ready));
+  end
+
+  always @(negedge rst_n) begin
+    #0.05;
+    if (clu_ready !== 4'b0000) fail($sformatf("clu_ready %04b after core reset assertion", clu_ready));
+    if (seg_tvalid !== 1'b0) fail("seg_tvalid high after core reset assertion");
+  end
+
+  // ==========================================================================
+  // Phases and completion
+  // ==========================================================================
+  function automatic bit phase_done();
+    for (int s = 0; s < SECTORS; s++) begin
+      if (!src_idle[s]) return 1'b0;
+      if (!is_list_mark(exp_seg[s * SEG_DEPTH + exp_ptr[s]])) return 1'b0;
+    end
+    return is_list_mark(exp_end[end_ptr]);
+  endfunction
+
+  task automatic wait_phase_done();
+    while (!phase_done()) @(posedge clk);
+    repeat (40) @(posedge clk);
+    if (seg_tvalid !== 1'b0) fail({"record after the expected ones: ", record_text(seg_tdata)});
+  endtask
+
+  // Moves every pointer to the start of the given phase; called in core reset.
+  task automatic enter_phase(int phase);
+    for (int s = 0; s < SECTORS; s++) begin
+      while (!(stim[s * STIM_DEPTH + src_ptr[s]][63:60] == KIND_PHASE &&
+               int'(stim[s * STIM_DEPTH + src_ptr[s]][15:0]) == phase)) begin
+        if (stim[s * STIM_DEPTH + src_ptr[s]][63:60] == KIND_END)
+          fail($sformatf("stimulus of sector %0d has no phase %0d", s, phase));
+        src_ptr[s]++;
+      end
+      src_ptr[s]++;
+      src_idle[s] = 1'b0;
+      src_gap[s]  = 0;
+      while (!(exp_seg[s * SEG_DEPTH + exp_ptr[s]][63:56] == LIST_PHASE &&
+               int'(exp_seg[s * SEG_DEPTH + exp_ptr[s]][7:0]) == phase)) begin
+        if (exp_seg[s * SEG_DEPTH + exp_ptr[s]] === LIST_END)
+          fail($sformatf("records of sector %0d have no phase %0d", s, phase));
+        exp_ptr[s]++;
+      end
+      exp_ptr[s]++;
+      row_open[s] = 1'b0;
+    end
+    while (!(exp_end[end_ptr][63:56] == LIST_PHASE && int'(exp_end[end_ptr][7:0]) == phase)) begin
+      if (exp_end[end_ptr] === LIST_END) fail($sformatf("end records have no phase %0d", phase));
+      end_ptr++;
+    end
+    end_ptr++;
+    foreach (mark_valid[i]) mark_valid[i] = 1'b0;
+  endtask
+
+  task automatic wait_barrier(int s, int id);
+    while (src_at[s] != id) @(posedge clk);
+  endtask
+
+  task automatic release_barrier(int s, int id);
+    src_release[s] = id;
+  endtask
+
+  task automatic wait_clk(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_record(int limit);
+    int waited;
+    waited = 0;
+    while (seg_tvalid !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) fail("no record offered on the segment stream");
+    end
+  endtask
+
+  // Asserts rst_n between clock edges and, if asked, moves the sources to a phase.
+  task automatic core_reset(int phase, int low_cycles);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    if (phase >= 0) enter_phase(phase);
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * 0.61);
+    rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  logic [31:0] apb_rdata;
+  bit          apb_err;
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata);
+    int waited;
+    @(posedge pclk);
+    psel    <= 1'b1;
+    penable <= 1'b0;
+    pwrite  <= write;
+    paddr   <= addr;
+    pwdata  <= wdata;
+    @(posedge pclk);
+    penable <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+      if (waited > 400) fail($sformatf("APB access to %03h never completed", addr));
+    end while (pready !== 1'b1);
+    apb_rdata = prdata;
+    apb_err   = pslverr;
+    psel    <= 1'b0;
+    penable <= 1'b0;
+  endtask
+
+  task automatic apb_read(logic [11:0] addr);
+    apb_access(1'b0, addr, '0);
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data);
+    apb_access(1'b1, addr, data);
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] value, string what);
+    apb_read(addr);
+    if (apb_err !== 1'b0) fail($sformatf("read of %s (%03h) ended with pslverr", what, addr));
+    if (apb_rdata !== value)
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", what, addr, apb_rdata, value));
+  endtask
+
+  task automatic expect_write(logic [11:0] addr, logic [31:0] value, string what);
+    apb_write(addr, value);
+    if (apb_err !== 1'b0) fail($sformatf("write of %s (%03h) ended with pslverr", what, addr));
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] addr, string what);
+    apb_access(write, addr, 32'hA5C3_3C5A);
+    if (apb_err !== 1'b1)
+      fail($sformatf("%s of %s (%03h) did not end with pslverr", write ? "write" : "read", what, addr));
+  endtask
+
+  // Reads every register that the generator listed under this checkpoint.
+  task automatic check_registers(logic [7:0] tag);
+    int checked;
+    checked = 0;
+    for (int i = 0; i < REG_DEPTH; i++) begin
+      if (reg_list[i] === LIST_END) break;
+      if (reg_list[i][63:56] == tag) begin
+        expect_read(reg_list[i][43:32], reg_list[i][31:0], $sformatf("register %03h", reg_list[i][43:32]));
+        checked++;
+      end
+    end
+    if (checked == 0) fail($sformatf("case data has no register checks under tag %0d", tag));
+  endtask
+
+  // ==========================================================================
+  // TAP master
+  // ==========================================================================
+  typedef enum logic [3:0] {
+    TLR, RTI, SEL_DR, CAP_DR, SH_DR, EX1_DR, PA_DR, EX2_DR, UP_DR,
+    SEL_IR, CAP_IR, SH_IR, EX1_IR, PA_IR, EX2_IR, UP_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic mode);
+    case (state)
+      TLR:     return mode ? TLR    : RTI;
+      RTI:     return mode ? SEL_DR : RTI;
+      SEL_DR:  return mode ? SEL_IR : CAP_DR;
+      CAP_DR:  return mode ? EX1_DR : SH_DR;
+      SH_DR:   return mode ? EX1_DR : SH_DR;
+      EX1_DR:  return mode ? UP_DR  : PA_DR;
+      PA_DR:   return mode ? EX2_DR : PA_DR;
+      EX2_DR:  return mode ? UP_DR  : SH_DR;
+      UP_DR:   return mode ? SEL_DR : RTI;
+      SEL_IR:  return mode ? TLR    : CAP_IR;
+      CAP_IR:  return mode ? EX1_IR : SH_IR;
+      SH_IR:   return mode ? EX1_IR : SH_IR;
+      EX1_IR:  return mode ? UP_IR  : PA_IR;
+      PA_IR:   return mode ? EX2_IR : PA_IR;
+      EX2_IR:  return mode ? UP_IR  : SH_IR;
+      default: return mode ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  // tdo is checked against the state in which it was last updated
+  tap_state_t tap_state;
+  tap_state_t tap_state_at_fall;
+  realtime    tck_fall_time;
+  bit         tap_checks;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state = TLR;
+    end else begin
+      if (tap_checks && tap_state_at_fall != SH_DR && tap_state_at_fall != SH_IR && tdo !== 1'b0)
+        fail($sformatf("tdo is %b outside the shift states", tdo));
+      tap_state = tap_next(tap_state, tms);
+    end
+  end
+
+  always @(negedge tck) begin
+    tap_state_at_fall = tap_state;
+    tck_fall_time     = $realtime;
+  end
+
+  always @(tdo) begin
+    if (tap_checks && trst_n && $realtime != tck_fall_time)
+      fail("tdo changed away from a falling tck edge");
+  end
+
+  // one tck cycle: drive after the falling edge, sample at the rising edge
+  task automatic tap_cycle(logic mode, logic data_in, output logic data_out);
+    @(negedge tck);
+    tms <= mode;
+    tdi <= data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  task automatic tap_to_reset();
+    logic unused;
+    repeat (5) tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle through Shift to Update and back to Run-Test/Idle. A
+  // nonzero pause leaves Shift after that many bits for a visit to Pause.
+  task automatic tap_shift(bit ir, int length, logic [63:0] data_in, output logic [63:0] data_out,
+                           input int pause = 0);
+    logic bit_out;
+    data_out = '0;
+    tap_cycle(1'b1, 1'b0, bit_out);
+    if (ir) tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == length - 1 || i == pause - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == pause - 1 && i != length - 1) begin
+        tap_cycle(1'b0, 1'b0, bit_out);
+        tap_cycle(1'b0, 1'b0, bit_out);
+        tap_cycle(1'b1, 1'b0, bit_out);
+        tap_cycle(1'b0, 1'b0, bit_out);
+      end
+    end
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    logic [63:0] captured;
+    tap_shift(1'b1, 4, 64'(code), captured);
+    if (captured[3:0] !== 4'b0001) fail($sformatf("instruction register captured %04b", captured[3:0]));
+  endtask
+
+  task automatic tap_check_idcode();
+    logic [63:0] value;
+    tap_shift(1'b0, 32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads %08h", value[31:0]));
+  endtask
+
+  // Test-Logic-Reset selects IDCODE, so one cycle to Run-Test/Idle suffices.
+  task automatic tap_check_idcode_after_reset();
+    logic unused;
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_check_idcode();
+  endtask
+
+  logic [18:0] bist_status;
+
+  task automatic tap_read_bist_status();
+    logic [63:0] value;
+    tap_instruction(IR_BIST_STATUS);
+    tap_shift(1'b0, 19, 64'h0, value);
+    bist_status = value[18:0];
+  endtask
+
+  task automatic tap_start_bist();
+    logic [63:0] unused;
+    tap_instruction(IR_BIST_CTRL);
+    tap_shift(1'b0, 1, 64'h1, unused);
+  endtask
+
+  // Polls the BIST status over the TAP until done.
+  task automatic wait_bist_done(int limit_us);
+    realtime start;
+    start = $realtime;
+    do begin
+      tap_read_bist_status();
+      if ($realtime - start > limit_us * 1000.0) fail("BIST did not finish");
+    end while (bist_status[17] !== 1'b1);
+  endtask
+
+  task automatic check_bist_passed();
+    if (bist_status !== {1'b0, 1'b1, 1'b1, 16'h0000})
+      fail($sformatf("BIST status %05h over the TAP, expected done and pass", bist_status));
+    apb_read(REG_STATUS);
+    if (apb_err !== 1'b0 || apb_rdata[11:8] !== 4'b1110)
+      fail($sformatf("STATUS reads %08h (pslverr %b) after the BIST", apb_rdata, apb_err));
+    expect_read(REG_BIST_FAIL, 32'h0, "BIST_FAIL");
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  task automatic start_resets();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    trst_n  = 1'b0;
+    #97.3;
+    trst_n = 1'b1;
+    #13.1;
+    presetn = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.43);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    tap_checks = 1'b1;
+    tap_to_reset();
+  endtask
+
+  task automatic finish_counters(logic [7:0] tag);
+    repeat (30) @(posedge clk);
+    check_registers(tag);
+  endtask
+
+  task automatic run_workload();
+    real pct;
+    real worst;
+    ready_mode = 1;
+    wait_phase_done();
+    finish_counters(1);
+    worst = 1.0e9;
+    for (int s = 0; s < SECTORS; s++) begin
+      if (form_sum[s] != longint'(case_value(TAG_FORMULA, 16'(s))))
+        fail($sformatf("sector %0d: formula sum %0d at the ports, %0d from the model", s, form_sum[s],
+                       case_value(TAG_FORMULA, 16'(s))));
+      if (meas_sum[s] == 0) fail($sformatf("sector %0d: no rows measured", s));
+      pct = 100.0 * real'(form_sum[s]) / real'(meas_sum[s]);
+      $display("sector %0d: %0d cycles measured, %0d by the formula (%0.2f%%)", s, meas_sum[s],
+               form_sum[s], pct);
+      if (pct < worst) worst = pct;
+    end
+    $display("FIGURE throughput_pct %0.2f", worst);
+    $display("FIGURE flush_cycles %0d", flush_max);
+    $display("FIGURE workload_start_ns %0.1f", traffic_start);
+    $display("FIGURE workload_end_ns %0.1f", traffic_end);
+    if (worst < 100.0) fail($sformatf("throughput %0.2f%% is below the formula", worst));
+  endtask
+
+  task automatic run_backpressure();
+    ready_mode = 2;
+    wait_phase_done();
+    ready_mode = 1;
+    finish_counters(1);
+  endtask
+
+  task automatic run_dense();
+    ready_mode = 1;
+    wait_phase_done();
+    finish_counters(1);
+  endtask
+
+  // Runs the steps that the generator listed for this run, in order.
+  task automatic run_script();
+    int steps;
+    steps = 0;
+    for (int i = 0; i < REG_DEPTH; i++) begin
+      logic [7:0]  op;
+      logic [15:0] first;
+      logic [31:0] second;
+      if (reg_list[i] === LIST_END) break;
+      if (reg_list[i][63:56] != TAG_SCRIPT) continue;
+      op     = reg_list[i][55:48];
+      first  = reg_list[i][47:32];
+      second = reg_list[i][31:0];
+      case (op)
+        8'd1:    wait_barrier(int'(first), int'(second));
+        8'd2:    release_barrier(int'(first), int'(second));
+        8'd3:    while (ends_seen < int'(first)) @(posedge clk);
+        8'd4:    expect_write(first[11:0], second, $sformatf("register %03h", first[11:0]));
+        8'd5:    wait_clk(int'(first));
+        8'd6:    ready_mode = int'(first);
+        default: fail($sformatf("bad script step %016h", reg_list[i]));
+      endcase
+      steps++;
+    end
+    if (steps == 0) fail("case data has no script");
+  endtask
+
+  task automatic run_enable();
+    ready_mode = 2;
+    run_script();
+    wait_phase_done();
+    ready_mode = 1;
+    finish_counters(1);
+  endtask
+
+  task automatic run_reset_core();
+    int after;
+    ready_mode = 1;
+    after = int'(case_value(TAG_PARAM, 0));
+    while (accepted[0] < after) @(posedge clk);
+    ready_mode = 0;
+    wait_record(2000);
+    wait_clk(10);
+    fork
+      core_reset(1, 5);
+      begin
+        @(posedge rst_n);
+        ready_mode = 1;
+        // the first APB access either waits out the reset or ends with pslverr
+        apb_read(REG_ID);
+        if (apb_err !== 1'b1 && apb_rdata !== ID_VALUE)
+          fail($sformatf("ID reads %08h just after the core reset", apb_rdata));
+      end
+    join
+    wait_phase_done();
+    finish_counters(1);
+  endtask
+
+  // presetn lands in every cycle of a CFG write in turn; the register must
+  // then hold the old or the new value.
+  task automatic run_reset_apb();
+    logic [31:0] values [2];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] first_read;
+    int          latency;
+    int          landed;
+    realtime     start;
+    ready_mode = 2;
+    values[0] = case_value(TAG_PARAM, 0);
+    values[1] = case_value(TAG_PARAM, 1);
+    expect_write(REG_CFG, values[1], "CFG");
+    start = $realtime;
+    expect_write(REG_CFG, values[0], "CFG");
+    latency = int'(($realtime - start) / 20.0);
+    $display("a CFG write takes %0d pclk cycles", latency);
+    old_value = values[0];
+    landed = 0;
+    for (int trial = 0; trial < 2 * (latency + 2); trial++) begin
+      int offset;
+      bit completed;
+      offset = trial / 2;
+      new_value = old_value == values[0] ? values[1] : values[0];
+      completed = 1'b0;
+      fork
+        begin
+          apb_write(REG_CFG, new_value);
+          completed = 1'b1;
+        end
+        begin
+          @(posedge pclk);
+          #(trial % 2 == 0 ? 6.9 : 17.3);
+          repeat (offset) @(posedge pclk);
+          presetn = 1'b0;
+        end
+      join_any
+      disable fork;
+      psel    <= 1'b0;
+      penable <= 1'b0;
+      #33.3;
+      presetn = 1'b1;
+      apb_read(REG_CFG);
+      if (apb_err !== 1'b0) fail("CFG read after an APB reset ended with pslverr");
+      if (apb_rdata !== new_value && (completed || apb_rdata !== old_value))
+        fail($sformatf("CFG holds %08h after an APB reset during a write of %08h over %08h",
+                       apb_rdata, new_value, old_value));
+      if (apb_rdata === new_value) landed++;
+      first_read = apb_rdata;
+      repeat (20) @(posedge pclk);
+      expect_read(REG_CFG, first_read, "CFG");
+      old_value = first_read;
+    end
+    $display("%0d of %0d interrupted writes landed", landed, 2 * (latency + 2));
+    if (landed == 0 || landed == 2 * (latency + 2)) fail("the APB resets never fell on both sides of a write");
+    if (old_value != values[0]) expect_write(REG_CFG, values[0], "CFG");
+    expect_read(REG_CTRL, CTRL_RESET, "CTRL");
+    wait_phase_done();
+    ready_mode = 1;
+    finish_counters(1);
+  endtask
+
+  task automatic run_reset_tap();
+    logic [63:0] value;
+    ready_mode = 1;
+
+    // TAP reset in the middle of an IDCODE shift
+    tap_check_idcode();
+    tap_instruction(IR_IDCODE);
+    begin
+      logic bit_out;
+      tap_cycle(1'b1, 1'b0, bit_out);
+      tap_cycle(1'b0, 1'b0, bit_out);
+      tap_cycle(1'b0, 1'b0, bit_out);
+      repeat (11) tap_cycle(1'b0, 1'b1, bit_out);
+    end
+    @(posedge tck);
+    #4.1;
+    trst_n = 1'b0;
+    #61.7;
+    trst_n = 1'b1;
+    tap_check_idcode_after_reset();
+
+    // scans through Pause-IR and Pause-DR
+    begin
+      logic [63:0] captured;
+      tap_shift(1'b1, 4, 64'(IR_IDCODE), captured, 2);
+      if (captured[3:0] !== 4'b0001) fail($sformatf("instruction register captured %04b", captured[3:0]));
+      tap_shift(1'b0, 32, 64'h0, captured, 13);
+      if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads %08h through Pause-DR", captured[31:0]));
+    end
+
+    // bypass, for its own code and for an unused one
+    value = '0;
+    tap_instruction(IR_BYPASS);
+    tap_shift(1'b0, 9, 64'h16D, value);
+    if (value[8:0] !== 9'h0DA) fail($sformatf("BYPASS shifts out %03h", value[8:0]));
+    tap_instruction(4'b0110);
+    tap_shift(1'b0, 9, 64'h0B3, value);
+    if (value[8:0] !== 9'h166) fail($sformatf("unused instruction shifts out %03h", value[8:0]));
+    tap_read_bist_status();
+    if (bist_status !== 19'h0) fail($sformatf("BIST status %05h before any run", bist_status));
+    wait_phase_done();
+
+    // TAP reset during a BIST run, with IDCODE read in the first cycle after it
+    tap_start_bist();
+    wait_clk(1500);
+    tap_read_bist_status();
+    if (bist_status[18] !== 1'b1) fail($sformatf("BIST status %05h during the run", bist_status));
+    @(posedge tck);
+    #2.3;
+    trst_n = 1'b0;
+    #83.9;
+    trst_n = 1'b1;
+    tap_check_idcode_after_reset();
+    wait_bist_done(400);
+    check_bist_passed();
+    core_reset(1, 4);
+    wait_phase_done();
+    finish_counters(1);
+  endtask
+
+  task automatic run_bist();
+    ready_mode = 1;
+
+    // start in mid-traffic with records waiting
+    while (accepted[0] < int'(case_value(TAG_PARAM, 0))) @(posedge clk);
+    ready_mode = 0;
+    wait_record(2000);
+    tap_start_bist();
+    wait_clk(20);
+    ports_closed_expected = 1'b1;
+    wait_clk(200);
+    ready_mode = 2;
+    wait_bist_done(400);
+    check_bist_passed();
+    wait_clk(300);
+    ready_mode = 1;
+    core_reset(1, 4);
+    ports_closed_expected = 1'b0;
+    wait_phase_done();
+
+    // core reset in the march: the run stops and its result clears
+    tap_start_bist();
+    wait_clk(1200);
+    tap_read_bist_status();
+    if (bist_status[18] !== 1'b1) fail($sformatf("BIST status %05h during the run", bist_status));
+    core_reset(2, 4);
+    wait_clk(20);
+    apb_read(REG_STATUS);
+    if (apb_err !== 1'b0 || apb_rdata[11:8] !== 4'b0000)
+      fail($sformatf("STATUS reads %08h after a core reset in the BIST", apb_rdata));
+    tap_read_bist_status();
+    if (bist_status[18:16] !== 3'b000) fail($sformatf("BIST status %05h after a core reset", bist_status));
+    wait_phase_done();
+
+    // TAP reset in the march: the run goes on
+    tap_start_bist();
+    wait_clk(1200);
+    @(posedge tck);
+    #5.9;
+    trst_n = 1'b0;
+    #47.1;
+    trst_n = 1'b1;
+    tap_to_reset();
+    tap_check_idcode();
+    wait_bist_done(400);
+    check_bist_passed();
+    core_reset(3, 4);
+    wait_phase_done();
+    finish_counters(3);
+  endtask
+
+  task automatic run_apb();
+    logic [11:0] ro_regs [$];
+    logic [11:0] unmapped [$];
+    int          ends_before;
+    ready_mode = 1;
+
+    // reset values and read-only registers
+    check_registers(0);
+    ro_regs = '{REG_ID, REG_STATUS, REG_BIST_FAIL, REG_WINDOWS, REG_LATE};
+    for (int s = 0; s < SECTORS; s++) begin
+      ro_regs.push_back(REG_STORED + 12'(4 * s));
+      ro_regs.push_back(REG_DROPPED + 12'(4 * s));
+      ro_regs.push_back(REG_DISCARDED + 12'(4 * s));
+      ro_regs.push_back(REG_SEGMENTS + 12'(4 * s));
+    end
+    foreach (ro_regs[i]) expect_error(1'b1, ro_regs[i], "read-only register");
+    unmapped = '{12'h018, 12'h01C, 12'h068, 12'h06C, 12'h070, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      expect_error(1'b0, unmapped[i], "unmapped offset");
+      expect_error(1'b1, unmapped[i], "unmapped offset");
+    end
+    check_registers(0);
+
+    // read-write registers, restored before any marker
+    expect_write(REG_CTRL, 32'h5, "CTRL");
+    expect_read(REG_CTRL, 32'h5, "CTRL");
+    expect_write(REG_CTRL, 32'hA, "CTRL");
+    expect_read(REG_CTRL, 32'hA, "CTRL");
+    expect_write(REG_CTRL, CTRL_RESET, "CTRL");
+    expect_write(REG_CFG, 32'h007F_7F0F, "CFG");
+    expect_read(REG_CFG, 32'h007F_7F0F, "CFG");
+    expect_write(REG_CFG, 32'h0001_0201, "CFG");
+    expect_read(REG_CFG, 32'h0001_0201, "CFG");
+    expect_write(REG_CFG, CFG_RESET, "CFG");
+    expect_read(REG_KILL, 32'h0, "KILL");
+    check_registers(0);
+    for (int s = 0; s < SECTORS; s++) release_barrier(s, 1);
+
+    // configuration change in mid-window, after the previous window closed
+    for (int s = 0; s < SECTORS; s++) wait_barrier(s, 2);
+    while (ends_seen < 1) @(posedge clk);
+    expect_write(REG_CFG, case_value(TAG_PARAM, 0), "CFG");
+    for (int s = 0; s < SECTORS; s++) release_barrier(s, 2);
+    wait_phase_done();
+    finish_counters(1);
+
+    // accesses during a core reset, and one caught waiting by it
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    enter_phase(1);
+    expect_error(1'b0, REG_CTRL, "CTRL in core reset");
+    expect_error(1'b1, REG_CFG, "CFG in core reset");
+    expect_error(1'b0, REG_STORED, "STORED0 in core reset");
+    #(period_ns * 3.3);
+    rst_n = 1'b1;
+    wait_clk(20);
+    check_registers(2);
+    fork
+      begin
+        apb_write(REG_CTRL, 32'h3);
+        if (apb_err !== 1'b1) fail("write caught by a core reset did not end with pslverr");
+      end
+      begin
+        @(posedge pclk);
+        #1.7;
+        rst_n = 1'b0;
+        #(period_ns * 4.6);
+        rst_n = 1'b1;
+      end
+    join
+    wait_clk(20);
+    check_registers(2);
+
+    // Sector 0 joins first, and the others then join with earlier or later
+    // windows. Sectors 3 and 1 wait until the windows before theirs closed.
+    release_barrier(0, 3);
+    wait_barrier(0, 4);
+    wait_clk(50);
+    for (int s = 1; s < SECTORS; s++) release_barrier(s, 3);
+    release_barrier(0, 4);
+    ends_before = ends_seen;
+    wait_barrier(3, 5);
+    wait_barrier(1, 6);
+    while (ends_seen < ends_before + 1) @(posedge clk);
+    release_barrier(3, 5);
+    while (ends_seen < ends_before + 2) @(posedge clk);
+    release_barrier(1, 6);
+    wait_phase_done();
+    finish_counters(3);
+  endtask
+
+  // ==========================================================================
+  // Main sequence and watchdog
+  // ==========================================================================
+  initial begin
+    rst_n      = 1'b0;
+    presetn    = 1'b0;
+    trst_n     = 1'b0;
+    clu_valid  = '0;
+    foreach (clu_data[s]) clu_data[s] = '0;
+    seg_tready = 1'b0;
+    psel       = 1'b0;
+    penable    = 1'b0;
+    pwrite     = 1'b0;
+    paddr      = '0;
+    pwdata     = '0;
+    tms        = 1'b1;
+    tdi        = 1'b0;
+    scan_in    = '0;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    failed     = 1'b0;
+    cycle      = 0;
+    end_ptr    = 0;
+    segments_seen = 0;
+    ends_seen  = 0;
+    flush_max  = 0;
+    traffic_start = 0;
+    traffic_end   = 0;
+    ready_mode = 0;
+    ready_left = 0;
+    ready_style = 0;
+    tap_checks = 1'b0;
+    tap_state  = TLR;
+    tap_state_at_fall = TLR;
+    tck_fall_time = 0;
+    release_edge_pending = 1'b0;
+    ports_closed_expected = 1'b0;
+    apb_rdata  = '0;
+    apb_err    = 1'b0;
+    bist_status = '0;
+    for (int s = 0; s < SECTORS; s++) begin
+      src_ptr[s]     = 0;
+      src_gap[s]     = 0;
+      src_at[s]      = 0;
+      src_release[s] = 0;
+      src_idle[s]    = 1'b0;
+      accepted[s]    = 0;
+      exp_ptr[s]     = 0;
+      row_open[s]    = 1'b0;
+      row_first[s]   = 1'b0;
+      cur_row[s]     = 0;
+      last_pad[s]    = 0;
+      row_start[s]   = 0;
+      meas_sum[s]    = 0;
+      form_sum[s]    = 0;
+      for (int r = 0; r < 128; r++) row_count[s][r] = 0;
+    end
+    foreach (mark_valid[i]) begin
+      mark_valid[i] = 1'b0;
+      mark_cycle[i] = 0;
+    end
+    seg_hold      = 1'b0;
+    seg_held_data = '0;
+    seg_held_last = 1'b0;
+
+    #0.5;
+    load_cases();
+    fork
+      begin
+        #(real'(case_value(TAG_WATCHDOG, 0)) * 1000.0);
+        fail("watchdog expired");
+      end
+    join_none
+    $display("run %s, clk period %0.3f ns", test, period_ns);
+    start_resets();
+
+    case (test)
+      "workload":     run_workload();
+      "backpressure": run_backpressure();
+      "dense":        run_dense();
+      "enable":       run_enable();
+      "reset_core":   run_reset_core();
+      "reset_apb":    run_reset_apb();
+      "reset_tap":    run_reset_tap();
+      "bist":         run_bist();
+      "apb":          run_apb();
+      default:        fail({"unknown test ", test});
+    endcase
+
+    if (!failed) begin
+      $display("%0d segment records and %0d end records checked", segments_seen, ends_seen);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
