@@ -407,10 +407,11 @@ row that are not yet written) and the flush at a window's end.
 
 The sustained workload runs all four slices at full cluster rate. Its tracks
 cross every row, and its rows hold at least 16 clusters, so only the
-row-change hold applies. The testbench sums, over every row but the last of
-each window, the measured cycles and the formula's cycles. Both are taken at
-the top's cluster ports. The distributor's queue moves a window's sum by at
-most its depth. The testbench prints ``FIGURE throughput_pct X``, where ``X``
+row-change hold applies. The testbench sums, over every row of a window but
+the first and the last, the measured cycles and the formula's cycles. Both
+are taken at the top's cluster ports. The first row is left out because a
+port takes the next window's first words during the previous window's flush,
+and the last because no next row ends it. The testbench prints ``FIGURE throughput_pct X``, where ``X``
 is 100 times the formula's sum over the measured sum for the slowest sector,
 and ``FIGURE flush_cycles X``, the most cycles from the last marker of a
 window accepted at a cluster port to that window's end record on
