@@ -18,8 +18,8 @@ and power plans, and the design's own hazards. Its budgets were recomputed,
 and only faults that could be shown with a failing case were reported. The
 plan was then fixed, and the Slough-TSF specification carries the result.
 
-A second review of the same kind took the fixed plan (section 3). Changes of
-the architecture made since then are listed in section 4.
+A second review of the same kind took the fixed plan (section 3), and a third
+took the design with the changes made since then (sections 4 and 5).
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -237,10 +237,10 @@ the following table, with the outcome now in the design.
      - Partly fixed. The tested set is defined (Slough-TSF specification,
        section 3.2), so the result no longer depends on timing, and the model
        and the RTL agree. In the case above it holds the hits on pads 96 to
-       99, so the hit on pad 100 is not tested. Open: the limit of four hits
-       per row is tied to ``LANES`` (``LANES / 2``), and a cluster with more
-       than four hits of one previous row within its reach can miss the
-       continuation of its track.
+       99, so the hit on pad 100 is not tested. Open: the limit of
+       ``LANES / 2`` hits per row (three at six lanes) is tied to ``LANES``,
+       and a cluster with more than that many hits of one previous row within
+       its reach can miss the continuation of its track.
      - The ``dense`` run.
    * - 2.6
      - A row of 16 clusters follows rows that hold 32 hits, 20 of them in
@@ -254,14 +254,119 @@ the following table, with the outcome now in the design.
        plan's formula is removed (Slough-TSF specification, section 4.4).
      - The ``workload`` run (throughput). The ``dense`` run.
 
-Finding 2.5 is the only finding that stays open.
+Finding 2.5 is the only finding of the second review that stays open.
 
-4. Changes during design
+4. Third review
+===============
+
+The architecture was changed during design (section 5). A third review of
+the same kind took the specification with those changes and worked cases
+through it cycle by cycle. Its findings are given in the following table,
+with the outcome now in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Covered by
+   * - 3.1
+     - Row r - 1 holds hits at pads 8 to 12 and the head cluster is at pad
+       10. The four lanes hold pads 8 to 11 and are full, so the limit
+       ``last - 5`` gives 6, the cluster is never offered, no hit can leave
+       and the refill cannot load. The slice waits forever.
+     - High
+     - Fixed. Each previous row has a queue of ``LANES + 2`` hits, and the
+       limit is raised to ``h + 4`` for the ``LANES / 2``-th hit from the
+       queue's end, so a full window always admits the head (Slough-TSF
+       specification, section 4.2).
+     - The ``dense`` and ``workload`` runs.
+   * - 3.2
+     - Nine clusters at one pad match a hit two rows back after five
+       clusters without a match. The bubbles for the displaced writes fall
+       three cycles after each match, the write buffer reaches five entries
+       and a state is written 17 cycles after acceptance.
+     - High
+     - Fixed. ``clu_ready`` is held low while the buffered writes and the
+       clusters not yet past their state read could exceed four, so the
+       buffer never holds more than four writes and every state is written
+       within 12 cycles.
+     - The 14-cycle assertion in every run, and the matches two rows back
+       of the ``dense`` run. A dedicated stress of the buffer is not in the
+       testbench.
+   * - 3.3
+     - At a row change the new row's reads one row back take the bank that
+       still holds the previous row's buffered writes, with no bubble
+       charged, so those writes wait for 51 cycles.
+     - High
+     - Fixed by the same rule, which counts buffered writes across the row
+       change.
+     - The 14-cycle assertion in every run.
+   * - 3.4
+     - Sixteen straight tracks 16 pads apart. With four lanes per row and
+       about five cycles from a head change to a new offer, the slice takes a
+       cluster every 1.55 cycles, 71% of the formula.
+     - High
+     - Fixed. The queue of ``LANES + 2`` hits runs ahead of the lanes, and
+       the limit admits clusters up to the queue's lookahead.
+     - The ``workload`` run (``throughput_pct`` of 100).
+   * - 3.5
+     - A cluster waits for 50 cycles of refill while nothing is in flight,
+       ``idle`` rises, BIST starts, and the cluster is then offered and
+       writes a bank during March C-.
+     - Medium
+     - Fixed. ``idle`` requires no head word and no refill read in flight,
+       and the distributor discards every word that it holds when the ports
+       close for BIST.
+     - The ``bist`` run, started in mid-traffic.
+   * - 3.6
+     - The merger waits at window 7 for sector 1, whose marker has not yet
+       arrived, while sector 0 holds a record of window 8. BIST closes the
+       ports, the marker never comes, and sector 0 never becomes idle.
+     - Medium
+     - Fixed. From the BIST request the merger takes and discards every
+       slice record (counted in ``LATE``).
+     - The ``bist`` run.
+   * - 3.7
+     - ``KILL`` drops a queued marker 5 and sends a leave marker numbered 6,
+       so the merger waits for window 5 forever.
+     - Medium
+     - Fixed. The forced marker is numbered from the last marker forwarded
+       to the slice, and a sector that has not passed its first marker only
+       has its enable cleared.
+     - The ``enable`` run.
+   * - 3.8
+     - Hits at pads 1 and 3 are loaded and the head is at pad 0, so the
+       limit is -2, which an 8-bit ``win_pad`` cannot hold.
+     - Medium
+     - Fixed. A limit below 0 closes the window, and the limit saturates at
+       255.
+     - The comparison with the model in every run.
+   * - 3.9
+     - A full output queue, while the merger waits for the slowest sector,
+       holds the emitter and then the first cluster of row q + 4, a stall
+       that the formula did not list.
+     - Low
+     - Fixed in the specification (section 4.4).
+     - Not a test.
+   * - 3.10
+     - A sector that joins in the cycle in which the merger closes a window,
+       and a core reset while a BIST request crosses from the TAP, had no
+       stated outcome.
+     - Low
+     - Fixed. The Slough-TSF interface (section 6) states that the order is
+       free and gives both outcomes.
+     - Not a test.
+
+5. Changes during design
 ========================
 
 The architecture was changed during design in the ways given in the following
-table. Each change gets the same review before RTL freeze, and that review is
-pending.
+table. The third review (section 4) took the changes before the slice's RTL
+settled, and the later ones still await the same review before RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -272,30 +377,32 @@ pending.
      - Review
    * - Bucket bins by rank (Slough-TSF specification, section 3.1)
      - Two hits per cycle in any mix (finding 2.6)
-     - Pending
+     - Third review
    * - Offer by window status (Slough-TSF specification, section 4.1)
      - Every accepted cluster is tested at once, which bounds the latency
        (finding 2.3)
-     - Pending
-   * - Write buffer for the bank hold (Slough-TSF specification,
-       section 4.3)
-     - A write that a read displaces waits in the buffer, and the stages
-       before the read hold for one cycle, so the buffer holds at most three
-       writes
-     - Pending
+     - Third review
    * - Order check in the distributor (Slough-TSF specification, section 5.1)
      - The slice sees only ordered words, and discarded words are counted at
        the top (``DISCARDED``)
-     - Pending
+     - Third review
    * - Fixed tested set (Slough-TSF specification, section 3.2)
      - The result does not depend on timing (finding 2.5)
+     - Third review
+   * - Queue of ``LANES + 2`` hits for each previous row, lane selection in
+       cycle 1 and compares in cycle 2 (Slough-TSF specification, sections
+       4.2 and 4.3)
+     - Findings 3.1 and 3.4
      - Pending
-   * - Eight-hit queue for each previous row, with the lane compares in
-       cycle 2 (Slough-TSF specification, sections 4.2 and 4.3)
-     - A full window could stop the offer, and the refill could not keep one
-       cluster per cycle
+   * - Bank hold by ``clu_ready``, with a write buffer of at most four
+       (Slough-TSF specification, section 4.3)
+     - Findings 3.2 and 3.3
      - Pending
    * - BIST start that discards queued words and slice records
        (Slough-TSF specification, section 5.3)
-     - No window can hold the start of a run
+     - Findings 3.5 and 3.6
+     - Pending
+   * - Six lanes, so three tested hits per previous row
+     - Nearest to the planned 18,000 cells among the lane counts that meet
+       the throughput goal (four lanes reached 84.67%)
      - Pending
