@@ -195,8 +195,8 @@ Requests                        Outcome
 Bucket write (port A) and       Never on one word in one cycle. The refill
 refill read (port B)            reads a hit only after it is written.
 State write and a state read    The read takes the bank, the write waits in
-two rows back (bank hold)       the write buffer, and the slice takes no
-                                cluster for one cycle.
+two rows back (bank hold)       the write buffer, and acceptance is held so
+                                that the buffer never exceeds four writes.
 Emitter read and pipeline       The pipeline and write buffer go first. The
 access to a bank                emitter reads in a free cycle, and a row that
                                 needs the slot waits for it.
@@ -218,6 +218,8 @@ status
 A sector joins in the cycle in  The order is free. Its records of that window
 which the merger closes the     are either merged or counted in ``LATE``.
 window that it joins with
+APB access in the cycles        The order is free. The access either lands
+around a core reset's release   or completes with ``pslverr`` and no effect.
 Core reset while a BIST         The order is free. The run either starts
 request crosses from the TAP    after the reset or is lost.
 ==============================  =============================================

@@ -185,6 +185,7 @@ against hits of rows ``r - 1`` and ``r - 2`` (row distance ``d`` of 1 or 2).
 ``pad >= pc - 4``, in rank order, limited to the first ``C``, and of those
 only the ones with ``pad <= pc + 4``. The pad half-width is 4, and
 ``C = LANES / 2``, since each previous row has half of the comparator lanes.
+The design has ``LANES = 6``, so ``C = 3``.
 The result never depends on timing.
 
 **Extrapolation.** A hit is extrapolated to row ``r`` in units of 1/8 pad and
@@ -302,18 +303,20 @@ The rules are as follows.
 4.2 Windows and refill
 ----------------------
 
-Each previous row has a queue of ``LANES + 2`` hits (ten at eight lanes), in
-rank order. Its first ``LANES / 2`` entries are that row's comparator lanes.
-An entry holds a hit's extrapolated ``xe`` and ``te``, its pad and its rank.
+Each previous row has a queue of ``LANES + 2`` hits (eight at six lanes), in
+rank order. An entry holds a hit's extrapolated ``xe`` and ``te``, its pad and its rank.
 The refill reads one hit from each bucket SRAM per cycle on port B, two in
 all, and a read of two consecutive hits of one row always uses both SRAMs.
 The refill reads a hit of the row being written only after the hit has been
 written (the row-completion scoreboard), so the two ports of a bucket SRAM
 never touch one word in the same cycle.
 
-A hit leaves its queue when its pad is below ``p - 4`` for every cluster of
-the row that is not yet compared, that is the clusters accepted but not past
-the compare stage and the head word on ``clu_data``. The lanes of a cluster
+A hit leaves its queue when its pad is below ``p - 4``, where ``p`` is the
+pad of the last cluster of the row that has passed the compare stage, and no
+cluster of the row that is accepted but not yet compared, nor the head word
+on ``clu_data``, has a smaller pad. Pads never fall within a row, so a hit
+never leaves while a later cluster of the row could still test it, and a gap
+in the stream does not empty the queue. The lanes of a cluster
 are selected in the cycle after its acceptance as the first ``LANES / 2``
 queue entries with ``pad >= pc - 4``, so they hold the cluster's tested set.
 
@@ -361,10 +364,12 @@ write waits with it, so the scoreboard counts a hit as written only when both
 are written. A read displaces a write only for a match two rows back (bank
 ``r[0]``, which the row is writing), or at a row change (see below).
 
-**Bank hold.** The slice holds ``clu_ready`` low while the buffered writes
-and the clusters that have not yet made their state read could together
-exceed four. The write buffer therefore holds at most four writes. A read
-that displaces a write costs about one acceptance cycle.
+**Bank hold.** The slice accepts a cluster in cycle ``c`` only if the writes
+in the buffer at the start of ``c``, plus the clusters in cycles 1 to 3 of
+their flight during ``c``, plus one, is at most four. The write buffer
+therefore holds at most four writes, and no buffered write can be passed by
+more reads than leave the bound. A read that displaces a write costs about
+one acceptance cycle.
 
 **Row-change hold.** The first state read of a new row (cycle 3) uses bank
 ``~r[0]``, which the previous row's last writes (cycle 8) may still use. The
@@ -378,11 +383,14 @@ buffered writes ahead of its own, so its state is written within 12 cycles.
 The specification's limit is 14. An assertion in the RTL checks the bound on
 every stored cluster.
 
-**Emitter reads.** The emitter reads the state of an ended candidate in a
-cycle in which neither the pipeline nor the write buffer uses that bank. A
-new row may take slot ``r[1:0]`` only when the emitter has finished the row
-that held it, so the first cluster of row ``q + 4`` waits for the emission of
-row ``q``. The emitter also waits while the output queue (eight records) is
+**Emitter reads.** The emission of the rows up to ``r - 3`` starts once the
+head word shows row ``r`` (or a marker) and every cluster of the earlier rows
+has passed cycle 4, where its ``matched`` flag is set. The emitter reads the
+state of an ended candidate in a cycle in which neither the pipeline nor the
+write buffer uses that bank. A new row may take slot ``r[1:0]`` only when the
+emitter has finished the row that held it, so the first cluster of row
+``q + 4`` waits for the emission of row ``q``. Since emission starts before
+row ``q + 4`` is accepted, empty rows cannot deadlock it. The emitter also waits while the output queue (eight records) is
 full.
 
 4.4 Throughput
@@ -401,7 +409,11 @@ clusters, with the fixed hold added. Further cycles come only from the stall
 terms of this specification, which are the bank hold (one cycle for each
 read that displaces a write), emitter reads that find no free bank cycle or
 a full output queue (the merger serves one record per cycle for all four
-slices, and waits for the slowest sector at each window), the turnaround
+slices, and waits for the slowest sector at each window), the queue stall
+(when the hits that a cluster not yet compared keeps in the queue, together
+with the tested hits of the next cluster, exceed ``LANES + 2``, the next
+cluster waits until the first has been compared, about five cycles; a row
+with a hit on every pad and clusters six pads apart shows it), the turnaround
 after a short row (the new row's first window waits for hits of the previous
 row that are not yet written) and the flush at a window's end.
 
@@ -426,7 +438,8 @@ window accepted at a cluster port to that window's end record on
 The distributor has one stage per sector. It registers the port, queues the
 words (four deep, behind the port register and ahead of the output register)
 and forwards them to the slice under the rules of section 4.1. A forwarded
-marker has bits 38:10 cleared. It discards, and counts in ``DISCARDED``, every cluster that breaks the
+marker has bits 38:10 cleared, and bits 9 and 8 are driven by the
+distributor alone (start and leave), never taken from the link. It discards, and counts in ``DISCARDED``, every cluster that breaks the
 order (a row below the previous cluster's row, or the same row and a smaller
 pad, within a window). The reference is the last cluster forwarded, and it
 restarts at every marker, so a discarded cluster does not change it.
@@ -437,7 +450,10 @@ enable takes effect when the sector's next marker passes the distributor, as
 follows.
 
 - Enabling: the marker is forwarded as a start marker. The sector joins the
-  merge from the next window.
+  merge from the next window, unless the merger is already past that window.
+  Then the marker is discarded, the sector stays out of the merge, and it
+  tries again at its next marker, so a link that restarts its numbering can
+  never hold the other sectors back.
 - Disabling: the marker is forwarded with the leave flag. The slice flushes
   as usual, and the merger stops waiting for the sector only after it has
   taken that window's end record, so every segment of the window comes
@@ -446,7 +462,7 @@ follows.
   a disabled sector's until then.
 - After a core reset, each enabled sector discards its clusters up to its
   first marker, which is forwarded as a start marker and is not counted as
-  discarded. Window numbers then count from it.
+  discarded, under the same rule. Window numbers then count from it.
 
 A forced disable (``KILL``) is for a dead link. A word already offered to
 the slice is completed first, and ``KILL`` has no effect while the ports are
