@@ -17,6 +17,7 @@ module tsf_merger (
   input  logic [3:0]       join_pulse,
   input  logic [3:0][7:0]  join_window,
   output logic [3:0]       member,
+  output logic [7:0]       current_window,
   output logic             window_sent,
   output logic             late_discard,
 
@@ -50,7 +51,6 @@ module tsf_merger (
   // Window state
   // --------------------------------------------------------------------------
 
-  logic [7:0]      current_window;
   logic [3:0][7:0] first_window;
   logic [3:0]      done;
   logic [3:0]      leaving;

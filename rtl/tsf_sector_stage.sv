@@ -16,6 +16,8 @@ module tsf_sector_stage (
   input  logic        kill,
   input  logic        close,
   input  logic        merge_member,
+  input  logic        merge_open,
+  input  logic [7:0]  merge_window,
   output logic        active,
   output logic [2:0]  discard_count,
   output logic        join_pulse,
@@ -70,6 +72,30 @@ module tsf_sector_stage (
   end
 
   // --------------------------------------------------------------------------
+  // Merger's window
+  // --------------------------------------------------------------------------
+
+  // The merger sits on the far edge of the die, so its window is copied into
+  // a register here. A marker taken in the cycle after the merger has moved
+  // on can then still join the window just closed, and its records of that
+  // window count as LATE.
+  logic       merge_running;
+  logic [7:0] merge_previous;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_running <= 1'b0;
+    end else begin
+      merge_running <= merge_open;
+    end
+  end
+
+  // window before the merger's, compared with the marker's own number
+  always_ff @(posedge clk) begin
+    merge_previous <= merge_window - 8'd1;
+  end
+
+  // --------------------------------------------------------------------------
   // Order check, enables and markers
   // --------------------------------------------------------------------------
 
@@ -78,6 +104,7 @@ module tsf_sector_stage (
   logic        take;
   logic        word_is_marker;
   logic        order_ok;
+  logic        join_late;
   logic        can_join;
   logic        forward_cluster;
   logic        forward_marker;
@@ -90,7 +117,12 @@ module tsf_sector_stage (
 
   assign word_is_marker = word[39];
   assign order_ok       = ~have_previous | (word[38:24] >= previous_position);
-  assign can_join       = enable & ~merge_member & ~slice_joined;
+
+  // A start marker joins the sector from window word[7:0] + 1. When the
+  // merger is past that window, the marker is discarded instead and the
+  // sector tries again at its next marker.
+  assign join_late = merge_running & (8'(word[7:0] - merge_previous) >= 8'd128);
+  assign can_join  = enable & ~merge_member & ~slice_joined & ~join_late;
 
   assign forward_cluster = take & ~word_is_marker & active & order_ok;
   assign forward_marker  = take & word_is_marker & (active | can_join);

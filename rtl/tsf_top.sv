@@ -122,6 +122,7 @@ module tsf_top (
   logic [3:0][7:0]  join_window;
   logic [3:0]       offer_idle;
   logic [3:0]       merge_member;
+  logic [7:0]       merge_window;
   logic             window_sent;
   logic             late_discard;
 
@@ -153,6 +154,7 @@ module tsf_top (
     .kill          (kill),
     .close         (ports_closed),
     .merge_member  (merge_member),
+    .merge_window  (merge_window),
     .active        (sectors_active),
     .discard_count (discard_count),
     .join_pulse    (join_pulse),
@@ -337,22 +339,23 @@ module tsf_top (
   end
 
   tsf_merger u_merger (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .slice_data   (slice_record),
-    .slice_valid  (slice_seg_valid),
-    .slice_ready  (slice_seg_ready),
-    .discard_all  (ports_closed),
-    .join_pulse   (join_pulse),
-    .join_window  (join_window),
-    .member       (merge_member),
-    .window_sent  (window_sent),
-    .late_discard (late_discard),
-    .seg_tdata    (seg_tdata),
-    .seg_tvalid   (seg_tvalid),
-    .seg_tlast    (seg_tlast),
-    .seg_tready   (seg_tready)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .slice_data     (slice_record),
+    .slice_valid    (slice_seg_valid),
+    .slice_ready    (slice_seg_ready),
+    .discard_all    (ports_closed),
+    .join_pulse     (join_pulse),
+    .join_window    (join_window),
+    .member         (merge_member),
+    .current_window (merge_window),
+    .window_sent    (window_sent),
+    .late_discard   (late_discard),
+    .seg_tdata      (seg_tdata),
+    .seg_tvalid     (seg_tvalid),
+    .seg_tlast      (seg_tlast),
+    .seg_tready     (seg_tready)
   );
 
   // --------------------------------------------------------------------------
