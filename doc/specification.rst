@@ -311,12 +311,13 @@ The refill reads a hit of the row being written only after the hit has been
 written (the row-completion scoreboard), so the two ports of a bucket SRAM
 never touch one word in the same cycle.
 
-A hit leaves its queue when its pad is below ``p - 4``, where ``p`` is the
-pad of the last cluster of the row that has passed the compare stage, and no
-cluster of the row that is accepted but not yet compared, nor the head word
-on ``clu_data``, has a smaller pad. Pads never fall within a row, so a hit
-never leaves while a later cluster of the row could still test it, and a gap
-in the stream does not empty the queue. The lanes of a cluster
+A hit leaves its queue when its pad is below ``p - 4``, where ``p`` is the pad
+of the head word on ``clu_data`` or, while there is no head word, of the last
+cluster of the row that was accepted. The lanes of an accepted cluster are
+copied into its pipeline registers in cycle 1, so a hit that leaves later
+never changes its compare. Pads never fall within a row, so a hit never
+leaves while a later cluster of the row could still test it, and a gap in
+the stream does not empty the queue. The lanes of a cluster
 are selected in the cycle after its acceptance as the first ``LANES / 2``
 queue entries with ``pad >= pc - 4``, so they hold the cluster's tested set.
 
@@ -366,7 +367,9 @@ are written. A read displaces a write only for a match two rows back (bank
 
 **Bank hold.** The slice accepts a cluster in cycle ``c`` only if the writes
 in the buffer at the start of ``c``, plus the clusters in cycles 1 to 3 of
-their flight during ``c``, plus one, is at most four. The write buffer
+their flight during ``c``, plus one, is at most four. Because ``clu_ready``
+is a register, a cycle in which it was high counts as an acceptance whether
+or not a word was offered, which can only make the hold stricter. The write buffer
 therefore holds at most four writes, and no buffered write can be passed by
 more reads than leave the bound. A read that displaces a write costs about
 one acceptance cycle.
@@ -409,10 +412,10 @@ clusters, with the fixed hold added. Further cycles come only from the stall
 terms of this specification, which are the bank hold (one cycle for each
 read that displaces a write), emitter reads that find no free bank cycle or
 a full output queue (the merger serves one record per cycle for all four
-slices, and waits for the slowest sector at each window), the queue stall
-(when the hits that a cluster not yet compared keeps in the queue, together
-with the tested hits of the next cluster, exceed ``LANES + 2``, the next
-cluster waits until the first has been compared, about five cycles; a row
+slices, and waits for the slowest sector at each window), the queue refill
+(when the tested hits of the next cluster lie beyond the ``LANES + 2`` hits
+that the queue holds from the head's pad, the next cluster waits about five
+cycles for the head to move and the refill to reach them; a previous row
 with a hit on every pad and clusters six pads apart shows it), the turnaround
 after a short row (the new row's first window waits for hits of the previous
 row that are not yet written) and the flush at a window's end.
