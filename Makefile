@@ -117,6 +117,7 @@ equiv-slice-placed: $(BUILD)/tsf_slice/equiv_placed/equivalent
 # ----------------------------------------------------------------------------
 
 -include flow/layout.mk
+-include checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -1,0 +1,214 @@
+# ============================================================================
+# checks.mk
+# Own checks of the layouts beside sign-off
+# ============================================================================
+
+include tools/checks.mk
+
+BUILD        ?= build
+CHECK_OUT    := $(BUILD)/checks
+CHECK_CASES  := tests/cases/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SETUP  := flow/settings/platform.tcl
+
+# The checks read what the layouts left and build nothing. A trial layout
+# can stand in for either level (SLICE_LAYOUT=... TOP_LAYOUT=...).
+SLICE_LAYOUT ?= $(BUILD)/tsf_slice
+TOP_LAYOUT   ?= $(BUILD)/tsf_top
+
+CHECK_SLICE_NETLIST ?= $(SLICE_LAYOUT)/6_final.v
+CHECK_TOP_NETLIST   ?= $(TOP_LAYOUT)/6_final.v
+
+CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS ?= $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+               $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# A missing input fails the check.
+# $(call need_files,CHECK,FILES)
+need_files = for file in $(2); do test -s $$file || { echo "$(1): FAIL, missing $$file"; exit 1; }; done
+
+# Runs a step into its log, prints the check's own lines and fails unless
+# the step ended well and printed the check's PASS line.
+# $(call check_step,CHECK,COMMAND,LOG)
+define check_step
+	mkdir -p $(CHECK_OUT)
+	status=0; $(2) > $(3) 2>&1 || status=$$?; \
+	grep -h '$(1):' $(3) || tail -n 20 $(3); \
+	grep -q '^$(1).*PASS' $(3) || status=1; \
+	exit $$status
+endef
+
+.PHONY: checks flat-timing flat-timing-early scan-shift scan-shift-slice scan-shift-top x-check \
+        bist-tap-netlist ir-total spare-decap-util
+checks: flat-timing scan-shift x-check bist-tap-netlist ir-total spare-decap-util
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# The top's final netlist with the four slices linked in, each level's
+# extracted parasitics (CORNER stands for slow or fast), the functional
+# constraints and propagated clocks
+FLAT_SDC        ?= constraints/tsf_top.func.sdc
+FLAT_TOP_SPEF   ?= $(TOP_LAYOUT)/6_final_CORNER.spef
+FLAT_SLICE_SPEF ?= $(SLICE_LAYOUT)/6_final_CORNER.spef
+
+# Both corners run, and either failing fails the check.
+# $(call flat_timing,TOP_NETLIST,SLICE_NETLIST,TOP_SPEF,SLICE_SPEF,CLOCKS)
+define flat_timing
+	$(call need_files,flat-timing,$(1) $(2) $(FLAT_SDC) $(foreach corner,slow fast,$(subst CORNER,$(corner),$(3) $(4))))
+	mkdir -p $(CHECK_OUT)
+	status=0; \
+	for corner in slow fast; do \
+	  log=$(CHECK_OUT)/flat_timing_$$corner.log; \
+	  $(call check_timer,checks/flat_timing.tcl,CORNER=$$corner CLOCKS=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PLATFORM_SETTINGS=$(CHECK_SETUP) TOP_NETLIST=$(1) SLICE_NETLIST=$(2) SDC=$(FLAT_SDC) \
+	    TOP_SPEF=$(subst CORNER,$$corner,$(3)) SLICE_SPEF=$(subst CORNER,$$corner,$(4))) > $$log 2>&1 || status=1; \
+	  grep -h '^flat-timing' $$log || tail -n 20 $$log; \
+	  grep -q "^flat-timing $$corner: PASS" $$log || status=1; \
+	done; \
+	exit $$status
+endef
+
+flat-timing:
+	$(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_SLICE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),propagated)
+
+# Before the routed databases exist, both levels are taken as placed, with
+# wires estimated from the placement and ideal clocks, so that only slack
+# is judged.
+# $(call placement_estimate,LAYOUT,SPEF)
+define placement_estimate
+	$(call need_files,flat-timing,$(1)/3_place.odb)
+	mkdir -p $(CHECK_OUT)
+	$(call check_timer,checks/estimate_parasitics.tcl,PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PLATFORM_SETTINGS=$(CHECK_SETUP) LAYOUT_DB=$(1)/3_place.odb SPEF=$(2)) > $(2:.spef=.log) 2>&1 \
+	  || { tail -n 20 $(2:.spef=.log); exit 1; }
+endef
+
+EARLY_TOP_SPEF   := $(CHECK_OUT)/top_placed.spef
+EARLY_SLICE_SPEF := $(CHECK_OUT)/slice_placed.spef
+
+flat-timing-early:
+	$(call placement_estimate,$(SLICE_LAYOUT),$(EARLY_SLICE_SPEF))
+	$(call placement_estimate,$(TOP_LAYOUT),$(EARLY_TOP_SPEF))
+	$(call flat_timing,$(TOP_LAYOUT)/3_place.v,$(SLICE_LAYOUT)/3_place.v,$(EARLY_TOP_SPEF),$(EARLY_SLICE_SPEF),ideal)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# The chains are traced in the netlist first, and the simulation then
+# shifts a pattern through each in the traced number of cycles.
+scan-shift: scan-shift-slice scan-shift-top
+
+# $(call scan_shift,NAME,TOP,NETLISTS,BENCH)
+define scan_shift
+	$(call need_files,scan-shift,$(3))
+	mkdir -p $(CHECK_OUT)
+	status=0; \
+	python3 checks/scan_chains.py --top $(2) --netlist $(3) --liberty $(CHECK_LIBERTY) \
+	  --plusargs $(CHECK_OUT)/scan_$(1).args || status=1; \
+	test -s $(CHECK_OUT)/scan_$(1).args || exit 1; \
+	$(call check_simulation,$(4),$(CELL_MODELS) $(SRAM_MODELS) $(3) tb/scan/tsf_scan_driver.sv \
+	  tb/scan/$(4).sv,$$(cat $(CHECK_OUT)/scan_$(1).args)) > $(CHECK_OUT)/scan_$(1).log 2>&1 || status=1; \
+	grep -h '^scan-shift' $(CHECK_OUT)/scan_$(1).log || tail -n 20 $(CHECK_OUT)/scan_$(1).log; \
+	grep -q '^scan-shift: PASS' $(CHECK_OUT)/scan_$(1).log || status=1; \
+	if (( status )); then echo "scan-shift $(1): FAIL"; else echo "scan-shift $(1): PASS"; fi; \
+	exit $$status
+endef
+
+scan-shift-slice:
+	$(call scan_shift,slice,tsf_slice,$(CHECK_SLICE_NETLIST),tsf_scan_slice_tb)
+
+scan-shift-top:
+	$(call scan_shift,top,tsf_top,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST),tsf_scan_top_tb)
+
+# ----------------------------------------------------------------------------
+# Netlist simulations from reset
+# ----------------------------------------------------------------------------
+
+NETLIST_FILES = $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
+
+x-check:
+	$(call need_files,x-check,$(NETLIST_FILES))
+	$(call check_step,x-check,$(call check_simulation,tsf_x_check_tb,\
+	  $(NETLIST_FILES) tb/netlist/tsf_x_check_tb.sv),$(CHECK_OUT)/x_check.log)
+
+bist-tap-netlist:
+	$(call need_files,bist-tap,$(NETLIST_FILES))
+	$(call check_step,bist-tap,$(call check_simulation,tsf_bist_tap_tb,\
+	  $(NETLIST_FILES) tb/netlist/tsf_bist_tap_tb.sv),$(CHECK_OUT)/bist_tap.log)
+
+# ----------------------------------------------------------------------------
+# IR drop across the hierarchy
+# ----------------------------------------------------------------------------
+
+# The figures of each level's whole sign-off run
+IR_SLICE_REPORT ?= $(BUILD)/signoff/tsf_slice/report.json
+IR_TOP_REPORT   ?= $(BUILD)/signoff/tsf_top/report.json
+
+ir-total:
+	python3 checks/ir_total.py --slice-report $(IR_SLICE_REPORT) --top-report $(IR_TOP_REPORT)
+
+# ----------------------------------------------------------------------------
+# Spares, decap and starting utilization
+# ----------------------------------------------------------------------------
+
+# The kit's decap and fill cells, as the layout places them
+DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
+FILL_CELLS  := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+SPARE_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+              $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+              $(SLICE_LAYOUT)/tsf_slice.lef
+SPARE_FINAL     ?= tsf_slice=$(SLICE_LAYOUT)/6_final.def tsf_top=$(TOP_LAYOUT)/6_final.def
+SPARE_FLOORPLAN ?= tsf_slice=$(SLICE_LAYOUT)/2_floorplan.def
+
+spare-decap-util:
+	python3 checks/spare_decap_util.py --lef $(SPARE_LEFS) --final $(SPARE_FINAL) \
+	  --floorplan $(SPARE_FLOORPLAN) --decap-cells $(DECAP_CELLS) --fill-cells $(FILL_CELLS)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Every check must fail on its own bad input and print the line given,
+# which holds no comma. The faulty SRAM model runs in the top's RTL
+# (TOP_RTL, from its design description), so that no case needs a layout.
+# $(call expect_failure,CASE,TARGET,SETTINGS,LINE)
+define expect_failure
+	mkdir -p $(CHECK_OUT)
+	if $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST)) $(2) $(3) > $(CHECK_OUT)/case_$(1).log 2>&1; then \
+	  echo "check-cases: $(2) passed on $(1)"; exit 1; \
+	fi; \
+	grep -q '$(4)' $(CHECK_OUT)/case_$(1).log || { tail -n 5 $(CHECK_OUT)/case_$(1).log; \
+	  echo "check-cases: $(2) failed on $(1) without '$(4)'"; exit 1; }; \
+	echo "check-cases: $(2) fails on $(1): $$(grep -m 1 '$(4)' $(CHECK_OUT)/case_$(1).log)"
+endef
+
+CASE_SRAM_MODELS := $(wordlist 1,2,$(SRAM_MODELS)) $(CHECK_CASES)/bank_stuck_bit.v
+
+.PHONY: check-cases
+check-cases:
+	$(call expect_failure,late_slice_clock,flat-timing,FLAT_SDC=$(CHECK_CASES)/flat.sdc \
+	  CHECK_TOP_NETLIST=$(CHECK_CASES)/flat_top.v CHECK_SLICE_NETLIST=$(CHECK_CASES)/flat_slice.v \
+	  FLAT_TOP_SPEF=$(CHECK_CASES)/flat_top.spef FLAT_SLICE_SPEF=$(CHECK_CASES)/flat_slice.spef,skew .* (limit 0.7))
+	$(call expect_failure,unbalanced_chain,scan-shift-slice,\
+	  CHECK_SLICE_NETLIST=$(CHECK_CASES)/scan_unbalanced_slice.v,differ by more than one flop)
+	$(call expect_failure,unreset_output,x-check,CHECK_TOP_NETLIST=$(CHECK_CASES)/x_unreset_top.v \
+	  CHECK_SLICE_NETLIST=$(CHECK_CASES)/scan_unbalanced_slice.v,x-check: FAIL)
+	$(call expect_failure,stuck_bank_bit,bist-tap-netlist,SRAM_MODELS="$(CASE_SRAM_MODELS)" \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)",bist-tap: FAIL)
+	$(call expect_failure,ir_over_budget,ir-total,IR_SLICE_REPORT=$(CHECK_CASES)/ir_slice_report.json \
+	  IR_TOP_REPORT=$(CHECK_CASES)/ir_top_report.json,ir-total: FAIL (tsf_top and sum))
+	$(call expect_failure,far_flop,spare-decap-util,SPARE_FINAL=tsf_slice=$(CHECK_CASES)/spare_far.def \
+	  SPARE_FLOORPLAN=tsf_slice=$(CHECK_CASES)/spare_far.def \
+	  SPARE_LEFS="$(wordlist 1,2,$(SPARE_LEFS))",0 of 3 met)

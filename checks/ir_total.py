@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+# ============================================================================
+# ir_total.py
+# Static IR drop of a slice and the top together
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+LEVEL_LIMIT_PCT = 0.8
+TOTAL_LIMIT_PCT = 2.0
+LOAD_FACTOR = 1.25
+RAILS = ("VDD", "VSS")
+
+
+def rail_drops(level, path):
+    """Static drop of each rail of one level at workload power, in % of the supply."""
+    if not Path(path).exists():
+        raise ValueError(f"no sign-off report of {level} at {path}")
+    report = json.loads(Path(path).read_text())
+    if report.get("name") != level:
+        raise ValueError(f"{path} is the report of {report.get('name')}, not of {level}")
+    check = report.get("checks", {}).get("ir")
+    if "ir" in report.get("not_run", []) or not check:
+        raise ValueError(f"the IR check did not run in {path}")
+    if not isinstance(report.get("figures", {}).get("ir_drop_pct"), (int, float)):
+        raise ValueError(f"{path} gives no ir_drop_pct figure")
+
+    drops = {}
+    for item in check.get("items", []):
+        rail = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        value = re.match(r"\s*([0-9.eE+-]+)\s*%", item.get("text", ""))
+        if not rail or not value:
+            raise ValueError(f"unread IR item in {path}: {item.get('name')} {item.get('text')}")
+        drops[rail.group(1)] = float(value.group(1))
+    if sorted(drops) != sorted(RAILS):
+        raise ValueError(f"{path} gives the rails {sorted(drops)}, not {list(RAILS)}")
+    if abs(max(drops.values()) - report["figures"]["ir_drop_pct"]) > 1e-3:
+        raise ValueError(f"{path}: ir_drop_pct {report['figures']['ir_drop_pct']} is not the worst rail")
+    return drops
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Adds the static IR drop of a slice and of the top.")
+    parser.add_argument("--slice-report", required=True)
+    parser.add_argument("--top-report", required=True)
+    args = parser.parse_args()
+
+    try:
+        levels = {"tsf_slice": rail_drops("tsf_slice", args.slice_report),
+                  "tsf_top": rail_drops("tsf_top", args.top_report)}
+    except (ValueError, OSError, KeyError) as error:
+        print(f"ir-total: FAIL, could not run: {error}")
+        return 1
+
+    # The drop is linear in current, so the sum at 1.25 times full load
+    # scales the two workload figures.
+    faults = []
+    print(f"ir-total: {'rail':5s} {'tsf_slice':>10s} {'tsf_top':>10s} {'sum x1.25':>10s}")
+    for rail in RAILS:
+        slice_pct, top_pct = levels["tsf_slice"][rail], levels["tsf_top"][rail]
+        total_pct = LOAD_FACTOR * (slice_pct + top_pct)
+        print(f"ir-total: {rail:5s} {slice_pct:9.3f}% {top_pct:9.3f}% {total_pct:9.3f}%")
+        for level, value in (("tsf_slice", slice_pct), ("tsf_top", top_pct)):
+            if value > LEVEL_LIMIT_PCT and level not in faults:
+                faults.append(level)
+        if total_pct > TOTAL_LIMIT_PCT and "sum" not in faults:
+            faults.append("sum")
+    print(f"ir-total: limits {LEVEL_LIMIT_PCT}% for each level at workload power, "
+          f"{TOTAL_LIMIT_PCT}% for the sum at {LOAD_FACTOR} times full load")
+    if faults:
+        print(f"ir-total: FAIL ({' and '.join(faults)})")
+        return 1
+    print("ir-total: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
