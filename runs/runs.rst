@@ -21,7 +21,9 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 01    tsf_slice           placement  +0.926     0         n/a     40         n/a    471,650 cells
 01    tsf_top             placement  +0.432     0         n/a     30         n/a    4,628.64 x
                                                                                     1,791.72 die
+02    tsf_slice           final      +0.682     0         +0.034  20         0      865,970 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
-Overflow counts global-route tracks over capacity. Hold is not judged before
+Overflow counts global-route tracks over capacity at placement and gcell
+edges over their reserved capacity at global route. Hold is not judged before
 the clock tree.
