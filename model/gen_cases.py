@@ -35,6 +35,7 @@ TAG_FORMULA = 0xF0
 TAG_WATCHDOG = 0xF1
 TAG_PARAM = 0xF2
 TAG_SCRIPT = 0xF3
+TAG_BOUND = 0xF4
 
 OP_WAIT_BARRIER = 1
 OP_RELEASE = 2
@@ -362,6 +363,30 @@ def steady_cycles(words):
     return total
 
 
+def row_bound(words, cfg=(4, 16, 16)):
+    """Cycles allowed for the timed rows of one window that starts a fresh
+    slice: the formula, and one cycle for each cluster that extends a hit two
+    rows back, since its state read may displace a write."""
+    far = {}
+    original = m.Slice.search
+
+    def counting_search(self, row, xc, pad, tc):
+        best = original(self, row, xc, pad, tc)
+        far[row] = far.get(row, 0) + int(best is not None and best[3] == 2)
+        return best
+
+    slice_model = m.Slice(*cfg)
+    m.Slice.search = counting_search
+    for word in [m.pack_marker(0, start=True)] + words:
+        slice_model.push(word)
+    m.Slice.search = original
+
+    pairs, _ = m.row_workload([m.pack_marker(0)] + words + [m.pack_marker(1)])
+    rows = sorted(far)
+    return (sum(m.formula_cycles(n, h) for n, h in pairs[1:])
+            + sum(far[row] for row in rows[1:-1]))
+
+
 def case_workload():
     rng = random.Random(4401)
     case = Case("workload")
@@ -425,7 +450,7 @@ def dense_full_row(rng):
     for pad, t in crowd:
         points.append((15, pad * 4 + 1, t))
     points.append((16, 63 * 4 + 1, 403))
-    # row 18: the same crowd with the matching hit among the first four
+    # row 18: the same crowd with the matching hit among the first three
     for pad, t in crowd:
         points.append((18, pad * 4 + 2, t if t != 500 else 611))
     points.append((19, 61 * 4 + 2, 612))
@@ -516,6 +541,18 @@ def burst_window(rng, rows=24):
     return sorted_window(rng, points)
 
 
+def gap_window(rng, rows=64, tracks=16):
+    """Parallel tracks through rows that are empty at every third row, so
+    that every cluster of the row after a gap extends a hit two rows back."""
+    points = []
+    slope_x = rng.uniform(-1.0, 1.0)
+    skip = {row for row in range(rows) if row % 3 == 2}
+    for k in range(tracks):
+        t0 = 60 + (k * 211) % 880
+        points += Track(0, rows, 30 + 44 * k, slope_x, t0, rng.uniform(-2.0, 2.0), skip=skip).hits()
+    return sorted_window(rng, points)
+
+
 def skip_window(rng, rows=32, tracks=22):
     """Parallel tracks that each miss every third row at their own phase, so
     that many clusters match two rows back."""
@@ -529,14 +566,65 @@ def skip_window(rng, rows=32, tracks=22):
     return sorted_window(rng, points)
 
 
+def entry_window(rng, groups=16):
+    """Groups of three fresh hits on one pad, eight pads apart, then a row
+    whose clusters each meet one hit of a group at the edge of the position
+    tolerance, one or two rows on, then two rows that carry each pair to four
+    hits. The three hits of a group fill the three lanes of its clusters, and
+    hit k of a row lands in queue entry k mod (LANES + 2), so every lane
+    meets every entry of both queues. Each hit's xe has bit 4 set."""
+    points = []
+    for first, distance, offset in ((0, 1, 8), (6, 1, -8), (12, 2, 8), (20, 2, -8)):
+        base = 2 if offset > 0 else 6
+        slope = offset // distance
+        for group in range(groups):
+            x = 4 * (base + 8 * group)
+            for lane in range(3):
+                t = 40 + 7 * group + 300 * lane
+                points.append((first, x, t, lane))
+                for step in range(3):
+                    points.append((first + distance + step, x + offset + slope * step, t, lane))
+
+    # the hits of a pad keep the order of their lanes
+    points.sort(key=lambda p: (p[0], p[1] >> 2, p[3]))
+    return [cluster(rng, row, x, t) for row, x, t, _ in points]
+
+
+def seam_windows(rng, count=4):
+    """Windows that each start in the row in which the previous one ended,
+    so the first cluster of a window could fit the last row's open window."""
+    windows = []
+    row = 40
+    for _ in range(count):
+        rows = rng.randrange(4, 9)
+        points = []
+        for _ in range(5):
+            points += random_track(rng, rows, rows).hits()
+        points = [(row + r, x, t) for r, x, t in points]
+        points += [(row + rows - 1, rng.randrange(1024), rng.randrange(1024)) for _ in range(3)]
+        points.append((row, rng.randrange(40), rng.randrange(1024)))
+        windows.append(sorted_window(rng, points))
+        row += rows - 1
+    return windows
+
+
 def case_dense():
     rng = random.Random(4403)
     case = Case("dense")
     phase = case.phase()
     scenarios = [dense_full_row, dense_order_and_skips, dense_short_rows, dense_full_window,
-                 skip_window]
+                 skip_window, entry_window]
     for sector in range(SECTORS):
-        phase.words(sector, [m.pack_marker(0x80)])
+        phase.words(sector, [m.pack_marker(0x7E)])
+
+    # Tracks that miss rows start the run, on every sector at once, so that
+    # only the bank hold adds to the formula.
+    for window in (0x7F, 0x80):
+        for sector in range(SECTORS):
+            words = skip_window(rng, 64, 16) if window == 0x7F else gap_window(rng)
+            phase.words(sector, words + [m.pack_marker(window)])
+            case.registers.append((TAG_BOUND, (sector << 8) | window, row_bound(words)))
+
     # every sector meets every scenario, in a different window
     for step in range(len(scenarios)):
         for sector in range(SECTORS):
@@ -545,7 +633,9 @@ def case_dense():
     last = 0x81 + len(scenarios)
     for sector in range(SECTORS):
         phase.words(sector, crowd_window(rng) + [m.pack_marker(last)])
-        phase.words(sector, [m.pack_marker(last + 1)])
+        for step, words in enumerate(seam_windows(rng)):
+            phase.words(sector, words + [m.pack_marker(last + 1 + step)])
+        phase.words(sector, [m.pack_marker(last + 5)])
     model = run_phase(phase)
     counters = model.counters()
     for sector in range(SECTORS):
@@ -564,6 +654,23 @@ def case_enable():
     the other sectors wait at the start of that window until its marker has
     passed. Otherwise the merger could close the window without it.
     """
+    # A KILL moves the read pointer of the stage's queue onto its write
+    # pointer. Each link dies with a known number of words forwarded since
+    # reset, so that the pointers stand at entry 0 on sectors 0 and 2 and at
+    # entry 3 on sectors 1 and 3, and the words after the comeback show a
+    # wrong move.
+    targets = {0: 0, 1: 3, 2: 0, 3: 3}
+    _, _, forwarded = build_enable({sector: 0 for sector in range(SECTORS)})
+    extra = {sector: (targets[sector] - forwarded[sector]) % 4 for sector in range(SECTORS)}
+    case, model, forwarded = build_enable(extra)
+    if any(forwarded[sector] % 4 != targets[sector] for sector in range(SECTORS)):
+        raise RuntimeError(f"enable case: links die after {forwarded} words")
+    finish(case, [model])
+
+
+def build_enable(extra):
+    """The enable case, with extra words before each link dies. Returns the
+    case, the model and the words forwarded on each sector before its KILL."""
     rng = random.Random(4404)
     case = Case("enable")
     phase = case.phase()
@@ -618,6 +725,13 @@ def case_enable():
             for back in (1, 2, 3):
                 come_back(back, disables[back][1] + 1, disables[back][3])
 
+    forwarded = [0] * SECTORS
+    at_kill = {}
+
+    def kill(model, sector):
+        at_kill[sector] = forwarded[sector]
+        model.kill(sector)
+
     # Links die in windows 9, 12, 15 and 18 and come back two windows later.
     # The queued words of a dead link are dropped, so they drain first.
     kills = {3: (9, 11, 100), 0: (12, 14, 110), 1: (15, 17, 120), 2: (18, 20, 130)}
@@ -632,7 +746,7 @@ def case_enable():
         enables[0] &= ~(1 << sector)
         case.step(OP_RELEASE, sector, ident)
         case.step(OP_READY, 2)
-        phase.action(ident, lambda model, sector=sector: model.kill(sector))
+        phase.action(ident, lambda model, sector=sector: kill(model, sector))
         come_back(sector, back, ident + 1)
 
     for sector in range(SECTORS):
@@ -646,6 +760,7 @@ def case_enable():
                 phase.barrier(sector, barrier)
             if index == dies:
                 phase.words(sector, words[:half], **gaps)
+                phase.words(sector, words[half:half + extra[sector]])
                 phase.barrier(sector, ident)
                 phase.barrier(sector, ident + 1)
                 phase.words(sector, [m.pack_marker(0x20 + back - 1)])
@@ -663,11 +778,68 @@ def case_enable():
                 phase.barrier(sector, barrier)
             index += 1
 
+    # Sector 1 leaves with window 22 and is enabled again while the others
+    # hold that window open. Its marker of window 23 is then discarded, and
+    # its marker of window 24, sent after window 24 has closed, is the start
+    # marker that takes it back from window 25.
+    early = 1
+    for sector in range(SECTORS):
+        words = soup_window(rng, 12, 4, 3, 1)
+        if sector == early:
+            half = len(words) // 2
+            phase.words(sector, words[:half], **gaps)
+            phase.barrier(sector, 140)
+            phase.words(sector, words[half:] + [m.pack_marker(0x36)], **gaps)
+            phase.barrier(sector, 141)
+            phase.words(sector, soup_window(rng, 12, 4, 3, 1) + [m.pack_marker(0x37)], **gaps)
+            phase.barrier(sector, 144)
+            phase.words(sector, [m.pack_marker(0x38)])
+            phase.barrier(sector, 146)
+        else:
+            phase.words(sector, words, **gaps)
+            phase.barrier(sector, 143)
+            phase.words(sector, [m.pack_marker(0x36)])
+            for window in (0x37, 0x38):
+                phase.words(sector, soup_window(rng, 12, 4, 3, 1) + [m.pack_marker(window)], **gaps)
+            phase.barrier(sector, 145)
+        phase.words(sector, soup_window(rng, 12, 4, 3, 1) + [m.pack_marker(0x39)], **gaps)
+    windows += 4
+
+    for ident, mask in ((140, 0xF & ~(1 << early)), (141, 0xF)):
+        case.step(OP_WAIT_BARRIER, early, ident)
+        case.step(OP_WRITE, m.REG_CTRL, mask)
+        case.step(OP_RELEASE, early, ident)
+        phase.action(ident, lambda model, mask=mask: model.set_enables(mask))
+    case.step(OP_WAIT_BARRIER, early, 144)
+    case.step(OP_WAIT_CLK, 50)
+    for other in others(early):
+        case.step(OP_WAIT_BARRIER, other, 143)
+        case.step(OP_RELEASE, other, 143)
+    case.step(OP_WAIT_ENDS, windows - 1)
+    case.step(OP_RELEASE, early, 144)
+    case.step(OP_WAIT_BARRIER, early, 146)
+    case.step(OP_WAIT_CLK, 50)
+    for other in others(early):
+        case.step(OP_WAIT_BARRIER, other, 145)
+        case.step(OP_RELEASE, other, 145)
+    case.step(OP_RELEASE, early, 146)
+
+    original = m.Top._forward
+
+    def counting_forward(self, sector, word):
+        forwarded[sector] += 1
+        original(self, sector, word)
+
+    m.Top._forward = counting_forward
     model = run_phase(phase)
+    m.Top._forward = original
     if model.status() != 0xFF or model.counters()["WINDOWS"] != windows:
         raise RuntimeError(f"enable case ends in status {model.status():02x}")
+    masks = [m.unpack_record(word)["sectors"] for word in model.end_records()[-4:]]
+    if masks != [0xF, 0xD, 0xD, 0xF]:
+        raise RuntimeError(f"enable case: early rejoin not as planned: {masks}")
     case.check(TAG_PHASE0, model, COUNTER_REGS + [m.REG_CTRL, m.REG_STATUS])
-    finish(case, [model])
+    return case, model, at_kill
 
 
 def case_reset_core():
@@ -754,6 +926,28 @@ def steep_window(rng, rows=16):
     return sorted_window(rng, points)
 
 
+def kink_window(rng, cfg, straight=8, kinks=3):
+    """Tracks that run straight for eight rows, so that their gains are
+    small, and then put each cluster near the edge of the time tolerance,
+    against their slope. The time residual of the last cluster lies in the
+    last quarter of its range, and the fitted slope stays short of
+    saturation. The tested set holds a cluster within four pads of a hit,
+    which keeps the position residuals far smaller."""
+    points = []
+    for pad, side in ((60, -1), (180, 1)):
+        track = m.Slice(*cfg)
+        x = 4 * pad + 1
+        for row in range(straight + kinks):
+            t = round(512 + side * (400 - 12.5 * row))
+            if row >= straight:
+                hit = track.read_hit(row - 1, 0)
+                x = (2 * hit["x"] + hit["sx"]) // 2
+                t = (2 * hit["t"] + hit["st"] + side * (cfg[2] - 2)) // 2
+            track.push(m.pack_cluster(row, x >> 2, x & 3, t))
+            points.append((row, x, t))
+    return sorted_window(rng, points)
+
+
 def case_apb():
     rng = random.Random(4409)
     case = Case("apb")
@@ -762,10 +956,12 @@ def case_apb():
     for sector in range(SECTORS):
         first.barrier(sector, 1)
         first.words(sector, [m.pack_marker(0x30)])
-        for window in (0x31, 0x32, 0x33):
+        for window in (0x31, 0x32, 0x33, 0x34):
             words = soup_window(rng, 20, 3, 6, 1)
             if window == 0x33:
                 words = steep_window(rng)
+            if window == 0x34:
+                words = kink_window(rng, new_cfg)
             if window == 0x32:
                 half = len(words) // 2
                 first.words(sector, words[:half])
@@ -775,20 +971,25 @@ def case_apb():
                 first.words(sector, words)
             first.words(sector, [m.pack_marker(window)])
     first.action(2, lambda model: model.set_cfg(*new_cfg))
-    # Sector 0 joins first, with window 0x6F. Sector 2 starts two windows
-    # earlier, so its first two windows are late. Sectors 1 and 3 start
-    # later and then send nothing until the merger has closed the windows
-    # before theirs, which it must do without them.
+    # Sector 0 joins first, with window 0x7D. Sector 2 starts two windows
+    # earlier, which the merger has passed, so its first two markers are
+    # discarded and it joins with its third while sector 0 holds window 0x7D
+    # open. Sectors 3 and 1 join with windows 0x7E and 0x7F and then send
+    # nothing until the merger has closed the windows before theirs, which
+    # it must do without them. Their first windows have nearly every bit
+    # set, so each bit of the merger's copies takes part.
     second = case.phase()
-    starts = {0: 0x6E, 1: 0x70, 2: 0x6C, 3: 0x6F}
+    starts = {0: 0x7C, 1: 0x7E, 2: 0x7A, 3: 0x7D}
     holds = {0: 4, 1: 6, 3: 5}
     for sector, start in starts.items():
         second.barrier(sector, 3)
         second.words(sector, [m.pack_marker(start)])
         if sector in holds:
             second.barrier(sector, holds[sector])
-        for window in range(start + 1, 0x72):
+        for window in range(start + 1, 0x80):
             second.words(sector, soup_window(rng, 12, 3, 4, 1) + [m.pack_marker(window)])
+            if sector == 2 and window == 0x7C:
+                second.barrier(sector, 7)
 
     case.check(TAG_RESET_VALUES, m.Top(), ALL_REGS)
     first_model = run_phase(first)
@@ -802,7 +1003,7 @@ def case_apb():
     if all(plain.sector_records(s) == first_model.sector_records(s) for s in range(SECTORS)):
         raise RuntimeError("apb case: the configuration change has no effect")
     ends = [m.unpack_record(word) for word in second_model.end_records()]
-    if not second_model.counters()["LATE"] or [e["sectors"] for e in ends] != [0x5, 0xD, 0xF]:
+    if [e["sectors"] for e in ends] != [0x5, 0xD, 0xF] or second_model.slices[2].windows != 3:
         raise RuntimeError(f"apb case: joins not as planned: {ends}")
     case.param(0, new_cfg[0] | new_cfg[1] << 8 | new_cfg[2] << 16)
     case.extra_us = 200

@@ -133,14 +133,19 @@ def test_tested_set_limit():
     for x, time in ((63, 100), (64, 300), (68, 300), (72, 300), (73, 300), (76, 100)):
         slice_model.push(cluster(0, x, time))
 
-    # pad 15 is below 20 - 4 and pad 19 is the fifth hit
-    check("limit tested", slice_model.tested_hits(0, 20), [1, 2, 3, 4])
+    # pad 15 is below 20 - 4, and the only hit in time (pad 19) is the fifth
+    check("limit tested", slice_model.tested_hits(0, 20), [1, 2, 3])
     slice_model.push(cluster(1, 80, 100))
     check("limit no match", slice_model.read_state(1, 0)["nhits"], 1)
 
-    # at pad 21 the set moves on to ranks 2 to 5
+    check("limit at pad 21", slice_model.tested_hits(0, 21), [2, 3, 4])
     slice_model.push(cluster(1, 84, 100))
-    check("limit moved", slice_model.read_state(1, 1), state(0, 2, 8, 672, 64, 800, 0))
+    check("limit still no match", slice_model.read_state(1, 1)["nhits"], 1)
+
+    # at pad 22 the set moves on to ranks 3 to 5
+    check("limit at pad 22", slice_model.tested_hits(0, 22), [3, 4, 5])
+    slice_model.push(cluster(1, 88, 100))
+    check("limit moved", slice_model.read_state(1, 2), state(0, 2, 12, 704, 96, 800, 0))
 
 
 def test_half_width():
@@ -163,11 +168,12 @@ def test_full_row():
     check("full row stored", slice_model.stored, 128)
     check("full row dropped", slice_model.dropped, 2)
 
-    # hit 127 lies beyond the first four at pad >= 123
+    # Only hits 123 to 125 are tested at pad 127, so hit 125 wins over the
+    # closer hit 126.
     slice_model.push(m.pack_cluster(1, 127, 0, 127))
-    check("full row best", slice_model.read_state(1, 0), state(0, 2, 5, 4064, 32, 1016, 8))
+    check("full row best", slice_model.read_state(1, 0), state(0, 2, 10, 4064, 64, 1016, 16))
     slice_model.push(m.pack_cluster(1, 129, 0, 129))
-    check("full row last hit", slice_model.matched[0][125:128], [False, True, True])
+    check("full row last hit", slice_model.matched[0][125:128], [True, False, True])
 
     check("bucket of row 1 hit 0", m.Slice.bucket_location(1, 0), (1, 64))
     check("bucket of row 1 hit 1", m.Slice.bucket_location(1, 1), (0, 64))
@@ -206,7 +212,7 @@ def plain_window(clusters, min_hits, tol_x, tol_t, window):
         best = None
         for d in (1, 2):
             candidates = [(k, h) for k, h in enumerate(rows.get(row - d, []))
-                          if h["x"] >> 2 >= (x >> 2) - 4][:4]
+                          if h["x"] >> 2 >= (x >> 2) - 4][:3]
             for k, h in candidates:
                 if h["x"] >> 2 > (x >> 2) + 4:
                     continue
@@ -272,19 +278,19 @@ def test_cfg_copy():
 def test_top():
     top = m.Top(enables=0b0011, min_hits=1)
 
-    # sector 0 joins first, so window 5 opens the merge
+    # Sector 0 joins first, so window 5 opens the merge. The merger has
+    # passed windows 3 and 4, so sector 1 joins only with its marker 4.
     top.feed(0, cluster(0, 0, 0))
     top.feed(0, m.pack_marker(4))
     top.feed(1, m.pack_marker(2))
+    top.feed(1, cluster(3, 80, 50))
+    top.feed(1, m.pack_marker(3))
+    top.feed(1, m.pack_marker(4))
     top.feed(0, cluster(0, 40, 100))
     top.feed(0, cluster(0, 20, 100))
     top.feed(0, m.pack_marker(5))
     check("merger waits for sector 1", top.end_records(), [])
 
-    # windows 3 and 4 of sector 1 are late
-    top.feed(1, cluster(3, 80, 50))
-    top.feed(1, m.pack_marker(3))
-    top.feed(1, m.pack_marker(4))
     top.feed(1, cluster(7, 4, 7))
     top.feed(1, m.pack_marker(5))
     check("window 5 output", top.records(),
@@ -314,12 +320,78 @@ def test_top():
           [(1, 1, 0, 0), (1, 2, 0, 0), (1, 2, 0, 0), (2, 2, 0, 0)])
     check("counters", top.counters(),
           {"STORED0": 2, "DROPPED0": 0, "DISCARDED0": 2, "SEGMENTS0": 2,
-           "STORED1": 3, "DROPPED1": 0, "DISCARDED1": 2, "SEGMENTS1": 3,
+           "STORED1": 2, "DROPPED1": 0, "DISCARDED1": 5, "SEGMENTS1": 2,
            "STORED2": 0, "DROPPED2": 0, "DISCARDED2": 0, "SEGMENTS2": 0,
            "STORED3": 0, "DROPPED3": 0, "DISCARDED3": 0, "SEGMENTS3": 0,
-           "WINDOWS": 4, "LATE": 3})
+           "WINDOWS": 4, "LATE": 0})
     check("ctrl after kill", top.read(m.REG_CTRL), 0)
     check("status after kill", top.read(m.REG_STATUS), 0)
+
+
+# ============================================================================
+# Joins after a leave and after a restart of the numbering
+# ============================================================================
+
+def test_rejoin():
+    top = m.Top(enables=0b0011, min_hits=1)
+    top.feed(0, m.pack_marker(9))
+    top.feed(1, m.pack_marker(9))
+
+    # sector 1 leaves with window 10
+    top.set_enables(0b0001)
+    top.feed(1, cluster(0, 40, 100))
+    top.feed(1, m.pack_marker(10))
+
+    # enabled again while the merger still waits for sector 0 in window 10
+    top.set_enables(0b0011)
+    top.feed(1, cluster(0, 8, 8))
+    top.feed(1, m.pack_marker(11))
+    check("rejoin too early", top.read(m.REG_STATUS), 0x31)
+    check("rejoin discards", top.read(m.REG_DISCARDED + 4), 2)
+
+    # window 10 closes, so the next marker of sector 1 is a start marker
+    top.feed(0, cluster(0, 20, 50))
+    top.feed(0, m.pack_marker(10))
+    check("left after window 10", top.read(m.REG_STATUS), 0x11)
+    top.feed(1, cluster(0, 60, 60))
+    top.feed(1, m.pack_marker(12))
+    check("rejoined", top.read(m.REG_STATUS), 0x33)
+
+    top.feed(0, m.pack_marker(11))
+    top.feed(0, m.pack_marker(12))
+    top.feed(1, cluster(0, 4, 4))
+    top.feed(1, m.pack_marker(13))
+    top.feed(0, m.pack_marker(13))
+
+    ends = [m.unpack_record(w) for w in top.end_records()]
+    check("rejoin end records", [(e["window"], e["sectors"], e["count"]) for e in ends],
+          [(10, 3, 2), (11, 1, 0), (12, 1, 0), (13, 3, 1)])
+    check("rejoin sector 1 records", [m.unpack_record(w)["window"] for w in top.sector_records(1)],
+          [10, 13])
+    check("rejoin counters", (top.read(m.REG_STORED + 4), top.read(m.REG_DISCARDED + 4)), (2, 3))
+
+
+def test_join_passed():
+    top = m.Top(enables=0b0011, min_hits=1)
+    top.feed(0, m.pack_marker(20))
+    top.feed(0, cluster(0, 40, 100))
+    top.feed(0, m.pack_marker(21))
+
+    # the merger is at window 22, so markers 19 and 20 open windows it has passed
+    top.feed(1, m.pack_marker(19))
+    top.feed(1, cluster(0, 8, 8))
+    top.feed(1, m.pack_marker(20))
+    check("join passed", top.read(m.REG_STATUS), 0x11)
+    top.feed(1, m.pack_marker(21))
+    check("join at the merger's window", top.read(m.REG_STATUS), 0x33)
+
+    top.feed(1, cluster(0, 60, 60))
+    top.feed(1, m.pack_marker(22))
+    top.feed(0, m.pack_marker(22))
+    ends = [m.unpack_record(w) for w in top.end_records()]
+    check("join passed end records", [(e["window"], e["sectors"], e["count"]) for e in ends],
+          [(21, 1, 1), (22, 3, 1)])
+    check("join passed counters", (top.read(m.REG_DISCARDED + 4), top.read(m.REG_LATE)), (3, 0))
 
 
 # ============================================================================

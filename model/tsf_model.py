@@ -12,7 +12,8 @@ from collections import deque
 ROW_SLOTS       = 4
 ROW_HITS        = 128
 PAD_HALF_WIDTH  = 4
-TESTED_PER_ROW  = 4
+LANES           = 6
+TESTED_PER_ROW  = LANES // 2
 ROW_CHANGE_HOLD = 6
 COUNT_MAX       = 0xFFFF
 COUNTER_MASK    = 0xFFFFFFFF
@@ -519,7 +520,10 @@ class Top:
                 state.active = bool(enabled)
                 state.last_marker = window
                 self._forward(sector, pack_marker(window, leave=not enabled))
-            elif enabled:
+            # A sector that has left stays out until the merger has closed
+            # its leave window, and a start marker whose first window the
+            # merger has passed is discarded.
+            elif enabled and not self.joined[sector] and not self._passed((window + 1) & 0xFF):
                 state.active = True
                 state.last_marker = window
                 self.queues[sector].append(("join", (window + 1) & 0xFF))
@@ -546,6 +550,10 @@ class Top:
     # ------------------------------------------------------------------------
     # Merger
     # ------------------------------------------------------------------------
+
+    def _passed(self, window):
+        return (any(self.joined) and self.merge_window is not None
+                and window_distance(window, self.merge_window) < 0)
 
     def _head_later(self, sector):
         queue = self.queues[sector]

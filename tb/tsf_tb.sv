@@ -26,6 +26,7 @@ module tsf_tb;
   localparam logic [7:0]  TAG_WATCHDOG = 8'hF1;
   localparam logic [7:0]  TAG_PARAM    = 8'hF2;
   localparam logic [7:0]  TAG_SCRIPT   = 8'hF3;
+  localparam logic [7:0]  TAG_BOUND    = 8'hF4;
 
   // register map
   localparam logic [11:0] REG_ID        = 12'h000;
@@ -257,6 +258,8 @@ module tsf_tb;
   longint row_start  [SECTORS];
   longint meas_sum   [SECTORS];
   longint form_sum   [SECTORS];
+  longint meas_window [SECTORS][256];
+  int     port_window [SECTORS];
   longint mark_cycle [256];
   bit     mark_valid [256];
   longint flush_max;
@@ -278,6 +281,7 @@ module tsf_tb;
     if (word[39]) begin
       mark_cycle[word[7:0]] = cycle;
       mark_valid[word[7:0]] = 1'b1;
+      port_window[s] = (int'(word[7:0]) + 1) % 256;
       row_open[s] = 1'b0;
       last_pad[s] = 0;
       for (int r = 0; r < 128; r++) row_count[s][r] = 0;
@@ -298,6 +302,7 @@ module tsf_tb;
           n = row_count[s][cur_row[s]];
           h = stored_hits(s, cur_row[s] - 1) + stored_hits(s, cur_row[s] - 2);
           meas_sum[s] += cycle - row_start[s];
+          meas_window[s][port_window[s]] += cycle - row_start[s];
           form_sum[s] += longint'((n > (h + 1) / 2 ? n : (h + 1) / 2) + 6);
         end
         row_first[s] = !row_open[s];
@@ -477,6 +482,37 @@ module tsf_tb;
     #0.05;
     if (clu_ready !== 4'b0000) fail($sformatf("clu_ready %04b after core reset assertion", clu_ready));
     if (seg_tvalid !== 1'b0) fail("seg_tvalid high after core reset assertion");
+  end
+
+  // ==========================================================================
+  // Output edges
+  // ==========================================================================
+  // Every core and APB output is launched by a rising edge of its own clock,
+  // so outside a reset it may change only at that edge.
+  realtime clk_rise_time;
+  realtime pclk_rise_time;
+
+  always @(posedge clk)  clk_rise_time  = $realtime;
+  always @(posedge pclk) pclk_rise_time = $realtime;
+
+  always @(clu_ready or seg_tvalid or seg_tdata or seg_tlast) begin
+    if (rst_n === 1'b1 && $realtime != clk_rise_time)
+      fail("a core output changed away from a rising clk edge");
+  end
+
+  always @(pready or pslverr or prdata) begin
+    if (presetn === 1'b1 && $realtime != pclk_rise_time)
+      fail("an APB output changed away from a rising pclk edge");
+  end
+
+  // The bridge is idle from the assertion of presetn on.
+  always @(negedge presetn) begin
+    #0.05;
+    if (pready !== 1'b0 || pslverr !== 1'b0) fail("APB response after APB reset assertion");
+  end
+
+  always @(negedge pclk) begin
+    if (presetn === 1'b0 && (pready !== 1'b0 || pslverr !== 1'b0)) fail("APB response during APB reset");
   end
 
   // ==========================================================================
@@ -828,9 +864,33 @@ module tsf_tb;
     finish_counters(1);
   endtask
 
+  // Windows whose timed rows have a bound from the model: the formula and
+  // one cycle for each cluster that extends a hit two rows back.
+  task automatic check_row_bounds();
+    int checked;
+    checked = 0;
+    for (int i = 0; i < REG_DEPTH; i++) begin
+      int s;
+      int w;
+      if (reg_list[i] === LIST_END) break;
+      if (reg_list[i][63:56] != TAG_BOUND) continue;
+      s = int'(reg_list[i][47:40]);
+      w = int'(reg_list[i][39:32]);
+      $display("sector %0d window %0d: %0d cycles measured, at most %0d allowed", s, w,
+               meas_window[s][w], reg_list[i][31:0]);
+      if (meas_window[s][w] == 0) fail($sformatf("sector %0d window %0d: no rows measured", s, w));
+      if (meas_window[s][w] > longint'(reg_list[i][31:0]))
+        fail($sformatf("sector %0d window %0d: %0d cycles, more than the %0d allowed", s, w,
+                       meas_window[s][w], reg_list[i][31:0]));
+      checked++;
+    end
+    if (checked == 0) fail("case data has no row bounds");
+  endtask
+
   task automatic run_dense();
     ready_mode = 1;
     wait_phase_done();
+    check_row_bounds();
     finish_counters(1);
   endtask
 
@@ -1141,12 +1201,17 @@ module tsf_tb;
     check_registers(2);
 
     // Sector 0 joins first, and the others then join with earlier or later
-    // windows. Sectors 3 and 1 wait until the windows before theirs closed.
+    // windows. Sector 0 holds its first window open until sector 2 has
+    // passed the marker with which it joins, and sectors 3 and 1 wait until
+    // the windows before theirs closed.
     release_barrier(0, 3);
     wait_barrier(0, 4);
     wait_clk(50);
     for (int s = 1; s < SECTORS; s++) release_barrier(s, 3);
+    wait_barrier(2, 7);
+    wait_clk(50);
     release_barrier(0, 4);
+    release_barrier(2, 7);
     ends_before = ends_seen;
     wait_barrier(3, 5);
     wait_barrier(1, 6);
@@ -1193,6 +1258,8 @@ module tsf_tb;
     tap_state  = TLR;
     tap_state_at_fall = TLR;
     tck_fall_time = 0;
+    clk_rise_time  = 0;
+    pclk_rise_time = 0;
     release_edge_pending = 1'b0;
     ports_closed_expected = 1'b0;
     apb_rdata  = '0;
@@ -1213,6 +1280,8 @@ module tsf_tb;
       row_start[s]   = 0;
       meas_sum[s]    = 0;
       form_sum[s]    = 0;
+      port_window[s] = 0;
+      for (int w = 0; w < 256; w++) meas_window[s][w] = 0;
       for (int r = 0; r < 128; r++) row_count[s][r] = 0;
     end
     foreach (mark_valid[i]) begin
