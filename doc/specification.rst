@@ -492,8 +492,10 @@ window, is finished with the current window.
 
 After a core reset the merger's first window is the first window of the first
 sector to join, and sectors that join in one cycle count in ascending sector
-order. A sector whose first window is earlier has the records of its earlier
-windows discarded and counted (``LATE``), end records included. A late end
+order. A sector whose start marker names a window that the merger has
+passed is kept out (section 5.1), so records of an earlier window arise only
+from a sector that joins in the same cycle as another's first join. Those
+records are discarded and counted (``LATE``), end records included. A late end
 record with the leave flag still takes its sector out of the merge. When no
 sector takes part, the merger restarts at the first window of the next sector
 to join, as after reset.
