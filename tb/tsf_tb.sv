@@ -56,34 +56,35 @@ module tsf_tb;
   // ==========================================================================
   // Ports of the design
   // ==========================================================================
-  logic        clk;
-  logic        rst_n;
-  logic [39:0] clu_data [SECTORS];
-  logic [3:0]  clu_valid;
+  // Inputs start at their reset values, so that time 0 has no edge.
+  logic        clk                = 1'b0;
+  logic        rst_n              = 1'b0;
+  logic [39:0] clu_data [SECTORS] = '{default: '0};
+  logic [3:0]  clu_valid          = '0;
   wire  [3:0]  clu_ready;
   wire  [63:0] seg_tdata;
   wire         seg_tvalid;
-  logic        seg_tready;
+  logic        seg_tready         = 1'b0;
   wire         seg_tlast;
-  logic        pclk;
-  logic        presetn;
-  logic [11:0] paddr;
-  logic        psel;
-  logic        penable;
-  logic        pwrite;
-  logic [31:0] pwdata;
+  logic        pclk               = 1'b0;
+  logic        presetn            = 1'b0;
+  logic [11:0] paddr              = '0;
+  logic        psel               = 1'b0;
+  logic        penable            = 1'b0;
+  logic        pwrite             = 1'b0;
+  logic [31:0] pwdata             = '0;
   wire  [31:0] prdata;
   wire         pready;
   wire         pslverr;
-  logic        tck;
-  logic        trst_n;
-  logic        tms;
-  logic        tdi;
+  logic        tck                = 1'b0;
+  logic        trst_n             = 1'b0;
+  logic        tms                = 1'b1;
+  logic        tdi                = 1'b0;
   wire         tdo;
-  logic [7:0]  scan_in;
+  logic [7:0]  scan_in            = '0;
   wire  [7:0]  scan_out;
-  logic        scan_en;
-  logic        test_mode;
+  logic        scan_en            = 1'b0;
+  logic        test_mode          = 1'b0;
 
   tsf_top dut (
     .clk        (clk),
@@ -128,9 +129,9 @@ module tsf_tb;
   // ==========================================================================
   // Run selection and failure
   // ==========================================================================
-  string test;
-  real   period_ns;
-  bit    failed;
+  string test      = "workload";
+  real   period_ns = 7.299;
+  bit    failed    = 1'b0;
 
   function automatic void fail(string message);
     if (!failed) $display("BENCH FAIL %s: %s (at %0t)", test, message, $time);
@@ -143,24 +144,33 @@ module tsf_tb;
   // ==========================================================================
   // The three clocks start at odd offsets and never share an edge pattern.
   initial begin
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.299;
-    clk = 1'b0;
     #1.13;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
-    pclk = 1'b0;
     #3.71;
     forever #10.0 pclk = ~pclk;
   end
 
   initial begin
-    tck = 1'b0;
     #11.37;
     forever #25.0 tck = ~tck;
   end
+
+  // ==========================================================================
+  // Reset action
+  // ==========================================================================
+  // A reset that is low from time 0 has no falling edge, so gate-level
+  // registers take it only at the first rising edge of their clock. No port
+  // of a domain is judged before that edge. A later reset acts at its edge.
+  bit core_reset_acted = 1'b0;
+  bit apb_reset_acted  = 1'b0;
+  bit tap_reset_acted  = 1'b0;
+
+  always @(posedge clk)  if (rst_n === 1'b0)   core_reset_acted <= 1'b1;
+  always @(posedge pclk) if (presetn === 1'b0) apb_reset_acted  <= 1'b1;
+  always @(posedge tck)  if (trst_n === 1'b0)  tap_reset_acted  <= 1'b1;
 
   // ==========================================================================
   // Case data
@@ -235,40 +245,40 @@ module tsf_tb;
   // ==========================================================================
   // Cluster sources and segment monitor
   // ==========================================================================
-  longint cycle;
+  longint  cycle = 0;
 
-  int     src_ptr     [SECTORS];
-  int     src_gap     [SECTORS];
-  int     src_at      [SECTORS];
-  int     src_release [SECTORS];
-  bit     src_idle    [SECTORS];
-  int     accepted    [SECTORS];
+  int      src_ptr     [SECTORS] = '{default: 0};
+  int      src_gap     [SECTORS] = '{default: 0};
+  int      src_at      [SECTORS] = '{default: 0};
+  int      src_release [SECTORS] = '{default: 0};
+  bit      src_idle    [SECTORS] = '{default: 1'b0};
+  int      accepted    [SECTORS] = '{default: 0};
 
-  int     exp_ptr [SECTORS];
-  int     end_ptr;
-  int     segments_seen;
-  int     ends_seen;
+  int      exp_ptr [SECTORS] = '{default: 0};
+  int      end_ptr       = 0;
+  int      segments_seen = 0;
+  int      ends_seen     = 0;
 
   // port timing for the throughput figure
-  int     row_count  [SECTORS][128];
-  bit     row_open   [SECTORS];
-  bit     row_first  [SECTORS];
-  int     cur_row    [SECTORS];
-  int     last_pad   [SECTORS];
-  longint row_start  [SECTORS];
-  longint meas_sum   [SECTORS];
-  longint form_sum   [SECTORS];
-  longint meas_window [SECTORS][256];
-  int     port_window [SECTORS];
-  longint mark_cycle [256];
-  bit     mark_valid [256];
-  longint flush_max;
-  realtime traffic_start;
-  realtime traffic_end;
+  int      row_count   [SECTORS][128] = '{default: '{default: 0}};
+  bit      row_open    [SECTORS]      = '{default: 1'b0};
+  bit      row_first   [SECTORS]      = '{default: 1'b0};
+  int      cur_row     [SECTORS]      = '{default: 0};
+  int      last_pad    [SECTORS]      = '{default: 0};
+  longint  row_start   [SECTORS]      = '{default: 0};
+  longint  meas_sum    [SECTORS]      = '{default: 0};
+  longint  form_sum    [SECTORS]      = '{default: 0};
+  longint  meas_window [SECTORS][256] = '{default: '{default: 0}};
+  int      port_window [SECTORS]      = '{default: 0};
+  longint  mark_cycle  [256]          = '{default: 0};
+  bit      mark_valid  [256]          = '{default: 1'b0};
+  longint  flush_max     = 0;
+  realtime traffic_start = 0;
+  realtime traffic_end   = 0;
 
-  bit          seg_hold;
-  logic [63:0] seg_held_data;
-  logic        seg_held_last;
+  bit          seg_hold      = 1'b0;
+  logic [63:0] seg_held_data = '0;
+  logic        seg_held_last = 1'b0;
 
   function automatic int stored_hits(int s, int row);
     if (row < 0) return 0;
@@ -370,7 +380,7 @@ module tsf_tb;
 
     // sources
     for (int s = 0; s < SECTORS; s++) begin
-      if (!rst_n) begin
+      if (rst_n !== 1'b1 || !core_reset_acted) begin
         clu_valid[s] <= 1'b0;
         src_gap[s] = 0;
       end else begin
@@ -410,7 +420,7 @@ module tsf_tb;
     end
 
     // segment stream
-    if (!rst_n) begin
+    if (rst_n !== 1'b1 || !core_reset_acted) begin
       seg_hold = 1'b0;
     end else begin
       if (seg_hold && !(seg_tvalid === 1'b1 && seg_tdata === seg_held_data && seg_tlast === seg_held_last))
@@ -432,9 +442,9 @@ module tsf_tb;
   // Segment stream ready
   // ==========================================================================
   // 0 holds it low, 1 holds it high, 2 draws random stretches.
-  int ready_mode;
-  int ready_left;
-  int ready_style;
+  int ready_mode  = 0;
+  int ready_left  = 0;
+  int ready_style = 0;
 
   always @(posedge clk) begin
     case (ready_mode)
@@ -462,26 +472,28 @@ module tsf_tb;
   // ==========================================================================
   // Reset and port-closure checks
   // ==========================================================================
-  bit release_edge_pending;
-  bit ports_closed_expected;
+  bit release_edge_pending  = 1'b0;
+  bit ports_closed_expected = 1'b0;
 
   always @(posedge rst_n) release_edge_pending = 1'b1;
 
   always @(posedge clk) release_edge_pending <= 1'b0;
 
   always @(negedge clk) begin
-    if (!rst_n || release_edge_pending) begin
+    if (core_reset_acted && (rst_n !== 1'b1 || release_edge_pending)) begin
       if (clu_ready !== 4'b0000) fail($sformatf("clu_ready %04b during core reset", clu_ready));
       if (seg_tvalid !== 1'b0) fail("seg_tvalid high during core reset");
     end
-    if (ports_closed_expected && rst_n && clu_ready !== 4'b0000)
+    if (ports_closed_expected && rst_n === 1'b1 && clu_ready !== 4'b0000)
       fail($sformatf("clu_ready %04b while the ports should be closed", clu_ready));
   end
 
   always @(negedge rst_n) begin
-    #0.05;
-    if (clu_ready !== 4'b0000) fail($sformatf("clu_ready %04b after core reset assertion", clu_ready));
-    if (seg_tvalid !== 1'b0) fail("seg_tvalid high after core reset assertion");
+    if (core_reset_acted) begin
+      #0.05;
+      if (clu_ready !== 4'b0000) fail($sformatf("clu_ready %04b after core reset assertion", clu_ready));
+      if (seg_tvalid !== 1'b0) fail("seg_tvalid high after core reset assertion");
+    end
   end
 
   // ==========================================================================
@@ -489,30 +501,33 @@ module tsf_tb;
   // ==========================================================================
   // Every core and APB output is launched by a rising edge of its own clock,
   // so outside a reset it may change only at that edge.
-  realtime clk_rise_time;
-  realtime pclk_rise_time;
+  realtime clk_rise_time  = 0;
+  realtime pclk_rise_time = 0;
 
   always @(posedge clk)  clk_rise_time  = $realtime;
   always @(posedge pclk) pclk_rise_time = $realtime;
 
   always @(clu_ready or seg_tvalid or seg_tdata or seg_tlast) begin
-    if (rst_n === 1'b1 && $realtime != clk_rise_time)
+    if (core_reset_acted && rst_n === 1'b1 && $realtime != clk_rise_time)
       fail("a core output changed away from a rising clk edge");
   end
 
   always @(pready or pslverr or prdata) begin
-    if (presetn === 1'b1 && $realtime != pclk_rise_time)
+    if (apb_reset_acted && presetn === 1'b1 && $realtime != pclk_rise_time)
       fail("an APB output changed away from a rising pclk edge");
   end
 
   // The bridge is idle from the assertion of presetn on.
   always @(negedge presetn) begin
-    #0.05;
-    if (pready !== 1'b0 || pslverr !== 1'b0) fail("APB response after APB reset assertion");
+    if (apb_reset_acted) begin
+      #0.05;
+      if (pready !== 1'b0 || pslverr !== 1'b0) fail("APB response after APB reset assertion");
+    end
   end
 
   always @(negedge pclk) begin
-    if (presetn === 1'b0 && (pready !== 1'b0 || pslverr !== 1'b0)) fail("APB response during APB reset");
+    if (apb_reset_acted && presetn !== 1'b1 && (pready !== 1'b0 || pslverr !== 1'b0))
+      fail("APB response during APB reset");
   end
 
   // ==========================================================================
@@ -597,8 +612,8 @@ module tsf_tb;
   // ==========================================================================
   // APB master
   // ==========================================================================
-  logic [31:0] apb_rdata;
-  bit          apb_err;
+  logic [31:0] apb_rdata = '0;
+  bit          apb_err   = 1'b0;
 
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata);
     int waited;
@@ -692,16 +707,17 @@ module tsf_tb;
   endfunction
 
   // tdo is checked against the state in which it was last updated
-  tap_state_t tap_state;
-  tap_state_t tap_state_at_fall;
-  realtime    tck_fall_time;
-  bit         tap_checks;
+  tap_state_t tap_state         = TLR;
+  tap_state_t tap_state_at_fall = TLR;
+  realtime    tck_fall_time     = 0;
+  bit         tap_checks        = 1'b0;
 
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tap_state = TLR;
     end else begin
-      if (tap_checks && tap_state_at_fall != SH_DR && tap_state_at_fall != SH_IR && tdo !== 1'b0)
+      if (tap_checks && tap_reset_acted && tap_state_at_fall != SH_DR && tap_state_at_fall != SH_IR &&
+          tdo !== 1'b0)
         fail($sformatf("tdo is %b outside the shift states", tdo));
       tap_state = tap_next(tap_state, tms);
     end
@@ -713,7 +729,7 @@ module tsf_tb;
   end
 
   always @(tdo) begin
-    if (tap_checks && trst_n && $realtime != tck_fall_time)
+    if (tap_checks && tap_reset_acted && trst_n === 1'b1 && $realtime != tck_fall_time)
       fail("tdo changed away from a falling tck edge");
   end
 
@@ -775,7 +791,7 @@ module tsf_tb;
     tap_check_idcode();
   endtask
 
-  logic [18:0] bist_status;
+  logic [18:0] bist_status = '0;
 
   task automatic tap_read_bist_status();
     logic [63:0] value;
@@ -1227,72 +1243,8 @@ module tsf_tb;
   // Main sequence and watchdog
   // ==========================================================================
   initial begin
-    rst_n      = 1'b0;
-    presetn    = 1'b0;
-    trst_n     = 1'b0;
-    clu_valid  = '0;
-    foreach (clu_data[s]) clu_data[s] = '0;
-    seg_tready = 1'b0;
-    psel       = 1'b0;
-    penable    = 1'b0;
-    pwrite     = 1'b0;
-    paddr      = '0;
-    pwdata     = '0;
-    tms        = 1'b1;
-    tdi        = 1'b0;
-    scan_in    = '0;
-    scan_en    = 1'b0;
-    test_mode  = 1'b0;
-    failed     = 1'b0;
-    cycle      = 0;
-    end_ptr    = 0;
-    segments_seen = 0;
-    ends_seen  = 0;
-    flush_max  = 0;
-    traffic_start = 0;
-    traffic_end   = 0;
-    ready_mode = 0;
-    ready_left = 0;
-    ready_style = 0;
-    tap_checks = 1'b0;
-    tap_state  = TLR;
-    tap_state_at_fall = TLR;
-    tck_fall_time = 0;
-    clk_rise_time  = 0;
-    pclk_rise_time = 0;
-    release_edge_pending = 1'b0;
-    ports_closed_expected = 1'b0;
-    apb_rdata  = '0;
-    apb_err    = 1'b0;
-    bist_status = '0;
-    for (int s = 0; s < SECTORS; s++) begin
-      src_ptr[s]     = 0;
-      src_gap[s]     = 0;
-      src_at[s]      = 0;
-      src_release[s] = 0;
-      src_idle[s]    = 1'b0;
-      accepted[s]    = 0;
-      exp_ptr[s]     = 0;
-      row_open[s]    = 1'b0;
-      row_first[s]   = 1'b0;
-      cur_row[s]     = 0;
-      last_pad[s]    = 0;
-      row_start[s]   = 0;
-      meas_sum[s]    = 0;
-      form_sum[s]    = 0;
-      port_window[s] = 0;
-      for (int w = 0; w < 256; w++) meas_window[s][w] = 0;
-      for (int r = 0; r < 128; r++) row_count[s][r] = 0;
-    end
-    foreach (mark_valid[i]) begin
-      mark_valid[i] = 1'b0;
-      mark_cycle[i] = 0;
-    end
-    seg_hold      = 1'b0;
-    seg_held_data = '0;
-    seg_held_last = 1'b0;
-
-    #0.5;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period_ns));
     load_cases();
     fork
       begin
