@@ -132,6 +132,16 @@ bench-slice:
 bench-top:
 	$(SIGNOFF) run signoff/tsf_top.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top.bench
 
+# Mutants and coverage of the whole RTL, through the top's bench
+.PHONY: mutants
+mutants:
+	$(SIGNOFF) run signoff/tsf_top.toml --only coverage,mutants --out $(BUILD)/signoff/tsf_top.mutants
+
+# Reference model's own tests
+.PHONY: model
+model:
+	python3 model/test_model.py
+
 # Constraints before routing, with the slice on its placed layout and the top on
 # its synthesized netlist
 SLICE_EARLY ?= $(BUILD)/tsf_slice/3_place.def
@@ -150,15 +160,18 @@ signoff-early-top: $(TOP_EARLY) $(SLICE_VIEWS)
 .PHONY: signoff
 signoff: $(SLICE_FINAL) $(TOP_FINAL)
 	$(if $(and $(SLICE_FINAL),$(TOP_FINAL)),,$(error the layout rules give no final layout of each level))
-	$(SIGNOFF) run signoff/tsf_slice.toml
-	$(SIGNOFF) run signoff/tsf_top.toml
+	status=0; \
+	$(SIGNOFF) run signoff/tsf_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/tsf_top.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 .PHONY: ci check-floorplan
-CI_STEPS := bench place-slice equiv-slice-placed signoff-early check-floorplan
+CI_STEPS := model bench mutants place-slice equiv-slice-placed signoff-early check-floorplan check-cases
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
