@@ -1,13 +1,14 @@
 # ============================================================================
 # abstract.tcl
-# LEF and one corner's timing view of the placed partition
+# LEF and one corner's timing view of the routed partition
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/reports.tcl
 
 set corner $::env(CORNER)
-read_timing_views $corner
-read_db $::env(OUT_DIR)/3_place.odb
+read_corner_views [list $corner]
+read_db $::env(OUT_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Constraints without driving cells or derates
@@ -39,16 +40,48 @@ set abstract_sdc $::env(OUT_DIR)/abstract_$corner.sdc
 set sink [open $abstract_sdc w]
 puts $sink [join $kept "\n"]
 close $sink
+set ::clock_tree_built 1
 read_sdc $abstract_sdc
-source $rc_script
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
+read_extracted_parasitics [list $corner] $::env(OUT_DIR)/abstract_$corner
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $::env(OUT_DIR)/${design_name}_$corner.lib
+# Fill on a layer that is kept free along the edges would block that whole
+# layer in the view. It is left out, and one obstruction between the edge
+# bands stands for it.
 if {$corner eq [lindex $abstract_corners 0]} {
-    write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$design_name.lef
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set bands {}
+    if {![info exists fill_edge_keepout]} {
+        set fill_edge_keepout {}
+    }
+    foreach {layer inset} $fill_edge_keepout {
+        foreach fill [$block getFills] {
+            if {[[$fill getTechLayer] getName] eq $layer} {
+                odb::dbFill_destroy $fill
+            }
+        }
+        append bands [format "    LAYER %s ;\n      RECT %.3f %.3f %.3f %.3f ;\n" $layer \
+            [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu + $inset}] \
+            [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu - $inset}]]
+    }
+    set lef $::env(OUT_DIR)/$design_name.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set source [open $lef]
+    set text [read $source]
+    close $source
+    if {$bands ne "" &&
+        ![regsub {(\n  OBS\n.*?)(\n  END\n)} $text "\\1\n[string trimright $bands]\\2" text]} {
+        error "$lef has no OBS section"
+    }
+    set sink [open $lef w]
+    puts -nonewline $sink $text
+    close $sink
 }

@@ -83,12 +83,11 @@ foreach entry $row {
     set x [expr {$x + $block_width + $block_channel}]
 }
 
-set unit_regions {}
-foreach unit $south_units {
-    lassign $unit name patterns west east
-    lappend unit_regions [list $name $patterns [expr {$core_x0 + $west * $core_width}] $core_y0 \
-        [expr {$core_x0 + $east * $core_width}] [expr {$block_y0 - $halo}]]
-}
+set south_y0 $core_y0
+set south_y1 [expr {$block_y0 - $halo}]
+set north_y0 [expr {$block_y1 + $halo}]
+set north_y1 $core_y1
+source $::env(FLOW_DIR)/fences_top.tcl
 
 # The channels stay plain, so the whole row with its halo is kept free.
 set keepouts [list [list $core_x0 [expr {$block_y0 - $halo}] $core_x1 [expr {$block_y1 + $halo}]]]
@@ -121,8 +120,10 @@ foreach group $pin_groups_north {
         [expr {$block_x0($name) + $north_x1}] [list $pattern]]
 }
 set middle [expr {($core_x0 + $core_x1) / 2}]
-lappend pin_regions [list bottom [expr {$middle - $south_pin_span / 2}] \
-    [expr {$middle + $south_pin_span / 2}] $pins_south]
+# The segment pins keep a micron inside their span, since a pin on the
+# region's edge would stand half outside it.
+lappend pin_regions [list bottom [expr {$middle - $south_pin_span / 2 + 1.0}] \
+    [expr {$middle + $south_pin_span / 2 - 1.0}] $pins_south]
 lappend pin_regions [list left $core_y0 [expr {$core_y0 + $west_pin_span}] $pins_west]
 
 set pin_fixed [list [list $clock_port $pin_layer_ns bottom $clock_pin_offset]]

@@ -41,6 +41,21 @@ proc read_timing_views {corner} {
     }
 }
 
+# Several corners in one session, each with its own libraries
+proc read_corner_views {corners} {
+    global cell_lib sram_dir sram_masters sram_suffix
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $cell_lib($corner)
+        foreach master $sram_masters {
+            read_liberty -corner $corner $sram_dir/lib/${master}_$sram_suffix($corner).lib
+        }
+        foreach lib [block_views lib $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 # Views of hardened blocks below this level, written by their abstract stage.
 proc block_views {kind {corner slow}} {
     global hard_blocks
@@ -77,4 +92,25 @@ proc read_constraints {} {
     set_dont_use $dont_use_cells
     set_timing_derate -late [expr {1.0 + $derate}]
     set_timing_derate -early [expr {1.0 - $derate}]
+}
+
+# Repair only: the macros' clock pins carry more hold uncertainty than the
+# SDC gives, so that hold into a macro keeps macro_hold_margin and the rest
+# hold_margin. The SDC that sign-off reads has no such line.
+proc set_macro_hold_margin {} {
+    global sdc_hold_uncertainty macro_hold_margin hold_margin
+    if {![info exists macro_hold_margin]} {
+        return
+    }
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter {is_clock==1}]
+        }
+    }
+    if {[llength $pins]} {
+        set uncertainty [expr {$sdc_hold_uncertainty + $macro_hold_margin - $hold_margin}]
+        set_clock_uncertainty -hold $uncertainty $pins
+        puts [format "Repair: %d macro clock pins at %.3f ns of hold uncertainty" [llength $pins] $uncertainty]
+    }
 }

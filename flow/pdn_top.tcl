@@ -52,8 +52,9 @@ set tech [$db getTech]
 # Taps
 # ----------------------------------------------------------------------------
 
-# Each rail is fed at pins on its TopMetal2 ring sides, spread evenly along
-# the south and north edges.
+# Each rail is fed at pins on its TopMetal2 ring sides, spread evenly over
+# the die's width along the south and north edges, so that both rails'
+# taps of an edge share their x places.
 foreach net_name [list $power_net $ground_net] {
     set net [$block findNet $net_name]
     set sides {}
@@ -76,10 +77,11 @@ foreach net_name [list $power_net $ground_net] {
     $bterm setIoType INOUT
     $bterm setSigType [$net getSigType]
     set half [expr {round($tap_length * $dbu / 2)}]
+    set die [$block getDieArea]
     foreach side $sides count [list $taps_south $taps_north] {
-        lassign $side y0 y1 x0 x1
+        lassign $side y0 y1
         for {set i 0} {$i < $count} {incr i} {
-            set x [expr {round($x0 + ($x1 - $x0) * ($i + 0.5) / $count)}]
+            set x [expr {round([$die xMin] + [$die dx] * ($i + 0.5) / $count)}]
             set bpin [odb::dbBPin_create $bterm]
             odb::dbBox_create $bpin [$tech findLayer TopMetal2] [expr {$x - $half}] $y0 [expr {$x + $half}] $y1
             $bpin setPlacementStatus FIRM

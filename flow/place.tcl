@@ -1,23 +1,51 @@
 # ============================================================================
 # place.tcl
-# Scan stitch and timing-driven placement
+# Spares, scan stitch and timing-driven placement
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/stage_checks.tcl
 
 read_timing_views slow
 read_db $::env(OUT_DIR)/2_floorplan.odb
-read_constraints
+read_constraints_checked
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # ----------------------------------------------------------------------------
-# First placement and scan chains
+# First placement, spares and scan chains
 # ----------------------------------------------------------------------------
 
+# Soft blockages keep cells out of a strip east of a macro and below its
+# pin edge, where its pin escapes meet the traffic along the logic column.
+if {[info exists macro_corner_blockages]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $macro_corner_blockages {
+        lassign $entry pattern width depth
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] && [regexp "(^|\[./_\])${pattern}(\$|\[./_\])" [$inst getName]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            error "corner blockage $pattern: [llength $found] macros match"
+        }
+        set box [[lindex $found 0] getBBox]
+        set x0 [expr {[$box xMax] + round($halo_edge * $dbu)}]
+        set blockage [odb::dbBlockage_create $block $x0 [expr {[$box yMin] - round($depth * $dbu)}] \
+            [expr {$x0 + round($width * $dbu)}] [$box yMax]]
+        $blockage setSoft
+    }
+}
+
 global_placement -density $place_density
+if {[info exists spare_flop]} {
+    source $::env(FLOW_DIR)/spares.tcl
+}
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
@@ -98,10 +126,22 @@ foreach inst [$block getInsts] {
 }
 puts "Placement: $moved cells moved off blockages"
 
+# Sign-off wants a buffer at every port that switches.
+if {[info exists port_buffer_cell]} {
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
-check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_legal_placement $::env(OUT_DIR)/3_place_legality.rpt
+check_constraint_cover
+check_supplies $::env(OUT_DIR)
 
 # ----------------------------------------------------------------------------
 # Results

@@ -67,18 +67,26 @@ proc clock_root {iterm} {
     return [list none $inverted]
 }
 
-# West to east in columns, down one column and up the next.
+# West to east in columns, down one column and up the next. Where a row of
+# blocks parts the flops (scan_split_at_blocks), the part north of the row
+# is run first and the part south of it back from east to west, so that a
+# chain crosses the row once.
 proc serpentine {items width} {
+    global band_split
     set keyed {}
     foreach item $items {
         lassign $item inst x y
+        set band [expr {$band_split ne "" && $y < $band_split}]
         set column [expr {int(floor($x / $width))}]
+        if {$band} {
+            set column [expr {-$column}]
+        }
         set along [expr {$column % 2 ? $y : -$y}]
-        lappend keyed [list $column $along $item]
+        lappend keyed [list $band $column $along $item]
     }
     set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-        lappend ordered [lindex $entry 2]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]] {
+        lappend ordered [lindex $entry 3]
     }
     return $ordered
 }
@@ -151,6 +159,12 @@ foreach inst [$block getInsts] {
 }
 set blocks [lsort -real -index 1 $blocks]
 
+set band_split ""
+if {[info exists scan_split_at_blocks] && $scan_split_at_blocks && [llength $blocks]} {
+    set box [[lindex $blocks 0 0] getBBox]
+    set band_split [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
 set roots {}
 foreach flop $flops {
     dict incr roots [lindex $flop 3]
@@ -219,10 +233,33 @@ if {$scan_edge_root eq ""} {
     set tails [lrange $edge 0 [expr {$scan_chains - 1}]]
     set heads [split_even [concat $falling [lrange $edge $scan_chains end]] $scan_chains]
 
+    # Each chain also runs through the blocks' own chains, which this script
+    # cut from their flops with the first ones a flop longer. Where a block
+    # netlist is named (scan_block_netlist, a file of each block's build
+    # folder), this level's segments make up the difference, so that whole
+    # chains differ by one flop at most.
+    set block_lengths [lrepeat $scan_chains 0]
+    if {[info exists scan_block_netlist]} {
+        foreach element $blocks {
+            set master [[[lindex $element 0] getMaster] getName]
+            set path $::env(BUILD_DIR)/$master/$scan_block_netlist
+            if {![file exists $path]} {
+                error "missing netlist of block $master: $path"
+            }
+            set source [open $path]
+            set count [regexp -all -line {^\s*sg13g2_sdf\w*\s} [read $source]]
+            close $source
+            for {set k 0} {$k < $scan_chains} {incr k} {
+                lset block_lengths $k [expr {[lindex $block_lengths $k] + $count / $scan_chains
+                    + ($k < $count % $scan_chains ? 1 : 0)}]
+            }
+        }
+    }
     set total [llength $flops]
+    set grand [expr {$total + [tcl::mathop::+ {*}$block_lengths]}]
     set counts {}
     for {set k 0} {$k < $scan_chains} {incr k} {
-        set target [expr {$total / $scan_chains + ($k < $total % $scan_chains ? 1 : 0)}]
+        set target [expr {$grand / $scan_chains + ($k < $grand % $scan_chains ? 1 : 0) - [lindex $block_lengths $k]}]
         lappend counts [expr {$target - [llength [lindex $heads $k]] - 1}]
     }
     set pieces {}
@@ -297,6 +334,38 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     lset chain($k) $swap $moved
 }
 
+# Where a chain changes clock tree, a lockup latch hangs on the flop before
+# the change. That flop is never a synchronizer's first stage, which must
+# feed its second stage alone: it trades places with a flop of its own tree
+# and edge.
+for {set k 0} {$k < $scan_chains} {incr k} {
+    for {set i 0} {$i < [llength $chain($k)] - 1} {incr i} {
+        set flop [lindex $chain($k) $i]
+        set root [lindex $flop 3]
+        if {$root eq [lindex $chain($k) [expr {$i + 1}] 3] || [[[lindex $flop 0] getMaster] isBlock]} {
+            continue
+        }
+        if {![match_any [[lindex $flop 0] getName] $sync_first_stage]} {
+            continue
+        }
+        set swap -1
+        for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+            set other [lindex $chain($k) $j]
+            if {[lindex $other 3] eq $root && [lindex $other 4] == [lindex $flop 4]
+                && ![[[lindex $other 0] getMaster] isBlock]
+                && ![match_any [[lindex $other 0] getName] $sync_first_stage]} {
+                set swap $j
+                break
+            }
+        }
+        if {$swap < 0} {
+            error "chain $k changes tree after [[lindex $flop 0] getName] and has no flop to take its place"
+        }
+        lset chain($k) $i [lindex $chain($k) $swap]
+        lset chain($k) $swap $flop
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
@@ -321,12 +390,12 @@ for {set k 0} {$k < $scan_chains} {incr k} {
             }
             set latch [odb::dbInst_create $block [$db findMaster $scan_lockup_cell] "scan_lockup_${k}_$lockups"]
             set tie [odb::dbInst_create $block [$db findMaster [lindex $tie_high_cell 0]] "scan_lockup_tie_${k}_$lockups"]
-            set tie_net [odb::dbNet_create $block "scan_lockup_tie_${k}_$lockups"]
+            set tie_net [odb::dbNet_create $block "scan_lockup_tie_${k}_${lockups}_net"]
             [$tie findITerm [lindex $tie_high_cell 1]] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $net
             [$latch findITerm GATE_N] connect $launch_clock
-            set net [odb::dbNet_create $block "scan_lockup_${k}_$lockups"]
+            set net [odb::dbNet_create $block "scan_lockup_${k}_${lockups}_net"]
             [$latch findITerm Q] connect $net
             lassign [$launcher getLocation] lx ly
             $latch setLocation $lx $ly
@@ -376,6 +445,9 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         $port connect $net
     }
 }
+
+# Lockup latches and their tie cells join the supplies.
+global_connect
 
 # ----------------------------------------------------------------------------
 # Report

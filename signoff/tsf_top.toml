@@ -57,6 +57,12 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between the TAP's tck tree and the core or APB tree"
 
 # Write data bits that no register field takes
+# Bit 63 of every record is 0 (record types 0 and 1 only)
+[[allow]]
+what   = "constant_output"
+names  = ["seg_tdata[63]"]
+reason = "the record type is 0 or 1, so its upper bit is always 0"
+
 [[allow]]
 what   = "unread_input"
 names  = ["pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[15]",
@@ -97,3 +103,30 @@ reason = "core answer held still until the bridge has seen the synchronized ackn
 scheme = "qualified"
 from   = ["u_mbist.status_snapshot"]
 reason = "BIST status copy held still while the TAP loads it after the synchronized valid flag"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The decks' extra rules run on one core and outlast the run at this size.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Power workload
+# ----------------------------------------------------------------------------
+
+# The sustained workload, from its first cluster to its last end record
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# Feed points: the five TopMetal2 taps of each rail on the core ring, three
+# on the south edge and two on the north, at a sixth, a half and five sixths
+# and at a quarter and three quarters of the die's width (um). They follow
+# the die, whose width follows the slice's.
+sources.VDD = [["TopMetal2", 816.08, 11.24], ["TopMetal2", 2448.24, 11.24], ["TopMetal2", 4080.40, 11.24],
+               ["TopMetal2", 1224.12, 1621.72], ["TopMetal2", 3672.36, 1621.72]]
+sources.VSS = [["TopMetal2", 816.08, 22.24], ["TopMetal2", 2448.24, 22.24], ["TopMetal2", 4080.40, 22.24],
+               ["TopMetal2", 1224.12, 1610.72], ["TopMetal2", 3672.36, 1610.72]]

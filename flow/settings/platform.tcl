@@ -37,12 +37,30 @@ set sram_suffix(typ)   typ_1p20V_25C
 
 set rc_script     $platform_dir/setRC.tcl
 
+# Extraction rules of the kit, which are nominal. The slow corner takes 12%
+# more capacitance and the fast one 12% less, the spread of the kit's other
+# rule sets.
+set rcx_rules     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale(slow)  1.12
+set rc_scale(fast)  0.88
+set rc_scale(typ)   1.0
+
 # ----------------------------------------------------------------------------
 # Cells kept out of repair
 # ----------------------------------------------------------------------------
 
 # Clock gates and latches are placed only by the netlist and the scan step.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1}
+
+# ----------------------------------------------------------------------------
+# Physical-only cells
+# ----------------------------------------------------------------------------
+
+# Decap goes in before detailed routing, where it stays clean of rule M1.b;
+# the fill after routing is plain fill cells alone.
+set antenna_cell    sg13g2_antennanp
+set decap_cells     {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
 # Routing tracks
@@ -73,6 +91,7 @@ set scan_twin {
 set clock_buffer_cells   {sg13g2_buf_* sg13g2_dlygate*}
 set clock_inverter_cells {sg13g2_inv_*}
 set tie_high_cell        {sg13g2_tiehi L_HI}
+set tie_low_cell         {sg13g2_tielo L_LO}
 
 # Fanout limit of the cell library, which also bounds the scan enable tree
 set cell_max_fanout      8

@@ -18,8 +18,19 @@ set utilization_margin  0.01
 # Margins from core to die, in um: bottom, top, left, right (rows and sites).
 set core_space          {7.56 7.56 4.80 4.80}
 
-# Logic column east of the macros, in um.
-set east_column         300
+# Logic column east of the macros, in um. It sets the slice's aspect, and the
+# top (four slices in a row) must come out at 3:1:
+#   top width  = 4 W + 3 x 30.24 channels + 2 x 40.32 end channels + 2 x 30.24
+#   top height = H + 75.60 north strip + 120.96 south strip + 2 x 7.56 halos
+#                + 2 x 30.24
+# The slice's die is W = Wc + 9.60 and H = Hc + 15.12, with Hc = A / Wc and
+# A = 808,455 um2 of cells and macros / 0.52 = 1,554,721 um2. A ratio of 3
+# gives 4 Wc^2 - 591.6 Wc - 3 A = 0, so Wc = 1156.3 um and the column is
+# 1156.3 - 784.48 (bank width) - 5.0 (halo) = 367 um. The core then snaps to
+# 1156.80 x 1345.68 um, the slice to 1166.40 x 1360.80 um and the top to
+# 4897.44 x 1632.96 um (3.00:1). The column follows the netlist: 10% more
+# cell area makes the top about 0.1 squarer.
+set east_column         367
 
 # Share of the free height that the search band takes; the fit band has the rest.
 set search_band_share   0.50
@@ -82,6 +93,17 @@ set signal_layers       Metal1-Metal4
 # keeps most of its tracks.
 set route_adjustments   {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
+# Antenna repair on global routes keeps this margin below the ratios, in %.
+set antenna_margin      20
+
+# Decap covers at least this share of the free row area after repair.
+set decap_share_min     0.60
+
+# Metal fill follows the rules in tsf_slice_fill.json. The top joins the
+# TopMetal1 straps from TopMetal2 along the north and south edges, so no
+# TopMetal2 fill lies within this many um of them.
+set fill_edge_keepout   {TopMetal2 40.0}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -97,13 +119,61 @@ set sync_first_stage    {*sync*stage1*}
 set scan_column_width   40.0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each cluster holds a scan flop and these gates, with tied inputs. Every flop
+# lies within spare_reach um of a cluster, and the grid's half-diagonal is
+# spare_grid_share of it, which leaves room for clusters moved off macros.
+set spare_flop          sg13g2_sdfrbp_1
+set spare_gates         {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_buf_1}
+set spare_reach         120.0
+set spare_grid_share    0.8
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density       0.62
+# Target density of global placement. At 0.62 the east column's logic
+# overflowed the global router's vertical capacity on Metal2 and Metal4.
+set place_density       0.56
 set derate              0.05
 set setup_uncertainty   0.22
 set wns_target          -0.36
+
+# Every port gets its own buffer of this cell.
+set port_buffer_cell    sg13g2_buf_2
+
+# No cell stands in a strip east of the even bank, over its height and 70 um
+# below its pin edge, where the global router found its pin escapes and the
+# column's vertical traffic over the adjusted capacity of Metal2. Entries:
+# macro pattern, width and depth in um.
+set macro_corner_blockages {
+    {u_bank0  85.0  70.0}
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Repairs look at both corners. The tree's leaves drive at most the library's
+# fanout limit, and buffers of 4 and up keep its stages short. Its insertion
+# (slow corner, from the clk pin to every register and SRAM clock pin) must
+# stay under the limit, in ns.
+set repair_corners      {slow fast}
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_insertion_limit 1.8
+
+# Slack kept in hand by repair, in ns. After routing, hold must keep 0.1 ns
+# into the SRAMs, which IHP's SRAM models need to pass at sign-off, and 0.03
+# elsewhere. Global-route estimates read hold at the fast corner better than
+# extraction does, by up to 0.05 ns at registers and 0.15 ns at the SRAMs'
+# inputs, so repair aims that much higher. The SDC's own hold uncertainty is
+# repeated here, since repair gives the macros' pins a larger one.
+set setup_margin        0.1
+set hold_margin         0.08
+set macro_hold_margin   0.25
+set sdc_hold_uncertainty 0.05
 
 # ----------------------------------------------------------------------------
 # Abstract

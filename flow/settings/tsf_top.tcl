@@ -23,7 +23,7 @@ set block_count         4
 set block_orientation   R0
 set block_channel       30.24
 set block_channel_limit 40.0
-set end_channel         40.32
+set end_channel         39.84
 set block_halo          5.0
 set row_halo_x          $block_channel
 set row_halo_y          $block_halo
@@ -34,13 +34,22 @@ set row_min_width       20.0
 set north_strip_cells   {u_distributor*}
 set strip_utilization   0.50
 
-# Units held to their part of the south strip: name, instance patterns, and
-# the west and east ends as shares of the core width. The first match counts.
-# Only the clock entry is held. Most gates of the flat netlist carry no unit
-# in their names, so a fence would part a unit from its logic.
-set south_units {
-    {clock_entry  {u_core_clock_mux* u_apb_clock_mux*}  0.00 0.02}
+# Unit fences: name, instance patterns, strip and place. A place is the
+# corner, the west end, the centre or a slice, whose width the fence takes.
+# The first match counts. A * stands on each side of an index, since the
+# brackets carry escapes in the database.
+set unit_fences {
+    {clock_entry  {u_core_clock_mux.* u_apb_clock_mux.*}                south  corner}
+    {control      {u_apb_bridge.* u_apb_regs.* u_tap.* u_mbist.* u_*_reset_sync.*}
+                                                                        south  west}
+    {merger       {u_merger.*}                                          south  centre}
+    {sector0      {u_distributor.g_sector*0*.u_stage.*}                 north  u_slice0}
+    {sector1      {u_distributor.g_sector*1*.u_stage.*}                 north  u_slice1}
+    {sector2      {u_distributor.g_sector*2*.u_stage.*}                 north  u_slice2}
+    {sector3      {u_distributor.g_sector*3*.u_stage.*}                 north  u_slice3}
 }
+set fence_utilization   0.50
+set clock_entry_width   40.32
 
 set north_strip_min     75.60
 set south_strip_min     120.96
@@ -110,12 +119,113 @@ set scan_lockup_cell    sg13g2_dllrq_1
 set scan_edge_root      tck
 set sync_first_stage    {*sync*stage1*}
 set scan_column_width   40.0
+# Chains run through the north strip first and back through the south strip.
+set scan_split_at_blocks 1
+# The slice's final netlist gives the length of its chains, which the top's
+# segments even out.
+set scan_block_netlist  6_final.v
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
+# Spare clusters, each with a scan flop, on a grid over the core. Every flop
+# lies within spare_reach um of a cluster, and the grid's half-diagonal is
+# spare_grid_share of it. Nodes over the slices move to the strips.
+set spare_flop          sg13g2_sdfrbp_1
+set spare_gates         {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_buf_1}
+set spare_reach         120.0
+set spare_grid_share    0.8
+set spare_clock_pin     u_core_clock_mux.u_cell/X
+
+# High-fanout nets whose buffer trees are rebuilt by strip and column: name,
+# source kind (port or pin), source, and form (star or chain). The reset
+# input runs to the far slice within its bound as a chain.
+set split_trees {
+    {scan_enable  port  scan_en                       star}
+    {reset_input  port  rst_n                         chain}
+    {core_reset   pin   u_core_reset_sync.u_bypass/X  star}
+}
+set split_tree_cell     sg13g2_buf_8
+# Longest unbuffered wire, in um, so that long nets get evenly spaced buffers
+set max_wire_length     800
+
 set place_density       0.62
 set derate              0.05
 set setup_uncertainty   0.22
 set wns_target          -0.36
+
+# ----------------------------------------------------------------------------
+# Clock trunk and trees
+# ----------------------------------------------------------------------------
+
+# The core clock leaves the test clock mux, runs east along the south strip
+# to the middle of the slice pins and splits into a balanced H to the four
+# slice clock pins. Trunk buffers stand at most trunk_spacing um apart, and
+# the trunk routes on the layers given. The insertion from the clk pin to
+# each slice pin (slow corner) and the spread of the four are held to the
+# limits, in ns.
+set clock_source_pin    u_core_clock_mux.u_cell/X
+set clock_block_pin     clk
+set trunk_cell          sg13g2_buf_16
+set tap_cell            sg13g2_buf_8
+set trunk_spacing       500.0
+set trunk_layers        Metal4-Metal5
+set trunk_insertion_limit 3.0
+set trunk_spread_limit  0.05
+
+# The west half of the H runs through the busier part of the south strip and
+# came 35 ps late once routed. Its centre therefore lies this far east of
+# the middle of the slice pins, in um (west is negative).
+set h_centre_shift      -80.0
+
+# The APB clock and the test clock get trees of their own, each from a root
+# buffer that the balance treats as a tap.
+set other_clock_pins    {u_apb_clock_mux.u_cell/X}
+set other_clock_ports   {tck}
+# Functional and test inputs of the test clock muxes
+set clock_mux_inputs    {A0 A1}
+
+# Top registers are balanced to the slices' registers: a tap whose mean
+# arrival is early by more than the tolerance, in ns, gets delay cells. Each
+# cell is given with its delay at the slow corner, largest first. Plain
+# buffers scale with the corners as the trunk does, where delay gates come
+# relatively later at the fast corner.
+set balance_cells       {sg13g2_buf_2 0.12}
+set balance_tolerance   0.06
+set balance_rounds      40
+# Routed and extracted, the top's registers come later against the slices'
+# than the trial global route shows. Aimed this early, in ns, they stay within
+# the slices' own spread at the slow corner and near its middle at the fast.
+set balance_early       0.10
+
+# In shift every tree runs on tck, and a delay cell ahead of each register
+# input between functional clocks covers what the trees differ by.
+set crossing_pad_cell   sg13g2_dlygate4sd2_1
+
+# Repairs look at both corners. Below each tap the builder may spend skew
+# up to cts_max_skew, and aims at cts_max_slew on register clock pins at
+# the slow corner, both in ns. Sign-off allows 150 ps of slew at typical.
+set repair_corners      {slow fast}
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_skew        0.15
+set cts_max_slew        0.2
+
+# Slack kept in hand by repair, in ns, and the SDC's own hold uncertainty.
+# Paths into the slices keep more hold slack, since the slices' views leave
+# out some of their inner clock spread.
+set setup_margin        0.1
+set hold_margin         0.05
+set macro_hold_margin   0.1
+set sdc_hold_uncertainty 0.05
+
+# ----------------------------------------------------------------------------
+# Routing, antennas and decap
+# ----------------------------------------------------------------------------
+
+set antenna_margin      20
+set decap_share_min     0.60
+
+# Metal fill follows the rules in tsf_top_fill.json, over the whole die.
+set fill_edge_keepout   {}
+

@@ -1,0 +1,73 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, port budgets on the tree, setup and hold repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/stage_checks.tcl
+source $::env(FLOW_DIR)/reports.tcl
+
+read_corner_views $repair_corners
+read_db $::env(OUT_DIR)/3_place.odb
+read_constraints_checked
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAMs' clock pins stay on the clock net, so the builder hangs them on
+# leaves of the register tree, with their own insertion delay counted, and
+# builds no separate tree for the macros.
+clock_tree_synthesis -sink_clustering_size $cell_max_fanout -buf_list $cts_buffers
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Port budgets on the tree
+# ----------------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival of the registers, which the
+# SDC finds once the tree is built.
+set ::clock_tree_built 1
+read_constraints_checked
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set insertion [clock_insertion [lindex $repair_corners 0]]
+puts [format "Clock tree: insertion %.3f to %.3f ns at the %s corner" {*}$insertion [lindex $repair_corners 0]]
+if {[lindex $insertion 1] > $cts_insertion_limit} {
+    stage_error "clock tree" [format "insertion of %.3f ns is over the limit of %.3f ns" \
+        [lindex $insertion 1] $cts_insertion_limit]
+}
+report_stage_timing tree $repair_corners
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+
+set_macro_hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing repaired $repair_corners
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_legal_placement $::env(OUT_DIR)/4_cts_legality.rpt
+check_constraint_cover
+check_supplies $::env(OUT_DIR)
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $::env(OUT_DIR)/4_cts.odb
+write_path_report $::env(OUT_DIR)/4_cts.rpt $repair_corners
+report_clock_skew -scenes [lindex $repair_corners 0] -digits 3
+report_design_area

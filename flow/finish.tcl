@@ -1,0 +1,89 @@
+# ============================================================================
+# finish.tcl
+# Fill cells, metal fill and the final database, DEF and netlist
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/stage_checks.tcl
+source $::env(FLOW_DIR)/reports.tcl
+
+read_corner_views $repair_corners
+read_db $::env(OUT_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_constraints_checked
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement -prefix FILLER_ $fill_cells
+global_connect
+
+# ----------------------------------------------------------------------------
+# Metal fill
+# ----------------------------------------------------------------------------
+
+density_fill -rules $::env(FLOW_DIR)/settings/${design_name}_fill.json
+
+# A level above may need some layers free along the north and south edges.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set cleared 0
+if {![info exists fill_edge_keepout]} {
+    set fill_edge_keepout {}
+}
+foreach {layer inset} $fill_edge_keepout {
+    set low [expr {[$die yMin] + round($inset * $dbu)}]
+    set high [expr {[$die yMax] - round($inset * $dbu)}]
+    foreach fill [$block getFills] {
+        set box [$fill getRect]
+        if {[[$fill getTechLayer] getName] eq $layer && ([$box yMin] < $low || [$box yMax] > $high)} {
+            odb::dbFill_destroy $fill
+            incr cleared
+        }
+    }
+}
+set counts {}
+foreach fill [$block getFills] {
+    dict incr counts [[$fill getTechLayer] getName]
+}
+puts "Metal fill: $counts, $cleared cleared from the edges"
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_legal_placement $::env(OUT_DIR)/6_final_legality.rpt
+check_constraint_cover
+check_supplies $::env(OUT_DIR)
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# The netlist leaves out the cells that have no logic.
+write_db $::env(OUT_DIR)/6_final.odb
+write_def $::env(OUT_DIR)/6_final.def
+write_verilog -remove_cells [concat $decap_cells $fill_cells] $::env(OUT_DIR)/6_final.v
+
+read_extracted_parasitics $repair_corners $::env(OUT_DIR)/6_final
+report_stage_timing final $repair_corners
+
+# Hold into the macros
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getName]
+    }
+}
+if {[llength $macros]} {
+    foreach corner $repair_corners {
+        report_checks -path_delay min -scenes $corner -to [get_cells $macros] -format end \
+            -group_path_count 3 -digits 3
+    }
+}
+write_path_report $::env(OUT_DIR)/6_final.rpt $repair_corners
+report_clock_skew -scenes [lindex $repair_corners 0] -digits 3
+report_design_area

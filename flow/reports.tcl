@@ -1,0 +1,75 @@
+# ============================================================================
+# reports.tcl
+# Timing and clock figures printed by every stage
+# ============================================================================
+
+# Earliest and latest clock arrival at register and macro clock pins, from
+# report_clock_latency (derates included)
+proc clock_insertion {corner} {
+    tee -quiet -variable report [list report_clock_latency -scenes $corner -digits 3]
+    set early {}
+    set late {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> low high]} {
+            lappend early $low
+            lappend late $high
+        }
+    }
+    if {[llength $late] == 0} {
+        error "no clock latency read from report_clock_latency -scenes $corner"
+    }
+    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+# One line a corner: setup and hold WNS and TNS, and the clock's spread
+proc report_stage_timing {stage corners {clocked 1}} {
+    puts [format "%-8s %-6s %9s %9s %9s %9s %9s %9s" $stage corner setup_wns setup_tns hold_wns hold_tns \
+        clock_min clock_max]
+    set figures {}
+    foreach corner $corners {
+        set values [list [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+        if {$clocked} {
+            lappend values {*}[clock_insertion $corner]
+        } else {
+            lappend values 0 0
+        }
+        puts [format "%-8s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $stage $corner {*}$values]
+        dict set figures $corner $values
+    }
+    return $figures
+}
+
+# Worst paths of each corner, for reading
+proc write_path_report {file corners} {
+    set sink [open $file w]
+    close $sink
+    foreach corner $corners {
+        foreach kind {max min} {
+            report_checks -path_delay $kind -scenes $corner -group_path_count 5 \
+                -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $file
+        }
+    }
+}
+
+# Extracted wires, with each corner's capacitance scaled as the kit's rule
+# spread gives it
+proc read_extracted_parasitics {corners stem} {
+    global rcx_rules rc_scale
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $stem.spef
+    set source [open $stem.spef]
+    set text [read $source]
+    close $source
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+        error "$stem.spef does not give capacitance in PF"
+    }
+    foreach corner $corners {
+        set scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $rc_scale($corner) PF"] $text]
+        set sink [open ${stem}_$corner.spef w]
+        puts -nonewline $sink $scaled
+        close $sink
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+    file delete $stem.spef
+}
