@@ -63,6 +63,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A level built on hardened blocks gives each cell its unit's path as a name
+# prefix, so the layout can fence the units. Logic is still optimized across
+# the unit borders.
+if {[llength $boxes] > 0} {
+  set_keep_hierarchy -all -across
+}
+
 set rtl_options [list -top $top]
 foreach box $boxes {
   lappend rtl_options -blackbox $box
@@ -81,7 +88,7 @@ set_timing_derate -late 1.10 -cell_delay
 
 synthesize -stages $report_dir/stages
 
-write_netlist $netlist
+write_netlist -flat -paths $netlist
 
 # Reports at the layout's own derate
 set_timing_derate -late 1.05 -cell_delay
