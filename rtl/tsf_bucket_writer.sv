@@ -161,7 +161,8 @@ module tsf_bucket_writer (
   // ==========================================================================
 
   // a new row only takes a slot that its old row has left
+  // Checked from the second clock edge on, as the reset is unknown before it.
   a_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
-    !(store_first && slot_used[slot]));
+    1'b1 |=> !(store_first && slot_used[slot]));
 
 endmodule

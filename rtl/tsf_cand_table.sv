@@ -337,11 +337,14 @@ module tsf_cand_table (
 
   assign stamp_age = cycle - stamp[stamp_head];
 
+  // Each check starts one edge late, because from a random power-up state
+  // the synchronized reset is unknown until the first clock edge.
+
   // state written within 14 cycles of acceptance
   a_write_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    write_fire |-> (stamp_age <= 16'd14));
+    1'b1 |=> (!write_fire || (stamp_age <= 16'd14)));
 
   a_buffer_depth: assert property (@(posedge clk) disable iff (!rst_n)
-    buffer_count <= 3'd4);
+    1'b1 |=> (buffer_count <= 3'd4));
 
 endmodule

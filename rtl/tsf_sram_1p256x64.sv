@@ -66,7 +66,8 @@ module tsf_sram_1p256x64 (
   end
 
   // BIST enable changes with both memory enables low around it
+  // Checked from the second clock edge on, as the reset is unknown before it.
   a_bist_enable: assert property (@(posedge clk) disable iff (!rst_n)
-    (bist_en != bist_en_last) |-> (!men_any && !men_last));
+    1'b1 |=> ((bist_en == bist_en_last) || (!men_any && !men_last)));
 
 endmodule

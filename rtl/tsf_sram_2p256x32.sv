@@ -108,14 +108,15 @@ module tsf_sram_2p256x32 (
   end
 
   // BIST enable changes with both memory enables of the port low around it
+  // Checked from the second clock edge on, as the reset is unknown before it.
   a_bist_enable_a: assert property (@(posedge clk) disable iff (!rst_n)
-    (bist_en != bist_en_last) |-> (!a_men_any && !a_men_last));
+    1'b1 |=> ((bist_en == bist_en_last) || (!a_men_any && !a_men_last)));
 
   a_bist_enable_b: assert property (@(posedge clk) disable iff (!rst_n)
-    (bist_en != bist_en_last) |-> (!b_men_any && !b_men_last));
+    1'b1 |=> ((bist_en == bist_en_last) || (!b_men_any && !b_men_last)));
 
   // port A never writes the word that port B reads
   a_port_collision: assert property (@(posedge clk) disable iff (!rst_n)
-    !(!bist_en && a_men_pin && b_men_pin && (a_addr == b_addr)));
+    1'b1 |=> !(!bist_en && a_men_pin && b_men_pin && (a_addr == b_addr)));
 
 endmodule

@@ -12,8 +12,10 @@ the APB registers, the memory BIST controller and a TAP.
 ![Top-level layout](runs/03_top_final.png)
 
 **Status: not signed off.** The slice passes every layout, timing and deck
-check of the sign-off command. The open items, each with its figure, are
-listed in `signoff/pending` and in the table below.
+check of the sign-off command, and the top every timing, clock, power and
+routing check. The top's DRC, LVS, crossing and equivalence items, and six
+mutants that no port-level test can show, are open; `signoff/pending` and
+the run records in `runs/` give each with its figure.
 
 ## Targets and results
 
@@ -25,19 +27,22 @@ the run that measured each (records in `runs/`). Slack is at the slow corner
 |---|---|---|---|
 | Core clock, slice setup slack | 7.299 ns, >= 0 | +0.881 ns | 02 |
 | Slice hold slack (fast) | >= 0 | +0.034 ns | 02 |
-| Top setup / hold slack | >= 0 | see run 03 | 03 |
-| Clock insertion from the corner pin (flat) | <= 5.1 ns | 4.41 ns | 03 |
-| Clock skew across the hierarchy (flat, slow) | <= 0.7 ns | 1.42 ns (missed) | 03 |
+| Top setup / hold slack (sign-off, on the slice's views) | >= 0 | +0.906 / +0.041 ns | 03 |
+| Clock insertion from the corner pin (flat, slow) | <= 5.1 ns | 4.41 ns, measured before the H was balanced | 03 |
+| Insertion from the corner pin to each slice's pin | <= 3.0 ns | 1.887 to 1.898 ns | 03 |
+| Clock skew across the hierarchy (flat) | <= 0.7 ns | 0.685 ns slow, 0.278 ns fast | 03 |
 | Insertion inside the slice | <= 1.8 ns | 1.50 ns | 02 |
 | Cluster accepted to state written | <= 14 cycles | 12 cycles (RTL assertion, worst seen) | bench |
 | Sustained throughput against the formula | >= 100% | 100.0% | bench |
 | Slice starting utilization | 52% | 52.0% | 02 |
 | Top aspect ratio, channels | about 3:1, <= 40 um | 3.00:1, 30.24 um | 03 |
 | Static IR drop, slice at workload power | <= 0.8% | 0.216% (VDD) | 02 |
-| Static IR drop, sum at 1.25 x full load | <= 2% | 0.41% (VDD) | 03 |
+| Static IR drop, top at workload power | <= 0.8% | 0.108% | 03 |
+| Static IR drop, sum at 1.25 x full load | <= 2% | 0.41% (VDD), from an earlier top | 03 |
 | Flop to nearest spare cluster | <= 120 um | 111.9 um slice, 97.2 um top | 02, 03 |
 | Decap share of free row area | >= 60% | 94.1% slice, 97.7% top | 02, 03 |
 | Slice DRC, LVS, antennas | clean | clean | 02 |
+| Top DRC, LVS | clean | 8,192 off-grid pin markers on the SRAMs' Metal1 pins; LVS waits for the slice's own pass | 03 |
 | Cells, slice (planned 18,000) | <= 36,000 | 21,905 | 02 |
 | Cells, top's own logic (planned 10,000) | <= 20,000 | 9,016 | 03 |
 
