@@ -19,7 +19,8 @@ and only faults that could be shown with a failing case were reported. The
 plan was then fixed, and the Slough-TSF specification carries the result.
 
 A second review of the same kind took the fixed plan (section 3), and a third
-took the design with the changes made since then (sections 4 and 5).
+and a fourth took the design with the changes made since then (sections 4 to
+6).
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -361,12 +362,109 @@ with the outcome now in the design.
        free and gives both outcomes.
      - Not a test.
 
-5. Changes during design
+5. Fourth review
+================
+
+A fourth review took the specification once the slice's RTL had settled,
+with the queue of ``LANES + 2`` hits, the bank hold by ``clu_ready``, the
+BIST start that discards, and six lanes. Its findings are given in the
+following table. Where a directed test of the slice or the top showed that
+the RTL already followed the rule, only the specification changed, and the
+table says whether the testbench holds the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Covered by
+   * - 4.1
+     - Row 4 holds hits at pads 10, 12, 14 and 60. Cluster A at pad 12 is
+       accepted, the link pauses for 12 cycles, and cluster B at pad 13
+       follows. Read literally, the eviction rule empties the queue during
+       the pause, so B misses the hit at pad 14.
+     - High
+     - The RTL keeps the hits (eviction follows the head word, or the last
+       accepted cluster while there is none). The specification now says so
+       (section 4.2).
+     - A directed slice-level test with pauses of 0 to 30 cycles. Not yet in
+       the testbench.
+   * - 4.2
+     - After a quiet spell, eight clusters in a row match two rows back.
+       Counting the hold after the cycle's bank operation lets a buffered
+       write be passed by every read, and it lands 16 to 20 cycles after
+       acceptance.
+     - High
+     - The RTL counts the buffered writes at the start of the cycle and the
+       clusters before their state read, as the specification now states
+       (section 4.3). The worst latency seen in a random search was 12
+       cycles.
+     - The 14-cycle assertion in every run, and the ``dense`` run's windows
+       of matches two rows back with their cycle bounds.
+   * - 4.3
+     - Rows 10, 11, 12 and 14 with row 13 empty: if emission of row 10
+       waited for row 14's first acceptance, and row 14 waited for row 10's
+       slot, the window would never end. If emission started at the head's
+       row change, a match two rows back still in flight could be missed.
+     - Medium
+     - The RTL starts emission from the head word once every earlier cluster
+       has set its ``matched`` flag. The specification now says so (section
+       4.3).
+     - Directed slice-level tests. The ``dense`` run holds skipped rows; the
+       in-flight match is not yet in the testbench.
+   * - 4.4
+     - A previous row with a hit on every pad and clusters six pads apart:
+       the next cluster's tested hits lie beyond the queue, and each step
+       costs about five cycles against the formula's two.
+     - Medium
+     - Listed as a stall term of the formula (the queue refill, section
+       4.4). The sustained workload does not raise it.
+     - Not a test.
+   * - 4.5
+     - The tested set depends on ``C = LANES / 2``, but ``LANES`` was not
+       stated, so a testbench could not predict the records.
+     - Medium
+     - Fixed. The specification states ``LANES = 6`` and ``C = 3``.
+     - Every run's comparison with the model.
+   * - 4.6
+     - A killed sector's link restarts its numbering at 0 and the sector is
+       enabled again while the others are at window 100. It joins at window
+       1, its records count as late, and the merge waits for its window 100
+       for 99 windows.
+     - Medium
+     - Fixed in the RTL and the model. A start marker whose window the
+       merger has passed is discarded and the sector stays out until a
+       later marker (section 5.1).
+     - A directed top-level test. Not yet in the testbench.
+   * - 4.7
+     - A link sends a marker with bit 9 set. If the distributor passed it
+       on, the slice would take it as a start marker and never send the
+       window's end record.
+     - Low
+     - The RTL already drives bits 9 and 8 itself. The specification now
+       says so (section 5.1).
+     - A directed top-level test. Not yet in the testbench.
+   * - 4.8
+     - Section 4.2 said both that the lanes are the queue's first entries
+       and that they are the first entries with ``pad >= pc - 4``.
+     - Low
+     - Fixed. Only the selection rule is stated.
+     - A directed slice-level test.
+   * - 4.9
+     - An APB access at the edge where the core leaves reset had no stated
+       outcome.
+     - Low
+     - Fixed. The interface (section 6) states that the order is free.
+     - The ``reset_core`` run accepts either outcome.
+
+6. Changes during design
 ========================
 
 The architecture was changed during design in the ways given in the following
-table. The third review (section 4) took the changes before the slice's RTL
-settled, and the later ones still await the same review before RTL freeze.
+table, with the review that took each.
 
 .. list-table::
    :header-rows: 1
@@ -393,16 +491,16 @@ settled, and the later ones still await the same review before RTL freeze.
        cycle 1 and compares in cycle 2 (Slough-TSF specification, sections
        4.2 and 4.3)
      - Findings 3.1 and 3.4
-     - Pending
+     - Fourth review
    * - Bank hold by ``clu_ready``, with a write buffer of at most four
        (Slough-TSF specification, section 4.3)
      - Findings 3.2 and 3.3
-     - Pending
+     - Fourth review
    * - BIST start that discards queued words and slice records
        (Slough-TSF specification, section 5.3)
      - Findings 3.5 and 3.6
-     - Pending
+     - Fourth review
    * - Six lanes, so three tested hits per previous row
      - Nearest to the planned 18,000 cells among the lane counts that meet
        the throughput goal (four lanes reached 84.67%)
-     - Pending
+     - Fourth review
