@@ -21,10 +21,10 @@ clock enters at its southwest corner. The core clock runs at 137 MHz
 (7.299 ns).
 
 The function is given in the Slough-TSF specification, and the ports and
-registers in the Slough-TSF interface. The block is 4,628.64 x 1,632.96 um
+registers in the Slough-TSF interface. The block is 4,896.48 x 1,632.96 um
 and is placed unrotated, with the cluster ports facing the link receivers.
-This outline is derived in the Slough-TSF specification, section 7.3, and is
-fixed at RTL freeze.
+This outline is derived in the Slough-TSF specification, sections 7.2 and
+7.3. It follows the slice's cell area, so it is fixed at RTL freeze.
 
 2. Hand-off views
 =================
@@ -85,6 +85,9 @@ give. A difference between the two arrivals is taken from the budgets.
 are mutually asynchronous, and the chip need not balance them against each
 other.
 
+The path from the pin to the slices and the top's registers is given in the
+Slough-TSF specification, section 8.
+
 In test mode, plain multiplexer cells at the southwest corner drive the core
 and APB trees from ``tck``. These cells are not glitch-free, so ``test_mode``
 must change only while ``clk``, ``pclk`` and ``tck`` are stopped.
@@ -131,8 +134,8 @@ following table, in block coordinates, and the LEF gives their shapes.
 =====  ========================================
 Edge   Tap centres, x (um)
 =====  ========================================
-South  771.44, 2,314.32, 3,857.20
-North  1,157.16, 3,471.48
+South  816.08, 2,448.24, 4,080.40
+North  1,224.12, 3,672.36
 =====  ========================================
 
 The static IR-drop budgets of the block are given in the following table,
@@ -148,7 +151,9 @@ Sum                                     2.0% at 1.25 times full load
 ======================================  ====================================
 
 Workload power is that of the sustained workload with every slice at full
-cluster rate. The hand-off's IR-drop report gives the figures.
+cluster rate. The split and the grid of each level are given in the
+Slough-TSF specification, sections 7.5 and 7.6, and the hand-off's IR-drop
+report gives the figures.
 
 6. Port budgets
 ===============
@@ -198,6 +203,8 @@ bist     0              0            ``clk``     Memory BIST at core speed
 In shift, the core and APB trees run on ``tck``, every slice sees ``tck`` on
 its ``clk`` pin, and the clock gates are held open. Data go in on
 ``scan_in[k]`` and come out on ``scan_out[k]`` on the rising edge of ``tck``.
+Each chain holds 2,517 flops, and the chains are described in the Slough-TSF
+specification, section 9.1.
 The sign-off modes are func, shift and bist (Slough-TSF specification, section
 6.3), so capture has no timing sign-off of its own.
 
@@ -241,4 +248,5 @@ North and south          ``VDD`` and ``VSS`` taps            TopMetal2
 =======================  ==================================  ==========
 
 Every port and supply carries a text label in the GDS, so LVS at the chip
-matches them by name.
+matches them by name. The pin places and the supply grid are given in the
+Slough-TSF specification, sections 7.4 and 7.5.

@@ -597,3 +597,527 @@ directly.
 Scan has eight chains. Chain ``k`` runs from ``scan_in[k]`` through the top's
 segment ``k`` and then through chain ``k`` of slices 0 to 3, to
 ``scan_out[k]``.
+
+7. Floorplan
+============
+
+7.1 Slice arrangement
+---------------------
+
+The slice is arranged from north to south in the order of its data flow.
+Clusters enter on the north edge and meet the bucket SRAMs and the search.
+The fit reads and writes the candidate banks further south, next to the
+segment, control and clock pins on the south edge. Every signal pin of the
+kit's SRAMs is on the master's bottom edge, which faces south at R0 and
+north at MX. Each pair of SRAMs therefore faces across the band of logic that
+uses both of them, and the backs of the two pairs meet in a gap.
+
+The regions of the slice are given in the following table, from north to
+south, in core coordinates. The four macros are flush with the west edge of
+the core.
+
+=================  ======  =====================  =============================
+Region             Orient  y (um)                 Contents
+=================  ======  =====================  =============================
+Bucket SRAM 0      R0      1,208.71 to 1,345.68   Pins to the south
+Search band                796.62 to 1,208.71     Bucket writer, refill, hit
+                                                  queues and lanes, best-match
+                                                  select, window status
+Bucket SRAM 1      MX      659.65 to 796.62       Pins to the north
+Gap                        649.65 to 659.65       Backs of bucket SRAM 1 and
+                                                  bank 0
+Candidate bank 0   R0      530.87 to 649.65       Pins to the south
+Fit band                   118.78 to 530.87       Fit pipeline, emitter, output
+                                                  queue, BIST collar
+Candidate bank 1   MX      0.00 to 118.78         Pins to the north
+=================  ======  =====================  =============================
+
+Both bucket SRAMs face the search band, because the bucket writer writes port
+A of both and the refill reads port B of both. Both banks face the fit band,
+which reads and writes the candidate states. Each macro has a halo of 20 um
+on its pin edge, which leaves room for the pin escapes, and 5 um on its other
+three edges. The 10 um gap is taken up by the two back halos and holds no
+rows.
+
+East of the macros, a column of logic runs the full height of the slice. It
+is 367.32 um wide beside the banks and 448.97 um wide beside the bucket
+SRAMs. The macros block Metal1 to Metal4, so the buses between the bands run
+in this column, as do the candidate flags and the write buffer. No cell is
+placed in an area 85 um wide east of bank 0, from its top down to 70 um below
+its pin edge. Run 01 found the pin escapes of the bank and the column's
+vertical traffic over the capacity of Metal2 there.
+
+7.2 Slice outline
+-----------------
+
+The macros of one slice are given in the following table. The slice holds
+two of each.
+
+===============================  ==============  ===============  ==========
+Macro                            Use             Size (um)        Area (um2)
+===============================  ==============  ===============  ==========
+RM_IHPSG13_2P_256x32_c2_bm_bist  Bucket SRAM     702.83 x 136.97  96,267
+RM_IHPSG13_1P_256x64_c2_bm_bist  Candidate bank  784.48 x 118.78  93,181
+Total of four                                                     378,894
+===============================  ==============  ===============  ==========
+
+The outline follows from the synthesized netlist, with every flop counted at
+the size of its scan twin. In run 02 the slice at six lanes had 21,905 cells
+of 429,561 um2. The starting utilization is 52%, counted as cell and macro area
+over core area::
+
+    core area    (429,561 + 378,894) / 0.52          = 1,554,721 um2
+
+The width of the core is the wider macro, its 5 um halo and the east column.
+The column is chosen so that the top (section 7.3) comes out at 3:1. With a
+slice core of ``Wc`` by ``Hc = 1,554,721 / Wc``, the die of the slice adds
+9.60 um to the width and 15.12 um to the height, and the top adds its
+channels, strips, halos and margins::
+
+    top width    4 (Wc + 9.60) + 3 x 30.24 + 2 x 39.84 + 2 x 30.24
+                                                      = 4 Wc + 269.28
+    top height   Hc + 15.12 + 120.96 + 75.60 + 2 x 7.56 + 2 x 30.24
+                                                      = Hc + 287.28
+    ratio 3      4 Wc^2 - 592.56 Wc - 3 x 1,554,721  = 0
+                 Wc                                   = 1,156.44 um
+    column       1,156.44 - 784.48 - 5.00             = 366.96, taken as 367 um
+
+The core is then snapped to whole sites and rows::
+
+    width        784.48 + 5.00 + 367                  = 1,156.48 um
+                 rounded up to 2,410 sites            = 1,156.80 um
+    height       1,554,721 / 1,156.80                 = 1,343.99 um
+                 rounded up to 356 rows               = 1,345.68 um
+    core         1,156.80 x 1,345.68                  = 1,556,683 um2
+    utilization  808,455 / 1,556,683                  = 51.9%
+    die          core, 4.80 um east and west,
+                 7.56 um north and south              = 1,166.40 x 1,360.80 um
+
+The two bands share the height that the macros and the gap leave, half
+each::
+
+    bands        1,345.68 - 2 x 136.97 - 2 x 118.78 - 10  = 824.18 um
+    each band    824.18 / 2                                = 412.09 um
+
+The clock tree, timing repair and the spare cells add to the cells after
+the floorplan. In run 02 the standard cells reached 487,076 um2 at sign-off,
+13% more than the synthesized area, and the utilization 55.6%. A 10% larger
+netlist makes the top about 0.1 squarer by the same arithmetic.
+
+7.3 Top arrangement
+-------------------
+
+The top is a rectangle of 3:1, with the four slices in a row from
+``u_slice0`` in the west to ``u_slice3`` in the east, all in R0. The scan
+outputs on a slice's east edge then face the scan inputs of the next slice
+across the channel. The regions of the top are given in the following table,
+in die coordinates.
+
+===========  ===================================  ==========================
+Region       Position                             Contents
+===========  ===================================  ==========================
+North strip  75.60 um high, y = 1,527.12 to       The distributor's four
+             1,602.72 um                          sector stages, each above
+                                                  its slice
+Slices       Origins at x = 70.08, 1,266.72,      ``u_slice0`` to
+             2,463.36 and 3,660.00 um,            ``u_slice3``
+             y = 158.76 um
+Channels     30.24 um between slices and          Clock branches to the
+             39.84 um at each end                 north strip, scan hops,
+                                                  repeaters, TopMetal1
+                                                  straps
+South strip  120.96 um high, y = 30.24 to         Clock entry, control
+             151.20 um                            units, merger, clock
+                                                  trunk and H
+Margin       30.24 um all round the core          Supply ring
+===========  ===================================  ==========================
+
+A row of 7.56 um (two rows of sites) is kept free between each strip and the
+slices, which keeps the strips' cells clear of the slice edges. The size of
+the top follows from the slices, the channels and the strips::
+
+    core width   39.84 + 4 x 1,166.40 + 3 x 30.24 + 39.84  = 4,836.00 um
+    core height  120.96 + 7.56 + 1,360.80 + 7.56 + 75.60  = 1,572.48 um
+    die          core and 30.24 um all round    = 4,896.48 x 1,632.96 um
+    ratio        4,896.48 / 1,632.96                       = 3.00
+
+Each strip is sized for its cells at 50% utilization, and never below its
+least height (75.60 um in the north, 120.96 um in the south). In run 03 the
+north strip's cells took 96,214 um2 and the south strip's 145,524 um2, which
+need 39.8 um and 60.2 um. The least heights therefore set both strips.
+
+The top's units are fenced in their strips for global placement, as given in
+the following table. A unit in the south strip takes the width that holds its
+cells at 50%, and a sector stage takes the width of its slice.
+
+=============  ======  ======================  ================================
+Fence          Strip   x (um)                  Units
+=============  ======  ======================  ================================
+clock_entry    South   30.24 to 70.56          Core and APB clock muxes, beside
+                                               the clock pin
+control        South   70.56 to 1,491.84       APB bridge and registers, TAP,
+                                               BIST controller, reset
+                                               synchronizers
+merger         South   1,958.40 to 2,938.56    Merger, at the centre
+sector0 to     North   Over ``u_slice0`` to    The distributor's stage of each
+sector3                ``u_slice3``            sector
+=============  ======  ======================  ================================
+
+The fences steer global placement and are then removed, so that buffers that
+the clock tree and repair add inside a unit are not pushed to its edge.
+
+7.4 Pins
+--------
+
+The pins of both levels are given in the following table.
+
+========  ================  =========  ======================================
+Level     Edge              Layer      Ports
+========  ================  =========  ======================================
+Top       North             Metal4     ``clu0_*`` to ``clu3_*``, each group
+                                       over the north pins of its slice
+Top       South             Metal4     ``seg_t*``, within 300 um at the
+                                       centre
+Top       South, west end   Metal4     ``clk``, 60 um from the west corner
+Top       West              Metal3     APB, TAP, ``rst_n``, ``scan_in``,
+                                       ``scan_out``, ``scan_en`` and
+                                       ``test_mode``, in the southern 700 um
+                                       of the core
+Top       North and south   TopMetal2  ``VDD`` and ``VSS`` taps
+Slice     North             Metal4     ``clu_*`` and ``win_*``, above the east
+                                       column
+Slice     South             Metal4     ``seg_*``, ``cfg_*``, ``evt_*``,
+                                       ``idle``, ``bist_*``, ``rst_n``,
+                                       ``scan_en`` and ``test_mode``, below
+                                       the east column
+Slice     South             Metal4     ``clk``, at the middle of the east
+                                       column, 977.76 um from the west edge
+Slice     West              Metal3     ``scan_in``, four in each band
+Slice     East              Metal3     ``scan_out``, four in each band
+Slice     North and south   TopMetal1  ``VDD`` and ``VSS`` strap ends
+========  ================  =========  ======================================
+
+A slice has 60 pins on its north edge and 111 on its south edge, all within
+the 367.32 um of the column. Scan chains 0 to 3 cross the search band and 4
+to 7 the fit band. Their pins stand 20 um apart about the middle of their
+band, and each ``scan_out`` is at the height of its ``scan_in``. The top has
+168 pins on its north edge, 68 on its south edge and 107 on its west edge.
+
+7.5 Layers and power grid
+-------------------------
+
+The layers of each level are given in the following table.
+
+=====  ====================  =================================================
+Level  Signals               Supply
+=====  ====================  =================================================
+Slice  Metal1 to Metal4      Metal1 rails, Metal5 straps over the SRAMs,
+                             TopMetal1 straps
+Top    Metal1 to Metal5      Metal1 rails, TopMetal1 straps, TopMetal2 straps
+                             and the TopMetal1 and TopMetal2 ring
+=====  ====================  =================================================
+
+The slice's abstract blocks every layer that the slice uses over its whole
+area, and TopMetal2 except within 40 um of its north and south edges. The
+top therefore routes its signals only in the strips and the channels.
+
+In the slice, TopMetal1 straps run north and south from edge to edge, macros
+included. They are 6 um wide, with a VSS and a VDD strap in every 60.48 um
+(the first VSS strap 12 um from the west edge of the core, each VDD strap
+30.24 um east of a VSS strap). Over each SRAM, Metal5 straps 3 um wide at a
+pitch of 25 um cross the macro's Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) and join the TopMetal1 straps. The pitch leaves a
+strap of each net over the shortest pin run of 38.8 um. ``VDDARRAY!`` is on
+VDD.
+
+At the top, the supply enters from the chip's core ring through five
+TopMetal2 taps per rail, 20 um long, three on the south edge and two on the
+north. They stand on the sides of the top's ring at a sixth, a half and five
+sixths of the die's width in the south, and at a quarter and three quarters
+in the north, as given in the following table.
+
+=====  ========================================
+Edge   Tap centres, x (um)
+=====  ========================================
+South  816.08, 2,448.24, 4,080.40
+North  1,224.12, 3,672.36
+=====  ========================================
+
+The ring is 8 um wide per rail, in TopMetal2 and TopMetal1, with 3 um spacing
+and 4 um from the core. TopMetal1 straps, 6 um wide with a VDD and a VSS strap
+in every 60.48 um, run north and south through the strips and the channels.
+TopMetal2 straps, 8 um wide in pairs 3 um apart, run east and west every 30 um
+and end on the ring. The pair nearest each slice edge lies 2 um inside the
+slice's outline and joins every TopMetal1 strap of the four slices there (the
+joints). The south strip holds four pairs besides its joints and the north
+strip two. No other TopMetal2 crosses a slice, so the slices' TopMetal1 straps
+are the only north-south path over the slices, and their drop belongs to the
+slice.
+
+7.6 IR-drop split
+-----------------
+
+The limit is a static drop of 2% per rail at 1.25 times full-load power.
+Full load is the sustained workload with every slice at full cluster rate.
+The drops of the two levels add, and static drop scales with current, so the
+limit is split as follows::
+
+    (0.8% in a slice + 0.8% at the top) x 1.25   = 2.0%
+    0.8% of 1.20 V at workload power              = 9.6 mV per level
+
+Each level's analysis runs on the power of the sustained workload, from its
+first cluster to its last end record. The slice's analysis is fed at its
+joints, on both ends of every TopMetal1 strap 3 um inside the die, and covers
+TopMetal1 and everything below it. The top's analysis is fed at the five taps
+of each rail and covers the path from the taps to the joints. The measured
+drops are given in the following table.
+
+=====  ================  ================  =========  =====
+Level  Workload power    Drop (VDD)        Limit      Run
+=====  ================  ================  =========  =====
+Slice  43.2 mW           0.216% (2.59 mV)  0.8%       02
+Top    Not recorded      0.108%            0.8%       03
+=====  ================  ================  =========  =====
+
+At 1.25 times the workload the two levels sum to
+``(0.216% + 0.108%) x 1.25 = 0.41%``, well inside 2%.
+
+8. Clocking
+===========
+
+8.1 Core clock path
+-------------------
+
+The core clock pin ``clk`` is on the south edge, 60 um from the west corner.
+The core clock mux (``u_core_clock_mux``, selected by ``test_mode``) stands
+beside it in the corner fence. The mux drives a root buffer alone, and from
+there the trunk runs east along a row a quarter up the south strip to the
+centre of a balanced H. The H runs along a row three quarters up the strip,
+so that its west half does not run beside the trunk, whose wire would load it
+more than the east half. It reaches a leaf buffer in the strip's top row under
+each slice's ``clk`` pin, at the foot of the slice's east column, and the
+slice pin's net carries nothing else. Inside the slice, the tree climbs the
+column and turns west into each band, because the macros block Metal1 to
+Metal4 elsewhere.
+
+The trunk and the H are built by script from ``sg13g2_buf_16`` cells at most
+500 um apart, placed by hand and then held. They route on Metal4 and Metal5
+at twice the normal width and spacing, which keeps their delay low and the
+four branches alike. Run 03 built 49 such cells. The positions along the
+path are given in the following table, in die coordinates of the top.
+
+=========================  =============================================
+Point                      x (um)
+=========================  =============================================
+Clock pin and mux          60
+H centre                   2,762.80
+First level of the H       1,646.16 and 4,039.44
+Slice clock pins           1,047.84, 2,244.48, 3,441.12 and 4,637.76
+=========================  =============================================
+
+The H centre lies 80 um west of the middle of the four slice pins
+(2,842.80 um). With the centre at the middle, the west half, which runs
+through the busier part of the strip, reached its pins 35 ps late once
+routed.
+
+The top's registers take the clock from 14 taps. Each tap serves one strip
+and the nearest slice pin, with separate taps for the registers behind clock
+gates. Each branch of the H drives its leaf and one tap root, so all four
+branches carry the same load. A north tap climbs the channel east of its
+slice. The taps are balanced to the slices' registers by ``sg13g2_buf_2``
+delay cells ahead of each tap buffer, aimed 0.10 ns early on the trial global
+route, since routing and extraction make the top's trees later against the
+slices'.
+
+8.2 Insertion and skew
+----------------------
+
+The clock budgets are given in the following table. Insertion is counted from
+the clock pin, at the slow and fast corners.
+
+=======================================  ==============================
+Item                                     Budget
+=======================================  ==============================
+Clock pin to each slice's ``clk`` pin    3.0 ns
+Spread of the four slice pins            0.05 ns
+Slice ``clk`` pin to any register or     1.8 ns
+SRAM clock pin of the slice
+Clock pin to any register or SRAM        5.1 ns
+clock pin
+Skew inside a slice, at its ports        0.5 ns
+Skew across the hierarchy                0.7 ns
+=======================================  ==============================
+
+The two parts of the path add to ``3.0 + 1.8 = 4.8 ns``, which leaves 0.3 ns
+of the 5.1 ns limit for the top's own registers and the difference between
+estimated and extracted wires. The skew across the hierarchy is measured over
+every register and SRAM clock pin of both levels by the flat timing check.
+The measured figures at the slow corner are given in the following table.
+
+=======================================  ====================  =====
+Item                                     Measured              Run
+=======================================  ====================  =====
+Clock pin to each slice's ``clk`` pin    1.887 to 1.898 ns     03
+(trial global route)
+Slice ``clk`` pin to its registers and   0.877 to 1.698 ns     02
+SRAMs (final, with fill)
+Skew inside a slice (at its ports)       0.189 ns (0.122 ns)   02
+Skew across the hierarchy                0.685 ns (fast,       03
+                                         0.278 ns)
+=======================================  ====================  =====
+
+The flat insertion of the final top was not recorded. Run 03 gives 4.41 ns
+for an earlier database, in which the H was not yet balanced and the flat
+skew was 1.422 ns. The final skew of 0.685 ns is inside its limit with
+little margin.
+
+8.3 APB and test clocks
+-----------------------
+
+``pclk`` enters on the west edge and passes the APB clock mux in the corner
+fence, which selects ``tck`` in test mode. ``tck`` enters on the west edge and
+clocks the TAP and the first and last flop of every scan chain (section 9.1).
+It also runs to the test inputs of both clock muxes, straight from the pin's
+own net. The APB and test clock trees each start at a root buffer that the
+balance treats as a tap. The three clocks are mutually asynchronous in
+function and are not balanced against each other.
+
+8.4 Shift mode
+--------------
+
+With ``test_mode`` at 1, both clock muxes select ``tck``. The core and APB
+trees then carry ``tck``, every slice sees it on its ``clk`` pin, and the
+clock gates are held open by ``scan_en``. Paths between two functional clocks
+are then timed for hold between trees that are balanced only to some tens of
+picoseconds. A delay cell (``sg13g2_dlygate4sd2_1``) ahead of each register
+input that such a path reaches covers the difference. Scan inputs are left to
+the lockup latches of section 9.1.
+
+9. Test
+=======
+
+9.1 Scan chains
+---------------
+
+The design has eight scan chains, and every flop is scanned. Chain ``k`` runs
+from ``scan_in[k]`` through the top's segment ``k``, then through chain ``k``
+of ``u_slice0`` to ``u_slice3``, and back to ``scan_out[k]``.
+
+Each slice has eight chains on its own clock tree, stitched by location. Its
+flops are cut into eight stripes from north to south, and each stripe is
+matched to the scan pins at its height. Within a stripe the chain runs west to
+east in columns 40 um wide, down one column and up the next. A slice has no
+lockup latch. Its last flop drives ``scan_out[k]`` directly, and
+``scan_in[k]`` goes straight to its first flop. The hop from one slice to the
+next crosses a channel at the top and gets its hold buffers there.
+
+The order of chain ``k`` at the top is given in the following table.
+
+====  =============  ==================================================
+Step  Tree in shift  Element
+====  =============  ==================================================
+1     ``tck``        ``scan_in[k]`` into the chain's first flops, on
+                     the test clock tree (falling-edge flops first)
+2                    Lockup latch
+3     APB            APB flops (chain 0 only)
+4                    Lockup latch (chain 0 only)
+5     Core           The chain's share of the top's core flops, which
+                     are ordered west to east through the north strip
+                     and back east to west through the south strip
+6     Core           Chain ``k`` of ``u_slice0`` to ``u_slice3``
+7                    Lockup latch beside ``u_slice3``
+8     ``tck``        A rising-edge flop of the test clock tree into
+                     ``scan_out[k]``
+====  =============  ==================================================
+
+A lockup latch (``sg13g2_dllrq_1``, with ``RESET_B`` tied high) stands
+wherever a chain changes trees at the top, and nowhere else. It is clocked by
+the launching side's tree and placed beside the launching flop. The 107 APB
+flops fit in the first part of chain 0, so chain 0 has three latches and the
+other chains two each, 17 in all (run 03).
+
+The chains balance over their whole length. A slice's flops are cut into
+eight chains whose lengths differ by one at most, and the top's segments make
+up the difference, so that whole chains differ by one flop at most. In runs
+02 and 03 the slice had 4,301 scan flops and the top 2,932, with the spare
+flops (section 9.2) included::
+
+    slice chains   4,301 / 8             = 538 (chains 0 to 4), 537 (5 to 7)
+    whole chain    (2,932 + 4 x 4,301) / 8 = 2,517 flops
+    top segments   2,517 - 4 x 538        = 365 (chains 0 to 4)
+                   2,517 - 4 x 537        = 369 (chains 5 to 7)
+
+Run 03 shifted all eight chains of 2,517 flops through the final top.
+
+No chain ends on the first stage of a synchronizer, and no such stage stands
+before a lockup latch. That stage may be metastable in function, and its
+output must reach only its second stage. The stitch swaps it with another
+flop of the same tree and edge where the order would put it there.
+
+9.2 Spare cells
+---------------
+
+Spare cells stand in clusters, and each cluster holds a scan flop. The cells of
+one cluster are given in the following table.
+
+=================  =====  ==========
+Cell               Count  Area (um2)
+=================  =====  ==========
+sg13g2_sdfrbp_1    1      68.95
+sg13g2_tiehi       1      7.26
+sg13g2_tielo       2      14.52
+sg13g2_nand2_1     1      7.26
+sg13g2_nor2_1      1      7.26
+sg13g2_inv_1       1      5.44
+sg13g2_mux2_1      1      18.14
+sg13g2_buf_1       1      7.26
+Total              9      136.08
+=================  =====  ==========
+
+Every gate input and the flop's data input are tied low, with at most eight
+loads on a tie cell, and the flop's reset is tied high. The flop takes the
+core clock and ``scan_en`` and joins its local chain, so that it is clocked
+and tested like every other flop until an ECO uses it.
+
+Every flop must lie within 120 um of a cluster. Clusters are placed at the
+centres of the cells of a grid whose half-diagonal is 80% of that reach,
+which leaves room for clusters that move off a macro. The grid of each level
+follows::
+
+    cell span  1.414 x 0.8 x 120                       = 135.76 um
+    slice      1,156.80 / 9 by 1,345.68 / 10          = 128.53 x 134.57 um
+    top        4,836.00 / 36 by 1,572.48 / 12         = 134.33 x 131.04 um
+
+A grid point that falls on a macro or its halo moves to the nearest row with
+room for a cluster, and is dropped where that brings it within half a pitch
+of a cluster already placed. The results are given in the following table.
+
+=====  ==========  ========  =====================  =====
+Level  Grid        Clusters  Farthest flop (um)     Run
+=====  ==========  ========  =====================  =====
+Slice  9 x 10      68        111.9                  02
+Top    36 x 12     72        97.2                   03
+=====  ==========  ========  =====================  =====
+
+9.3 Decap and fill
+------------------
+
+After global routing and repair, decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``) cover at least 60% of the row area that is left free. They
+go in before detailed routing, so the router sees their Metal1 and keeps its
+spacing to it. Decap added after routing can break the Metal1 spacing rule
+(M1.b). Plain fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) take every
+site that is left after routing, and metal fill follows on Metal2 to
+TopMetal2. The slice keeps its TopMetal2 fill 40 um clear of its north and
+south edges, where the top's joints land. Decap covered 94.1% of the free row
+area in the slice (run 02) and 97.6% at the top (run 03).
+
+9.4 Layout labels
+-----------------
+
+Every port and every supply of both levels carries a text label on its pin
+layer in the GDS, and the GDS step fails on a port without one. The top's
+labels are on its edge pins and its TopMetal2 taps, and each slice's labels
+are on its own edge pins and its TopMetal1 straps. LVS then matches the nets
+of the four identical slices by name. The SRAMs compare as abstract cells, by
+their named pins (``VDD!``, ``VDDARRAY!``, ``VSS!`` and every signal pin).
