@@ -64,7 +64,27 @@ logic at 0.7 to 1.9 mm. Fencing them failed because most gates of the flat
 netlist carry no unit name (WNS fell to -3.0 ns with the named cells
 fenced). The next run keeps the top's unit names through synthesis.
 
-4. Not checked
+4. Lane count
+=============
+
+After this run the slice was synthesized at each candidate lane count, and
+the sustained workload was run at four and six lanes. The results are given
+in the following table.
+
+======  ======  =========  =========================
+Lanes   Cells   Registers  Throughput (workload run)
+======  ======  =========  =========================
+4       19,089  3,875      84.67% (below the goal)
+6       21,905  4,233      100.00%
+8       24,689  4,451      100.00%
+12      30,652  5,027      not run
+======  ======  =========  =========================
+
+Four lanes come nearest to the planned 18,000 cells but miss the locked
+throughput goal of 100%, so the design takes six lanes, the next nearest.
+This run itself was made at eight lanes.
+
+5. Not checked
 ==============
 
 Clock trees, routing, hold, DRC and sign-off were not run. The placed
