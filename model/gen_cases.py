@@ -608,6 +608,35 @@ def seam_windows(rng, count=4):
     return windows
 
 
+def far_pick_window(rng):
+    """Three straight tracks on neighbouring pads. The one on the highest pad
+    skips row 11, so that its cluster in row 12 finds the three hits of row 10
+    in its lanes. The first and third lanes match, the third with the lower
+    score, and their ranks (2 and 4) share no bit."""
+    points = []
+    for pad, t in ((100, 506), (101, 540)):
+        points += Track(7, 4, 4 * pad + 1, 0.0, t, 0.0).hits()
+    points += Track(7, 9, 4 * 102 + 1, 0.0, 500, 0.0, skip=(11,)).hits()
+    points += [(10, 4 * 20 + 1, 100), (10, 4 * 40 + 1, 900)]
+    # a last cluster far down, where the next window's row count starts
+    points.append((60, 800, 300))
+    return sorted_window(rng, points)
+
+
+def late_rank_window(rng, row=20, rank=80, total=100):
+    """Tracks from row 0 that skip row 1 or row 2, and a track that ends in a
+    row of many clusters, where it holds the given rank."""
+    pad = 200
+    points = []
+    for k, skip in enumerate(((1,), (2,), ())):
+        points += Track(0, 13, 40 + 200 * k, 0.5, 150 + 300 * k, 1.0, skip=skip).hits()
+    points += Track(row - 3, 4, 4 * pad + 1, 0.0, 700, 0.0).hits()
+    below = rng.sample(range(10, 180), rank)
+    above = rng.sample(range(210, 256), total - rank - 1)
+    points += [(row, 4 * p + 2, rng.randrange(1024)) for p in below + above]
+    return sorted_window(rng, points)
+
+
 def case_dense():
     rng = random.Random(4403)
     case = Case("dense")
@@ -636,6 +665,14 @@ def case_dense():
         for step, words in enumerate(seam_windows(rng)):
             phase.words(sector, words + [m.pack_marker(last + 1 + step)])
         phase.words(sector, [m.pack_marker(last + 5)])
+
+    # The second window starts well after the first has closed, with no
+    # cluster waiting, and its early rows must not count as ended.
+    for sector in range(SECTORS):
+        phase.words(sector, far_pick_window(rng) + [m.pack_marker(last + 6)])
+        words = late_rank_window(rng)
+        phase.words(sector, words[:1], gap=400)
+        phase.words(sector, words[1:] + [m.pack_marker(last + 7)])
     model = run_phase(phase)
     counters = model.counters()
     for sector in range(SECTORS):
