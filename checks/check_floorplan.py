@@ -288,6 +288,76 @@ class Design:
             self.special_layers.add(layer)
 
 
+class NetlistDesign:
+    """The connectivity of a flat gate-level Verilog module, in the form of a Design."""
+
+    def __init__(self, path):
+        if not Path(path).exists():
+            raise CheckError(f"missing netlist {path}")
+        self.path = path
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.parse(Path(path).read_text())
+
+    @staticmethod
+    def name(text):
+        return text.strip().lstrip("\\").strip()
+
+    def parse(self, text):
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+        modules = re.findall(r"\bmodule\b", text)
+        if len(modules) != 1:
+            raise CheckError(f"{self.path} holds {len(modules)} modules, not one flat module")
+        aliases = {}
+        for statement in text.split(";"):
+            statement = statement.strip()
+            if not statement or statement == "endmodule":
+                continue
+            head = statement.split()[0]
+            if head == "module":
+                continue
+            if head in ("input", "output", "inout"):
+                declaration = re.fullmatch(r"(\w+)\s*(?:\[(\d+):(\d+)\])?\s*(.+)", statement, re.S)
+                direction = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}[head]
+                for port in declaration.group(4).split(","):
+                    port = self.name(port)
+                    if declaration.group(2) is None:
+                        bits = [port]
+                    else:
+                        high, low = int(declaration.group(2)), int(declaration.group(3))
+                        bits = [f"{port}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+                    for bit in bits:
+                        self.pins[bit] = {"net": bit, "use": "SIGNAL", "direction": direction, "ports": []}
+                        self.nets.setdefault(bit, []).append(("PIN", bit))
+                continue
+            if head == "wire":
+                continue
+            if head == "assign":
+                match = re.fullmatch(r"assign\s+(.+?)\s*=\s*(.+)", statement, re.S)
+                if not match:
+                    raise CheckError(f"{self.path}: unread assign: {statement[:60]}")
+                target, source = self.name(match.group(1)), self.name(match.group(2))
+                if not re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", source):
+                    aliases[target] = source
+                continue
+            instance = re.fullmatch(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)", statement, re.S)
+            if not instance:
+                raise CheckError(f"{self.path}: unread statement: {statement[:60]}")
+            master, inst = instance.group(1), self.name(instance.group(2))
+            self.components[inst] = {"master": master, "status": None, "x": 0.0, "y": 0.0, "orient": "N"}
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", instance.group(3)):
+                net = self.name(net)
+                if net and not re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
+                    self.nets.setdefault(net, []).append((inst, pin))
+        for target, source in aliases.items():
+            members = self.nets.pop(target, [])
+            for inst, pin in members:
+                if inst == "PIN":
+                    self.pins[pin]["net"] = source
+            self.nets.setdefault(source, []).extend(members)
+
+
 # ----------------------------------------------------------------------------
 # Geometry and connectivity
 # ----------------------------------------------------------------------------
@@ -685,12 +755,33 @@ def trace_chains(design, library, settings):
     return result, netlist
 
 
-def check_chains(design, library, settings):
+def block_chain_lengths(design, library, settings, build, settings_dir):
+    """Flops on each chain inside every hardened block, from the block's scan-stitched netlist."""
+    lengths = {}
+    masters = {entry["master"] for entry in design.components.values()}
+    for block in tcl_list(settings.get("hard_blocks", "")):
+        if block not in masters:
+            continue
+        if "scan_block_netlist" not in settings:
+            raise CheckError("the settings name no scan_block_netlist for the blocks' chains")
+        block_settings = read_settings([Path(settings_dir) / "platform.tcl", Path(settings_dir) / f"{block}.tcl"])
+        if number(block_settings, "scan_chains") != number(settings, "scan_chains"):
+            raise CheckError(f"{block} has {block_settings['scan_chains']} chains, this level {settings['scan_chains']}")
+        inner = NetlistDesign(Path(build) / block / settings["scan_block_netlist"])
+        chains, _ = trace_chains(inner, library, block_settings)
+        lengths[block] = [sum(1 for element in chain if element[0] == "flop") for chain in chains]
+    return lengths
+
+
+def check_chains(design, library, settings, build, settings_dir):
     chains, netlist = trace_chains(design, library, settings)
     lengths = [sum(1 for element in chain if element[0] == "flop") for chain in chains]
+    inside = block_chain_lengths(design, library, settings, build, settings_dir)
+    whole = [own + sum(inside[design.components[element[1]]["master"]][k] for element in chain if element[0] == "block")
+             for k, (own, chain) in enumerate(zip(lengths, chains))]
     problems = []
-    if max(lengths) - min(lengths) > 1:
-        problems.append(f"lengths {lengths} differ by more than one")
+    if max(whole) - min(whole) > 1:
+        problems.append(f"whole lengths {whole} differ by more than one")
     stitched = {element[1] for chain in chains for element in chain if element[0] == "flop"}
     exclude = tcl_list(settings.get("scan_exclude", ""))
     scan_flops = {name for name, entry in design.components.items()
@@ -734,9 +825,11 @@ def check_chains(design, library, settings):
                     problems.append(f"chain {k} changes from {previous} to {root} without a lockup at {element[1]}")
                 previous, latch_between = root, False
     if problems:
-        return False, f"{len(chains)} chains of {lengths}: " + "; ".join(problems[:4])
-    return True, (f"{len(chains)} chains of {min(lengths)} to {max(lengths)} own flops, "
-                  f"{len(stitched)} flops, {latches} lockup latches")
+        return False, f"{len(chains)} chains of {whole} flops ({lengths} own): " + "; ".join(problems[:4])
+    blocks_passed = sum(1 for element in chains[0] if element[0] == "block")
+    inside_note = f", {min(lengths)} to {max(lengths)} own and the rest in {blocks_passed} blocks" if blocks_passed else ""
+    return True, (f"{len(chains)} chains of {min(whole)} to {max(whole)} flops{inside_note}, "
+                  f"{len(stitched)} own flops, {latches} lockup latches")
 
 
 def check_scan_enable(design, library, settings):
@@ -862,7 +955,7 @@ def main():
         checker.run("pins", check_pins_top, placed_design, library, settings)
     else:
         checker.result("level", False, f"settings give level {level!r}, not slice or top")
-    checker.run("scan chains", check_chains, placed_design, library, settings)
+    checker.run("scan chains", check_chains, placed_design, library, settings, args.build, args.settings)
     checker.run("scan enable", check_scan_enable, placed_design, library, settings)
     checker.run("layers", check_layers, placed_design, library, settings, limits)
 

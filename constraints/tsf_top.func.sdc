@@ -67,11 +67,17 @@ set_false_path -hold                       -from [get_clocks clk] -to [get_clock
 
 # Each reset is asserted asynchronously and released through a synchronizer
 # of its own domain, so it is bounded by that domain's period and has no hold
-# check. rst_n also reaches the slices, which synchronize it themselves.
+# check.
 set_max_delay  7.299 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay  20.0  -ignore_clock_latency -from [get_ports presetn]
 set_max_delay  50.0  -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
+
+# rst_n also goes raw to every slice, which releases it through its own
+# synchronizer. The bound to the slice pins is half a core period, because
+# the slice's own constraints give the route inside it the other half.
+set_max_delay  3.65 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
+set_false_path -hold                      -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -35,6 +35,27 @@ proc read_constraints_checked {} {
     puts "Stage check: constraints read with no message"
 }
 
+# A data pin of a block whose view checks it against a clock is listed as
+# unconstrained when its only start is an asynchronous port, even though a
+# set_max_delay bounds it. It passes when every path to it, both edges and
+# unconstrained ones included, ends at such a bound.
+proc bounded_by_max_delay {name} {
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] != 1} {
+        return 0
+    }
+    set ends [find_timing_paths -to $pins -path_delay max -unconstrained -group_path_count 100 -endpoint_path_count 100]
+    if {[llength $ends] == 0} {
+        return 0
+    }
+    foreach end $ends {
+        if {[$end is_unconstrained] || ![$end is_path_delay]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # check_setup lists each kind of gap under a heading line. Ports bounded by
 # set_max_delay alone (the reset) have no input delay, which sign-off
 # accepts, so only unclocked registers, unconstrained endpoints, loops and
@@ -64,6 +85,9 @@ proc check_constraint_cover {} {
                 [$port getIoType] eq "INPUT" &&
                 ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
                 puts "Stage check: input $item drives nothing"
+            } elseif {[string match "*unconstrained endpoint*" $heading] && $port eq "NULL" &&
+                      [bounded_by_max_delay $item]} {
+                puts "Stage check: $item bounded by set_max_delay alone"
             } else {
                 lappend kept $item
             }

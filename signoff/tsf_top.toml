@@ -6,10 +6,14 @@
 include = "signoff/tsf_top.limits.toml"
 design  = "designs/tsf_top.json"
 
+[vars]
+top   = "build/tsf_top"
+slice = "build/tsf_slice"
+
 [files]
-synth = "build/tsf_top/1_synth.v"
-def   = "build/tsf_top/6_final.def"
-gds   = "build/tsf_top/6_final.gds"
+synth = "$top/1_synth.v"
+def   = "$top/6_final.def"
+gds   = "$top/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -31,9 +35,6 @@ sdc  = ["constraints/tsf_top.bist.sdc"]
 # Hardened slice
 # ----------------------------------------------------------------------------
 
-[vars]
-slice = "build/tsf_slice"
-
 # Views written from the slice's layout, one session a corner
 [[macro]]
 name = "tsf_slice"
@@ -50,6 +51,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's scan segments are swapped in after the floorplan and stitched after the first placement"
+
+# The stitch puts the top's segment of each chain in front of slice 0, so
+# that slice's scan inputs come from the top's last flops, not the ports.
+# With scan_en low the slice never reads them, so both sides hold them at 0.
+[[inserted]]
+hold   = { "u_slice0/scan_in*" = 0 }
+stage  = "layout"
+reason = "slice 0 takes its scan inputs from the end of the top's chain segments, which the stitch adds after placement, and reads them only in shift"
 
 [[allow]]
 what   = "latch"
@@ -74,11 +83,29 @@ reason = "register bits that the APB map leaves unused, so the write data bits h
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The slices take the raw core reset and synchronize it inside, each with a
+# reset synchronizer of its own, which this search does not enter.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice0.rst_n", "u_slice1.rst_n", "u_slice2.rst_n", "u_slice3.rst_n"]
+modes  = ["func", "bist"]
+reason = "raw core reset into each slice, which releases it through its own reset synchronizer on the core clock"
+
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "presetn", "trst_n"]
+from   = ["rst_n", "presetn"]
 modes  = ["func", "bist"]
-reason = "core, APB and TAP resets, each asserted asynchronously and released by a synchronizer of its own domain"
+reason = "core and APB resets, each asserted asynchronously and released by a synchronizer of its own domain"
+
+# IEEE 1149.1 has the TAP leave reset on the first rising edge of tck, so
+# trst_n clears the TAP's registers directly and its release is timed as
+# recovery to tck.
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+modes  = ["func", "bist"]
+reason = "TAP reset applied directly to the TAP's registers with no synchronizer, its release bounded by the SDC against tck"
 
 # Four-phase handshakes between the core and the APB bridge, and between the
 # core's BIST controller and the TAP
@@ -122,11 +149,7 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
-# Feed points: the five TopMetal2 taps of each rail on the core ring, three
-# on the south edge and two on the north, at a sixth, a half and five sixths
-# and at a quarter and three quarters of the die's width (um). They follow
-# the die, whose width follows the slice's.
-sources.VDD = [["TopMetal2", 816.08, 11.24], ["TopMetal2", 2448.24, 11.24], ["TopMetal2", 4080.40, 11.24],
-               ["TopMetal2", 1224.12, 1621.72], ["TopMetal2", 3672.36, 1621.72]]
-sources.VSS = [["TopMetal2", 816.08, 22.24], ["TopMetal2", 2448.24, 22.24], ["TopMetal2", 4080.40, 22.24],
-               ["TopMetal2", 1224.12, 1610.72], ["TopMetal2", 3672.36, 1610.72]]
+# The rails are fed at the supply pins that the floorplan places on the
+# TopMetal2 core ring, three on the south edge and two on the north, spread
+# evenly over the die's width. With no sources listed, IR drop is taken
+# from those pins, so the feed points follow the die.
