@@ -704,6 +704,17 @@ the floorplan. In run 02 the standard cells reached 487,076 um2 at sign-off,
 13% more than the synthesized area, and the utilization 55.6%. A 10% larger
 netlist makes the top about 0.1 squarer by the same arithmetic.
 
+RTL freeze is declared at commit ``fbb7314``, and the outlines of both
+levels are fixed with it. They are given in the following table. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+=========  =========================  =========================
+Level      Die (um)                   Core (um)
+=========  =========================  =========================
+tsf_slice  1,166.40 x 1,360.80        1,156.80 x 1,345.68
+tsf_top    4,896.48 x 1,632.96        4,836.00 x 1,572.48
+=========  =========================  =========================
+
 7.3 Top arrangement
 -------------------
 

@@ -21,7 +21,7 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 01    tsf_slice           placement  +0.926     0         n/a     40         n/a    471,650 cells
 01    tsf_top             placement  +0.432     0         n/a     30         n/a    4,628.64 x
                                                                                     1,791.72 die
-02    tsf_slice           final      +0.682     0         +0.034  20         0      865,970 cells
+02    tsf_slice           final      +0.682     0         +0.034  20         0      487,076 cells
 03    tsf_top             final      +0.656     0         +0.040  173        8,192  4,896.48 x
                                                                                     1,632.96 die
 04    tsf_slice           sign-off   +0.881     0         +0.034  n/a        0      487,076 cells

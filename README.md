@@ -11,11 +11,16 @@ the APB registers, the memory BIST controller and a TAP.
 
 ![Top-level layout](runs/03_top_final.png)
 
-**Status: not signed off.** The slice passes every layout, timing and deck
-check of the sign-off command, and the top every timing, clock, power and
-routing check. The top's DRC, LVS, crossing and equivalence items, and six
-mutants that no port-level test can show, are open; `signoff/pending` and
-the run records in `runs/` give each with its figure.
+**Status: not signed off.** The slice is signed off (`SIGNOFF PASS
+tsf_slice`, run 04). The top passes every timing, clock, power, routing,
+crossing and equivalence check, and its remaining items, with six mutants
+that no port-level test can show, stand in `signoff/pending` and in the run
+records in `runs/`.
+
+**RTL freeze** is declared at commit `fbb7314`. The outlines fixed with it
+are the slice's die of 1,166.40 x 1,360.80 um (core 1,156.80 x 1,345.68 um)
+and the top's die of 4,896.48 x 1,632.96 um (core 4,836.00 x 1,572.48 um).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -25,8 +30,8 @@ the run that measured each (records in `runs/`). Slack is at the slow corner
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice setup slack | 7.299 ns, >= 0 | +0.881 ns | 02 |
-| Slice hold slack (fast) | >= 0 | +0.034 ns | 02 |
+| Core clock, slice setup slack | 7.299 ns, >= 0 | +0.881 ns | 04 |
+| Slice hold slack (fast) | >= 0 | +0.034 ns | 04 |
 | Top setup / hold slack (sign-off, on the slice's views) | >= 0 | +0.906 / +0.041 ns | 03 |
 | Clock insertion from the corner pin (flat, slow) | <= 5.1 ns | 4.41 ns, measured before the H was balanced | 03 |
 | Insertion from the corner pin to each slice's pin | <= 3.0 ns | 1.887 to 1.898 ns | 03 |
@@ -41,8 +46,9 @@ the run that measured each (records in `runs/`). Slack is at the slow corner
 | Static IR drop, sum at 1.25 x full load | <= 2% | 0.41% (VDD), from an earlier top | 03 |
 | Flop to nearest spare cluster | <= 120 um | 111.9 um slice, 97.2 um top | 02, 03 |
 | Decap share of free row area | >= 60% | 94.1% slice, 97.7% top | 02, 03 |
-| Slice DRC, LVS, antennas | clean | clean | 02 |
-| Top DRC, LVS | clean | 8,192 off-grid pin markers on the SRAMs' Metal1 pins; LVS waits for the slice's own pass | 03 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 04 |
+| Slice DRC, LVS, antennas | clean | clean | 04 |
+| Top DRC, LVS | clean | 8,192 off-grid Metal1 pins inside the kit's SRAM layout in run 03; clean on a merge with the signed-off slice (not yet a full run) | 03 |
 | Cells, slice (planned 18,000) | <= 36,000 | 21,905 | 02 |
 | Cells, top's own logic (planned 10,000) | <= 20,000 | 9,016 | 03 |
 
