@@ -180,7 +180,7 @@ $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v: $(TOP_OUT)/6_final.odb
 # leaves the block empty when it finds none.
 TOP_BLOCKS := $(TOP_OUT)/blocks
 
-$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.def $(LAYOUT_DIR)/gds.py $(SLICE_OUT)/6_final.gds $(SLICE_VIEWS)
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(LAYOUT_DIR)/gds.py $(SLICE_OUT)/6_final.gds $(SLICE_VIEWS)
 	mkdir -p $(TOP_BLOCKS) $(TOP_OUT)/logs
 	ln -sf $(abspath $(SLICE_OUT)/tsf_slice.lef) $(TOP_BLOCKS)/tsf_slice.lef
 	ln -sf $(abspath $(SLICE_OUT)/6_final.gds) $(TOP_BLOCKS)/tsf_slice.gds

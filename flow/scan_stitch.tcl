@@ -334,6 +334,55 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     lset chain($k) $swap $moved
 }
 
+# A spare flop has its data pin tied, so outside shift its output is a
+# constant. The timer reads two of them on one block's scan inputs as one
+# signal and stops the stage, so a chain never enters a block from a spare
+# flop. It trades places with the nearest flop of its own tree and edge,
+# other than a synchronizer stage (scan_hop_exclude), whose output would
+# carry the hop's wire on a reset tree.
+proc tied_data {inst} {
+    global tie_high_cell tie_low_cell
+    set iterm [$inst findITerm D]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set master [[$driver getInst] getMaster]
+    return [expr {[$master getName] in [list [lindex $tie_high_cell 0] [lindex $tie_low_cell 0]]}]
+}
+
+set hop_exclude [expr {[info exists scan_hop_exclude] ? $scan_hop_exclude : {}}]
+for {set k 0} {$k < $scan_chains} {incr k} {
+    for {set i 0} {$i < [llength $chain($k)] - 1} {incr i} {
+        set flop [lindex $chain($k) $i]
+        set inst [lindex $flop 0]
+        if {[[$inst getMaster] isBlock] || ![[[lindex $chain($k) [expr {$i + 1}] 0] getMaster] isBlock]} {
+            continue
+        }
+        if {![tied_data $inst]} {
+            continue
+        }
+        set swap -1
+        for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+            set other [lindex $chain($k) $j]
+            if {[lindex $other 3] eq [lindex $flop 3] && [lindex $other 4] == [lindex $flop 4]
+                && ![[[lindex $other 0] getMaster] isBlock] && ![tied_data [lindex $other 0]]
+                && ![match_any [[lindex $other 0] getName] [concat $sync_first_stage $hop_exclude]]} {
+                set swap $j
+                break
+            }
+        }
+        if {$swap < 0} {
+            error "chain $k enters [[lindex $chain($k) [expr {$i + 1}] 0] getName] from spare flop [$inst getName] and has no flop to take its place"
+        }
+        lset chain($k) $i [lindex $chain($k) $swap]
+        lset chain($k) $swap $flop
+    }
+}
+
 # Where a chain changes clock tree, a lockup latch hangs on the flop before
 # the change. That flop is never a synchronizer's first stage, which must
 # feed its second stage alone: it trades places with a flop of its own tree

@@ -118,6 +118,7 @@ set scan_exclude        {}
 set scan_lockup_cell    sg13g2_dllrq_1
 set scan_edge_root      tck
 set sync_first_stage    {*sync*stage1*}
+set scan_hop_exclude    {*sync*}
 set scan_column_width   40.0
 # Chains run through the north strip first and back through the south strip.
 set scan_split_at_blocks 1
