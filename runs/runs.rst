@@ -25,6 +25,8 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 03    tsf_top             final      +0.656     0         +0.040  173        8,192  4,896.48 x
                                                                                     1,632.96 die
 04    tsf_slice           sign-off   +0.881     0         +0.034  n/a        0      487,076 cells
+05    tsf_top             final      -0.137     -0.497    n/a     n/a        n/a    4,896.48 x
+                                                                                    1,632.96 die
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell

@@ -32,10 +32,10 @@ the run that measured each (records in `runs/`). Slack is at the slow corner
 |---|---|---|---|
 | Core clock, slice setup slack | 7.299 ns, >= 0 | +0.881 ns | 04 |
 | Slice hold slack (fast) | >= 0 | +0.034 ns | 04 |
-| Top setup / hold slack (sign-off, on the slice's views) | >= 0 | +0.906 / +0.041 ns | 03 |
+| Top setup / hold slack (sign-off, on the slice's views) | >= 0 | +0.906 / +0.041 ns in run 03; -0.137 ns setup after the rebuild of run 05 | 03, 05 |
 | Clock insertion from the corner pin (flat, slow) | <= 5.1 ns | 4.41 ns, measured before the H was balanced | 03 |
 | Insertion from the corner pin to each slice's pin | <= 3.0 ns | 1.887 to 1.898 ns | 03 |
-| Clock skew across the hierarchy (flat) | <= 0.7 ns | 0.685 ns slow, 0.278 ns fast | 03 |
+| Clock skew across the hierarchy (flat) | <= 0.7 ns | 0.685 ns slow, 0.278 ns fast (run 03); 0.690 ns slow (run 05) | 03, 05 |
 | Insertion inside the slice | <= 1.8 ns | 1.50 ns | 02 |
 | Cluster accepted to state written | <= 14 cycles | 12 cycles (RTL assertion, worst seen) | bench |
 | Sustained throughput against the formula | >= 100% | 100.0% | bench |
