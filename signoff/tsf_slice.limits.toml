@@ -40,3 +40,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Outline fixed at RTL freeze: die 1,166.40 x 1,360.80 um (core 1,156.80 x
+# 1,345.68 um), from 52% starting utilization of cells and macros over core.
+# The window is smaller than one site column or one row.
+[[goal]]
+figure = "die_area_um2"
+min = 1587000.0
+max = 1587500.0

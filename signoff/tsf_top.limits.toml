@@ -102,3 +102,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+# Outline fixed at RTL freeze: die 4,896.48 x 1,632.96 um, 3:1, the four
+# slices in a row with channels of at most 40 um.
+# The window is smaller than one site column or one row.
+[[goal]]
+figure = "die_area_um2"
+min = 7995500.0
+max = 7996000.0
