@@ -57,19 +57,26 @@ checks: flat-timing scan-shift x-check bist-tap-netlist ir-total spare-decap-uti
 # extracted parasitics (CORNER stands for slow or fast), the functional
 # constraints and propagated clocks
 FLAT_SDC        ?= constraints/tsf_top.func.sdc
+FLAT_RESET_SDC  ?= constraints/tsf_top.flat.sdc
 FLAT_TOP_SPEF   ?= $(TOP_LAYOUT)/6_final_CORNER.spef
 FLAT_SLICE_SPEF ?= $(SLICE_LAYOUT)/6_final_CORNER.spef
+
+# The SDC's lines that name the slices' rst_n pins are left out, and the
+# flat SDC times the reset from the port to each slice's synchronizer.
+FLAT_OMIT_LINES := u_slice*/rst_n
+FLAT_RESET_PINS := u_reset_sync.stage*/RESET_B
 
 # Both corners run, and either failing fails the check.
 # $(call flat_timing,TOP_NETLIST,SLICE_NETLIST,TOP_SPEF,SLICE_SPEF,CLOCKS)
 define flat_timing
-	$(call need_files,flat-timing,$(1) $(2) $(FLAT_SDC) $(foreach corner,slow fast,$(subst CORNER,$(corner),$(3) $(4))))
+	$(call need_files,flat-timing,$(1) $(2) $(FLAT_SDC) $(FLAT_RESET_SDC) $(foreach corner,slow fast,$(subst CORNER,$(corner),$(3) $(4))))
 	mkdir -p $(CHECK_OUT)
 	status=0; \
 	for corner in slow fast; do \
 	  log=$(CHECK_OUT)/flat_timing_$$corner.log; \
 	  $(call check_timer,checks/flat_timing.tcl,CORNER=$$corner CLOCKS=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PLATFORM_SETTINGS=$(CHECK_SETUP) TOP_NETLIST=$(1) SLICE_NETLIST=$(2) SDC=$(FLAT_SDC) \
+	    PLATFORM_SETTINGS=$(CHECK_SETUP) TOP_NETLIST=$(1) SLICE_NETLIST=$(2) SDC=$(FLAT_SDC) FLAT_SDC=$(FLAT_RESET_SDC) \
+	    OMIT_LINES='$(FLAT_OMIT_LINES)' RESET_PINS='$(FLAT_RESET_PINS)' WORK_DIR=$(CHECK_OUT) \
 	    TOP_SPEF=$(subst CORNER,$$corner,$(3)) SLICE_SPEF=$(subst CORNER,$$corner,$(4))) > $$log 2>&1 || status=1; \
 	  grep -h '^flat-timing' $$log || tail -n 20 $$log; \
 	  grep -q "^flat-timing $$corner: PASS" $$log || status=1; \
@@ -199,8 +206,13 @@ CASE_SRAM_MODELS := $(wordlist 1,2,$(SRAM_MODELS)) $(CHECK_CASES)/bank_stuck_bit
 .PHONY: check-cases
 check-cases:
 	$(call expect_failure,late_slice_clock,flat-timing,FLAT_SDC=$(CHECK_CASES)/flat.sdc \
+	  FLAT_RESET_SDC=$(CHECK_CASES)/flat_reset.sdc \
 	  CHECK_TOP_NETLIST=$(CHECK_CASES)/flat_top.v CHECK_SLICE_NETLIST=$(CHECK_CASES)/flat_slice.v \
 	  FLAT_TOP_SPEF=$(CHECK_CASES)/flat_top.spef FLAT_SLICE_SPEF=$(CHECK_CASES)/flat_slice.spef,skew .* (limit 0.7))
+	$(call expect_failure,late_slice_reset,flat-timing,FLAT_SDC=$(CHECK_CASES)/flat_reset_bound.sdc \
+	  FLAT_RESET_SDC=$(CHECK_CASES)/flat_reset.sdc \
+	  CHECK_TOP_NETLIST=$(CHECK_CASES)/flat_top.v CHECK_SLICE_NETLIST=$(CHECK_CASES)/flat_slice.v \
+	  FLAT_TOP_SPEF=$(CHECK_CASES)/flat_top.spef FLAT_SLICE_SPEF=$(CHECK_CASES)/flat_slice.spef,recovery slack -)
 	$(call expect_failure,unbalanced_chain,scan-shift-slice,\
 	  CHECK_SLICE_NETLIST=$(CHECK_CASES)/scan_unbalanced_slice.v,differ by more than one flop)
 	$(call expect_failure,unreset_output,x-check,CHECK_TOP_NETLIST=$(CHECK_CASES)/x_unreset_top.v \

@@ -3,12 +3,13 @@
 # Flat timing of the top with the slices linked in
 # ============================================================================
 
-foreach name {CORNER PLATFORM_SETTINGS TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC CLOCKS} {
+foreach name {CORNER PLATFORM_SETTINGS TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC FLAT_SDC CLOCKS
+              OMIT_LINES RESET_PINS WORK_DIR} {
     if {![info exists ::env($name)]} {
         error "flat-timing: environment variable $name is not set"
     }
 }
-foreach name {PLATFORM_SETTINGS TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC} {
+foreach name {PLATFORM_SETTINGS TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC FLAT_SDC} {
     if {![file exists $::env($name)]} {
         error "flat-timing: missing $::env($name)"
     }
@@ -46,12 +47,36 @@ if {[llength $slices] != 4} {
 if {$propagated} {
     set ::clock_tree_built 1
 }
-tee -variable messages [list read_sdc $::env(SDC)]
-foreach line [split $messages "\n"] {
-    if {[regexp {^\[(WARNING|ERROR)} $line]} {
-        error "flat-timing: reading the constraints gave: $line"
+proc read_checked_sdc {file} {
+    tee -variable messages [list read_sdc $file]
+    foreach line [split $messages "\n"] {
+        if {[regexp {^\[(WARNING|ERROR)} $line]} {
+            error "flat-timing: reading the constraints gave: $line"
+        }
     }
 }
+
+# Lines that bound a slice's own pins name points that the flat netlist does
+# not keep. They are left out, and the flat SDC times the whole paths.
+set source [open $::env(SDC)]
+set kept {}
+set omitted 0
+foreach line [split [read $source] "\n"] {
+    if {[string first $::env(OMIT_LINES) $line] >= 0} {
+        incr omitted
+        continue
+    }
+    lappend kept $line
+}
+close $source
+file mkdir $::env(WORK_DIR)
+set flat_sdc [file join $::env(WORK_DIR) flat_${corner}.sdc]
+set sink [open $flat_sdc w]
+puts $sink [join $kept "\n"]
+close $sink
+puts "flat-timing $corner: $omitted lines naming $::env(OMIT_LINES) left out of $::env(SDC)"
+read_checked_sdc $flat_sdc
+read_checked_sdc $::env(FLAT_SDC)
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
@@ -107,6 +132,48 @@ set hold_wns [worst_slack -min]
 set failed [expr {$setup_wns < 0 || ($propagated && ($hold_wns < 0 || $missing > 0))}]
 puts [format "flat-timing %s: setup WNS %.3f ns, hold WNS %.3f ns%s" $corner $setup_wns $hold_wns \
     [expr {$propagated ? "" : " (hold not judged)"}]]
+
+# ----------------------------------------------------------------------------
+# Raw reset into the slices
+# ----------------------------------------------------------------------------
+
+# Recovery and removal from the rst_n port to the reset pins of each slice's
+# synchronizer, under the bounds of the SDC and the flat SDC
+proc path_slack {kind pins} {
+    set paths [find_timing_paths -from [get_ports rst_n] -to $pins -path_delay $kind \
+        -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    set worst ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack]} {
+            return ""
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+foreach slice $slices {
+    set pins [get_pins -quiet $slice/$::env(RESET_PINS)]
+    if {[llength $pins] == 0} {
+        error "flat-timing: no pin of $slice matches $::env(RESET_PINS)"
+    }
+    set recovery [path_slack max $pins]
+    set removal [path_slack min $pins]
+    if {$recovery eq "" || $removal eq ""} {
+        error "flat-timing: no timed path from rst_n to $slice/$::env(RESET_PINS)"
+    }
+    puts [format "flat-timing %s: reset into %s, %d pins, recovery slack %.3f ns, removal slack %.3f ns" \
+        $corner $slice [llength $pins] $recovery $removal]
+    if {$recovery < 0 || $removal < 0} {
+        set failed 1
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Clock insertion and skew
