@@ -76,3 +76,11 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# ----------------------------------------------------------------------------
+# Hand-off read-back
+# ----------------------------------------------------------------------------
+
+# Timer warnings that do not fail a read-back: a constant that reaches a
+# block's timing model, which the model cannot carry inside
+PNR_TOLERATED_WARNINGS := STA-3793
