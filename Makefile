@@ -118,6 +118,7 @@ equiv-slice-placed: $(BUILD)/tsf_slice/equiv_placed/equivalent
 
 -include flow/layout.mk
 -include checks/checks.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

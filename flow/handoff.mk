@@ -1,0 +1,168 @@
+# ============================================================================
+# handoff.mk
+# Hand-off views of both levels for chip integration
+# ============================================================================
+
+# The hand-off is taken from the final databases as they are, and never
+# starts a layout stage. Another folder serves for a trial
+# (HANDOFF_DIR=...), and other sign-off runs for the IR figures.
+HANDOFF_DIR          ?= $(BUILD)/handoff
+SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff/tsf_slice/report.json
+TOP_SIGNOFF_REPORT   ?= $(BUILD)/signoff/tsf_top/report.json
+HANDOFF_PYTHON       ?= $(or $(PYTHON_EXE),python3)
+
+HANDOFF_WORK       := $(HANDOFF_DIR)/work
+HANDOFF_LEVELS     := tsf_slice tsf_top
+HANDOFF_MODES      := func shift bist
+HANDOFF_TIME_LIMIT := 1800
+handoff_blocks_tsf_top := tsf_slice
+
+# Corners in file names, as the cell library names them
+corner_name_slow := slow_1p08V_125C
+corner_name_typ  := typ_1p20V_25C
+corner_name_fast := fast_1p32V_m40C
+
+# ----------------------------------------------------------------------------
+# Top abstract
+# ----------------------------------------------------------------------------
+
+# The top's LEF and timing views, one corner a session as the slice's, from
+# whatever final database is there. A prerequisite on the database would pull
+# in the layout stages behind it, so the views are written on every call.
+# $(call top_abstract,CORNER)
+top_abstract = env FLOW_DIR=$(LAYOUT_DIR) DESIGN=tsf_top OUT_DIR=$(abspath $(TOP_OUT)) BUILD_DIR=$(abspath $(BUILD)) \
+               PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
+               CORNER=$(1) ABSTRACT_CORNERS="$(CORNERS)" \
+               timeout $(HANDOFF_TIME_LIMIT) $(PNR_TOOL) -threads $(PNR_THREADS) -exit $(LAYOUT_DIR)/handoff_abstract.tcl
+
+.PHONY: abstract-top
+abstract-top:
+	mkdir -p $(TOP_OUT)/logs
+	for corner in $(CORNERS); do \
+	  $(call top_abstract,$$corner) > $(TOP_OUT)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -n 30 $(TOP_OUT)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+HANDOFF_ARGS = --out $(HANDOFF_DIR) --build $(BUILD) --constraints constraints \
+               --levels $(HANDOFF_LEVELS) --block tsf_top=tsf_slice \
+               $(foreach corner,$(CORNERS),--corner $(corner)=$(corner_name_$(corner))) \
+               --modes $(HANDOFF_MODES) --report tsf_slice=$(SLICE_SIGNOFF_REPORT) \
+               --report tsf_top=$(TOP_SIGNOFF_REPORT) --cell-lef $(STD_CELL_LEF) --map $(STREAM_MAP)
+
+handoff_python = $(HANDOFF_PYTHON) $(LAYOUT_DIR)/handoff.py $(1) $(HANDOFF_ARGS)
+
+# Netlists and parasitics from a level's final database
+# $(call handoff_export,LEVEL)
+handoff_export = env FLOW_DIR=$(LAYOUT_DIR) DESIGN=$(1) OUT_DIR=$(abspath $(HANDOFF_DIR)) \
+                 BUILD_DIR=$(abspath $(BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) \
+                 DATABASE=$(abspath $(BUILD)/$(1)/6_final.odb) COUNTS=$(abspath $(HANDOFF_WORK))/$(1)_cells.txt \
+                 CORNERS="$(CORNERS)" CORNER_NAMES="$(foreach corner,$(CORNERS),$(corner_name_$(corner)))" \
+                 timeout $(HANDOFF_TIME_LIMIT) $(PNR_TOOL) -threads $(PNR_THREADS) -exit $(LAYOUT_DIR)/handoff.tcl
+
+# One read-back session in the timer
+# $(call handoff_read,LEVEL,CHECK,CORNER,MORE_ENVIRONMENT)
+handoff_read = env FLOW_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) VIEWS=$(abspath $(HANDOFF_DIR)) \
+               CHECK=$(2) CORNER=$(3) CORNER_NAME=$(corner_name_$(3)) BLOCKS="$(handoff_blocks_$(1))" \
+               TOLERATED_WARNINGS="$(PNR_TOLERATED_WARNINGS)" $(4) \
+               timeout $(HANDOFF_TIME_LIMIT) $(PNR_TOOL) -threads $(PNR_THREADS) -exit $(LAYOUT_DIR)/handoff_read.tcl
+
+first_flag = FIRST=$(if $(filter $(1),$(firstword $(2))),1,0)
+
+# A step writes its log into the work folder and prints its own lines. A
+# failed step is named in the verdict.
+HANDOFF_STEP = step() { local name=$$1 log=$(HANDOFF_WORK)/$$2.log; shift 2; \
+                 if "$$@" > $$log 2>&1; then grep -h '^handoff: ' $$log || true; \
+                 else grep -h '^handoff: ' $$log || true; \
+                 grep -q '^handoff: .*FAIL' $$log || { echo "handoff: $$name: FAIL, see $$log"; tail -n 3 $$log; }; \
+                 failed+=("$$name"); fi; };
+
+# Each view is read back once by a tool that uses it: the netlists by
+# linking, with each mode's constraints, the parasitics with the netlist of
+# every cell, each Liberty view with its LEF around a one-cell netlist, the
+# GDS by its layout reader, and the spare map against the netlist.
+HANDOFF_READ_STEPS = \
+  $(foreach level,$(HANDOFF_LEVELS),\
+    $(foreach mode,$(HANDOFF_MODES),step "$(level) $(mode)" $(level)_$(mode) \
+      $(call handoff_read,$(level),netlist,$(firstword $(CORNERS)),MODE=$(mode) $(call first_flag,$(mode),$(HANDOFF_MODES)));) \
+    $(foreach corner,$(CORNERS),step "$(level) parasitics $(corner)" $(level)_parasitics_$(corner) \
+      $(call handoff_read,$(level),layout,$(corner),$(call first_flag,$(corner),$(CORNERS)));) \
+    $(foreach corner,$(CORNERS),step "$(level) views $(corner)" $(level)_views_$(corner) \
+      $(call handoff_read,$(level),views,$(corner),$(call first_flag,$(corner),$(CORNERS)));)) \
+  step gds gds $(call handoff_python,gds); \
+  step spares spares $(call handoff_python,spares);
+
+HANDOFF_VERDICT = if (( $${\#failed[@]} )); then printf -v list '%s, ' "$${failed[@]}"; \
+                    echo "handoff: FAIL ($${list%, })"; exit 1; fi; \
+                  echo "handoff: PASS"
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff handoff-read
+handoff:
+	$(if $(strip $(HANDOFF_DIR)),,$(error HANDOFF_DIR is empty))
+	@$(call handoff_python,clean)
+	@mkdir -p $(HANDOFF_WORK)
+	@failed=(); $(HANDOFF_STEP) \
+	$(foreach corner,$(CORNERS),step "tsf_top abstract $(corner)" tsf_top_abstract_$(corner) $(call top_abstract,$(corner));) \
+	step collect collect $(call handoff_python,collect); \
+	$(foreach level,$(HANDOFF_LEVELS),step "$(level) export" $(level)_export $(call handoff_export,$(level));) \
+	$(HANDOFF_READ_STEPS) \
+	step manifest manifest $(call handoff_python,manifest); \
+	$(HANDOFF_VERDICT)
+
+# The read-back alone, on views already in HANDOFF_DIR
+handoff-read:
+	@failed=(); $(HANDOFF_STEP) \
+	$(HANDOFF_READ_STEPS) \
+	$(HANDOFF_VERDICT)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each case is a linked copy of a finished hand-off with one fault, which
+# the step named must fail with the line given (no comma in it).
+HANDOFF_CASES ?= $(BUILD)/handoff_cases
+CASE_CORNER   := $(firstword $(CORNERS))
+
+# $(call handoff_case,CASE,COMMAND,LINE)
+define handoff_case
+	rm -rf $(HANDOFF_CASES)/$(1)
+	mkdir -p $(HANDOFF_CASES)
+	cp -rs $(abspath $(HANDOFF_DIR)) $(HANDOFF_CASES)/$(1)
+	$(HANDOFF_PYTHON) $(LAYOUT_DIR)/handoff_cases.py $(1) $(HANDOFF_CASES)/$(1) \
+	  --corner $(corner_name_$(CASE_CORNER)) --report $(SLICE_SIGNOFF_REPORT) --build $(BUILD)
+	if $(2) > $(HANDOFF_CASES)/$(1).log 2>&1; then echo "handoff-cases: $(1) passed"; exit 1; fi; \
+	grep -q '$(3)' $(HANDOFF_CASES)/$(1).log || { tail -n 5 $(HANDOFF_CASES)/$(1).log; \
+	  echo "handoff-cases: $(1) failed without '$(3)'"; exit 1; }; \
+	echo "handoff-cases: $(1) fails: $$(grep -m 1 '$(3)' $(HANDOFF_CASES)/$(1).log)"
+endef
+
+case_views = VIEWS=$(abspath $(HANDOFF_CASES)/$(1))
+
+.PHONY: handoff-cases
+handoff-cases:
+	$(call handoff_case,spef_unannotated,$(call handoff_read,tsf_slice,layout,$(CASE_CORNER),\
+	  $(call case_views,spef_unannotated)),loaded nets without parasitics)
+	$(call handoff_case,liberty_drop_pin,$(call handoff_read,tsf_top,views,$(CASE_CORNER),\
+	  $(call case_views,liberty_drop_pin)),tsf_top_$(corner_name_$(CASE_CORNER)).lib: FAIL)
+	$(call handoff_case,netlist_drop_cell,$(call handoff_read,tsf_slice,netlist,$(CASE_CORNER),\
+	  MODE=func $(call case_views,netlist_drop_cell)),tsf_slice.v: FAIL)
+	$(call handoff_case,sdc_unknown_port,$(call handoff_read,tsf_slice,netlist,$(CASE_CORNER),\
+	  MODE=shift $(call case_views,sdc_unknown_port)),tsf_slice.shift.sdc: FAIL)
+	$(call handoff_case,gds_drop_slice,$(call handoff_python,gds) --out $(HANDOFF_CASES)/gds_drop_slice,\
+	  3 instances of tsf_slice)
+	$(call handoff_case,spares_extra_cluster,$(call handoff_python,spares) --out $(HANDOFF_CASES)/spares_extra_cluster,\
+	  tsf_top_spares.tsv: FAIL)
+	$(call handoff_case,ir_other_layout,$(call handoff_python,ir) --out $(HANDOFF_CASES)/ir_other_layout \
+	  --levels tsf_slice --report tsf_slice=$(HANDOFF_CASES)/ir_other_layout/report.json,run on another layout)
+	$(call handoff_case,stale_database,$(call handoff_python,stale) --levels tsf_slice \
+	  --build $(HANDOFF_CASES)/stale_database/build,is older than)
+	$(call handoff_case,source_changed,$(call handoff_python,manifest) --out $(HANDOFF_CASES)/source_changed,\
+	  changed during the hand-off)

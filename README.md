@@ -62,6 +62,7 @@ power) are estimates in the sense that the kit's macro views are abstract.
 | `make ci` | The test command: testbench, mutants and coverage through sign-off, slice flow through placement, equivalence of the placed slice, early sign-off of both levels, the floorplan check and the own checks' bad-input cases |
 | `make gds-slice`, `make gds-top` | A level from RTL to a filled GDS |
 | `make signoff` | Every level rebuilt to GDS, then the sign-off command on each and the own checks |
+| `make handoff` | The hand-off views of both levels from their final layouts, each read back once, with a manifest, in `build/handoff` |
 | `make checks` | The own checks (flat timing, scan shift, four-state reset, BIST and TAP on the netlist, IR sum, spares and decap) |
 | `make model` | The reference model's tests |
 
