@@ -46,8 +46,8 @@ define check_step
 endef
 
 .PHONY: checks flat-timing flat-timing-early scan-shift scan-shift-slice scan-shift-top x-check \
-        bist-tap-netlist ir-total spare-decap-util
-checks: flat-timing scan-shift x-check bist-tap-netlist ir-total spare-decap-util
+        bist-tap-netlist bist-tap-sdf ir-total spare-decap-util
+checks: flat-timing scan-shift x-check bist-tap-netlist bist-tap-sdf ir-total spare-decap-util
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -115,25 +115,32 @@ flat-timing-early:
 # shifts a pattern through each in the traced number of cycles.
 scan-shift: scan-shift-slice scan-shift-top
 
+# The run names the netlists that it shifted through.
 # $(call scan_shift,NAME,TOP,NETLISTS,BENCH)
 define scan_shift
 	$(call need_files,scan-shift,$(3))
 	mkdir -p $(CHECK_OUT)
+	rm -f $(CHECK_OUT)/scan_$(1).args $(CHECK_OUT)/scan_$(1).log
 	status=0; \
 	python3 checks/scan_chains.py --top $(2) --netlist $(3) --liberty $(CHECK_LIBERTY) \
 	  --plusargs $(CHECK_OUT)/scan_$(1).args || status=1; \
-	test -s $(CHECK_OUT)/scan_$(1).args || exit 1; \
-	$(call check_simulation,$(4),$(CELL_MODELS) $(SRAM_MODELS) $(3) tb/scan/tsf_scan_driver.sv \
-	  tb/scan/$(4).sv,$$(cat $(CHECK_OUT)/scan_$(1).args)) > $(CHECK_OUT)/scan_$(1).log 2>&1 || status=1; \
-	grep -h '^scan-shift' $(CHECK_OUT)/scan_$(1).log || tail -n 20 $(CHECK_OUT)/scan_$(1).log; \
-	grep -q '^scan-shift: PASS' $(CHECK_OUT)/scan_$(1).log || status=1; \
-	if (( status )); then echo "scan-shift $(1): FAIL"; else echo "scan-shift $(1): PASS"; fi; \
+	if test -s $(CHECK_OUT)/scan_$(1).args; then \
+	  $(call check_simulation,$(4),$(CELL_MODELS) $(SRAM_MODELS) $(3) tb/scan/tsf_scan_driver.sv \
+	    tb/scan/$(4).sv,$$(cat $(CHECK_OUT)/scan_$(1).args)) > $(CHECK_OUT)/scan_$(1).log 2>&1 || status=1; \
+	  grep -h 'scan-shift:' $(CHECK_OUT)/scan_$(1).log || tail -n 20 $(CHECK_OUT)/scan_$(1).log; \
+	  grep -q '^scan-shift: PASS' $(CHECK_OUT)/scan_$(1).log || status=1; \
+	  if grep -q 'scan-shift: FAIL' $(CHECK_OUT)/scan_$(1).log; then status=1; fi; \
+	else \
+	  status=1; \
+	fi; \
+	if (( status )); then echo "scan-shift $(1): FAIL on $(strip $(3))"; else echo "scan-shift $(1): PASS on $(strip $(3))"; fi; \
 	exit $$status
 endef
 
 scan-shift-slice:
 	$(call scan_shift,slice,tsf_slice,$(CHECK_SLICE_NETLIST),tsf_scan_slice_tb)
 
+# Each top chain must also pass chain k of every slice, in order.
 scan-shift-top:
 	$(call scan_shift,top,tsf_top,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST),tsf_scan_top_tb)
 
@@ -142,16 +149,90 @@ scan-shift-top:
 # ----------------------------------------------------------------------------
 
 NETLIST_FILES = $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
+NETLIST_NAMES = $(strip $(CHECK_TOP_NETLIST) $(if $(CHECK_SLICE_NETLIST),with $(CHECK_SLICE_NETLIST)))
 
 x-check:
 	$(call need_files,x-check,$(NETLIST_FILES))
+	echo "x-check: on $(NETLIST_NAMES)"
 	$(call check_step,x-check,$(call check_simulation,tsf_x_check_tb,\
 	  $(NETLIST_FILES) tb/netlist/tsf_x_check_tb.sv),$(CHECK_OUT)/x_check.log)
 
+# The BIST and TAP bench runs fault-free and then once with each stuck
+# read-data bit that tsf_sram_faults.sv forces: a bucket SRAM's port A, a
+# bucket SRAM's port B and a candidate bank. The status must name exactly
+# the forced memory. The forces use the netlist's names unless the RTL's
+# are asked for (SRAM_FAULTS_IN_RTL=1).
+BIST_FAULTS        ?= slice1_bucket0_port_a slice2_bucket1_port_b slice3_bank0
+SRAM_FAULTS        ?= tb/netlist/tsf_sram_faults.sv
+SRAM_FAULTS_IN_RTL ?=
+BIST_TAP_BENCH      = $(SRAM_FAULTS) tb/netlist/tsf_bist_tap_tb.sv
+BIST_TAP_OPTIONS    = $(if $(SRAM_FAULTS_IN_RTL),$(call check_define,SRAM_FAULTS_IN_RTL))
+
 bist-tap-netlist:
-	$(call need_files,bist-tap,$(NETLIST_FILES))
-	$(call check_step,bist-tap,$(call check_simulation,tsf_bist_tap_tb,\
-	  $(NETLIST_FILES) tb/netlist/tsf_bist_tap_tb.sv),$(CHECK_OUT)/bist_tap.log)
+	$(call need_files,bist-tap,$(NETLIST_FILES) $(BIST_TAP_BENCH))
+	mkdir -p $(CHECK_OUT)
+	echo "bist-tap: zero delay, no SDF, on $(NETLIST_NAMES)"
+	status=0; passed=0; runs=0; \
+	for fault in fault-free $(BIST_FAULTS); do \
+	  log=$(CHECK_OUT)/bist_tap_$$fault.log; \
+	  runs=$$((runs + 1)); \
+	  $(call check_simulation,tsf_bist_tap_tb,$(NETLIST_FILES) $(BIST_TAP_BENCH),\
+	    $(BIST_TAP_OPTIONS) +fault=$$fault +delays=zero) > $$log 2>&1 && run_status=0 || run_status=1; \
+	  grep -h 'bist-tap' $$log || tail -n 20 $$log; \
+	  if (( run_status == 0 )) && grep -q "^bist-tap $$fault zero-delay: PASS" $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    status=1; \
+	  fi; \
+	done; \
+	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
+	echo "bist-tap-netlist: $$verdict, $$passed of $$runs runs with zero delay"; \
+	exit $$status
+
+# The fault-free run again with the extracted delays of each corner. The
+# first stage of a synchronizer samples another clock's data by design, so
+# its timing checks are counted but not judged.
+NETLIST_TOP_SPEF   ?= $(TOP_LAYOUT)/6_final_CORNER.spef
+NETLIST_SLICE_SPEF ?= $(SLICE_LAYOUT)/6_final_CORNER.spef
+SYNC_FIRST_STAGES  := _sync[.]stage1
+
+# The bench holds scan_en low, so a scan flop ignores its scan data pin,
+# which the chain feeds from another clock's tree. The cells' views check
+# that pin without the scan enable's condition, so its checks are taken out
+# of the SDF.
+SCAN_DATA_CHECKS := ^ *\((SETUP|HOLD|SETUPHOLD) \((pos|neg)edge SCD\)
+
+bist-tap-sdf:
+	$(call need_files,bist-tap-sdf,$(NETLIST_FILES) $(BIST_TAP_BENCH) \
+	  $(foreach corner,slow fast,$(subst CORNER,$(corner),$(NETLIST_TOP_SPEF) $(NETLIST_SLICE_SPEF))))
+	mkdir -p $(CHECK_OUT)
+	echo "bist-tap-sdf: extracted delays on $(NETLIST_NAMES)"
+	status=0; \
+	for corner in slow fast; do \
+	  check="bist-tap fault-free $$corner-sdf"; \
+	  sdf=$(CHECK_OUT)/netlist_$$corner.sdf; \
+	  log=$(CHECK_OUT)/bist_tap_$$corner.log; \
+	  report=$(CHECK_OUT)/bist_tap_$$corner.violations; \
+	  rm -f $$sdf $$sdf.all $$log $$report; \
+	  if [[ $$corner == slow ]]; then delay=max; else delay=min; fi; \
+	  $(call check_timer,tb/netlist/netlist_sdf.tcl,CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PLATFORM_SETTINGS=$(CHECK_SETUP) TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+	    TOP_SPEF=$(subst CORNER,$$corner,$(NETLIST_TOP_SPEF)) SLICE_SPEF=$(subst CORNER,$$corner,$(NETLIST_SLICE_SPEF)) \
+	    SDF=$$sdf.all) > $(CHECK_OUT)/netlist_sdf_$$corner.log 2>&1 \
+	    || { tail -n 20 $(CHECK_OUT)/netlist_sdf_$$corner.log; echo "$$check: FAIL, no SDF written"; status=1; continue; }; \
+	  grep -vE '$(SCAN_DATA_CHECKS)' $$sdf.all > $$sdf; \
+	  echo "$$check: $$(grep -cE '$(SCAN_DATA_CHECKS)' $$sdf.all) checks of scan data pins left out of the SDF"; \
+	  rm -f $$sdf.all; \
+	  $(call check_timed_simulation,tsf_bist_tap_tb,$(NETLIST_FILES) $(BIST_TAP_BENCH),\
+	    +fault=fault-free +delays=$$corner,tsf_bist_tap_tb.dut,$$sdf,$$delay,$$report) > $$log 2>&1 || status=1; \
+	  grep -h 'bist-tap' $$log || tail -n 20 $$log; \
+	  grep -q "^$$check: PASS" $$log || status=1; \
+	  $(call check_sdf_applied,$$log,$$check) && echo "$$check: SDF applied to every cell and macro" || status=1; \
+	  $(call check_violations,$$report,$(SYNC_FIRST_STAGES),$$check) || status=1; \
+	done; \
+	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
+	echo "bist-tap-sdf: $$verdict, BIST and TAP with the slow and the fast corner's delays"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # IR drop across the hierarchy
@@ -188,8 +269,9 @@ spare-decap-util:
 # ----------------------------------------------------------------------------
 
 # Every check must fail on its own bad input and print the line given,
-# which holds no comma. The faulty SRAM model runs in the top's RTL
-# (TOP_RTL, from its design description), so that no case needs a layout.
+# which holds no comma. The faulty SRAM model and fault modules run in the
+# top's RTL (TOP_RTL, from its design description), so that no case needs
+# a layout.
 # $(call expect_failure,CASE,TARGET,SETTINGS,LINE)
 define expect_failure
 	mkdir -p $(CHECK_OUT)
@@ -203,6 +285,10 @@ endef
 
 CASE_SRAM_MODELS := $(wordlist 1,2,$(SRAM_MODELS)) $(CHECK_CASES)/bank_stuck_bit.v
 
+# The netlist simulations' cases write below, so that they leave the real
+# runs' logs and SDF files alone.
+CASE_OUT = $(CHECK_OUT)/cases
+
 .PHONY: check-cases
 check-cases:
 	$(call expect_failure,late_slice_clock,flat-timing,FLAT_SDC=$(CHECK_CASES)/flat.sdc \
@@ -213,12 +299,26 @@ check-cases:
 	  FLAT_RESET_SDC=$(CHECK_CASES)/flat_reset.sdc \
 	  CHECK_TOP_NETLIST=$(CHECK_CASES)/flat_top.v CHECK_SLICE_NETLIST=$(CHECK_CASES)/flat_slice.v \
 	  FLAT_TOP_SPEF=$(CHECK_CASES)/flat_top.spef FLAT_SLICE_SPEF=$(CHECK_CASES)/flat_slice.spef,recovery slack -)
-	$(call expect_failure,unbalanced_chain,scan-shift-slice,\
+	$(call expect_failure,unbalanced_chain,scan-shift-slice,CHECK_OUT=$(CASE_OUT) \
 	  CHECK_SLICE_NETLIST=$(CHECK_CASES)/scan_unbalanced_slice.v,differ by more than one flop)
-	$(call expect_failure,unreset_output,x-check,CHECK_TOP_NETLIST=$(CHECK_CASES)/x_unreset_top.v \
-	  CHECK_SLICE_NETLIST=$(CHECK_CASES)/scan_unbalanced_slice.v,x-check: FAIL)
-	$(call expect_failure,stuck_bank_bit,bist-tap-netlist,SRAM_MODELS="$(CASE_SRAM_MODELS)" \
-	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)",bist-tap: FAIL)
+	$(call expect_failure,skipped_slice,scan-shift-top,CHECK_OUT=$(CASE_OUT) CHECK_SLICE_NETLIST= \
+	  CHECK_TOP_NETLIST=$(CHECK_CASES)/scan_skipped_slice.v,chain 2 does not pass u_slice2)
+	$(call expect_failure,unreset_output,x-check,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_TOP_NETLIST=$(CHECK_CASES)/x_unreset_top.v \
+	  CHECK_SLICE_NETLIST=$(CHECK_CASES)/scan_unbalanced_slice.v,x-check: pready unknown in 598 of 598)
+	$(call expect_failure,stuck_bank_bit,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  SRAM_MODELS="$(CASE_SRAM_MODELS)" CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" \
+	  SRAM_FAULTS_IN_RTL=1,bist-tap fault-free zero-delay: FAIL)
+	$(call expect_failure,fault_released,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" BIST_FAULTS=slice1_bucket0_port_a \
+	  SRAM_FAULTS=$(CHECK_CASES)/sram_fault_released.sv,reported a pass with a stuck bit forced on slice 1 SRAM 0)
+	$(call expect_failure,fault_misplaced,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" BIST_FAULTS=slice1_bucket0_port_a \
+	  SRAM_FAULTS=$(CHECK_CASES)/sram_fault_misplaced.sv,the fail flags name slice 2 SRAM 0)
+	$(call expect_failure,unsynchronized_crossing,bist-tap-sdf,CHECK_OUT=$(CASE_OUT) SRAM_FAULTS= \
+	  CHECK_TOP_NETLIST=$(CHECK_CASES)/sdf_crossing_top.v CHECK_SLICE_NETLIST=$(CHECK_CASES)/sdf_crossing_slice.v \
+	  NETLIST_TOP_SPEF=$(CHECK_CASES)/sdf_crossing_top.spef \
+	  NETLIST_SLICE_SPEF=$(CHECK_CASES)/sdf_crossing_slice.spef,u_unsynchronized (sg13g2_dfrbpq_1) violated at)
 	$(call expect_failure,ir_over_budget,ir-total,IR_SLICE_REPORT=$(CHECK_CASES)/ir_slice_report.json \
 	  IR_TOP_REPORT=$(CHECK_CASES)/ir_top_report.json,ir-total: FAIL (tsf_top and sum))
 	$(call expect_failure,far_flop,spare-decap-util,SPARE_FINAL=tsf_slice=$(CHECK_CASES)/spare_far.def \

@@ -79,16 +79,32 @@ module tsf_x_check_tb;
   // Checks
   // --------------------------------------------------------------------------
 
-  int unknown = 0;
+  localparam int OUTPUTS = 9;
+
+  string output_names [OUTPUTS] = '{
+    "clu0_ready", "clu1_ready", "clu2_ready", "clu3_ready",
+    "seg_tvalid", "seg_tlast", "pready", "pslverr", "tdo"
+  };
+
+  logic [OUTPUTS-1:0] control;
+  int                 unknown [OUTPUTS];
+  int                 samples = 0;
+  int                 unknown_samples = 0;
+
+  assign control = {tdo, pslverr, pready, seg_tlast, seg_tvalid, clu_ready};
 
   task automatic look(input string when);
-    logic [9:0] control;
-    control = {clu_ready, seg_tvalid, seg_tlast, pready, pslverr, tdo};
+    samples++;
     if ($isunknown(control)) begin
-      unknown++;
-      if (unknown <= 10) begin
-        $display("x-check: %s: clu_ready %b seg_tvalid %b seg_tlast %b pready %b pslverr %b tdo %b",
-                 when, clu_ready, seg_tvalid, seg_tlast, pready, pslverr, tdo);
+      unknown_samples++;
+      if (unknown_samples <= 10) begin
+        $display("x-check: at %0.1f ns on %s: clu_ready %b seg_tvalid %b seg_tlast %b pready %b pslverr %b tdo %b",
+                 $realtime, when, clu_ready, seg_tvalid, seg_tlast, pready, pslverr, tdo);
+      end
+    end
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (control[index] !== 1'b0 && control[index] !== 1'b1) begin
+        unknown[index]++;
       end
     end
   endtask
@@ -97,6 +113,7 @@ module tsf_x_check_tb;
   // every output is sampled on the falling edge of each clock for 400 core
   // cycles after the release.
   initial begin
+    string judged;
     repeat (10) @(posedge clk);
     repeat (2) @(posedge tck);
     @(negedge clk);
@@ -117,10 +134,19 @@ module tsf_x_check_tb;
         look("tck");
       end
     join
-    if (unknown) begin
-      $error("x-check: FAIL, %0d samples with an unknown control output", unknown);
+
+    judged = "";
+    for (int index = 0; index < OUTPUTS; index++) begin
+      judged = {judged, index == 0 ? "" : " ", output_names[index]};
+      if (unknown[index] != 0) begin
+        $display("x-check: %s unknown in %0d of %0d samples", output_names[index], unknown[index], samples);
+      end
+    end
+    $display("x-check: judged %0d control outputs (%s) in %0d samples", OUTPUTS, judged, samples);
+    if (unknown_samples) begin
+      $error("x-check: FAIL, %0d samples with an unknown control output", unknown_samples);
     end else begin
-      $display("x-check: PASS, no control output unknown in 598 samples after reset");
+      $display("x-check: PASS, %0d control outputs known in all %0d samples after reset", OUTPUTS, samples);
     end
     $finish;
   end

@@ -42,22 +42,30 @@ module tsf_scan_driver (
 
   // Rising tck edges at whole 50 ns steps. The inputs change a quarter
   // period after the edge and the outputs are taken just before the next
-  // one.
+  // one. sampled fires after each comparison and shifted after the last,
+  // for observers in the bench.
   logic [CHAINS-1:0] sent [$];
   int checked [CHAINS];
   int wrong [CHAINS];
   int faults = 0;
-  logic [31:0] lfsr = 32'hACE1_2B3D;
+  int cycle;
+  event sampled;
+  event shifted;
+  logic [31:0] pattern = 32'hACE1_2B3D;
 
   initial begin
     tck = 1'b0;
     scan_in = '0;
     #1;
-    for (int cycle = 0; cycle < longest + EXTRA; cycle++) begin
+    for (cycle = 0; cycle < longest + EXTRA; cycle++) begin
       tck = 1'b1;
       #12.5;
-      lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-      scan_in = lfsr[7:0] ^ lfsr[15:8];
+      // xorshift, so that no chain's bits repeat another chain's a few
+      // cycles later
+      pattern = pattern ^ (pattern << 13);
+      pattern = pattern ^ (pattern >> 17);
+      pattern = pattern ^ (pattern << 5);
+      scan_in = pattern[7:0] ^ pattern[23:16];
       sent.push_back(scan_in);
       #12.5;
       tck = 1'b0;
@@ -70,8 +78,11 @@ module tsf_scan_driver (
           end
         end
       end
+      -> sampled;
       #2.5;
     end
+    -> shifted;
+    #1;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("scan-shift: chain %0d, %0d cycles, %0d bits compared, %0d wrong",

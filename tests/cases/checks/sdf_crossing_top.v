@@ -1,0 +1,70 @@
+// Top stand-in whose register samples pclk on the core clock without a
+// synchronizer, beside a synchronizer's first stage that does the same. It
+// holds no SRAM, so the fault module that the bench instantiates is empty.
+module tsf_top (clk, rst_n, clu0_data, clu1_data, clu2_data, clu3_data, clu0_valid, clu1_valid, clu2_valid, clu3_valid, clu0_ready, clu1_ready, clu2_ready, clu3_ready, seg_tdata, seg_tvalid, seg_tready, seg_tlast, pclk, presetn, paddr, psel, penable, pwrite, pwdata, prdata, pready, pslverr, tck, trst_n, tms, tdi, tdo, scan_in, scan_out, scan_en, test_mode);
+  input clk;
+  input rst_n;
+  input [39:0] clu0_data;
+  input [39:0] clu1_data;
+  input [39:0] clu2_data;
+  input [39:0] clu3_data;
+  input clu0_valid;
+  input clu1_valid;
+  input clu2_valid;
+  input clu3_valid;
+  output clu0_ready;
+  output clu1_ready;
+  output clu2_ready;
+  output clu3_ready;
+  output [63:0] seg_tdata;
+  output seg_tvalid;
+  input seg_tready;
+  output seg_tlast;
+  input pclk;
+  input presetn;
+  input [11:0] paddr;
+  input psel;
+  input penable;
+  input pwrite;
+  input [31:0] pwdata;
+  output [31:0] prdata;
+  output pready;
+  output pslverr;
+  input tck;
+  input trst_n;
+  input tms;
+  input tdi;
+  output tdo;
+  input [7:0] scan_in;
+  output [7:0] scan_out;
+  input scan_en;
+  input test_mode;
+  wire one;
+  wire zero;
+  wire sampled;
+  wire synchronized;
+  wire q0;
+  wire q1;
+  wire q2;
+  wire q3;
+  sg13g2_tiehi u_one (.L_HI(one));
+  sg13g2_tielo u_zero (.L_LO(zero));
+  sg13g2_dfrbpq_1 u_unsynchronized (.CLK(clk), .D(pclk), .RESET_B(rst_n), .Q(sampled));
+  sg13g2_dfrbpq_1 \u_alive_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(pclk), .RESET_B(rst_n), .Q(synchronized));
+  tsf_slice u_slice0 (.clk(clk), .rst_n(rst_n), .d(sampled), .q(q0));
+  tsf_slice u_slice1 (.clk(clk), .rst_n(rst_n), .d(q0), .q(q1));
+  tsf_slice u_slice2 (.clk(clk), .rst_n(rst_n), .d(q1), .q(q2));
+  tsf_slice u_slice3 (.clk(clk), .rst_n(rst_n), .d(q2), .q(q3));
+  assign clu0_ready = zero;
+  assign clu1_ready = zero;
+  assign clu2_ready = zero;
+  assign clu3_ready = zero;
+  assign seg_tvalid = zero;
+  assign seg_tlast = zero;
+  assign pready = zero;
+  assign pslverr = zero;
+  assign tdo = zero;
+endmodule
+
+module tsf_sram_faults;
+endmodule
