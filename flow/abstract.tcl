@@ -51,34 +51,35 @@ set_propagated_clock [all_clocks]
 read_extracted_parasitics [list $corner] $::env(OUT_DIR)/abstract_$corner
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $::env(OUT_DIR)/${design_name}_$corner.lib
-# Fill on a layer that is kept free along the edges would block that whole
-# layer in the view. It is left out, and one obstruction between the edge
+# Fill on a layer that is kept free in bands would block that whole layer
+# in the view. It is left out, and one obstruction between each two free
 # bands stands for it.
 if {$corner eq [lindex $abstract_corners 0]} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set dbu [$block getDbUnitsPerMicron]
-    set bands {}
-    if {![info exists fill_edge_keepout]} {
-        set fill_edge_keepout {}
-    }
-    foreach {layer inset} $fill_edge_keepout {
+    set obstructions {}
+    set bands [fill_free_bands]
+    if {[llength $bands]} {
         foreach fill [$block getFills] {
-            if {[[$fill getTechLayer] getName] eq $layer} {
+            if {[[$fill getTechLayer] getName] eq $fill_free_layer} {
                 odb::dbFill_destroy $fill
             }
         }
-        append bands [format "    LAYER %s ;\n      RECT %.3f %.3f %.3f %.3f ;\n" $layer \
-            [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu + $inset}] \
-            [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu - $inset}]]
+        append obstructions "    LAYER $fill_free_layer ;\n"
+        foreach below [lrange $bands 0 end-1] above [lrange $bands 1 end] {
+            append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
+                [expr {double([$die xMin]) / $dbu}] [lindex $below 1] \
+                [expr {double([$die xMax]) / $dbu}] [lindex $above 0]]
+        }
     }
     set lef $::env(OUT_DIR)/$design_name.lef
     write_abstract_lef -bloat_occupied_layers $lef
     set source [open $lef]
     set text [read $source]
     close $source
-    if {$bands ne "" &&
-        ![regsub {(\n  OBS\n.*?)(\n  END\n)} $text "\\1\n[string trimright $bands]\\2" text]} {
+    if {$obstructions ne "" &&
+        ![regsub {(\n  OBS\n.*?)(\n  END\n)} $text "\\1\n[string trimright $obstructions]\\2" text]} {
         error "$lef has no OBS section"
     }
     set sink [open $lef w]

@@ -22,7 +22,8 @@ foreach {layer adjustment} $route_adjustments {
 # The SRAMs' clock pins stay on the clock net, so the builder hangs them on
 # leaves of the register tree, with their own insertion delay counted, and
 # builds no separate tree for the macros.
-clock_tree_synthesis -sink_clustering_size $cell_max_fanout -buf_list $cts_buffers
+clock_tree_synthesis -sink_clustering_size $cell_max_fanout -buf_list $cts_buffers \
+    -max_skew $cts_max_skew -max_slew $cts_max_slew
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

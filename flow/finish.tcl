@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/stage_checks.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
 read_corner_views $repair_corners
-read_db $::env(OUT_DIR)/5_route.odb
+read_db $::env(OUT_DIR)/5_repair.odb
 set ::clock_tree_built 1
 read_constraints_checked
 set_propagated_clock [all_clocks]
@@ -26,20 +26,17 @@ global_connect
 
 density_fill -rules $::env(FLOW_DIR)/settings/${design_name}_fill.json
 
-# A level above may need some layers free along the north and south edges.
+# The level above needs one layer free in some bands across the die.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 set cleared 0
-if {![info exists fill_edge_keepout]} {
-    set fill_edge_keepout {}
-}
-foreach {layer inset} $fill_edge_keepout {
-    set low [expr {[$die yMin] + round($inset * $dbu)}]
-    set high [expr {[$die yMax] - round($inset * $dbu)}]
+foreach band [fill_free_bands] {
+    lassign $band low high
+    set low [expr {round($low * $dbu)}]
+    set high [expr {round($high * $dbu)}]
     foreach fill [$block getFills] {
         set box [$fill getRect]
-        if {[[$fill getTechLayer] getName] eq $layer && ([$box yMin] < $low || [$box yMax] > $high)} {
+        if {[[$fill getTechLayer] getName] eq $fill_free_layer && [$box yMax] > $low && [$box yMin] < $high} {
             odb::dbFill_destroy $fill
             incr cleared
         }
@@ -49,7 +46,7 @@ set counts {}
 foreach fill [$block getFills] {
     dict incr counts [[$fill getTechLayer] getName]
 }
-puts "Metal fill: $counts, $cleared cleared from the edges"
+puts "Metal fill: $counts, $cleared cleared from the free bands"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -97,10 +97,13 @@ $(SLICE_OUT)/3_place.def $(SLICE_OUT)/3_place.v: $(SLICE_OUT)/3_place.odb
 $(SLICE_OUT)/4_cts.odb: $(SLICE_OUT)/3_place.odb $(call flow_files,cts)
 	$(call layout_stage,tsf_slice,cts,$(SLICE_NETLIST),$(SLICE_SDC),4_cts)
 
-$(SLICE_OUT)/5_route.odb: $(SLICE_OUT)/4_cts.odb $(call flow_files,route)
+$(SLICE_OUT)/5_route.odb: $(SLICE_OUT)/4_cts.odb $(call flow_files,route detail)
 	$(call layout_stage,tsf_slice,route,$(SLICE_NETLIST),$(SLICE_SDC),5_route)
 
-$(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/5_route.odb $(call flow_files,finish) $(LAYOUT_DIR)/spare_map.py \
+$(SLICE_OUT)/5_repair.odb: $(SLICE_OUT)/5_route.odb $(call flow_files,route_repair)
+	$(call layout_stage,tsf_slice,route_repair,$(SLICE_NETLIST),$(SLICE_SDC),5_repair)
+
+$(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/5_repair.odb $(call flow_files,finish) $(LAYOUT_DIR)/spare_map.py \
     $(LAYOUT_DIR)/settings/tsf_slice_fill.json
 	$(call layout_stage,tsf_slice,finish,$(SLICE_NETLIST),$(SLICE_SDC),6_final)
 	$(call spare_map,6_final)
@@ -122,11 +125,12 @@ $(SLICE_OUT)/tsf_slice_%.lib: $(SLICE_OUT)/6_final.odb $(call flow_files,abstrac
 
 $(SLICE_OUT)/tsf_slice.lef: $(SLICE_OUT)/tsf_slice_$(firstword $(CORNERS)).lib
 
-.PHONY: floorplan-slice place-slice cts-slice route-slice final-slice gds-slice abstract-slice
+.PHONY: floorplan-slice place-slice cts-slice route-slice repair-slice final-slice gds-slice abstract-slice
 floorplan-slice: $(SLICE_OUT)/2_floorplan.odb
 place-slice: $(SLICE_OUT)/3_place.odb
 cts-slice: $(SLICE_OUT)/4_cts.odb
 route-slice: $(SLICE_OUT)/5_route.odb
+repair-slice: $(SLICE_OUT)/5_repair.odb
 final-slice: $(SLICE_OUT)/6_final.odb
 gds-slice: $(SLICE_OUT)/6_final.gds
 abstract-slice: $(SLICE_VIEWS)
@@ -163,10 +167,13 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(call flow_files,cts_top clock_tru
 	$(call layout_stage,tsf_top,cts_top,$(TOP_NETLIST),$(TOP_SDC),4_cts)
 	$(call layout_picture,tsf_top,4_cts,false,2000)
 
-$(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(call flow_files,route)
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(call flow_files,route detail)
 	$(call layout_stage,tsf_top,route,$(TOP_NETLIST),$(TOP_SDC),5_route)
 
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_route.odb $(call flow_files,finish) $(LAYOUT_DIR)/spare_map.py \
+$(TOP_OUT)/5_repair.odb: $(TOP_OUT)/5_route.odb $(call flow_files,route_repair)
+	$(call layout_stage,tsf_top,route_repair,$(TOP_NETLIST),$(TOP_SDC),5_repair)
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_repair.odb $(call flow_files,finish) $(LAYOUT_DIR)/spare_map.py \
     $(LAYOUT_DIR)/settings/tsf_top_fill.json
 	$(call layout_stage,tsf_top,finish,$(TOP_NETLIST),$(TOP_SDC),6_final)
 	$(call top_spare_map,6_final)
@@ -197,10 +204,11 @@ define top_spare_map
 	  | tee $(TOP_OUT)/$(1)_spares.txt
 endef
 
-.PHONY: floorplan-top place-top cts-top route-top final-top gds-top
+.PHONY: floorplan-top place-top cts-top route-top repair-top final-top gds-top
 floorplan-top: $(TOP_OUT)/2_floorplan.odb
 place-top: $(TOP_OUT)/3_place.odb
 cts-top: $(TOP_OUT)/4_cts.odb
 route-top: $(TOP_OUT)/5_route.odb
+repair-top: $(TOP_OUT)/5_repair.odb
 final-top: $(TOP_OUT)/6_final.odb
 gds-top: $(TOP_OUT)/6_final.gds

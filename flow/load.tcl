@@ -83,12 +83,23 @@ proc block_views {kind {corner slow}} {
 # ----------------------------------------------------------------------------
 
 proc read_constraints {} {
-    global rc_script dont_use_cells derate
+    global rc_script rcx_rules repair_max_slew dont_use_cells derate
     if {![file exists $::env(SDC)]} {
         error "missing constraints: $::env(SDC)"
     }
     read_sdc $::env(SDC)
-    source $rc_script
+    # Estimates follow the extraction rules. The platform's layer averages
+    # took long upper-layer wires at half the capacitance that extraction
+    # finds, so repair left them weakly driven. Each is set once a session,
+    # since the averages would replace the rules again.
+    if {![info exists ::wire_rules_set]} {
+        source $rc_script
+        set_extraction_rules_file $rcx_rules
+        set ::wire_rules_set 1
+    }
+    # Repair keeps every slew under this bound at the slow corner, far below
+    # the library's limit, so that no long net is left on a small driver.
+    set_max_transition $repair_max_slew [current_design]
     set_dont_use $dont_use_cells
     set_timing_derate -late [expr {1.0 + $derate}]
     set_timing_derate -early [expr {1.0 - $derate}]
@@ -113,4 +124,27 @@ proc set_macro_hold_margin {} {
         set_clock_uncertainty -hold $uncertainty $pins
         puts [format "Repair: %d macro clock pins at %.3f ns of hold uncertainty" [llength $pins] $uncertainty]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Fill bands
+# ----------------------------------------------------------------------------
+
+# Bands across the die, in um from its south edge, that the metal fill of
+# fill_free_layer leaves free for the level above: both edge bands and the
+# corridors. A level without fill_free_layer has none.
+proc fill_free_bands {} {
+    global fill_free_layer fill_edge_band fill_corridors
+    if {![info exists fill_free_layer]} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set height [expr {double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron]}]
+    set bands [list [list 0.0 $fill_edge_band] [list [expr {$height - $fill_edge_band}] $height]]
+    lassign $fill_corridors first pitch width count
+    for {set i 0} {$i < $count} {incr i} {
+        set centre [expr {$first + $i * $pitch}]
+        lappend bands [list [expr {$centre - $width / 2}] [expr {$centre + $width / 2}]]
+    }
+    return [lsort -real -index 0 $bands]
 }

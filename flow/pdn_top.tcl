@@ -35,6 +35,33 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $joint_width -spacing $joint_s
     -number_of_straps $count_south -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $joint_width -spacing $joint_spacing \
     -pitch $joint_pitch -offset $joint_north -number_of_straps $count_north -extend_to_core_ring
+
+# TopMetal2 also crosses the slices, one pair in each corridor that their
+# view leaves free between its obstructions, so that every slice strap is
+# fed along its length and not only at its ends.
+set block_master [[ord::get_db] findMaster [lindex $hard_blocks 0]]
+set block_dbu [[ord::get_db_tech] getLefUnits]
+set blocked {}
+foreach obstruction [$block_master getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "TopMetal2"} {
+        lappend blocked [list [expr {double([$obstruction yMin]) / $block_dbu}] \
+            [expr {double([$obstruction yMax]) / $block_dbu}]]
+    }
+}
+set blocked [lsort -real -index 0 $blocked]
+set corridors 0
+foreach below [lrange $blocked 0 end-1] above [lrange $blocked 1 end] {
+    set centre [expr {$block_y0 + ([lindex $below 1] + [lindex $above 0]) / 2.0}]
+    if {[lindex $above 0] - [lindex $below 1] < 2 * $corridor_width + $joint_spacing} {
+        error "a TopMetal2 corridor of [lindex $hard_blocks 0] is narrower than a strap pair"
+    }
+    add_pdn_stripe -grid core -layer TopMetal2 -width $corridor_width -spacing $joint_spacing \
+        -pitch $joint_pitch -offset [expr {$centre - $core_y0 - ($corridor_width + $joint_spacing) / 2.0}] \
+        -number_of_straps 1 -extend_to_core_ring
+    incr corridors
+}
+puts "Power grid: $corridors TopMetal2 pairs across the slices"
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -42,7 +69,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # Slice joints
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name slices -macro -cells $hard_blocks -grid_over_boundary
+define_pdn_grid -name slices -macro -cells $hard_blocks -grid_over_boundary -halo 0.01
 add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
 
 pdngen

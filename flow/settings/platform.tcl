@@ -45,6 +45,10 @@ set rc_scale(slow)  1.12
 set rc_scale(fast)  0.88
 set rc_scale(typ)   1.0
 
+# Slew bound of repair at the slow corner, in ns, about a twelfth of the
+# core period
+set repair_max_slew 0.6
+
 # ----------------------------------------------------------------------------
 # Cells kept out of repair
 # ----------------------------------------------------------------------------

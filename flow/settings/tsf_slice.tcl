@@ -100,9 +100,14 @@ set antenna_margin      20
 set decap_share_min     0.60
 
 # Metal fill follows the rules in tsf_slice_fill.json. The top joins the
-# TopMetal1 straps from TopMetal2 along the north and south edges, so no
-# TopMetal2 fill lies within this many um of them.
-set fill_edge_keepout   {TopMetal2 40.0}
+# TopMetal1 straps from TopMetal2 along the north and south edges and across
+# the slice in corridors, so no fill of fill_free_layer lies within
+# fill_edge_band of either edge or in a corridor (first centre, pitch, width
+# and count), all in um. Without the corridors the top fed each strap at its
+# ends only, and its drop at full load reached 2.4%.
+set fill_free_layer     TopMetal2
+set fill_edge_band      40.0
+set fill_corridors      {100.0 120.0 30.0 10}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -164,6 +169,12 @@ set repair_corners      {slow fast}
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_insertion_limit 1.8
 
+# Unbounded, the builder spent 0.68 ns of skew on timing, which took most of
+# the 0.7 ns that the whole hierarchy may spread. It may spend up to
+# cts_max_skew, and aims at cts_max_slew on the clock pins, both in ns.
+set cts_max_skew        0.15
+set cts_max_slew        0.2
+
 # Slack kept in hand by repair, in ns. After routing, hold must keep 0.1 ns
 # into the SRAMs, which IHP's SRAM models need to pass at sign-off, and 0.03
 # elsewhere. Global-route estimates read hold at the fast corner better than
@@ -174,6 +185,12 @@ set setup_margin        0.1
 set hold_margin         0.08
 set macro_hold_margin   0.25
 set sdc_hold_uncertainty 0.05
+
+# After routing, a repair round on extracted wires runs while setup or hold
+# at any corner is under its floor, in ns, up to this many rounds.
+set route_setup_floor   0.05
+set route_hold_floor    0.05
+set route_repair_rounds 2
 
 # ----------------------------------------------------------------------------
 # Abstract

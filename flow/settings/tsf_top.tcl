@@ -84,16 +84,17 @@ set clock_pin_offset    60.0
 set power_net           VDD
 set ground_net          VSS
 set rail_width          0.44
-set ring_width          8.0
+set ring_width          12.0
 set ring_spacing        3.0
-set ring_offset         4.0
+set ring_offset         2.0
 set strip_strap_width   6.0
 set strip_strap_pitch   60.48
 set strip_strap_offset  12.0
-set joint_width         8.0
+set joint_width         12.0
 set joint_spacing       3.0
-set joint_inset         2.0
+set joint_inset         -8.0
 set joint_pitch         30.0
+set corridor_width      8.0
 set taps_south          3
 set taps_north          2
 set tap_length          20.0
@@ -220,6 +221,12 @@ set hold_margin         0.05
 set macro_hold_margin   0.1
 set sdc_hold_uncertainty 0.05
 
+# After routing, a repair round on extracted wires runs while setup or hold
+# at any corner is under its floor, in ns, up to this many rounds.
+set route_setup_floor   0.05
+set route_hold_floor    0.05
+set route_repair_rounds 2
+
 # ----------------------------------------------------------------------------
 # Routing, antennas and decap
 # ----------------------------------------------------------------------------
@@ -228,5 +235,4 @@ set antenna_margin      20
 set decap_share_min     0.60
 
 # Metal fill follows the rules in tsf_top_fill.json, over the whole die.
-set fill_edge_keepout   {}
 
