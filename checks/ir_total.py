@@ -30,17 +30,25 @@ def rail_drops(level, path):
         raise ValueError(f"{path} gives no ir_drop_pct figure")
 
     drops = {}
+    places = {}
     for item in check.get("items", []):
         rail = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
-        value = re.match(r"\s*([0-9.eE+-]+)\s*%", item.get("text", ""))
+        value = re.match(r"\s*([0-9.eE+-]+)\s*%[^,]*,\s*(.*)$", item.get("text", ""))
         if not rail or not value:
             raise ValueError(f"unread IR item in {path}: {item.get('name')} {item.get('text')}")
         drops[rail.group(1)] = float(value.group(1))
+        places[rail.group(1)] = value.group(2)
     if sorted(drops) != sorted(RAILS):
         raise ValueError(f"{path} gives the rails {sorted(drops)}, not {list(RAILS)}")
     if abs(max(drops.values()) - report["figures"]["ir_drop_pct"]) > 1e-3:
         raise ValueError(f"{path}: ir_drop_pct {report['figures']['ir_drop_pct']} is not the worst rail")
-    return drops
+
+    # The power that the drop was taken at, with its workload
+    totals = [item.get("text", "") for item in report.get("checks", {}).get("power", {}).get("items", [])
+              if item.get("name") == "total"]
+    if len(totals) != 1 or not re.match(r"[0-9.]+ mW on the run \S+", totals[0]):
+        raise ValueError(f"{path} gives no power total with its workload")
+    return drops, places, totals[0]
 
 
 def main():
@@ -56,14 +64,21 @@ def main():
         print(f"ir-total: FAIL, could not run: {error}")
         return 1
 
-    # The drop is linear in current, so the sum at 1.25 times full load
-    # scales the two workload figures.
+    for level, (_, places, power) in levels.items():
+        print(f"ir-total: {level} at {power}")
+        for rail in RAILS:
+            print(f"ir-total: {level} {rail} worst at {places[rail]}")
+
+    # The drop is linear in current, so the figures at 1.25 times full load
+    # scale those at workload power.
     faults = []
-    print(f"ir-total: {'rail':5s} {'tsf_slice':>10s} {'tsf_top':>10s} {'sum x1.25':>10s}")
+    print(f"ir-total: {'rail':5s} {'tsf_slice':>10s} {'tsf_top':>10s} {'slice x1.25':>12s} "
+          f"{'top x1.25':>10s} {'sum x1.25':>10s}")
     for rail in RAILS:
-        slice_pct, top_pct = levels["tsf_slice"][rail], levels["tsf_top"][rail]
+        slice_pct, top_pct = levels["tsf_slice"][0][rail], levels["tsf_top"][0][rail]
         total_pct = LOAD_FACTOR * (slice_pct + top_pct)
-        print(f"ir-total: {rail:5s} {slice_pct:9.3f}% {top_pct:9.3f}% {total_pct:9.3f}%")
+        print(f"ir-total: {rail:5s} {slice_pct:9.3f}% {top_pct:9.3f}% {LOAD_FACTOR * slice_pct:11.3f}% "
+              f"{LOAD_FACTOR * top_pct:9.3f}% {total_pct:9.3f}%")
         for level, value in (("tsf_slice", slice_pct), ("tsf_top", top_pct)):
             if value > LEVEL_LIMIT_PCT and level not in faults:
                 faults.append(level)
