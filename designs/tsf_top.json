@@ -52,7 +52,9 @@
       "+test=enable",
       "+test=dense",
       "+test=bist",
-      "+test=apb"
+      "+test=apb",
+      "+test=merge_edge",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,6 +183,22 @@ BYPASS       1111   1      Captures 0
 A BIST request while a run is busy is ignored. ``done`` and ``pass`` hold
 until the next core reset or the next run.
 
+``BIST_STATUS`` captures a copy of the flags that the core refreshes through
+a handshake, so a capture can lag the flags by a few ``tck`` cycles. A core
+reset clears the flags at once, and the copy follows only after the reset.
+For a core reset of at least four ``tck`` cycles in functional mode, the
+value captured at each rising edge of ``tck`` after ``rst_n`` rises is given
+in the following table. This holds whether ``clk`` runs during the reset or
+stops, provided that it runs from the rise of ``rst_n`` on.
+
+==================  ==============================================
+Capture edge        ``BIST_STATUS`` shows
+==================  ==============================================
+First to third      The flags from before the reset
+Fourth              Either
+Fifth and later     The cleared flags
+==================  ==============================================
+
 6. Shared resources
 ===================
 
@@ -218,6 +234,11 @@ status
 A sector joins in the cycle in  The order is free. Its records of that window
 which the merger closes the     are either merged or counted in ``LATE``.
 window that it joins with
+A start marker taken at the     The marker is judged against the window that
+edge that puts the merger's     closes. It is discarded if it names an earlier
+end record of a window on       first window, even when no sector is left in
+``seg_tdata`` (``seg_tready``   the merge.
+high)
 APB access in the cycles        The order is free. The access either lands
 around a core reset's release   or completes with ``pslverr`` and no effect.
 Core reset while a BIST         The order is free. The run either starts

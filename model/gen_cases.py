@@ -43,6 +43,8 @@ OP_WAIT_ENDS = 3
 OP_WRITE = 4
 OP_WAIT_CLK = 5
 OP_READY = 6
+OP_CLOSE_MEASURE = 7
+OP_CLOSE_START = 8
 
 COUNTER_REGS = ([m.REG_STORED + 4 * s for s in range(SECTORS)]
                 + [m.REG_DROPPED + 4 * s for s in range(SECTORS)]
@@ -163,12 +165,12 @@ class Phase:
         self.streams = [[] for _ in range(SECTORS)]
         self.actions = {}
 
-    def words(self, sector, words, gap=0, rng=None, gap_chance=0.0, gap_max=0):
+    def words(self, sector, words, gap=0, rng=None, gap_chance=0.0, gap_max=0, at_close=False):
         for word in words:
             pause = gap
             if rng is not None and rng.random() < gap_chance:
                 pause = rng.randrange(1, gap_max + 1)
-            self.streams[sector].append(("word", word, pause))
+            self.streams[sector].append(("word", word, pause, at_close))
 
     def barrier(self, sector, ident):
         self.streams[sector].append(("barrier", ident))
@@ -225,7 +227,8 @@ def run_phase(phase, enables=0xF, cfg=(4, 16, 16), watch=None):
         moved = False
         for sector in range(SECTORS):
             if position[sector] < len(streams[sector]) and streams[sector][position[sector]][0] == "word":
-                model.feed(sector, streams[sector][position[sector]][1])
+                entry = streams[sector][position[sector]]
+                model.feed(sector, entry[1], at_close=entry[3])
                 position[sector] += 1
                 moved = True
         if moved:
@@ -1050,6 +1053,94 @@ def case_apb():
     finish(case, [first_model, second_model])
 
 
+def case_merge_edge():
+    """Sector 2 is the only member of the merge and leaves it twice. The first
+    time, the bench measures the edge at which the merger closes the leave
+    window after the segment stream is let go. The second time, a start
+    marker for an earlier window is accepted at that edge, which is still
+    judged against the closed window and so discarded. Sector 3 sends
+    clusters before any marker with long idle gaps between them, and the last
+    windows of sector 2 follow each other with no clusters."""
+    rng = random.Random(4410)
+    case = Case("merge_edge")
+    phase = case.phase()
+    solo = 2
+    ctrl_off = 0xF & ~(1 << solo)
+
+    opening = soup_window(rng, 16, 3, 3, 1)
+    leaving = soup_window(rng, 16, 4, 2, 1)
+    closing = soup_window(rng, 16, 3, 3, 1)
+
+    # The leave marker must release three segment records ahead of its end
+    # record, so that the held segment stream keeps the merger from closing
+    # the window.
+    slice_model = m.Slice()
+    slice_model.push(m.pack_marker(0x11, start=True))
+    for word in leaving:
+        slice_model.push(word)
+    released = slice_model.push(m.pack_marker(0x12, leave=True))
+    if len(released) < 4:
+        raise RuntimeError(f"merge_edge: the leave marker releases {len(released)} records")
+
+    for ident in (1, 3):
+        phase.words(solo, [m.pack_marker(0x10)] + opening + [m.pack_marker(0x11)] + leaving)
+        phase.barrier(solo, ident)
+        phase.words(solo, [m.pack_marker(0x12)])
+        phase.barrier(solo, ident + 1)
+        phase.action(ident, lambda model: model.set_enables(ctrl_off))
+        phase.action(ident + 1, lambda model: model.set_enables(0xF))
+    phase.words(solo, [m.pack_marker(0x0E)], at_close=True)
+    phase.barrier(solo, 5)
+    phase.words(solo, [m.pack_marker(0x20)] + closing + [m.pack_marker(window) for window in (0x21, 0x22, 0x23)])
+
+    for gap in (900, 2500, 1700, 3100, 1200):
+        phase.words(3, [cluster(rng, rng.randrange(20), rng.randrange(1024), rng.randrange(1024))], gap=gap)
+
+    for ident in (1, 3):
+        case.step(OP_WAIT_BARRIER, solo, ident)
+        case.step(OP_WAIT_CLK, 100)
+        case.step(OP_READY, 0)
+        case.step(OP_WRITE, m.REG_CTRL, ctrl_off)
+        case.step(OP_RELEASE, solo, ident)
+        case.step(OP_WAIT_BARRIER, solo, ident + 1)
+        case.step(OP_WAIT_CLK, 400)
+        case.step(OP_WRITE, m.REG_CTRL, 0xF)
+        case.step(OP_WAIT_CLK, 20)
+        if ident == 1:
+            case.step(OP_CLOSE_MEASURE)
+            case.step(OP_WAIT_CLK, 50)
+            case.step(OP_RELEASE, solo, ident + 1)
+        else:
+            case.step(OP_CLOSE_START, solo, ident + 1)
+    case.step(OP_WAIT_BARRIER, solo, 5)
+    case.step(OP_WAIT_CLK, 50)
+    case.step(OP_RELEASE, solo, 5)
+
+    model = run_phase(phase)
+    ends = [m.unpack_record(word) for word in model.end_records()]
+    if [e["window"] for e in ends] != [0x11, 0x12, 0x11, 0x12, 0x21, 0x22, 0x23]:
+        raise RuntimeError(f"merge_edge: windows not as planned: {ends}")
+    if model.counters()["DISCARDED2"] != 1:
+        raise RuntimeError("merge_edge: the marker at the close is not discarded")
+    case.check(TAG_PHASE0, model, COUNTER_REGS + STATE_REGS)
+    finish(case, [model])
+
+
+def case_status_reset():
+    """Traffic before and after the BIST status checks around core resets,
+    which need no case data of their own."""
+    rng = random.Random(4411)
+    case = Case("status_reset")
+    first = case.phase()
+    traffic(first, rng, 0x50, 1, 12, 3, 3, 1)
+    second = case.phase()
+    traffic(second, rng, 0x58, 2, 12, 3, 3, 1)
+    models = [run_phase(first), run_phase(second)]
+    case.extra_us = 300
+    case.check(TAG_LAST_PHASE, models[1], COUNTER_REGS + STATE_REGS)
+    finish(case, models)
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -1060,6 +1151,8 @@ CASES = {
     "reset_tap": case_reset_tap,
     "bist": case_bist,
     "apb": case_apb,
+    "merge_edge": case_merge_edge,
+    "status_reset": case_status_reset,
 }
 
 

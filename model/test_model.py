@@ -394,6 +394,56 @@ def test_join_passed():
     check("join passed counters", (top.read(m.REG_DISCARDED + 4), top.read(m.REG_LATE)), (3, 0))
 
 
+def test_join_at_close():
+    top = m.Top(enables=0b0100, min_hits=1)
+    top.feed(2, m.pack_marker(0x10))
+    top.feed(2, cluster(0, 40, 100))
+    top.feed(2, m.pack_marker(0x11))
+
+    # sector 2, the only member, leaves with window 0x12
+    top.set_enables(0b0000)
+    top.feed(2, cluster(0, 8, 8))
+    top.feed(2, m.pack_marker(0x12))
+    top.set_enables(0b0100)
+    check("left alone", top.read(m.REG_STATUS), 0x00)
+
+    # at the close the merger is still at window 0x12, so a start marker
+    # for window 0x0F comes too late; one edge later the merger restarts
+    top.feed(2, m.pack_marker(0x0E), at_close=True)
+    check("start at the close", (top.read(m.REG_STATUS), top.read(m.REG_DISCARDED + 8)), (0x00, 1))
+    top.feed(2, m.pack_marker(0x0E))
+    check("start after the close", top.read(m.REG_STATUS), 0x44)
+    top.feed(2, cluster(0, 60, 60))
+    top.feed(2, m.pack_marker(0x0F))
+    ends = [m.unpack_record(w) for w in top.end_records()]
+    check("join at close end records", [(e["window"], e["sectors"], e["count"]) for e in ends],
+          [(0x11, 4, 1), (0x12, 4, 1), (0x0F, 4, 1)])
+
+    # With a member left, a start marker for the window just closed joins
+    # it, and its records of that window are late.
+    top = m.Top(enables=0b0011, min_hits=1)
+    top.feed(0, m.pack_marker(30))
+    top.feed(0, cluster(0, 40, 100))
+    top.feed(0, m.pack_marker(31))
+    top.feed(1, m.pack_marker(30), at_close=True)
+    check("join the closed window", top.read(m.REG_STATUS), 0x33)
+    top.feed(1, cluster(0, 8, 8))
+    top.feed(1, m.pack_marker(31))
+    top.feed(0, m.pack_marker(32))
+    top.feed(1, m.pack_marker(32))
+    ends = [m.unpack_record(w) for w in top.end_records()]
+    check("closed window end records", [(e["window"], e["sectors"], e["count"]) for e in ends],
+          [(31, 1, 1), (32, 3, 0)])
+    check("closed window late", top.read(m.REG_LATE), 2)
+
+    try:
+        m.Top().feed(0, m.pack_marker(1), at_close=True)
+        failures.append("at_close without a close")
+        print("FAIL at_close without a close was accepted")
+    except ValueError:
+        pass
+
+
 # ============================================================================
 # Throughput formula
 # ============================================================================

@@ -463,6 +463,7 @@ class Top:
         self.delivered = [False] * SECTORS
         self.leaving = [False] * SECTORS
         self.merge_window = None
+        self.closed_window = None
         self.merge_count = 0
         self.merge_mask = 0
         self.late = 0
@@ -505,9 +506,13 @@ class Top:
     # Distributor
     # ------------------------------------------------------------------------
 
-    def feed(self, sector, word):
+    def feed(self, sector, word, at_close=False):
         """Take one word accepted at the cluster port of a sector, return the
-        merged output that it releases."""
+        merged output that it releases.
+
+        A word accepted at the clock edge at which the merger closes a window
+        (at_close) is fed after the close, but a start marker among them is
+        judged against the window just closed."""
         sent = len(self.output)
         state = self.sectors[sector]
         enabled = (self.ctrl >> sector) & 1
@@ -523,7 +528,7 @@ class Top:
             # A sector that has left stays out until the merger has closed
             # its leave window, and a start marker whose first window the
             # merger has passed is discarded.
-            elif enabled and not self.joined[sector] and not self._passed((window + 1) & 0xFF):
+            elif enabled and not self.joined[sector] and not self._passed((window + 1) & 0xFF, at_close):
                 state.active = True
                 state.last_marker = window
                 self.queues[sector].append(("join", (window + 1) & 0xFF))
@@ -551,7 +556,11 @@ class Top:
     # Merger
     # ------------------------------------------------------------------------
 
-    def _passed(self, window):
+    def _passed(self, window, at_close=False):
+        if at_close:
+            if self.closed_window is None:
+                raise ValueError("a word at a window's close needs a closed window")
+            return window_distance(window, self.closed_window) < 0
         return (any(self.joined) and self.merge_window is not None
                 and window_distance(window, self.merge_window) < 0)
 
@@ -627,6 +636,7 @@ class Top:
         self.ends.append(word)
         self.end_positions.append(tuple(len(r) for r in self.per_sector))
         self.window_ends += 1
+        self.closed_window = self.merge_window
         for sector in range(SECTORS):
             if self.delivered[sector] and self.leaving[sector]:
                 self.joined[sector] = False

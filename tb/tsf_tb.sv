@@ -143,9 +143,15 @@ module tsf_tb;
   // Clocks
   // ==========================================================================
   // The three clocks start at odd offsets and never share an edge pattern.
+  // clk_hold stops clk low, keeping the phase of its edges.
+  bit clk_hold = 1'b0;
+
   initial begin
     #1.13;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_hold || clk) clk = ~clk;
+    end
   end
 
   initial begin
@@ -253,11 +259,14 @@ module tsf_tb;
   int      src_release [SECTORS] = '{default: 0};
   bit      src_idle    [SECTORS] = '{default: 1'b0};
   int      accepted    [SECTORS] = '{default: 0};
+  longint  accept_edge [SECTORS] = '{default: 0};
 
   int      exp_ptr [SECTORS] = '{default: 0};
   int      end_ptr       = 0;
   int      segments_seen = 0;
   int      ends_seen     = 0;
+  int      ends_shown    = 0;
+  longint  end_edge      = 0;
 
   // port timing for the throughput figure
   int      row_count   [SECTORS][128] = '{default: '{default: 0}};
@@ -288,6 +297,7 @@ module tsf_tb;
   function automatic void note_accept(int s, logic [39:0] word);
     if (traffic_start == 0) traffic_start = $realtime;
     accepted[s]++;
+    accept_edge[s] = cycle;
     if (word[39]) begin
       mark_cycle[word[7:0]] = cycle;
       mark_valid[word[7:0]] = 1'b1;
@@ -426,6 +436,10 @@ module tsf_tb;
       if (seg_hold && !(seg_tvalid === 1'b1 && seg_tdata === seg_held_data && seg_tlast === seg_held_last))
         fail($sformatf("segment stream changed a stalled word (%016h to valid %b data %016h)",
                        seg_held_data, seg_tvalid, seg_tdata));
+      if (seg_tvalid === 1'b1 && !seg_hold && seg_tdata[63:62] == 2'd1) begin
+        end_edge = cycle - 1;
+        ends_shown++;
+      end
       if (seg_tvalid === 1'b1 && !seg_hold && seg_tdata[63:62] == 2'd1 && mark_valid[seg_tdata[59:52]]) begin
         if (cycle - mark_cycle[seg_tdata[59:52]] > flush_max) flush_max = cycle - mark_cycle[seg_tdata[59:52]];
         mark_valid[seg_tdata[59:52]] = 1'b0;
@@ -930,11 +944,144 @@ module tsf_tb;
         8'd4:    expect_write(first[11:0], second, $sformatf("register %03h", first[11:0]));
         8'd5:    wait_clk(int'(first));
         8'd6:    ready_mode = int'(first);
+        8'd7:    measure_close();
+        8'd8:    start_at_close(int'(first), int'(second));
         default: fail($sformatf("bad script step %016h", reg_list[i]));
       endcase
       steps++;
     end
     if (steps == 0) fail("case data has no script");
+  endtask
+
+  // ==========================================================================
+  // Merger close timing
+  // ==========================================================================
+  // Edges from the one that raises seg_tready to the one that puts the
+  // merger's end record on seg_tdata, when the held stream kept the merger
+  // from closing its window
+  int close_delay = -1;
+
+  // Waits for n rising edges of clk and a little more, so that values set
+  // next are seen at the following edge.
+  task automatic after_edges(int n);
+    if (n > 0) begin
+      repeat (n) @(posedge clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic raise_ready(output longint raised);
+    if (ready_mode != 0) fail("the segment stream is not held");
+    ready_mode = 1;
+    raised = cycle + 1;
+  endtask
+
+  task automatic wait_end_shown(int shown);
+    int waited;
+    waited = 0;
+    while (ends_shown == shown) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail("no end record after the segment stream was let go");
+    end
+  endtask
+
+  task automatic measure_close();
+    int     shown;
+    longint raised;
+    shown  = ends_shown;
+    after_edges(1);
+    raise_ready(raised);
+    wait_end_shown(shown);
+    close_delay = int'(end_edge - raised);
+    $display("the merger closed its window %0d edges after seg_tready rose", close_delay);
+    if (close_delay < 1) fail("the merger closed its window before seg_tready rose");
+  endtask
+
+  // Lets the stream go as measure_close did and releases barrier ident of
+  // sector s, so that the port takes the sector's next word at the edge that
+  // puts the end record on seg_tdata. The source offers a word two edges
+  // after its release, and the port takes it at the third.
+  task automatic start_at_close(int s, int ident);
+    int     shown;
+    int     taken;
+    longint raised;
+    longint planned;
+    if (close_delay < 0) fail("no close was measured");
+    wait_barrier(s, ident);
+    shown  = ends_shown;
+    taken  = accepted[s];
+    after_edges(1);
+    if (close_delay >= 2) begin
+      raise_ready(raised);
+      after_edges(close_delay - 2);
+      release_barrier(s, ident);
+    end else begin
+      release_barrier(s, ident);
+      after_edges(2 - close_delay);
+      raise_ready(raised);
+    end
+    planned = raised + longint'(close_delay);
+    wait_end_shown(shown);
+    if (end_edge != planned)
+      fail($sformatf("the end record went onto seg_tdata at edge %0d, not at edge %0d as measured", end_edge,
+                     planned));
+    if (accepted[s] != taken + 1 || accept_edge[s] != planned)
+      fail($sformatf("sector %0d took its word at edge %0d, not at the close (edge %0d)", s, accept_edge[s],
+                     planned));
+    $display("sector %0d took its word at edge %0d, the merger's close", s, planned);
+  endtask
+
+  task automatic run_merge_edge();
+    ready_mode = 1;
+    run_script();
+    wait_phase_done();
+    finish_counters(1);
+  endtask
+
+  // ==========================================================================
+  // BIST status across a core reset
+  // ==========================================================================
+  // A core reset lands in a BIST run. The capture of BIST_STATUS at rising
+  // tck edge capture_edge after rst_n rises must show the flags from before
+  // the reset up to the third edge and the cleared flags from the fifth.
+  // With hold_clk, clk stops for the reset and starts again as rst_n rises.
+  task automatic status_trial(int capture_edge, bit hold_clk, realtime delay);
+    logic [63:0] value;
+    logic [18:0] expected;
+    logic        unused;
+    tap_start_bist();
+    wait_clk(50);
+    tap_read_bist_status();
+    if (bist_status !== 19'h40000) fail($sformatf("BIST status %05h during the run", bist_status));
+    #(delay);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    clk_hold = hold_clk;
+    rst_n    = 1'b0;
+    repeat (5) @(posedge tck);
+    #2.0;
+    rst_n    = 1'b1;
+    clk_hold = 1'b0;
+    repeat (capture_edge - 3) tap_cycle(1'b0, 1'b0, unused);
+    tap_shift(1'b0, 19, 64'h0, value);
+    expected = capture_edge <= 3 ? 19'h40000 : 19'h00000;
+    if (value[18:0] !== expected)
+      fail($sformatf("BIST status %05h at tck edge %0d after a core reset (clk %0s), expected %05h", value[18:0],
+                     capture_edge, hold_clk ? "held" : "running", expected));
+    wait_clk(20);
+  endtask
+
+  task automatic run_status_reset();
+    ready_mode = 1;
+    wait_phase_done();
+    status_trial(3, 1'b0, 0.0);
+    status_trial(3, 1'b1, 0.0);
+    status_trial(5, 1'b0, 0.0);
+    for (int step = 0; step < 6; step++) status_trial(5, 1'b1, 53.9 * step);
+    core_reset(1, 4);
+    wait_phase_done();
+    finish_counters(3);
   endtask
 
   task automatic run_enable();
@@ -1265,6 +1412,8 @@ module tsf_tb;
       "reset_tap":    run_reset_tap();
       "bist":         run_bist();
       "apb":          run_apb();
+      "merge_edge":   run_merge_edge();
+      "status_reset": run_status_reset();
       default:        fail({"unknown test ", test});
     endcase
 
