@@ -76,7 +76,7 @@ while {![timing_met $figures] && $round < $route_repair_rounds} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement
 
     set cells_after [cell_states]

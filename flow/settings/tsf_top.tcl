@@ -222,9 +222,12 @@ set macro_hold_margin   0.1
 set sdc_hold_uncertainty 0.05
 
 # After routing, a repair round on extracted wires runs while setup or hold
-# at any corner is under its floor, in ns, up to this many rounds.
+# at any corner is under its floor, in ns, up to this many rounds, and
+# repairs hold to route_hold_margin. Sign-off read a scan path's hold at the
+# fast corner 0.06 ns worse than the flow did, so the margin covers that.
 set route_setup_floor   0.05
-set route_hold_floor    0.05
+set route_hold_floor    0.08
+set route_hold_margin   0.1
 set route_repair_rounds 2
 
 # ----------------------------------------------------------------------------
