@@ -265,6 +265,38 @@ spare-decap-util:
 	  --floorplan $(SPARE_FLOORPLAN) --decap-cells $(DECAP_CELLS) --fill-cells $(FILL_CELLS)
 
 # ----------------------------------------------------------------------------
+# Antennas across the slice edges
+# ----------------------------------------------------------------------------
+
+# The slice's abstract carries no antenna figures, and the kit's antenna deck
+# takes a gate as protected by any diode on its net, even one that only a
+# higher metal joins, so a net across a slice's edge can break the rule in
+# the merged GDS unseen. A copy of the deck made at run time counts a diode
+# only from the layer on which it joins the gate. Its limits without diodes
+# can be scaled (ANTENNA_SCALE=0.5) to find how near the worst gate comes.
+# The deck runs on one core for about 20 minutes on the top.
+ANTENNA_DECKS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS    ?= $(TOP_LAYOUT)/6_final.gds
+ANTENNA_SCALE  ?= 1.0
+ANTENNA_REPORT ?= $(CHECK_OUT)/antenna_strict.lyrdb
+ANTENNA_TIME_LIMIT := 5400
+
+.PHONY: antenna-strict antenna-strict-report
+antenna-strict:
+	$(call need_files,antenna-strict,$(ANTENNA_GDS) $(ANTENNA_DECKS)/antenna.drc)
+	mkdir -p $(CHECK_OUT)
+	python3 checks/antenna_strict.py deck --kit-deck $(ANTENNA_DECKS)/antenna.drc --scale $(ANTENNA_SCALE) \
+	  --out $(CHECK_OUT)/antenna_strict.drc
+	rm -f $(ANTENNA_REPORT)
+	timeout $(ANTENNA_TIME_LIMIT) klayout -b -r $(CHECK_OUT)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=tsf_top -rd report=$(abspath $(ANTENNA_REPORT)) > $(CHECK_OUT)/antenna_strict.log 2>&1 \
+	  || { tail -n 10 $(CHECK_OUT)/antenna_strict.log; echo "antenna-strict: FAIL, the deck did not finish"; exit 1; }
+	$(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST)) antenna-strict-report
+
+antenna-strict-report:
+	python3 checks/antenna_strict.py report --report $(ANTENNA_REPORT) --scale $(ANTENNA_SCALE)
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -319,6 +351,8 @@ check-cases:
 	  CHECK_TOP_NETLIST=$(CHECK_CASES)/sdf_crossing_top.v CHECK_SLICE_NETLIST=$(CHECK_CASES)/sdf_crossing_slice.v \
 	  NETLIST_TOP_SPEF=$(CHECK_CASES)/sdf_crossing_top.spef \
 	  NETLIST_SLICE_SPEF=$(CHECK_CASES)/sdf_crossing_slice.spef,u_unsynchronized (sg13g2_dfrbpq_1) violated at)
+	$(call expect_failure,flagged_gate,antenna-strict-report,ANTENNA_REPORT=$(CHECK_CASES)/antenna_flagged.lyrdb,\
+	  Ant.b_Metal3 flags 1 gates)
 	$(call expect_failure,ir_over_budget,ir-total,IR_SLICE_REPORT=$(CHECK_CASES)/ir_slice_report.json \
 	  IR_TOP_REPORT=$(CHECK_CASES)/ir_top_report.json,ir-total: FAIL (tsf_top and sum))
 	$(call expect_failure,far_flop,spare-decap-util,SPARE_FINAL=tsf_slice=$(CHECK_CASES)/spare_far.def \
