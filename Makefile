@@ -157,13 +157,16 @@ signoff-early-slice: $(SLICE_EARLY)
 signoff-early-top: $(TOP_EARLY) $(SLICE_VIEWS)
 	$(SIGNOFF) run signoff/tsf_top.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/tsf_top.early
 
-# The whole run, slice first since the top reads its views and its verdict
+# The whole run, slice first since the top reads its views and its verdict.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: $(SLICE_FINAL) $(TOP_FINAL)
 	$(if $(and $(SLICE_FINAL),$(TOP_FINAL)),,$(error the layout rules give no final layout of each level))
 	status=0; \
-	$(SIGNOFF) run signoff/tsf_slice.toml || status=1; \
-	$(SIGNOFF) run signoff/tsf_top.toml || status=1; \
+	$(SIGNOFF) run signoff/tsf_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/tsf_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -829,8 +829,11 @@ Top    Metal1 to Metal5      Metal1 rails, TopMetal1 straps, TopMetal2 straps
 =====  ====================  =================================================
 
 The slice's abstract blocks every layer that the slice uses over its whole
-area, and TopMetal2 except within 40 um of its north and south edges. The
-top therefore routes its signals only in the strips and the channels.
+area. It blocks TopMetal2 only between the bands that the slice keeps free of
+TopMetal2 fill: 40 um along its north and south edges, and ten corridors
+30 um wide whose centres lie 100 + 120k um (k = 0 to 9) from its south edge.
+The top therefore routes its signals only in the strips and the channels, and
+crosses the slices on TopMetal2 only in those bands.
 
 In the slice, TopMetal1 straps run north and south from edge to edge, macros
 included. They are 6 um wide, with a VSS and a VDD strap in every 60.48 um
@@ -854,16 +857,23 @@ South  816.08, 2,448.24, 4,080.40
 North  1,224.12, 3,672.36
 =====  ========================================
 
-The ring is 8 um wide per rail, in TopMetal2 and TopMetal1, with 3 um spacing
-and 4 um from the core. TopMetal1 straps, 6 um wide with a VDD and a VSS strap
-in every 60.48 um, run north and south through the strips and the channels.
-TopMetal2 straps, 8 um wide in pairs 3 um apart, run east and west every 30 um
-and end on the ring. The pair nearest each slice edge lies 2 um inside the
-slice's outline and joins every TopMetal1 strap of the four slices there (the
-joints). The south strip holds four pairs besides its joints and the north
-strip two. No other TopMetal2 crosses a slice, so the slices' TopMetal1 straps
-are the only north-south path over the slices, and their drop belongs to the
-slice.
+The ring is 12 um wide per rail, in TopMetal2 and TopMetal1, with 3 um
+spacing and 2 um from the core. TopMetal1 straps, 6 um wide with a VDD and a
+VSS strap in every 60.48 um, run north and south through the strips and the
+channels. In the strips, TopMetal2 straps 12 um wide in pairs 3 um apart run
+east and west every 30 um and end on the ring. The last pair at each slice
+edge is the joint: its outer strap straddles the edge, from 8 um outside to
+4 um inside, so it lands on the strip's TopMetal1 straps and on the slices'
+alike, and its inner strap lies in the slice's edge band. The outer strap is
+VSS at the south edge and VDD at the north edge. In each of the slice's ten
+corridors a pair of TopMetal2 straps, 8 um wide and 3 um apart, crosses all
+four slices and the channels from ring to ring and joins every slice
+TopMetal1 strap that it crosses. The top finds the corridors from the
+obstructions in the slice's abstract.
+
+Before the corridors and the straddling joints, the slices' straps were fed
+only through the channels, and the top's drop at workload power reached
+2.38% (section 7.6).
 
 7.6 IR-drop split
 -----------------
