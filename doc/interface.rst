@@ -124,38 +124,38 @@ the core domain, so every access takes the bridge's handshake, and
 ``pready`` is low until the core has answered. The map is given in the
 following table.
 
-=======  ===============  ======  =========  ==================================
-Offset   Name             Access  Reset      Fields
-=======  ===============  ======  =========  ==================================
-0x000    ID               RO      0x54534601 Identification
-0x004    CTRL             RW      0x0000000F [3:0] sector enables
-0x008    KILL             WO      0          [3:0] 1 forces a sector's window
-                                             end and disables it (reads 0)
-0x00C    CFG              RW      0x00101004 [3:0] min_hits, [14:8] tol_x,
-                                             [22:16] tol_t
-0x010    STATUS           RO      0          [3:0] sectors enabled in
-                                             effect, [7:4] sectors in the
-                                             merge,
-                                             [8] BIST busy, [9] BIST done,
-                                             [10] BIST pass, [11] ports
-                                             closed after BIST
-0x014    BIST_FAIL        RO      0          [4s+i] fail flag of SRAM i of
-                                             slice s
-0x020    STORED0..3       RO      0          Clusters stored, sector s at
-                                             0x020 + 4s
-0x030    DROPPED0..3      RO      0          Clusters that found their row
-                                             full
-0x040    DISCARDED0..3    RO      0          Clusters and markers discarded
-                                             (order, disabled sector, before
-                                             the first marker, dropped by
-                                             KILL or when the ports close
-                                             for BIST)
-0x050    SEGMENTS0..3     RO      0          Segment records emitted by the
-                                             slice
-0x060    WINDOWS          RO      0          Window-end records sent
-0x064    LATE             RO      0          Records discarded by the merger
-                                             (segment and end records)
-=======  ===============  ======  =========  ==================================
+=======  ===============  ======  ==========  ==================================
+Offset   Name             Access  Reset       Fields
+=======  ===============  ======  ==========  ==================================
+0x000    ID               RO      0x54534601  Identification
+0x004    CTRL             RW      0x0000000F  [3:0] sector enables
+0x008    KILL             WO      0           [3:0] 1 forces a sector's window
+                                              end and disables it (reads 0)
+0x00C    CFG              RW      0x00101004  [3:0] min_hits, [14:8] tol_x,
+                                              [22:16] tol_t
+0x010    STATUS           RO      0           [3:0] sectors enabled in
+                                              effect, [7:4] sectors in the
+                                              merge,
+                                              [8] BIST busy, [9] BIST done,
+                                              [10] BIST pass, [11] ports
+                                              closed after BIST
+0x014    BIST_FAIL        RO      0           [4s+i] fail flag of SRAM i of
+                                              slice s
+0x020    STORED0..3       RO      0           Clusters stored, sector s at
+                                              0x020 + 4s
+0x030    DROPPED0..3      RO      0           Clusters that found their row
+                                              full
+0x040    DISCARDED0..3    RO      0           Clusters and markers discarded
+                                              (order, disabled sector, before
+                                              the first marker, dropped by
+                                              KILL or when the ports close
+                                              for BIST)
+0x050    SEGMENTS0..3     RO      0           Segment records emitted by the
+                                              slice
+0x060    WINDOWS          RO      0           Window-end records sent
+0x064    LATE             RO      0           Records discarded by the merger
+                                              (segment and end records)
+=======  ===============  ======  ==========  ==================================
 
 Counters are 32 bits and wrap. A write to a read-only register, or any
 access to an offset not in the table, completes with ``pslverr`` and has no
