@@ -11,10 +11,11 @@ SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff/tsf_slice/report.json
 TOP_SIGNOFF_REPORT   ?= $(BUILD)/signoff/tsf_top/report.json
 HANDOFF_PYTHON       ?= $(or $(PYTHON_EXE),python3)
 
-HANDOFF_WORK       := $(HANDOFF_DIR)/work
-HANDOFF_LEVELS     := tsf_slice tsf_top
-HANDOFF_MODES      := func shift bist
-HANDOFF_TIME_LIMIT := 1800
+HANDOFF_WORK        := $(HANDOFF_DIR)/work
+HANDOFF_CONSTRAINTS := constraints
+HANDOFF_LEVELS      := tsf_slice tsf_top
+HANDOFF_MODES       := func shift bist
+HANDOFF_TIME_LIMIT  := 1800
 handoff_blocks_tsf_top := tsf_slice
 
 # Corners in file names, as the cell library names them
@@ -47,7 +48,7 @@ abstract-top:
 # Steps
 # ----------------------------------------------------------------------------
 
-HANDOFF_ARGS = --out $(HANDOFF_DIR) --build $(BUILD) --constraints constraints \
+HANDOFF_ARGS = --out $(HANDOFF_DIR) --build $(BUILD) --constraints $(HANDOFF_CONSTRAINTS) \
                --levels $(HANDOFF_LEVELS) --block tsf_top=tsf_slice \
                $(foreach corner,$(CORNERS),--corner $(corner)=$(corner_name_$(corner))) \
                --modes $(HANDOFF_MODES) --report tsf_slice=$(SLICE_SIGNOFF_REPORT) \
@@ -72,6 +73,17 @@ handoff_read = env FLOW_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1
 
 first_flag = FIRST=$(if $(filter $(1),$(firstword $(2))),1,0)
 
+# Each mode's constraints as the timer takes them on the final database and
+# the exported parasitics, with every helper call and sourced file resolved.
+# Only the first corner is loaded, because with several the driving cells
+# name a corner's library and the file no longer reads at the others.
+HANDOFF_CONSTRAINT_STEPS = \
+  $(foreach level,$(HANDOFF_LEVELS),\
+    $(foreach mode,$(HANDOFF_MODES),step "$(level) $(mode) constraints" $(level)_$(mode)_constraints \
+      $(call handoff_read,$(level),constraints,$(firstword $(CORNERS)),MODE=$(mode) \
+        SOURCE_SDC=$(abspath $(HANDOFF_CONSTRAINTS)/$(level).$(mode).sdc) \
+        DATABASE=$(abspath $(BUILD)/$(level)/6_final.odb));))
+
 # A step writes its log into the work folder and prints its own lines. A
 # failed step is named in the verdict.
 HANDOFF_STEP = step() { local name=$$1 log=$(HANDOFF_WORK)/$$2.log; shift 2; \
@@ -81,7 +93,8 @@ HANDOFF_STEP = step() { local name=$$1 log=$(HANDOFF_WORK)/$$2.log; shift 2; \
                  failed+=("$$name"); fi; };
 
 # Each view is read back once by a tool that uses it: the netlists by
-# linking, with each mode's constraints, the parasitics with the netlist of
+# linking, with each mode's constraints in a session of their own that must
+# keep every constraint of the source, the parasitics with the netlist of
 # every cell, each Liberty view with its LEF around a one-cell netlist, the
 # GDS by its layout reader, and the spare map against the netlist.
 HANDOFF_READ_STEPS = \
@@ -112,6 +125,7 @@ handoff:
 	$(foreach corner,$(CORNERS),step "tsf_top abstract $(corner)" tsf_top_abstract_$(corner) $(call top_abstract,$(corner));) \
 	step collect collect $(call handoff_python,collect); \
 	$(foreach level,$(HANDOFF_LEVELS),step "$(level) export" $(level)_export $(call handoff_export,$(level));) \
+	$(HANDOFF_CONSTRAINT_STEPS) \
 	$(HANDOFF_READ_STEPS) \
 	step manifest manifest $(call handoff_python,manifest); \
 	$(HANDOFF_VERDICT)
@@ -156,6 +170,12 @@ handoff-cases:
 	  MODE=func $(call case_views,netlist_drop_cell)),tsf_slice.v: FAIL)
 	$(call handoff_case,sdc_unknown_port,$(call handoff_read,tsf_slice,netlist,$(CASE_CORNER),\
 	  MODE=shift $(call case_views,sdc_unknown_port)),tsf_slice.shift.sdc: FAIL)
+	$(call handoff_case,sdc_dropped_exception,$(call handoff_read,tsf_slice,netlist,$(CASE_CORNER),\
+	  MODE=func $(call case_views,sdc_dropped_exception)),set_max_delay 0 where the source has 1)
+	$(call handoff_case,sdc_changed_value,$(call handoff_read,tsf_top,netlist,$(CASE_CORNER),\
+	  MODE=func $(call case_views,sdc_changed_value)),where the source gives)
+	$(call handoff_case,sdc_sources_file,$(call handoff_read,tsf_slice,netlist,$(CASE_CORNER),\
+	  MODE=bist $(call case_views,sdc_sources_file)),so the file is not self-contained)
 	$(call handoff_case,gds_drop_slice,$(call handoff_python,gds) --out $(HANDOFF_CASES)/gds_drop_slice,\
 	  3 instances of tsf_slice)
 	$(call handoff_case,spares_extra_cluster,$(call handoff_python,spares) --out $(HANDOFF_CASES)/spares_extra_cluster,\

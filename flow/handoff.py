@@ -35,8 +35,9 @@ class HandoffError(Exception):
 def views(args, level):
     """Kind, corner or mode, file name and origin of every view of a level.
 
-    The origin is the file that is copied, or None for a view that the
-    layout tool writes from the database.
+    The origin is the file that is copied, the source constraints of a mode
+    that the timer writes out in full, or None for a view that the layout
+    tool writes from the database.
     """
     build = Path(args.build) / level
     rows = [("gds", "", f"{level}.gds", build / "6_final.gds"),
@@ -133,7 +134,7 @@ def stale_views(args, level):
 
 def ir_report(args, level, path, out):
     """Writes the IR part of the level's sign-off report, for the layout in the build."""
-    drops = rail_drops(level, path)
+    drops, _, power = rail_drops(level, path)
     run = json.loads(Path(path).read_text())
     layout = Path(args.build) / level / "6_final.def"
     named = [key for key in run.get("inputs", {}) if key.endswith(f"{level}/6_final.def")]
@@ -149,6 +150,7 @@ def ir_report(args, level, path, out):
     lines = [f"Static IR drop of {level} at workload power", "",
              f"{'Sign-off run':14s} {path}",
              f"{'Verdict':14s} {run.get('verdict')}",
+             f"{'Power':14s} {power}",
              f"{'Layout':14s} {layout}",
              f"{'Layout sha256':14s} {current}", "",
              f"{'Rail':6s} {'Drop (%)':>9s}  {'Status':7s} Item"]
@@ -285,7 +287,7 @@ def collect(args):
                 continue
             before = sha256(origin)
             sources[str(origin)] = before
-            if kind == "ir":
+            if kind in ("ir", "sdc"):
                 continue
             shutil.copyfile(origin, fresh(out / name))
             if sha256(out / name) != before:
@@ -299,7 +301,7 @@ def collect(args):
         first = args.corners[0][1]
         try:
             pins = write_wrapper(level, out / f"{level}.lef", out / f"{level}_{first}.lib",
-                                 out / f"{level}.func.sdc", work / f"{level}_wrapper")
+                                 Path(args.constraints) / f"{level}.func.sdc", work / f"{level}_wrapper")
         except (HandoffError, OSError) as error:
             report(level, "wrapper", f"FAIL, {error}")
             faults.append(f"{level} wrapper")
@@ -507,7 +509,7 @@ def manifest(args):
             elif kind == "ir":
                 source, via = str(origin), "flow/handoff.py"
             elif kind == "sdc":
-                source, via = str(origin), str(origin)
+                source, via = str(origin), "flow/handoff_read.tcl"
             else:
                 source, via = odb, str(origin)
             rows.append({"level": level, "kind": kind, "corner_or_mode": corner, "file": name,

@@ -83,6 +83,47 @@ def sdc_unknown_port(case, name):
     return "no_such_port"
 
 
+def sdc_drop_command(case, name, command):
+    """Drops the first call of a command, with its continued lines."""
+    path = case / name
+    text = path.read_text()
+    call = re.search(rf"^{command}\b(?:.*\\\n)*.*\n", text, re.M)
+    if not call:
+        raise CaseError(f"{name} has no {command}")
+    replace(path, text[:call.start()] + text[call.end():])
+    return " ".join(call.group(0).replace("\\\n", " ").split())
+
+
+def sdc_change_value(case, name, command):
+    """Halves the last number of the first call of a command."""
+    path = case / name
+    text = path.read_text()
+    call = re.search(rf"^{command}\b(?:.*\\\n)*.*\n", text, re.M)
+    numbers = list(re.finditer(r"\d+\.\d+", call.group(0))) if call else []
+    if not numbers:
+        raise CaseError(f"{name} has no {command} with a value")
+    last = numbers[-1]
+    changed = f"{float(last.group(0)) / 2:.6f}"
+    start, end = call.start() + last.start(), call.start() + last.end()
+    replace(path, text[:start] + changed + text[end:])
+    return f"{command} {last.group(0)} made {changed}"
+
+
+def sdc_sources_file(case, name):
+    """Moves the clock uncertainty into a file of its own that the SDC sources."""
+    path = case / name
+    text = path.read_text()
+    lines = re.findall(r"^set_clock_uncertainty .*\n", text, re.M)
+    if not lines:
+        raise CaseError(f"{name} has no clock uncertainty")
+    part = case / "uncertainty.sdc"
+    part.write_text("".join(lines))
+    for line in lines:
+        text = text.replace(line, "", 1)
+    replace(path, text + f"source {part.resolve()}\n")
+    return str(part.resolve())
+
+
 def spares_extra_cluster(case, name):
     path = case / name
     replace(path, path.read_text() + "99_99\t0.00\t0.00\tflop\n")
@@ -129,6 +170,9 @@ CASES = {
     "gds_drop_slice": lambda case, args: gds_drop_instance(case, "tsf_top.gds", "tsf_slice"),
     "netlist_drop_cell": lambda case, args: netlist_drop_cell(case, "tsf_slice.v"),
     "sdc_unknown_port": lambda case, args: sdc_unknown_port(case, "tsf_slice.shift.sdc"),
+    "sdc_dropped_exception": lambda case, args: sdc_drop_command(case, "tsf_slice.func.sdc", "set_max_delay"),
+    "sdc_changed_value": lambda case, args: sdc_change_value(case, "tsf_top.func.sdc", "set_max_delay"),
+    "sdc_sources_file": lambda case, args: sdc_sources_file(case, "tsf_slice.bist.sdc"),
     "spares_extra_cluster": lambda case, args: spares_extra_cluster(case, "tsf_top_spares.tsv"),
     "ir_other_layout": lambda case, args: report_other_layout(case, args.report, "tsf_slice"),
     "stale_database": lambda case, args: stale_database(case, args.build, "tsf_slice"),

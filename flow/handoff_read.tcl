@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff_read.tcl
-# Hand-off views read back into the timer
+# Hand-off constraints written, and views read back
 # ============================================================================
 
 foreach name {FLOW_DIR PLATFORM_DIR PDK_ROOT LEVEL VIEWS CHECK CORNER CORNER_NAME} {
@@ -73,13 +73,278 @@ proc cell_counts {} {
 }
 
 # ----------------------------------------------------------------------------
+# Constraint census
+# ----------------------------------------------------------------------------
+
+# Each call of these commands is split into single constraints, one for each
+# object, side and edge, because the SDC writer merges and splits commands.
+# The source constraints and the file written from them are compared so.
+set census_commands {create_clock set_clock_uncertainty set_timing_derate set_case_analysis
+    set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path}
+set census {}
+set sourced {}
+
+# Object handles and names as kind:name, with lists flattened
+proc census_names {objects} {
+    set names {}
+    foreach item $objects {
+        if {[llength $item] > 1} {
+            lappend names {*}[census_names $item]
+        } elseif {[regexp {^_[0-9a-f]+_p_(\w+)$} $item -> type]} {
+            set name [expr {$type eq "Clock" ? [get_name $item] : [get_full_name $item]}]
+            lappend names [string tolower $type]:$name
+        } else {
+            set found {}
+            foreach command {get_clocks get_ports get_pins get_cells} {
+                set found [$command -quiet $item]
+                if {[llength $found]} {
+                    break
+                }
+            }
+            if {[llength $found]} {
+                lappend names {*}[census_names $found]
+            } else {
+                lappend names name:$item
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+proc census_parse {words} {
+    set valued {-from -rise_from -fall_from -through -rise_through -fall_through -to -rise_to -fall_to
+        -clock -reference_pin -name -period -waveform -comment}
+    set options {}
+    set flags {}
+    set values {}
+    for {set i 0} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        if {$word in $valued} {
+            dict lappend options $word [lindex $words [incr i]]
+        } elseif {[string match -* $word] && ![string is double -strict $word]} {
+            lappend flags $word
+        } else {
+            lappend values $word
+        }
+    }
+    return [list $options [lsort -unique $flags] $values]
+}
+
+proc among {flags allowed} {
+    return [lmap flag $flags {
+        if {$flag ni $allowed} continue
+        set flag
+    }]
+}
+
+# The sides that a pair of flags selects: both when neither is given
+proc either {flags first second} {
+    set chosen [lmap flag [list $first $second] {
+        if {$flag ni $flags} continue
+        string range $flag 1 end
+    }]
+    return [expr {[llength $chosen] ? $chosen : [list [string range $first 1 end] [string range $second 1 end]]}]
+}
+
+proc census_ends {options side} {
+    set ends {}
+    foreach edge {"" rise_ fall_} {
+        if {[dict exists $options -$edge$side]} {
+            foreach name [census_names [dict get $options -$edge$side]] {
+                lappend ends "-$edge$side $name"
+            }
+        }
+    }
+    return [expr {[llength $ends] ? $ends : [list "-$side *"]}]
+}
+
+proc census_add {command key value} {
+    set words [lmap word $value {
+        if {[string is double -strict $word]} {
+            format %.6f $word
+        } else {
+            set word
+        }
+    }]
+    dict set ::census $command [string trim $key] [join $words]
+}
+
+proc census_record {call op} {
+    set command [namespace tail [lindex $call 0]]
+    lassign [census_parse [lrange $call 1 end]] options flags values
+    switch $command {
+        create_clock {
+            set sources [census_names $values]
+            set name [expr {[dict exists $options -name] ? [lindex [dict get $options -name] 0] : [lindex $sources 0]}]
+            census_add $command $name "[lindex [dict get $options -period] 0] $sources"
+        }
+        set_clock_uncertainty {
+            set value [lindex $values 0]
+            set edges [among $flags {-rise -fall}]
+            foreach timing [either $flags -setup -hold] {
+                if {[llength $values] > 1} {
+                    foreach object [census_names [lrange $values 1 end]] {
+                        census_add $command "$timing $object" $value
+                    }
+                    continue
+                }
+                foreach from [census_ends $options from] {
+                    foreach to [census_ends $options to] {
+                        census_add $command "$timing $edges $from $to" $value
+                    }
+                }
+            }
+        }
+        set_timing_derate {
+            set types [string map {- {}} [among $flags {-cell_delay -net_delay -cell_check}]]
+            if {![llength $types]} {
+                set types {cell_delay net_delay}
+            }
+            set objects [census_names [lrange $values 1 end]]
+            if {![llength $objects]} {
+                set objects design
+            }
+            foreach timing [either $flags -early -late] {
+                foreach type $types {
+                    foreach edge [either $flags -rise -fall] {
+                        foreach path [either $flags -clock -data] {
+                            foreach object $objects {
+                                census_add $command "$timing $type $edge $path $object" [lindex $values 0]
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        set_case_analysis {
+            set value [string map {zero 0 one 1} [lindex $values 0]]
+            foreach object [census_names [lrange $values 1 end]] {
+                census_add $command $object $value
+            }
+        }
+        set_input_delay -
+        set_output_delay {
+            set clock none
+            if {[dict exists $options -clock]} {
+                set clock [census_names [dict get $options -clock]]
+            }
+            if {"-clock_fall" in $flags} {
+                append clock " fall"
+            }
+            set reference {}
+            if {[dict exists $options -reference_pin]} {
+                set reference [census_names [dict get $options -reference_pin]]
+            }
+            set latency [among $flags {-source_latency_included -network_latency_included}]
+            foreach object [census_names [lrange $values 1 end]] {
+                foreach side [either $flags -min -max] {
+                    foreach edge [either $flags -rise -fall] {
+                        census_add $command "$object $side $edge $clock" "[lindex $values 0] $reference $latency"
+                    }
+                }
+            }
+        }
+        default {
+            # Both sides or both edges are the same as neither
+            set kept {}
+            foreach {first second} {-setup -hold -rise -fall} {
+                if {($first in $flags) != ($second in $flags)} {
+                    lappend kept [expr {$first in $flags ? $first : $second}]
+                }
+            }
+            lappend kept {*}[among $flags {-start -end -ignore_clock_latency -reset_path}]
+            set through {}
+            foreach option {-through -rise_through -fall_through} {
+                if {[dict exists $options $option]} {
+                    foreach group [dict get $options $option] {
+                        lappend through "$option [join [census_names $group] ,]"
+                    }
+                }
+            }
+            foreach from [census_ends $options from] {
+                foreach to [census_ends $options to] {
+                    census_add $command [join [list {*}[lsort $kept] $from {*}$through $to]] $values
+                }
+            }
+        }
+    }
+}
+
+proc census_source {call op} {
+    lappend ::sourced [lindex $call end]
+}
+
+# Reads constraints, takes the census of what they set and lists every file
+# that they source
+proc census_read {view path} {
+    set ::census {}
+    set ::sourced {}
+    foreach command $::census_commands {
+        trace add execution ::sta::$command enter census_record
+    }
+    trace add execution ::source enter census_source
+    set notes [read_clean $view [list read_sdc $path]]
+    trace remove execution ::source enter census_source
+    foreach command $::census_commands {
+        trace remove execution ::sta::$command enter census_record
+    }
+    return $notes
+}
+
+proc census_text {census} {
+    set parts {}
+    foreach command $::census_commands {
+        if {[dict exists $census $command]} {
+            lappend parts "[dict size [dict get $census $command]] $command"
+        }
+    }
+    return [join $parts ", "]
+}
+
+proc census_compare {view original} {
+    foreach command $::census_commands {
+        set here [expr {[dict exists $::census $command] ? [dict get $::census $command] : {}}]
+        set there [expr {[dict exists $original $command] ? [dict get $original $command] : {}}]
+        set missing [lmap key [dict keys $there] {
+            if {[dict exists $here $key]} continue
+            set key
+        }]
+        set extra [lmap key [dict keys $here] {
+            if {[dict exists $there $key]} continue
+            set key
+        }]
+        if {[llength $missing] || [llength $extra]} {
+            set example [expr {[llength $missing] ? "[lindex $missing 0] lost" : "[lindex $extra 0] added"}]
+            fail $view "$command [dict size $here] where the source has [dict size $there] ($example)"
+        }
+        dict for {key value} $there {
+            if {[dict get $here $key] ne $value} {
+                fail $view "$command $key is [dict get $here $key] where the source gives $value"
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Design from the hand-off views
 # ----------------------------------------------------------------------------
+
+# Liberty views of the corner, with the blocks' from the hand-off
+proc read_libraries {} {
+    global sram_dir sram_masters cell_lib sram_suffix corner suffix blocks views
+    read_liberty $cell_lib($corner)
+    foreach master $sram_masters {
+        read_liberty $sram_dir/lib/${master}_$sram_suffix($corner).lib
+    }
+    foreach block $blocks {
+        read_liberty [need ${block}_$suffix.lib $views/${block}_$suffix.lib]
+    }
+}
 
 # The kit's views of the corner, the blocks' hand-off views and a netlist,
 # linked. Every instance must find its LEF and its Liberty cell.
 proc link_level {netlist} {
-    global tech_lef cell_lef sram_dir sram_masters cell_lib sram_suffix corner suffix blocks views level
+    global tech_lef cell_lef sram_dir sram_masters blocks views level
     set view [file tail $netlist]
     guard $view {
         read_lef $tech_lef
@@ -90,13 +355,7 @@ proc link_level {netlist} {
         foreach block $blocks {
             read_lef [need $block.lef $views/$block.lef]
         }
-        read_liberty $cell_lib($corner)
-        foreach master $sram_masters {
-            read_liberty $sram_dir/lib/${master}_$sram_suffix($corner).lib
-        }
-        foreach block $blocks {
-            read_liberty [need ${block}_$suffix.lib $views/${block}_$suffix.lib]
-        }
+        read_libraries
         read_verilog [need $view $netlist]
         link_design $level
     }
@@ -132,9 +391,7 @@ proc block_text {placed} {
 }
 
 proc read_functional_constraints {view} {
-    set ::clock_tree_built 1
     read_clean $view [list read_sdc [need $::level.func.sdc $::views/$::level.func.sdc]]
-    set_propagated_clock [all_clocks]
 }
 
 proc worst {kind} {
@@ -168,14 +425,88 @@ switch $::env(CHECK) {
             result $level.v $text
         }
 
+        # The file is read as chip integration reads it, with nothing set
+        # before it, and must source no other file.
         set view $level.$mode.sdc
-        set ::clock_tree_built 1
-        set notes [read_clean $view [list read_sdc [need $view $views/$view]]]
-        set_propagated_clock [all_clocks]
+        set notes [census_read $view [need $view $views/$view]]
+        if {[llength $sourced]} {
+            fail $view "sources [lindex $sourced 0], so the file is not self-contained"
+        }
+        set channel [open [need $view.census $work/$level.$mode.census]]
+        set original {}
+        foreach line [split [string trim [read $channel]] "\n"] {
+            lassign $line command key value
+            dict set original $command $key $value
+        }
+        close $channel
+        census_compare $view $original
+        set ideal [lmap clock [all_clocks] {
+            if {[get_property $clock is_propagated]} continue
+            get_name $clock
+        }]
+        if {[llength $ideal]} {
+            fail $view "the clock [lindex $ideal 0] is not propagated"
+        }
+
         set setup [worst max]
         report_checks -path_delay max -group_path_count 1 -digits 3
-        set text [format "read with %s.v, clocks %s, setup WNS %.3f ns at %s without wires" \
-            $level [join [lsort [lmap clock [all_clocks] {get_name $clock}]] " "] $setup $corner]
+        set text [format "read with %s.v, clocks %s, setup WNS %.3f ns at %s without wires, %s as the source" \
+            $level [join [lsort [lmap clock [all_clocks] {get_name $clock}]] " "] $setup $corner [census_text $census]]
+        if {[llength $notes]} {
+            append text ", tolerated warnings [join [lsort -unique $notes] {, }]"
+        }
+        result $view $text
+    }
+
+    constraints {
+        # The mode's constraints as the timer takes them on the final
+        # database with its parasitics, written as plain SDC. Helper calls
+        # and sourced files are resolved here, so the file needs neither.
+        # The database, unlike the netlist with every cell, holds no supply
+        # nets, which would have no parasitics.
+        set mode $::env(MODE)
+        set source [need source $::env(SOURCE_SDC)]
+        set database [need database $::env(DATABASE)]
+        set view $level.$mode.sdc
+        guard $view {
+            read_libraries
+            read_db $database
+        }
+        read_clean $view [list read_spef [need ${level}_$suffix.spef $views/${level}_$suffix.spef]]
+
+        set ::clock_tree_built 1
+        set notes [census_read $view $source]
+        set_propagated_clock [all_clocks]
+        file delete $views/$view
+        guard $view {write_sdc -digits 6 $views/$view}
+        need $view $views/$view
+
+        set recorded $work/$level.$mode.census
+        file delete $recorded
+        set sink [open $recorded w]
+        dict for {command entries} $census {
+            dict for {key value} $entries {
+                puts $sink [list $command $key $value]
+            }
+        }
+        close $sink
+
+        set references {}
+        foreach command {set_input_delay set_output_delay} {
+            if {[dict exists $census $command]} {
+                foreach value [dict values [dict get $census $command]] {
+                    lappend references {*}[lsearch -all -inline [lrange $value 1 end] pin:*]
+                }
+            }
+        }
+        set pins [llength [lsort -unique $references]]
+        set resolved "no sourced file"
+        if {[llength $sourced]} {
+            set resolved "[join [lmap path $sourced {file tail $path}] { and }] resolved"
+        }
+        set text [format "written at %s from %s on %s with %s, port delays from %d reference pin%s, %s" \
+            $corner [file tail $source] [file tail $database] $resolved $pins [expr {$pins == 1 ? "" : "s"}] \
+            [census_text $census]]
         if {[llength $notes]} {
             append text ", tolerated warnings [join [lsort -unique $notes] {, }]"
         }
