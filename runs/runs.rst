@@ -27,6 +27,8 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 04    tsf_slice           sign-off   +0.881     0         +0.034  n/a        0      487,076 cells
 05    tsf_top             final      -0.137     -0.497    n/a     n/a        n/a    4,896.48 x
                                                                                     1,632.96 die
+06    tsf_slice           sign-off   +0.916     0         +0.095  7          0      498,231 cells
+06    tsf_top             sign-off   +0.872     0         +0.079  40         0      313,022 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell
