@@ -95,9 +95,16 @@ set joint_spacing       3.0
 set joint_inset         -8.0
 set joint_pitch         30.0
 set corridor_width      8.0
+# A VDD and a VSS TopMetal1 strap in each channel between slices
+set channel_strap_width   6.0
+set channel_strap_spacing 3.0
 set taps_south          3
 set taps_north          2
 set tap_length          20.0
+# Gap between an inner rail's tap stub and the cut ends of the outer ring,
+# and the distance between the centres of a VDD and a VSS tap, in um
+set tap_spacing         5.0
+set tap_pair_spacing    30.0
 
 # ----------------------------------------------------------------------------
 # Routing
