@@ -45,6 +45,17 @@ if {[lindex $insertion 1] > $cts_insertion_limit} {
 }
 report_stage_timing tree $repair_corners
 
+# The builder's skew bound counts the tree alone. The registers' spread,
+# routing estimate included, must stay within the slice's share of the
+# skew across the hierarchy.
+lassign [register_spread] earliest latest
+puts [format "Clock tree: registers from %.3f to %.3f ns, a spread of %.3f ns" $earliest $latest \
+    [expr {$latest - $earliest}]]
+if {$latest - $earliest > $cts_spread_limit} {
+    stage_error "clock tree" [format "register spread of %.3f ns is over %.3f ns" [expr {$latest - $earliest}] \
+        $cts_spread_limit]
+}
+
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------

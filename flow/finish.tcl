@@ -83,4 +83,7 @@ if {[llength $macros]} {
 }
 write_path_report $::env(OUT_DIR)/6_final.rpt $repair_corners
 report_clock_skew -scenes [lindex $repair_corners 0] -digits 3
+lassign [register_spread] earliest latest
+puts [format "Final clock: registers from %.3f to %.3f ns, latest arrivals, a spread of %.3f ns" $earliest \
+    $latest [expr {$latest - $earliest}]]
 report_design_area

@@ -21,6 +21,26 @@ proc clock_insertion {corner} {
     return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
 
+# Earliest and latest of the late clock arrivals at register clock pins,
+# clock gates left out, which is the spread that the skew across the
+# hierarchy takes in
+proc register_spread {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no clock arrival at any register"
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 # One line a corner: setup and hold WNS and TNS, and the clock's spread
 proc report_stage_timing {stage corners {clocked 1}} {
     puts [format "%-8s %-6s %9s %9s %9s %9s %9s %9s" $stage corner setup_wns setup_tns hold_wns hold_tns \

@@ -116,6 +116,9 @@ while {![timing_met $figures] && $round < $route_repair_rounds} {
     read_extracted_parasitics $repair_corners $::env(OUT_DIR)/5_repair
     set figures [report_stage_timing round$round $repair_corners]
 }
+if {![timing_met $figures]} {
+    stage_error repair "setup or hold is still under its floor after $round rounds"
+}
 if {!$round} {
     foreach corner $repair_corners {
         file copy -force $::env(OUT_DIR)/5_route_$corner.spef $::env(OUT_DIR)/5_repair_$corner.spef

@@ -171,9 +171,12 @@ set cts_insertion_limit 1.8
 
 # Unbounded, the builder spent 0.68 ns of skew on timing, which took most of
 # the 0.7 ns that the whole hierarchy may spread. It may spend up to
-# cts_max_skew, and aims at cts_max_slew on the clock pins, both in ns.
+# cts_max_skew, and aims at cts_max_slew on the clock pins, both in ns. The
+# builder's bound counts the tree alone, and routing adds to it, so the
+# registers' spread is held to half the hierarchy's limit after the tree.
 set cts_max_skew        0.15
 set cts_max_slew        0.2
+set cts_spread_limit    0.35
 
 # Slack kept in hand by repair, in ns. After routing, hold must keep 0.1 ns
 # into the SRAMs, which IHP's SRAM models need to pass at sign-off, and 0.03
