@@ -18,9 +18,10 @@ and power plans, and the design's own hazards. Its budgets were recomputed,
 and only faults that could be shown with a failing case were reported. The
 plan was then fixed, and the Slough-TSF specification carries the result.
 
-A second review of the same kind took the fixed plan (section 3), and a third
-and a fourth took the design with the changes made since then (sections 4 to
-6).
+A second review of the same kind took the fixed plan (section 3), a third
+and a fourth took the design with the changes made since then (sections 4
+and 5), and a fifth took the changes made while closing the layout
+(section 6). Section 7 lists the changes.
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -460,7 +461,91 @@ table says whether the testbench holds the case.
      - Fixed. The interface (section 6) states that the order is free.
      - The ``reset_core`` run accepts either outcome.
 
-6. Changes during design
+6. Fifth review
+===============
+
+A fifth review took the changes made while closing the design: the power
+grid with TopMetal2 corridors over the slices and straddling joints, the
+repair on extracted wires after routing, the bound on the slice's clock
+tree and the flat timing of the raw core reset. The reviewer worked with the
+scripts and the trial layouts and wrote out the top's power network. Its
+findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Covered by
+   * - 5.1
+     - The sign-off analysis ties each slice's load to the ends and the
+       middle of all its straps through 1 mOhm resistors, so it draws the
+       slice's 36 mA wherever the grid is strongest. Spread along the
+       straps, the same load gave 10.76 mV (0.90%) on VDD at slice 1's
+       south VDD joint, where the tool reported 0.60%.
+     - Medium
+     - Taken with 5.2. The figure rests on the reviewer's own solution of
+       the written network and is not a sign-off figure. Even so, 1.25 x
+       (0.90% + 0.13%) = 1.29% stays inside the 2% limit.
+     - Sign-off IR of run 06 and the release run. The spread load is not
+       rerun after the fix.
+   * - 5.2
+     - Each straddling joint serves one rail (VSS at the south edge, VDD at
+       the north), and the strip straps' pitch does not divide the slices'
+       spacing, so the channel between slices 1 and 2 held no full-height
+       strap of either rail. The south VDD joints were fed through up to
+       1.7 mm of TopMetal2.
+     - Medium
+     - Fixed. Every channel between slices now holds a TopMetal1 strap of
+       each rail from ring to ring, joined to every TopMetal2 strap of its
+       net that it crosses (Slough-TSF specification, section 7.5).
+     - Stage check of the grid's connectivity; sign-off IR of the release
+       run.
+   * - 5.3
+     - VDD is the outer ring on both edges, so the VSS taps on the inner
+       ring cannot be reached from the chip's ring on TopMetal2 without
+       crossing VDD.
+     - High
+     - Fixed. Every tap is a TopMetal2 stub out to the die edge. The VSS
+       stub passes through a 30 um gap in the VDD ring side, whose ends are
+       joined under the gap on TopMetal1, and the two rails' taps of a place
+       stand 30 um apart.
+     - Sign-off DRC and LVS of the release run.
+   * - 5.4
+     - The slice's tree builder was given a skew bound of 0.15 ns but
+       reported 168 ps plus 68 ps for routing, and the final registers
+       spread over 0.261 ns. Nothing checked the spread.
+     - Low
+     - Fixed. The clock tree stage stops when the registers spread over
+       more than 0.35 ns, half the hierarchy's limit, and the final stage
+       reports the spread.
+     - Stage check (0.182 ns after the tree); flat timing.
+   * - 5.5
+     - TopMetal2 lines over 5 um wide that run side by side for more than
+       50 um keep 3 um where the kit recommends 5 um (TM2.bR).
+     - Low
+     - Not changed. The rule is a recommendation that the kit's deck does
+       not flag, and wider gaps would narrow the straps or the ring.
+     - The top's decks with the extra rules (run 06).
+   * - 5.6
+     - The repair after routing wrote its database without complaint when
+       timing stayed under its floors, and four slice scan outputs, driven
+       by flops with no buffer, keep slews over the flow's own 0.6 ns bound
+       at the top.
+     - Low
+     - The stage now stops when setup or hold is still under its floor
+       after the last round. The slews stay inside the library's limit,
+       which sign-off judges, and are not changed.
+     - Stage check.
+
+The reviewer found the corridor geometry, the TopMetal1 and TopMetal2
+density (42.8% and 51.6%), the ring's current density, the repair round and
+the flat reset constraints sound.
+
+7. Changes during design
 ========================
 
 The architecture was changed during design in the ways given in the following
@@ -504,3 +589,8 @@ table, with the review that took each.
      - Nearest to the planned 18,000 cells among the lane counts that meet
        the throughput goal (four lanes reached 84.67%)
      - Fourth review
+   * - TopMetal2 corridors over the slices, straddling joints, channel
+       straps and tap stubs (Slough-TSF specification, section 7.5)
+     - The top's drop at workload power (2.38% before), and findings 5.2
+       and 5.3
+     - Fifth review

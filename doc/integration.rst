@@ -29,36 +29,54 @@ This outline is derived in the Slough-TSF specification, sections 7.2 and
 2. Hand-off views
 =================
 
-``make handoff`` builds every view from a clean checkout and writes it to
-``build/handoff/``. The views are given in the following table. ``CORNER`` is
-one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+``make handoff`` takes every view from the final layouts of both levels,
+after ``make signoff``, and writes it to ``build/handoff/``. The views of the
+top are given in the following table. The slice's views have the same form,
+named ``tsf_slice``, so that the block can also be checked level by level.
+``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and ``MODE`` one of ``func``, ``shift`` and ``bist``.
 
-==============  ==========================  ==================================
-View            File                        Contents
-==============  ==========================  ==================================
-GDS             ``tsf_top.gds``             Filled layout, with the four slices
-                                            and the 16 SRAMs merged
-LEF             ``tsf_top.lef``             Outline, pins, supply taps and
-                                            obstructions
-Liberty         ``tsf_top_CORNER.lib``      Timing model at the ports, one for
-                                            each corner
-Netlists        ``tsf_top.v``,              Final netlists with scan, clock
-                ``tsf_slice.v``             tree and spare cells, without fill
-SPEF            ``tsf_top_CORNER.spef``,    Extracted parasitics of each
-                ``tsf_slice_CORNER.spef``   level, one for each corner
-SDC             ``tsf_top_func.sdc``,       Constraints of each mode
-                ``tsf_top_shift.sdc``,
-                ``tsf_top_bist.sdc``
-IR-drop report  ``tsf_top_ir.rpt``          Static drop of each rail at both
-                                            levels
-Spare-cell map  ``tsf_top_spares.csv``      Level, instance, cells and
-                                            location of every spare cluster
-==============  ==========================  ==================================
+====================  ==========================  ==================================
+View                  File                        Contents
+====================  ==========================  ==================================
+GDS                   ``tsf_top.gds``             Filled layout, with the four
+                                                  slices and the 16 SRAMs merged
+LEF                   ``tsf_top.lef``             Outline, pins, supply taps and
+                                                  obstructions
+Liberty               ``tsf_top_CORNER.lib``      Timing model at the ports, one
+                                                  for each corner
+Netlist               ``tsf_top.v``               Final netlist with scan, clock
+                                                  tree and spare cells, without
+                                                  fill, decap and diodes
+Netlist with          ``tsf_top_physical.v``      Every cell, with supply pins
+physical cells
+SPEF                  ``tsf_top_CORNER.spef``     Extracted parasitics, one for
+                                                  each corner
+SDC                   ``tsf_top.MODE.sdc``        Constraints of each mode, written
+                                                  by the timer from the final
+                                                  layout, with every port budget
+                                                  as a number
+IR-drop report        ``tsf_top_ir.rpt``          Static drop of each rail, its
+                                                  place, and the workload power
+Spare-cell map        ``tsf_top_spares.tsv``,     Place, cells and scan flop of
+                      ``tsf_top_spares.txt``      every spare cluster, and each
+                                                  flop's distance to the nearest
+Manifest              ``manifest.csv``            Level, kind, checksum and source
+                                                  of every file, with the commit
+====================  ==========================  ==================================
+
+Each view is read back once by a tool that uses it. The netlists are linked
+with the LEF and Liberty views, each SPEF is read with its netlist and must
+annotate every loaded net, each SDC is read alone in a fresh session, and the
+GDS must hold the four slices, the 16 SRAMs and a label on every pin. A view
+that fails to read fails the target.
 
 Each Liberty view is written with only its own corner loaded. With several
 corners loaded, the fast view takes the slow clock-to-output, which would
-hide hold faults at the chip. The SRAMs have no view at -40 °C, and their fast
-view at 1.32 V and -55 °C stands in at the fast corner.
+hide hold faults at the chip. The clock port's driving cell is left out of
+the constraints that the views are written from, since it would be counted
+into every arc. The SRAMs have no view at -40 °C, and their fast view at
+1.32 V and -55 °C stands in at the fast corner.
 
 3. Clock
 ========
@@ -80,6 +98,30 @@ The port budgets of section 6 count from the mean clock arrival at the block's
 port registers. The chip's clock tree must therefore reach the link receivers
 and the encoder at the block's mean register arrival, which the Liberty views
 give. A difference between the two arrivals is taken from the budgets.
+
+The clock arrival at the port registers of each interface, from the block's
+clock pin (``clk``, ``pclk`` or ``tck``) with extracted wires, is given in
+the following table for run 06, in ns as earliest, mean and latest. ``tdo``
+is launched on the falling edge of ``tck``, and its figure counts from that
+edge.
+
+=================  ==========  =====================  =====================
+Ports              Registers   Slow corner            Fast corner
+=================  ==========  =====================  =====================
+Cluster inputs     164         3.382, 3.415, 3.466    1.401, 1.421, 1.447
+``clu*_ready``     4           3.389, 3.413, 3.463    1.410, 1.421, 1.446
+``seg_tready``     1           3.432                  1.416
+Segment outputs    131         3.419, 3.432, 3.448    1.410, 1.417, 1.423
+APB inputs         33          3.229, 3.240, 3.258    1.372, 1.379, 1.389
+APB outputs        34          3.249, 3.253, 3.257    1.384, 1.387, 1.389
+``tms``, ``tdi``   8           4.069, 4.070, 4.072    1.619, 1.620, 1.621
+``tdo``            1           4.073                  1.645
+=================  ==========  =====================  =====================
+
+These figures come from the layout tool's timer on the final database of run
+06, with the flow's extraction, and not from the sign-off command, which
+gives the mean arrival of the ``clk`` port registers as 3.292 ns at the slow
+corner and 1.472 ns at the fast.
 
 ``pclk`` (20 ns) and ``tck`` (50 ns) enter on the west edge. The three clocks
 are mutually asynchronous, and the chip need not balance them against each
@@ -127,16 +169,17 @@ reach the registers directly under the tester's control.
 
 The block has two supply nets, ``VDD`` at 1.20 V and ``VSS``. The chip's core
 ring feeds them through five TopMetal2 taps per rail, three on the south edge
-and two on the north. Inside the block the taps join a supply ring of its own
-in the 30.24 um margin of its core. The tap positions are given in the
-following table, in block coordinates, and the LEF gives their shapes.
+and two on the north. Each tap is a stub 20 um wide that reaches the die edge,
+and inside the block it joins a supply ring of its own in the 30.24 um margin
+of its core. The tap positions are given in the following table, in block
+coordinates, and the LEF gives their shapes.
 
-=====  ========================================
-Edge   Tap centres, x (um)
-=====  ========================================
-South  816.08, 2,448.24, 4,080.40
-North  1,224.12, 3,672.36
-=====  ========================================
+=====  ===============================  ===============================
+Edge   VDD tap centres, x (um)          VSS tap centres, x (um)
+=====  ===============================  ===============================
+South  801.08, 2,433.24, 4,065.40       831.08, 2,463.24, 4,095.40
+North  1,209.12, 3,657.36               1,239.12, 3,687.36
+=====  ===============================  ===============================
 
 The static IR-drop budgets of the block are given in the following table,
 counted from the taps. The drop of the core ring up to the taps belongs to
@@ -151,9 +194,9 @@ Sum                                     2.0% at 1.25 times full load
 ======================================  ====================================
 
 Workload power is that of the sustained workload with every slice at full
-cluster rate. The split and the grid of each level are given in the
-Slough-TSF specification, sections 7.5 and 7.6, and the hand-off's IR-drop
-report gives the figures.
+cluster rate, 185.6 mW for the block in run 06. The split and the grid of
+each level are given in the Slough-TSF specification, sections 7.5 and 7.6,
+and the hand-off's IR-drop reports give each level's figures.
 
 6. Port budgets
 ===============
@@ -182,6 +225,23 @@ TAP, scan   tck    22 ns    func, shift,  ``tms``, ``tdi``, ``tdo``,
 Shift-DR and never floats, so a chip-level TAP chain must select it. The
 resets, ``scan_en`` and ``test_mode`` have no budget. The tester holds
 ``scan_en`` and ``test_mode`` steady for a whole shift or capture phase.
+
+Inside the block every port path meets its budget with the slack given in
+the following table, in ns, for run 06 in functional mode. The figures come
+from the layout tool's timer with extracted wires, as in section 3.
+
+=================  ===========  ===========  ===========  ===========
+Ports              Setup slow   Hold slow    Setup fast   Hold fast
+=================  ===========  ===========  ===========  ===========
+Cluster inputs     +2.346       +0.451       +3.464       +0.131
+``clu*_ready``     +2.712       +0.602       +3.644       +0.167
+``seg_tready``     +1.884       +0.649       +2.797       +0.241
+Segment outputs    +1.220       +0.538       +2.597       +0.189
+APB inputs         +9.197       +0.337       +10.155      +0.098
+APB outputs        +8.758       +0.542       +10.005      +0.177
+``tms``, ``tdi``   +25.986      +0.583       +27.092      +0.189
+``tdo``            +1.974       +25.604      +2.437       +25.233
+=================  ===========  ===========  ===========  ===========
 
 7. Test modes
 =============
@@ -250,3 +310,32 @@ North and south          ``VDD`` and ``VSS`` taps            TopMetal2
 Every port and supply carries a text label in the GDS, so LVS at the chip
 matches them by name. The pin places and the supply grid are given in the
 Slough-TSF specification, sections 7.4 and 7.5.
+
+9. Open items
+=============
+
+The block is signed off at both levels (run 06). The items that stay open
+are given in the following table.
+
+=====================================  ======================================
+Item                                   Figure and reason
+=====================================  ======================================
+Three of the top's mutants survive     27 of 30 caught, above the bar of 26.
+                                       The three change no port value: an
+                                       equivalent count order, an always-on
+                                       clock-gate enable of a counter that
+                                       adds zero, and port A repeating port
+                                       B's BIST accesses, which the ideal
+                                       SRAM models cannot show
+Top IR drop under a spread load        0.90% on VDD by the fifth review's own
+                                       solution before the channel straps,
+                                       against 0.59% from the sign-off
+                                       command. The sum stays inside 2%
+Slice scan outputs                     Driven by the last flop of each chain
+                                       without a buffer, with slews inside
+                                       the library's limit
+Recommended TopMetal2 spacing          Wide straps keep 3 um where the kit
+(TM2.bR)                               recommends 5 um; the deck does not
+                                       flag it
+=====================================  ======================================
+

@@ -845,17 +845,22 @@ strap of each net over the shortest pin run of 38.8 um. ``VDDARRAY!`` is on
 VDD.
 
 At the top, the supply enters from the chip's core ring through five
-TopMetal2 taps per rail, 20 um long, three on the south edge and two on the
-north. They stand on the sides of the top's ring at a sixth, a half and five
-sixths of the die's width in the south, and at a quarter and three quarters
-in the north, as given in the following table.
+TopMetal2 taps per rail, 20 um wide, three on the south edge and two on the
+north. A VDD and a VSS tap stand side by side, 30 um apart, around a sixth, a
+half and five sixths of the die's width in the south, and a quarter and
+three quarters in the north, as given in the following table.
 
-=====  ========================================
-Edge   Tap centres, x (um)
-=====  ========================================
-South  816.08, 2,448.24, 4,080.40
-North  1,224.12, 3,672.36
-=====  ========================================
+=====  ===============================  ===============================
+Edge   VDD tap centres, x (um)          VSS tap centres, x (um)
+=====  ===============================  ===============================
+South  801.08, 2,433.24, 4,065.40       831.08, 2,463.24, 4,095.40
+North  1,209.12, 3,657.36               1,239.12, 3,687.36
+=====  ===============================  ===============================
+
+Each tap is a TopMetal2 stub from its rail's ring side out to the die edge,
+where the chip's ring wires reach it. VDD is the outer ring, so each VSS
+stub passes through a 30 um gap in the VDD ring side, and a TopMetal1 bridge
+under the gap joins the two ends of the VDD side.
 
 The ring is 12 um wide per rail, in TopMetal2 and TopMetal1, with 3 um
 spacing and 2 um from the core. TopMetal1 straps, 6 um wide with a VDD and a
@@ -869,7 +874,11 @@ VSS at the south edge and VDD at the north edge. In each of the slice's ten
 corridors a pair of TopMetal2 straps, 8 um wide and 3 um apart, crosses all
 four slices and the channels from ring to ring and joins every slice
 TopMetal1 strap that it crosses. The top finds the corridors from the
-obstructions in the slice's abstract.
+obstructions in the slice's abstract. Each channel between two slices holds
+a VDD and a VSS TopMetal1 strap, 6 um wide and 3 um apart, from ring to ring,
+joined to every TopMetal2 strap of its net that it crosses. The strips'
+straps do not fall into the channels evenly, since their pitch does not
+divide the slices' spacing, and those that did are taken out.
 
 Before the corridors and the straddling joints, the slices' straps were fed
 only through the channels, and the top's drop at workload power reached
@@ -889,19 +898,25 @@ limit is split as follows::
 Each level's analysis runs on the power of the sustained workload, from its
 first cluster to its last end record. The slice's analysis is fed at its
 joints, on both ends of every TopMetal1 strap 3 um inside the die, and covers
-TopMetal1 and everything below it. The top's analysis is fed at the five taps
-of each rail and covers the path from the taps to the joints. The measured
-drops are given in the following table.
+TopMetal1 and everything below it. The corridors feed the straps along their
+length as well, so this is the worse case for the slice. The top's analysis
+is fed at the five taps of each rail and takes each slice as a load on its
+supply pins. The measured drops are given in the following table.
 
-=====  ================  ================  =========  =====
-Level  Workload power    Drop (VDD)        Limit      Run
-=====  ================  ================  =========  =====
-Slice  43.2 mW           0.216% (2.59 mV)  0.8%       02
-Top    Not recorded      0.108%            0.8%       03
-=====  ================  ================  =========  =====
+=====  ==============  ================  ================  =====  =====
+Level  Workload power  Drop (VDD)        Drop (VSS)        Limit  Run
+=====  ==============  ================  ================  =====  =====
+Slice  42.4 mW         0.128% (1.54 mV)  0.115% (1.38 mV)  0.8%   06
+Top    185.6 mW        0.588% (7.06 mV)  0.449% (5.39 mV)  0.8%   06
+=====  ==============  ================  ================  =====  =====
 
 At 1.25 times the workload the two levels sum to
-``(0.216% + 0.108%) x 1.25 = 0.41%``, well inside 2%.
+``(0.128% + 0.588%) x 1.25 = 0.896%`` on VDD and 0.705% on VSS, inside 2%.
+With the slices' TopMetal2 fed only through the channels, before the
+corridors, the top's drop was 2.38% on VDD. The fifth review solved the
+top's network of run 06 with each slice's load spread along its straps,
+which gave 0.90% on VDD at a south VDD joint, fed then through up to 1.7 mm
+of TopMetal2. The channel straps of section 7.5 came from that finding.
 
 8. Clocking
 ===========
@@ -978,19 +993,25 @@ The measured figures at the slow corner are given in the following table.
 =======================================  ====================  =====
 Item                                     Measured              Run
 =======================================  ====================  =====
-Clock pin to each slice's ``clk`` pin    1.887 to 1.898 ns     03
-(trial global route)
-Slice ``clk`` pin to its registers and   0.877 to 1.698 ns     02
-SRAMs (final, with fill)
-Skew inside a slice (at its ports)       0.189 ns (0.122 ns)   02
-Skew across the hierarchy                0.685 ns (fast,       03
-                                         0.278 ns)
+Clock pin to each slice's ``clk`` pin    2.140 to 2.152 ns     06
+(flat, final)
+Slice ``clk`` pin to its registers and   1.142 to 1.404 ns     06
+SRAMs (flat, final)
+Skew inside a slice (sign-off, at its    0.278 ns (0.117 ns)   06
+ports)
+Top's own registers (flat)               3.277 to 3.579 ns     06
+Clock pin to any register (flat)         3.579 ns              06
+Skew across the hierarchy (flat)         0.302 ns (fast,       06
+                                         0.181 ns)
 =======================================  ====================  =====
 
-The flat insertion of the final top was not recorded. Run 03 gives 4.41 ns
-for an earlier database, in which the H was not yet balanced and the flat
-skew was 1.422 ns. The final skew of 0.685 ns is inside its limit with
-little margin.
+The slice's tree builder is bounded to 0.15 ns of skew, and its clock tree
+stage stops if the registers spread over more than 0.35 ns, half the
+hierarchy's limit. Unbounded, the builder had spread the slice's registers
+and SRAMs over 0.68 ns to gain setup, and the skew across the hierarchy was
+0.690 ns (run 05). The top's registers are aimed at the slices' own spread,
+and in run 06 they lie 5 ps before the slices' earliest and 23 ps after
+their latest.
 
 8.3 APB and test clocks
 -----------------------

@@ -126,7 +126,7 @@ Top hold, fast                    not run       +0.079 ns     >= 0
 Flat skew, slow                   0.690 ns      0.302 ns      0.7 ns
 Flat skew, fast                   not run       0.181 ns      0.7 ns
 Flat insertion, slow              4.41 ns       3.579 ns      5.1 ns
-                                  (earlier top)
+                                  (older top)
 Slice clock spread, flat, slow    0.690 ns      0.274 ns      none
 Top IR drop, VDD, workload        2.38%         0.588%        0.8%
 Slice IR drop, VDD, workload      0.216%        0.128%        0.8%

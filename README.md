@@ -9,13 +9,13 @@ the finished segments on one AXI4-Stream. Each sector has a slice
 the top (`tsf_top`), which holds the cluster distributor, the segment merger,
 the APB registers, the memory BIST controller and a TAP.
 
-![Top-level layout](runs/03_top_final.png)
+![Top-level layout](runs/06_top_final.png)
 
-**Status: not signed off.** The slice is signed off (`SIGNOFF PASS
-tsf_slice`, run 04). The top passes every timing, clock, power, routing,
-crossing and equivalence check, and its remaining items, with six mutants
-that no port-level test can show, stand in `signoff/pending` and in the run
-records in `runs/`.
+**Status: signed off.** One `make signoff` from a clean checkout of commit
+`48be29f` gave `SIGNOFF PASS tsf_slice` and `SIGNOFF PASS tsf_top`, and every
+own check passed (run 06, `runs/06_closure.rst`). `signoff/pending` is empty.
+The grid changes of the fifth review (design review, section 6) came after
+that run.
 
 **RTL freeze** is declared at commit `fbb7314`. The outlines fixed with it
 are the slice's die of 1,166.40 x 1,360.80 um (core 1,156.80 x 1,345.68 um)
@@ -24,36 +24,54 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The specification's targets are given against the measured figures, with
-the run that measured each (records in `runs/`). Slack is at the slow corner
-(1.08 V, 125 C) with 5% derate, hold at the fast corner.
+The specification's targets are given against the measured figures of run
+06 (commit `48be29f`). Slack is at the slow corner (1.08 V, 125 C) with 5%
+derate and 0.22 ns setup uncertainty, hold at the fast corner (1.32 V,
+-40 C), both from the sign-off command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice setup slack | 7.299 ns, >= 0 | +0.881 ns | 04 |
-| Slice hold slack (fast) | >= 0 | +0.034 ns | 04 |
-| Top setup / hold slack (sign-off, on the slice's views) | >= 0 | +0.906 / +0.041 ns in run 03; -0.137 ns setup after the rebuild of run 05 | 03, 05 |
-| Clock insertion from the corner pin (flat, slow) | <= 5.1 ns | 4.41 ns, measured before the H was balanced | 03 |
-| Insertion from the corner pin to each slice's pin | <= 3.0 ns | 1.887 to 1.898 ns | 03 |
-| Clock skew across the hierarchy (flat) | <= 0.7 ns | 0.685 ns slow, 0.278 ns fast (run 03); 0.690 ns slow (run 05) | 03, 05 |
-| Insertion inside the slice | <= 1.8 ns | 1.50 ns | 02 |
-| Cluster accepted to state written | <= 14 cycles | 12 cycles (RTL assertion, worst seen) | bench |
-| Sustained throughput against the formula | >= 100% | 100.0% | bench |
-| Slice starting utilization | 52% | 52.0% | 02 |
-| Top aspect ratio, channels | about 3:1, <= 40 um | 3.00:1, 30.24 um | 03 |
-| Static IR drop, slice at workload power | <= 0.8% | 0.216% (VDD) | 02 |
-| Static IR drop, top at workload power | <= 0.8% | 0.108% | 03 |
-| Static IR drop, sum at 1.25 x full load | <= 2% | 0.41% (VDD), from an earlier top | 03 |
-| Flop to nearest spare cluster | <= 120 um | 111.9 um slice, 97.2 um top | 02, 03 |
-| Decap share of free row area | >= 60% | 94.1% slice, 97.7% top | 02, 03 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 04 |
-| Slice DRC, LVS, antennas | clean | clean | 04 |
-| Top DRC, LVS | clean | 8,192 off-grid Metal1 pins inside the kit's SRAM layout in run 03; clean on a merge with the signed-off slice (not yet a full run) | 03 |
-| Cells, slice (planned 18,000) | <= 36,000 | 21,905 | 02 |
-| Cells, top's own logic (planned 10,000) | <= 20,000 | 9,016 | 03 |
+| Core clock 137 MHz, slice setup slack | 7.299 ns, >= 0 | +0.916 ns | 06 |
+| Slice hold slack | >= 0 | +0.095 ns | 06 |
+| Top setup slack (on the slice's views) | >= 0 | +0.872 ns | 06 |
+| Top hold slack | >= 0 | +0.079 ns | 06 |
+| Setup and hold in shift and bist, both levels, every corner | >= 0 | met, lowest +0.079 ns (hold) | 06 |
+| Clock insertion from the corner pin (flat) | <= 5.1 ns | 3.579 ns slow | 06 |
+| Clock skew across the hierarchy (flat) | <= 0.7 ns | 0.302 ns slow, 0.181 ns fast | 06 |
+| Raw reset to each slice's synchronizer (flat) | recovery and removal >= 0 | >= 3.94 ns and >= 0.44 ns | 06 |
+| Cluster accepted to state written | <= 14 cycles | 12 cycles (RTL assertion, worst seen) | 06 (bench) |
+| Sustained throughput against the formula | >= 100% | 100.0% | 06 (bench) |
+| Slice starting utilization | 52% | 51.9% | 06 |
+| Top aspect ratio, channels | about 3:1, <= 40 um | 3.00:1, 30.24 um | 06 |
+| Static IR drop, slice at workload power (VDD, VSS) | <= 0.8% | 0.128%, 0.115% | 06 |
+| Static IR drop, top at workload power (VDD, VSS) | <= 0.8% | 0.588%, 0.449% | 06 |
+| Static IR drop, sum at 1.25 x full load (VDD, VSS) | <= 2% | 0.896%, 0.705% | 06 |
+| Flop to nearest spare cluster | <= 120 um | 114.2 um slice, 96.9 um top | 06 |
+| Decap share of free row area | >= 60% | 94.0% slice, 97.5% top | 06 |
+| DRC, LVS, antennas, both levels | clean | clean | 06 |
+| Antennas across the slice edges (stricter deck) | ratio < 200 | none at 200, worst between 150 and 200 | 06 |
+| BIST through the TAP on the final netlists, with forced faults | pass | pass, zero delay and with SDF at both corners | 06 |
+| Scan shift through every chain, both levels | pass | 8 chains of 537 to 538 flops (slice), 8 of 2,517 (top) | 06 |
+| Mutants caught, slice and top | >= 26 of 30 | 27 and 27 | 06 |
+| Lines and branches covered | >= 90% | 99.9% and 99.4% | 06 |
+| Cells, slice (planned 18,000) | <= 36,000 | 21,901 | 06 |
+| Cells, top's own logic (planned 10,000) | <= 20,000 | 9,036 | 06 |
 
 Figures that rest on the SRAM macros' Liberty views (read timing, SRAM
-power) are estimates in the sense that the kit's macro views are abstract.
+power) are estimates, since the kit's macro views are abstract.
+
+The kit's extra DRC rules are left out of the top's sign-off configuration,
+which the command allows above 10,000 cells, because they run on one core
+and outlast a sign-off run at this size. They run apart, once on the final
+top GDS, with `signoff run signoff/tsf_top_decks.toml --only drc`; their
+result is in the release record. The stricter antenna deck for nets across
+the slice edges runs apart as well (`make antenna-strict`, 17 minutes on one
+core).
+
+Open, with their figures: three of the top's mutants survive (27 of 30
+caught, above the bar of 26), and the fifth review's estimate of the top's
+drop under a load spread along the slices' straps (0.90% on VDD before the
+channel straps) is not a sign-off figure.
 
 ## Using the repository
 
@@ -63,7 +81,8 @@ power) are estimates in the sense that the kit's macro views are abstract.
 | `make gds-slice`, `make gds-top` | A level from RTL to a filled GDS |
 | `make signoff` | Every level rebuilt to GDS, then the sign-off command on each and the own checks |
 | `make handoff` | The hand-off views of both levels from their final layouts, each read back once, with a manifest, in `build/handoff` |
-| `make checks` | The own checks (flat timing, scan shift, four-state reset, BIST and TAP on the netlist, IR sum, spares and decap) |
+| `make checks` | The own checks (flat timing, scan shift, four-state reset, BIST and TAP on the netlist with and without extracted delays, IR sum, spares and decap) |
+| `make antenna-strict` | The stricter antenna deck on the top's GDS (run apart) |
 | `make model` | The reference model's tests |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
