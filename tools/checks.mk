@@ -39,16 +39,19 @@ check_sdf_applied = grep -qE '^\[sdf\] .*: cells ([0-9]+)/\1 matched \(0 not fou
 
 # Reads the timing-check report, one violation a row (time, instance, cell,
 # check, reference and event times, limit and shortfall in ps), and fails
-# on any violation of an instance that EXEMPT (an extended regular
-# expression) does not match, or on a line that it cannot read.
-# $(call check_violations,REPORT,EXEMPT,CHECK)
+# on any violation after START ps of an instance that EXEMPT (an extended
+# regular expression) does not match, or on a line that it cannot read.
+# Before START the bench's clocks have not begun, and the checks see only
+# the netlist settling from its unknown start.
+# $(call check_violations,REPORT,EXEMPT,CHECK,START)
 check_violations = if test -s $(1); then \
-  awk -F '\t' -v exempt="$(2)" -v check="$(3)" ' \
+  awk -F '\t' -v exempt="$(2)" -v check="$(3)" -v start="$(4)" ' \
     NR == 1 && $$0 == "t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by" { next } \
-    NF != 8 || $$1 !~ /^[0-9]+$$/ { print check ": FAIL, unread line " NR " of the timing-check report"; unread = 1; exit } \
+    NF != 8 || $$1 !~ /^[0-9]+$$/ || start !~ /^[0-9]+$$/ { print check ": FAIL, unread line " NR " of the timing-check report"; unread = 1; exit } \
+    $$1 + 0 < start + 0 { settling++; next } \
     $$2 ~ exempt { exempted++; next } \
     { other++; if (other <= 5) print check ": " $$4 " of " $$2 " (" $$3 ") violated at " $$1 " ps by " $$8 " ps" } \
     END { if (unread) exit 1; \
-          printf "%s: %d timing-check violations on instances matching %s, %d on others\n", check, exempted, exempt, other; \
+          printf "%s: %d timing-check violations before the clocks start at %d ps, %d after on instances matching %s, %d on others\n", check, settling, start, exempted, exempt, other; \
           exit (other > 0) }' $(1); \
   else echo "$(3): FAIL, no timing-check report $(1)"; false; fi
