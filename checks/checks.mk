@@ -195,6 +195,9 @@ bist-tap-netlist:
 NETLIST_TOP_SPEF   ?= $(TOP_LAYOUT)/6_final_CORNER.spef
 NETLIST_SLICE_SPEF ?= $(SLICE_LAYOUT)/6_final_CORNER.spef
 SYNC_FIRST_STAGES  := _sync[.]stage1
+# The netlist bench starts its clocks at 100 ns, after the netlist has
+# settled from its unknown start.
+NETLIST_CLOCK_START_PS := 100000
 
 # The bench holds scan_en low, so a scan flop ignores its scan data pin,
 # which the chain feeds from another clock's tree. The cells' views check
@@ -228,7 +231,7 @@ bist-tap-sdf:
 	  grep -h 'bist-tap' $$log || tail -n 20 $$log; \
 	  grep -q "^$$check: PASS" $$log || status=1; \
 	  $(call check_sdf_applied,$$log,$$check) && echo "$$check: SDF applied to every cell and macro" || status=1; \
-	  $(call check_violations,$$report,$(SYNC_FIRST_STAGES),$$check) || status=1; \
+	  $(call check_violations,$$report,$(SYNC_FIRST_STAGES),$$check,$(NETLIST_CLOCK_START_PS)) || status=1; \
 	done; \
 	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
 	echo "bist-tap-sdf: $$verdict, BIST and TAP with the slow and the fast corner's delays"; \

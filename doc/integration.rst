@@ -101,27 +101,25 @@ give. A difference between the two arrivals is taken from the budgets.
 
 The clock arrival at the port registers of each interface, from the block's
 clock pin (``clk``, ``pclk`` or ``tck``) with extracted wires, is given in
-the following table for run 06, in ns as earliest, mean and latest. ``tdo``
+the following table for run 07, in ns as earliest, mean and latest. ``tdo``
 is launched on the falling edge of ``tck``, and its figure counts from that
 edge.
 
 =================  ==========  =====================  =====================
 Ports              Registers   Slow corner            Fast corner
 =================  ==========  =====================  =====================
-Cluster inputs     164         3.382, 3.415, 3.466    1.401, 1.421, 1.447
-``clu*_ready``     4           3.389, 3.413, 3.463    1.410, 1.421, 1.446
-``seg_tready``     1           3.432                  1.416
-Segment outputs    131         3.419, 3.432, 3.448    1.410, 1.417, 1.423
-APB inputs         33          3.229, 3.240, 3.258    1.372, 1.379, 1.389
-APB outputs        34          3.249, 3.253, 3.257    1.384, 1.387, 1.389
-``tms``, ``tdi``   8           4.069, 4.070, 4.072    1.619, 1.620, 1.621
-``tdo``            1           4.073                  1.645
+Cluster inputs     164         3.417, 3.454, 3.508    1.415, 1.435, 1.462
+``clu*_ready``     4           3.424, 3.455, 3.508    1.423, 1.436, 1.461
+``seg_tready``     1           3.447                  1.423
+Segment outputs    131         3.437, 3.451, 3.471    1.417, 1.424, 1.431
+APB inputs         33          3.239, 3.247, 3.258    1.363, 1.369, 1.376
+APB outputs        34          3.254, 3.257, 3.258    1.374, 1.376, 1.377
+``tms``, ``tdi``   8           3.998, 4.000, 4.001    1.607, 1.608, 1.608
+``tdo``            1           3.990                  1.630
 =================  ==========  =====================  =====================
 
 These figures come from the layout tool's timer on the final database of run
-06, with the flow's extraction, and not from the sign-off command, which
-gives the mean arrival of the ``clk`` port registers as 3.292 ns at the slow
-corner and 1.472 ns at the fast.
+07, with the flow's extraction, and not from the sign-off command.
 
 ``pclk`` (20 ns) and ``tck`` (50 ns) enter on the west edge. The three clocks
 are mutually asynchronous, and the chip need not balance them against each
@@ -227,20 +225,20 @@ resets, ``scan_en`` and ``test_mode`` have no budget. The tester holds
 ``scan_en`` and ``test_mode`` steady for a whole shift or capture phase.
 
 Inside the block every port path meets its budget with the slack given in
-the following table, in ns, for run 06 in functional mode. The figures come
+the following table, in ns, for run 07 in functional mode. The figures come
 from the layout tool's timer with extracted wires, as in section 3.
 
 =================  ===========  ===========  ===========  ===========
 Ports              Setup slow   Hold slow    Setup fast   Hold fast
 =================  ===========  ===========  ===========  ===========
-Cluster inputs     +2.346       +0.451       +3.464       +0.131
-``clu*_ready``     +2.712       +0.602       +3.644       +0.167
-``seg_tready``     +1.884       +0.649       +2.797       +0.241
-Segment outputs    +1.220       +0.538       +2.597       +0.189
-APB inputs         +9.197       +0.337       +10.155      +0.098
-APB outputs        +8.758       +0.542       +10.005      +0.177
-``tms``, ``tdi``   +25.986      +0.583       +27.092      +0.189
-``tdo``            +1.974       +25.604      +2.437       +25.233
+Cluster inputs     +2.340       +0.459       +3.457       +0.143
+``clu*_ready``     +2.757       +0.496       +3.651       +0.150
+``seg_tready``     +1.889       +0.642       +2.787       +0.249
+Segment outputs    +1.321       +0.523       +2.620       +0.156
+APB inputs         +9.213       +0.461       +10.161      +0.141
+APB outputs        +9.018       +0.526       +10.097      +0.168
+``tms``, ``tdi``   +25.927      +0.635       +27.070      +0.200
+``tdo``            +1.972       +25.585      +2.437       +25.223
 =================  ===========  ===========  ===========  ===========
 
 7. Test modes
