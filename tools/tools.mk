@@ -11,6 +11,9 @@ SYNTH_TOOL := gatesyn
 PNR_TOOL   := laypnr
 EQUIV_TOOL := eqcheck
 
+# Layout tool commands that the flow's OpenROAD scripts reach through procs
+PNR_HOOKS  := $(CURDIR)/tools/layout_hooks.tcl
+
 # Stops a run early when a tool of the machine is missing
 .PHONY: tools-present
 tools-present:
