@@ -35,7 +35,7 @@ SRAM_VIEWS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 define layout_stage
 	mkdir -p $(BUILD)/$(1)/logs
 	FLOW_DIR=$(LAYOUT_DIR) DESIGN=$(1) OUT_DIR=$(abspath $(BUILD)/$(1)) BUILD_DIR=$(abspath $(BUILD)) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) $(6) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) TOOL_HOOKS=$(PNR_HOOKS) $(6) \
 	  $(PNR_TOOL) -threads $(PNR_THREADS) -exit $(LAYOUT_DIR)/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(5).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(5).log; exit 1; }
 endef
@@ -70,10 +70,10 @@ endef
 flow_files = $(addprefix $(LAYOUT_DIR)/,$(addsuffix .tcl,$(1)))
 
 SLICE_SETTINGS  := $(LAYOUT_DIR)/settings/platform.tcl $(LAYOUT_DIR)/settings/tsf_slice.tcl
-STAGE_COMMON    := $(call flow_files,load stage_checks reports) $(SLICE_SETTINGS)
+STAGE_COMMON    := $(call flow_files,load stage_checks reports) $(SLICE_SETTINGS) $(PNR_HOOKS)
 SLICE_FINAL     := $(SLICE_OUT)/6_final.def $(SLICE_OUT)/6_final.gds
 
-$(SLICE_OUT)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETTINGS) \
+$(SLICE_OUT)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETTINGS) $(PNR_HOOKS) \
     $(call flow_files,load floorplan die_slice macros scan_swap pdn_slice pins)
 	$(call layout_stage,tsf_slice,floorplan,$(SLICE_NETLIST),$(SLICE_SDC),2_floorplan)
 	$(call layout_picture,tsf_slice,2_floorplan,true,800)
@@ -140,10 +140,10 @@ abstract-slice: $(SLICE_VIEWS)
 # ----------------------------------------------------------------------------
 
 TOP_SETTINGS := $(LAYOUT_DIR)/settings/platform.tcl $(LAYOUT_DIR)/settings/tsf_top.tcl
-TOP_COMMON   := $(call flow_files,load stage_checks reports) $(TOP_SETTINGS)
+TOP_COMMON   := $(call flow_files,load stage_checks reports) $(TOP_SETTINGS) $(PNR_HOOKS)
 TOP_FINAL    := $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds
 
-$(TOP_OUT)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS) $(TOP_SETTINGS) \
+$(TOP_OUT)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS) $(TOP_SETTINGS) $(PNR_HOOKS) \
     $(call flow_files,load floorplan die_top fences_top macros scan_swap pdn_top pins)
 	$(call layout_stage,tsf_top,floorplan,$(TOP_NETLIST),$(TOP_SDC),2_floorplan)
 	$(call layout_picture,tsf_top,2_floorplan,true,2000)

@@ -10,6 +10,10 @@ foreach name {FLOW_DIR DESIGN OUT_DIR PLATFORM_DIR PDK_ROOT} {
 }
 
 source $::env(FLOW_DIR)/settings/platform.tcl
+# Commands of the layout tool beyond OpenROAD's, reached through procs
+if {[info exists ::env(TOOL_HOOKS)]} {
+    source $::env(TOOL_HOOKS)
+}
 source $::env(FLOW_DIR)/settings/$::env(DESIGN).tcl
 set_thread_count $threads
 file mkdir $::env(OUT_DIR)
@@ -94,7 +98,10 @@ proc read_constraints {} {
     # since the averages would replace the rules again.
     if {![info exists ::wire_rules_set]} {
         source $rc_script
-        set_extraction_rules_file $rcx_rules
+        if {[info procs estimate_from_extraction_rules] eq ""} {
+            error "no estimate_from_extraction_rules: the layout tool's hooks were not read"
+        }
+        estimate_from_extraction_rules $rcx_rules
         set ::wire_rules_set 1
     }
     # Repair keeps every slew under this bound at the slow corner, far below
