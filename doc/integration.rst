@@ -192,7 +192,7 @@ Sum                                     2.0% at 1.25 times full load
 ======================================  ====================================
 
 Workload power is that of the sustained workload with every slice at full
-cluster rate, 185.6 mW for the block in run 06. The split and the grid of
+cluster rate, 185.7 mW for the block in run 07. The split and the grid of
 each level are given in the Slough-TSF specification, sections 7.5 and 7.6,
 and the hand-off's IR-drop reports give each level's figures.
 
@@ -312,7 +312,7 @@ Slough-TSF specification, sections 7.4 and 7.5.
 9. Open items
 =============
 
-The block is signed off at both levels (run 06). The items that stay open
+The block is signed off at both levels (run 07). The items that stay open
 are given in the following table.
 
 =====================================  ======================================

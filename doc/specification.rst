@@ -906,17 +906,18 @@ supply pins. The measured drops are given in the following table.
 =====  ==============  ================  ================  =====  =====
 Level  Workload power  Drop (VDD)        Drop (VSS)        Limit  Run
 =====  ==============  ================  ================  =====  =====
-Slice  42.4 mW         0.128% (1.54 mV)  0.115% (1.38 mV)  0.8%   06
-Top    185.6 mW        0.588% (7.06 mV)  0.449% (5.39 mV)  0.8%   06
+Slice  42.4 mW         0.128% (1.54 mV)  0.115% (1.38 mV)  0.8%   07
+Top    185.7 mW        0.525% (6.30 mV)  0.383% (4.60 mV)  0.8%   07
 =====  ==============  ================  ================  =====  =====
 
 At 1.25 times the workload the two levels sum to
-``(0.128% + 0.588%) x 1.25 = 0.896%`` on VDD and 0.705% on VSS, inside 2%.
+``(0.128% + 0.525%) x 1.25 = 0.816%`` on VDD and 0.623% on VSS, inside 2%.
 With the slices' TopMetal2 fed only through the channels, before the
 corridors, the top's drop was 2.38% on VDD. The fifth review solved the
 top's network of run 06 with each slice's load spread along its straps,
 which gave 0.90% on VDD at a south VDD joint, fed then through up to 1.7 mm
-of TopMetal2. The channel straps of section 7.5 came from that finding.
+of TopMetal2. The channel straps of section 7.5 came from that finding, and
+the sign-off figure fell from 0.588% (run 06) to 0.525%.
 
 8. Clocking
 ===========
@@ -993,16 +994,16 @@ The measured figures at the slow corner are given in the following table.
 =======================================  ====================  =====
 Item                                     Measured              Run
 =======================================  ====================  =====
-Clock pin to each slice's ``clk`` pin    2.140 to 2.152 ns     06
+Clock pin to each slice's ``clk`` pin    2.176 to 2.181 ns     07
 (flat, final)
-Slice ``clk`` pin to its registers and   1.142 to 1.404 ns     06
+Slice ``clk`` pin to its registers and   1.142 to 1.404 ns     07
 SRAMs (flat, final)
-Skew inside a slice (sign-off, at its    0.278 ns (0.117 ns)   06
+Skew inside a slice (sign-off, at its    0.278 ns (0.117 ns)   07
 ports)
-Top's own registers (flat)               3.277 to 3.579 ns     06
-Clock pin to any register (flat)         3.579 ns              06
-Skew across the hierarchy (flat)         0.302 ns (fast,       06
-                                         0.181 ns)
+Top's own registers (flat)               3.244 to 3.587 ns     07
+Clock pin to any register (flat)         3.587 ns              07
+Skew across the hierarchy (flat)         0.342 ns (fast,       07
+                                         0.200 ns)
 =======================================  ====================  =====
 
 The slice's tree builder is bounded to 0.15 ns of skew, and its clock tree
@@ -1010,7 +1011,7 @@ stage stops if the registers spread over more than 0.35 ns, half the
 hierarchy's limit. Unbounded, the builder had spread the slice's registers
 and SRAMs over 0.68 ns to gain setup, and the skew across the hierarchy was
 0.690 ns (run 05). The top's registers are aimed at the slices' own spread,
-and in run 06 they lie 5 ps before the slices' earliest and 23 ps after
+and in run 07 they lie 75 ps before the slices' earliest and 2 ps after
 their latest.
 
 8.3 APB and test clocks

@@ -29,6 +29,8 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
                                                                                     1,632.96 die
 06    tsf_slice           sign-off   +0.916     0         +0.095  7          0      498,231 cells
 06    tsf_top             sign-off   +0.872     0         +0.079  40         0      313,022 cells
+07    tsf_slice           release    +0.916     0         +0.095  7          0      498,231 cells
+07    tsf_top             release    +0.885     0         +0.101  11         0      311,986 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell

@@ -20,16 +20,16 @@ tsf_top,bench_flush_cycles,92
 tsf_top,bench_throughput_pct,100
 tsf_top,bench_workload_end_ns,62989.2
 tsf_top,bench_workload_start_ns,143.5
-tsf_top,cell_area_um2,313022
+tsf_top,cell_area_um2,311986
 tsf_top,core_area_um2,7.60451e+06
 tsf_top,die_area_um2,7.99576e+06
 tsf_top,excepted_endpoints,1113
 tsf_top,exceptions,24
-tsf_top,hold_slack_ns,0.07877
+tsf_top,hold_slack_ns,0.100537
 tsf_top,max_delays_ns,80.949
 tsf_top,period_ns,7.299
-tsf_top,power_mw,185.562
-tsf_top,setup_slack_ns,0.872128
+tsf_top,power_mw,185.65
+tsf_top,setup_slack_ns,0.884953
 tsf_top,synth_cells,9036
 tsf_top,timed_endpoints,21150
-tsf_top,wire_length_um,1.7006e+06
+tsf_top,wire_length_um,1.69437e+06

@@ -9,13 +9,13 @@ the finished segments on one AXI4-Stream. Each sector has a slice
 the top (`tsf_top`), which holds the cluster distributor, the segment merger,
 the APB registers, the memory BIST controller and a TAP.
 
-![Top-level layout](runs/06_top_final.png)
+![Top-level layout](runs/07_top_final.png)
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit
-`48be29f` gave `SIGNOFF PASS tsf_slice` and `SIGNOFF PASS tsf_top`, and every
-own check passed (run 06, `runs/06_closure.rst`). `signoff/pending` is empty.
-The grid changes of the fifth review (design review, section 6) came after
-that run.
+**Release 1.0** is commit `0f2ebe6`. **Status: signed off.** One
+`make signoff` from a clean checkout of that commit gave `SIGNOFF PASS
+tsf_slice` and `SIGNOFF PASS tsf_top`, every own check passed, and
+`signoff run --release` passed at both levels (run 07,
+`runs/07_release.rst`). `signoff/pending` is empty.
 
 **RTL freeze** is declared at commit `fbb7314`. The outlines fixed with it
 are the slice's die of 1,166.40 x 1,360.80 um (core 1,156.80 x 1,345.68 um)
@@ -25,37 +25,38 @@ Later RTL changes need a reason from a report, a review or a failing test.
 ## Targets and results
 
 The specification's targets are given against the measured figures of run
-06 (commit `48be29f`). Slack is at the slow corner (1.08 V, 125 C) with 5%
-derate and 0.22 ns setup uncertainty, hold at the fast corner (1.32 V,
--40 C), both from the sign-off command.
+07, the release run of commit `0f2ebe6`. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derate and 0.22 ns setup uncertainty, hold at the
+fast corner (1.32 V, -40 C), both from the sign-off command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 137 MHz, slice setup slack | 7.299 ns, >= 0 | +0.916 ns | 06 |
-| Slice hold slack | >= 0 | +0.095 ns | 06 |
-| Top setup slack (on the slice's views) | >= 0 | +0.872 ns | 06 |
-| Top hold slack | >= 0 | +0.079 ns | 06 |
-| Setup and hold in shift and bist, both levels, every corner | >= 0 | met, lowest +0.079 ns (hold) | 06 |
-| Clock insertion from the corner pin (flat) | <= 5.1 ns | 3.579 ns slow | 06 |
-| Clock skew across the hierarchy (flat) | <= 0.7 ns | 0.302 ns slow, 0.181 ns fast | 06 |
-| Raw reset to each slice's synchronizer (flat) | recovery and removal >= 0 | >= 3.94 ns and >= 0.44 ns | 06 |
-| Cluster accepted to state written | <= 14 cycles | 12 cycles (RTL assertion, worst seen) | 06 (bench) |
-| Sustained throughput against the formula | >= 100% | 100.0% | 06 (bench) |
-| Slice starting utilization | 52% | 51.9% | 06 |
-| Top aspect ratio, channels | about 3:1, <= 40 um | 3.00:1, 30.24 um | 06 |
-| Static IR drop, slice at workload power (VDD, VSS) | <= 0.8% | 0.128%, 0.115% | 06 |
-| Static IR drop, top at workload power (VDD, VSS) | <= 0.8% | 0.588%, 0.449% | 06 |
-| Static IR drop, sum at 1.25 x full load (VDD, VSS) | <= 2% | 0.896%, 0.705% | 06 |
-| Flop to nearest spare cluster | <= 120 um | 114.2 um slice, 96.9 um top | 06 |
-| Decap share of free row area | >= 60% | 94.0% slice, 97.5% top | 06 |
-| DRC, LVS, antennas, both levels | clean | clean | 06 |
-| Antennas across the slice edges (stricter deck) | ratio < 200 | none at 200, worst between 150 and 200 | 06 |
-| BIST through the TAP on the final netlists, with forced faults | pass | pass, zero delay and with SDF at both corners | 06 |
-| Scan shift through every chain, both levels | pass | 8 chains of 537 to 538 flops (slice), 8 of 2,517 (top) | 06 |
-| Mutants caught, slice and top | >= 26 of 30 | 27 and 27 | 06 |
-| Lines and branches covered | >= 90% | 99.9% and 99.4% | 06 |
-| Cells, slice (planned 18,000) | <= 36,000 | 21,901 | 06 |
-| Cells, top's own logic (planned 10,000) | <= 20,000 | 9,036 | 06 |
+| Core clock 137 MHz, slice setup slack | 7.299 ns, >= 0 | +0.916 ns | 07 |
+| Slice hold slack | >= 0 | +0.095 ns | 07 |
+| Top setup slack (on the slice's views) | >= 0 | +0.885 ns | 07 |
+| Top hold slack | >= 0 | +0.101 ns | 07 |
+| Setup and hold in shift and bist, both levels, every corner | >= 0 | met, lowest +0.095 ns (hold) | 07 |
+| Clock insertion from the corner pin (flat) | <= 5.1 ns | 3.587 ns slow | 07 |
+| Clock skew across the hierarchy (flat) | <= 0.7 ns | 0.342 ns slow, 0.200 ns fast | 07 |
+| Raw reset to each slice's synchronizer (flat) | recovery and removal >= 0 | >= 4.90 ns and >= 0.50 ns | 07 |
+| Cluster accepted to state written | <= 14 cycles | 12 cycles (RTL assertion, worst seen) | 07 (bench) |
+| Sustained throughput against the formula | >= 100% | 100.0% | 07 (bench) |
+| Slice starting utilization | 52% | 51.9% | 07 |
+| Top aspect ratio, channels | about 3:1, <= 40 um | 3.00:1, 30.24 um | 07 |
+| Static IR drop, slice at workload power (VDD, VSS) | <= 0.8% | 0.128%, 0.115% | 07 |
+| Static IR drop, top at workload power (VDD, VSS) | <= 0.8% | 0.525%, 0.383% | 07 |
+| Static IR drop, sum at 1.25 x full load (VDD, VSS) | <= 2% | 0.816%, 0.623% | 07 |
+| Flop to nearest spare cluster | <= 120 um | 114.2 um slice, 97.8 um top | 07 |
+| Decap share of free row area | >= 60% | 94.0% slice, 97.4% top | 07 |
+| DRC, LVS, antennas, both levels | clean | clean | 07 |
+| Top DRC with the kit's extra rules (run apart) | clean | 0 violations of 862 rules | 07 |
+| Antennas across the slice edges (stricter deck, run apart) | ratio < 200 | no gate at 200; worst between 150 and 200 in run 06 | 07, 06 |
+| BIST through the TAP on the final netlists, with forced faults | pass | pass, zero delay and with SDF at both corners | 07 |
+| Scan shift through every chain, both levels | pass | 8 chains of 537 to 538 flops (slice), 8 of 2,517 (top) | 07 |
+| Mutants caught, slice and top | >= 26 of 30 | 27 and 27 | 07 |
+| Lines and branches covered | >= 90% | 99.9% and 99.4% | 07 |
+| Cells, slice (planned 18,000) | <= 36,000 | 21,901 | 07 |
+| Cells, top's own logic (planned 10,000) | <= 20,000 | 9,036 | 07 |
 
 Figures that rest on the SRAM macros' Liberty views (read timing, SRAM
 power) are estimates, since the kit's macro views are abstract.
@@ -64,14 +65,17 @@ The kit's extra DRC rules are left out of the top's sign-off configuration,
 which the command allows above 10,000 cells, because they run on one core
 and outlast a sign-off run at this size (31 minutes for the extra rule set
 alone). They were run apart with `signoff run signoff/tsf_top_decks.toml
---only drc` on the GDS of run 06 and passed with no violation. The stricter
+--only drc` on the final top GDS and found no violation. The stricter
 antenna deck for nets across the slice edges runs apart as well
 (`make antenna-strict`, 17 minutes on one core) and flagged no gate.
 
-Open, with their figures: three of the top's mutants survive (27 of 30
-caught, above the bar of 26), and the fifth review's estimate of the top's
-drop under a load spread along the slices' straps (0.90% on VDD before the
-channel straps) is not a sign-off figure.
+Closed at the release: every target in the table above, and the hand-off
+views of both levels (`make handoff`, each view read back). Open, with their
+figures: three of the top's mutants survive (27 of 30
+caught, above the bar of 26), the fifth review's estimate of the top's drop
+under a load spread along the slices' straps (0.90% on VDD before the
+channel straps) is not a sign-off figure, and the items of the integration
+notes, section 9.
 
 ## Using the repository
 
