@@ -490,8 +490,10 @@ findings are given in the following table.
      - Taken with 5.2. The figure rests on the reviewer's own solution of
        the written network and is not a sign-off figure. Even so, 1.25 x
        (0.90% + 0.13%) = 1.29% stays inside the 2% limit.
-     - Sign-off IR of run 06 and the release run. The spread load is not
-       rerun after the fix.
+     - Sign-off IR of runs 06 and 07 (0.525% on VDD in run 07). The same
+       solution of the release's network with the load spread along the
+       straps gives 8.05 mV (0.67%) at a slice's corridor, under the 0.8%
+       budget.
    * - 5.2
      - Each straddling joint serves one rail (VSS at the south edge, VDD at
        the north), and the strip straps' pitch does not divide the slices'
@@ -502,8 +504,8 @@ findings are given in the following table.
      - Fixed. Every channel between slices now holds a TopMetal1 strap of
        each rail from ring to ring, joined to every TopMetal2 strap of its
        net that it crosses (Slough-TSF specification, section 7.5).
-     - Stage check of the grid's connectivity; sign-off IR of the release
-       run.
+     - Stage check of the grid's connectivity; sign-off IR of run 07; the
+       spread-load solution of 5.1 on the release's network (0.67%).
    * - 5.3
      - VDD is the outer ring on both edges, so the VSS taps on the inner
        ring cannot be reached from the chip's ring on TopMetal2 without

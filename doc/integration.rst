@@ -325,10 +325,11 @@ Three of the top's mutants survive     27 of 30 caught, above the bar of 26.
                                        adds zero, and port A repeating port
                                        B's BIST accesses, which the ideal
                                        SRAM models cannot show
-Top IR drop under a spread load        0.90% on VDD by the fifth review's own
-                                       solution before the channel straps,
-                                       against 0.59% from the sign-off
-                                       command. The sum stays inside 2%
+Top IR drop under a spread load        0.67% on VDD by the fifth review's own
+                                       solution of the release's network
+                                       (0.90% before the channel straps),
+                                       against 0.525% from the sign-off
+                                       command. Not a sign-off figure
 Slice scan outputs                     Driven by the last flop of each chain
                                        without a buffer, with slews inside
                                        the library's limit

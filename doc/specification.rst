@@ -917,7 +917,9 @@ corridors, the top's drop was 2.38% on VDD. The fifth review solved the
 top's network of run 06 with each slice's load spread along its straps,
 which gave 0.90% on VDD at a south VDD joint, fed then through up to 1.7 mm
 of TopMetal2. The channel straps of section 7.5 came from that finding, and
-the sign-off figure fell from 0.588% (run 06) to 0.525%.
+the sign-off figure fell from 0.588% (run 06) to 0.525%. The same solution
+of the release's network gives 8.05 mV (0.67%) on VDD with the load spread
+along the straps, inside the 0.8% budget.
 
 8. Clocking
 ===========

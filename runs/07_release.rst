@@ -175,5 +175,7 @@ levels gave final DEFs with the same checksums as this run.
 Figures that rest on the SRAM macros' Liberty views (read timing, SRAM
 power) are estimates, since the kit's macro views are abstract. The timed
 BIST and TAP runs take the fault-free case only; the forced faults run at
-zero delay. The spread-load estimate of the fifth review was not repeated on
-the final grid.
+zero delay. The fifth review's solution of the top's network with each
+slice's load spread along its straps, repeated on this run's network, gives
+8.05 mV (0.67%) on VDD, against 10.76 mV before the channel straps; it is not
+a sign-off figure, and VSS was not repeated.

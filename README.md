@@ -71,11 +71,12 @@ antenna deck for nets across the slice edges runs apart as well
 
 Closed at the release: every target in the table above, and the hand-off
 views of both levels (`make handoff`, each view read back). Open, with their
-figures: three of the top's mutants survive (27 of 30
-caught, above the bar of 26), the fifth review's estimate of the top's drop
-under a load spread along the slices' straps (0.90% on VDD before the
-channel straps) is not a sign-off figure, and the items of the integration
-notes, section 9.
+figures: three of the top's mutants survive (27 of 30 caught, above the bar
+of 26), and the items of the integration notes, section 9. The top's drop
+with each slice's load spread along its straps, which the sign-off command
+does not model, is 0.67% on VDD on the release's network by the fifth
+review's own solution (0.90% before the channel straps); it is not a
+sign-off figure.
 
 ## Using the repository
 
