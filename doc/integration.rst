@@ -336,5 +336,18 @@ Slice scan outputs                     Driven by the last flop of each chain
 Recommended TopMetal2 spacing          Wide straps keep 3 um where the kit
 (TM2.bR)                               recommends 5 um; the deck does not
                                        flag it
+Liberty views and exceptions           The timing models leave out the
+                                       exceptions that name ``-through`` or
+                                       ``-to`` points inside the block, so a
+                                       view can be tighter than the block
+Port budget reference in the SDC       The hand-off SDC refers the budgets
+                                       to register clock pins that the
+                                       layout tool's timer picks; for
+                                       ``pclk`` the pin arrives 121 ps off
+                                       the one that sign-off picks, well
+                                       inside the 9 ns APB budget
+Constant slice outputs                 Three slice pins that are constant
+                                       (such as ``seg_data[63]``) have no
+                                       timing group in the slice's views
 =====================================  ======================================
 
