@@ -18,6 +18,7 @@ DESIGN_DIR := designs
 export BUILD
 
 include tools/tools.mk
+include tools/mutant_proof.mk
 
 # ----------------------------------------------------------------------------
 # Sources

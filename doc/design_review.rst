@@ -21,7 +21,8 @@ plan was then fixed, and the Slough-TSF specification carries the result.
 A second review of the same kind took the fixed plan (section 3), a third
 and a fourth took the design with the changes made since then (sections 4
 and 5), and a fifth took the changes made while closing the layout
-(section 6). Section 7 lists the changes.
+(section 6). Section 7 lists the changes, and section 8 the mutants that
+survived the release's mutant run.
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -596,3 +597,87 @@ table, with the review that took each.
      - The top's drop at workload power (2.38% before), and findings 5.2
        and 5.3
      - Fifth review
+
+8. Mutant survivors
+===================
+
+The release's mutant run of the top caught 27 of the 30 mutants of the
+general draw and 18 of the 20 of the control draw. The survivors are given
+in the following table, numbered as in that run, with the test or proof
+that now answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - No.
+     - Mutant
+     - Draw
+     - Outcome
+     - Covered by
+   * - 3
+     - ``rtl/tsf_search.sv:640``, bit 1 of ``mark_wait - 2'd1`` inverted
+       in ``u_slice0``. The marker wait counts 2, 3, 0 in place of 2, 1, 0.
+     - General
+     - Equivalent. Only ``mark_wait != 0`` is read, and both counts reach 0
+       two cycles after a marker offer. The equivalence check proved the
+       mutant's slice netlist equal to the design's from a reset of four
+       cycles, with the registers free and the glitch rule off. A wait
+       shortened by one cycle is refused, with a difference at
+       ``win_mark``.
+     - ``make mutant-proof``
+   * - 8
+     - ``rtl/tsf_slice_bist.sv:99``, ``mem_portb`` stuck at 0 in
+       ``~mem_portb`` in ``u_slice2``. Port A of every SRAM repeats the
+       buckets' port B pass.
+     - General
+     - Caught. The ideal SRAM models show nothing at the ports, but the
+       banks run their march a second time (``port A enabled where the
+       march does not use it``).
+     - BIST port check, ``reset_tap`` and ``bist`` runs
+   * - 18
+     - ``rtl/tsf_event_counter.sv:20``, the clock-gate enable of the
+       ``DISCARDED3`` counter stuck at 1.
+     - General
+     - Caught. The gate opens in every cycle and the counter adds zero.
+       The next read of the register falls below the open cycles
+       (``register 04c reads 2, below the 935 events seen at the pins``).
+     - Counter-gate check, every run that reads ``DISCARDED3``
+   * - 93
+     - ``rtl/tsf_slice_bist.sv:100``, ``mem_b_men`` stuck at 1 in
+       ``u_slice3``.
+     - Control
+     - Caught. Port B of the buckets is enabled outside its pass and
+       outside BIST (``port B enabled with its BIST enable low``).
+     - BIST port check, every run
+   * - 109
+     - ``rtl/tsf_search.sv:608``, ``row_started | accept_cluster`` stuck
+       at 0 in ``u_slice2``. A started row closes its window while two or
+       more state writes are buffered.
+     - Control
+     - Survives. Only throughput changes. In the ``dense`` run, window 128
+       of sector 2 takes 1,202 cycles in place of 1,162, inside its bound
+       of 1,222 (the formula and one cycle for each cluster that extends a
+       hit two rows back, Slough-TSF specification, section 4.4). The
+       specification gives no tighter bound.
+     - Not a test
+
+The BIST port check follows every port of the 16 SRAMs at the macro pins.
+Each enabled cycle must be the next operation of March C- over the 256
+addresses, with all-0 and all-1 words and no idle cycle within a pass, on
+port A of every SRAM and then on port B of each bucket. A port enabled
+outside its pass fails the run, as do a BIST enable that changes beside a
+memory enable, a functional enable during BIST and a run that ends early
+without a core reset. Outside BIST, the functional writes of a macro may
+not outnumber its slice's ``STORED`` count. The counter-gate check requires
+every read of an event counter to return at least the number of cycles in
+which its clock gate was open.
+
+Both checks watch pins inside the design, at the SRAM macros and the clock
+gate cells, which keep their names in the RTL and in the flat netlist of
+the mutant run. Sign-off does not let the design's own bench reach inside
+the design, so the checks are built into a second bench from the same
+testbench, which sign-off counts for coverage and mutants but not at a
+release. With both benches the mutant run catches 29 of 30 and 19 of 20,
+and the design's own bench alone stays at the release's 27 of 30 and 18 of
+20. Lines and branches stay covered at 99.9% and 99.4%.

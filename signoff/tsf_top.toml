@@ -153,3 +153,19 @@ to_ns    = "workload_end_ns"
 # TopMetal2 core ring, three on the south edge and two on the north, spread
 # evenly over the die's width. With no sources listed, IR drop is taken
 # from those pins, so the feed points follow the die.
+
+# ----------------------------------------------------------------------------
+# Checks inside the design
+# ----------------------------------------------------------------------------
+
+# The top's bench again, with its checks at the SRAM macro and counter-gate
+# pins built in. They reach inside the design, so they stay out of the
+# design's own bench and count only outside a release.
+[[extra_bench]]
+top       = "tsf_tb"
+files     = ["tb/tsf_tb.sv"]
+defines   = ["TSF_INNER_CHECKS"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=reset_core", "+test=reset_apb", "+test=reset_tap",
+             "+test=backpressure", "+test=enable", "+test=dense", "+test=bist", "+test=apb",
+             "+test=merge_edge", "+test=status_reset"]

@@ -1425,3 +1425,372 @@ module tsf_tb;
   end
 
 endmodule
+
+`ifdef TSF_INNER_CHECKS
+
+// ============================================================================
+// Checks at the SRAM macro and counter-gate pins
+// ============================================================================
+// Bound to the macro and clock-gate cell types, whose instances keep their
+// names in a flattened netlist too. Sign-off lets the design's own bench
+// reach nothing inside the design, so these build only with
+// TSF_INNER_CHECKS. Pins are sampled at falling edges, because the simulator
+// may already show a rising edge's new values to a process that it wakes.
+
+package tsf_inner;
+
+  // number that follows part in text, or -1
+  function automatic int number_after(string text, string part);
+    for (int at = 0; at + part.len() < text.len(); at++) begin
+      if (text.substr(at, at + part.len() - 1) == part) begin
+        int value;
+        int digit;
+        value = -1;
+        for (digit = at + part.len(); digit < text.len() && text[digit] >= "0" && text[digit] <= "9"; digit++)
+          value = (value < 0 ? 0 : 10 * value) + int'(text[digit] - "0");
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  // March C- operation as {write, data, address}
+  localparam int MARCH_LENGTH = 10 * 256;
+
+  function automatic logic [9:0] march_operation(int index);
+    int         element;
+    int         remainder;
+    logic [7:0] position;
+    logic       write;
+    if (index < 256) return {1'b1, 1'b0, 8'(index)};
+    if (index >= 9 * 256) return {1'b0, 1'b0, 8'(index - 9 * 256)};
+    element   = 1 + (index - 256) / 512;
+    remainder = (index - 256) % 512;
+    position  = 8'(remainder / 2);
+    write     = 1'(remainder % 2);
+    return {write,
+            write ? 1'(element == 1 || element == 3) : 1'(element == 2 || element == 4),
+            element >= 3 ? 8'd255 - position : position};
+  endfunction
+
+endpackage
+
+// ----------------------------------------------------------------------------
+// Core reset watch
+// ----------------------------------------------------------------------------
+// Steady from the third falling edge after a core reset, when every reset
+// synchronizer of the core has let go.
+module tsf_reset_watch (
+  input  logic clk,
+  output logic steady
+);
+
+  int resets      = 0;
+  int resets_seen = 0;
+  int edges       = 0;
+
+  always @(negedge tsf_tb.rst_n) resets++;
+
+  always @(negedge clk) begin
+    resets_seen <= resets;
+    if (resets != resets_seen || tsf_tb.rst_n !== 1'b1) edges <= 0;
+    else if (edges < 3) edges <= edges + 1;
+  end
+
+  assign steady = edges == 3 && resets == resets_seen && tsf_tb.rst_n === 1'b1;
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Register floor
+// ----------------------------------------------------------------------------
+// A read must return at least the floor held as the access started. A core
+// reset during the access voids the comparison.
+module tsf_read_floor (
+  input logic        active,
+  input logic [11:0] offset,
+  input int unsigned floor
+);
+
+  int unsigned held            = 0;
+  bit          pending         = 1'b0;
+  int          resets          = 0;
+  int          resets_at_start = 0;
+
+  always @(negedge tsf_tb.rst_n) resets++;
+
+  always @(negedge tsf_tb.pclk) begin
+    if (tsf_tb.psel === 1'b1 && tsf_tb.penable === 1'b0) begin
+      held            <= floor;
+      resets_at_start <= resets;
+      pending         <= active && tsf_tb.pwrite === 1'b0 && tsf_tb.paddr == offset && tsf_tb.rst_n === 1'b1;
+    end else if (pending && tsf_tb.pready === 1'b1) begin
+      if (tsf_tb.pslverr === 1'b0 && resets == resets_at_start && tsf_tb.prdata < held)
+        tsf_tb.fail($sformatf("%m: register %03h reads %0d, below the %0d events seen at the pins", offset,
+                              tsf_tb.prdata, held));
+      pending <= 1'b0;
+    end
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Event counter gates
+// ----------------------------------------------------------------------------
+// A counter's gate opens only in cycles in which the counter steps, so each
+// open cycle adds at least one to its register.
+module tsf_counter_gate_check (
+  input wire CLK,
+  input wire GATE,
+  input wire SCE
+);
+
+  int          slot   = -1;
+  int unsigned opened = 0;
+  logic        steady;
+
+  initial begin
+    int index;
+    index = tsf_inner::number_after($sformatf("%m"), "u_apb_regs.g_counter[");
+    if (index >= 0) slot = index < 8 ? index : index + 4;
+    index = tsf_inner::number_after($sformatf("%m"), "u_apb_regs.g_discarded[");
+    if (index >= 0) slot = 8 + index;
+  end
+
+  tsf_reset_watch u_reset_watch (
+    .clk    (CLK),
+    .steady (steady)
+  );
+
+  // The gate's latch takes GATE while CLK is low, for the next rising edge.
+  always @(negedge CLK) begin
+    if (tsf_tb.rst_n !== 1'b1) opened <= 0;
+    else if (slot >= 0 && steady && GATE === 1'b1 && SCE === 1'b0) opened <= opened + 1;
+  end
+
+  tsf_read_floor u_read_floor (
+    .active (slot >= 0),
+    .offset (12'h020 + 12'(4 * slot)),
+    .floor  (opened)
+  );
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// BIST operations of one port
+// ----------------------------------------------------------------------------
+module tsf_march_port #(
+  parameter string NAME  = "port A",
+  parameter int    WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             steady,
+  input  logic             due,
+  input  logic             bist_en,
+  input  logic             men,
+  input  logic             wen,
+  input  logic             ren,
+  input  logic [7:0]       addr,
+  input  logic [WIDTH-1:0] din,
+  output logic             done
+);
+
+  int         index = 0;
+  logic [9:0] expected;
+
+  assign done     = index == tsf_inner::MARCH_LENGTH;
+  assign expected = tsf_inner::march_operation(index);
+
+  always @(negedge clk) begin
+    if (!steady || bist_en !== 1'b1) begin
+      if (steady && men !== 1'b0) tsf_tb.fail($sformatf("%m: %s enabled with its BIST enable low", NAME));
+      index <= 0;
+    end else if (men === 1'b1) begin
+      if (!due || done)
+        tsf_tb.fail($sformatf("%m: %s enabled where the march does not use it", NAME));
+      else if (wen !== expected[9] || (!expected[9] && ren !== 1'b1))
+        tsf_tb.fail($sformatf("%m: %s operation %0d has write %b and read %b, the march a %0s", NAME, index,
+                              wen, ren, expected[9] ? "write" : "read"));
+      else if (addr !== expected[7:0])
+        tsf_tb.fail($sformatf("%m: %s operation %0d at address %0d, the march at %0d", NAME, index, addr,
+                              expected[7:0]));
+      else if (expected[9] && din !== {WIDTH{expected[8]}})
+        tsf_tb.fail($sformatf("%m: %s operation %0d writes %h, the march all %b", NAME, index, din,
+                              expected[8]));
+      index <= index + 1;
+    end else if (men !== 1'b0 || (index != 0 && !done)) begin
+      tsf_tb.fail($sformatf("%m: %s enable %b after operation %0d of the march", NAME, men, index));
+    end
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Bucket and bank macros
+// ----------------------------------------------------------------------------
+// Port A of every SRAM runs the march first, then port B of each bucket, and
+// a run ends early only by a core reset. Outside BIST each functional write
+// belongs to a stored cluster, so a macro never has more than STORED.
+module tsf_bucket_check (
+  input wire        A_CLK,
+  input wire        A_MEN,
+  input wire        A_BIST_EN,
+  input wire        A_BIST_MEN,
+  input wire        A_BIST_WEN,
+  input wire        A_BIST_REN,
+  input wire [7:0]  A_BIST_ADDR,
+  input wire [31:0] A_BIST_DIN,
+  input wire        B_MEN,
+  input wire        B_BIST_EN,
+  input wire        B_BIST_MEN,
+  input wire        B_BIST_WEN,
+  input wire        B_BIST_REN,
+  input wire [7:0]  B_BIST_ADDR,
+  input wire [31:0] B_BIST_DIN
+);
+
+  logic        steady;
+  logic        a_done;
+  logic        b_done;
+  logic        enable_last   = 1'b0;
+  logic        men_last      = 1'b0;
+  int unsigned writes        = 0;
+  int          slice         = -1;
+  int          resets        = 0;
+  int          resets_at_run = 0;
+  wire         men_any       = A_MEN | A_BIST_MEN | B_MEN | B_BIST_MEN;
+
+  initial slice = tsf_inner::number_after($sformatf("%m"), "u_slice");
+
+  always @(negedge tsf_tb.rst_n) resets++;
+
+  tsf_reset_watch u_reset_watch (
+    .clk    (A_CLK),
+    .steady (steady)
+  );
+
+  tsf_march_port #(.NAME("port A"), .WIDTH(32)) u_port_a (
+    .clk     (A_CLK),
+    .steady  (steady),
+    .due     (1'b1),
+    .bist_en (A_BIST_EN),
+    .men     (A_BIST_MEN),
+    .wen     (A_BIST_WEN),
+    .ren     (A_BIST_REN),
+    .addr    (A_BIST_ADDR),
+    .din     (A_BIST_DIN),
+    .done    (a_done)
+  );
+
+  tsf_march_port #(.NAME("port B"), .WIDTH(32)) u_port_b (
+    .clk     (A_CLK),
+    .steady  (steady),
+    .due     (a_done),
+    .bist_en (B_BIST_EN),
+    .men     (B_BIST_MEN),
+    .wen     (B_BIST_WEN),
+    .ren     (B_BIST_REN),
+    .addr    (B_BIST_ADDR),
+    .din     (B_BIST_DIN),
+    .done    (b_done)
+  );
+
+  always @(negedge A_CLK) begin
+    enable_last <= A_BIST_EN;
+    men_last    <= men_any;
+    if (tsf_tb.rst_n !== 1'b1) writes <= 0;
+    if (steady) begin
+      if (A_BIST_EN !== B_BIST_EN) tsf_tb.fail($sformatf("%m: the BIST enables of ports A and B differ"));
+      if (A_BIST_EN !== enable_last && (men_any !== 1'b0 || men_last !== 1'b0))
+        tsf_tb.fail($sformatf("%m: BIST enable changed beside a memory enable"));
+      if (A_BIST_EN !== 1'b0 && (A_MEN !== 1'b0 || B_MEN !== 1'b0))
+        tsf_tb.fail($sformatf("%m: functional memory enable during BIST"));
+      if (A_BIST_EN === 1'b0 && enable_last === 1'b1 && resets == resets_at_run && !(a_done && b_done))
+        tsf_tb.fail($sformatf("%m: BIST enable fell before the march ended (port A %0s, port B %0s)",
+                              a_done ? "done" : "not done", b_done ? "done" : "not done"));
+      if (A_BIST_EN === 1'b1 && enable_last === 1'b0) resets_at_run <= resets;
+      if (A_BIST_EN === 1'b0 && A_MEN === 1'b1) writes <= writes + 1;
+    end
+  end
+
+  tsf_read_floor u_read_floor (
+    .active (slice >= 0),
+    .offset (12'h020 + 12'(4 * slice)),
+    .floor  (writes)
+  );
+
+endmodule
+
+module tsf_bank_check (
+  input wire        A_CLK,
+  input wire        A_MEN,
+  input wire        A_WEN,
+  input wire        A_BIST_EN,
+  input wire        A_BIST_MEN,
+  input wire        A_BIST_WEN,
+  input wire        A_BIST_REN,
+  input wire [7:0]  A_BIST_ADDR,
+  input wire [63:0] A_BIST_DIN
+);
+
+  logic        steady;
+  logic        a_done;
+  logic        enable_last   = 1'b0;
+  logic        men_last      = 1'b0;
+  int unsigned writes        = 0;
+  int          slice         = -1;
+  int          resets        = 0;
+  int          resets_at_run = 0;
+  wire         men_any       = A_MEN | A_BIST_MEN;
+
+  initial slice = tsf_inner::number_after($sformatf("%m"), "u_slice");
+
+  always @(negedge tsf_tb.rst_n) resets++;
+
+  tsf_reset_watch u_reset_watch (
+    .clk    (A_CLK),
+    .steady (steady)
+  );
+
+  tsf_march_port #(.NAME("port A"), .WIDTH(64)) u_port_a (
+    .clk     (A_CLK),
+    .steady  (steady),
+    .due     (1'b1),
+    .bist_en (A_BIST_EN),
+    .men     (A_BIST_MEN),
+    .wen     (A_BIST_WEN),
+    .ren     (A_BIST_REN),
+    .addr    (A_BIST_ADDR),
+    .din     (A_BIST_DIN),
+    .done    (a_done)
+  );
+
+  always @(negedge A_CLK) begin
+    enable_last <= A_BIST_EN;
+    men_last    <= men_any;
+    if (tsf_tb.rst_n !== 1'b1) writes <= 0;
+    if (steady) begin
+      if (A_BIST_EN !== enable_last && (men_any !== 1'b0 || men_last !== 1'b0))
+        tsf_tb.fail($sformatf("%m: BIST enable changed beside a memory enable"));
+      if (A_BIST_EN !== 1'b0 && A_MEN !== 1'b0)
+        tsf_tb.fail($sformatf("%m: functional memory enable during BIST"));
+      if (A_BIST_EN === 1'b0 && enable_last === 1'b1 && resets == resets_at_run && !a_done)
+        tsf_tb.fail($sformatf("%m: BIST enable fell before the march ended"));
+      if (A_BIST_EN === 1'b1 && enable_last === 1'b0) resets_at_run <= resets;
+      if (A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_WEN === 1'b1) writes <= writes + 1;
+    end
+  end
+
+  tsf_read_floor u_read_floor (
+    .active (slice >= 0),
+    .offset (12'h020 + 12'(4 * slice)),
+    .floor  (writes)
+  );
+
+endmodule
+
+bind sg13g2_slgcp_1                  tsf_counter_gate_check u_counter_gate_check (.*);
+bind RM_IHPSG13_2P_256x32_c2_bm_bist tsf_bucket_check       u_bucket_check (.*);
+bind RM_IHPSG13_1P_256x64_c2_bm_bist tsf_bank_check         u_bank_check (.*);
+
+`endif
