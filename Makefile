@@ -30,6 +30,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SLICE_RTL := $(call design_files,tsf_slice)
 TOP_RTL   := $(call design_files,tsf_top)
 
+include eco/eco.mk
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -144,6 +146,17 @@ mutants:
 model:
 	python3 model/test_model.py
 
+# Revision 2, on its patched sources
+.PHONY: bench-eco1 mutants-eco1 model-eco1
+bench-eco1: eco-source
+	$(SIGNOFF) run signoff/tsf_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_eco1.bench
+
+mutants-eco1: eco-source
+	$(SIGNOFF) run signoff/tsf_top_eco1.toml --only coverage,mutants --out $(BUILD)/signoff/tsf_top_eco1.mutants
+
+model-eco1: eco-source
+	python3 $(ECO_SOURCE)/model/test_model.py
+
 # Constraints before routing, with the slice on its placed layout and the top on
 # its synthesized netlist
 SLICE_EARLY ?= $(BUILD)/tsf_slice/3_place.def
@@ -176,7 +189,7 @@ signoff: $(SLICE_FINAL) $(TOP_FINAL)
 # ----------------------------------------------------------------------------
 
 .PHONY: ci check-floorplan
-CI_STEPS := model bench mutants place-slice equiv-slice-placed signoff-early check-floorplan check-cases
+CI_STEPS := model model-eco1 bench bench-eco1 mutants place-slice equiv-slice-placed signoff-early check-floorplan check-cases
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

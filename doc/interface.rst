@@ -127,7 +127,7 @@ following table.
 =======  ===============  ======  ==========  ==================================
 Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ==================================
-0x000    ID               RO      0x54534601  Identification
+0x000    ID               RO      section 7   Identification of the revision
 0x004    CTRL             RW      0x0000000F  [3:0] sector enables
 0x008    KILL             WO      0           [3:0] 1 forces a sector's window
                                               end and disables it (reads 0)
@@ -153,8 +153,9 @@ Offset   Name             Access  Reset       Fields
 0x050    SEGMENTS0..3     RO      0           Segment records emitted by the
                                               slice
 0x060    WINDOWS          RO      0           Window-end records sent
-0x064    LATE             RO      0           Records discarded by the merger
-                                              (segment and end records)
+0x064    LATE             RO      0           Segment records discarded by the
+                                              merger (release 1.0 counts end
+                                              records too, section 7)
 =======  ===============  ======  ==========  ==================================
 
 Counters are 32 bits and wrap. A write to a read-only register, or any
@@ -173,7 +174,7 @@ table. Every other code selects BYPASS.
 ===========  =====  =====  ================================================
 Instruction  Code   DR     Function
 ===========  =====  =====  ================================================
-IDCODE       0001   32     Captures 0x1A5F0C9D
+IDCODE       0001   32     Captures the revision's code (section 7)
 BIST_CTRL    0010   1      Update-DR with 1 requests a BIST run
 BIST_STATUS  0011   19     Captures [18] busy, [17] done, [16] pass,
                            [15:0] the fail flags of ``BIST_FAIL``
@@ -232,8 +233,8 @@ BIST start during traffic       The ports close, the start waits for every
 TAP and APB reads of BIST       Both read the same flags. Order is free.
 status
 A sector joins in the cycle in  The order is free. Its records of that window
-which the merger closes the     are either merged or counted in ``LATE``.
-window that it joins with
+which the merger closes the     are either merged or discarded as late
+window that it joins with       records (``LATE``).
 A start marker taken at the     The marker is judged against the window that
 edge that puts the merger's     closes. It is discarded if it names an earlier
 end record of a window on       first window, even when no sector is left in
@@ -244,3 +245,27 @@ around a core reset's release   or completes with ``pslverr`` and no effect.
 Core reset while a BIST         The order is free. The run either starts
 request crosses from the TAP    after the reset or is lost.
 ==============================  =============================================
+
+7. Revisions
+============
+
+The revisions of ``tsf_top`` are given in the following table. The slice is
+the same in both. The version field of IDCODE (bits 31:28) and the low byte
+of ID give the revision.
+
+===========  ==========  ==========  =========================================
+Revision     ID          IDCODE      Change
+===========  ==========  ==========  =========================================
+Release 1.0  0x54534601  0x1A5F0C9D  First release. ``LATE`` counts the
+                                     segment and window-end records that the
+                                     merger discards.
+Revision 2   0x54534602  0x2A5F0C9D  ``LATE`` counts discarded segment
+                                     records only. A late end record is still
+                                     discarded, and its leave flag still
+                                     takes its sector out of the merge, but
+                                     it is not counted.
+===========  ==========  ==========  =========================================
+
+The system's software reads ``LATE`` as the number of segments lost at the
+merge. End records carry no track data, so counting them made that figure
+depend on window timing.

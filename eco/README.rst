@@ -1,0 +1,71 @@
+..  ==========================================================================
+..  README.rst
+..  Revision 2 of the top as patches
+..  ==========================================================================
+
+==========================
+Slough-TSF revision 2
+==========================
+
+1. Source
+=========
+
+Revision 2 changes how ``LATE`` counts, and the ID and IDCODE values, as
+given in the Slough-TSF interface, section 7. Release 1.0 must stay
+rebuildable from its own files, so ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases/`` hold the release, and revision 2 is kept as patches against
+them. ``make eco-source`` copies those four folders to
+``build/tsf_top_eco1/source`` and applies the patches there, and
+``designs/tsf_top_eco1.json`` reads the patched copy.
+
+The patches are given in the following table, in the order in which they
+are applied.
+
+=================  ==========================================================
+Patch              Contents
+=================  ==========================================================
+``rtl.patch``      The merger's count of late records, and ID and IDCODE
+``model.patch``    The model's count and ID, joint starts in the case
+                   generator, the ``late`` case and the model's own tests
+``cases.patch``    Case files that the patched generator writes differently
+                   or anew (made by ``model/gen_cases.py``, not by hand)
+``tb.patch``       Expected ID and IDCODE, the case folder, and the ``late``
+                   run
+=================  ==========================================================
+
+The RTL patch changes exactly three lines. No register is added, removed
+or renamed, since the layout of revision 2 is compared with the patched RTL
+register by register.
+
+2. Checks
+=========
+
+Each hunk must apply with its whole context, so a patch with a reject or one
+that needs fuzz stops ``make eco-source``. The patched generator then runs on
+a copy of the patched model, and every ``.hex`` file that it writes must
+equal the patched copy's, or the build stops.
+
+``make model-eco1`` runs the patched model's tests, and ``make bench-eco1``
+and ``make mutants-eco1`` run the testbench, coverage and mutants of
+revision 2 through sign-off.
+
+The ``late`` run joins sectors 1 to 3 in the cycle in which sector 0 opens
+the merge, with earlier first windows, so their records of those windows are
+late. Phase 0 sends the late windows of the three sectors at once, and phase
+1 one sector after another. In each phase a sector is disabled before its
+last late marker, and its late end record with the leave flag must take it
+out of the merge. The run then reads ID and scans IDCODE from the first
+clock edges after an APB reset, a TAP reset and a core reset.
+
+3. Changes
+==========
+
+A patch is made again from a patched copy, from the project's root::
+
+    git diff --no-index --no-prefix a/rtl b/rtl > eco/rtl.patch
+
+where ``a`` holds the release's folders and ``b`` the patched ones. The case
+files of ``b`` are written by its own generator
+(``python3 b/model/gen_cases.py``). Another edit of ``tb/tsf_tb.sv`` may move
+the testbench patch's hunks, which still apply, but a change inside their
+context needs ``tb.patch`` made again.
