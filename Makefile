@@ -120,6 +120,7 @@ equiv-slice-placed: $(BUILD)/tsf_slice/equiv_placed/equivalent
 # ----------------------------------------------------------------------------
 
 -include flow/layout.mk
+-include flow/eco_layout.mk
 -include checks/checks.mk
 -include flow/handoff.mk
 

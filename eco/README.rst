@@ -69,3 +69,30 @@ files of ``b`` are written by its own generator
 (``python3 b/model/gen_cases.py``). Another edit of ``tb/tsf_tb.sv`` may move
 the testbench patch's hunks, which still apply, but a change inside their
 context needs ``tb.patch`` made again.
+
+3. Layout patch
+===============
+
+``rev2.eco`` gives the same change as gates on the released top's spare
+clusters. Its ``probe`` lines name signals of the patched RTL that the gates
+take. Each probe is kept in a synthesis of the patched RTL, and the net of
+the routed top with the same function (or its complement, at a
+multiplexer's select) is found by simulation of both netlists from the same
+random register states. A candidate net must read no register, port or
+block pin that its probe does not read, and must keep the library's fanout
+limit with the new loads. The other lines give the gates, their inputs
+(``D(REGISTER)`` is a register's present data net, ``0`` a tie-low) and the
+register inputs that they take over.
+
+``flow/eco_layout.mk`` runs the patch on the database that ``make`` builds
+for release 1.0, as ``make eco1``. ``flow/eco_netlist.py`` finds the
+registers whose next state changes, locates the probes, chooses the nearest
+unused spare gates (never a cluster's scan flop) and checks the patched
+netlist against the patched RTL at every register. ``flow/eco.tcl`` makes
+the edits, takes the metal fill out around the changed nets and routes
+them, and ``flow/eco_splice.py`` puts only those routes, and the few
+neighbours that the router moved out of their way, into the edited layout.
+``flow/eco_finish.tcl`` checks the result with the router's own checker,
+refills the areas and writes the final database, DEF, netlist and
+parasitics. Every cell, every base layer and the layers above Metal5 stay
+as they were released.
