@@ -46,7 +46,7 @@ define check_step
 endef
 
 .PHONY: checks flat-timing flat-timing-early scan-shift scan-shift-slice scan-shift-top x-check \
-        bist-tap-netlist bist-tap-sdf ir-total spare-decap-util
+        bist-tap-netlist bist-tap-sdf ir-total spare-decap-util spare-map
 checks: flat-timing scan-shift x-check bist-tap-netlist bist-tap-sdf ir-total spare-decap-util
 
 # ----------------------------------------------------------------------------
@@ -168,6 +168,16 @@ SRAM_FAULTS_IN_RTL ?=
 BIST_TAP_BENCH      = $(SRAM_FAULTS) tb/netlist/tsf_bist_tap_tb.sv
 BIST_TAP_OPTIONS    = $(if $(SRAM_FAULTS_IN_RTL),$(call check_define,SRAM_FAULTS_IN_RTL))
 
+# TAP IDCODE and APB ID of each revision, in hex. The bench expects the
+# values that it is given.
+REVISION_1_IDCODE := 1A5F0C9D
+REVISION_1_ID     := 54534601
+REVISION_2_IDCODE := 2A5F0C9D
+REVISION_2_ID     := 54534602
+BIST_TAP_IDCODE   ?= $(REVISION_1_IDCODE)
+BIST_TAP_ID       ?= $(REVISION_1_ID)
+BIST_TAP_EXPECTED  = +idcode=$(BIST_TAP_IDCODE) +id=$(BIST_TAP_ID)
+
 bist-tap-netlist:
 	$(call need_files,bist-tap,$(NETLIST_FILES) $(BIST_TAP_BENCH))
 	mkdir -p $(CHECK_OUT)
@@ -177,7 +187,7 @@ bist-tap-netlist:
 	  log=$(CHECK_OUT)/bist_tap_$$fault.log; \
 	  runs=$$((runs + 1)); \
 	  $(call check_simulation,tsf_bist_tap_tb,$(NETLIST_FILES) $(BIST_TAP_BENCH),\
-	    $(BIST_TAP_OPTIONS) +fault=$$fault +delays=zero) > $$log 2>&1 && run_status=0 || run_status=1; \
+	    $(BIST_TAP_OPTIONS) $(BIST_TAP_EXPECTED) +fault=$$fault +delays=zero) > $$log 2>&1 && run_status=0 || run_status=1; \
 	  grep -h 'bist-tap' $$log || tail -n 20 $$log; \
 	  if (( run_status == 0 )) && grep -q "^bist-tap $$fault zero-delay: PASS" $$log; then \
 	    passed=$$((passed + 1)); \
@@ -227,7 +237,8 @@ bist-tap-sdf:
 	  echo "$$check: $$(grep -cE '$(SCAN_DATA_CHECKS)' $$sdf.all) checks of scan data pins left out of the SDF"; \
 	  rm -f $$sdf.all; \
 	  $(call check_timed_simulation,tsf_bist_tap_tb,$(NETLIST_FILES) $(BIST_TAP_BENCH),\
-	    +fault=fault-free +delays=$$corner,tsf_bist_tap_tb.dut,$$sdf,$$delay,$$report) > $$log 2>&1 || status=1; \
+	    $(BIST_TAP_EXPECTED) +fault=fault-free +delays=$$corner,tsf_bist_tap_tb.dut,$$sdf,$$delay,$$report) \
+	    > $$log 2>&1 || status=1; \
 	  grep -h 'bist-tap' $$log || tail -n 20 $$log; \
 	  grep -q "^$$check: PASS" $$log || status=1; \
 	  $(call check_sdf_applied,$$log,$$check) && echo "$$check: SDF applied to every cell and macro" || status=1; \
@@ -266,6 +277,49 @@ SPARE_FLOORPLAN ?= tsf_slice=$(SLICE_LAYOUT)/2_floorplan.def
 spare-decap-util:
 	python3 checks/spare_decap_util.py --lef $(SPARE_LEFS) --final $(SPARE_FINAL) \
 	  --floorplan $(SPARE_FLOORPLAN) --decap-cells $(DECAP_CELLS) --fill-cells $(FILL_CELLS)
+
+# The flow's spare map written again from a final DEF. It names the spare
+# cells that an ECO has taken and measures the reach over the clusters whose
+# scan flop is still unused.
+SPARE_MAP_LEVEL ?= tsf_top
+SPARE_MAP_DEF   ?= $(TOP_LAYOUT)/6_final.def
+
+spare-map:
+	$(call need_files,spare-map,$(SPARE_MAP_DEF))
+	mkdir -p $(CHECK_OUT)
+	status=0; \
+	python3 flow/spare_map.py --def $(SPARE_MAP_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --settings $(CHECK_SETUP) flow/settings/$(SPARE_MAP_LEVEL).tcl \
+	  --out $(CHECK_OUT)/$(SPARE_MAP_LEVEL)_spares.tsv || status=1; \
+	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
+	echo "spare-map $(SPARE_MAP_LEVEL): $$verdict on $(SPARE_MAP_DEF)"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Revision 2
+# ----------------------------------------------------------------------------
+
+# Revision 2 is a metal-only ECO of the top's routed database over the
+# release's slice. Its checks are the release's, with the revision's IDCODE
+# and ID, the IR figures of the ECO's own sign-off run and the spare map,
+# and write to their own folder. A trial layout can stand in
+# (ECO1_TOP_LAYOUT=..., ECO1_SIGNOFF=...).
+ECO1_TOP_LAYOUT ?= $(BUILD)/tsf_top_eco1
+ECO1_SIGNOFF    ?= $(BUILD)/signoff/tsf_top_eco1
+ECO1_CHECK_OUT  ?= $(BUILD)/checks_eco1
+ECO1_IDCODE     ?= $(REVISION_2_IDCODE)
+ECO1_ID         ?= $(REVISION_2_ID)
+
+.PHONY: checks-eco1
+checks-eco1:
+	echo "checks-eco1: revision 2 on $(ECO1_TOP_LAYOUT) and $(SLICE_LAYOUT), IDCODE $(ECO1_IDCODE), ID $(ECO1_ID)"
+	status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k checks spare-map \
+	  TOP_LAYOUT=$(ECO1_TOP_LAYOUT) CHECK_OUT=$(ECO1_CHECK_OUT) IR_TOP_REPORT=$(ECO1_SIGNOFF)/report.json \
+	  BIST_TAP_IDCODE=$(ECO1_IDCODE) BIST_TAP_ID=$(ECO1_ID) || status=1; \
+	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
+	echo "checks-eco1: $$verdict, logs in $(ECO1_CHECK_OUT)"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Antennas across the slice edges
@@ -324,6 +378,13 @@ CASE_SRAM_MODELS := $(wordlist 1,2,$(SRAM_MODELS)) $(CHECK_CASES)/bank_stuck_bit
 # runs' logs and SDF files alone.
 CASE_OUT = $(CHECK_OUT)/cases
 
+# The revision cases expect the other revision's IDCODE or ID than the top's
+# RTL holds, so that they stay bad inputs whichever revision the RTL is at.
+rtl_constant   = $(subst _,,$(shell sed -nE "s/^ *localparam logic \[31:0\] +$(1) += *32'h([0-9A-Fa-f_]+);.*/\1/p" $(2)))
+CASE_IDCODE    = $(call rtl_constant,IDCODE_VALUE,rtl/tsf_tap.sv)
+CASE_ID        = $(call rtl_constant,ID_VALUE,rtl/tsf_apb_regs.sv)
+other_revision = $(if $(filter $(REVISION_1_$(1)),$(2)),$(REVISION_2_$(1)),$(REVISION_1_$(1)))
+
 .PHONY: check-cases
 check-cases:
 	$(call expect_failure,late_slice_clock,flat-timing,FLAT_SDC=$(CHECK_CASES)/flat.sdc \
@@ -350,6 +411,12 @@ check-cases:
 	$(call expect_failure,fault_misplaced,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
 	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" BIST_FAULTS=slice1_bucket0_port_a \
 	  SRAM_FAULTS=$(CHECK_CASES)/sram_fault_misplaced.sv,the fail flags name slice 2 SRAM 0)
+	$(call expect_failure,idcode_other_revision,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS= \
+	  BIST_TAP_IDCODE=$(call other_revision,IDCODE,$(CASE_IDCODE)) BIST_TAP_ID=$(CASE_ID),IDCODE after reset: tdo bit)
+	$(call expect_failure,id_other_revision,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS= \
+	  BIST_TAP_IDCODE=$(CASE_IDCODE) BIST_TAP_ID=$(call other_revision,ID,$(CASE_ID)),APB read of 000 during TAP resets gave)
 	$(call expect_failure,unsynchronized_crossing,bist-tap-sdf,CHECK_OUT=$(CASE_OUT) SRAM_FAULTS= \
 	  CHECK_TOP_NETLIST=$(CHECK_CASES)/sdf_crossing_top.v CHECK_SLICE_NETLIST=$(CHECK_CASES)/sdf_crossing_slice.v \
 	  NETLIST_TOP_SPEF=$(CHECK_CASES)/sdf_crossing_top.spef \
@@ -361,3 +428,5 @@ check-cases:
 	$(call expect_failure,far_flop,spare-decap-util,SPARE_FINAL=tsf_slice=$(CHECK_CASES)/spare_far.def \
 	  SPARE_FLOORPLAN=tsf_slice=$(CHECK_CASES)/spare_far.def \
 	  SPARE_LEFS="$(wordlist 1,2,$(SPARE_LEFS))",0 of 3 met)
+	$(call expect_failure,spare_flop_taken,spare-map,CHECK_OUT=$(CASE_OUT) \
+	  SPARE_MAP_DEF=$(CHECK_CASES)/spare_used.def,1 cluster with an unused scan flop)

@@ -21,8 +21,10 @@ def rail_drops(level, path):
     if not Path(path).exists():
         raise ValueError(f"no sign-off report of {level} at {path}")
     report = json.loads(Path(path).read_text())
-    if report.get("name") != level:
-        raise ValueError(f"{path} is the report of {report.get('name')}, not of {level}")
+    # A revision's own configuration has a name of its own over the same top.
+    design = report.get("top", report.get("name"))
+    if design != level:
+        raise ValueError(f"{path} is the report of {design}, not of {level}")
     check = report.get("checks", {}).get("ir")
     if "ir" in report.get("not_run", []) or not check:
         raise ValueError(f"the IR check did not run in {path}")
@@ -57,15 +59,16 @@ def main():
     parser.add_argument("--top-report", required=True)
     args = parser.parse_args()
 
+    reports = {"tsf_slice": args.slice_report, "tsf_top": args.top_report}
     try:
-        levels = {"tsf_slice": rail_drops("tsf_slice", args.slice_report),
-                  "tsf_top": rail_drops("tsf_top", args.top_report)}
+        levels = {level: rail_drops(level, path) for level, path in reports.items()}
     except (ValueError, OSError, KeyError) as error:
         print(f"ir-total: FAIL, could not run: {error}")
         return 1
 
     for level, (_, places, power) in levels.items():
-        print(f"ir-total: {level} at {power}")
+        name = json.loads(Path(reports[level]).read_text()).get("name")
+        print(f"ir-total: {level} at {power}" + (f", from the sign-off run of {name}" if name != level else ""))
         for rail in RAILS:
             print(f"ir-total: {level} {rail} worst at {places[rail]}")
 

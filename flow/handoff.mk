@@ -5,11 +5,20 @@
 
 # The hand-off is taken from the final databases as they are, and never
 # starts a layout stage. Another folder serves for a trial
-# (HANDOFF_DIR=...), and other sign-off runs for the IR figures.
+# (HANDOFF_DIR=...), other layouts for either level (HANDOFF_SLICE_LAYOUT=...,
+# HANDOFF_TOP_LAYOUT=...) and other sign-off runs for the IR figures.
 HANDOFF_DIR          ?= $(BUILD)/handoff
+HANDOFF_SLICE_LAYOUT ?= $(SLICE_OUT)
+HANDOFF_TOP_LAYOUT   ?= $(TOP_OUT)
 SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff/tsf_slice/report.json
 TOP_SIGNOFF_REPORT   ?= $(BUILD)/signoff/tsf_top/report.json
 HANDOFF_PYTHON       ?= $(or $(PYTHON_EXE),python3)
+
+# The top's LEF and Liberty views are written beside its layout, unless
+# that layout is not the flow's own (HANDOFF_TOP_ABSTRACT=...). A revision
+# is named in the manifest (HANDOFF_REVISION=...).
+HANDOFF_TOP_ABSTRACT ?= $(HANDOFF_TOP_LAYOUT)
+HANDOFF_REVISION     ?=
 
 HANDOFF_WORK        := $(HANDOFF_DIR)/work
 HANDOFF_CONSTRAINTS := constraints
@@ -17,6 +26,11 @@ HANDOFF_LEVELS      := tsf_slice tsf_top
 HANDOFF_MODES       := func shift bist
 HANDOFF_TIME_LIMIT  := 1800
 handoff_blocks_tsf_top := tsf_slice
+handoff_layout_tsf_slice = $(HANDOFF_SLICE_LAYOUT)
+handoff_layout_tsf_top   = $(HANDOFF_TOP_LAYOUT)
+
+# The layout stages find the slice's views in its folder below BUILD_DIR.
+HANDOFF_BLOCK_BUILD = $(patsubst %/,%,$(dir $(abspath $(HANDOFF_SLICE_LAYOUT))))
 
 # Corners in file names, as the cell library names them
 corner_name_slow := slow_1p08V_125C
@@ -31,7 +45,7 @@ corner_name_fast := fast_1p32V_m40C
 # whatever final database is there. A prerequisite on the database would pull
 # in the layout stages behind it, so the views are written on every call.
 # $(call top_abstract,CORNER)
-top_abstract = env FLOW_DIR=$(LAYOUT_DIR) DESIGN=tsf_top OUT_DIR=$(abspath $(TOP_OUT)) BUILD_DIR=$(abspath $(BUILD)) \
+top_abstract = env FLOW_DIR=$(LAYOUT_DIR) DESIGN=tsf_top OUT_DIR=$(abspath $(HANDOFF_TOP_ABSTRACT)) BUILD_DIR=$(HANDOFF_BLOCK_BUILD) \
                PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
                CORNER=$(1) ABSTRACT_CORNERS="$(CORNERS)" \
                timeout $(HANDOFF_TIME_LIMIT) $(PNR_TOOL) -threads $(PNR_THREADS) -exit $(LAYOUT_DIR)/handoff_abstract.tcl
@@ -50,6 +64,8 @@ abstract-top:
 
 HANDOFF_ARGS = --out $(HANDOFF_DIR) --build $(BUILD) --constraints $(HANDOFF_CONSTRAINTS) \
                --levels $(HANDOFF_LEVELS) --block tsf_top=tsf_slice \
+               $(foreach level,$(HANDOFF_LEVELS),--layout $(level)=$(handoff_layout_$(level))) \
+               --abstract tsf_top=$(HANDOFF_TOP_ABSTRACT) $(if $(HANDOFF_REVISION),--revision "$(HANDOFF_REVISION)") \
                $(foreach corner,$(CORNERS),--corner $(corner)=$(corner_name_$(corner))) \
                --modes $(HANDOFF_MODES) --report tsf_slice=$(SLICE_SIGNOFF_REPORT) \
                --report tsf_top=$(TOP_SIGNOFF_REPORT) --cell-lef $(STD_CELL_LEF) --map $(STREAM_MAP)
@@ -59,8 +75,8 @@ handoff_python = $(HANDOFF_PYTHON) $(LAYOUT_DIR)/handoff.py $(1) $(HANDOFF_ARGS)
 # Netlists and parasitics from a level's final database
 # $(call handoff_export,LEVEL)
 handoff_export = env FLOW_DIR=$(LAYOUT_DIR) DESIGN=$(1) OUT_DIR=$(abspath $(HANDOFF_DIR)) \
-                 BUILD_DIR=$(abspath $(BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) \
-                 DATABASE=$(abspath $(BUILD)/$(1)/6_final.odb) COUNTS=$(abspath $(HANDOFF_WORK))/$(1)_cells.txt \
+                 BUILD_DIR=$(HANDOFF_BLOCK_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+                 DATABASE=$(abspath $(handoff_layout_$(1)))/6_final.odb COUNTS=$(abspath $(HANDOFF_WORK))/$(1)_cells.txt \
                  CORNERS="$(CORNERS)" CORNER_NAMES="$(foreach corner,$(CORNERS),$(corner_name_$(corner)))" \
                  timeout $(HANDOFF_TIME_LIMIT) $(PNR_TOOL) -threads $(PNR_THREADS) -exit $(LAYOUT_DIR)/handoff.tcl
 
@@ -82,7 +98,7 @@ HANDOFF_CONSTRAINT_STEPS = \
     $(foreach mode,$(HANDOFF_MODES),step "$(level) $(mode) constraints" $(level)_$(mode)_constraints \
       $(call handoff_read,$(level),constraints,$(firstword $(CORNERS)),MODE=$(mode) \
         SOURCE_SDC=$(abspath $(HANDOFF_CONSTRAINTS)/$(level).$(mode).sdc) \
-        DATABASE=$(abspath $(BUILD)/$(level)/6_final.odb));))
+        DATABASE=$(abspath $(handoff_layout_$(level)))/6_final.odb);))
 
 # A step writes its log into the work folder and prints its own lines. A
 # failed step is named in the verdict.
@@ -116,11 +132,17 @@ HANDOFF_VERDICT = if (( $${\#failed[@]} )); then printf -v list '%s, ' "$${faile
 # Hand-off
 # ----------------------------------------------------------------------------
 
+# The abstract step reads the database from the folder it writes to, so a
+# top's abstract written apart takes a link to its database there.
+HANDOFF_ABSTRACT_LINK = $(if $(filter $(abspath $(HANDOFF_TOP_LAYOUT)),$(abspath $(HANDOFF_TOP_ABSTRACT))),,\
+  mkdir -p $(HANDOFF_TOP_ABSTRACT) && ln -sfn $(abspath $(HANDOFF_TOP_LAYOUT))/6_final.odb $(HANDOFF_TOP_ABSTRACT)/6_final.odb)
+
 .PHONY: handoff handoff-read
 handoff:
 	$(if $(strip $(HANDOFF_DIR)),,$(error HANDOFF_DIR is empty))
 	@$(call handoff_python,clean)
 	@mkdir -p $(HANDOFF_WORK)
+	@$(HANDOFF_ABSTRACT_LINK)
 	@failed=(); $(HANDOFF_STEP) \
 	$(foreach corner,$(CORNERS),step "tsf_top abstract $(corner)" tsf_top_abstract_$(corner) $(call top_abstract,$(corner));) \
 	step collect collect $(call handoff_python,collect); \
@@ -135,6 +157,29 @@ handoff-read:
 	@failed=(); $(HANDOFF_STEP) \
 	$(HANDOFF_READ_STEPS) \
 	$(HANDOFF_VERDICT)
+
+# ----------------------------------------------------------------------------
+# Revision 2
+# ----------------------------------------------------------------------------
+
+# The views of revision 2, the ECO'd top over the release's slice, in a
+# folder of their own. The top's abstract is written in the hand-off's work
+# folder, so the ECO's layout folder is only read. A trial layout can stand
+# in (ECO1_TOP_LAYOUT=..., ECO1_SIGNOFF=..., HANDOFF_SLICE_LAYOUT=...).
+ECO1_TOP_LAYOUT  ?= $(BUILD)/tsf_top_eco1
+ECO1_SIGNOFF     ?= $(BUILD)/signoff/tsf_top_eco1
+ECO1_HANDOFF_DIR ?= $(BUILD)/handoff_eco1
+
+ECO1_HANDOFF = HANDOFF_DIR=$(ECO1_HANDOFF_DIR) HANDOFF_TOP_LAYOUT=$(ECO1_TOP_LAYOUT) \
+               HANDOFF_TOP_ABSTRACT=$(ECO1_HANDOFF_DIR)/work/tsf_top_abstract \
+               TOP_SIGNOFF_REPORT=$(ECO1_SIGNOFF)/report.json HANDOFF_REVISION="revision 2"
+
+.PHONY: handoff-eco1 handoff-read-eco1
+handoff-eco1:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff $(ECO1_HANDOFF)
+
+handoff-read-eco1:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-read $(ECO1_HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -183,6 +228,7 @@ handoff-cases:
 	$(call handoff_case,ir_other_layout,$(call handoff_python,ir) --out $(HANDOFF_CASES)/ir_other_layout \
 	  --levels tsf_slice --report tsf_slice=$(HANDOFF_CASES)/ir_other_layout/report.json,run on another layout)
 	$(call handoff_case,stale_database,$(call handoff_python,stale) --levels tsf_slice \
-	  --build $(HANDOFF_CASES)/stale_database/build,is older than)
+	  --build $(HANDOFF_CASES)/stale_database/build --layout tsf_slice=$(HANDOFF_CASES)/stale_database/build/tsf_slice,\
+	  is older than)
 	$(call handoff_case,source_changed,$(call handoff_python,manifest) --out $(HANDOFF_CASES)/source_changed,\
 	  changed during the hand-off)

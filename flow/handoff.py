@@ -32,6 +32,16 @@ class HandoffError(Exception):
 # Views of a level
 # ----------------------------------------------------------------------------
 
+def layout(args, level):
+    """Folder of a level's final layout."""
+    return Path(args.layout.get(level, Path(args.build) / level))
+
+
+def abstract(args, level):
+    """Folder of a level's LEF and Liberty views."""
+    return Path(args.abstract.get(level, layout(args, level)))
+
+
 def views(args, level):
     """Kind, corner or mode, file name and origin of every view of a level.
 
@@ -39,11 +49,11 @@ def views(args, level):
     that the timer writes out in full, or None for a view that the layout
     tool writes from the database.
     """
-    build = Path(args.build) / level
+    build, views_dir = layout(args, level), abstract(args, level)
     rows = [("gds", "", f"{level}.gds", build / "6_final.gds"),
-            ("lef", "", f"{level}.lef", build / f"{level}.lef")]
+            ("lef", "", f"{level}.lef", views_dir / f"{level}.lef")]
     for corner, name in args.corners:
-        rows.append(("liberty", corner, f"{level}_{name}.lib", build / f"{level}_{corner}.lib"))
+        rows.append(("liberty", corner, f"{level}_{name}.lib", views_dir / f"{level}_{corner}.lib"))
     rows += [("netlist", "", f"{level}.v", None),
              ("netlist_physical", "", f"{level}_physical.v", None)]
     for corner, name in args.corners:
@@ -57,7 +67,7 @@ def views(args, level):
 
 
 def database(args, level):
-    return Path(args.build) / level / "6_final.odb"
+    return layout(args, level) / "6_final.odb"
 
 
 def blocks(args, level):
@@ -113,16 +123,17 @@ def clean(args):
 
 def stale_views(args, level):
     """Views older than the database or blocks they were made from."""
-    build = Path(args.build)
+    build, views_dir = layout(args, level), abstract(args, level)
     odb = database(args, level)
-    pairs = [(build / level / "6_final.def", odb), (build / level / "6_final.gds", odb),
-             (build / level / f"{level}.lef", odb),
-             (build / level / "6_final_spares.tsv", odb), (build / level / "6_final_spares.txt", odb)]
-    pairs += [(build / level / f"{level}_{corner}.lib", odb) for corner, _ in args.corners]
+    pairs = [(build / "6_final.def", odb), (build / "6_final.gds", odb),
+             (views_dir / f"{level}.lef", odb),
+             (build / "6_final_spares.tsv", odb), (build / "6_final_spares.txt", odb)]
+    pairs += [(views_dir / f"{level}_{corner}.lib", odb) for corner, _ in args.corners]
     for block in blocks(args, level):
-        pairs += [(odb, build / block / f"{block}.lef"),
-                  (build / level / "6_final.gds", build / block / "6_final.gds")]
-        pairs += [(odb, build / block / f"{block}_{corner}.lib") for corner, _ in args.corners]
+        block_build, block_views = layout(args, block), abstract(args, block)
+        pairs += [(odb, block_views / f"{block}.lef"),
+                  (build / "6_final.gds", block_build / "6_final.gds")]
+        pairs += [(odb, block_views / f"{block}_{corner}.lib") for corner, _ in args.corners]
     faults = []
     for derived, base in pairs:
         if not derived.exists() or not base.exists():
@@ -136,22 +147,22 @@ def ir_report(args, level, path, out):
     """Writes the IR part of the level's sign-off report, for the layout in the build."""
     drops, _, power = rail_drops(level, path)
     run = json.loads(Path(path).read_text())
-    layout = Path(args.build) / level / "6_final.def"
-    named = [key for key in run.get("inputs", {}) if key.endswith(f"{level}/6_final.def")]
+    final = layout(args, level) / "6_final.def"
+    named = [key for key in run.get("inputs", {}) if key.endswith(f"{final.parent.name}/6_final.def")]
     if len(named) != 1:
         raise HandoffError(f"{path} names no single layout of {level}")
-    if not layout.exists():
-        raise HandoffError(f"missing {layout}")
-    current = sha256(layout)
+    if not final.exists():
+        raise HandoffError(f"missing {final}")
+    current = sha256(final)
     if run["inputs"][named[0]] != current:
-        raise HandoffError(f"{path} was run on another layout than {layout}")
+        raise HandoffError(f"{path} was run on another layout than {final}")
 
     check = run["checks"]["ir"]
     lines = [f"Static IR drop of {level} at workload power", "",
              f"{'Sign-off run':14s} {path}",
              f"{'Verdict':14s} {run.get('verdict')}",
              f"{'Power':14s} {power}",
-             f"{'Layout':14s} {layout}",
+             f"{'Layout':14s} {final}",
              f"{'Layout sha256':14s} {current}", "",
              f"{'Rail':6s} {'Drop (%)':>9s}  {'Status':7s} Item"]
     for item in check["items"]:
@@ -273,7 +284,7 @@ def collect(args):
 
     faults += stale(args)
     for level in args.levels:
-        for path in [database(args, level), Path(args.build) / level / "6_final.def"]:
+        for path in [database(args, level), layout(args, level) / "6_final.def"]:
             if path.exists():
                 sources[str(path)] = sha256(path)
 
@@ -512,10 +523,13 @@ def manifest(args):
                 source, via = str(origin), "flow/handoff_read.tcl"
             else:
                 source, via = odb, str(origin)
-            rows.append({"level": level, "kind": kind, "corner_or_mode": corner, "file": name,
-                         "sha256": sha256(path), "source": source,
-                         "source_sha256": recorded["sources"].get(source, ""), "via": via,
-                         "commit": recorded["commit"]})
+            row = {"level": level, "kind": kind, "corner_or_mode": corner, "file": name,
+                   "sha256": sha256(path), "source": source,
+                   "source_sha256": recorded["sources"].get(source, ""), "via": via,
+                   "commit": recorded["commit"]}
+            if args.revision:
+                row["revision"] = args.revision
+            rows.append(row)
 
     with open(fresh(out / "manifest.csv"), "w", newline="") as sink:
         writer = csv.DictWriter(sink, fieldnames=list(rows[0]) if rows else ["file"])
@@ -523,7 +537,8 @@ def manifest(args):
         writer.writerows(rows)
     if not faults:
         report("all", "manifest.csv", f"{len(rows)} files, sources unchanged since they were copied, "
-                                      f"commit {recorded['commit']}")
+                                      f"commit {recorded['commit']}"
+                                      + (f", {args.revision}" if args.revision else ""))
     return faults
 
 
@@ -542,6 +557,11 @@ def main():
     parser.add_argument("step", choices=["clean", "collect", "stale", "ir", "gds", "spares", "manifest"])
     parser.add_argument("--out", required=True, help="hand-off folder")
     parser.add_argument("--build", required=True, help="folder of the layouts")
+    parser.add_argument("--layout", type=pair, action="append", default=[],
+                        help="LEVEL=FOLDER of a final layout elsewhere than in --build")
+    parser.add_argument("--abstract", type=pair, action="append", default=[],
+                        help="LEVEL=FOLDER of its LEF and Liberty views, if not the layout's")
+    parser.add_argument("--revision", help="revision named in the manifest")
     parser.add_argument("--constraints", default=str(ROOT / "constraints"))
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--block", type=pair, action="append", default=[], help="LEVEL=BLOCK")
@@ -553,6 +573,8 @@ def main():
     parser.add_argument("--map", help="the kit's stream map")
     args = parser.parse_args()
     args.report = dict(args.report)
+    args.layout = dict(args.layout)
+    args.abstract = dict(args.abstract)
     missing = [level for level in args.levels if level not in args.report]
     if missing:
         parser.error(f"no --report for {missing[0]}")

@@ -12,14 +12,12 @@ module tsf_bist_tap_tb;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
-  localparam logic [31:0] IDCODE         = 32'h1A5F_0C9D;
 
   localparam logic [11:0] REG_ID         = 12'h000;
   localparam logic [11:0] REG_CTRL       = 12'h004;
   localparam logic [11:0] REG_CFG        = 12'h00C;
   localparam logic [11:0] REG_STATUS     = 12'h010;
   localparam logic [11:0] REG_BIST_FAIL  = 12'h014;
-  localparam logic [31:0] ID_VALUE       = 32'h5453_4601;
   localparam logic [31:0] CTRL_RESET     = 32'h0000_000F;
   localparam logic [31:0] CFG_RESET      = 32'h0010_1004;
   localparam logic [31:0] CFG_FIELDS     = 32'h007F_7F0F;
@@ -122,10 +120,14 @@ module tsf_bist_tap_tb;
   // --------------------------------------------------------------------------
 
   // +fault names the forced SRAM bit (fault-free by default) and +delays
-  // says whether an SDF file was annotated (zero, slow or fast).
+  // says whether an SDF file was annotated (zero, slow or fast). The
+  // revision's TAP IDCODE and APB ID (+idcode, +id, in hex) must be given,
+  // since they differ between revisions.
   string       fault_name;
   string       delays;
   string       run;
+  logic [31:0] idcode;
+  logic [31:0] id_value;
   logic [15:0] expected_flags;
   int          faults = 0;
 
@@ -312,7 +314,7 @@ module tsf_bist_tap_tb;
 
   task automatic check_idcode(input string when);
     logic [63:0] captured;
-    scan_data($sformatf("IDCODE %s", when), 32, {32'd0, IDCODE}, {32'd0, 32'hFFFF_FFFF}, captured);
+    scan_data($sformatf("IDCODE %s", when), 32, {32'd0, idcode}, {32'd0, 32'hFFFF_FFFF}, captured);
   endtask
 
   task automatic read_status(output logic [18:0] status);
@@ -418,7 +420,7 @@ module tsf_bist_tap_tb;
     for (int code = 0; code < 16; code++) begin
       load_instruction(4'(code));
       case (4'(code))
-        IR_IDCODE:      scan_data("IDCODE", 32, {32'd0, IDCODE}, {32'd0, 32'hFFFF_FFFF}, captured);
+        IR_IDCODE:      scan_data("IDCODE", 32, {32'd0, idcode}, {32'd0, 32'hFFFF_FFFF}, captured);
         IR_BIST_CTRL:   scan_data("BIST_CTRL", 1, '0, '0, captured);
         IR_BIST_STATUS: scan_data("BIST_STATUS before any run", 19, '0, {45'd0, 19'h7FFFF}, captured);
         default:        scan_data($sformatf("BYPASS with code %b", 4'(code)), 1, '0, 64'd1, captured);
@@ -504,7 +506,7 @@ module tsf_bist_tap_tb;
         for (int round = 0; !tap_done || round < 4; round++) begin
           value = 32'h0035_2A07 ^ (32'(round) * 32'h0013_0B05);
           apb_write(REG_CFG, value);
-          apb_expect(REG_ID, ID_VALUE, "during TAP resets");
+          apb_expect(REG_ID, id_value, "during TAP resets");
           apb_expect(REG_CFG, value & CFG_FIELDS, "during TAP resets");
           apb_expect(REG_CTRL, CTRL_RESET, "during TAP resets");
           accesses += 4;
@@ -650,6 +652,13 @@ module tsf_bist_tap_tb;
       delays = "zero";
     end
     run = {fault_name, " ", delays == "zero" ? "zero-delay" : {delays, "-sdf"}};
+    if (!$value$plusargs("idcode=%h", idcode) || $isunknown(idcode)) begin
+      $fatal(1, "bist-tap %s: no expected IDCODE given (+idcode=HEX)", run);
+    end
+    if (!$value$plusargs("id=%h", id_value) || $isunknown(id_value)) begin
+      $fatal(1, "bist-tap %s: no expected APB ID given (+id=HEX)", run);
+    end
+    $display("bist-tap %s: expecting IDCODE %08h and APB ID %08h", run, idcode, id_value);
 
     case (fault_name)
       "fault-free":            expected_flags = 16'd0;
