@@ -172,17 +172,20 @@ signoff-early-slice: $(SLICE_EARLY)
 signoff-early-top: $(TOP_EARLY) $(SLICE_VIEWS)
 	$(SIGNOFF) run signoff/tsf_top.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/tsf_top.early
 
-# The whole run, slice first since the top reads its views and its verdict.
+# The whole run, slice first since the top reads its views and its verdict,
+# then release 1.0's top and revision 2, the patch of that top.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: $(SLICE_FINAL) $(TOP_FINAL)
-	$(if $(and $(SLICE_FINAL),$(TOP_FINAL)),,$(error the layout rules give no final layout of each level))
+signoff: $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL)
+	$(if $(and $(SLICE_FINAL),$(TOP_FINAL),$(ECO_FINAL)),,$(error the layout rules give no final layout of each level))
 	status=0; \
 	$(SIGNOFF) run signoff/tsf_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/tsf_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/tsf_top_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-eco1 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -203,4 +206,4 @@ check-floorplan: place-slice
 # ----------------------------------------------------------------------------
 
 .PHONY: all
-all: synth-slice synth-top $(SLICE_FINAL) $(TOP_FINAL)
+all: synth-slice synth-top $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL)

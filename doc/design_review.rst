@@ -21,8 +21,8 @@ plan was then fixed, and the Slough-TSF specification carries the result.
 A second review of the same kind took the fixed plan (section 3), a third
 and a fourth took the design with the changes made since then (sections 4
 and 5), and a fifth took the changes made while closing the layout
-(section 6). Section 7 lists the changes, and section 8 the mutants that
-survived the release's mutant run.
+(section 6). Section 7 lists the changes, section 8 the mutants that
+survived the release's mutant run, and section 9 the review of revision 2.
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -331,7 +331,8 @@ with the outcome now in the design.
        ports, the marker never comes, and sector 0 never becomes idle.
      - Medium
      - Fixed. From the BIST request the merger takes and discards every
-       slice record (counted in ``LATE``).
+       slice record. The segment records among them are counted in
+       ``LATE`` (the end records too in release 1.0).
      - The ``bist`` run.
    * - 3.7
      - ``KILL`` drops a queued marker 5 and sends a leave marker numbered 6,
@@ -681,3 +682,68 @@ testbench, which sign-off counts for coverage and mutants but not at a
 release. With both benches the mutant run catches 29 of 30 and 19 of 20,
 and the design's own bench alone stays at the release's 27 of 30 and 18 of
 20. Lines and branches stay covered at 99.9% and 99.4%.
+
+9. Revision 2
+=============
+
+Revision 2 changes how ``LATE`` counts and gives new ID and IDCODE values
+(Slough-TSF interface, section 7). It is made as a metal-only change of the
+released top on its spare gates. A sixth review of the same kind took the
+RTL patch, the spare-gate patch and its routed netlist, and the documents.
+It worked the late records of each cause through the merger cycle by cycle
+(a window before the current one, a sector outside the merge, and a BIST
+run), checked the next state of each patched register by hand, and proved
+the patched netlist equal to the netlist synthesized from the patched RTL
+at every register input, clock-gate enable, output port and slice input
+pin. Its findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 6.1
+     - A BIST run is started with records waiting, and the merger discards
+       16 segment and 4 end records under ``discard_all``. The ``bist`` run
+       resets the core before it reads ``LATE``, so a design that still
+       counts the end records there (``LATE`` 20 in place of 16) passes
+       every run.
+     - Medium
+     - Fixed in the testbench of revision 2. The ``bist`` run reads the
+       counters before its core reset, and the sum of ``SEGMENTS0`` to
+       ``SEGMENTS3`` must equal the segment records sent plus ``LATE``.
+     - The ``bist`` run of revision 2
+   * - 6.2
+     - The own checks of revision 2 had run on an earlier patch database,
+       with other spare gates and another net for the ID select.
+     - Low
+     - Fixed. ``make signoff`` builds the patch and runs its checks in the
+       same run.
+     - Run 08
+   * - 6.3
+     - The specification (sections 5.2 and 5.3) and finding 3.6 still
+       counted late end records, and the integration notes did not give
+       the new IDCODE.
+     - Low
+     - Fixed in the documents.
+     - This document and the integration notes, section 10
+   * - 6.4
+     - The patch script compares the next state of every register over
+       random states only, not the clock-gate enables, output ports or
+       block input pins.
+     - Note
+     - Kept. The patch script's check screens the patch before routing,
+       and the sign-off command's ``equiv`` and ``rtl`` checks prove the
+       final netlist against the patched RTL and its synthesized netlist.
+     - Sign-off of ``tsf_top_eco1``
+
+The review found no fault in the function. ID changes only in bits 1 and
+0, IDCODE only in bits 29 and 28 (version 2, bit 0 still 1), no cell is
+added, removed or resized, no scan, clock or reset pin is touched, an
+unknown select gives no unknown output since both data inputs are then 0,
+and no port feeds a changed register, so the block's timing model keeps
+its shape.

@@ -495,8 +495,10 @@ sector to join, and sectors that join in one cycle count in ascending sector
 order. A sector whose start marker names a window that the merger has
 passed is kept out (section 5.1), so records of an earlier window arise only
 from a sector that joins in the same cycle as another's first join. Those
-records are discarded and counted (``LATE``), end records included. A late end
-record with the leave flag still takes its sector out of the merge. When no
+records are discarded, and the segment records among them are counted
+(``LATE``). A late end record is not counted, and with the leave flag it still
+takes its sector out of the merge. Release 1.0 counted late end records too
+(Slough-TSF interface, section 7). When no
 sector takes part, the merger restarts at the first window of the next sector
 to join, as after reset.
 
@@ -506,7 +508,8 @@ took. A sector whose next record belongs to a later window is finished with
 the current one. A window in which no sector takes part gets no end record,
 and the merger moves on to the next window in which one does. Records of a
 sector that is not in the merge, or of a window before the current one, are
-discarded and counted in ``LATE`` at any time.
+discarded at any time, and the segment records among them are counted in
+``LATE``.
 
 ``seg_tvalid``, ``seg_tdata`` and ``seg_tlast`` follow AXI4-Stream. Data are
 held while ``seg_tvalid`` is high and ``seg_tready`` low.
@@ -518,8 +521,8 @@ A BIST run is started from the TAP (``BIST_CTRL``). The controller closes
 every cluster port (``clu*_ready`` low), the distributor discards every word
 that it holds for the slices (counted in ``DISCARDED``), and the merger takes
 and discards every slice record from then on, so no window can hold the run
-up. Those records count in ``LATE``, and a window cut short by BIST gets no
-end record. The controller then waits until every slice reports ``idle``, which
+up. The segment records among them count in ``LATE``, and a window cut short by
+BIST gets no end record. The controller then waits until every slice reports ``idle``, which
 requires no head word (``clu_pend`` low), no cluster, refill read, buffered
 write or emitter read in flight, and an empty output queue. It then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0) over all 16 SRAMs at once, after eight quiet cycles in a

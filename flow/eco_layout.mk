@@ -64,10 +64,11 @@ endef
 
 # Edits and routes on the released database, the changed nets' routes put
 # into the edited layout, a check there, and the neighbours that the router
-# moved out of their way added where the check finds them
+# moved out of their way added where the check finds them. The pictures are
+# of the whole top and of the merger's patch with its new routes alone.
 $(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_eco_edits.tcl $(TOP_OUT)/6_final.odb $(ECO_SETTINGS) \
     $(STAGE_COMMON) $(call flow_files,eco eco_check eco_finish detail) $(LAYOUT_DIR)/eco_splice.py \
-    $(LAYOUT_DIR)/settings/tsf_top_fill.json $(LAYOUT_DIR)/spare_map.py
+    $(LAYOUT_DIR)/settings/tsf_top_fill.json $(LAYOUT_DIR)/spare_map.py $(LAYOUT_DIR)/eco_picture.tcl
 	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
 	  rules["layers"] = {name: layer for name, layer in rules["layers"].items() if name in sys.argv[3:]}; \
 	  json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
@@ -78,7 +79,7 @@ $(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_eco_edits.tcl $(TOP_OUT)/6_final.odb $(ECO_
 	$(call eco_stage,eco_check,6_eco_check)
 	python3 $(LAYOUT_DIR)/eco_splice.py --edited $(ECO_OUT)/6_eco_edited.def --routed $(ECO_OUT)/6_eco_routed.def \
 	  --nets $(ECO_OUT)/6_eco_nets.txt --markers $(ECO_OUT)/6_eco_first_drc.rpt --out $(ECO_OUT)/6_eco_spliced.def \
-	  --list $(ECO_OUT)/6_eco_spliced_nets.txt
+	  --list $(ECO_OUT)/6_eco_spliced_nets.txt --picture $(ECO_OUT)/6_eco_routes.def
 	$(call eco_stage,eco_finish,6_final)
 	grep -h '^ECO\|^final ' $(ECO_OUT)/logs/6_final.log
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 $(LAYOUT_DIR)/spare_map.py --def $(ECO_OUT)/6_final.def \
@@ -88,6 +89,11 @@ $(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_eco_edits.tcl $(TOP_OUT)/6_final.odb $(ECO_
 	  DEF=$(abspath $(ECO_OUT)/6_final.def) PNG=$(abspath $(ECO_OUT)/6_final.png) PICTURE_POWER=false \
 	  PICTURE_WIDTH=2000 QT_QPA_PLATFORM=offscreen openroad -exit $(LAYOUT_DIR)/picture.tcl \
 	  > $(ECO_OUT)/logs/6_final_picture.log 2>&1 || { tail -n 30 $(ECO_OUT)/logs/6_final_picture.log; exit 1; }
+	FLOW_DIR=$(LAYOUT_DIR) DESIGN=tsf_top BUILD_DIR=$(abspath $(BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DEF=$(abspath $(ECO_OUT)/6_eco_routes.def) NETS=$(abspath $(ECO_OUT)/6_eco_spliced_nets.txt) \
+	  AREA_NETS='eco_late_*' PNG=$(abspath $(ECO_OUT)/6_final_eco.png) PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit $(LAYOUT_DIR)/eco_picture.tcl \
+	  > $(ECO_OUT)/logs/6_final_eco_picture.log 2>&1 || { tail -n 30 $(ECO_OUT)/logs/6_final_eco_picture.log; exit 1; }
 
 $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v: $(ECO_OUT)/6_final.odb
 
