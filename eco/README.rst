@@ -29,8 +29,8 @@ Patch              Contents
                    generator, the ``late`` case and the model's own tests
 ``cases.patch``    Case files that the patched generator writes differently
                    or anew (made by ``model/gen_cases.py``, not by hand)
-``tb.patch``       Expected ID and IDCODE, the case folder, and the ``late``
-                   run
+``tb.patch``       Expected ID and IDCODE, the case folder, the ``late`` run
+                   and the balance of ``SEGMENTS0..3`` against ``LATE``
 =================  ==========================================================
 
 The RTL patch changes exactly three lines. No register is added, removed
@@ -57,6 +57,16 @@ last late marker, and its late end record with the leave flag must take it
 out of the merge. The run then reads ID and scans IDCODE from the first
 clock edges after an APB reset, a TAP reset and a core reset.
 
+The merger sends or discards every segment record that a slice emits, and
+counts only the discarded ones in ``LATE``. Wherever a run checks the
+counters at rest, the testbench therefore requires the sum of
+``SEGMENTS0..3`` to equal the segment records taken on ``seg_tdata`` since
+the last core reset plus ``LATE``. The ``bist`` run also checks this before
+the core reset that follows its first BIST, and before the one that follows
+its last. The first BIST starts with records waiting, so the merger discards
+segment and end records under BIST, and a count of the end records shows as
+a surplus in ``LATE``.
+
 3. Changes
 ==========
 
@@ -70,7 +80,7 @@ files of ``b`` are written by its own generator
 the testbench patch's hunks, which still apply, but a change inside their
 context needs ``tb.patch`` made again.
 
-3. Layout patch
+4. Layout patch
 ===============
 
 ``rev2.eco`` gives the same change as gates on the released top's spare

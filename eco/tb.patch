@@ -1,7 +1,7 @@
-Revision 2 of the testbench: ID, IDCODE, the case folder and the late run
+Revision 2 of the testbench: ID, IDCODE, the case folder, the late run and the LATE balance
 
 diff --git a/tb/tsf_tb.sv b/tb/tsf_tb.sv
-index ad97f9f..8db0bea 100644
+index d6eb740..dd59383 100644
 --- a/tb/tsf_tb.sv
 +++ b/tb/tsf_tb.sv
 @@ -42,10 +42,10 @@ module tsf_tb;
@@ -51,7 +51,81 @@ index ad97f9f..8db0bea 100644
      $readmemh(name, reg_list);
      if (!list_end_found(3, 0, REG_DEPTH)) fail({"cannot read ", name});
      for (int s = 0; s < SECTORS; s++) begin
-@@ -1386,6 +1391,93 @@ module tsf_tb;
+@@ -264,6 +269,7 @@ module tsf_tb;
+   int      exp_ptr [SECTORS] = '{default: 0};
+   int      end_ptr       = 0;
+   int      segments_seen = 0;
++  int      segments_sent = 0;
+   int      ends_seen     = 0;
+   int      ends_shown    = 0;
+   longint  end_edge      = 0;
+@@ -363,6 +369,7 @@ module tsf_tb;
+           fail($sformatf("%s arrived while window %0d was open", record_text(r), exp_end[end_ptr][59:52]));
+         exp_ptr[s]++;
+         segments_seen++;
++        segments_sent++;
+       end
+       2'd1: begin
+         if (!last) fail({"no TLAST on ", record_text(r)});
+@@ -431,7 +438,8 @@ module tsf_tb;
+ 
+     // segment stream
+     if (rst_n !== 1'b1 || !core_reset_acted) begin
+-      seg_hold = 1'b0;
++      seg_hold      = 1'b0;
++      segments_sent = 0;
+     end else begin
+       if (seg_hold && !(seg_tvalid === 1'b1 && seg_tdata === seg_held_data && seg_tlast === seg_held_last))
+         fail($sformatf("segment stream changed a stalled word (%016h to valid %b data %016h)",
+@@ -858,9 +866,30 @@ module tsf_tb;
+     tap_to_reset();
+   endtask
+ 
++  // A slice's segment record is either sent or discarded by the merger, and
++  // only a discarded one counts in LATE. Call at rest, with nothing in flight.
++  task automatic check_segment_balance();
++    longint emitted;
++    emitted = 0;
++    for (int s = 0; s < SECTORS; s++) begin
++      apb_read(REG_SEGMENTS + 12'(4 * s));
++      if (apb_err !== 1'b0 || $isunknown(apb_rdata))
++        fail($sformatf("SEGMENTS%0d reads %08h (pslverr %b)", s, apb_rdata, apb_err));
++      emitted += longint'(apb_rdata);
++    end
++    apb_read(REG_LATE);
++    if (apb_err !== 1'b0 || $isunknown(apb_rdata))
++      fail($sformatf("LATE reads %08h (pslverr %b)", apb_rdata, apb_err));
++    $display("%0d segment records emitted, %0d sent, %0d discarded (LATE)", emitted, segments_sent, apb_rdata);
++    if (emitted != longint'(segments_sent) + longint'(apb_rdata))
++      fail($sformatf("SEGMENTS0..3 add up to %0d, not %0d sent and %0d in LATE", emitted, segments_sent,
++                     apb_rdata));
++  endtask
++
+   task automatic finish_counters(logic [7:0] tag);
+     repeat (30) @(posedge clk);
+     check_registers(tag);
++    check_segment_balance();
+   endtask
+ 
+   task automatic run_workload();
+@@ -1254,6 +1283,8 @@ module tsf_tb;
+     check_bist_passed();
+     wait_clk(300);
+     ready_mode = 1;
++    wait_clk(30);
++    check_segment_balance();
+     core_reset(1, 4);
+     ports_closed_expected = 1'b0;
+     wait_phase_done();
+@@ -1284,6 +1315,7 @@ module tsf_tb;
+     tap_check_idcode();
+     wait_bist_done(400);
+     check_bist_passed();
++    check_segment_balance();
+     core_reset(3, 4);
+     wait_phase_done();
+     finish_counters(3);
+@@ -1386,6 +1418,93 @@ module tsf_tb;
      finish_counters(3);
    endtask
  
@@ -145,7 +219,7 @@ index ad97f9f..8db0bea 100644
    // ==========================================================================
    // Main sequence and watchdog
    // ==========================================================================
-@@ -1414,6 +1506,7 @@ module tsf_tb;
+@@ -1414,6 +1533,7 @@ module tsf_tb;
        "apb":          run_apb();
        "merge_edge":   run_merge_edge();
        "status_reset": run_status_reset();
