@@ -193,7 +193,8 @@ signoff: $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL)
 # ----------------------------------------------------------------------------
 
 .PHONY: ci check-floorplan
-CI_STEPS := model model-eco1 bench bench-eco1 mutants place-slice equiv-slice-placed signoff-early check-floorplan check-cases
+CI_STEPS := model model-eco1 bench bench-eco1 mutants mutant-proof place-slice equiv-slice-placed signoff-early \
+            check-floorplan check-cases
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
