@@ -202,3 +202,13 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# The change needs 43 nets with new pins: the 12 spare gates' outputs, the
+# old data nets of the 5 patched registers, the 10 nets that the gates take
+# (the probes), and the 16 tie-low nets that the used gates' inputs leave.
+# The router also moves 9 neighbours a little to make room for the new
+# routes, and those routes stay spliced in (run 08 lists them), so the bound
+# is 52.
+[[goal]]
+figure = "nets_rerouted"
+max    = 52
