@@ -65,6 +65,11 @@ Manifest              ``manifest.csv``            Level, kind, checksum and sour
                                                   of every file, with the commit
 ====================  ==========================  ==================================
 
+``make handoff-eco1`` writes the same views of revision 2 (section 10) to
+``build/handoff_eco1``. Its top views come from the patched database, the
+slice's views are release 1.0's, and the manifest gives the revision of
+every file.
+
 Each view is read back once by a tool that uses it. The netlists are linked
 with the LEF and Liberty views, each SPEF is read with its netlist and must
 annotate every loaded net, each SDC is read alone in a fresh session, and the
@@ -312,19 +317,22 @@ Slough-TSF specification, sections 7.4 and 7.5.
 9. Open items
 =============
 
-The block is signed off at both levels (run 07). The items that stay open
-are given in the following table.
+Release 1.0 is signed off at both levels (run 07), and revision 2 with it
+(run 09). The items that stay open are given in the following table.
 
 =====================================  ======================================
 Item                                   Figure and reason
 =====================================  ======================================
-Three of the top's mutants survive     27 of 30 caught, above the bar of 26.
-                                       The three change no port value: an
-                                       equivalent count order, an always-on
-                                       clock-gate enable of a counter that
-                                       adds zero, and port A repeating port
-                                       B's BIST accesses, which the ideal
-                                       SRAM models cannot show
+Mutants that the design's own bench    27 of 30 caught, above the bar of 26.
+leaves                                 One is proved equivalent by the
+                                       equivalence tool. Two (port A
+                                       repeating port B's BIST accesses, an
+                                       always-on counter gate) are caught by
+                                       checks at the macro and gate pins,
+                                       which run in a second bench that
+                                       counts outside a release (29 of 30).
+                                       One of the control draw changes
+                                       throughput only and survives
 Top IR drop under a spread load        0.67% on VDD by the fifth review's own
                                        solution of the release's network
                                        (0.90% before the channel straps),
@@ -351,3 +359,41 @@ Constant slice outputs                 Three slice pins that are constant
                                        timing group in the slice's views
 =====================================  ======================================
 
+10. Revision 2
+==============
+
+Revision 2 changes the block's function in one register and its
+identification, as given in the following table (Slough-TSF interface,
+section 7). It was made as a metal-only change of release 1.0's top on its
+spare gates. The slices are not touched.
+
+===============  ==================================  ==========================
+Item             Release 1.0                         Revision 2
+===============  ==================================  ==========================
+``LATE``         Discarded segment and window-end    Discarded segment records
+                 records                             only
+``ID``           0x54534601                          0x54534602
+IDCODE           0x1A5F0C9D                          0x2A5F0C9D
+===============  ==================================  ==========================
+
+For chip integration nothing else changes. The outline, pins, pin order,
+supply taps, clock tree and every cell and base layer are those of release
+1.0, and only Metal1 to Metal5 and their vias carry new wires and fill. No
+port feeds a changed register, so the timing model keeps its arcs and only
+their values follow the new wires, and the supply network above Metal5 is
+unchanged. A board's JTAG description must give the new IDCODE, and
+software that reads ``LATE`` sees segments only.
+
+The open items of revision 2 are those of section 9, and the following.
+
+=====================================  ======================================
+Item                                   Figure and reason
+=====================================  ======================================
+Neighbours moved by the router         9 nets beside the new routes have
+                                       other wires than at release, so 52
+                                       nets are rerouted where the change
+                                       needs 43 (run 08)
+Late record of a sector outside the    Discarded and not counted when it is
+merge                                  an end record, as specified, but no
+                                       bench run reaches that state
+=====================================  ======================================
