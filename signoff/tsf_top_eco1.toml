@@ -207,8 +207,9 @@ max    = 0
 # old data nets of the 5 patched registers, the 10 nets that the gates take
 # (the probes), and the 16 tie-low nets that the used gates' inputs leave.
 # The router also moves 9 neighbours a little to make room for the new
-# routes, and those routes stay spliced in (run 08 lists them), so the bound
-# is 52.
+# routes, and those routes stay spliced in (run 08 lists them). The count
+# takes the metal fill on the changed layers as one more, so the bound is
+# 43 + 9 + 1 = 53.
 [[goal]]
 figure = "nets_rerouted"
-max    = 52
+max    = 53
