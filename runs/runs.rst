@@ -31,8 +31,14 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 06    tsf_top             sign-off   +0.872     0         +0.079  40         0      313,022 cells
 07    tsf_slice           release    +0.916     0         +0.095  7          0      498,231 cells
 07    tsf_top             release    +0.885     0         +0.101  11         0      311,986 cells
+08    tsf_top_eco1        ECO        +0.878     0         +0.100  n/a        0      311,986 cells
+09    tsf_slice           release    +0.916     0         +0.095  7          0      498,231 cells
+09    tsf_top             release    +0.885     0         +0.101  11         0      311,986 cells
+09    tsf_top_eco1        release    +0.878     0         +0.100  n/a        0      311,986 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell
 edges over their reserved capacity at global route. Hold is not judged before
-the clock tree.
+the clock tree. Revision 2 (``tsf_top_eco1``) routes only its changed nets,
+on the released top's global routes, so it has no overflow figure of its
+own.

@@ -33,3 +33,20 @@ tsf_top,setup_slack_ns,0.884953
 tsf_top,synth_cells,9036
 tsf_top,timed_endpoints,21150
 tsf_top,wire_length_um,1.69437e+06
+tsf_top_eco1,bench_flush_cycles,92
+tsf_top_eco1,bench_throughput_pct,100
+tsf_top_eco1,bench_workload_end_ns,62989.2
+tsf_top_eco1,bench_workload_start_ns,143.5
+tsf_top_eco1,cell_area_um2,311986
+tsf_top_eco1,core_area_um2,7.60451e+06
+tsf_top_eco1,die_area_um2,7.99576e+06
+tsf_top_eco1,excepted_endpoints,1113
+tsf_top_eco1,exceptions,24
+tsf_top_eco1,hold_slack_ns,0.099978
+tsf_top_eco1,max_delays_ns,80.949
+tsf_top_eco1,period_ns,7.299
+tsf_top_eco1,power_mw,185.651
+tsf_top_eco1,setup_slack_ns,0.877517
+tsf_top_eco1,synth_cells,9029
+tsf_top_eco1,timed_endpoints,21150
+tsf_top_eco1,wire_length_um,1.69719e+06

@@ -11,52 +11,68 @@ the APB registers, the memory BIST controller and a TAP.
 
 ![Top-level layout](runs/07_top_final.png)
 
-**Release 1.0** is commit `0f2ebe6`. **Status: signed off.** One
-`make signoff` from a clean checkout of that commit gave `SIGNOFF PASS
-tsf_slice` and `SIGNOFF PASS tsf_top`, every own check passed, and
-`signoff run --release` passed at both levels (run 07,
-`runs/07_release.rst`). `signoff/pending` is empty.
+**Release 1.1** is commit `43ef6d1`. It holds release 1.0's two levels
+unchanged and **revision 2** of the top (`tsf_top_eco1`), a metal-only
+change of the released top on its spare gates: `LATE` counts discarded
+segment records only, `ID` reads 0x54534602 and IDCODE is 0x2A5F0C9D
+(Slough-TSF interface, section 7). **Status: signed off.** One `make
+signoff` from a clean checkout of that commit gave `SIGNOFF PASS` for
+`tsf_slice` and `tsf_top`, and every own check of both revisions passed.
+Its run of `tsf_top_eco1` passed every check but `mutants`, which stopped
+on an error of the command's own runner ("Text file busy"), and the same
+configuration run again in that checkout gave `SIGNOFF PASS tsf_top_eco1`.
+`signoff run --release` passed on all three configurations (run 09,
+`runs/09_release_1_1.rst`). `signoff/pending` is empty. The patch itself
+is recorded in run 08.
+
+**Release 1.0** is commit `0f2ebe6` (run 07). `make` still rebuilds it,
+and its final layouts have the same checksums as then.
 
 **RTL freeze** is declared at commit `fbb7314`. The outlines fixed with it
 are the slice's die of 1,166.40 x 1,360.80 um (core 1,156.80 x 1,345.68 um)
 and the top's die of 4,896.48 x 1,632.96 um (core 4,836.00 x 1,572.48 um).
-Later RTL changes need a reason from a report, a review or a failing test.
+Later RTL changes need a reason from a report, a review or a failing test;
+revision 2 is kept as patches in `eco/` and leaves `rtl/` as released.
 
 ## Targets and results
 
-The specification's targets are given against the measured figures of run
-07, the release run of commit `0f2ebe6`. Slack is at the slow corner
-(1.08 V, 125 C) with 5% derate and 0.22 ns setup uncertainty, hold at the
-fast corner (1.32 V, -40 C), both from the sign-off command.
+The specification's targets are given against the measured figures of
+release 1.0 (run 07, commit `0f2ebe6`) and revision 2 (run 09, the release
+run of commit `43ef6d1`, which repeats release 1.0's figures where its two
+levels are concerned). Slack is at the slow corner (1.08 V, 125 C) with 5%
+derate and 0.22 ns setup uncertainty, hold at the fast corner (1.32 V,
+-40 C), both from the sign-off command. The slice is the same in both.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 | Revision 2 |
 |---|---|---|---|
-| Core clock 137 MHz, slice setup slack | 7.299 ns, >= 0 | +0.916 ns | 07 |
-| Slice hold slack | >= 0 | +0.095 ns | 07 |
-| Top setup slack (on the slice's views) | >= 0 | +0.885 ns | 07 |
-| Top hold slack | >= 0 | +0.101 ns | 07 |
-| Setup and hold in shift and bist, both levels, every corner | >= 0 | met, lowest +0.095 ns (hold) | 07 |
-| Clock insertion from the corner pin (flat) | <= 5.1 ns | 3.587 ns slow | 07 |
-| Clock skew across the hierarchy (flat) | <= 0.7 ns | 0.342 ns slow, 0.200 ns fast | 07 |
-| Raw reset to each slice's synchronizer (flat) | recovery and removal >= 0 | >= 4.90 ns and >= 0.50 ns | 07 |
-| Cluster accepted to state written | <= 14 cycles | 12 cycles (RTL assertion, worst seen) | 07 (bench) |
-| Sustained throughput against the formula | >= 100% | 100.0% | 07 (bench) |
-| Slice starting utilization | 52% | 51.9% | 07 |
-| Top aspect ratio, channels | about 3:1, <= 40 um | 3.00:1, 30.24 um | 07 |
-| Static IR drop, slice at workload power (VDD, VSS) | <= 0.8% | 0.128%, 0.115% | 07 |
-| Static IR drop, top at workload power (VDD, VSS) | <= 0.8% | 0.525%, 0.383% | 07 |
-| Static IR drop, sum at 1.25 x full load (VDD, VSS) | <= 2% | 0.816%, 0.623% | 07 |
-| Flop to nearest spare cluster | <= 120 um | 114.2 um slice, 97.8 um top | 07 |
-| Decap share of free row area | >= 60% | 94.0% slice, 97.4% top | 07 |
-| DRC, LVS, antennas, both levels | clean | clean | 07 |
-| Top DRC with the kit's extra rules (run apart) | clean | 0 violations of 862 rules | 07 |
-| Antennas across the slice edges (stricter deck, run apart) | ratio < 200 | no gate at 200; worst between 150 and 200 in run 06 | 07, 06 |
-| BIST through the TAP on the final netlists, with forced faults | pass | pass, zero delay and with SDF at both corners | 07 |
-| Scan shift through every chain, both levels | pass | 8 chains of 537 to 538 flops (slice), 8 of 2,517 (top) | 07 |
-| Mutants caught, slice and top | >= 26 of 30 | 27 and 27 | 07 |
-| Lines and branches covered | >= 90% | 99.9% and 99.4% | 07 |
-| Cells, slice (planned 18,000) | <= 36,000 | 21,901 | 07 |
-| Cells, top's own logic (planned 10,000) | <= 20,000 | 9,036 | 07 |
+| Core clock 137 MHz, slice setup slack | 7.299 ns, >= 0 | +0.916 ns | +0.916 ns |
+| Slice hold slack | >= 0 | +0.095 ns | +0.095 ns |
+| Top setup slack (on the slice's views) | >= 0 | +0.885 ns | +0.878 ns |
+| Top hold slack | >= 0 | +0.101 ns | +0.100 ns |
+| Setup and hold in shift and bist, every corner | >= 0 | met, lowest +0.095 ns (hold) | met, lowest +0.095 ns (hold) |
+| Clock insertion from the corner pin (flat) | <= 5.1 ns | 3.587 ns slow | 3.585 ns slow |
+| Clock skew across the hierarchy (flat) | <= 0.7 ns | 0.342 ns slow, 0.200 ns fast | 0.341 ns slow, 0.200 ns fast |
+| Raw reset to each slice's synchronizer (flat) | recovery and removal >= 0 | >= 4.90 ns and >= 0.50 ns | >= 4.90 ns and >= 0.50 ns |
+| Cluster accepted to state written | <= 14 cycles | 12 cycles (RTL assertion, worst seen) | 12 cycles |
+| Sustained throughput against the formula | >= 100% | 100.0% | 100.0% |
+| Slice starting utilization | 52% | 51.9% | 51.9% |
+| Top aspect ratio, channels | about 3:1, <= 40 um | 3.00:1, 30.24 um | 3.00:1, 30.24 um |
+| Static IR drop, slice at workload power (VDD, VSS) | <= 0.8% | 0.128%, 0.115% | 0.128%, 0.115% |
+| Static IR drop, top at workload power (VDD, VSS) | <= 0.8% | 0.525%, 0.383% | 0.525%, 0.383% |
+| Static IR drop, sum at 1.25 x full load (VDD, VSS) | <= 2% | 0.816%, 0.623% | 0.816%, 0.623% |
+| Flop to nearest spare cluster with an unused scan flop | <= 120 um | 114.2 um slice, 97.8 um top | 114.2 um slice, 97.8 um top (12 spare gates in use) |
+| Decap share of free row area | >= 60% | 94.0% slice, 97.4% top | 94.0% slice, 97.4% top |
+| DRC, LVS, antennas | clean | clean | clean |
+| Metal-only change: cells added, removed, moved or resized | 0 | - | 0 |
+| Metal-only change: nets rerouted | <= 53 (43 needed, 9 moved aside, the fill) | - | 53 |
+| Top DRC with the kit's extra rules (run apart) | clean | 0 violations of 862 rules (run 07) | 0 violations of 862 rules (run 08) |
+| Antennas across the slice edges (stricter deck, run apart) | ratio < 200 | no gate at 200 (run 07) | no gate at 200 (run 08) |
+| BIST through the TAP on the final netlists, with forced faults | pass | pass, zero delay and with SDF at both corners | pass, with IDCODE 0x2A5F0C9D |
+| Scan shift through every chain, both levels | pass | 8 chains of 537 to 538 flops (slice), 8 of 2,517 (top) | the same |
+| Mutants caught by the design's own bench, slice and top | >= 26 of 30 | 27 and 27 | 27 and 27 (top 29 of 30 with the checks at the macro pins) |
+| Lines and branches covered | >= 90% | 99.9% and 99.4% | 99.9% and 99.4% |
+| Cells, slice (planned 18,000) | <= 36,000 | 21,901 | 21,901 |
+| Cells, top's own logic (planned 10,000) | <= 20,000 | 9,036 | 9,036 placed, 9,029 in the patched RTL's synthesis |
 
 Figures that rest on the SRAM macros' Liberty views (read timing, SRAM
 power) are estimates, since the kit's macro views are abstract.
@@ -65,30 +81,42 @@ The kit's extra DRC rules are left out of the top's sign-off configuration,
 which the command allows above 10,000 cells, because they run on one core
 and outlast a sign-off run at this size (31 minutes for the extra rule set
 alone). They were run apart with `signoff run signoff/tsf_top_decks.toml
---only drc` on the final top GDS and found no violation. The stricter
+--only drc` on the final top GDS and found no violation, on revision 2's
+with `-D top=build/tsf_top_eco1` as well. The stricter
 antenna deck for nets across the slice edges runs apart as well
 (`make antenna-strict`, 17 minutes on one core) and flagged no gate.
 
-Closed at the release: every target in the table above, and the hand-off
-views of both levels (`make handoff`, each view read back). Open, with their
-figures: three of the top's mutants survive (27 of 30 caught, above the bar
-of 26), and the items of the integration notes, section 9. The top's drop
-with each slice's load spread along its straps, which the sign-off command
-does not model, is 0.67% on VDD on the release's network by the fifth
-review's own solution (0.90% before the channel straps); it is not a
-sign-off figure.
+Closed at release 1.1: every target in the table above for both revisions,
+the metal-only goals of revision 2 (no cell added, removed, moved or
+resized, 53 nets rerouted against a bound of 53), the equivalence of the
+patched layout with the patched RTL, and the hand-off views of both
+revisions (`make handoff`, `make handoff-eco1`, each view read back). Of
+release 1.0's surviving mutants, one is proved equivalent and two are
+caught by checks at the macro and gate pins (design review, section 8).
+
+Open, with their figures: the mutant of the control draw that changes
+throughput only survives, the design's own bench alone catches 27 of 30
+(above the bar of 26), the nine neighbours that the router moved aside for
+revision 2's routes, and the items of the integration notes, sections 9
+and 10. The top's drop with each slice's load spread along its straps,
+which the sign-off command does not model, is 0.67% on VDD on the release's
+network by the fifth review's own solution; it is not a sign-off figure.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, mutants and coverage through sign-off, slice flow through placement, equivalence of the placed slice, early sign-off of both levels, the floorplan check and the own checks' bad-input cases |
+| `make ci` | The test command: model tests and testbench of both revisions, mutants and coverage through sign-off, the mutant proof, slice flow through placement, equivalence of the placed slice, early sign-off of both levels, the floorplan check and the own checks' bad-input cases |
 | `make gds-slice`, `make gds-top` | A level from RTL to a filled GDS |
-| `make signoff` | Every level rebuilt to GDS, then the sign-off command on each and the own checks |
+| `make signoff` | Every level and revision 2 rebuilt to GDS, then the sign-off command on each and the own checks of both revisions |
 | `make handoff` | The hand-off views of both levels from their final layouts, each read back once, with a manifest, in `build/handoff` |
 | `make checks` | The own checks (flat timing, scan shift, four-state reset, BIST and TAP on the netlist with and without extracted delays, IR sum, spares and decap) |
 | `make antenna-strict` | The stricter antenna deck on the top's GDS (run apart) |
 | `make model` | The reference model's tests |
+| `make eco1` | Revision 2: the patched sources, their synthesis and the metal-only patch of the released top, in `build/tsf_top_eco1` |
+| `make bench-eco1`, `make mutants-eco1`, `make model-eco1` | Revision 2's testbench, mutants and coverage, and model tests |
+| `make checks-eco1`, `make handoff-eco1` | The own checks and the hand-off views of revision 2 |
+| `make mutant-proof` | The equivalence proof of the mutant that no test can catch |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
 content of its inputs changes.
@@ -108,6 +136,7 @@ content of its inputs changes.
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | Revision 2 as patches of the RTL, testbench and model, and the spare-gate patch of the layout |
 | `model/`, `tests/cases/` | Reference model, case generator and the generated cases |
 | `tb/` | Testbench, and the own checks' netlist benches |
 | `constraints/` | SDC by level and mode |
