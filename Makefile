@@ -78,6 +78,33 @@ $(TOP_NETLIST): $(STAMPS)/synth-top
 synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
+# The 160 MHz grade: the slice's release RTL and revision 2's top, each
+# aimed at the grade's 6.25 ns
+SLICE_160_RTL     := $(call design_files,tsf_slice_160)
+TOP_160_RTL       := $(call design_files,tsf_top_160)
+SLICE_160_NETLIST := $(BUILD)/tsf_slice_160/1_synth.v
+TOP_160_NETLIST   := $(BUILD)/tsf_top_160/1_synth.v
+
+$(STAMPS)/synth-slice-160: FORCE
+	$(call need_sources,tsf_slice_160,$(SLICE_160_RTL))
+	$(call stamp,$(DESIGN_DIR)/tsf_slice_160.json $(SLICE_160_RTL) $(wildcard constraints/tsf_slice_160.*.sdc) \
+	  $(SYNTH_SCRIPTS) $(SLOW_LIBS))
+
+$(SLICE_160_NETLIST): $(STAMPS)/synth-slice-160
+	$(call synthesize,tsf_slice,$@,$(BUILD)/tsf_slice_160/synth,constraints/tsf_slice_160.func.sdc,,$(SLICE_160_RTL))
+
+$(STAMPS)/synth-top-160: $(ECO_SOURCE)/patched FORCE
+	$(call need_sources,tsf_top_160,$(TOP_160_RTL))
+	$(call stamp,$(DESIGN_DIR)/tsf_top_160.json $(TOP_160_RTL) $(wildcard constraints/tsf_top_160.*.sdc) \
+	  $(SYNTH_SCRIPTS) $(SLOW_LIBS))
+
+$(TOP_160_NETLIST): $(STAMPS)/synth-top-160
+	$(call synthesize,tsf_top,$@,$(BUILD)/tsf_top_160/synth,constraints/tsf_top_160.func.sdc,tsf_slice,$(TOP_160_RTL))
+
+.PHONY: synth-slice-160 synth-top-160
+synth-slice-160: $(SLICE_160_NETLIST)
+synth-top-160: $(TOP_160_NETLIST)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -120,6 +147,7 @@ equiv-slice-placed: $(BUILD)/tsf_slice/equiv_placed/equivalent
 # ----------------------------------------------------------------------------
 
 -include flow/layout.mk
+-include flow/layout_160.mk
 -include flow/eco_layout.mk
 -include checks/checks.mk
 -include flow/handoff.mk
@@ -172,6 +200,25 @@ signoff-early-slice: $(SLICE_EARLY)
 signoff-early-top: $(TOP_EARLY) $(SLICE_VIEWS)
 	$(SIGNOFF) run signoff/tsf_top.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/tsf_top.early
 
+# The grade's slice as placed, and its top on the synthesized netlist with
+# the grade's slice views
+SLICE_160_EARLY ?= $(BUILD)/tsf_slice_160/3_place.def
+TOP_160_EARLY   ?= $(TOP_160_NETLIST)
+
+.PHONY: signoff-early-160 signoff-early-slice-160 signoff-early-top-160
+signoff-early-160: signoff-early-slice-160 signoff-early-top-160
+
+signoff-early-slice-160: $(SLICE_160_EARLY)
+	$(SIGNOFF) run signoff/tsf_slice_160.toml --early $(SLICE_160_EARLY) --out $(BUILD)/signoff/tsf_slice_160.early
+
+signoff-early-top-160: $(TOP_160_EARLY) $(SLICE_160_VIEWS)
+	$(SIGNOFF) run signoff/tsf_top_160.toml --early $(TOP_160_EARLY) --out $(BUILD)/signoff/tsf_top_160.early
+
+# The grade's bench runs are revision 2's, at the grade's period.
+.PHONY: bench-160
+bench-160: eco-source
+	$(SIGNOFF) run signoff/tsf_top_160.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_160.bench
+
 # The whole run, slice first since the top reads its views and its verdict,
 # then release 1.0's top and revision 2, the patch of that top.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -193,8 +240,8 @@ signoff: $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL)
 # ----------------------------------------------------------------------------
 
 .PHONY: ci check-floorplan
-CI_STEPS := model model-eco1 bench bench-eco1 mutants mutant-proof place-slice equiv-slice-placed signoff-early \
-            check-floorplan check-cases
+CI_STEPS := model model-eco1 bench bench-eco1 bench-160 mutants mutant-proof place-slice equiv-slice-placed \
+            signoff-early signoff-early-160 check-floorplan check-cases
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

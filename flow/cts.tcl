@@ -57,6 +57,17 @@ if {$latest - $earliest > $cts_spread_limit} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock advance
+# ----------------------------------------------------------------------------
+
+# Only a level that lists SRAM clock pins to advance takes this step. The
+# advanced pins stand outside the register spread above, on purpose.
+if {[info exists sram_clock_advance]} {
+    source $::env(FLOW_DIR)/sram_advance.tcl
+    report_stage_timing advanced $repair_corners
+}
+
+# ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 

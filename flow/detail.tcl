@@ -93,6 +93,44 @@ proc count_route_markers {report} {
     return $markers
 }
 
+# Signal nets named by the markers of a router report, and those of every
+# cell within reach (um) of a marker, so that the router finds other ways
+# past the same pins
+proc marker_signal_nets {report reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set source [open $report]
+    set text [read $source]
+    close $source
+    set candidates {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend candidates [$block findNet $name]
+    }
+    set number {(-?[0-9.]+)}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline \
+        "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
+        set box [list [expr {round(($x0 - $reach) * $dbu)}] [expr {round(($y0 - $reach) * $dbu)}] \
+            [expr {round(($x1 + $reach) * $dbu)}] [expr {round(($y1 + $reach) * $dbu)}]]
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell xMax] < [lindex $box 0] || [$cell xMin] > [lindex $box 2] ||
+                [$cell yMax] < [lindex $box 1] || [$cell yMin] > [lindex $box 3]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                lappend candidates [$iterm getNet]
+            }
+        }
+    }
+    set nets {}
+    foreach net $candidates {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # Routes every net that has no wires yet, and stops the stage on a marker or
 # an antenna fault. Reports go beside the stage's database.
 proc route_in_detail {stem} {
@@ -101,6 +139,27 @@ proc route_in_detail {stem} {
     detailed_route -output_drc $drc_report -verbose 1
     set markers [count_route_markers $drc_report]
     puts "Detailed route: $markers markers left"
+
+    # A few markers left between a signal and its neighbour can end the
+    # router's passes. The signal nets that they name, and those of the cells
+    # around them, lose their wires and are routed again, once or twice,
+    # before the stage gives up.
+    for {set retry 1} {$markers && $retry <= 2} {incr retry} {
+        set nets [marker_signal_nets $drc_report [expr {2.0 * $retry}]]
+        if {![llength $nets]} {
+            break
+        }
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        file delete -force $drc_report
+        detailed_route -output_drc $drc_report -verbose 1
+        set markers [count_route_markers $drc_report]
+        puts "Detailed route: [llength $nets] nets routed again, $markers markers left"
+    }
     if {$markers} {
         stage_error routing "$markers markers left in $drc_report"
     }

@@ -50,6 +50,14 @@ foreach entry $stack {
 set core_area_target [expr {($std_area + $macro_area) / $core_utilization}]
 set core_width [snap [expr {$macro_width + $halo_edge + $east_column}] $site_width]
 set core_height [snap [expr {$core_area_target / $core_width}] $row_height]
+# A level laid out again in a frozen outline keeps that core height, and
+# its utilization follows from its own netlist.
+if {[info exists frozen_core_height]} {
+    puts [format "Floorplan: core height %.2f um from the netlist, %.2f um frozen" $core_height $frozen_core_height]
+    set core_height $frozen_core_height
+}
+puts [format "Floorplan: starting utilization %.1f%% of a %.2f x %.2f um core" \
+    [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}] $core_width $core_height]
 
 # Pins face each other across a band (R0 above MX); backs meet in a gap.
 set bands {}

@@ -60,6 +60,16 @@ proc read_corner_views {corners} {
     }
 }
 
+# Build folder of a hardened block's views: the block's own name, unless
+# hard_block_dirs names another
+proc block_view_dir {block} {
+    global hard_block_dirs
+    if {[info exists hard_block_dirs] && [dict exists $hard_block_dirs $block]} {
+        return [dict get $hard_block_dirs $block]
+    }
+    return $block
+}
+
 # Views of hardened blocks below this level, written by their abstract stage.
 proc block_views {kind {corner slow}} {
     global hard_blocks
@@ -68,7 +78,7 @@ proc block_views {kind {corner slow}} {
         return $files
     }
     foreach block $hard_blocks {
-        set dir $::env(BUILD_DIR)/$block
+        set dir $::env(BUILD_DIR)/[block_view_dir $block]
         if {$kind eq "lef"} {
             set path $dir/$block.lef
         } else {

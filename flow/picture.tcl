@@ -13,7 +13,11 @@ foreach master $sram_masters {
 }
 if {[info exists hard_blocks]} {
     foreach block $hard_blocks {
-        read_lef $::env(BUILD_DIR)/$block/$block.lef
+        set dir $block
+        if {[info exists hard_block_dirs] && [dict exists $hard_block_dirs $block]} {
+            set dir [dict get $hard_block_dirs $block]
+        }
+        read_lef $::env(BUILD_DIR)/$dir/$block.lef
     }
 }
 read_def $::env(DEF)

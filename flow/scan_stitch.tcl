@@ -242,7 +242,7 @@ if {$scan_edge_root eq ""} {
     if {[info exists scan_block_netlist]} {
         foreach element $blocks {
             set master [[[lindex $element 0] getMaster] getName]
-            set path $::env(BUILD_DIR)/$master/$scan_block_netlist
+            set path $::env(BUILD_DIR)/[block_view_dir $master]/$scan_block_netlist
             if {![file exists $path]} {
                 error "missing netlist of block $master: $path"
             }
@@ -298,15 +298,40 @@ if {$scan_edge_root eq ""} {
 # Chain ends
 # ----------------------------------------------------------------------------
 
+# A spare flop has its data pin tied, so outside shift its output is a
+# constant. The timer reads two of them on one block's scan inputs as one
+# signal and stops the stage, so a chain never enters a block from a spare
+# flop. It trades places with the nearest flop of its own tree and edge,
+# other than a synchronizer stage (scan_hop_exclude), whose output would
+# carry the hop's wire on a reset tree.
+proc tied_data {inst} {
+    global tie_high_cell tie_low_cell
+    set iterm [$inst findITerm D]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set master [[$driver getInst] getMaster]
+    return [expr {[$master getName] in [list [lindex $tie_high_cell 0] [lindex $tie_low_cell 0]]}]
+}
+
 # A chain never ends on a synchronizer's first stage, and its last flop
-# drives no port, so scan_out comes straight from it.
+# drives no port, so scan_out comes straight from it. Where
+# scan_end_on_spare is 0, it never ends on a spare flop either (see
+# tied_data above).
 proc fit_to_end {flop} {
-    global sync_first_stage
+    global sync_first_stage scan_end_on_spare
     set inst [lindex $flop 0]
     if {[[$inst getMaster] isBlock]} {
         return 1
     }
     if {[match_any [$inst getName] $sync_first_stage]} {
+        return 0
+    }
+    if {[info exists scan_end_on_spare] && !$scan_end_on_spare && [tied_data $inst]} {
         return 0
     }
     set net [[$inst findITerm Q] getNet]
@@ -332,26 +357,6 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set moved [lindex $chain($k) $last]
     lset chain($k) $last [lindex $chain($k) $swap]
     lset chain($k) $swap $moved
-}
-
-# A spare flop has its data pin tied, so outside shift its output is a
-# constant. The timer reads two of them on one block's scan inputs as one
-# signal and stops the stage, so a chain never enters a block from a spare
-# flop. It trades places with the nearest flop of its own tree and edge,
-# other than a synchronizer stage (scan_hop_exclude), whose output would
-# carry the hop's wire on a reset tree.
-proc tied_data {inst} {
-    global tie_high_cell tie_low_cell
-    set iterm [$inst findITerm D]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        return 0
-    }
-    set driver [net_driver [$iterm getNet]]
-    if {$driver eq "NULL"} {
-        return 0
-    }
-    set master [[$driver getInst] getMaster]
-    return [expr {[$master getName] in [list [lindex $tie_high_cell 0] [lindex $tie_low_cell 0]]}]
 }
 
 set hop_exclude [expr {[info exists scan_hop_exclude] ? $scan_hop_exclude : {}}]

@@ -1,0 +1,180 @@
+# ============================================================================
+# sram_advance.tcl
+# Early clock for the SRAM read paths that need it
+# ============================================================================
+
+# Sourced by the clock tree stage, after the tree and before repair, with
+# sram_clock_advance and sram_advance_cells set. Each listed SRAM clock pin
+# leaves its leaf net and takes the clock from the leaf buffer's input net,
+# or the net above that, through a buffer of its own. Of all taps and cells,
+# the one whose advance comes nearest the wanted one is kept.
+
+# Latest clock arrival at a pin, in ns
+proc clock_arrival {pin} {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "no clock arrival at $pin"
+    }
+    return $arrival
+}
+
+# Mean clock arrival of the registers that capture the read data of the
+# port that clock pin serves (A_CLK reads A_DOUT, B_CLK reads B_DOUT)
+proc capture_arrival {inst_name pin_name} {
+    set port [string index $pin_name 0]
+    set ends [get_fanout -from [get_pins $inst_name/${port}_DOUT*] -endpoints_only -flat]
+    set arrivals {}
+    foreach cell [get_cells -quiet -of_objects $ends] {
+        foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"] {
+            lappend arrivals [clock_arrival [get_full_name $clock_pin]]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no register captures $inst_name/${port}_DOUT"
+    }
+    return [list [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+
+# Worst setup slack of the port's read data, and of its inputs with the
+# pin that has it
+proc port_slacks {inst_name pin_name} {
+    set port [string index $pin_name 0]
+    set read 1e9
+    foreach pin [get_pins $inst_name/${port}_DOUT*] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+            set read [expr {min($read, $slack)}]
+        }
+    }
+    set input 1e9
+    set worst_pin none
+    foreach pin [get_pins $inst_name/${port}_*] {
+        if {[get_property $pin direction] ne "input" || [string match *_CLK [get_full_name $pin]]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $input} {
+            set input $slack
+            set worst_pin [lindex [split [get_full_name $pin] /] end]
+        }
+    }
+    return [list $read $input $worst_pin]
+}
+
+# Input net of the buffer that drives a net, or NULL where the driver is
+# not a one-input buffer
+proc net_above {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            set inputs {}
+            foreach other [$inst getITerms] {
+                if {[$other isInputSignal]} {
+                    lappend inputs $other
+                }
+            }
+            if {[llength $inputs] == 1} {
+                return [[lindex $inputs 0] getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set advance_report {}
+
+foreach entry $sram_clock_advance {
+    lassign $entry pin_path wanted
+    lassign [split $pin_path /] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        stage_error "clock advance" "no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set leaf [$iterm getNet]
+    if {$leaf eq "NULL"} {
+        stage_error "clock advance" "$pin_path is not connected"
+    }
+    set leaf_name [$leaf getName]
+
+    # Taps: the leaf buffer's input net and the one above it
+    set taps {}
+    set net $leaf
+    foreach level {1 2} {
+        set net [net_above $net]
+        if {$net eq "NULL"} {
+            break
+        }
+        lappend taps $net
+    }
+    if {![llength $taps]} {
+        stage_error "clock advance" "$pin_path has no buffer above its leaf net"
+    }
+
+    lassign [capture_arrival $inst_name $pin_name] registers_mean registers
+    set before [expr {$registers_mean - [clock_arrival $pin_path]}]
+    lassign [port_slacks $inst_name $pin_name] read_before input_before
+    set best [list [expr {abs($before - $wanted)}] none none $before]
+
+    # The buffer stands at the SRAM's pin and drives that pin alone.
+    set name [string map {. _ / _} $pin_path]_advance
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $sram_advance_cells 0]] $name]
+    set pin_box [$iterm getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm X] connect $output
+
+    foreach tap $taps {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $tap
+        foreach cell $sram_advance_cells {
+            $buffer swapMaster [$db findMaster $cell]
+            estimate_parasitics -placement
+            set advance [expr {$registers_mean - [clock_arrival $pin_path]}]
+            lassign [port_slacks $inst_name $pin_name] read input
+            puts [format "Clock advance: %s from %s through %s, %.3f ns, read slack %.3f, input slack %.3f" \
+                $pin_path [$tap getName] $cell $advance $read $input]
+            set miss [expr {abs($advance - $wanted)}]
+            if {$miss < [lindex $best 0]} {
+                set best [list $miss $tap $cell $advance]
+            }
+        }
+    }
+
+    # Where the tree's own place of the pin comes nearest, the pin goes back
+    # to its leaf.
+    lassign $best miss tap cell advance
+    if {$tap eq "none"} {
+        $iterm disconnect
+        $iterm connect $leaf
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        set tap_name $leaf_name
+        set cell leaf
+    } else {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $tap
+        $buffer swapMaster [$db findMaster $cell]
+        set tap_name [$tap getName]
+    }
+    estimate_parasitics -placement
+    set after [expr {$registers_mean - [clock_arrival $pin_path]}]
+    lassign [port_slacks $inst_name $pin_name] read input input_pin
+    lappend advance_report [format "%-24s %-12s %-20s %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %-8s" $pin_path $cell \
+        $tap_name $wanted $before $after $read_before $read $input_before $input $input_pin]
+}
+global_connect
+
+# Advance against the mean clock of the capture registers, and slacks
+# before and after, in ns at the estimates of this stage
+puts [format "%-24s %-12s %-20s %6s %6s %6s %6s %6s %6s %6s %-8s" "SRAM clock pin" buffer tap wanted before after \
+    read0 read input0 input "worst in"]
+foreach line $advance_report {
+    puts $line
+}
