@@ -24,6 +24,11 @@ foreach {layer adjustment} $route_adjustments {
 # builds no separate tree for the macros.
 clock_tree_synthesis -sink_clustering_size $cell_max_fanout -buf_list $cts_buffers \
     -max_skew $cts_max_skew -max_slew $cts_max_slew
+# A level that bounds the reach of its leaves moves every sink beyond it
+# to the nearest leaf within it.
+if {[info exists clock_leaf_reach]} {
+    source $::env(FLOW_DIR)/clock_reach.tcl
+}
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -142,3 +142,25 @@ route-top-160: $(TOP_160_OUT)/5_route.odb
 repair-top-160: $(TOP_160_OUT)/5_repair.odb
 final-top-160: $(TOP_160_OUT)/6_final.odb
 gds-top-160: $(TOP_160_OUT)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# SRAM clock advance report
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin's advance against its read-data registers, and the
+# worst read and input slack of its port, at the slow corner in func and
+# bist. The parasitics are sign-off's own where its run has left them.
+SRAM_REPORT_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/tsf_slice_160/parasitics/slow_1p08V_125C.spef) \
+                      $(SLICE_160_OUT)/6_final_slow.spef)
+
+# $(call sram_report,MODE)
+define sram_report
+	$(call layout_stage,tsf_slice_160,sram_report,$(SLICE_160_NETLIST),constraints/tsf_slice_160.$(1).sdc,sram_report_$(1),\
+	  CORNER=slow SPEF=$(abspath $(SRAM_REPORT_SPEF)) REPORT=$(abspath $(SLICE_160_OUT))/6_final_sram_$(1).txt)
+	cat $(SLICE_160_OUT)/6_final_sram_$(1).txt
+endef
+
+.PHONY: sram-report-160
+sram-report-160: $(SLICE_160_OUT)/6_final.odb
+	$(call sram_report,func)
+	$(call sram_report,bist)

@@ -99,7 +99,8 @@ foreach entry $sram_clock_advance {
     }
     set leaf_name [$leaf getName]
 
-    # Taps: the leaf buffer's input net and the one above it
+    # Taps: the leaf buffer's input net and the one above it, where the
+    # buffer's load keeps the net within the fanout limit
     set taps {}
     set net $leaf
     foreach level {1 2} {
@@ -107,10 +108,12 @@ foreach entry $sram_clock_advance {
         if {$net eq "NULL"} {
             break
         }
-        lappend taps $net
+        if {[llength [$net getITerms]] - 1 < $cell_max_fanout} {
+            lappend taps $net
+        }
     }
     if {![llength $taps]} {
-        stage_error "clock advance" "$pin_path has no buffer above its leaf net"
+        stage_error "clock advance" "$pin_path has no net above its leaf with room for one more load"
     }
 
     lassign [capture_arrival $inst_name $pin_name] registers_mean registers
