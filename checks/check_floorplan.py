@@ -18,6 +18,9 @@ ROOT = Path(__file__).resolve().parent.parent
 BOTTOM_EDGE_AFTER = {"N": "bottom", "FS": "top", "S": "top", "FN": "bottom"}
 ORIENT_NAMES = {"R0": "N", "MX": "FS", "R180": "S", "MY": "FN"}
 
+# A settings file may start from another one in its folder, which it sources.
+SOURCE_BESIDE = re.compile(r"source\s+\[file join \[file dirname \[info script\]\] ([\w.-]+)\]")
+
 
 class CheckError(Exception):
     pass
@@ -75,9 +78,11 @@ def read_settings(paths):
 
         return re.sub(r"\$(\w+)", var, text)
 
-    for path in paths:
+    def read_file(path, sourcing):
         if not path.exists():
             raise CheckError(f"missing settings file {path}")
+        if path.resolve() in sourcing:
+            raise CheckError(f"{path} sources itself through {' and '.join(str(item) for item in sourcing)}")
         pending = ""
         for number, line in enumerate(path.read_text().splitlines(), 1):
             if not pending and (not line.strip() or line.lstrip().startswith("#")):
@@ -87,6 +92,12 @@ def read_settings(paths):
                 continue
             command = pending.strip()
             pending = ""
+            if command.startswith("source"):
+                beside = SOURCE_BESIDE.fullmatch(command)
+                if not beside:
+                    raise CheckError(f"{path}:{number}: not a source of a file beside it: {command[:60]}")
+                read_file(path.parent / beside.group(1), sourcing + [path.resolve()])
+                continue
             match = re.match(r"set\s+(\w+(?:\(\w+\))?)\s+(.*)$", command, re.S)
             if not match:
                 raise CheckError(f"{path}:{number}: not a plain set command: {command[:60]}")
@@ -97,6 +108,9 @@ def read_settings(paths):
             values[name] = substitute(value) if "$" in value else value
         if pending:
             raise CheckError(f"{path}: unbalanced braces at the end")
+
+    for path in paths:
+        read_file(Path(path), [])
     return values
 
 

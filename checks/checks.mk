@@ -178,6 +178,18 @@ BIST_TAP_IDCODE   ?= $(REVISION_1_IDCODE)
 BIST_TAP_ID       ?= $(REVISION_1_ID)
 BIST_TAP_EXPECTED  = +idcode=$(BIST_TAP_IDCODE) +id=$(BIST_TAP_ID)
 
+# Core clock period of the bench in ns. Left empty, the bench keeps the
+# release's 7.299 ns. A run at a period given here must show that period in
+# its log, so that a plusarg the bench did not take fails the run.
+NETLIST_CORE_PERIOD ?=
+BIST_TAP_CLOCK       = $(if $(NETLIST_CORE_PERIOD),+core_period=$(NETLIST_CORE_PERIOD))
+
+# $(call core_period_shown,LOG,CHECK)
+core_period_shown = { test -z "$(NETLIST_CORE_PERIOD)" || awk -v want="$(NETLIST_CORE_PERIOD)" \
+                      '/: core clock period [0-9.]+ ns$$/ { found = 1; if ($$(NF - 1) + 0 != want + 0) other = 1 } \
+                       END { exit !(found && !other) }' $(1) \
+                    || { echo "$(2): FAIL, the bench did not run the core clock at $(NETLIST_CORE_PERIOD) ns"; false; }; }
+
 bist-tap-netlist:
 	$(call need_files,bist-tap,$(NETLIST_FILES) $(BIST_TAP_BENCH))
 	mkdir -p $(CHECK_OUT)
@@ -187,9 +199,10 @@ bist-tap-netlist:
 	  log=$(CHECK_OUT)/bist_tap_$$fault.log; \
 	  runs=$$((runs + 1)); \
 	  $(call check_simulation,tsf_bist_tap_tb,$(NETLIST_FILES) $(BIST_TAP_BENCH),\
-	    $(BIST_TAP_OPTIONS) $(BIST_TAP_EXPECTED) +fault=$$fault +delays=zero) > $$log 2>&1 && run_status=0 || run_status=1; \
+	    $(BIST_TAP_OPTIONS) $(BIST_TAP_EXPECTED) $(BIST_TAP_CLOCK) +fault=$$fault +delays=zero) > $$log 2>&1 && run_status=0 || run_status=1; \
 	  grep -h 'bist-tap' $$log || tail -n 20 $$log; \
-	  if (( run_status == 0 )) && grep -q "^bist-tap $$fault zero-delay: PASS" $$log; then \
+	  if (( run_status == 0 )) && grep -q "^bist-tap $$fault zero-delay: PASS" $$log \
+	     && $(call core_period_shown,$$log,bist-tap $$fault zero-delay); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    status=1; \
@@ -237,10 +250,11 @@ bist-tap-sdf:
 	  echo "$$check: $$(grep -cE '$(SCAN_DATA_CHECKS)' $$sdf.all) checks of scan data pins left out of the SDF"; \
 	  rm -f $$sdf.all; \
 	  $(call check_timed_simulation,tsf_bist_tap_tb,$(NETLIST_FILES) $(BIST_TAP_BENCH),\
-	    $(BIST_TAP_EXPECTED) +fault=fault-free +delays=$$corner,tsf_bist_tap_tb.dut,$$sdf,$$delay,$$report) \
+	    $(BIST_TAP_EXPECTED) $(BIST_TAP_CLOCK) +fault=fault-free +delays=$$corner,tsf_bist_tap_tb.dut,$$sdf,$$delay,$$report) \
 	    > $$log 2>&1 || status=1; \
 	  grep -h 'bist-tap' $$log || tail -n 20 $$log; \
 	  grep -q "^$$check: PASS" $$log || status=1; \
+	  $(call core_period_shown,$$log,$$check) || status=1; \
 	  $(call check_sdf_applied,$$log,$$check) && echo "$$check: SDF applied to every cell and macro" || status=1; \
 	  $(call check_violations,$$report,$(SYNC_FIRST_STAGES),$$check,$(NETLIST_CLOCK_START_PS)) || status=1; \
 	done; \
@@ -258,6 +272,24 @@ IR_TOP_REPORT   ?= $(BUILD)/signoff/tsf_top/report.json
 
 ir-total:
 	python3 checks/ir_total.py --slice-report $(IR_SLICE_REPORT) --top-report $(IR_TOP_REPORT)
+
+# The top's drop with each slice's current spread evenly along its TopMetal1
+# straps, where the sign-off analysis ties it to a few points of each strap.
+# The powers come from the reports unless given in mW, and the scale
+# multiplies both (1.25 for full load).
+IR_SPREAD_DEF       ?= $(TOP_LAYOUT)/6_final.def
+IR_SPREAD_SLICE_LEF ?= $(SLICE_LAYOUT)/tsf_slice.lef
+IR_SPREAD_TECH_LEF  ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+IR_SPREAD_TOP_MW    ?=
+IR_SPREAD_SLICE_MW  ?=
+IR_SPREAD_SCALE     ?= 1.0
+IR_SPREAD_POWER      = $(if $(IR_SPREAD_TOP_MW),--top-mw $(IR_SPREAD_TOP_MW),--top-report $(IR_TOP_REPORT)) \
+                       $(if $(IR_SPREAD_SLICE_MW),--slice-mw $(IR_SPREAD_SLICE_MW),--slice-report $(IR_SLICE_REPORT))
+
+.PHONY: ir-spread
+ir-spread:
+	python3 checks/ir_spread.py --def $(IR_SPREAD_DEF) --slice-lef $(IR_SPREAD_SLICE_LEF) \
+	  --tech-lef $(IR_SPREAD_TECH_LEF) $(IR_SPREAD_POWER) --scale $(IR_SPREAD_SCALE)
 
 # ----------------------------------------------------------------------------
 # Spares, decap and starting utilization
@@ -281,15 +313,16 @@ spare-decap-util:
 # The flow's spare map written again from a final DEF. It names the spare
 # cells that an ECO has taken and measures the reach over the clusters whose
 # scan flop is still unused.
-SPARE_MAP_LEVEL ?= tsf_top
-SPARE_MAP_DEF   ?= $(TOP_LAYOUT)/6_final.def
+SPARE_MAP_LEVEL    ?= tsf_top
+SPARE_MAP_DEF      ?= $(TOP_LAYOUT)/6_final.def
+SPARE_MAP_SETTINGS ?= $(CHECK_SETUP) flow/settings/$(SPARE_MAP_LEVEL).tcl
 
 spare-map:
 	$(call need_files,spare-map,$(SPARE_MAP_DEF))
 	mkdir -p $(CHECK_OUT)
 	status=0; \
 	python3 flow/spare_map.py --def $(SPARE_MAP_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --settings $(CHECK_SETUP) flow/settings/$(SPARE_MAP_LEVEL).tcl \
+	  --settings $(SPARE_MAP_SETTINGS) \
 	  --out $(CHECK_OUT)/$(SPARE_MAP_LEVEL)_spares.tsv || status=1; \
 	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
 	echo "spare-map $(SPARE_MAP_LEVEL): $$verdict on $(SPARE_MAP_DEF)"; \
@@ -319,6 +352,44 @@ checks-eco1:
 	  BIST_TAP_IDCODE=$(ECO1_IDCODE) BIST_TAP_ID=$(ECO1_ID) || status=1; \
 	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
 	echo "checks-eco1: $$verdict, logs in $(ECO1_CHECK_OUT)"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# 160 MHz grade
+# ----------------------------------------------------------------------------
+
+# The grade lays out both levels anew with revision 2's function at 6.25 ns.
+# Its checks are the release's on the grade's layouts, with the grade's
+# constraints, revision 2's IDCODE and ID, the netlist bench's core clock at
+# the grade's period, the IR figures of the grade's own sign-off runs and
+# the spare map of its top, and the top's drop with the slices' load spread
+# along their straps, and write to their own folder. A layout or
+# report given on the command line stands in for the grade's
+# (SLICE_LAYOUT=..., TOP_LAYOUT=..., IR_SLICE_REPORT=..., IR_TOP_REPORT=...).
+# $(call given_or,VARIABLE,DEFAULT)
+given_or = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
+
+SLICE_160_LAYOUT    ?= $(call given_or,SLICE_LAYOUT,$(BUILD)/tsf_slice_160)
+TOP_160_LAYOUT      ?= $(call given_or,TOP_LAYOUT,$(BUILD)/tsf_top_160)
+IR_SLICE_160_REPORT ?= $(call given_or,IR_SLICE_REPORT,$(BUILD)/signoff/tsf_slice_160/report.json)
+IR_TOP_160_REPORT   ?= $(call given_or,IR_TOP_REPORT,$(BUILD)/signoff/tsf_top_160/report.json)
+CHECK_160_OUT       ?= $(BUILD)/checks_160
+CHECK_160_PERIOD    := 6.25
+
+.PHONY: checks-160
+checks-160:
+	echo "checks-160: the 160 MHz grade on $(SLICE_160_LAYOUT) and $(TOP_160_LAYOUT), IDCODE $(REVISION_2_IDCODE), ID $(REVISION_2_ID), core clock $(CHECK_160_PERIOD) ns"
+	status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k checks spare-map ir-spread \
+	  SLICE_LAYOUT=$(SLICE_160_LAYOUT) TOP_LAYOUT=$(TOP_160_LAYOUT) CHECK_OUT=$(CHECK_160_OUT) \
+	  FLAT_SDC=constraints/tsf_top_160.func.sdc FLAT_RESET_SDC=constraints/tsf_top_160.flat.sdc \
+	  BIST_TAP_IDCODE=$(REVISION_2_IDCODE) BIST_TAP_ID=$(REVISION_2_ID) NETLIST_CORE_PERIOD=$(CHECK_160_PERIOD) \
+	  IR_SLICE_REPORT=$(IR_SLICE_160_REPORT) IR_TOP_REPORT=$(IR_TOP_160_REPORT) \
+	  SPARE_FINAL="tsf_slice_160=$(SLICE_160_LAYOUT)/6_final.def tsf_top_160=$(TOP_160_LAYOUT)/6_final.def" \
+	  SPARE_FLOORPLAN=tsf_slice_160=$(SLICE_160_LAYOUT)/2_floorplan.def SPARE_MAP_LEVEL=tsf_top_160 \
+	  SPARE_MAP_SETTINGS="$(CHECK_SETUP) flow/settings/tsf_top.tcl flow/settings/tsf_top_160.tcl" || status=1; \
+	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
+	echo "checks-160: $$verdict, logs in $(CHECK_160_OUT)"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -417,6 +488,13 @@ check-cases:
 	$(call expect_failure,id_other_revision,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
 	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS= \
 	  BIST_TAP_IDCODE=$(CASE_IDCODE) BIST_TAP_ID=$(call other_revision,ID,$(CASE_ID)),APB read of 000 during TAP resets gave)
+	$(call expect_failure,core_period_short,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS= \
+	  BIST_TAP_IDCODE=$(CASE_IDCODE) BIST_TAP_ID=$(CASE_ID) NETLIST_CORE_PERIOD=2.5,where more than 2.9 ns is needed)
+	$(call expect_failure,core_period_lost,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS= \
+	  BIST_TAP_IDCODE=$(CASE_IDCODE) BIST_TAP_ID=$(CASE_ID) NETLIST_CORE_PERIOD=6.25 BIST_TAP_CLOCK=,\
+	  did not run the core clock at 6.25 ns)
 	$(call expect_failure,unsynchronized_crossing,bist-tap-sdf,CHECK_OUT=$(CASE_OUT) SRAM_FAULTS= \
 	  CHECK_TOP_NETLIST=$(CHECK_CASES)/sdf_crossing_top.v CHECK_SLICE_NETLIST=$(CHECK_CASES)/sdf_crossing_slice.v \
 	  NETLIST_TOP_SPEF=$(CHECK_CASES)/sdf_crossing_top.spef \
@@ -425,6 +503,11 @@ check-cases:
 	  Ant.b_Metal3 flags 1 gates)
 	$(call expect_failure,ir_over_budget,ir-total,IR_SLICE_REPORT=$(CHECK_CASES)/ir_slice_report.json \
 	  IR_TOP_REPORT=$(CHECK_CASES)/ir_top_report.json,ir-total: FAIL (tsf_top and sum))
+	$(call expect_failure,ir_without_slices,ir-total,IR_SLICE_REPORT=$(CHECK_CASES)/ir_slice_report.json \
+	  IR_TOP_REPORT=$(CHECK_CASES)/ir_top_no_slices.json,without the power of the slices)
+	$(call expect_failure,open_strap,ir-spread,IR_SPREAD_DEF=$(CHECK_CASES)/ir_spread_open.def \
+	  IR_SPREAD_SLICE_LEF=$(CHECK_CASES)/ir_spread_slice.lef IR_SPREAD_TOP_MW=12 IR_SPREAD_SLICE_MW=12,\
+	  joined to no tap)
 	$(call expect_failure,far_flop,spare-decap-util,SPARE_FINAL=tsf_slice=$(CHECK_CASES)/spare_far.def \
 	  SPARE_FLOORPLAN=tsf_slice=$(CHECK_CASES)/spare_far.def \
 	  SPARE_LEFS="$(wordlist 1,2,$(SPARE_LEFS))",0 of 3 met)

@@ -53,6 +53,17 @@ def rail_drops(level, path):
     return drops, places, totals[0]
 
 
+def slices_left_out(path):
+    """Why the top's drop leaves out the slices' current, or None where it counts it."""
+    report = json.loads(Path(path).read_text())
+    levels = report.get("checks", {}).get("levels", {}).get("status", "missing")
+    power = report.get("figures", {}).get("macro_power_mw")
+    if levels == "pass" and isinstance(power, (int, float)) and power > 0:
+        return None
+    shown = f"{power:g} mW" if isinstance(power, (int, float)) else "not given"
+    return f"{path} takes the drop without the power of the slices (levels check {levels}, macro power {shown})"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Adds the static IR drop of a slice and of the top.")
     parser.add_argument("--slice-report", required=True)
@@ -89,8 +100,17 @@ def main():
             faults.append("sum")
     print(f"ir-total: limits {LEVEL_LIMIT_PCT}% for each level at workload power, "
           f"{TOTAL_LIMIT_PCT}% for the sum at {LOAD_FACTOR} times full load")
+
+    # Sign-off adds each slice's power from its own run, and only where that
+    # run passed on the same layout. Without it the top's drop is that of its
+    # own logic alone and far too low.
+    left_out = slices_left_out(reports["tsf_top"])
+    if left_out:
+        print(f"ir-total: FAIL, {left_out}")
     if faults:
         print(f"ir-total: FAIL ({' and '.join(faults)})")
+        return 1
+    if left_out:
         return 1
     print("ir-total: PASS")
     return 0

@@ -34,13 +34,16 @@ module tsf_bist_tap_tb;
   // edges meet the cells' timing checks when extracted delays are annotated.
   localparam realtime CLOCK_START = 100.0;
 
+  // Core clock period in ns, read before the clocks start
+  realtime core_period;
+
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic tck = 1'b0;
 
   initial begin
     #(CLOCK_START);
-    forever #3.6495 clk = ~clk;
+    forever #(core_period / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -122,7 +125,8 @@ module tsf_bist_tap_tb;
   // +fault names the forced SRAM bit (fault-free by default) and +delays
   // says whether an SDF file was annotated (zero, slow or fast). The
   // revision's TAP IDCODE and APB ID (+idcode, +id, in hex) must be given,
-  // since they differ between revisions.
+  // since they differ between revisions. +core_period sets the core clock's
+  // period in ns (7.299 by default).
   string       fault_name;
   string       delays;
   string       run;
@@ -659,6 +663,16 @@ module tsf_bist_tap_tb;
       $fatal(1, "bist-tap %s: no expected APB ID given (+id=HEX)", run);
     end
     $display("bist-tap %s: expecting IDCODE %08h and APB ID %08h", run, idcode, id_value);
+
+    // An unreadable value reads as 0. The core reset is released 2.9 ns
+    // after a rising edge of clk, which must come before the next one.
+    if (!$value$plusargs("core_period=%f", core_period)) begin
+      core_period = 7.299;
+    end
+    if (!(core_period > 2.9)) begin
+      $fatal(1, "bist-tap %s: +core_period gives %0.3f ns, where more than 2.9 ns is needed", run, core_period);
+    end
+    $display("bist-tap %s: core clock period %g ns", run, core_period);
 
     case (fault_name)
       "fault-free":            expected_flags = 16'd0;
