@@ -20,6 +20,16 @@ HANDOFF_PYTHON       ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_TOP_ABSTRACT ?= $(HANDOFF_TOP_LAYOUT)
 HANDOFF_REVISION     ?=
 
+# A level takes the settings and constraints of its design, which is the
+# module's name unless a speed grade names another (HANDOFF_SLICE_DESIGN=...,
+# HANDOFF_TOP_DESIGN=...). A grade's core clock (HANDOFF_CORE_CLOCK=CLOCK=NS)
+# is checked in the constraints and named in the manifest.
+HANDOFF_SLICE_DESIGN ?= tsf_slice
+HANDOFF_TOP_DESIGN   ?= tsf_top
+HANDOFF_TOP_SDC      ?= $(TOP_SDC)
+HANDOFF_TOP_NETLIST  ?= $(TOP_NETLIST)
+HANDOFF_CORE_CLOCK   ?=
+
 HANDOFF_WORK        := $(HANDOFF_DIR)/work
 HANDOFF_CONSTRAINTS := constraints
 HANDOFF_LEVELS      := tsf_slice tsf_top
@@ -28,6 +38,8 @@ HANDOFF_TIME_LIMIT  := 1800
 handoff_blocks_tsf_top := tsf_slice
 handoff_layout_tsf_slice = $(HANDOFF_SLICE_LAYOUT)
 handoff_layout_tsf_top   = $(HANDOFF_TOP_LAYOUT)
+handoff_design_tsf_slice = $(HANDOFF_SLICE_DESIGN)
+handoff_design_tsf_top   = $(HANDOFF_TOP_DESIGN)
 
 # The layout stages find the slice's views in its folder below BUILD_DIR.
 HANDOFF_BLOCK_BUILD = $(patsubst %/,%,$(dir $(abspath $(HANDOFF_SLICE_LAYOUT))))
@@ -45,8 +57,9 @@ corner_name_fast := fast_1p32V_m40C
 # whatever final database is there. A prerequisite on the database would pull
 # in the layout stages behind it, so the views are written on every call.
 # $(call top_abstract,CORNER)
-top_abstract = env FLOW_DIR=$(LAYOUT_DIR) DESIGN=tsf_top OUT_DIR=$(abspath $(HANDOFF_TOP_ABSTRACT)) BUILD_DIR=$(HANDOFF_BLOCK_BUILD) \
-               PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
+top_abstract = env FLOW_DIR=$(LAYOUT_DIR) DESIGN=$(HANDOFF_TOP_DESIGN) OUT_DIR=$(abspath $(HANDOFF_TOP_ABSTRACT)) \
+               BUILD_DIR=$(HANDOFF_BLOCK_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(HANDOFF_TOP_NETLIST)) \
+               SDC=$(abspath $(HANDOFF_TOP_SDC)) \
                CORNER=$(1) ABSTRACT_CORNERS="$(CORNERS)" \
                timeout $(HANDOFF_TIME_LIMIT) $(PNR_TOOL) -threads $(PNR_THREADS) -exit $(LAYOUT_DIR)/handoff_abstract.tcl
 
@@ -66,6 +79,8 @@ HANDOFF_ARGS = --out $(HANDOFF_DIR) --build $(BUILD) --constraints $(HANDOFF_CON
                --levels $(HANDOFF_LEVELS) --block tsf_top=tsf_slice \
                $(foreach level,$(HANDOFF_LEVELS),--layout $(level)=$(handoff_layout_$(level))) \
                --abstract tsf_top=$(HANDOFF_TOP_ABSTRACT) $(if $(HANDOFF_REVISION),--revision "$(HANDOFF_REVISION)") \
+               $(foreach level,$(HANDOFF_LEVELS),$(if $(filter-out $(level),$(handoff_design_$(level))),\
+                 --design $(level)=$(handoff_design_$(level)))) $(if $(HANDOFF_CORE_CLOCK),--core-clock $(HANDOFF_CORE_CLOCK)) \
                $(foreach corner,$(CORNERS),--corner $(corner)=$(corner_name_$(corner))) \
                --modes $(HANDOFF_MODES) --report tsf_slice=$(SLICE_SIGNOFF_REPORT) \
                --report tsf_top=$(TOP_SIGNOFF_REPORT) --cell-lef $(STD_CELL_LEF) --map $(STREAM_MAP)
@@ -74,7 +89,7 @@ handoff_python = $(HANDOFF_PYTHON) $(LAYOUT_DIR)/handoff.py $(1) $(HANDOFF_ARGS)
 
 # Netlists and parasitics from a level's final database
 # $(call handoff_export,LEVEL)
-handoff_export = env FLOW_DIR=$(LAYOUT_DIR) DESIGN=$(1) OUT_DIR=$(abspath $(HANDOFF_DIR)) \
+handoff_export = env FLOW_DIR=$(LAYOUT_DIR) DESIGN=$(handoff_design_$(1)) OUT_DIR=$(abspath $(HANDOFF_DIR)) \
                  BUILD_DIR=$(HANDOFF_BLOCK_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
                  DATABASE=$(abspath $(handoff_layout_$(1)))/6_final.odb COUNTS=$(abspath $(HANDOFF_WORK))/$(1)_cells.txt \
                  CORNERS="$(CORNERS)" CORNER_NAMES="$(foreach corner,$(CORNERS),$(corner_name_$(corner)))" \
@@ -97,7 +112,7 @@ HANDOFF_CONSTRAINT_STEPS = \
   $(foreach level,$(HANDOFF_LEVELS),\
     $(foreach mode,$(HANDOFF_MODES),step "$(level) $(mode) constraints" $(level)_$(mode)_constraints \
       $(call handoff_read,$(level),constraints,$(firstword $(CORNERS)),MODE=$(mode) \
-        SOURCE_SDC=$(abspath $(HANDOFF_CONSTRAINTS)/$(level).$(mode).sdc) \
+        SOURCE_SDC=$(abspath $(HANDOFF_CONSTRAINTS)/$(handoff_design_$(level)).$(mode).sdc) \
         DATABASE=$(abspath $(handoff_layout_$(level)))/6_final.odb);))
 
 # A step writes its log into the work folder and prints its own lines. A
@@ -182,6 +197,41 @@ handoff-read-eco1:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-read $(ECO1_HANDOFF)
 
 # ----------------------------------------------------------------------------
+# 160 MHz grade
+# ----------------------------------------------------------------------------
+
+# The grade's views, from its own layouts and constraints at 6.25 ns, with
+# revision 2's function. Other layouts or sign-off runs can stand in
+# (SLICE_160_LAYOUT=..., TOP_160_LAYOUT=..., SLICE_160_SIGNOFF=...,
+# TOP_160_SIGNOFF=...). The top's abstract and export take the grade's
+# settings, which look for the slice's views in a folder named tsf_slice_160,
+# so the slice's layout folder must keep that name.
+SLICE_160_LAYOUT  ?= $(BUILD)/tsf_slice_160
+TOP_160_LAYOUT    ?= $(BUILD)/tsf_top_160
+SLICE_160_SIGNOFF ?= $(BUILD)/signoff/tsf_slice_160
+TOP_160_SIGNOFF   ?= $(BUILD)/signoff/tsf_top_160
+HANDOFF_160_DIR   ?= $(BUILD)/handoff_160
+HANDOFF_160_CLOCK := clk=6.25
+
+HANDOFF_160 = HANDOFF_DIR=$(HANDOFF_160_DIR) HANDOFF_SLICE_LAYOUT=$(SLICE_160_LAYOUT) \
+              HANDOFF_TOP_LAYOUT=$(TOP_160_LAYOUT) HANDOFF_TOP_ABSTRACT=$(HANDOFF_160_DIR)/work/tsf_top_abstract \
+              HANDOFF_SLICE_DESIGN=tsf_slice_160 HANDOFF_TOP_DESIGN=tsf_top_160 \
+              HANDOFF_TOP_SDC=$(HANDOFF_CONSTRAINTS)/tsf_top_160.func.sdc HANDOFF_TOP_NETLIST=$(TOP_160_LAYOUT)/1_synth.v \
+              SLICE_SIGNOFF_REPORT=$(SLICE_160_SIGNOFF)/report.json TOP_SIGNOFF_REPORT=$(TOP_160_SIGNOFF)/report.json \
+              HANDOFF_CORE_CLOCK=$(HANDOFF_160_CLOCK) HANDOFF_REVISION="revision 2's function (ID 0x54534602, IDCODE 0x2A5F0C9D)"
+
+HANDOFF_160_SLICE_FOLDER = $(if $(filter tsf_slice_160,$(notdir $(abspath $(SLICE_160_LAYOUT)))),,\
+  $(error the grade's top reads the slice's views from a folder named tsf_slice_160, not $(SLICE_160_LAYOUT)))
+
+.PHONY: handoff-160 handoff-read-160
+handoff-160:
+	$(HANDOFF_160_SLICE_FOLDER)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff $(HANDOFF_160)
+
+handoff-read-160:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-read $(HANDOFF_160)
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -196,7 +246,8 @@ define handoff_case
 	mkdir -p $(HANDOFF_CASES)
 	cp -rs $(abspath $(HANDOFF_DIR)) $(HANDOFF_CASES)/$(1)
 	$(HANDOFF_PYTHON) $(LAYOUT_DIR)/handoff_cases.py $(1) $(HANDOFF_CASES)/$(1) \
-	  --corner $(corner_name_$(CASE_CORNER)) --report $(SLICE_SIGNOFF_REPORT) --build $(BUILD)
+	  --corner $(corner_name_$(CASE_CORNER)) --report $(SLICE_SIGNOFF_REPORT) --build $(BUILD) \
+	  --core-clock $(HANDOFF_160_CLOCK)
 	if $(2) > $(HANDOFF_CASES)/$(1).log 2>&1; then echo "handoff-cases: $(1) passed"; exit 1; fi; \
 	grep -q '$(3)' $(HANDOFF_CASES)/$(1).log || { tail -n 5 $(HANDOFF_CASES)/$(1).log; \
 	  echo "handoff-cases: $(1) failed without '$(3)'"; exit 1; }; \
@@ -230,5 +281,9 @@ handoff-cases:
 	$(call handoff_case,stale_database,$(call handoff_python,stale) --levels tsf_slice \
 	  --build $(HANDOFF_CASES)/stale_database/build --layout tsf_slice=$(HANDOFF_CASES)/stale_database/build/tsf_slice,\
 	  is older than)
+	$(call handoff_case,liberty_other_sdc,$(call handoff_python,liberty) --levels tsf_slice \
+	  --layout tsf_slice=$(HANDOFF_CASES)/liberty_other_sdc/build/tsf_slice,is not tsf_slice.func.sdc)
+	$(call handoff_case,core_clock_mixed,$(call handoff_python,manifest) --out $(HANDOFF_CASES)/core_clock_mixed \
+	  --core-clock $(HANDOFF_160_CLOCK),tsf_top.func.sdc gives clk)
 	$(call handoff_case,source_changed,$(call handoff_python,manifest) --out $(HANDOFF_CASES)/source_changed,\
 	  changed during the hand-off)

@@ -42,6 +42,11 @@ def abstract(args, level):
     return Path(args.abstract.get(level, layout(args, level)))
 
 
+def constraints(args, level, mode):
+    """Source constraints of a mode, named after the level's design."""
+    return Path(args.constraints) / f"{args.design.get(level, level)}.{mode}.sdc"
+
+
 def views(args, level):
     """Kind, corner or mode, file name and origin of every view of a level.
 
@@ -59,7 +64,7 @@ def views(args, level):
     for corner, name in args.corners:
         rows.append(("spef", corner, f"{level}_{name}.spef", None))
     for mode in args.modes:
-        rows.append(("sdc", mode, f"{level}.{mode}.sdc", Path(args.constraints) / f"{level}.{mode}.sdc"))
+        rows.append(("sdc", mode, f"{level}.{mode}.sdc", constraints(args, level, mode)))
     rows += [("ir", "", f"{level}_ir.rpt", Path(args.report[level])),
              ("spares", "", f"{level}_spares.tsv", build / "6_final_spares.tsv"),
              ("spares_summary", "", f"{level}_spares.txt", build / "6_final_spares.txt")]
@@ -172,6 +177,41 @@ def ir_report(args, level, path, out):
     lines += [f"Note: {note}" for note in check.get("notes", [])]
     fresh(out).write_text("\n".join(lines) + "\n")
     return drops, check.get("status"), run.get("verdict")
+
+
+def abstract_source(text):
+    """Constraints as the abstract stage keeps them, without driving cells or derates."""
+    kept, skipping = [], False
+    for line in text.split("\n"):
+        if re.match(r"\s*(set_driving_cell|set_timing_derate)\b", line):
+            skipping = True
+        if not skipping:
+            kept.append(line)
+        if skipping and not re.search(r"\\\s*$", line):
+            skipping = False
+    return "\n".join(kept).rstrip()
+
+
+def liberty(args):
+    """Checks that each corner's Liberty view was written from the level's functional constraints."""
+    faults = []
+    for level in args.levels:
+        source = constraints(args, level, "func")
+        try:
+            wanted = abstract_source(source.read_text())
+            for corner, _ in args.corners:
+                used = abstract(args, level) / f"abstract_{corner}.sdc"
+                if not used.exists():
+                    raise HandoffError(f"missing {used}, so the constraints of the {corner} view are unknown")
+                if used.read_text().rstrip() != wanted:
+                    raise HandoffError(f"{used} is not {source.name} without its driving cells and derates")
+        except (HandoffError, OSError) as error:
+            report(level, "liberty", f"FAIL, {error}")
+            faults.append(f"{level} liberty")
+            continue
+        report(level, "liberty", f"{', '.join(corner for corner, _ in args.corners)} written from {source.name} "
+                                 f"without its driving cells and derates")
+    return faults
 
 
 def stale(args):
@@ -306,13 +346,14 @@ def collect(args):
                 faults.append(f"{level} {kind}")
 
     faults += ir(args)
+    faults += liberty(args)
 
     # The wrappers need each level's own LEF, Liberty and functional clocks.
     for level in args.levels:
         first = args.corners[0][1]
         try:
             pins = write_wrapper(level, out / f"{level}.lef", out / f"{level}_{first}.lib",
-                                 Path(args.constraints) / f"{level}.func.sdc", work / f"{level}_wrapper")
+                                 constraints(args, level, "func"), work / f"{level}_wrapper")
         except (HandoffError, OSError) as error:
             report(level, "wrapper", f"FAIL, {error}")
             faults.append(f"{level} wrapper")
@@ -497,6 +538,25 @@ def spares(args):
 # Manifest
 # ----------------------------------------------------------------------------
 
+def core_clock(args):
+    """Grade and core clock, as every level's functional constraints in the hand-off give them."""
+    clock, period = args.core_clock
+    wanted = float(period)
+    for level in args.levels:
+        name = f"{level}.func.sdc"
+        periods = []
+        for line in re.findall(r"^create_clock\b.*$", (Path(args.out) / name).read_text(), re.M):
+            named = re.search(r"-name\s+\{?([\w$]+)\}?", line)
+            value = re.search(r"-period\s+([\d.]+)", line)
+            if named and value and named.group(1) == clock:
+                periods.append(float(value.group(1)))
+        if len(periods) != 1:
+            raise HandoffError(f"{name} creates {len(periods)} clocks named {clock}")
+        if abs(periods[0] - wanted) > 1e-6:
+            raise HandoffError(f"{name} gives {clock} {periods[0]:g} ns, not {wanted:g} ns")
+    return f"{1000 / wanted:g} MHz", f"{clock} {wanted:g} ns"
+
+
 def manifest(args):
     out = Path(args.out)
     recorded = json.loads((out / "work" / SOURCES).read_text())
@@ -505,6 +565,14 @@ def manifest(args):
         if not Path(path).exists() or sha256(path) != digest:
             report("all", "sources", f"FAIL, {path} changed during the hand-off")
             faults.append("sources")
+
+    grade = None
+    if args.core_clock:
+        try:
+            grade, clock = core_clock(args)
+        except (HandoffError, OSError, ValueError) as error:
+            report("all", "core clock", f"FAIL, {error}")
+            faults.append("core clock")
 
     rows = []
     for level in args.levels:
@@ -527,6 +595,9 @@ def manifest(args):
                    "sha256": sha256(path), "source": source,
                    "source_sha256": recorded["sources"].get(source, ""), "via": via,
                    "commit": recorded["commit"]}
+            if grade:
+                row["grade"] = grade
+                row["core_clock"] = clock
             if args.revision:
                 row["revision"] = args.revision
             rows.append(row)
@@ -538,6 +609,7 @@ def manifest(args):
     if not faults:
         report("all", "manifest.csv", f"{len(rows)} files, sources unchanged since they were copied, "
                                       f"commit {recorded['commit']}"
+                                      + (f", {grade} grade with {clock}" if grade else "")
                                       + (f", {args.revision}" if args.revision else ""))
     return faults
 
@@ -554,7 +626,7 @@ def pair(text):
 
 def main():
     parser = argparse.ArgumentParser(description="Collects, checks and lists the hand-off views.")
-    parser.add_argument("step", choices=["clean", "collect", "stale", "ir", "gds", "spares", "manifest"])
+    parser.add_argument("step", choices=["clean", "collect", "stale", "ir", "liberty", "gds", "spares", "manifest"])
     parser.add_argument("--out", required=True, help="hand-off folder")
     parser.add_argument("--build", required=True, help="folder of the layouts")
     parser.add_argument("--layout", type=pair, action="append", default=[],
@@ -562,9 +634,12 @@ def main():
     parser.add_argument("--abstract", type=pair, action="append", default=[],
                         help="LEVEL=FOLDER of its LEF and Liberty views, if not the layout's")
     parser.add_argument("--revision", help="revision named in the manifest")
+    parser.add_argument("--core-clock", type=pair, help="CLOCK=NS of a speed grade, named in the manifest")
     parser.add_argument("--constraints", default=str(ROOT / "constraints"))
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--block", type=pair, action="append", default=[], help="LEVEL=BLOCK")
+    parser.add_argument("--design", type=pair, action="append", default=[],
+                        help="LEVEL=DESIGN whose constraints the level takes, if not its own name")
     parser.add_argument("--corner", dest="corners", type=pair, action="append", required=True,
                         help="CORNER=NAME, where NAME goes into the file names")
     parser.add_argument("--modes", nargs="+", required=True)
@@ -575,11 +650,13 @@ def main():
     args.report = dict(args.report)
     args.layout = dict(args.layout)
     args.abstract = dict(args.abstract)
+    args.design = dict(args.design)
     missing = [level for level in args.levels if level not in args.report]
     if missing:
         parser.error(f"no --report for {missing[0]}")
 
-    steps = {"clean": clean, "collect": collect, "stale": stale, "ir": ir, "gds": gds, "spares": spares, "manifest": manifest}
+    steps = {"clean": clean, "collect": collect, "stale": stale, "ir": ir, "liberty": liberty, "gds": gds,
+             "spares": spares, "manifest": manifest}
     try:
         faults = steps[args.step](args)
     except (HandoffError, OSError, ValueError, KeyError) as error:

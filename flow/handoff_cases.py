@@ -141,17 +141,57 @@ def report_other_layout(case, report, level):
     return keys[0]
 
 
-def stale_database(case, build, level):
-    """A build folder of links in which the level's database is newer than its GDS."""
+def linked_build(case, build, level):
+    """A build folder of links to the files of the level's layout."""
     folder = case / "build" / level
     folder.mkdir(parents=True)
     for path in (Path(build) / level).iterdir():
         if path.is_file():
             (folder / path.name).symlink_to(path.resolve())
+    return folder
+
+
+def stale_database(case, build, level):
+    """A build folder of links in which the level's database is newer than its GDS."""
+    folder = linked_build(case, build, level)
     database = folder / "6_final.odb"
     database.unlink()
     shutil.copyfile(Path(build) / level / "6_final.odb", database)
     return str(database)
+
+
+def clock_period(text, clock):
+    """Span and value of one clock's period in constraints."""
+    call = re.search(rf"^create_clock\b.*-name\s+\{{?{clock}\}}?\s.*$", text, re.M)
+    value = re.search(r"-period\s+([\d.]+)", call.group(0)) if call else None
+    if not value:
+        raise CaseError(f"no period of {clock}")
+    return call.start() + value.start(1), call.start() + value.end(1), value.group(1)
+
+
+def liberty_other_constraints(case, build, level):
+    """A build folder of links in which one corner's view was written at twice the core period."""
+    folder = linked_build(case, build, level)
+    used = sorted(folder.glob("abstract_*.sdc"))
+    if not used:
+        raise CaseError(f"{folder} has no constraints of an abstract stage")
+    text = used[0].read_text()
+    start, end, period = clock_period(text, "clk")
+    doubled = f"{float(period) * 2:g}"
+    replace(used[0], text[:start] + doubled + text[end:])
+    return f"{used[0].name} with clk at {doubled} ns instead of {period}"
+
+
+def sdc_core_clock(case, name, core_clock):
+    """Puts one level's functional constraints at a grade's core clock."""
+    if not core_clock or "=" not in core_clock:
+        raise CaseError("no --core-clock CLOCK=NS")
+    clock, period = core_clock.split("=", 1)
+    path = case / name
+    text = path.read_text()
+    start, end, before = clock_period(text, clock)
+    replace(path, text[:start] + period + text[end:])
+    return f"{name} with {clock} at {period} ns instead of {before}"
 
 
 def source_changed(case):
@@ -176,6 +216,8 @@ CASES = {
     "spares_extra_cluster": lambda case, args: spares_extra_cluster(case, "tsf_top_spares.tsv"),
     "ir_other_layout": lambda case, args: report_other_layout(case, args.report, "tsf_slice"),
     "stale_database": lambda case, args: stale_database(case, args.build, "tsf_slice"),
+    "liberty_other_sdc": lambda case, args: liberty_other_constraints(case, args.build, "tsf_slice"),
+    "core_clock_mixed": lambda case, args: sdc_core_clock(case, "tsf_slice.func.sdc", args.core_clock),
     "source_changed": lambda case, args: source_changed(case),
 }
 
@@ -187,6 +229,7 @@ def main():
     parser.add_argument("--corner", default="slow_1p08V_125C", help="corner name in the file names")
     parser.add_argument("--report", help="sign-off report of the slice")
     parser.add_argument("--build", help="folder of the layouts")
+    parser.add_argument("--core-clock", help="CLOCK=NS of a speed grade")
     args = parser.parse_args()
     try:
         what = CASES[args.case](Path(args.folder), args)
