@@ -219,29 +219,59 @@ signoff-early-top-160: $(TOP_160_EARLY) $(SLICE_160_VIEWS)
 bench-160: eco-source
 	$(SIGNOFF) run signoff/tsf_top_160.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_160.bench
 
-# The whole run, slice first since the top reads its views and its verdict,
-# then release 1.0's top and revision 2, the patch of that top.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The whole run: release 1.0 with revision 2, and the 160 MHz grade, side by
+# side. Each side builds its levels (four layout threads), then runs the
+# command on its slice first, since a top reads its slice's views and
+# verdict, then on its tops, and then its own checks. Each side writes its
+# own log, and its verdict lines are shown at the end.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; the
+# two sides then take turns at the command, so that no row is lost.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  := $(BUILD)/signoff/logs
+signoff_run    = $(if $(filter --record,$(SIGNOFF_FLAGS)),flock $(REAL_BUILD)/signoff/record.lock) \
+                 $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS)
 
-.PHONY: signoff
-signoff: $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL)
+.PHONY: signoff signoff-release signoff-160
+signoff: eco-source
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-160 > $(SIGNOFF_LOGS)/grade_160.log 2>&1 & grade=$$!; \
+	wait $$release || status=1; \
+	wait $$grade || status=1; \
+	for side in release grade_160; do \
+	  echo "== $$side ($(SIGNOFF_LOGS)/$$side.log)"; \
+	  grep -hE '^SIGNOFF |^[a-z0-9-]+( [a-z0-9-]+)*: (PASS|FAIL)|^make.*Error' $(SIGNOFF_LOGS)/$$side.log || tail -n 20 $(SIGNOFF_LOGS)/$$side.log; \
+	done; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	exit $$status
+
+signoff-release: $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL)
 	$(if $(and $(SLICE_FINAL),$(TOP_FINAL),$(ECO_FINAL)),,$(error the layout rules give no final layout of each level))
 	status=0; \
-	$(SIGNOFF) run signoff/tsf_slice.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/tsf_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/tsf_top_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_run,tsf_slice) || status=1; \
+	$(call signoff_run,tsf_top) || status=1; \
+	$(call signoff_run,tsf_top_eco1) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-eco1 || status=1; \
+	exit $$status
+
+signoff-160: $(SLICE_160_FINAL) $(SLICE_160_VIEWS) $(TOP_160_FINAL)
+	$(if $(and $(SLICE_160_FINAL),$(TOP_160_FINAL)),,$(error the layout rules give no final layout of each grade level))
+	status=0; \
+	$(call signoff_run,tsf_slice_160) || status=1; \
+	$(call signoff_run,tsf_top_160) || status=1; \
+	$(MAKE) -k checks-160 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci check-floorplan
+.PHONY: ci check-floorplan check-floorplan-160
 CI_STEPS := model model-eco1 bench bench-eco1 bench-160 mutants mutant-proof place-slice equiv-slice-placed \
-            signoff-early signoff-early-160 check-floorplan check-cases
+            signoff-early signoff-early-160 check-floorplan check-floorplan-160 check-cases
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -249,9 +279,12 @@ ci: $(CI_STEPS)
 check-floorplan: place-slice
 	python3 checks/check_floorplan.py
 
+check-floorplan-160: place-slice-160
+	python3 checks/check_floorplan.py --design tsf_slice_160
+
 # ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
 
 .PHONY: all
-all: synth-slice synth-top $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL)
+all: synth-slice synth-top $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL) $(SLICE_160_FINAL) $(TOP_160_FINAL)
