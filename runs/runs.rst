@@ -35,6 +35,8 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 09    tsf_slice           release    +0.916     0         +0.095  7          0      498,231 cells
 09    tsf_top             release    +0.885     0         +0.101  11         0      311,986 cells
 09    tsf_top_eco1        release    +0.878     0         +0.100  n/a        0      311,986 cells
+10    tsf_slice_160       sign-off   +0.177     0         +0.133  25         0      499,784 cells
+10    tsf_top_160         sign-off   +0.582     0         +0.065  18         0      314,274 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell
@@ -42,3 +44,5 @@ edges over their reserved capacity at global route. Hold is not judged before
 the clock tree. Revision 2 (``tsf_top_eco1``) routes only its changed nets,
 on the released top's global routes, so it has no overflow figure of its
 own.
+
+The grade's slack (run 10 onwards) is against its 6.25 ns core clock.

@@ -16,6 +16,23 @@ tsf_slice,setup_slack_ns,0.916293
 tsf_slice,synth_cells,21901
 tsf_slice,timed_endpoints,28065
 tsf_slice,wire_length_um,1.70284e+06
+tsf_slice_160,bench_flush_cycles,92
+tsf_slice_160,bench_throughput_pct,100
+tsf_slice_160,bench_workload_end_ns,53941.8
+tsf_slice_160,bench_workload_start_ns,135.5
+tsf_slice_160,cell_area_um2,499784
+tsf_slice_160,core_area_um2,1.55668e+06
+tsf_slice_160,die_area_um2,1.58724e+06
+tsf_slice_160,excepted_endpoints,199
+tsf_slice_160,exceptions,11
+tsf_slice_160,hold_slack_ns,0.133018
+tsf_slice_160,max_delays_ns,3.125
+tsf_slice_160,period_ns,6.25
+tsf_slice_160,power_mw,49.7337
+tsf_slice_160,setup_slack_ns,0.176922
+tsf_slice_160,synth_cells,22223
+tsf_slice_160,timed_endpoints,28065
+tsf_slice_160,wire_length_um,1.71569e+06
 tsf_top,bench_flush_cycles,92
 tsf_top,bench_throughput_pct,100
 tsf_top,bench_workload_end_ns,62989.2
@@ -33,6 +50,23 @@ tsf_top,setup_slack_ns,0.884953
 tsf_top,synth_cells,9036
 tsf_top,timed_endpoints,21150
 tsf_top,wire_length_um,1.69437e+06
+tsf_top_160,bench_flush_cycles,92
+tsf_top_160,bench_throughput_pct,100
+tsf_top_160,bench_workload_end_ns,53941.8
+tsf_top_160,bench_workload_start_ns,135.5
+tsf_top_160,cell_area_um2,314274
+tsf_top_160,core_area_um2,7.60451e+06
+tsf_top_160,die_area_um2,7.99576e+06
+tsf_top_160,excepted_endpoints,1113
+tsf_top_160,exceptions,24
+tsf_top_160,hold_slack_ns,0.065088
+tsf_top_160,max_delays_ns,79.375
+tsf_top_160,period_ns,6.25
+tsf_top_160,power_mw,217.4
+tsf_top_160,setup_slack_ns,0.581848
+tsf_top_160,synth_cells,9073
+tsf_top_160,timed_endpoints,21150
+tsf_top_160,wire_length_um,1.71149e+06
 tsf_top_eco1,bench_flush_cycles,92
 tsf_top_eco1,bench_throughput_pct,100
 tsf_top_eco1,bench_workload_end_ns,62989.2
