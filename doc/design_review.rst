@@ -22,7 +22,8 @@ A second review of the same kind took the fixed plan (section 3), a third
 and a fourth took the design with the changes made since then (sections 4
 and 5), and a fifth took the changes made while closing the layout
 (section 6). Section 7 lists the changes, section 8 the mutants that
-survived the release's mutant run, and section 9 the review of revision 2.
+survived the release's mutant run, section 9 the review of revision 2, and
+section 10 the review of the 160 MHz grade.
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -747,3 +748,50 @@ added, removed or resized, no scan, clock or reset pin is touched, an
 unknown select gives no unknown output since both data inputs are then 0,
 and no port feeds a changed register, so the block's timing model keeps
 its shape.
+
+10. 160 MHz grade
+=================
+
+The plan of the 160 MHz grade (Slough-TSF specification, section 10) was
+given a seventh review of the same kind, by a reviewer with no part in the
+plan, who took the requirements, the plan and release 1.0's figures. It
+recomputed the SRAM paths at 6.25 ns from the release's slacks and the
+kit's Liberty views, and the top's grid from the fifth review's network.
+Its findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Covered by
+   * - 11
+     - The plan clocked every SRAM 0.2 to 0.3 ns ahead of its capture
+       registers. The advance is taken from every path into the macro, and
+       the enables have positive setup times. Release 1.0's emitter path
+       into ``A_MEN`` of ``u_bank0`` had +1.081 ns at 7.299 ns, so +0.032 ns
+       at 6.25 ns and -0.17 to -0.27 ns with that advance. The refill's
+       paths into ``B_MEN`` and ``B_ADDR`` of the buckets fare alike, while
+       the bucket reads needed only 0.05 to 0.06 ns.
+     - High
+     - Fixed. Each SRAM clock pin takes its own advance, chosen from both
+       sides, the read slack of its port and the worst slack into it, and
+       the advanced pins are counted in the skew across the hierarchy
+       (Slough-TSF specification, sections 10.3 to 10.5).
+     - Sign-off setup slack of run 10, the SRAM report of each advanced pin
+       (``make sram-report-160``) and the flat skew
+   * - 12
+     - The plan moved the top's TopMetal2 to the kit's recommended 5 um
+       spacing. The ring then needs 2 + 12 + 5 + 12 = 31 um of the 30.24 um
+       margin, and strap pairs at the same pitch shrink from 12 to 10 um, 17%
+       less TopMetal2. The spread-load drop of 0.67% becomes about 0.78% at
+       the grade's power, and up to 0.94% with the narrower straps.
+     - Medium
+     - Release 1.0's grid is kept. Three grids with 5 um spacing were tried,
+       and each either went over 0.8% or took less TopMetal2 than the
+       release (Slough-TSF specification, section 10.7). The spacing stays
+       an open item (Slough-TSF integration notes, section 11).
+     - The three grid attempts of run 10, each judged by ``make ir-spread``

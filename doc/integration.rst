@@ -18,7 +18,7 @@ sector's clusters from that sector's link receiver on its north edge and
 sends the segment records to the compression encoder on one AXI4-Stream on
 its south edge. An APB slave and a TAP are on its west edge, and the core
 clock enters at its southwest corner. The core clock runs at 137 MHz
-(7.299 ns).
+(7.299 ns), and at 160 MHz (6.25 ns) in the grade of section 11.
 
 The function is given in the Slough-TSF specification, and the ports and
 registers in the Slough-TSF interface. The block is 4,896.48 x 1,632.96 um
@@ -69,6 +69,11 @@ Manifest              ``manifest.csv``            Level, kind, checksum and sour
 ``build/handoff_eco1``. Its top views come from the patched database, the
 slice's views are release 1.0's, and the manifest gives the revision of
 every file.
+
+``make handoff-160`` writes the same views of the 160 MHz grade (section 11)
+to ``build/handoff_160``. They are taken from the grade's layouts of both
+levels, and the Liberty and SDC views from its constraints at 6.25 ns. The
+manifest gives the grade, the core clock and the revision of every file.
 
 Each view is read back once by a tool that uses it. The netlists are linked
 with the LEF and Liberty views, each SPEF is read with its netlist and must
@@ -338,9 +343,6 @@ Top IR drop under a spread load        0.67% on VDD by the fifth review's own
                                        (0.90% before the channel straps),
                                        against 0.525% from the sign-off
                                        command. Not a sign-off figure
-Slice scan outputs                     Driven by the last flop of each chain
-                                       without a buffer, with slews inside
-                                       the library's limit
 Recommended TopMetal2 spacing          Wide straps keep 3 um where the kit
 (TM2.bR)                               recommends 5 um; the deck does not
                                        flag it
@@ -396,4 +398,99 @@ Neighbours moved by the router         9 nets beside the new routes have
 Late record of a sector outside the    Discarded and not counted when it is
 merge                                  an end record, as specified, but no
                                        bench run reaches that state
+=====================================  ======================================
+
+11. 160 MHz grade
+=================
+
+The 160 MHz grade (Slough-TSF specification, section 10) is revision 2's
+function on a core clock of 6.25 ns, laid out anew at both levels in
+release 1.0's outlines. It takes the place of the 137 MHz block without a
+change at the chip. Both levels passed the sign-off command in run 10. The
+items that differ for chip integration are given in
+the following table.
+
+=================  ==========================  ================================
+Item               Release 1.0, revision 2     160 MHz grade
+=================  ==========================  ================================
+Core clock         7.299 ns (137 MHz)          6.25 ns (160 MHz)
+``clk``
+Liberty views      Written at 7.299 ns         Written from the grade's
+                                               constraints at 6.25 ns
+Port timing        Run 07 (sections 3 and 6)   Run 10, given below
+Workload power     185.7 mW                    217.4 mW, 17% more
+Hand-off views     ``build/handoff``,          ``build/handoff_160``, from
+                   ``build/handoff_eco1``      ``make handoff-160``, with the
+                                               grade in the manifest
+=================  ==========================  ================================
+
+The port budgets of section 6 stay as they are in ns, and the block meets
+them at 6.25 ns. The mean clock arrival at the block's port registers, which
+the chip's clock tree must match as in section 3, is given in the following
+table for run 10, in ns. These figures come from the sign-off command.
+
+=========  ==============================  ======  ======
+Clock      Port registers                  Slow    Fast
+=========  ==============================  ======  ======
+``clk``    299 (cluster and segment)       3.252   1.466
+``pclk``   67 (APB)                        3.119   1.303
+``tck``    21 (TAP and scan)               3.808   1.609
+=========  ==============================  ======  ======
+
+The insertion from ``clk`` reaches 3.544 ns at the slow corner and the skew
+across the hierarchy 0.369 ns, against the limits of 5.1 ns and 0.7 ns.
+Inside the block every port path meets its budget with the slack given in
+the following table, in ns, for run 10 in functional mode. The figures come
+from the layout tool's timer with extracted wires, as in section 6, and the
+sign-off command's worst output path (``seg_tdata[7]``, +0.582 ns at the
+slow corner) agrees with them within 0.06 ns.
+
+=================  ===========  ===========  ===========  ===========
+Ports              Setup slow   Hold slow    Setup fast   Hold fast
+=================  ===========  ===========  ===========  ===========
+Cluster inputs     +1.320       +0.500       +2.448       +0.123
+``clu*_ready``     +1.763       +0.523       +2.595       +0.205
+``seg_tready``     +0.807       +0.691       +1.760       +0.239
+Segment outputs    +0.528       +0.436       +1.621       +0.158
+APB inputs         +9.236       +0.376       +10.170      +0.116
+APB outputs        +9.291       +0.694       +10.230      +0.242
+``tms``, ``tdi``   +25.453      +0.967       +26.914      +0.318
+``tdo``            +2.010       +25.567      +2.459       +25.210
+=================  ===========  ===========  ===========  ===========
+
+The block draws 217.4 mW at workload power in run 10, and each level stays
+within the IR-drop budgets of section 5 (Slough-TSF specification, section
+10.7). The supply network must be sized for that power.
+
+Everything else is as for revision 2. The outline, pins, pin order, supply
+taps, layers (section 8), resets (section 4) and test modes (section 7) are
+those of release 1.0, and each scan chain holds 2,517 flops. ID and IDCODE
+are those of revision 2 (section 10), so software and a board's JTAG
+description cannot tell the grade from revision 2 by reading them, and only
+the hand-off manifest names the grade. A BIST run takes the same 5,120
+``clk`` cycles, about 32 us at 6.25 ns. Each slice ``scan_out`` leaves
+through the output buffer that placement puts on every port, in the grade
+as in release 1.0.
+
+The open items of the grade are those of section 9 on the mutants, the
+Liberty views, the budget reference in the SDC and the constant slice
+outputs, the late record of section 10, and those given in the following
+table.
+
+=====================================  ======================================
+Item                                   Figure and reason
+=====================================  ======================================
+Recommended TopMetal2 spacing          Release 1.0's grid with 3 um is kept.
+(TM2.bR)                               Of three grids with 5 um, two raised
+                                       the spread-load drop on VDD to 0.870%
+                                       and 0.897% and one took 35% TopMetal2
+                                       per rail against 40%, and the ring
+                                       would need 31 um of the 30.24 um
+                                       margin
+Top IR drop under a spread load        0.758% on VDD and 0.635% on VSS (run
+                                       10) by the own solution with each
+                                       slice's load spread along its straps,
+                                       against 0.624% from the sign-off
+                                       command and a budget of 0.8%. Not a
+                                       sign-off figure
 =====================================  ======================================

@@ -17,7 +17,8 @@ hardened partition that is laid out once and placed four times, as
 (``tsf_top``). The top holds the cluster distributor, the segment merger, the
 APB registers, the memory BIST controller and a JTAG-style TAP. The process
 is IHP SG13G2 with the kit's standard cells and SRAM macros. The core clock
-runs at 137 MHz (7.299 ns).
+runs at 137 MHz (7.299 ns). A grade of the same function at 160 MHz
+(6.25 ns) is given in section 10.
 
 Clusters arrive on four 40-bit streams, sorted by time window, pad row and
 pad. A slice tests each cluster against the hits of the two previous rows of
@@ -1169,3 +1170,317 @@ labels are on its edge pins and its TopMetal2 taps, and each slice's labels
 are on its own edge pins and its TopMetal1 straps. LVS then matches the nets
 of the four identical slices by name. The SRAMs compare as abstract cells, by
 their named pins (``VDD!``, ``VDDARRAY!``, ``VSS!`` and every signal pin).
+
+10. 160 MHz grade
+=================
+
+10.1 Grade
+----------
+
+The 160 MHz grade runs revision 2's function on a core clock of 6.25 ns in
+func and bist. Both levels are laid out anew in release 1.0's outlines, with
+its pins, pin order and supply taps, so that the grade can take the place of
+the 137 MHz block on a chip. The RTL is revision 2's patched copy without
+change, and the testbench is the same. The grade's levels are
+``tsf_slice_160`` and ``tsf_top_160``, and their modules keep the names
+``tsf_slice`` and ``tsf_top``. ID and IDCODE are those of revision 2
+(Slough-TSF interface, section 7), so only the views and the hand-off
+manifest tell the grade from revision 2.
+
+The items in which the grade differs are given in the following table.
+
+==================================  =========================  =========================
+Item                                Release 1.0, revision 2    160 MHz grade
+==================================  =========================  =========================
+Core clock in func and bist         7.299 ns (137 MHz)         6.25 ns (160 MHz)
+Bounds taken from the core period   From 7.299 ns              From 6.25 ns (section
+                                                               10.2)
+Layout of both levels               Run 07, revision 2 as a    New, run 10
+                                    metal-only change
+SRAM clock pins of a slice          On the register tree       All six ahead of their
+                                                               capture registers
+                                                               (section 10.4)
+Slice cells after synthesis         21,901                     22,227, of them 4,233
+                                                               registers
+Slice starting utilization          51.9%                      52.1%
+Top cells after synthesis           9,029 (patched RTL)        9,077
+Workload power, slice and top       42.4 mW, 185.7 mW          49.7 mW, 217.4 mW
+==================================  =========================  =========================
+
+Everything else is kept from sections 1 to 9. This holds for the ``pclk``
+and ``tck`` clocks, the clock uncertainty of 0.22 ns for setup and 0.05 ns
+for hold, the 5% derate and the corners. It holds for the port budgets in
+ns (Slough-TSF integration notes, section 6), the limits of 5.1 ns insertion
+and 0.7 ns skew with the SRAM clock pins counted, the 14-cycle latency bound
+and the throughput formula in cycles. It also holds for the IR-drop limits,
+the 120 um spare reach, the 60% decap share, and clean DRC, LVS, antennas
+and fill. The slice's core stays at 1,156.80 x 1,345.68 um, and its 22,227
+cells stand against the ceiling of 36,000. At 6.25 ns the testbench measures
+a throughput of 100.0% of the formula and a flush of 92 cycles (run 10).
+
+The flow differs from release 1.0's in four ways. No scan chain ends on a
+spare flop. A register more than 200 um from its leaf's driver joins a
+nearer leaf of the same root. Hold into the SRAMs is repaired to 0.15 ns
+over the constraints at the clock tree stage, not 0.25 ns. Setup repair
+keeps 0.3 ns in hand, not 0.1 ns, because metal fill took up to 0.19 ns off
+the banks' write data in the flow's extraction. Each slice ``scan_out``
+leaves through the buffer that placement puts on every output.
+
+10.2 Constraint bounds
+----------------------
+
+Release 1.0 took several bounds from the core period. The grade's
+constraints take them again from 6.25 ns, as given in the following table,
+in ns. The port budgets of the top are set in ns and stay as they are.
+
+=======================================  ==========  =======  =====
+Bound                                    Share       7.299    6.25
+=======================================  ==========  =======  =====
+Each slice port, delay outside the       Half        3.65     3.125
+slice (func and bist)
+Slice's raw ``rst_n``, maximum delay     Half        3.65     3.125
+Top's APB and TAP crossings to and       One period  7.299    6.25
+from ``clk``, maximum delay
+Top's ``rst_n``, maximum delay           One period  7.299    6.25
+Top's ``rst_n`` to each slice's          Half        3.65     3.125
+``rst_n`` pin, maximum delay
+=======================================  ==========  =======  =====
+
+The raw reset from the top's pin to a slice's synchronizer therefore keeps
+one core period in all, half at the top and half inside the slice. The flat
+timing check times it from the port to the synchronizer. In run 10 it
+reaches every slice with at least 3.761 ns of recovery slack at the slow
+corner and 0.501 ns of removal slack at the fast corner.
+
+10.3 Timing budgets at 6.25 ns
+------------------------------
+
+The pipeline of section 4.3 is unchanged, so every path between registers
+has 6.25 ns less the margins. The tightest are the SRAM read paths, because
+the macro's access time takes most of the period. Each macro's read data is
+registered beside the macro with no logic before it (cycle 4 of section
+4.3), so the read path is the macro's clock-to-output into that register.
+The kit's slow Liberty views (1.08 V, 125 C) give the following figures at a
+sharp clock edge and light load. The capture register is a scan flop
+(``sg13g2_sdfrbpq_1``)::
+
+    clock to DOUT, bucket SRAM (2P 256x32)     5.25 ns rising, 5.15 ns falling
+    clock to DOUT, candidate bank (1P 256x64)  5.15 ns rising, 5.04 ns falling
+    setup of sg13g2_sdfrbpq_1 at D             0.32 ns rising, 0.34 ns falling
+
+With the 5% derate on the macro's delay and 0.22 ns of setup uncertainty,
+the read paths leave the following for wire, load and a late SRAM clock::
+
+    period less uncertainty   6.25 - 0.22                    = 6.03 ns
+    bucket SRAM read          6.03 - 5.25 x 1.05 - 0.34      = 0.18 ns
+    candidate bank read       6.03 - 5.15 x 1.05 - 0.34      = 0.28 ns
+
+At 7.299 ns the same paths kept 1.23 ns and 1.33 ns. The macro's tables add
+0.02 ns to the access time at 5 fF on DOUT, 0.08 ns at 34 fF and 0.04 ns for
+a clock edge of 0.1 ns, and a clock tree that reaches the SRAM's clock pin
+after its capture registers takes the difference as well. With every SRAM
+clock pin on the register tree, the refill reads of run 10 missed by up to
+0.04 ns at the clock tree stage.
+
+Each SRAM clock pin is clocked ahead of the registers that capture its read
+data instead. An advance of ``a`` gives the read path ``a`` more and takes
+``a`` from every path into that port of the macro, since the macro then
+captures its inputs ``a`` earlier. The macro's inputs differ in how much of
+that they can give. Address, data and byte mask have negative setup times,
+while the enables need up to about 0.97 ns. The setup times at the slow
+corner are given in the following table, as the worse of rising and falling
+edges, once for clock and input edges of 0.11 ns and once as the largest
+value in the macro's table.
+
+===========================  ======================  ======================
+Pins                         At 0.11 ns edges        Largest
+===========================  ======================  ======================
+``*_MEN``                    +0.45 ns                +0.97 ns
+``*_WEN``                    +0.44 ns                +0.97 ns
+``*_REN``                    +0.12 ns                +0.65 ns
+``*_ADDR``                   -0.60 ns                -0.07 ns
+``*_DIN``, ``*_BM``          -0.80 ns (bucket),      -0.34 ns (bucket),
+                             -0.77 ns (bank)         -0.31 ns (bank)
+===========================  ======================  ======================
+
+The paths into the enables come from the slice's registers through some
+logic, and the advance is taken from them.
+Release 1.0's emitter path into ``A_MEN`` of ``u_bank0`` had +1.081 ns at
+7.299 ns, which leaves +0.032 ns at 6.25 ns, and an advance of 0.2 to 0.3 ns
+would make it fail by 0.17 to 0.27 ns (design review, section 10). The
+advance of each pin is therefore chosen from both sides, the read slack of
+its port and the worst slack into the same port, and no more is taken than
+the read needs.
+
+10.4 SRAM clock advance
+-----------------------
+
+Each advanced SRAM clock pin leaves its leaf of the slice's tree and is
+driven through a buffer of its own from the leaf buffer's input net or the
+net above it. The clock tree stage tries each such net with buffers of four
+sizes and keeps the one whose advance comes nearest the wanted figure. The
+BIST clock pins of the macros stay on their leaves. The wanted advance of
+each pin is set in the grade's layout settings, and the reasons are given in
+the following table, in ns.
+
+==========================  ======  ==============================================
+Pins                        Wanted  Reason
+==========================  ======  ==============================================
+``B_CLK`` of both bucket    0.25,   The refill reads (section 4.2), which the
+SRAMs                       0.30    tree alone left short
+``A_CLK`` of both bucket    0.30    The BIST reads of port A, which read 3 ps
+SRAMs                               short at sign-off of the first grade layout
+``A_CLK`` of both           0.12    The state reads, which became the slice's
+candidate banks                     worst paths at +0.07 ns once the buckets were
+                                    advanced, while their inputs had +0.46 ns
+==========================  ======  ==============================================
+
+The advance reached, the worst read slack and the worst slack into each port
+are given in the following table for run 10, in ns. The figures are at the
+slow corner in func, on sign-off's own parasitics, with the advance counted
+from the mean clock of the registers that capture the port's read data. In
+bist the read slacks are the same, and the BIST's own inputs have at least
++2.34 ns.
+
+=====================  ====  =======  ======  ==============================
+Macro                  Port  Advance  Read    Worst input
+=====================  ====  =======  ======  ==============================
+``u_bucket0.u_macro``  A     0.168    +0.203  +0.454 (``A_DIN[12]``)
+``u_bucket0.u_macro``  B     0.157    +0.179  +0.530 (``B_MEN``)
+``u_bucket1.u_macro``  A     0.221    +0.246  +0.647 (``A_DIN[12]``)
+``u_bucket1.u_macro``  B     0.201    +0.211  +0.699 (``B_MEN``)
+``u_bank0.u_macro``    A     0.025    +0.175  +0.423 (``A_DIN[0]``)
+``u_bank1.u_macro``    A     0.206    +0.331  +0.398 (``A_DIN[0]``)
+=====================  ====  =======  ======  ==============================
+
+Every port keeps more slack on its inputs than on its reads. The read of
+``u_bank0`` is the slice's worst setup path. For that pin the nearest tap
+and buffer gave 0.042 ns at the clock tree stage against the wanted 0.12 ns,
+and the final layout 0.025 ns.
+
+10.5 Clock insertion and skew
+-----------------------------
+
+The slice's tree builder is bounded to 0.15 ns of skew, and its clock tree
+stage stops at a register spread over 0.35 ns (section 8.2). Both bounds
+count registers only, and the stage applies them before the advance. The
+advanced SRAM clock pins are a stated exception to them, because they are
+early on purpose. The hierarchy's limit of 0.7 ns counts every register and
+every SRAM clock pin, advanced or not, and the flat timing check measures
+it. An advanced pin lies at most its advance before the earliest of its
+capture registers, so the budget is::
+
+    register spread in a slice     0.35 ns (the clock tree stage's stop)
+    largest wanted advance         0.30 ns
+    skew across the hierarchy      0.35 + 0.30 = 0.65 ns, within 0.7 ns
+
+The top's registers must then fall within the slices' spread, as in release
+1.0 (section 8.1). The figures of run 10 at the slow corner are given in the
+following table.
+
+=======================================  ====================  =====
+Item                                     Measured              Run
+=======================================  ====================  =====
+Clock pin to each slice's ``clk`` pin    2.162 to 2.169 ns     10
+(flat, final)
+Slice ``clk`` pin to its registers and   1.013 to 1.375 ns     10
+SRAMs (flat, final)
+Spread of a slice's registers after the  0.190 ns              10
+tree (clock tree stage)
+Spread of a slice's registers and SRAM   0.362 ns              10
+clock pins (flat, final)
+Top's own registers (flat)               3.188 to 3.482 ns     10
+Clock pin to any register or SRAM        3.544 ns              10
+clock pin (flat)
+Skew across the hierarchy (flat)         0.369 ns (fast,       10
+                                         0.174 ns)
+=======================================  ====================  =====
+
+The earliest clock pin of the hierarchy is ``A_CLK`` of ``u_bank1`` in
+``u_slice1``, at 3.175 ns. The top's registers lie 13 ps after it and 62 ps
+before the slices' latest register.
+
+10.6 Slack and port timing
+--------------------------
+
+Setup and hold slack of run 10 in every mode at each corner are given in
+the following table, in ns, from the sign-off command.
+
+=====  ======  ========  ========  ========  ========  ========  ========
+Level  Mode    Setup     Hold      Setup     Hold      Setup     Hold
+               slow      slow      typ       typ       fast      fast
+=====  ======  ========  ========  ========  ========  ========  ========
+Slice  func    +0.177    +0.404    +1.347    +0.242    +1.904    +0.133
+Slice  shift   +23.619   +0.404    +24.068   +0.242    +24.310   +0.133
+Slice  bist    +0.177    +0.404    +1.347    +0.242    +1.904    +0.133
+Top    func    +0.582    +0.377    +1.272    +0.175    +1.659    +0.065
+Top    shift   +1.318    +0.401    +1.912    +0.228    +2.225    +0.111
+Top    bist    +0.582    +0.377    +1.272    +0.175    +1.659    +0.065
+=====  ======  ========  ========  ========  ========  ========  ========
+
+With half the period outside, the slice's worst output keeps +1.345 ns of
+setup slack (``win_row``) at the slow corner. At the top, the worst
+port paths in func are given in the following table, in ns. The worst setup
+path at the slow corner (+0.729 ns) lies between a slice's ``scan_out`` and
+a lockup latch, so every input has more than that.
+
+===============  ======  ======  ========================================
+Check            Slow    Fast    Port
+===============  ======  ======  ========================================
+Output setup     +0.582  +1.659  ``seg_tdata[7]``
+Output hold      +0.646  +0.205  ``seg_tdata[36]`` (slow), ``pready``
+                                 (fast)
+Input hold       +0.377  +0.065  ``clu1_data[34]``
+===============  ======  ======  ========================================
+
+10.7 IR drop
+------------
+
+The grade keeps the limits of section 7.6. The workload power is 17% above
+release 1.0's, close to the ratio of the clocks (160 / 137 = 1.17). The
+sign-off analysis of each level, fed as in section 7.6, gives the drops in
+the following table.
+
+=====  ==============  ================  ================  =====  =====
+Level  Workload power  Drop (VDD)        Drop (VSS)        Limit  Run
+=====  ==============  ================  ================  =====  =====
+Slice  49.73 mW        0.148% (1.78 mV)  0.153% (1.83 mV)  0.8%   10
+Top    217.40 mW       0.624% (7.48 mV)  0.449% (5.39 mV)  0.8%   10
+=====  ==============  ================  ================  =====  =====
+
+At 1.25 times the workload the two levels sum to
+``(0.148% + 0.624%) x 1.25 = 0.965%`` on VDD and 0.753% on VSS, inside 2%.
+The top's network solved with each slice's load spread along its straps,
+which the sign-off command does not model, gives 9.09 mV (0.758%) on VDD and
+7.62 mV (0.635%) on VSS in run 10, inside the 0.8% budget. It is not a
+sign-off figure.
+
+The grade keeps release 1.0's top grid. Three grids with the kit's
+recommended 5 um TopMetal2 spacing (TM2.bR) were tried on the grade's top,
+each judged by the same spread-load solution at release 1.0's power scaled
+by 160 / 137 (216.82 mW for the top, 49.54 mW for a slice). The joints and
+strip straps of each, with the share of TopMetal2 that each rail takes, are
+given in the following table.
+
+==================================  ==========  ==========  ====================
+Straps                              TopMetal2   Drop (VDD)  Outcome
+                                    per rail
+==================================  ==========  ==========  ====================
+12 um in pairs 3 um apart, every    40%         0.755%      Kept (VSS 0.633%)
+30 um (release 1.0)
+20 um in pairs 5 um apart, every    40%         0.897%      Over 0.8%
+50 um
+25 um in pairs 5 um apart, every    41.7%       0.870%      Over 0.8%
+60 um
+12 um in pairs 5 um apart, every    35%         0.768%      Less TopMetal2 than
+34 um                                                       release 1.0
+==================================  ==========  ==========  ====================
+
+The wider joints at the larger pitches meet each slice's TopMetal1 straps at
+fewer places along the slice edges, which is the likely cause of their higher
+drop. The last grid stays under 0.8% only by taking less TopMetal2 than
+release 1.0, which the grade does not allow. The ring cannot take the 5 um
+spacing either, since 2 um from the core, two rails of 12 um and 5 um between
+them need 31 um of the 30.24 um margin, and rails of 11.6 um that would fit
+take less TopMetal2. The 5 um spacing therefore stays an open item
+(Slough-TSF integration notes, section 11).
