@@ -37,13 +37,15 @@ include eco/eco.mk
 # ----------------------------------------------------------------------------
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is
-# redone for new content and never for a new date alone.
+# redone for new content and never for a new date alone. Each call writes a
+# file of its own first, since both sides of make signoff check the stamps
+# that they share at the same time.
 # $(call stamp,FILES)
 define stamp
 	$(if $(strip $(1)),,$(error $@ has no inputs))
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' "$(TOOL_VERSIONS)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(1); printf '%s\n' "$(TOOL_VERSIONS)"; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 need_sources = $(if $(strip $(2)),,$(error $(DESIGN_DIR)/$(1).json lists no sources))
