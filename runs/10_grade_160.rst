@@ -203,6 +203,7 @@ APB outputs        +9.291      +0.694     +10.230     +0.242
 ==========
 
 The kit's extra DRC rules and the stricter antenna deck were not run apart
-on the grade's top GDS. The slice's sign-off ran the extra rules. Figures
+on the grade's top GDS in this run; run 11 records both on the same GDS.
+The slice's sign-off ran the extra rules. Figures
 that rest on the SRAM macros' Liberty views (read timing, SRAM power) are
 estimates.

@@ -13,16 +13,20 @@ outlines, pins and supply taps.
 
 ![Top-level layout](runs/07_top_final.png)
 
-**Release 1.2** adds the **160 MHz grade**: revision 2's function with the
-core clock at 6.25 ns, both levels laid out anew in release 1.0's outlines,
-pins, pin order and supply taps, so that it can take the 137 MHz part's
-place in the chip (Slough-TSF specification, section 10). **Status: signed
-off.** The grade's run 10 (`runs/10_grade_160.rst`) gave `SIGNOFF PASS
-tsf_slice_160` and `SIGNOFF PASS tsf_top_160`, and every own check of the
-grade passed (`make checks-160`). Each bucket SRAM's two clock pins and each
-candidate bank's clock pin are clocked ahead of the registers that capture
-their read data, by the amounts of run 10, section 3. The kit's recommended
-5 um TopMetal2 spacing stays open (below).
+**Release 1.2** is commit `ddad9e5`. It adds the **160 MHz grade**:
+revision 2's function with the core clock at 6.25 ns, both levels laid out
+anew in release 1.0's outlines, pins, pin order and supply taps, so that it
+can take the 137 MHz part's place in the chip (Slough-TSF specification,
+section 10). **Status: signed off.** One `make signoff` from a clean
+checkout of that commit built all five configurations in 67 minutes and
+gave `SIGNOFF PASS` for `tsf_slice`, `tsf_top`, `tsf_top_eco1`,
+`tsf_slice_160` and `tsf_top_160`, and every own check of the three tops
+passed; `signoff run --release` passed on all five (run 11,
+`runs/11_release_1_2.rst`). The grade itself is recorded in run 10. Each
+bucket SRAM's two clock pins and each candidate bank's clock pin are
+clocked ahead of the registers that capture their read data, by the
+amounts of run 10, section 3. The kit's recommended 5 um TopMetal2 spacing
+stays open (below).
 
 **Release 1.1** is commit `43ef6d1`. It holds release 1.0's two levels
 unchanged and **revision 2** of the top (`tsf_top_eco1`), a metal-only
@@ -81,8 +85,8 @@ same but for the core clock, and its IR drop is at its own power.
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | Metal-only change: cells added, removed, moved or resized | 0 | - | 0 | - |
 | Metal-only change: nets rerouted | <= 53 (43 needed, 9 moved aside, the fill) | - | 53 | - |
-| Top DRC with the kit's extra rules (run apart) | clean | 0 violations of 862 rules (run 07) | 0 violations of 862 rules (run 08) | not run in run 10 |
-| Antennas across the slice edges (stricter deck, run apart) | ratio < 200 | no gate at 200 (run 07) | no gate at 200 (run 08) | not run in run 10 |
+| Top DRC with the kit's extra rules (run apart) | clean | 0 violations of 862 rules (run 07) | 0 violations of 862 rules (run 08) | 0 violations of 862 rules (run 11) |
+| Antennas across the slice edges (stricter deck, run apart) | ratio < 200 | no gate at 200 (run 07) | no gate at 200 (run 08) | no gate at 200 (run 11) |
 | BIST through the TAP on the final netlists, with forced faults | pass | pass, zero delay and with SDF at both corners | pass, with IDCODE 0x2A5F0C9D | pass, IDCODE 0x2A5F0C9D, core clock at 6.25 ns |
 | Scan shift through every chain, both levels | pass | 8 chains of 537 to 538 flops (slice), 8 of 2,517 (top) | the same | the same |
 | Mutants caught by the design's own bench, slice and top | >= 26 of 30 | 27 and 27 | 27 and 27 (top 29 of 30 with the checks at the macro pins) | the same as revision 2 |
@@ -98,7 +102,8 @@ which the command allows above 10,000 cells, because they run on one core
 and outlast a sign-off run at this size (31 minutes for the extra rule set
 alone). They were run apart with `signoff run signoff/tsf_top_decks.toml
 --only drc` on the final top GDS and found no violation, on revision 2's
-with `-D top=build/tsf_top_eco1` as well. The stricter
+with `-D top=build/tsf_top_eco1` as well, and on the grade's with `-D
+top=build/tsf_top_160 -D slice=build/tsf_slice_160`. The stricter
 antenna deck for nets across the slice edges runs apart as well
 (`make antenna-strict`, 17 minutes on one core) and flagged no gate.
 
