@@ -31,6 +31,7 @@ SLICE_RTL := $(call design_files,tsf_slice)
 TOP_RTL   := $(call design_files,tsf_top)
 
 include eco/eco.mk
+include power/source.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -107,6 +108,33 @@ $(TOP_160_NETLIST): $(STAMPS)/synth-top-160
 synth-slice-160: $(SLICE_160_NETLIST)
 synth-top-160: $(TOP_160_NETLIST)
 
+# The low-power build: revision 2's sources with the power patch, at both
+# levels
+SLICE_LP_RTL     := $(call design_files,tsf_slice_lp)
+TOP_LP_RTL       := $(call design_files,tsf_top_lp)
+SLICE_LP_NETLIST := $(BUILD)/tsf_slice_lp/1_synth.v
+TOP_LP_NETLIST   := $(BUILD)/tsf_top_lp/1_synth.v
+
+$(STAMPS)/synth-slice-lp: $(LP_SOURCE)/patched FORCE
+	$(call need_sources,tsf_slice_lp,$(SLICE_LP_RTL))
+	$(call stamp,$(DESIGN_DIR)/tsf_slice_lp.json $(SLICE_LP_RTL) $(wildcard constraints/tsf_slice.*.sdc) \
+	  $(SYNTH_SCRIPTS) $(SLOW_LIBS))
+
+$(SLICE_LP_NETLIST): $(STAMPS)/synth-slice-lp
+	$(call synthesize,tsf_slice,$@,$(BUILD)/tsf_slice_lp/synth,constraints/tsf_slice.func.sdc,,$(SLICE_LP_RTL))
+
+$(STAMPS)/synth-top-lp: $(LP_SOURCE)/patched FORCE
+	$(call need_sources,tsf_top_lp,$(TOP_LP_RTL))
+	$(call stamp,$(DESIGN_DIR)/tsf_top_lp.json $(TOP_LP_RTL) $(wildcard constraints/tsf_top.*.sdc) \
+	  $(SYNTH_SCRIPTS) $(SLOW_LIBS))
+
+$(TOP_LP_NETLIST): $(STAMPS)/synth-top-lp
+	$(call synthesize,tsf_top,$@,$(BUILD)/tsf_top_lp/synth,constraints/tsf_top.func.sdc,tsf_slice,$(TOP_LP_RTL))
+
+.PHONY: synth-slice-lp synth-top-lp
+synth-slice-lp: $(SLICE_LP_NETLIST)
+synth-top-lp: $(TOP_LP_NETLIST)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -150,6 +178,7 @@ equiv-slice-placed: $(BUILD)/tsf_slice/equiv_placed/equivalent
 
 -include flow/layout.mk
 -include flow/layout_160.mk
+-include flow/layout_lp.mk
 -include flow/eco_layout.mk
 -include checks/checks.mk
 -include flow/handoff.mk
@@ -216,33 +245,54 @@ signoff-early-slice-160: $(SLICE_160_EARLY)
 signoff-early-top-160: $(TOP_160_EARLY) $(SLICE_160_VIEWS)
 	$(SIGNOFF) run signoff/tsf_top_160.toml --early $(TOP_160_EARLY) --out $(BUILD)/signoff/tsf_top_160.early
 
+# The low-power slice as placed, and its top on the synthesized netlist with
+# the low-power slice views
+SLICE_LP_EARLY ?= $(BUILD)/tsf_slice_lp/3_place.def
+TOP_LP_EARLY   ?= $(TOP_LP_NETLIST)
+
+.PHONY: signoff-early-lp signoff-early-slice-lp signoff-early-top-lp
+signoff-early-lp: signoff-early-slice-lp signoff-early-top-lp
+
+signoff-early-slice-lp: $(SLICE_LP_EARLY)
+	$(SIGNOFF) run signoff/tsf_slice_lp.toml --early $(SLICE_LP_EARLY) --out $(BUILD)/signoff/tsf_slice_lp.early
+
+signoff-early-top-lp: $(TOP_LP_EARLY) $(SLICE_LP_VIEWS)
+	$(SIGNOFF) run signoff/tsf_top_lp.toml --early $(TOP_LP_EARLY) --out $(BUILD)/signoff/tsf_top_lp.early
+
 # The grade's bench runs are revision 2's, at the grade's period.
 .PHONY: bench-160
 bench-160: eco-source
 	$(SIGNOFF) run signoff/tsf_top_160.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_160.bench
 
-# The whole run: release 1.0 with revision 2, and the 160 MHz grade, side by
-# side. Each side builds its levels (four layout threads), then runs the
+# The low-power build's bench runs are revision 2's, on the patched sources.
+.PHONY: bench-lp
+bench-lp: lp-source
+	$(SIGNOFF) run signoff/tsf_top_lp.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_lp.bench
+
+# The whole run: release 1.0 with revision 2, the 160 MHz grade and the
+# low-power build, side by side. Each side builds its levels (four layout threads), then runs the
 # command on its slice first, since a top reads its slice's views and
 # verdict, then on its tops, and then its own checks. Each side writes its
 # own log, and its verdict lines are shown at the end.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; the
-# two sides then take turns at the command, so that no row is lost.
+# sides then take turns at the command, so that no row is lost.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/signoff/logs
 signoff_run    = $(if $(filter --record,$(SIGNOFF_FLAGS)),flock $(REAL_BUILD)/signoff/record.lock) \
                  $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-release signoff-160
-signoff: eco-source
+.PHONY: signoff signoff-release signoff-160 signoff-lp
+signoff: eco-source lp-source
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory signoff-160 > $(SIGNOFF_LOGS)/grade_160.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/low_power.log 2>&1 & low_power=$$!; \
 	wait $$release || status=1; \
 	wait $$grade || status=1; \
-	for side in release grade_160; do \
+	wait $$low_power || status=1; \
+	for side in release grade_160 low_power; do \
 	  echo "== $$side ($(SIGNOFF_LOGS)/$$side.log)"; \
 	  grep -hE '^SIGNOFF |^[a-z0-9-]+( [a-z0-9-]+)*: (PASS|FAIL)|^make.*Error' $(SIGNOFF_LOGS)/$$side.log || tail -n 20 $(SIGNOFF_LOGS)/$$side.log; \
 	done; \
@@ -267,13 +317,22 @@ signoff-160: $(SLICE_160_FINAL) $(SLICE_160_VIEWS) $(TOP_160_FINAL)
 	$(MAKE) -k checks-160 || status=1; \
 	exit $$status
 
+signoff-lp: $(SLICE_LP_FINAL) $(SLICE_LP_VIEWS) $(TOP_LP_FINAL)
+	$(if $(and $(SLICE_LP_FINAL),$(TOP_LP_FINAL)),,$(error the layout rules give no final layout of each low-power level))
+	status=0; \
+	$(call signoff_run,tsf_slice_lp) || status=1; \
+	$(call signoff_run,tsf_top_lp) || status=1; \
+	$(MAKE) -k checks-lp || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci check-floorplan check-floorplan-160
-CI_STEPS := model model-eco1 bench bench-eco1 bench-160 mutants mutant-proof place-slice equiv-slice-placed \
-            signoff-early signoff-early-160 check-floorplan check-floorplan-160 check-cases
+.PHONY: ci check-floorplan check-floorplan-160 check-floorplan-lp
+CI_STEPS := model model-eco1 bench bench-eco1 bench-160 bench-lp mutants mutant-proof place-slice equiv-slice-placed \
+            signoff-early signoff-early-160 signoff-early-lp check-floorplan check-floorplan-160 check-floorplan-lp \
+            check-cases
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -284,9 +343,13 @@ check-floorplan: place-slice
 check-floorplan-160: place-slice-160
 	python3 checks/check_floorplan.py --design tsf_slice_160
 
+check-floorplan-lp: place-slice-lp
+	python3 checks/check_floorplan.py --design tsf_slice_lp
+
 # ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
 
 .PHONY: all
-all: synth-slice synth-top $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL) $(SLICE_160_FINAL) $(TOP_160_FINAL)
+all: synth-slice synth-top $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL) $(SLICE_160_FINAL) $(TOP_160_FINAL) \
+     $(SLICE_LP_FINAL) $(TOP_LP_FINAL)

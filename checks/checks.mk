@@ -393,6 +393,38 @@ checks-160:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Low-power build
+# ----------------------------------------------------------------------------
+
+# The low-power build lays out both levels anew with revision 2's function
+# and the power patch at 7.299 ns. Its checks are the release's on its own
+# layouts, with the release's constraints, revision 2's IDCODE and ID, the IR
+# figures of its own sign-off runs, the spare map of its top and the top's
+# drop with the slices' load spread along their straps, and write to their
+# own folder. A layout or report given on the command line stands in for the
+# build's own, as for the grade.
+SLICE_LP_LAYOUT    ?= $(call given_or,SLICE_LAYOUT,$(BUILD)/tsf_slice_lp)
+TOP_LP_LAYOUT      ?= $(call given_or,TOP_LAYOUT,$(BUILD)/tsf_top_lp)
+IR_SLICE_LP_REPORT ?= $(call given_or,IR_SLICE_REPORT,$(BUILD)/signoff/tsf_slice_lp/report.json)
+IR_TOP_LP_REPORT   ?= $(call given_or,IR_TOP_REPORT,$(BUILD)/signoff/tsf_top_lp/report.json)
+CHECK_LP_OUT       ?= $(BUILD)/checks_lp
+
+.PHONY: checks-lp
+checks-lp:
+	echo "checks-lp: the low-power build on $(SLICE_LP_LAYOUT) and $(TOP_LP_LAYOUT), IDCODE $(REVISION_2_IDCODE), ID $(REVISION_2_ID)"
+	status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k checks spare-map ir-spread \
+	  SLICE_LAYOUT=$(SLICE_LP_LAYOUT) TOP_LAYOUT=$(TOP_LP_LAYOUT) CHECK_OUT=$(CHECK_LP_OUT) \
+	  BIST_TAP_IDCODE=$(REVISION_2_IDCODE) BIST_TAP_ID=$(REVISION_2_ID) \
+	  IR_SLICE_REPORT=$(IR_SLICE_LP_REPORT) IR_TOP_REPORT=$(IR_TOP_LP_REPORT) \
+	  SPARE_FINAL="tsf_slice_lp=$(SLICE_LP_LAYOUT)/6_final.def tsf_top_lp=$(TOP_LP_LAYOUT)/6_final.def" \
+	  SPARE_FLOORPLAN=tsf_slice_lp=$(SLICE_LP_LAYOUT)/2_floorplan.def SPARE_MAP_LEVEL=tsf_top_lp \
+	  SPARE_MAP_SETTINGS="$(CHECK_SETUP) flow/settings/tsf_top.tcl flow/settings/tsf_top_lp.tcl" || status=1; \
+	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
+	echo "checks-lp: $$verdict, logs in $(CHECK_LP_OUT)"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Antennas across the slice edges
 # ----------------------------------------------------------------------------
 
