@@ -26,6 +26,11 @@ HANDOFF_REVISION     ?=
 # is checked in the constraints and named in the manifest.
 HANDOFF_SLICE_DESIGN ?= tsf_slice
 HANDOFF_TOP_DESIGN   ?= tsf_top
+
+# The constraints' stem is the design's, unless a build keeps the release's
+# constraints (HANDOFF_SLICE_CONSTRAINTS=..., HANDOFF_TOP_CONSTRAINTS=...).
+HANDOFF_SLICE_CONSTRAINTS ?= $(HANDOFF_SLICE_DESIGN)
+HANDOFF_TOP_CONSTRAINTS   ?= $(HANDOFF_TOP_DESIGN)
 HANDOFF_TOP_SDC      ?= $(TOP_SDC)
 HANDOFF_TOP_NETLIST  ?= $(TOP_NETLIST)
 HANDOFF_CORE_CLOCK   ?=
@@ -40,6 +45,8 @@ handoff_layout_tsf_slice = $(HANDOFF_SLICE_LAYOUT)
 handoff_layout_tsf_top   = $(HANDOFF_TOP_LAYOUT)
 handoff_design_tsf_slice = $(HANDOFF_SLICE_DESIGN)
 handoff_design_tsf_top   = $(HANDOFF_TOP_DESIGN)
+handoff_sdc_tsf_slice    = $(HANDOFF_SLICE_CONSTRAINTS)
+handoff_sdc_tsf_top      = $(HANDOFF_TOP_CONSTRAINTS)
 
 # The layout stages find the slice's views in its folder below BUILD_DIR.
 HANDOFF_BLOCK_BUILD = $(patsubst %/,%,$(dir $(abspath $(HANDOFF_SLICE_LAYOUT))))
@@ -79,8 +86,8 @@ HANDOFF_ARGS = --out $(HANDOFF_DIR) --build $(BUILD) --constraints $(HANDOFF_CON
                --levels $(HANDOFF_LEVELS) --block tsf_top=tsf_slice \
                $(foreach level,$(HANDOFF_LEVELS),--layout $(level)=$(handoff_layout_$(level))) \
                --abstract tsf_top=$(HANDOFF_TOP_ABSTRACT) $(if $(HANDOFF_REVISION),--revision "$(HANDOFF_REVISION)") \
-               $(foreach level,$(HANDOFF_LEVELS),$(if $(filter-out $(level),$(handoff_design_$(level))),\
-                 --design $(level)=$(handoff_design_$(level)))) $(if $(HANDOFF_CORE_CLOCK),--core-clock $(HANDOFF_CORE_CLOCK)) \
+               $(foreach level,$(HANDOFF_LEVELS),$(if $(filter-out $(level),$(handoff_sdc_$(level))),\
+                 --design $(level)=$(handoff_sdc_$(level)))) $(if $(HANDOFF_CORE_CLOCK),--core-clock $(HANDOFF_CORE_CLOCK)) \
                $(foreach corner,$(CORNERS),--corner $(corner)=$(corner_name_$(corner))) \
                --modes $(HANDOFF_MODES) --report tsf_slice=$(SLICE_SIGNOFF_REPORT) \
                --report tsf_top=$(TOP_SIGNOFF_REPORT) --cell-lef $(STD_CELL_LEF) --map $(STREAM_MAP)
@@ -112,7 +119,7 @@ HANDOFF_CONSTRAINT_STEPS = \
   $(foreach level,$(HANDOFF_LEVELS),\
     $(foreach mode,$(HANDOFF_MODES),step "$(level) $(mode) constraints" $(level)_$(mode)_constraints \
       $(call handoff_read,$(level),constraints,$(firstword $(CORNERS)),MODE=$(mode) \
-        SOURCE_SDC=$(abspath $(HANDOFF_CONSTRAINTS)/$(handoff_design_$(level)).$(mode).sdc) \
+        SOURCE_SDC=$(abspath $(HANDOFF_CONSTRAINTS)/$(handoff_sdc_$(level)).$(mode).sdc) \
         DATABASE=$(abspath $(handoff_layout_$(level)))/6_final.odb);))
 
 # A step writes its log into the work folder and prints its own lines. A
@@ -230,6 +237,41 @@ handoff-160:
 
 handoff-read-160:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-read $(HANDOFF_160)
+
+# ----------------------------------------------------------------------------
+# Low-power build
+# ----------------------------------------------------------------------------
+
+# The low-power build's views, from its own layouts and settings with the
+# release's constraints at 7.299 ns, with revision 2's function. Other
+# layouts or sign-off runs can stand in (SLICE_LP_LAYOUT=...,
+# TOP_LP_LAYOUT=..., SLICE_LP_SIGNOFF=..., TOP_LP_SIGNOFF=...). The top's
+# abstract and export look for the slice's views in a folder named
+# tsf_slice_lp, so the slice's layout folder must keep that name.
+SLICE_LP_LAYOUT  ?= $(BUILD)/tsf_slice_lp
+TOP_LP_LAYOUT    ?= $(BUILD)/tsf_top_lp
+SLICE_LP_SIGNOFF ?= $(BUILD)/signoff/tsf_slice_lp
+TOP_LP_SIGNOFF   ?= $(BUILD)/signoff/tsf_top_lp
+HANDOFF_LP_DIR   ?= $(BUILD)/handoff_lp
+
+HANDOFF_LP = HANDOFF_DIR=$(HANDOFF_LP_DIR) HANDOFF_SLICE_LAYOUT=$(SLICE_LP_LAYOUT) \
+             HANDOFF_TOP_LAYOUT=$(TOP_LP_LAYOUT) HANDOFF_TOP_ABSTRACT=$(HANDOFF_LP_DIR)/work/tsf_top_abstract \
+             HANDOFF_SLICE_DESIGN=tsf_slice_lp HANDOFF_TOP_DESIGN=tsf_top_lp \
+             HANDOFF_SLICE_CONSTRAINTS=tsf_slice HANDOFF_TOP_CONSTRAINTS=tsf_top \
+             HANDOFF_TOP_SDC=$(HANDOFF_CONSTRAINTS)/tsf_top.func.sdc HANDOFF_TOP_NETLIST=$(TOP_LP_LAYOUT)/1_synth.v \
+             SLICE_SIGNOFF_REPORT=$(SLICE_LP_SIGNOFF)/report.json TOP_SIGNOFF_REPORT=$(TOP_LP_SIGNOFF)/report.json \
+             HANDOFF_REVISION="low-power build of revision 2's function (ID 0x54534602, IDCODE 0x2A5F0C9D)"
+
+HANDOFF_LP_SLICE_FOLDER = $(if $(filter tsf_slice_lp,$(notdir $(abspath $(SLICE_LP_LAYOUT)))),,\
+  $(error the low-power top reads the slice's views from a folder named tsf_slice_lp, not $(SLICE_LP_LAYOUT)))
+
+.PHONY: handoff-lp handoff-read-lp
+handoff-lp:
+	$(HANDOFF_LP_SLICE_FOLDER)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff $(HANDOFF_LP)
+
+handoff-read-lp:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-read $(HANDOFF_LP)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
