@@ -29,6 +29,11 @@ clock_tree_synthesis -sink_clustering_size $cell_max_fanout -buf_list $cts_buffe
 if {[info exists clock_leaf_reach]} {
     source $::env(FLOW_DIR)/clock_reach.tcl
 }
+# A level that lists leaf cells gives each leaf the smallest that keeps its
+# sinks' slew within clock_leaf_slew.
+if {[info exists clock_leaf_cells]} {
+    source $::env(FLOW_DIR)/clock_leaves.tcl
+}
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -76,9 +81,23 @@ if {[info exists sram_clock_advance]} {
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 
-set_macro_hold_margin
+# A level may repair hold to a smaller margin here (tree_hold_margin), since
+# the route stages repair it again. The macros keep their extra margin on top.
+set tree_hold [expr {[info exists tree_hold_margin] ? $tree_hold_margin : $hold_margin}]
+set_macro_hold_margin $tree_hold
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# A level that sets recover_buffer_slack takes repair buffers out of paths
+# with that much slack, and one that sets recover_power_share gives the setup
+# slack beyond recover_setup_margin back for power. Both come before hold is
+# repaired, since they take hold slack that repair would have paid for.
+if {[info exists recover_buffer_slack]} {
+    source $::env(FLOW_DIR)/buffer_recovery.tcl
+}
+if {[info exists recover_power_share]} {
+    repair_timing -recover_power $recover_power_share -setup_margin $recover_setup_margin
+}
+repair_timing -hold -hold_margin $tree_hold
 detailed_placement
 estimate_parasitics -placement
 report_stage_timing repaired $repair_corners

@@ -81,6 +81,15 @@ if {[llength $macros]} {
             -group_path_count 3 -digits 3
     }
 }
+# A level that sizes its clock leaves by estimate bounds the clock pins'
+# slew again on the final wires.
+if {[info exists clock_pin_slew_limit]} {
+    lassign [worst_clock_pin_slew] slew pin
+    puts [format "Final clock: worst clock pin slew %.3f ns at %s, limit %.3f ns" $slew $pin $clock_pin_slew_limit]
+    if {$slew > $clock_pin_slew_limit} {
+        stage_error "clock slew" [format "%.3f ns at %s is over %.3f ns" $slew $pin $clock_pin_slew_limit]
+    }
+}
 write_path_report $::env(OUT_DIR)/6_final.rpt $repair_corners
 report_clock_skew -scenes [lindex $repair_corners 0] -digits 3
 lassign [register_spread] earliest latest

@@ -41,7 +41,7 @@ $(SLICE_LP_OUT)/3_place.odb: $(SLICE_LP_OUT)/2_floorplan.odb $(SLICE_LP_COMMON) 
 
 $(SLICE_LP_OUT)/3_place.def $(SLICE_LP_OUT)/3_place.v: $(SLICE_LP_OUT)/3_place.odb
 
-$(SLICE_LP_OUT)/4_cts.odb: $(SLICE_LP_OUT)/3_place.odb $(call flow_files,cts clock_reach)
+$(SLICE_LP_OUT)/4_cts.odb: $(SLICE_LP_OUT)/3_place.odb $(call flow_files,cts clock_reach clock_leaves buffer_recovery)
 	$(call layout_stage,tsf_slice_lp,cts,$(SLICE_LP_NETLIST),$(SLICE_LP_SDC),4_cts)
 
 $(SLICE_LP_OUT)/5_route.odb: $(SLICE_LP_OUT)/4_cts.odb $(call flow_files,route detail)

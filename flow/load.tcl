@@ -124,11 +124,15 @@ proc read_constraints {} {
 
 # Repair only: the macros' clock pins carry more hold uncertainty than the
 # SDC gives, so that hold into a macro keeps macro_hold_margin and the rest
-# hold_margin. The SDC that sign-off reads has no such line.
-proc set_macro_hold_margin {} {
+# hold_margin, or the margin that a stage repairs to. The SDC that sign-off
+# reads has no such line.
+proc set_macro_hold_margin {{margin ""}} {
     global sdc_hold_uncertainty macro_hold_margin hold_margin
     if {![info exists macro_hold_margin]} {
         return
+    }
+    if {$margin eq ""} {
+        set margin $hold_margin
     }
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -137,7 +141,7 @@ proc set_macro_hold_margin {} {
         }
     }
     if {[llength $pins]} {
-        set uncertainty [expr {$sdc_hold_uncertainty + $macro_hold_margin - $hold_margin}]
+        set uncertainty [expr {$sdc_hold_uncertainty + $macro_hold_margin - $margin}]
         set_clock_uncertainty -hold $uncertainty $pins
         puts [format "Repair: %d macro clock pins at %.3f ns of hold uncertainty" [llength $pins] $uncertainty]
     }

@@ -41,6 +41,33 @@ proc register_spread {} {
     return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# Worst slew at a register clock pin over the loaded corners, and the pin.
+# Macro clock pins are left out, as sign-off's clock check leaves them out.
+proc worst_clock_pin_slew {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set macros [$inst getName] 1
+        }
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [all_registers -clock_pins] {
+        if {[dict exists $macros [get_full_name [get_cells -of_objects $pin]]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    if {$worst_pin eq ""} {
+        error "no slew read at any register clock pin"
+    }
+    return [list $worst $worst_pin]
+}
+
 # One line a corner: setup and hold WNS and TNS, and the clock's spread
 proc report_stage_timing {stage corners {clocked 1}} {
     puts [format "%-8s %-6s %9s %9s %9s %9s %9s %9s" $stage corner setup_wns setup_tns hold_wns hold_tns \
