@@ -7,8 +7,9 @@
 # recover_buffer_patterns and recover_buffer_slack (ns) set. A buffer whose
 # name matches a pattern goes out when every path through it has at least
 # that much setup slack, over the repair corners, and its driver can take
-# its loads within the fanout limit. Port, hold, spare and clock tree
-# buffers match no pattern. Repair then restores the design rules and setup.
+# its loads within the fanout limit. A buffer on a port's net stays, since
+# repair can rename a port buffer after the pattern. Repair then restores
+# the design rules and setup.
 
 set block [ord::get_db_block]
 
@@ -83,7 +84,7 @@ foreach inst [$block getInsts] {
     set in_net [$input getNet]
     set out_net [$output getNet]
     if {$in_net eq "NULL" || $out_net eq "NULL" || [$out_net getSigType] eq "CLOCK" ||
-        [$in_net getSigType] eq "CLOCK" || [llength [$out_net getBTerms]]} {
+        [$in_net getSigType] eq "CLOCK" || [llength [$out_net getBTerms]] || [llength [$in_net getBTerms]]} {
         continue
     }
 

@@ -9,7 +9,10 @@
 # clock pin. Its driver takes the first cell of the list that keeps every
 # sink's slew within the bound on estimated wires, at the worst of the repair
 # corners, and keeps its own cell where none does or the first that does is
-# no smaller.
+# no smaller. A smaller driver clocks its sinks later, so a cell is taken
+# only while its sinks' latest arrival stays within the latest register
+# arrival of the tree as built, and the registers' spread does not grow at
+# its late end.
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -39,6 +42,17 @@ proc is_clock_sink {iterm} {
     expr {[[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm Q] ne "NULL"}
 }
 
+proc latest_sink_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
 proc worst_sink_slew {pins} {
     set worst 0.0
     foreach pin $pins {
@@ -64,6 +78,7 @@ foreach name $clock_leaf_cells {
 # Sizing
 # ----------------------------------------------------------------------------
 
+lassign [register_spread] earliest tree_latest
 set leaves 0
 set changes {}
 set worst_kept 0.0
@@ -94,7 +109,8 @@ foreach net [$block getNets] {
             break
         }
         replace_cell $name $cell
-        if {[worst_sink_slew $sinks] <= $clock_leaf_slew} {
+        if {[worst_sink_slew $sinks] <= $clock_leaf_slew &&
+            [latest_sink_arrival $sinks] <= $tree_latest} {
             set chosen $cell
             break
         }
@@ -119,5 +135,5 @@ dict for {change count} $changes {
     puts "Clock leaves: $count drivers $change"
     incr resized $count
 }
-puts [format "Clock leaves: %d of %d drivers resized, worst sink slew %.3f ns, bound %.3f ns" $resized \
-    $leaves $worst_kept $clock_leaf_slew]
+puts [format "Clock leaves: %d of %d drivers resized, worst sink slew %.3f ns, bound %.3f ns, latest arrival %.3f ns" \
+    $resized $leaves $worst_kept $clock_leaf_slew $tree_latest]

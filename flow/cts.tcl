@@ -21,9 +21,14 @@ foreach {layer adjustment} $route_adjustments {
 
 # The SRAMs' clock pins stay on the clock net, so the builder hangs them on
 # leaves of the register tree, with their own insertion delay counted, and
-# builds no separate tree for the macros.
+# builds no separate tree for the macros. A level may bound the span of
+# each sink cluster (cts_cluster_diameter, um).
+set cts_options {}
+if {[info exists cts_cluster_diameter]} {
+    lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
 clock_tree_synthesis -sink_clustering_size $cell_max_fanout -buf_list $cts_buffers \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew
+    -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$cts_options
 # A level that bounds the reach of its leaves moves every sink beyond it
 # to the nearest leaf within it.
 if {[info exists clock_leaf_reach]} {

@@ -30,11 +30,14 @@ set scan_end_on_spare   0
 # The tree builder hangs spare_5_3_flop on a leaf 333 um from its buffer, and
 # sign-off read that pin between 127 and 147 ps at the typical corner from
 # one layout to the next. Registers further than this from their leaf's
-# driver (um) join a nearer leaf of the same root. A clock gate's registers
-# can lie 400 um apart, and sign-off read 214 ps on a leaf of one, so those
-# that no nearer leaf takes get a new leaf driver beside them.
+# driver (um) join a nearer leaf of the same root.
 set clock_leaf_reach        200
-set clock_leaf_split        1
+
+# The registers behind one clock gate can lie 400 um apart, and sign-off
+# read 214 ps on a leaf of such a gate. New leaves added beside the far
+# registers after the tree spread the registers' clock over 0.4 ns, so the
+# tree builder itself keeps each sink cluster within this span (um).
+set cts_cluster_diameter    220
 
 # Each leaf driver takes the smallest of these cells that keeps its sinks'
 # slew within clock_leaf_slew (ns, slow corner, estimated wires). After
@@ -42,6 +45,11 @@ set clock_leaf_split        1
 # one buf_2 leaf read 0.111 ns against 0.113 ns, so the bound stays well
 # under sign-off's 150 ps.
 set clock_leaf_cells        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+# The tree builder aims at the same bound, so that its leaves of a clock
+# gate whose registers lie far apart meet it with the builder's own
+# balancing.
+set cts_max_slew            0.12
 set clock_leaf_slew         0.12
 
 # Bound on the register clock pins' slew on the final wires at the slow
