@@ -265,6 +265,22 @@ signoff-early-top-lp: $(TOP_LP_EARLY) $(SLICE_LP_VIEWS)
 bench-160: eco-source
 	$(SIGNOFF) run signoff/tsf_top_160.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_160.bench
 
+# The low-power build's surviving mutant of a bank's read gate adds register
+# loads only, which the equivalence proof shows with scan and test mode held
+# at 0; the same patch without the gate's BIST term must fail it.
+.PHONY: mutant-proof-lp
+mutant-proof-lp: lp-source
+	$(MAKE) --no-print-directory mutant-proof MUTANT_SOURCES='$(SLICE_LP_RTL)' \
+	  MUTANT_FILE=$(LP_SOURCE)/rtl/tsf_sram_1p256x64.sv MUTANT_PATCH=power/mutants/bank_read_bist.patch \
+	  MUTANT_CONSTANTS="scan_en: 0, test_mode: 0" MUTANT_OUT=$(BUILD)/mutant_proof_lp
+	if $(MAKE) --no-print-directory mutant-proof MUTANT_SOURCES='$(SLICE_LP_RTL)' \
+	  MUTANT_FILE=$(LP_SOURCE)/rtl/tsf_sram_1p256x64.sv MUTANT_PATCH=power/mutants/bank_read_no_bist.patch \
+	  MUTANT_CONSTANTS="scan_en: 0, test_mode: 0" MUTANT_OUT=$(BUILD)/mutant_proof_lp_bad \
+	  > $(BUILD)/mutant_proof_lp_bad.log 2>&1; then \
+	  echo "mutant-proof-lp: the patch without the BIST term was proved equal"; exit 1; fi
+	grep -h 'Verdict: NOT-EQUIVALENT' $(BUILD)/mutant_proof_lp_bad.log \
+	  || { tail -n 5 $(BUILD)/mutant_proof_lp_bad.log; echo "mutant-proof-lp: no difference found without the BIST term"; exit 1; }
+
 # The low-power build's bench runs are revision 2's, on the patched sources.
 .PHONY: bench-lp
 bench-lp: lp-source
