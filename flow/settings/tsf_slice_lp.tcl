@@ -46,10 +46,6 @@ set cts_cluster_diameter    220
 # under sign-off's 150 ps.
 set clock_leaf_cells        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
-# The tree builder aims at the same bound, so that its leaves of a clock
-# gate whose registers lie far apart meet it with the builder's own
-# balancing.
-set cts_max_slew            0.12
 set clock_leaf_slew         0.12
 
 # Bound on the register clock pins' slew on the final wires at the slow
