@@ -347,7 +347,8 @@ signoff-lp: $(SLICE_LP_FINAL) $(SLICE_LP_VIEWS) $(TOP_LP_FINAL)
 # ----------------------------------------------------------------------------
 
 .PHONY: ci check-floorplan check-floorplan-160 check-floorplan-lp
-CI_STEPS := model model-eco1 bench bench-eco1 bench-160 bench-lp mutants mutant-proof place-slice equiv-slice-placed \
+CI_STEPS := model model-eco1 bench bench-eco1 bench-160 bench-lp mutants mutant-proof mutant-proof-lp place-slice \
+            equiv-slice-placed \
             signoff-early signoff-early-160 signoff-early-lp check-floorplan check-floorplan-160 check-floorplan-lp \
             check-cases
 

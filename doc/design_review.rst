@@ -795,3 +795,81 @@ Its findings are given in the following table.
        release (Slough-TSF specification, section 10.7). The spacing stays
        an open item (Slough-TSF integration notes, section 11).
      - The three grid attempts of run 10, each judged by ``make ir-spread``
+
+11. Low-power build
+===================
+
+The plan of the low-power build (Slough-TSF specification, section 11) was
+given an eighth review of the same kind. The reviewer had no part in the
+plan and took the requirements, the plan, the released design and the
+per-instance power of release 1.2's slice sign-off. It worked the plan's
+power budget group by group against that report. Its findings are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Covered by
+   * - 13
+     - The plan took the 1,481 flops at 1 to 2 uW as clocked registers that
+       hold, at 1.3 to 1.5 uW each. Every one of them is already behind a
+       clock gate (the candidate table's matched and enough-hits flags,
+       buffer, queue and window entries), and a clocked flop that holds
+       takes 5.9 uW. A new gate there saves nothing and costs about 3 uW.
+     - High
+     - Fixed. The gates go on the groups that no gate covers: the
+       registers with a load condition, the BIST collar, the SRAM
+       read-data registers and the pipeline stages that load every cycle,
+       each chosen from its hold share in the workload (Slough-TSF
+       specification, sections 11.2 to 11.4). The gates saved 3.98 mW of
+       the slice's 42.42 mW.
+     - Run 12 (power by group and hold shares) and run 13 (power by kind
+       before and after)
+   * - 14
+     - Leaves grown to the 150 ps slew limit break sign-off's clock fanout
+       limit of 8, which the flow already meets with 601 leaves. Within the
+       limit the leaf count falls only to 538, about 0.3 mW, and sizing to
+       the limit leaves no margin, since sign-off once read 160 ps on a
+       leaf that the tree builder had accepted.
+     - High
+     - Fixed. Leaves keep at most 8 sinks. Each leaf driver is sized down
+       only while its sinks' slew stays within 0.12 ns at the slow corner
+       on estimated wires, and the final wires are held to 0.21 ns at the
+       slow corner, which stands for about 137 ps at the typical one. The
+       new gates' registers can lie 400 um apart, so the tree builder keeps
+       each sink cluster within 220 um (Slough-TSF specification, section
+       11.5). The measure saved 0.34 mW.
+     - Sign-off clock slew and fanout of run 13
+   * - 15
+     - Hold repair to the least delay, with more gated registers, leaves a
+       path that the flow reads at +0.01 ns at about -0.05 ns in sign-off,
+       for at most 0.32 mW of hold cells in all.
+     - Medium
+     - Fixed. Repair after routing keeps the release's 0.12 ns of hold.
+       Only the clock tree stage's own margin is lowered, since the route
+       stage repairs every end to 0.12 ns again.
+     - Sign-off hold slack of run 13 in every mode at the fast corner
+   * - 16
+     - The power goal is an average over a workload window that ends with
+       the last end record. With the clocks running and no traffic a slice
+       draws about 12 mW, so a window 16.5% longer meets 39.0 mW without
+       saving any energy.
+     - Medium
+     - The specification's limits hold the workload's energy as well as
+       its power, with the workload, mode and corner fixed and the case
+       files locked with the testbench. Both are reported at both levels.
+     - Sign-off power and energy of run 13, and the bench's throughput
+   * - 17
+     - The top's goal leaves its own logic about 7% less than its
+       15.97 mW, while its clock trunk and H (about 1.9 mW) are fixed by the
+       pin and the outline and its main registers are already gated.
+     - Low
+     - The top's own power was broken down like the slice's before its
+       measures were chosen (run 12, section 3), and its measures were
+       taken from that breakdown.
+     - Run 12 and the top's sign-off power of run 13

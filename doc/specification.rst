@@ -18,7 +18,8 @@ hardened partition that is laid out once and placed four times, as
 APB registers, the memory BIST controller and a JTAG-style TAP. The process
 is IHP SG13G2 with the kit's standard cells and SRAM macros. The core clock
 runs at 137 MHz (7.299 ns). A grade of the same function at 160 MHz
-(6.25 ns) is given in section 10.
+(6.25 ns) is given in section 10, and a low-power build of the 137 MHz part
+in section 11.
 
 Clusters arrive on four 40-bit streams, sorted by time window, pad row and
 pad. A slice tests each cluster against the hits of the two previous rows of
@@ -1484,3 +1485,186 @@ spacing either, since 2 um from the core, two rails of 12 um and 5 um between
 them need 31 um of the 30.24 um margin, and rails of 11.6 um that would fit
 take less TopMetal2. The 5 um spacing therefore stays an open item
 (Slough-TSF integration notes, section 11).
+
+11. Low-power build
+===================
+
+11.1 Build
+----------
+
+The low-power build runs revision 2's function at 137 MHz (7.299 ns) and
+takes at least 8% less power and energy than revision 2 on the sustained
+workload. Both levels are laid out anew in release 1.0's outlines, with its
+pins, pin order, supply taps and grid, so that the build can take the place
+of the 137 MHz block on a chip. The build's levels are ``tsf_slice_lp`` and
+``tsf_top_lp``, and their modules keep the names ``tsf_slice`` and
+``tsf_top``. ID and IDCODE are those of revision 2 (Slough-TSF interface,
+section 7), so only the views and the hand-off manifest tell the build from
+revision 2. The constraints are release 1.0's in every mode.
+
+The RTL is revision 2's patched copy with a power patch of its own, which
+make applies to a further copy (``make lp-source``). The patch adds clock
+gates through the ``tsf_clock_gate`` wrapper and assertions on the
+registers that now hold where they loaded. It leaves every port's behaviour
+as in revision 2, and the testbench and the workload's case files are
+revision 2's without change.
+
+The power is measured as for the sign-off of every level: in func mode at
+the typical corner (1.20 V, 25 C), on the bench's ``workload`` run between
+its ``workload_start_ns`` and ``workload_end_ns`` (62,845.7 ns), with the
+extracted parasitics of the filled layout. The average power can be lowered
+by a design that takes longer over the same work, since a slice draws
+about 12 mW with its clocks running and no traffic, so the energy over the
+workload is bound as well. The goals are given in the following table.
+
+=========================  ===========  ==========  ===========
+Figure                     Revision 2   Goal        Reduction
+=========================  ===========  ==========  ===========
+Slice power                42.42 mW     39.0 mW     8%
+Slice energy               2,666 nJ     2,452 nJ    8%
+Top power, four slices     185.65 mW    170.8 mW    8%
+Top energy, four slices    11,667 nJ    10,733 nJ   8%
+=========================  ===========  ==========  ===========
+
+Everything else is kept from sections 1 to 9: clocks, uncertainty, derate,
+corners, port budgets, the limits of 5.1 ns insertion and 0.7 ns skew, the
+14-cycle latency bound, the throughput formula, the clock fanout and slew
+limits, the 0.12 ns hold margin after routing, the IR-drop limits, the
+120 um spare reach, the 60% decap share, and clean DRC, LVS, antennas and
+fill.
+
+11.2 Where the power goes
+-------------------------
+
+Release 1.2's sign-off of the slice gives 42.42 mW on the workload and of
+the top 185.65 mW, of which 169.69 mW are the four slices. The slice's
+power by kind is given in the following table (run 12).
+
+==================  ======  =========  =====
+Kind                Cells   Power, mW  Share
+==================  ======  =========  =====
+SRAM macros         4       18.233     43.0%
+Flops               4,301   14.088     33.2%
+Clock tree buffers  748     4.854      11.4%
+Clock gates         42      0.125      0.3%
+Hold cells          1,270   0.324      0.8%
+Repair buffers      5,577   2.096      4.9%
+Other logic         16,521  2.666      6.3%
+==================  ======  =========  =====
+
+The SRAM figure rests on the kit's typical Liberty. Every SRAM access of
+the workload is used: each bank takes 3,072 reads and 3,072 writes and each
+bucket 6,072 reads and 3,072 writes, and no read feeds a result that is
+thrown away, so the build drops no access. The flops are the part that the
+build can lower. A scan flop that is clocked and holds takes about 5.9 uW at
+137 MHz for its clock pin alone, and a closed gate costs about 3 uW, so a
+group pays for a gate where it holds in enough cycles. Of the slice's 4,301
+flops, 3,088 were behind a clock gate (6.09 mW), 278 had a load condition
+and no gate (1.64 mW) and 935 were clocked on every edge (6.36 mW). The
+top's own logic takes 15.96 mW, of which its flops take 8.68 mW and its
+clock tree 5.90 mW, with the trunk and H at 3.36 mW.
+
+11.3 Measures
+-------------
+
+The build takes four measures. Each is judged by the sign-off power of a
+placed and routed slice, since the layout tool's own estimate has no
+workload. The estimates and the savings measured on the slice are given in
+the following table.
+
+=====================================  ===========  ===========  ========================
+Measure                                Estimate     Measured     Slack given up
+=====================================  ===========  ===========  ========================
+1. Clock gates on held register        3.6 mW at    3.98 mW      Synthesis estimate
+   groups (section 11.4)               the flops,                met by 0.10 ns, as
+                                       0.9 mW at                 revision 2
+                                       the leaves
+2. Leaf drivers sized down             0.3 mW       0.34 mW      None in setup; hold
+                                                                 0.114 to 0.077 ns at
+                                                                 sign-off
+3. Repair buffers taken out and        0.5 to       0.06 mW      Setup 1.106 to
+   cells sized down at the slow        0.8 mW                    0.377 ns
+   corner
+4. Hold repair at the tree stage only  0 to 0.1 mW  0.00 mW      None
+   where it misses
+=====================================  ===========  ===========  ========================
+
+Measure 1 is measured as the slice with the patched RTL and the build's
+tree against revision 2's RTL with the same flow (42.58 mW), and measures 2
+to 4 each against measure 1 alone (38.49 mW). All four together give
+38.09 mW. Measure 3 saves little because most of the slice's logic is
+already at the smallest drive, and the repair puts back about 320 of the
+520 buffers that it takes out to restore the slew limits.
+
+11.4 Gated register groups
+--------------------------
+
+A gate that opens on a register's own load condition changes no value that
+the design holds. The groups that now hold on edges where they used to
+load are read only after a load, and each has an assertion in the patched
+RTL or a written proof (Low-power build: registers that now hold, sections
+1 and 2). Each assertion was seen to fail on a copy of the RTL with one
+fault that reads the held value or loads it late (run 13). The gated groups,
+with the share of workload edges on which the gate stays closed, are given
+in the following table. Savings are estimates at 5.9 uW a held flop less
+3 uW a gate.
+
+========================================  =====  ===========================  ======  =======
+Registers                                 Flops  Gate opens on                Closed  Saving
+========================================  =====  ===========================  ======  =======
+``u_fit`` stages 5 to 8                   432    The previous stage's valid   28.6%   718 uW
+Bank read data ``dout_q``                 128    A read on the edge before    64.3%   480 uW
+Bucket read data ``b_dout_q``             64     A read on the edge before    29.5%   105 uW
+``u_search`` read and landing tags        68     A read issued or in flight   29.3%   112 uW
+``u_search`` row and window counters      27     A new row or window          95.5%   149 uW
+``u_search`` ``due_limit``                8      A new window or a due step   81.3%   35 uW
+``u_bucket_writer`` slot registers        92     Each slot's load condition   86.8%   435 uW
+``u_bucket_writer`` ``marker_data``       10     A marker at the port         98.8%   55 uW
+``u_emitter`` marker, window, scan,       93     Each group's own condition   90 to   512 uW
+read, format, count and queue pointers                                        100%
+BIST collar (``u_bist``)                  38     A BIST enable at the collar  100%    221 uW
+Candidate flags, 8 groups a slot by       1,024  The slot's clear or load of  96.6%   760 uW
+rank                                             the group
+Top: distributor port words               160    A word taken at the port     28.6%   258 uW
+Top: marker windows and joins             100    A marker at the port or      100%    566 uW
+                                                 accepted
+Top: last forwarded cluster position      60     A cluster forwarded          28.6%   89 uW
+Top: merger window state                  64     A join, record or window     99%     367 uW
+                                                 end
+Top: memory BIST sequence and status      75     A BIST run                   100%    440 uW
+Top: APB control and discard steps        38     A write, KILL or a step      100%    218 uW
+========================================  =====  ===========================  ======  =======
+
+The merger's output records (about 0.8 mW) are not gated, because
+``seg_tdata`` shows them while ``seg_tvalid`` is low, and the search's
+window pointers load on about 70% of edges. Spare flops stay clocked, since
+an ECO that uses one needs its clock. Every new gate whose registers have an
+asynchronous reset also opens while the reset is asserted, because a
+simulation that starts in reset has no reset edge and would leave those
+registers at their start values (Low-power build: registers that now hold,
+section 4).
+
+11.5 Clock tree and repair
+--------------------------
+
+The slice has 131 clock gates, against 42 in revision 2. The registers
+behind one gate can lie 400 um apart, and with release 1.0's tree a leaf of
+such a gate read 214 ps of slew at sign-off, against 150 ps. The tree
+builder therefore keeps each sink cluster within 220 um, and registers more
+than 200 um from their leaf's driver join a nearer leaf of the same gate.
+Leaves keep at most 8 sinks, the sign-off fanout limit. After the tree,
+each leaf driver takes the smallest of ``sg13g2_buf_1``, ``sg13g2_buf_2``
+and ``sg13g2_buf_4`` that keeps its sinks' slew within 0.12 ns at the slow
+corner on estimated wires, and only while its sinks stay within the latest
+register arrival of the tree as built. The final wires are held to 0.21 ns
+at the slow corner, which stands for about 137 ps at the typical corner,
+where sign-off applies its limit. The margin covers the 160 ps that sign-off
+once read on a leaf that the tree builder had accepted (run 10).
+
+Repair buffers on paths with 1 ns of setup slack or more are taken out, and
+cells are sized down while setup keeps 0.5 ns on estimated wires. Routing
+took about 0.25 ns and metal fill up to 0.19 ns off the estimate in earlier
+layouts, which leaves about 0.2 ns in the flow and 0.4 ns at sign-off. Hold
+is repaired at the tree stage only where it misses, and into the SRAMs to
+0.15 ns over the constraints, because the route stage repairs every end to
+0.12 ns on extracted wires.
