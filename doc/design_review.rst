@@ -826,8 +826,8 @@ the following table.
        registers with a load condition, the BIST collar, the SRAM
        read-data registers and the pipeline stages that load every cycle,
        each chosen from its hold share in the workload (Slough-TSF
-       specification, sections 11.2 to 11.4). The gates saved 3.98 mW of
-       the slice's 42.42 mW.
+       specification, sections 11.2 to 11.4). The gates saved 4.09 mW of
+       the slice's 42.58 mW on the same flow.
      - Run 12 (power by group and hold shares) and run 13 (power by kind
        before and after)
    * - 14

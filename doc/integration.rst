@@ -494,3 +494,74 @@ Top IR drop under a spread load        0.758% on VDD and 0.635% on VSS (run
                                        command and a budget of 0.8%. Not a
                                        sign-off figure
 =====================================  ======================================
+
+12. Low-power build
+===================
+
+The low-power build (Slough-TSF specification, section 11) is revision 2's
+function at 137 MHz with a power patch of clock gates, laid out anew at
+both levels in release 1.0's outlines, pins, pin order and supply taps. It
+takes the place of the 137 MHz block without a change at the chip. Both
+levels passed the sign-off command in run 13. The items that differ for
+chip integration are given in the following table.
+
+=================  ==========================  ================================
+Item               Revision 2                  Low-power build
+=================  ==========================  ================================
+Workload power     185.65 mW, 11,667 nJ        166.08 mW, 10,437 nJ, 10.5%
+and energy                                     less
+Clock gates        49 at the top, 42 in each   70 at the top, 131 in each
+                   slice                       slice
+Port timing        Run 07 (sections 3 and 6)   Run 13, given below
+Hand-off views     ``build/handoff_eco1``      ``build/handoff_lp``, from
+                                               ``make handoff-lp``, with the
+                                               build in the manifest
+=================  ==========================  ================================
+
+The port budgets of section 6 and the constraints are release 1.0's. The
+mean clock arrival at the block's port registers, which the chip's clock
+tree must match as in section 3, is given in the following table for run
+13, in ns. These figures come from the sign-off command.
+
+=========  ==============================  ======  ======
+Clock      Port registers                  Slow    Fast
+=========  ==============================  ======  ======
+``clk``    Cluster and segment             3.394   1.498
+``pclk``   APB                             3.361   1.476
+``tck``    TAP and scan                    3.955   1.637
+=========  ==============================  ======  ======
+
+The insertion from ``clk`` reaches 3.749 ns at the slow corner and the skew
+across the hierarchy 0.491 ns, against the limits of 5.1 ns and 0.7 ns.
+The worst output path has +1.870 ns of setup at the slow corner
+(``seg_tdata[9]``) and the worst output hold +0.095 ns at the fast corner
+(``prdata[31]``), from the sign-off command.
+
+The block draws 166.08 mW at workload power in run 13, and each level stays
+within the IR-drop budgets of section 5.
+
+Everything else is as for revision 2. The outline, pins, pin order, supply
+taps, layers (section 8), resets (section 4) and test modes (section 7) are
+those of release 1.0, and each scan chain holds 2,519 flops. The new gates
+take the scan enable on their test pins, so shift mode clocks every flop as
+before. ID and IDCODE are those of revision 2 (section 10), so software and
+a board's JTAG description cannot tell the build from revision 2 by
+reading them, and only the hand-off manifest names the build.
+
+The open items of the build are those of section 9 on the mutants, the
+Liberty views, the budget reference in the SDC and the constant slice
+outputs, the late record of section 10, and those given in the following
+table.
+
+=====================================  ======================================
+Item                                   Figure and reason
+=====================================  ======================================
+Slice setup slack                      +0.416 ns at the slow corner, against
+                                       +0.916 ns in revision 2. Buffer
+                                       recovery gave 0.5 ns back for
+                                       0.06 mW
+Mutants by the design's own bench      26 of 30 at each level, against 27
+                                       in release 1.1, with every survivor
+                                       of the new gating checked at its gate
+                                       or proved equal (run 13, section 5)
+=====================================  ======================================

@@ -1575,9 +1575,9 @@ the following table.
 =====================================  ===========  ===========  ========================
 Measure                                Estimate     Measured     Slack given up
 =====================================  ===========  ===========  ========================
-1. Clock gates on held register        3.6 mW at    3.98 mW      Synthesis estimate
-   groups (section 11.4)               the flops,                met by 0.10 ns, as
-                                       0.9 mW at                 revision 2
+1. Clock gates on held register        3.6 mW at    4.09 mW      None (setup +1.106 ns
+   groups (section 11.4)               the flops,                at sign-off)
+                                       0.9 mW at
                                        the leaves
 2. Leaf drivers sized down             0.3 mW       0.34 mW      None in setup; hold
                                                                  0.114 to 0.077 ns at

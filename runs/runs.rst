@@ -42,6 +42,8 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 11    tsf_top_eco1        release    +0.878     0         +0.100  n/a        0      311,986 cells
 11    tsf_slice_160       release    +0.177     0         +0.133  25         0      499,784 cells
 11    tsf_top_160         release    +0.582     0         +0.065  18         0      314,274 cells
+13    tsf_slice_lp        sign-off   +0.416     0         +0.098  69         0      495,302 cells
+13    tsf_top_lp          sign-off   +0.847     0         +0.090  8          0      314,806 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell
@@ -51,3 +53,7 @@ on the released top's global routes, so it has no overflow figure of its
 own.
 
 The grade's slack (run 10 onwards) is against its 6.25 ns core clock.
+
+Run 12 broke release 1.2's workload power down and laid nothing out, so it
+has no row. The low-power build's top (run 13) has its worst setup in shift
+mode, on the scan input into the TAP.

@@ -33,6 +33,23 @@ tsf_slice_160,setup_slack_ns,0.176922
 tsf_slice_160,synth_cells,22223
 tsf_slice_160,timed_endpoints,28065
 tsf_slice_160,wire_length_um,1.71569e+06
+tsf_slice_lp,bench_flush_cycles,92
+tsf_slice_lp,bench_throughput_pct,100
+tsf_slice_lp,bench_workload_end_ns,62989.2
+tsf_slice_lp,bench_workload_start_ns,143.5
+tsf_slice_lp,cell_area_um2,495302
+tsf_slice_lp,core_area_um2,1.55668e+06
+tsf_slice_lp,die_area_um2,1.58724e+06
+tsf_slice_lp,excepted_endpoints,202
+tsf_slice_lp,exceptions,11
+tsf_slice_lp,hold_slack_ns,0.098272
+tsf_slice_lp,max_delays_ns,3.65
+tsf_slice_lp,period_ns,7.299
+tsf_slice_lp,power_mw,38.0875
+tsf_slice_lp,setup_slack_ns,0.415675
+tsf_slice_lp,synth_cells,21796
+tsf_slice_lp,timed_endpoints,28362
+tsf_slice_lp,wire_length_um,1.7756e+06
 tsf_top,bench_flush_cycles,92
 tsf_top,bench_throughput_pct,100
 tsf_top,bench_workload_end_ns,62989.2
@@ -84,3 +101,20 @@ tsf_top_eco1,setup_slack_ns,0.877517
 tsf_top_eco1,synth_cells,9029
 tsf_top_eco1,timed_endpoints,21150
 tsf_top_eco1,wire_length_um,1.69719e+06
+tsf_top_lp,bench_flush_cycles,92
+tsf_top_lp,bench_throughput_pct,100
+tsf_top_lp,bench_workload_end_ns,62989.2
+tsf_top_lp,bench_workload_start_ns,143.5
+tsf_top_lp,cell_area_um2,314806
+tsf_top_lp,core_area_um2,7.60451e+06
+tsf_top_lp,die_area_um2,7.99576e+06
+tsf_top_lp,excepted_endpoints,1125
+tsf_top_lp,exceptions,24
+tsf_top_lp,hold_slack_ns,0.090023
+tsf_top_lp,max_delays_ns,80.949
+tsf_top_lp,period_ns,7.299
+tsf_top_lp,power_mw,166.078
+tsf_top_lp,setup_slack_ns,0.846638
+tsf_top_lp,synth_cells,8822
+tsf_top_lp,timed_endpoints,21213
+tsf_top_lp,wire_length_um,1.70473e+06
