@@ -286,9 +286,11 @@ mutant-proof-lp: lp-source
 bench-lp: lp-source
 	$(SIGNOFF) run signoff/tsf_top_lp.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_lp.bench
 
-# The whole run: release 1.0 with revision 2, the 160 MHz grade and the
-# low-power build, side by side. Each side builds its levels (four layout threads), then runs the
-# command on its slice first, since a top reads its slice's views and
+# The whole run: release 1.0 with revision 2 on one side, and the 160 MHz
+# grade and then the low-power build on the other. Three sides at once went
+# over the machine's 48 GB in the sign-off command's routing check, so the
+# two builds take turns. Each side builds its levels (four layout threads),
+# then runs the command on its slice first, since a top reads its slice's views and
 # verdict, then on its tops, and then its own checks. Each side writes its
 # own log, and its verdict lines are shown at the end.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; the
@@ -304,11 +306,12 @@ signoff: eco-source lp-source
 	status=0; \
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-160 > $(SIGNOFF_LOGS)/grade_160.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/low_power.log 2>&1 & low_power=$$!; \
+	{ side=0; \
+	  $(MAKE) --no-print-directory signoff-160 > $(SIGNOFF_LOGS)/grade_160.log 2>&1 || side=1; \
+	  $(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/low_power.log 2>&1 || side=1; \
+	  exit $$side; } & builds=$$!; \
 	wait $$release || status=1; \
-	wait $$grade || status=1; \
-	wait $$low_power || status=1; \
+	wait $$builds || status=1; \
 	for side in release grade_160 low_power; do \
 	  echo "== $$side ($(SIGNOFF_LOGS)/$$side.log)"; \
 	  grep -hE '^SIGNOFF |^[a-z0-9-]+( [a-z0-9-]+)*: (PASS|FAIL)|^make.*Error' $(SIGNOFF_LOGS)/$$side.log || tail -n 20 $(SIGNOFF_LOGS)/$$side.log; \

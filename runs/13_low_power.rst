@@ -223,9 +223,25 @@ release 1.1's (Slough-TSF design review, section 8). The one branch that
 the locked bench no longer reaches is the quality saturation of the fit,
 which stage 7 reached before only by loading data in empty cycles.
 
-6. Not run
-==========
+6. Run apart and not run
+========================
 
-The kit's extra DRC rules and the stricter antenna deck were not run on
-the build's top GDS. The power figures of the SRAMs rest on the kit's
-typical Liberty and are estimates.
+The kit's extra DRC rules ran apart on the build's top GDS (``signoff run
+signoff/tsf_top_decks.toml --only drc -D top=build/tsf_top_lp -D
+slice=build/tsf_slice_lp``) and found no violation of 862 rules in 1,948 s.
+The stricter antenna deck (``make antenna-strict
+TOP_LAYOUT=build/tsf_top_lp``) flagged no gate.
+
+A first release run of all seven configurations from a clean checkout, with
+the three sides of ``make signoff`` at once and CI, the decks and the
+antenna deck running beside them, lost the routing checks of ``tsf_slice``
+and ``tsf_slice_160`` to the kernel's out-of-memory killer::
+
+    error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO
+    257 STEP 5285
+
+It was stopped, and ``make signoff`` now runs the 160 MHz grade and the
+low-power build in turn on one side, beside the release on the other, as
+in release 1.2's run of 67 minutes. The release run is still to be made.
+The power figures of the SRAMs rest on the kit's typical Liberty and are
+estimates.

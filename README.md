@@ -103,8 +103,8 @@ power and energy.
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
 | Metal-only change: cells added, removed, moved or resized | 0 | - | 0 | - | - |
 | Metal-only change: nets rerouted | <= 53 (43 needed, 9 moved aside, the fill) | - | 53 | - | - |
-| Top DRC with the kit's extra rules (run apart) | clean | 0 violations of 862 rules (run 07) | 0 violations of 862 rules (run 08) | 0 violations of 862 rules (run 11) | not run |
-| Antennas across the slice edges (stricter deck, run apart) | ratio < 200 | no gate at 200 (run 07) | no gate at 200 (run 08) | no gate at 200 (run 11) | not run |
+| Top DRC with the kit's extra rules (run apart) | clean | 0 violations of 862 rules (run 07) | 0 violations of 862 rules (run 08) | 0 violations of 862 rules (run 11) | 0 violations of 862 rules (run 13) |
+| Antennas across the slice edges (stricter deck, run apart) | ratio < 200 | no gate at 200 (run 07) | no gate at 200 (run 08) | no gate at 200 (run 11) | no gate at 200 (run 13) |
 | BIST through the TAP on the final netlists, with forced faults | pass | pass, zero delay and with SDF at both corners | pass, with IDCODE 0x2A5F0C9D | pass, IDCODE 0x2A5F0C9D, core clock at 6.25 ns | pass, IDCODE 0x2A5F0C9D |
 | Scan shift through every chain, both levels | pass | 8 chains of 537 to 538 flops (slice), 8 of 2,517 (top) | the same | the same | 8 chains of 538 to 539 (slice), 8 of 2,519 (top) |
 | Mutants caught by the design's own bench, slice and top | >= 26 of 30 | 27 and 27 | 27 and 27 (top 29 of 30 with the checks at the macro pins) | the same as revision 2 | 26 and 26 |
@@ -122,8 +122,9 @@ which the command allows above 10,000 cells, because they run on one core
 and outlast a sign-off run at this size (31 minutes for the extra rule set
 alone). They were run apart with `signoff run signoff/tsf_top_decks.toml
 --only drc` on the final top GDS and found no violation, on revision 2's
-with `-D top=build/tsf_top_eco1` as well, and on the grade's with `-D
-top=build/tsf_top_160 -D slice=build/tsf_slice_160`. The stricter
+with `-D top=build/tsf_top_eco1` as well, on the grade's with `-D
+top=build/tsf_top_160 -D slice=build/tsf_slice_160`, and on the low-power
+build's with `-D top=build/tsf_top_lp -D slice=build/tsf_slice_lp`. The stricter
 antenna deck for nets across the slice edges runs apart as well
 (`make antenna-strict`, 17 minutes on one core) and flagged no gate.
 
@@ -147,9 +148,8 @@ Closed by the low-power build (run 13, not yet a release): every target in
 the table above at both levels, the goals on workload power and energy at
 both levels, sign-off and the own checks, and its hand-off views (`make
 handoff-lp`, each view read back, the build in the manifest). Open for it:
-the release run from a clean checkout, the kit's extra DRC rules and the
-stricter antenna deck on its top GDS (not run), and the items of the
-integration notes, section 12. Its slice's setup slack fell from +0.916 ns
+the release run from a clean checkout, and the items of the integration
+notes, section 12. Its slice's setup slack fell from +0.916 ns
 to +0.416 ns, of which buffer recovery gave away 0.73 ns for 0.06 mW, and
 the design's own bench catches 26 of 30 mutants at each level against 27
 in release 1.1; the survivors of the new gating are checked at their gates
@@ -170,7 +170,7 @@ items of the integration notes, sections 9 to 11.
 |---|---|
 | `make ci` | The test command: model tests, the testbench of both revisions, of the grade and of the low-power build, mutants and coverage through sign-off, the mutant proofs, slice flow through placement, equivalence of the placed slice, early sign-off of every level, the floorplan checks and the own checks' bad-input cases |
 | `make gds-slice`, `make gds-top` | A level from RTL to a filled GDS |
-| `make signoff` | Every level, revision 2, the 160 MHz grade and the low-power build rebuilt to GDS, then the sign-off command on each and the own checks of every top, as three sides that run at once |
+| `make signoff` | Every level, revision 2, the 160 MHz grade and the low-power build rebuilt to GDS, then the sign-off command on each and the own checks of every top, as two sides that run at once (the release on one, the grade and then the low-power build on the other) |
 | `make handoff` | The hand-off views of both levels from their final layouts, each read back once, with a manifest, in `build/handoff` |
 | `make checks` | The own checks (flat timing, scan shift, four-state reset, BIST and TAP on the netlist with and without extracted delays, IR sum, spares and decap) |
 | `make antenna-strict` | The stricter antenna deck on the top's GDS (run apart) |
