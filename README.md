@@ -25,8 +25,9 @@ passed (run 13, `runs/13_low_power.rst`). The slice takes 38.09 mW and
 four slices 166.08 mW and 10,437 nJ (goal 170.8 mW and 10,733 nJ), 10.2%
 and 10.5% below revision 2. The breakdown that chose the measures is run
 12 (`runs/12_power_analysis.rst`). The release run of all seven
-configurations from a clean checkout, which makes release 1.3, has not
-been run yet.
+configurations from a clean checkout, which makes release 1.3, is still to
+be made: a first attempt lost two routing checks to the machine's memory
+limit and was stopped (run 13, section 6).
 
 **Release 1.2** is commit `ddad9e5`. It adds the **160 MHz grade**:
 revision 2's function with the core clock at 6.25 ns, both levels laid out
