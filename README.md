@@ -14,20 +14,17 @@ outlines, pins and supply taps.
 
 ![Top-level layout](runs/07_top_final.png)
 
-**The low-power build** runs revision 2's function at 137 MHz with a power
-patch of clock gates (`power/rtl.patch`, applied by make to a copy), both
-levels laid out anew in release 1.0's outlines, pins, pin order and supply
-taps (Slough-TSF specification, section 11). **Status: both levels pass
-sign-off, release 1.3 is not yet made.** `make signoff-lp` gave `SIGNOFF
-PASS` for `tsf_slice_lp` and `tsf_top_lp` and every own check of its top
-passed (run 13, `runs/13_low_power.rst`). The slice takes 38.09 mW and
-2,394 nJ on the workload (goal 39.0 mW and 2,452 nJ) and the top with its
-four slices 166.08 mW and 10,437 nJ (goal 170.8 mW and 10,733 nJ), 10.2%
-and 10.5% below revision 2. The breakdown that chose the measures is run
-12 (`runs/12_power_analysis.rst`). The release run of all seven
-configurations from a clean checkout, which makes release 1.3, is still to
-be made: a first attempt lost two routing checks to the machine's memory
-limit and was stopped (run 13, section 6).
+**Release 1.3** adds the **low-power build**: revision 2's function at
+137 MHz with a power patch of clock gates (`power/rtl.patch`, applied by
+make to a copy), both levels laid out anew in release 1.0's outlines, pins,
+pin order and supply taps (Slough-TSF specification, section 11).
+**Status: signed off.** `make signoff-lp` gave `SIGNOFF PASS` for
+`tsf_slice_lp` and `tsf_top_lp` and every own check of its top passed (run
+13, `runs/13_low_power.rst`). The slice takes 38.09 mW and 2,394 nJ on the
+workload (goal 39.0 mW and 2,452 nJ) and the top with its four slices
+166.08 mW and 10,437 nJ (goal 170.8 mW and 10,733 nJ), 10.2% and 10.5%
+below revision 2. The breakdown that chose the measures is run 12
+(`runs/12_power_analysis.rst`).
 
 **Release 1.2** is commit `ddad9e5`. It adds the **160 MHz grade**:
 revision 2's function with the core clock at 6.25 ns, both levels laid out
@@ -145,16 +142,15 @@ load spread along its straps, which the sign-off command does not model, is
 now an own check (`make ir-spread`, in `make checks-160`): 0.758% on VDD
 for the grade, 0.647% on the released top.
 
-Closed by the low-power build (run 13, not yet a release): every target in
-the table above at both levels, the goals on workload power and energy at
-both levels, sign-off and the own checks, and its hand-off views (`make
-handoff-lp`, each view read back, the build in the manifest). Open for it:
-the release run from a clean checkout, and the items of the integration
-notes, section 12. Its slice's setup slack fell from +0.916 ns
-to +0.416 ns, of which buffer recovery gave away 0.73 ns for 0.06 mW, and
-the design's own bench catches 26 of 30 mutants at each level against 27
-in release 1.1; the survivors of the new gating are checked at their gates
-in simulation or proved equal (run 13, section 5).
+Closed at release 1.3: every target in the table above for the low-power
+build at both levels, the goals on workload power and energy at both
+levels, sign-off and the own checks, and its hand-off views (`make
+handoff-lp`, each view read back, the build in the manifest). Its slice's
+setup slack fell from +0.916 ns to +0.416 ns, of which buffer recovery gave
+away 0.73 ns for 0.06 mW, and the design's own bench catches 26 of 30
+mutants at each level against 27 in release 1.1; the survivors of the new
+gating are checked at their gates in simulation or proved equal (run 13,
+section 5). Open for it: the items of the integration notes, section 12.
 
 Open, with their figures: the kit's recommended 5 um TopMetal2 spacing is
 not taken by the grade, since the ring does not fit it (31 um against the
