@@ -502,8 +502,9 @@ The low-power build (Slough-TSF specification, section 11) is revision 2's
 function at 137 MHz with a power patch of clock gates, laid out anew at
 both levels in release 1.0's outlines, pins, pin order and supply taps. It
 takes the place of the 137 MHz block without a change at the chip. Both
-levels passed the sign-off command in run 13. The items that differ for
-chip integration are given in the following table.
+levels passed the sign-off command in run 13 and in the release run of
+release 1.3 (run 14). The items that differ for chip integration are given
+in the following table.
 
 =================  ==========================  ================================
 Item               Revision 2                  Low-power build
@@ -558,8 +559,8 @@ Item                                   Figure and reason
 =====================================  ======================================
 Slice setup slack                      +0.416 ns at the slow corner, against
                                        +0.916 ns in revision 2. Buffer
-                                       recovery gave 0.5 ns back for
-                                       0.06 mW
+                                       recovery alone gave away 0.73 ns
+                                       for 0.06 mW (run 13, section 3)
 Mutants by the design's own bench      26 of 30 at each level, against 27
                                        in release 1.1, with every survivor
                                        of the new gating checked at its gate

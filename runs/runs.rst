@@ -44,6 +44,13 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 11    tsf_top_160         release    +0.582     0         +0.065  18         0      314,274 cells
 13    tsf_slice_lp        sign-off   +0.416     0         +0.098  69         0      495,302 cells
 13    tsf_top_lp          sign-off   +0.847     0         +0.090  8          0      314,806 cells
+14    tsf_slice           release    +0.916     0         +0.095  7          0      498,231 cells
+14    tsf_top             release    +0.885     0         +0.101  11         0      311,986 cells
+14    tsf_top_eco1        release    +0.878     0         +0.100  n/a        0      311,986 cells
+14    tsf_slice_160       release    +0.177     0         +0.133  25         0      499,784 cells
+14    tsf_top_160         release    +0.582     0         +0.065  18         0      314,274 cells
+14    tsf_slice_lp        release    +0.416     0         +0.098  69         0      495,302 cells
+14    tsf_top_lp          release    +0.847     0         +0.090  8          0      314,806 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell

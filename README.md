@@ -14,14 +14,18 @@ outlines, pins and supply taps.
 
 ![Top-level layout](runs/07_top_final.png)
 
-**Release 1.3** adds the **low-power build**: revision 2's function at
-137 MHz with a power patch of clock gates (`power/rtl.patch`, applied by
-make to a copy), both levels laid out anew in release 1.0's outlines, pins,
-pin order and supply taps (Slough-TSF specification, section 11).
-**Status: signed off.** `make signoff-lp` gave `SIGNOFF PASS` for
-`tsf_slice_lp` and `tsf_top_lp` and every own check of its top passed (run
-13, `runs/13_low_power.rst`). The slice takes 38.09 mW and 2,394 nJ on the
-workload (goal 39.0 mW and 2,452 nJ) and the top with its four slices
+**Release 1.3** is commit `3d93725`. It adds the **low-power build**:
+revision 2's function at 137 MHz with a power patch of clock gates
+(`power/rtl.patch`, applied by make to a copy), both levels laid out anew
+in release 1.0's outlines, pins, pin order and supply taps (Slough-TSF
+specification, section 11). **Status: signed off.** One `make signoff` from
+a clean checkout of that commit built all seven configurations in 69
+minutes and gave `SIGNOFF PASS` for `tsf_slice`, `tsf_top`, `tsf_top_eco1`,
+`tsf_slice_160`, `tsf_top_160`, `tsf_slice_lp` and `tsf_top_lp`, every own
+check of the four tops passed, and `signoff run --release` passed on all
+seven (run 14, `runs/14_release_1_3.rst`). The build itself is recorded in
+run 13 (`runs/13_low_power.rst`). The slice takes 38.09 mW and 2,394 nJ on
+the workload (goal 39.0 mW and 2,452 nJ) and the top with its four slices
 166.08 mW and 10,437 nJ (goal 170.8 mW and 10,733 nJ), 10.2% and 10.5%
 below revision 2. The breakdown that chose the measures is run 12
 (`runs/12_power_analysis.rst`).
