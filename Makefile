@@ -32,6 +32,7 @@ TOP_RTL   := $(call design_files,tsf_top)
 
 include eco/eco.mk
 include power/source.mk
+include derivative/source.mk
 include power/analysis.mk
 
 # ----------------------------------------------------------------------------
