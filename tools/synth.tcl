@@ -26,10 +26,19 @@ file mkdir $report_dir
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# Standard cells first, since the first library sets the units
+# Standard cells first, since the first library sets the units. The
+# 512-entry derivative names its own macros in SRAM_LIBS.
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+if {[info exists ::env(SRAM_LIBS)]} {
+  set sram_libs $::env(SRAM_LIBS)
+} else {
+  set sram_libs [list \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+}
+foreach lib $sram_libs {
+  read_liberty $lib
+}
 
 # Without the technology LEF the library's wire load model is used, which
 # more than doubles the estimated wire load of a large IHP block.

@@ -33,6 +33,11 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
+# The 512-entry derivative's macros
+SRAM_LIBS_512 := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SLOW_LIBS_512 := $(firstword $(SLOW_LIBS)) $(SRAM_LIBS_512)
+
 SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 EQUIV_SCRIPTS := tools/eqcheck/synthesis.yaml tools/eqcheck/placement.yaml \
                  tools/eqcheck/drop_outputs.py tools/tools.mk
@@ -41,11 +46,11 @@ EQUIV_SCRIPTS := tools/eqcheck/synthesis.yaml tools/eqcheck/placement.yaml \
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(call synthesize,TOP,NETLIST,REPORT_DIR,SDC,BLACK_BOXES,SOURCES)
+# $(call synthesize,TOP,NETLIST,REPORT_DIR,SDC,BLACK_BOXES,SOURCES[,SRAM_LIBS])
 define synthesize
 	rm -rf $(3)
 	mkdir -p $(3)
-	$(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(foreach box,$(5),-blackbox $(box)) $(6) \
+	$(if $(7),SRAM_LIBS='$(7)') $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(foreach box,$(5),-blackbox $(box)) $(6) \
 	  > $(3)/synth.log 2>&1 || { tail -n 30 $(3)/synth.log; exit 1; }
 	grep -h '^Note: \[FLOW-040\]' $(3)/synth.log | sed 's/^Note: \[FLOW-040\] /estimate     /' >> $(3)/counts.txt
 	cat $(3)/counts.txt
@@ -57,11 +62,11 @@ endef
 
 # The checker refuses a path through a link and inputs in its working folder,
 # so it runs in the real folder with every input one folder below.
-# $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES,SOURCES,BLACK_BOXES,CLOCKS,JOB,DROPPED_OUTPUTS)
+# $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES,SOURCES,BLACK_BOXES,CLOCKS,JOB,DROPPED_OUTPUTS[,LIBS])
 define equivalence
 	rm -rf $(2)
 	mkdir -p $(2)/in
-	$(SYNTH_TOOL) ref --top $(1) $(foreach box,$(6),--blackbox $(box)) $(addprefix --lib ,$(SLOW_LIBS)) \
+	$(SYNTH_TOOL) ref --top $(1) $(foreach box,$(6),--blackbox $(box)) $(addprefix --lib ,$(or $(10),$(SLOW_LIBS))) \
 	  $(addprefix --remove-port ,$(9)) --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(5) \
 	  > $(2)/ref.log 2>&1 || { tail -n 30 $(2)/ref.log; exit 1; }
 	$(if $(9),python3 tools/eqcheck/drop_outputs.py $(3) $(2)/in/net.v $(1) $(9),cp $(3) $(2)/in/net.v)
@@ -69,7 +74,7 @@ define equivalence
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.findings; then golden_x=dont_care; fi; \
 	sed -e "s|@TOP@|$(1)|g" -e "s|@GOLDEN_X@|$$golden_x|" \
-	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" \
+	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(or $(10),$(SLOW_LIBS)),'$(lib)'))|" \
 	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(7),'$(clock)'))|" \
 	    tools/eqcheck/$(8).yaml > $(2)/job.yaml
 	cd $(2) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
