@@ -137,6 +137,33 @@ $(TOP_LP_NETLIST): $(STAMPS)/synth-top-lp
 synth-slice-lp: $(SLICE_LP_NETLIST)
 synth-top-lp: $(TOP_LP_NETLIST)
 
+# The 512-entry derivative: revision 2's sources with the derivative's
+# patches, on the 512-word macros, at both levels
+SLICE_512_RTL     := $(call design_files,tsf_slice_512)
+TOP_512_RTL       := $(call design_files,tsf_top_512)
+SLICE_512_NETLIST := $(BUILD)/tsf_slice_512/1_synth.v
+TOP_512_NETLIST   := $(BUILD)/tsf_top_512/1_synth.v
+
+$(STAMPS)/synth-slice-512: $(D512_SOURCE)/patched FORCE
+	$(call need_sources,tsf_slice_512,$(SLICE_512_RTL))
+	$(call stamp,$(DESIGN_DIR)/tsf_slice_512.json $(SLICE_512_RTL) $(wildcard constraints/tsf_slice.*.sdc) \
+	  $(SYNTH_SCRIPTS) $(SLOW_LIBS_512))
+
+$(SLICE_512_NETLIST): $(STAMPS)/synth-slice-512
+	$(call synthesize,tsf_slice,$@,$(BUILD)/tsf_slice_512/synth,constraints/tsf_slice.func.sdc,,$(SLICE_512_RTL),$(SRAM_LIBS_512))
+
+$(STAMPS)/synth-top-512: $(D512_SOURCE)/patched FORCE
+	$(call need_sources,tsf_top_512,$(TOP_512_RTL))
+	$(call stamp,$(DESIGN_DIR)/tsf_top_512.json $(TOP_512_RTL) $(wildcard constraints/tsf_top.*.sdc) \
+	  $(SYNTH_SCRIPTS) $(SLOW_LIBS_512))
+
+$(TOP_512_NETLIST): $(STAMPS)/synth-top-512
+	$(call synthesize,tsf_top,$@,$(BUILD)/tsf_top_512/synth,constraints/tsf_top.func.sdc,tsf_slice,$(TOP_512_RTL),$(SRAM_LIBS_512))
+
+.PHONY: synth-slice-512 synth-top-512
+synth-slice-512: $(SLICE_512_NETLIST)
+synth-top-512: $(TOP_512_NETLIST)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -174,6 +201,20 @@ equiv-slice: $(BUILD)/tsf_slice/equiv/equivalent
 equiv-top: $(BUILD)/tsf_top/equiv/equivalent
 equiv-slice-placed: $(BUILD)/tsf_slice/equiv_placed/equivalent
 
+# The derivative's placed slice, as the release's
+SLICE_512_PLACED_NETLIST ?= $(BUILD)/tsf_slice_512/3_place.v
+
+$(STAMPS)/equiv-slice-512-placed: $(SLICE_512_PLACED_NETLIST) FORCE
+	$(call stamp,$(DESIGN_DIR)/tsf_slice_512.json $(SLICE_512_RTL) $(SLICE_512_PLACED_NETLIST) $(EQUIV_SCRIPTS) $(SLOW_LIBS_512))
+
+$(BUILD)/tsf_slice_512/equiv_placed/equivalent: $(STAMPS)/equiv-slice-512-placed
+	$(call equivalence,tsf_slice,$(REAL_BUILD)/tsf_slice_512/equiv_placed,$(SLICE_512_PLACED_NETLIST),\
+	  $(BUILD)/tsf_slice_512/synth/stages,$(SLICE_512_RTL),,clk,placement,scan_out,$(SLOW_LIBS_512))
+	touch $@
+
+.PHONY: equiv-slice-512-placed
+equiv-slice-512-placed: $(BUILD)/tsf_slice_512/equiv_placed/equivalent
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
@@ -181,6 +222,7 @@ equiv-slice-placed: $(BUILD)/tsf_slice/equiv_placed/equivalent
 -include flow/layout.mk
 -include flow/layout_160.mk
 -include flow/layout_lp.mk
+-include flow/layout_512.mk
 -include flow/eco_layout.mk
 -include checks/checks.mk
 -include flow/handoff.mk
@@ -260,6 +302,28 @@ signoff-early-slice-lp: $(SLICE_LP_EARLY)
 
 signoff-early-top-lp: $(TOP_LP_EARLY) $(SLICE_LP_VIEWS)
 	$(SIGNOFF) run signoff/tsf_top_lp.toml --early $(TOP_LP_EARLY) --out $(BUILD)/signoff/tsf_top_lp.early
+
+# The derivative's slice as placed, and its top on the synthesized netlist
+# with the derivative's slice views
+SLICE_512_EARLY ?= $(BUILD)/tsf_slice_512/3_place.def
+TOP_512_EARLY   ?= $(TOP_512_NETLIST)
+
+.PHONY: signoff-early-512 signoff-early-slice-512 signoff-early-top-512
+signoff-early-512: signoff-early-slice-512 signoff-early-top-512
+
+signoff-early-slice-512: $(SLICE_512_EARLY)
+	$(SIGNOFF) run signoff/tsf_slice_512.toml --early $(SLICE_512_EARLY) --out $(BUILD)/signoff/tsf_slice_512.early
+
+signoff-early-top-512: $(TOP_512_EARLY) $(SLICE_512_VIEWS)
+	$(SIGNOFF) run signoff/tsf_top_512.toml --early $(TOP_512_EARLY) --out $(BUILD)/signoff/tsf_top_512.early
+
+# The derivative's bench, mutants and coverage, on its patched sources
+.PHONY: bench-512 mutants-512
+bench-512: d512-source
+	$(SIGNOFF) run signoff/tsf_top_512.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_512.bench
+
+mutants-512: d512-source
+	$(SIGNOFF) run signoff/tsf_top_512.toml --only coverage,mutants --out $(BUILD)/signoff/tsf_top_512.mutants
 
 # The grade's bench runs are revision 2's, at the grade's period.
 .PHONY: bench-160
@@ -350,7 +414,7 @@ signoff-lp: $(SLICE_LP_FINAL) $(SLICE_LP_VIEWS) $(TOP_LP_FINAL)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci check-floorplan check-floorplan-160 check-floorplan-lp
+.PHONY: ci check-floorplan check-floorplan-160 check-floorplan-lp check-floorplan-512
 CI_STEPS := model model-eco1 bench bench-eco1 bench-160 bench-lp mutants mutant-proof mutant-proof-lp place-slice \
             equiv-slice-placed \
             signoff-early signoff-early-160 signoff-early-lp check-floorplan check-floorplan-160 check-floorplan-lp \
@@ -367,6 +431,9 @@ check-floorplan-160: place-slice-160
 
 check-floorplan-lp: place-slice-lp
 	python3 checks/check_floorplan.py --design tsf_slice_lp
+
+check-floorplan-512: place-slice-512
+	python3 checks/check_floorplan.py --design tsf_slice_512
 
 # ----------------------------------------------------------------------------
 # Everything

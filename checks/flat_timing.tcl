@@ -241,6 +241,55 @@ if {$propagated} {
         puts [format "flat-timing %s: %-8s %6d %9.3f %9.3f %9s" $corner $group [llength $sorted] \
             [lindex $sorted 0 0] [lindex $sorted end 0] $pin_arrival]
     }
+
+    # The SRAM clock pins may be advanced against the registers that take
+    # their read data, so the registers' own spread and each pin's advance
+    # are shown beside the skew. The advance is the mean arrival of the
+    # registers on the port's DOUT nets less the pin's own arrival.
+    set register_times {}
+    set sram_pins {}
+    foreach entry $all {
+        lassign $entry arrival name
+        set cell [get_cells -of_objects [get_pins $name]]
+        if {[string match RM_IHPSG13_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+            lappend sram_pins $entry
+        } else {
+            lappend register_times $arrival
+        }
+    }
+    if {[llength $register_times]} {
+        set register_spread [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
+        puts [format "flat-timing %s: registers alone spread %.3f ns over %d clock pins" \
+            $corner $register_spread [llength $register_times]]
+    }
+    foreach entry $sram_pins {
+        lassign $entry arrival name
+        set port [string index [lindex [split $name /] end] 0]
+        set cell [get_full_name [get_cells -of_objects [get_pins $name]]]
+        set capture {}
+        foreach out [get_pins -quiet $cell/${port}_DOUT*] {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+                set load_cell [get_full_name [get_cells -of_objects $load]]
+                foreach clock_pin [get_pins -quiet $load_cell/CLK] {
+                    set time [get_property $clock_pin arrival_max_rise]
+                    if {[string is double -strict $time]} {
+                        lappend capture $time
+                    }
+                }
+            }
+        }
+        if {![llength $capture]} {
+            error "flat-timing: no register takes the read data of $name"
+        }
+        set total 0.0
+        foreach time $capture {
+            set total [expr {$total + $time}]
+        }
+        set mean [expr {$total / [llength $capture]}]
+        puts [format "flat-timing %s: sram %-34s arrival %.3f ns, advance %.3f ns over %d registers" \
+            $corner $name $arrival [expr {$mean - $arrival}] [llength $capture]]
+    }
+
     if {$insertion > $insertion_limit || $skew > $skew_limit} {
         set failed 1
     }
