@@ -24,6 +24,16 @@ $(D512_SOURCE)/patched: $(STAMPS)/d512-source
 	  patch -d $(D512_SOURCE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
 	    --reject-file=- -i $(CURDIR)/$$patch; \
 	done
+
+# model tests, and the case files against a fresh run of the patched generator
+	PYTHONDONTWRITEBYTECODE=1 python3 $(D512_SOURCE)/model/test_model.py
+	mkdir -p $(D512_SOURCE)/regenerated/tests/cases/derivative
+	cp -r $(D512_SOURCE)/model $(D512_SOURCE)/regenerated/
+	PYTHONDONTWRITEBYTECODE=1 python3 $(D512_SOURCE)/regenerated/model/gen_cases.py \
+	  > $(D512_SOURCE)/regenerated/gen_cases.log
+	diff <(cd $(D512_CASES) && sha256sum *.hex) <(cd $(D512_SOURCE)/regenerated/tests/cases/derivative && sha256sum *.hex) \
+	  || { echo "d512-source: the derivative's case files differ from what its generator writes"; exit 1; }
+	rm -rf $(D512_SOURCE)/regenerated
 	touch $@
 
 .PHONY: d512-source

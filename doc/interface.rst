@@ -250,8 +250,11 @@ request crosses from the TAP    after the reset or is lost.
 ============
 
 The revisions of ``tsf_top`` are given in the following table. The slice is
-the same in both. The version field of IDCODE (bits 31:28) and the low byte
-of ID give the revision.
+the same in release 1.0 and revision 2. The version field of IDCODE (bits
+31:28) and the low byte of ID give the revision. The 512-entry derivative
+has revision 2's function with rows of 256 hits (Slough-TSF specification,
+section 12), and its part number in IDCODE (bits 27:12) and bits 15:8 of
+ID tell it from the 128-entry part.
 
 ===========  ==========  ==========  =========================================
 Revision     ID          IDCODE      Change
@@ -264,8 +267,26 @@ Revision 2   0x54534602  0x2A5F0C9D  ``LATE`` counts discarded segment
                                      discarded, and its leave flag still
                                      takes its sector out of the merge, but
                                      it is not counted.
+512-entry    0x54534402  0x2A5F1C9D  Revision 2's function with 256 hits a
+derivative                           row and 512-word SRAMs. IDCODE has part
+                                     number 0xA5F1 and version 2.
 ===========  ==========  ==========  =========================================
 
 The system's software reads ``LATE`` as the number of segments lost at the
 merge. End records carry no track data, so counting them made that figure
 depend on window timing.
+
+The derivative keeps every port, register and TAP instruction of revision
+2. Its memory BIST runs over 512 words of every SRAM, twice revision 2's
+256, so a run takes twice the cycles, and the slice's ``bist_addr`` port is
+9 bits wide. The items that differ are given in the following table.
+
+=========================  ==========  ====================
+Item                       Revision 2  512-entry derivative
+=========================  ==========  ====================
+``ID``                     0x54534602  0x54534402
+IDCODE                     0x2A5F0C9D  0x2A5F1C9D
+Hits of a row slot         128         256
+BIST words of each SRAM    256         512
+Slice port ``bist_addr``   8 bits      9 bits
+=========================  ==========  ====================
