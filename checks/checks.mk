@@ -20,15 +20,19 @@ TOP_LAYOUT   ?= $(BUILD)/tsf_top
 CHECK_SLICE_NETLIST ?= $(SLICE_LAYOUT)/6_final.v
 CHECK_TOP_NETLIST   ?= $(TOP_LAYOUT)/6_final.v
 
+# The bucket and bank macros of the checked build, two-port first. Their
+# models, views and the timer's Liberty follow from the names.
+CHECK_SRAM_MASTERS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+CHECK_SRAM_DIR     := $(CHECK_KIT)/sg13g2_sram
+
 CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-SRAM_MODELS ?= $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-               $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-               $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-               $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_MODELS ?= $(CHECK_SRAM_DIR)/verilog/$(word 1,$(CHECK_SRAM_MASTERS)).v \
+               $(CHECK_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(CHECK_SRAM_DIR)/verilog/$(word 2,$(CHECK_SRAM_MASTERS)).v \
+               $(CHECK_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHECK_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                 $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-                 $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+                 $(foreach master,$(CHECK_SRAM_MASTERS),$(CHECK_SRAM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
 
 # A missing input fails the check.
 # $(call need_files,CHECK,FILES)
@@ -75,7 +79,7 @@ define flat_timing
 	for corner in slow fast; do \
 	  log=$(CHECK_OUT)/flat_timing_$$corner.log; \
 	  $(call check_timer,checks/flat_timing.tcl,CORNER=$$corner CLOCKS=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PLATFORM_SETTINGS=$(CHECK_SETUP) TOP_NETLIST=$(1) SLICE_NETLIST=$(2) SDC=$(FLAT_SDC) FLAT_SDC=$(FLAT_RESET_SDC) \
+	    PLATFORM_SETTINGS=$(CHECK_SETUP) SRAM_MASTERS='$(CHECK_SRAM_MASTERS)' TOP_NETLIST=$(1) SLICE_NETLIST=$(2) SDC=$(FLAT_SDC) FLAT_SDC=$(FLAT_RESET_SDC) \
 	    OMIT_LINES='$(FLAT_OMIT_LINES)' RESET_PINS='$(FLAT_RESET_PINS)' WORK_DIR=$(CHECK_OUT) \
 	    TOP_SPEF=$(subst CORNER,$$corner,$(3)) SLICE_SPEF=$(subst CORNER,$$corner,$(4))) > $$log 2>&1 || status=1; \
 	  grep -h '^flat-timing' $$log || tail -n 20 $$log; \
@@ -95,7 +99,7 @@ define placement_estimate
 	$(call need_files,flat-timing,$(1)/3_place.odb)
 	mkdir -p $(CHECK_OUT)
 	$(call check_timer,checks/estimate_parasitics.tcl,PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PLATFORM_SETTINGS=$(CHECK_SETUP) LAYOUT_DB=$(1)/3_place.odb SPEF=$(2)) > $(2:.spef=.log) 2>&1 \
+	  PLATFORM_SETTINGS=$(CHECK_SETUP) SRAM_MASTERS='$(CHECK_SRAM_MASTERS)' LAYOUT_DB=$(1)/3_place.odb SPEF=$(2)) > $(2:.spef=.log) 2>&1 \
 	  || { tail -n 20 $(2:.spef=.log); exit 1; }
 endef
 
@@ -161,7 +165,8 @@ x-check:
 # read-data bit that tsf_sram_faults.sv forces: a bucket SRAM's port A, a
 # bucket SRAM's port B and a candidate bank. The status must name exactly
 # the forced memory. The forces use the netlist's names unless the RTL's
-# are asked for (SRAM_FAULTS_IN_RTL=1).
+# are asked for (SRAM_FAULTS_IN_RTL=1). The module also holds a fault in
+# word 301 of a bank (slice0_bank1_word301), which only a 512-word macro has.
 BIST_FAULTS        ?= slice1_bucket0_port_a slice2_bucket1_port_b slice3_bank0
 SRAM_FAULTS        ?= tb/netlist/tsf_sram_faults.sv
 SRAM_FAULTS_IN_RTL ?=
@@ -174,6 +179,8 @@ REVISION_1_IDCODE := 1A5F0C9D
 REVISION_1_ID     := 54534601
 REVISION_2_IDCODE := 2A5F0C9D
 REVISION_2_ID     := 54534602
+DERIVATIVE_IDCODE := 2A5F1C9D
+DERIVATIVE_ID     := 54534402
 BIST_TAP_IDCODE   ?= $(REVISION_1_IDCODE)
 BIST_TAP_ID       ?= $(REVISION_1_ID)
 BIST_TAP_EXPECTED  = +idcode=$(BIST_TAP_IDCODE) +id=$(BIST_TAP_ID)
@@ -190,6 +197,16 @@ core_period_shown = { test -z "$(NETLIST_CORE_PERIOD)" || awk -v want="$(NETLIST
                        END { exit !(found && !other) }' $(1) \
                     || { echo "$(2): FAIL, the bench did not run the core clock at $(NETLIST_CORE_PERIOD) ns"; false; }; }
 
+# Words of each SRAM that March C- runs over. Left empty, the bench keeps the
+# release's 256 and the cycle limit of revision 2's run. A run given a count
+# must show it in its log, as for the period.
+BIST_WORDS     ?=
+BIST_TAP_WORDS  = $(if $(BIST_WORDS),+bist_words=$(BIST_WORDS))
+
+# $(call bist_words_shown,LOG,CHECK)
+bist_words_shown = { test -z "$(BIST_WORDS)" || grep -q ': March C- over $(BIST_WORDS) words,' $(1) \
+                   || { echo "$(2): FAIL, the bench did not run March C- over $(BIST_WORDS) words"; false; }; }
+
 bist-tap-netlist:
 	$(call need_files,bist-tap,$(NETLIST_FILES) $(BIST_TAP_BENCH))
 	mkdir -p $(CHECK_OUT)
@@ -199,10 +216,12 @@ bist-tap-netlist:
 	  log=$(CHECK_OUT)/bist_tap_$$fault.log; \
 	  runs=$$((runs + 1)); \
 	  $(call check_simulation,tsf_bist_tap_tb,$(NETLIST_FILES) $(BIST_TAP_BENCH),\
-	    $(BIST_TAP_OPTIONS) $(BIST_TAP_EXPECTED) $(BIST_TAP_CLOCK) +fault=$$fault +delays=zero) > $$log 2>&1 && run_status=0 || run_status=1; \
+	    $(BIST_TAP_OPTIONS) $(BIST_TAP_EXPECTED) $(BIST_TAP_CLOCK) $(BIST_TAP_WORDS) +fault=$$fault +delays=zero) \
+	    > $$log 2>&1 && run_status=0 || run_status=1; \
 	  grep -h 'bist-tap' $$log || tail -n 20 $$log; \
 	  if (( run_status == 0 )) && grep -q "^bist-tap $$fault zero-delay: PASS" $$log \
-	     && $(call core_period_shown,$$log,bist-tap $$fault zero-delay); then \
+	     && $(call core_period_shown,$$log,bist-tap $$fault zero-delay) \
+	     && $(call bist_words_shown,$$log,bist-tap $$fault zero-delay); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    status=1; \
@@ -242,7 +261,7 @@ bist-tap-sdf:
 	  rm -f $$sdf $$sdf.all $$log $$report; \
 	  if [[ $$corner == slow ]]; then delay=max; else delay=min; fi; \
 	  $(call check_timer,tb/netlist/netlist_sdf.tcl,CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PLATFORM_SETTINGS=$(CHECK_SETUP) TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+	    PLATFORM_SETTINGS=$(CHECK_SETUP) SRAM_MASTERS='$(CHECK_SRAM_MASTERS)' TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
 	    TOP_SPEF=$(subst CORNER,$$corner,$(NETLIST_TOP_SPEF)) SLICE_SPEF=$(subst CORNER,$$corner,$(NETLIST_SLICE_SPEF)) \
 	    SDF=$$sdf.all) > $(CHECK_OUT)/netlist_sdf_$$corner.log 2>&1 \
 	    || { tail -n 20 $(CHECK_OUT)/netlist_sdf_$$corner.log; echo "$$check: FAIL, no SDF written"; status=1; continue; }; \
@@ -250,11 +269,12 @@ bist-tap-sdf:
 	  echo "$$check: $$(grep -cE '$(SCAN_DATA_CHECKS)' $$sdf.all) checks of scan data pins left out of the SDF"; \
 	  rm -f $$sdf.all; \
 	  $(call check_timed_simulation,tsf_bist_tap_tb,$(NETLIST_FILES) $(BIST_TAP_BENCH),\
-	    $(BIST_TAP_EXPECTED) $(BIST_TAP_CLOCK) +fault=fault-free +delays=$$corner,tsf_bist_tap_tb.dut,$$sdf,$$delay,$$report) \
+	    $(BIST_TAP_EXPECTED) $(BIST_TAP_CLOCK) $(BIST_TAP_WORDS) +fault=fault-free +delays=$$corner,tsf_bist_tap_tb.dut,$$sdf,$$delay,$$report) \
 	    > $$log 2>&1 || status=1; \
 	  grep -h 'bist-tap' $$log || tail -n 20 $$log; \
 	  grep -q "^$$check: PASS" $$log || status=1; \
 	  $(call core_period_shown,$$log,$$check) || status=1; \
+	  $(call bist_words_shown,$$log,$$check) || status=1; \
 	  $(call check_sdf_applied,$$log,$$check) && echo "$$check: SDF applied to every cell and macro" || status=1; \
 	  $(call check_violations,$$report,$(SYNC_FIRST_STAGES),$$check,$(NETLIST_CLOCK_START_PS)) || status=1; \
 	done; \
@@ -266,12 +286,16 @@ bist-tap-sdf:
 # IR drop across the hierarchy
 # ----------------------------------------------------------------------------
 
-# The figures of each level's whole sign-off run
+# The figures of each level's whole sign-off run, and the limits that the
+# run was judged against
 IR_SLICE_REPORT ?= $(BUILD)/signoff/tsf_slice/report.json
 IR_TOP_REPORT   ?= $(BUILD)/signoff/tsf_top/report.json
+IR_SLICE_LIMITS ?= signoff/tsf_slice.limits.toml
+IR_TOP_LIMITS   ?= signoff/tsf_top.limits.toml
 
 ir-total:
-	python3 checks/ir_total.py --slice-report $(IR_SLICE_REPORT) --top-report $(IR_TOP_REPORT)
+	python3 checks/ir_total.py --slice-report $(IR_SLICE_REPORT) --top-report $(IR_TOP_REPORT) \
+	  --slice-limits $(IR_SLICE_LIMITS) --top-limits $(IR_TOP_LIMITS)
 
 # The top's drop with each slice's current spread evenly along its TopMetal1
 # straps, where the sign-off analysis ties it to a few points of each strap.
@@ -289,7 +313,7 @@ IR_SPREAD_POWER      = $(if $(IR_SPREAD_TOP_MW),--top-mw $(IR_SPREAD_TOP_MW),--t
 .PHONY: ir-spread
 ir-spread:
 	python3 checks/ir_spread.py --def $(IR_SPREAD_DEF) --slice-lef $(IR_SPREAD_SLICE_LEF) \
-	  --tech-lef $(IR_SPREAD_TECH_LEF) $(IR_SPREAD_POWER) --scale $(IR_SPREAD_SCALE)
+	  --tech-lef $(IR_SPREAD_TECH_LEF) --limits $(IR_TOP_LIMITS) $(IR_SPREAD_POWER) --scale $(IR_SPREAD_SCALE)
 
 # ----------------------------------------------------------------------------
 # Spares, decap and starting utilization
@@ -300,8 +324,7 @@ DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
 FILL_CELLS  := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 SPARE_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-              $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-              $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+              $(foreach master,$(CHECK_SRAM_MASTERS),$(CHECK_SRAM_DIR)/lef/$(master).lef) \
               $(SLICE_LAYOUT)/tsf_slice.lef
 SPARE_FINAL     ?= tsf_slice=$(SLICE_LAYOUT)/6_final.def tsf_top=$(TOP_LAYOUT)/6_final.def
 SPARE_FLOORPLAN ?= tsf_slice=$(SLICE_LAYOUT)/2_floorplan.def
@@ -425,6 +448,49 @@ checks-lp:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# 512-entry derivative
+# ----------------------------------------------------------------------------
+
+# The derivative lays out both levels anew with revision 2's function on the
+# 512-word macros at 7.299 ns. Its checks are the release's on its own
+# layouts, with the release's constraints, the 512-word macros' models and
+# views, the derivative's IDCODE and ID, March C- over 512 words with a
+# fourth fault in a word above 255, the IR figures of its own sign-off runs
+# against its own split of the drop, the spare map of its top and the top's
+# drop with the slices' load spread along their straps, and write to their
+# own folder. A layout, report or fault list given on the command line
+# stands in for the derivative's own, as for the grade, and CHECK_512_STEPS
+# runs some of the checks alone.
+SLICE_512_LAYOUT    ?= $(call given_or,SLICE_LAYOUT,$(BUILD)/tsf_slice_512)
+TOP_512_LAYOUT      ?= $(call given_or,TOP_LAYOUT,$(BUILD)/tsf_top_512)
+IR_SLICE_512_REPORT ?= $(call given_or,IR_SLICE_REPORT,$(BUILD)/signoff/tsf_slice_512/report.json)
+IR_TOP_512_REPORT   ?= $(call given_or,IR_TOP_REPORT,$(BUILD)/signoff/tsf_top_512/report.json)
+BIST_512_FAULTS     ?= $(call given_or,BIST_FAULTS,slice1_bucket0_port_a slice2_bucket1_port_b slice3_bank0 \
+                       slice0_bank1_word301)
+CHECK_512_OUT       ?= $(BUILD)/checks_512
+CHECK_512_STEPS     ?= checks spare-map ir-spread
+SRAM_512_MASTERS    := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+BIST_512_WORDS      := 512
+
+.PHONY: checks-512
+checks-512:
+	echo "checks-512: the 512-entry derivative on $(SLICE_512_LAYOUT) and $(TOP_512_LAYOUT), IDCODE $(DERIVATIVE_IDCODE), ID $(DERIVATIVE_ID), March C- over $(BIST_512_WORDS) words"
+	status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(CHECK_512_STEPS) \
+	  SLICE_LAYOUT=$(SLICE_512_LAYOUT) TOP_LAYOUT=$(TOP_512_LAYOUT) CHECK_OUT=$(CHECK_512_OUT) \
+	  CHECK_SRAM_MASTERS="$(SRAM_512_MASTERS)" \
+	  BIST_TAP_IDCODE=$(DERIVATIVE_IDCODE) BIST_TAP_ID=$(DERIVATIVE_ID) \
+	  BIST_WORDS=$(BIST_512_WORDS) BIST_FAULTS="$(strip $(BIST_512_FAULTS))" \
+	  IR_SLICE_REPORT=$(IR_SLICE_512_REPORT) IR_TOP_REPORT=$(IR_TOP_512_REPORT) \
+	  IR_SLICE_LIMITS=signoff/tsf_slice_512.limits.toml IR_TOP_LIMITS=signoff/tsf_top_512.limits.toml \
+	  SPARE_FINAL="tsf_slice_512=$(SLICE_512_LAYOUT)/6_final.def tsf_top_512=$(TOP_512_LAYOUT)/6_final.def" \
+	  SPARE_FLOORPLAN=tsf_slice_512=$(SLICE_512_LAYOUT)/2_floorplan.def SPARE_MAP_LEVEL=tsf_top_512 \
+	  SPARE_MAP_SETTINGS="$(CHECK_SETUP) flow/settings/tsf_top.tcl flow/settings/tsf_top_512.tcl" || status=1; \
+	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
+	echo "checks-512: $$verdict, logs in $(CHECK_512_OUT)"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Antennas across the slice edges
 # ----------------------------------------------------------------------------
 
@@ -527,6 +593,21 @@ check-cases:
 	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS= \
 	  BIST_TAP_IDCODE=$(CASE_IDCODE) BIST_TAP_ID=$(CASE_ID) NETLIST_CORE_PERIOD=6.25 BIST_TAP_CLOCK=,\
 	  did not run the core clock at 6.25 ns)
+	$(call expect_failure,word_fault_unreached,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS=slice0_bank1_word301,\
+	  reported a pass with a stuck bit forced on slice 0 SRAM 3)
+	$(call expect_failure,bist_words_short,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS= BIST_WORDS=512,\
+	  fewer than the 10240 of March C- over 512 words)
+	$(call expect_failure,bist_over_limit,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS= BIST_WORDS=128,\
+	  BIST was not done within)
+	$(call expect_failure,bist_words_lost,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS= BIST_WORDS=512 BIST_TAP_WORDS=,\
+	  did not run March C- over 512 words)
+	$(call expect_failure,derivative_ids,bist-tap-netlist,CHECK_OUT=$(CASE_OUT) \
+	  CHECK_SLICE_NETLIST= CHECK_TOP_NETLIST="$(TOP_RTL)" SRAM_FAULTS_IN_RTL=1 BIST_FAULTS= \
+	  BIST_TAP_IDCODE=$(DERIVATIVE_IDCODE) BIST_TAP_ID=$(DERIVATIVE_ID),IDCODE after reset: tdo bit)
 	$(call expect_failure,unsynchronized_crossing,bist-tap-sdf,CHECK_OUT=$(CASE_OUT) SRAM_FAULTS= \
 	  CHECK_TOP_NETLIST=$(CHECK_CASES)/sdf_crossing_top.v CHECK_SLICE_NETLIST=$(CHECK_CASES)/sdf_crossing_slice.v \
 	  NETLIST_TOP_SPEF=$(CHECK_CASES)/sdf_crossing_top.spef \
@@ -537,9 +618,18 @@ check-cases:
 	  IR_TOP_REPORT=$(CHECK_CASES)/ir_top_report.json,ir-total: FAIL (tsf_top and sum))
 	$(call expect_failure,ir_without_slices,ir-total,IR_SLICE_REPORT=$(CHECK_CASES)/ir_slice_report.json \
 	  IR_TOP_REPORT=$(CHECK_CASES)/ir_top_no_slices.json,without the power of the slices)
+	$(call expect_failure,ir_slice_over_split,ir-total,IR_SLICE_REPORT=$(CHECK_CASES)/ir_slice_512_report.json \
+	  IR_TOP_REPORT=$(CHECK_CASES)/ir_top_512_report.json IR_SLICE_LIMITS=signoff/tsf_slice_512.limits.toml \
+	  IR_TOP_LIMITS=signoff/tsf_top_512.limits.toml,ir-total: FAIL (tsf_slice))
+	$(call expect_failure,ir_other_limits,ir-total,IR_SLICE_REPORT=$(CHECK_CASES)/ir_slice_report.json \
+	  IR_TOP_REPORT=$(CHECK_CASES)/ir_top_report.json IR_SLICE_LIMITS=signoff/tsf_slice_512.limits.toml \
+	  IR_TOP_LIMITS=signoff/tsf_top_512.limits.toml,judges tsf_slice VDD against 0.8%)
 	$(call expect_failure,open_strap,ir-spread,IR_SPREAD_DEF=$(CHECK_CASES)/ir_spread_open.def \
 	  IR_SPREAD_SLICE_LEF=$(CHECK_CASES)/ir_spread_slice.lef IR_SPREAD_TOP_MW=12 IR_SPREAD_SLICE_MW=12,\
 	  joined to no tap)
+	$(call expect_failure,strap_over_split,ir-spread,IR_SPREAD_DEF=$(CHECK_CASES)/ir_spread_closed.def \
+	  IR_SPREAD_SLICE_LEF=$(CHECK_CASES)/ir_spread_slice.lef IR_SPREAD_TOP_MW=40 IR_SPREAD_SLICE_MW=40 \
+	  IR_TOP_LIMITS=signoff/tsf_top_512.limits.toml,over 1.10% on VDD and VSS)
 	$(call expect_failure,far_flop,spare-decap-util,SPARE_FINAL=tsf_slice=$(CHECK_CASES)/spare_far.def \
 	  SPARE_FLOORPLAN=tsf_slice=$(CHECK_CASES)/spare_far.def \
 	  SPARE_LEFS="$(wordlist 1,2,$(SPARE_LEFS))",0 of 3 met)

@@ -3,8 +3,8 @@
 # Flat timing of the top with the slices linked in
 # ============================================================================
 
-foreach name {CORNER PLATFORM_SETTINGS TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC FLAT_SDC CLOCKS
-              OMIT_LINES RESET_PINS WORK_DIR} {
+foreach name {CORNER PLATFORM_SETTINGS SRAM_MASTERS TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC FLAT_SDC
+              CLOCKS OMIT_LINES RESET_PINS WORK_DIR} {
     if {![info exists ::env($name)]} {
         error "flat-timing: environment variable $name is not set"
     }
@@ -24,7 +24,9 @@ set skew_limit 0.7
 # Design
 # ----------------------------------------------------------------------------
 
+# The build's own macros stand in for the platform's.
 source $::env(PLATFORM_SETTINGS)
+set sram_masters $::env(SRAM_MASTERS)
 read_liberty $cell_lib($corner)
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_$sram_suffix($corner).lib

@@ -10,6 +10,7 @@ import os
 import re
 import sys
 import time
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -20,7 +21,6 @@ for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
 
 import numpy as np
 
-LEVEL_LIMIT_PCT = 0.8
 SUPPLY_V = 1.2
 GRID_LAYERS = ("TopMetal1", "TopMetal2")
 FILL_SHAPES = {"DRCFILL", "FILLWIRE", "FILLWIREOPC"}
@@ -752,6 +752,16 @@ def powers(args, design_name, block_name):
     return top_mw, top_source, slice_mw, slice_source
 
 
+def level_limit(path):
+    """The top's limit on the static drop, in % of the supply, from its limits file."""
+    if not Path(path).is_file():
+        raise InputError(f"no limits file at {path}")
+    value = tomllib.loads(Path(path).read_text()).get("limits", {}).get("ir_drop_pct")
+    if not isinstance(value, (int, float)) or isinstance(value, bool) or value <= 0:
+        raise InputError(f"{path} gives no ir_drop_pct limit")
+    return float(value)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -760,6 +770,7 @@ def run(args):
     started = time.monotonic()
     if args.step <= 0 or args.scale <= 0 or args.supply <= 0:
         raise InputError("--step, --scale and --supply must be positive")
+    level_limit_pct = level_limit(args.limits)
     for path in (args.def_file, args.slice_lef, args.tech_lef):
         if not Path(path).is_file():
             raise InputError(f"missing {path}")
@@ -846,7 +857,7 @@ def run(args):
           f"({', '.join(f'y {s[1] / dbu:.2f} to {s[3] / dbu:.2f}' for s in strips)})")
     print(f"ir-spread: note: {' and '.join(GRID_LAYERS)} only, the taps' pin shapes at the ideal supply, "
           f"nodes every {args.step:g} um along the loaded straps")
-    print(f"ir-spread: note: limit {LEVEL_LIMIT_PCT}% per level at workload power, times the scale")
+    print(f"ir-spread: note: limit {level_limit_pct:g}% at workload power from {args.limits}, times the scale")
 
     slice_current = slice_mw * args.scale / 1000 / args.supply
     own_current = own_mw * args.scale / 1000 / args.supply
@@ -877,7 +888,7 @@ def run(args):
     if faults:
         raise GridError(", and ".join(faults))
 
-    limit = LEVEL_LIMIT_PCT * args.scale
+    limit = level_limit_pct * args.scale
     results = {}
     over = []
     for net, network, drop in solved:
@@ -931,6 +942,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF")
     parser.add_argument("--slice-lef", required=True, help="the slice's abstract")
     parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF")
+    parser.add_argument("--limits", required=True, help="the top's limits file")
     parser.add_argument("--top-report", help="the top's sign-off report.json")
     parser.add_argument("--slice-report", help="the slice's sign-off report.json")
     parser.add_argument("--top-mw", type=float, help="the top's total power, slices included")
@@ -944,7 +956,8 @@ def main():
     except GridError as error:
         print(f"ir-spread: FAIL, {error}")
         return 1
-    except (InputError, OSError, ValueError, KeyError, IndexError, json.JSONDecodeError) as error:
+    except (InputError, OSError, ValueError, KeyError, IndexError, json.JSONDecodeError,
+            tomllib.TOMLDecodeError) as error:
         print(f"ir-spread: FAIL, could not run: {error}")
         return 1
 

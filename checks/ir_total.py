@@ -8,15 +8,25 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
-LEVEL_LIMIT_PCT = 0.8
 TOTAL_LIMIT_PCT = 2.0
 LOAD_FACTOR = 1.25
 RAILS = ("VDD", "VSS")
 
 
-def rail_drops(level, path):
+def level_limit(level, path):
+    """A level's limit on the static drop, in % of the supply, from its limits file."""
+    if not Path(path).is_file():
+        raise ValueError(f"no limits file of {level} at {path}")
+    value = tomllib.loads(Path(path).read_text()).get("limits", {}).get("ir_drop_pct")
+    if not isinstance(value, (int, float)) or isinstance(value, bool) or value <= 0:
+        raise ValueError(f"{path} gives no ir_drop_pct limit")
+    return float(value)
+
+
+def rail_drops(level, path, limit):
     """Static drop of each rail of one level at workload power, in % of the supply."""
     if not Path(path).exists():
         raise ValueError(f"no sign-off report of {level} at {path}")
@@ -31,15 +41,21 @@ def rail_drops(level, path):
     if not isinstance(report.get("figures", {}).get("ir_drop_pct"), (int, float)):
         raise ValueError(f"{path} gives no ir_drop_pct figure")
 
+    # Each rail was judged against the limit of the run's own configuration,
+    # which must be the limit checked here, so that the report of another
+    # build's level with another share of the drop fails.
     drops = {}
     places = {}
     for item in check.get("items", []):
         rail = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
-        value = re.match(r"\s*([0-9.eE+-]+)\s*%[^,]*,\s*(.*)$", item.get("text", ""))
+        value = re.match(r"\s*([0-9.eE+-]+)\s*%\s*\(at most ([0-9.]+)\),\s*(.*)$", item.get("text", ""))
         if not rail or not value:
             raise ValueError(f"unread IR item in {path}: {item.get('name')} {item.get('text')}")
+        if abs(float(value.group(2)) - limit) > 1e-9:
+            raise ValueError(f"{path} judges {level} {rail.group(1)} against {value.group(2)}%, "
+                             f"where the limit checked here is {limit:g}%")
         drops[rail.group(1)] = float(value.group(1))
-        places[rail.group(1)] = value.group(2)
+        places[rail.group(1)] = value.group(3)
     if sorted(drops) != sorted(RAILS):
         raise ValueError(f"{path} gives the rails {sorted(drops)}, not {list(RAILS)}")
     if abs(max(drops.values()) - report["figures"]["ir_drop_pct"]) > 1e-3:
@@ -68,12 +84,16 @@ def main():
     parser = argparse.ArgumentParser(description="Adds the static IR drop of a slice and of the top.")
     parser.add_argument("--slice-report", required=True)
     parser.add_argument("--top-report", required=True)
+    parser.add_argument("--slice-limits", required=True, help="the slice's limits file")
+    parser.add_argument("--top-limits", required=True, help="the top's limits file")
     args = parser.parse_args()
 
     reports = {"tsf_slice": args.slice_report, "tsf_top": args.top_report}
     try:
-        levels = {level: rail_drops(level, path) for level, path in reports.items()}
-    except (ValueError, OSError, KeyError) as error:
+        limits = {"tsf_slice": level_limit("tsf_slice", args.slice_limits),
+                  "tsf_top": level_limit("tsf_top", args.top_limits)}
+        levels = {level: rail_drops(level, path, limits[level]) for level, path in reports.items()}
+    except (ValueError, OSError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"ir-total: FAIL, could not run: {error}")
         return 1
 
@@ -94,11 +114,15 @@ def main():
         print(f"ir-total: {rail:5s} {slice_pct:9.3f}% {top_pct:9.3f}% {LOAD_FACTOR * slice_pct:11.3f}% "
               f"{LOAD_FACTOR * top_pct:9.3f}% {total_pct:9.3f}%")
         for level, value in (("tsf_slice", slice_pct), ("tsf_top", top_pct)):
-            if value > LEVEL_LIMIT_PCT and level not in faults:
+            if value > limits[level] and level not in faults:
                 faults.append(level)
         if total_pct > TOTAL_LIMIT_PCT and "sum" not in faults:
             faults.append("sum")
-    print(f"ir-total: limits {LEVEL_LIMIT_PCT}% for each level at workload power, "
+    if limits["tsf_slice"] == limits["tsf_top"]:
+        shown = f"{limits['tsf_slice']:g}% for each level"
+    else:
+        shown = f"{limits['tsf_slice']:g}% for tsf_slice and {limits['tsf_top']:g}% for tsf_top"
+    print(f"ir-total: limits {shown} at workload power, "
           f"{TOTAL_LIMIT_PCT}% for the sum at {LOAD_FACTOR} times full load")
 
     # Sign-off adds each slice's power from its own run, and only where that

@@ -3,7 +3,7 @@
 # Extracted delays of the top and slices for simulation
 # ============================================================================
 
-foreach name {CORNER PLATFORM_SETTINGS TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDF} {
+foreach name {CORNER PLATFORM_SETTINGS SRAM_MASTERS TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDF} {
     if {![info exists ::env($name)]} {
         error "bist-tap-sdf: environment variable $name is not set"
     }
@@ -20,7 +20,9 @@ set corner $::env(CORNER)
 # Design
 # ----------------------------------------------------------------------------
 
+# The build's own macros stand in for the platform's.
 source $::env(PLATFORM_SETTINGS)
+set sram_masters $::env(SRAM_MASTERS)
 read_liberty $cell_lib($corner)
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_$sram_suffix($corner).lib

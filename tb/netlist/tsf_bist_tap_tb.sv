@@ -126,14 +126,23 @@ module tsf_bist_tap_tb;
   // says whether an SDF file was annotated (zero, slow or fast). The
   // revision's TAP IDCODE and APB ID (+idcode, +id, in hex) must be given,
   // since they differ between revisions. +core_period sets the core clock's
-  // period in ns (7.299 by default).
+  // period in ns (7.299 by default), and +bist_words the words of each
+  // macro that March C- runs over (256 by default).
   string       fault_name;
   string       delays;
   string       run;
   logic [31:0] idcode;
   logic [31:0] id_value;
   logic [15:0] expected_flags;
+  int          bist_words;
   int          faults = 0;
+
+  // Core clock edges since the clocks started
+  longint      core_cycles = 0;
+
+  always @(posedge clk) begin
+    core_cycles++;
+  end
 
   // Only the first twenty faults are printed.
   task automatic fault(input string message);
@@ -530,9 +539,30 @@ module tsf_bist_tap_tb;
   // BIST
   // --------------------------------------------------------------------------
 
+  // March C- takes ten cycles a word through port A of every SRAM and ten
+  // through port B of the buckets, and the drain, entry, change of port and
+  // exit take 23 more. The run is timed from the bench's return to
+  // Run-Test/Idle after the request's Update-DR to the first APB read or TAP
+  // poll that shows done. The slack covers the request's and the status'
+  // synchronizers in core cycles and the APB read in ns, since its length
+  // in core cycles depends on the period.
+  localparam int      BIST_CYCLES_A_WORD = 20;
+  localparam int      BIST_STEPS         = 23;
+  localparam int      BIST_SLACK_CYCLES  = 24;
+  localparam realtime BIST_SLACK_NS      = 400.0;
+
+  function automatic int bist_least();
+    return BIST_CYCLES_A_WORD * bist_words;
+  endfunction
+
+  function automatic int bist_most();
+    return BIST_CYCLES_A_WORD * bist_words + BIST_STEPS + BIST_SLACK_CYCLES + int'($ceil(BIST_SLACK_NS / core_period));
+  endfunction
+
   // The run is started from the TAP and polled through BIST_STATUS. While it
   // is busy the TAP is reset by trst_n and by tms, and a second request is
-  // sent, which must be ignored. APB reads of STATUS go on meanwhile.
+  // sent, which must be ignored. APB reads of STATUS go on meanwhile. Polling
+  // stops at the cycle limit unless done was seen.
   task automatic check_bist;
     logic [18:0] status;
     logic [18:0] expected;
@@ -544,6 +574,9 @@ module tsf_bist_tap_tb;
     int          busy_after;
     int          apb_reads;
     bit          tap_done;
+    longint      request_cycle;
+    longint      done_cycle;
+    longint      cycles;
 
     expected = {1'b0, 1'b1, expected_flags == 16'd0, expected_flags};
     polls = 0;
@@ -552,14 +585,20 @@ module tsf_bist_tap_tb;
     apb_reads = 0;
     tap_done = 1'b0;
     status = '0;
+    done_cycle = -1;
 
     request_bist();
+    request_cycle = core_cycles;
     load_instruction(IR_BIST_STATUS);
     fork
       begin
-        while (status[17] !== 1'b1 && polls < 200) begin
+        while (status[17] !== 1'b1 && polls < 200
+               && (done_cycle >= 0 || core_cycles - request_cycle <= bist_most())) begin
           read_status(status);
           polls++;
+          if (status[17] === 1'b1 && done_cycle < 0) begin
+            done_cycle = core_cycles;
+          end
           if ($isunknown(status)) begin
             fault($sformatf("BIST_STATUS %b holds unknown bits", status));
             break;
@@ -594,12 +633,29 @@ module tsf_bist_tap_tb;
         while (!tap_done) begin
           apb_access(1'b0, REG_STATUS, '0, apb_status);
           apb_reads++;
+          if (apb_status[9] === 1'b1 && done_cycle < 0) begin
+            done_cycle = core_cycles;
+          end
         end
       end
     join
 
     $display("bist-tap %s: BIST_STATUS busy %b done %b pass %b fail flags %h after %0d polls, %0d APB reads meanwhile",
              run, status[18], status[17], status[16], status[15:0], polls, apb_reads);
+    if (done_cycle < 0) begin
+      fault($sformatf("BIST was not done within %0d core cycles of the request, the limit for March C- over %0d words",
+                      bist_most(), bist_words));
+    end else begin
+      cycles = done_cycle - request_cycle;
+      $display("bist-tap %s: BIST done %0d core cycles after the request", run, cycles);
+      if (cycles < bist_least()) begin
+        fault($sformatf("BIST done %0d core cycles after the request, fewer than the %0d of March C- over %0d words",
+                        cycles, bist_least(), bist_words));
+      end else if (cycles > bist_most()) begin
+        fault($sformatf("BIST done %0d core cycles after the request, over the limit of %0d for March C- over %0d words",
+                        cycles, bist_most(), bist_words));
+      end
+    end
     if (busy_after == 0) begin
       fault($sformatf("the run ended after %0d busy polls, before the TAP resets and the second request were all seen",
                       busy_polls));
@@ -674,11 +730,21 @@ module tsf_bist_tap_tb;
     end
     $display("bist-tap %s: core clock period %g ns", run, core_period);
 
+    if (!$value$plusargs("bist_words=%d", bist_words)) begin
+      bist_words = 256;
+    end
+    if (bist_words < 1) begin
+      $fatal(1, "bist-tap %s: +bist_words gives %0d words", run, bist_words);
+    end
+    $display("bist-tap %s: March C- over %0d words, done %0d to %0d core cycles after the request",
+             run, bist_words, bist_least(), bist_most());
+
     case (fault_name)
       "fault-free":            expected_flags = 16'd0;
       "slice1_bucket0_port_a": expected_flags = flag(1, 0);
       "slice2_bucket1_port_b": expected_flags = flag(2, 1);
       "slice3_bank0":          expected_flags = flag(3, 2);
+      "slice0_bank1_word301":  expected_flags = flag(0, 3);
       default: $fatal(1, "bist-tap %s: no fault is named %s", run, fault_name);
     endcase
     if (delays == "zero") begin
