@@ -41,7 +41,8 @@ $(SLICE_512_OUT)/3_place.odb: $(SLICE_512_OUT)/2_floorplan.odb $(SLICE_512_COMMO
 
 $(SLICE_512_OUT)/3_place.def $(SLICE_512_OUT)/3_place.v: $(SLICE_512_OUT)/3_place.odb
 
-$(SLICE_512_OUT)/4_cts.odb: $(SLICE_512_OUT)/3_place.odb $(call flow_files,cts clock_reach clock_leaves buffer_recovery)
+$(SLICE_512_OUT)/4_cts.odb: $(SLICE_512_OUT)/3_place.odb $(SLICE_512_SETTINGS) \
+    $(call flow_files,cts clock_reach clock_leaves buffer_recovery sram_advance)
 	$(call layout_stage,tsf_slice_512,cts,$(SLICE_512_NETLIST),$(SLICE_512_SDC),4_cts)
 
 $(SLICE_512_OUT)/5_route.odb: $(SLICE_512_OUT)/4_cts.odb $(call flow_files,route detail)
@@ -138,3 +139,29 @@ repair-top-512: $(TOP_512_OUT)/5_repair.odb
 final-top-512: $(TOP_512_OUT)/6_final.odb
 gds-top-512: $(TOP_512_OUT)/6_final.gds
 
+
+# ----------------------------------------------------------------------------
+# SRAM clock advance report
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin's advance against its read-data registers, with the
+# worst setup and hold slack of its read data and of its inputs, at the slow
+# and fast corners in func and bist. The parasitics are sign-off's own where
+# its run has left them.
+sram_report_512_spef = $(firstword $(wildcard $(BUILD)/signoff/tsf_slice_512/parasitics/$(1).spef) \
+                         $(SLICE_512_OUT)/6_final_$(2).spef)
+
+# $(call sram_report_512,MODE,CORNER,SIGNOFF_CORNER)
+define sram_report_512
+	$(call layout_stage,tsf_slice_512,sram_report,$(SLICE_512_NETLIST),constraints/tsf_slice.$(1).sdc,sram_report_$(1)_$(2),\
+	  CORNER=$(2) SPEF=$(abspath $(call sram_report_512_spef,$(3),$(2))) \
+	  REPORT=$(abspath $(SLICE_512_OUT))/6_final_sram_$(1)_$(2).txt)
+	cat $(SLICE_512_OUT)/6_final_sram_$(1)_$(2).txt
+endef
+
+.PHONY: sram-report-512
+sram-report-512: $(SLICE_512_OUT)/6_final.odb
+	$(call sram_report_512,func,slow,slow_1p08V_125C)
+	$(call sram_report_512,func,fast,fast_1p32V_m40C)
+	$(call sram_report_512,bist,slow,slow_1p08V_125C)
+	$(call sram_report_512,bist,fast,fast_1p32V_m40C)

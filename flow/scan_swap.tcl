@@ -12,6 +12,7 @@ if {$scan_enable_net eq "NULL"} {
 }
 
 set swapped 0
+set captured 0
 set kept {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -39,7 +40,20 @@ foreach inst [$block getInsts] {
     }
     odb::dbInst_destroy $inst
 
-    set twin [$db findMaster [dict get $twins $master_name]]
+    # A register that takes an SRAM's read data may get a scan flop of less
+    # setup time, which has a set input as well. The register has no reset,
+    # so its reset input is tied high, and the set input joins that net.
+    set twin_name [dict get $twins $master_name]
+    set capture 0
+    if {[info exists scan_capture_patterns]} {
+        foreach pattern $scan_capture_patterns {
+            if {[string match $pattern $name]} {
+                set twin_name $scan_capture_master
+                set capture 1
+            }
+        }
+    }
+    set twin [$db findMaster $twin_name]
     set inst [odb::dbInst_create $block $twin $name]
     foreach {pin net} $connections {
         set iterm [$inst findITerm $pin]
@@ -49,10 +63,26 @@ foreach inst [$block getInsts] {
         $iterm connect $net
     }
     [$inst findITerm SCE] connect $scan_enable_net
+    if {$capture} {
+        set reset_net [[$inst findITerm RESET_B] getNet]
+        set tied 0
+        if {$reset_net ne "NULL"} {
+            foreach driver [$reset_net getITerms] {
+                if {[$driver isOutputSignal] && [[$driver getInst] getMaster] eq [$db findMaster [lindex $tie_high_cell 0]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            error "read-data register $name has a reset that is not tied high"
+        }
+        [$inst findITerm SET_B] connect $reset_net
+        incr captured
+    }
     incr swapped
 }
 
-puts "Scan swap: $swapped flops replaced, [llength $kept] kept out"
+puts "Scan swap: $swapped flops replaced, $captured of them read-data registers, [llength $kept] kept out"
 foreach name $kept {
     puts "  kept out: $name"
 }

@@ -99,11 +99,16 @@ foreach entry $sram_clock_advance {
     }
     set leaf_name [$leaf getName]
 
-    # Taps: the leaf buffer's input net and the one above it, where the
-    # buffer's load keeps the net within the fanout limit
+    # Taps: the leaf buffer's input net and the ones above it, up to
+    # sram_advance_levels (two unless set), where the buffer's load keeps the
+    # net within the fanout limit
+    set levels 2
+    if {[info exists sram_advance_levels]} {
+        set levels $sram_advance_levels
+    }
     set taps {}
     set net $leaf
-    foreach level {1 2} {
+    for {set level 1} {$level <= $levels} {incr level} {
         set net [net_above $net]
         if {$net eq "NULL"} {
             break
@@ -133,26 +138,56 @@ foreach entry $sram_clock_advance {
     $iterm connect $output
     [$buffer findITerm X] connect $output
 
+    # A chain of two cells gives the steps between the taps: the first
+    # stands beside the second, which drives the pin.
+    set chains {}
+    foreach cell $sram_advance_cells {
+        lappend chains [list $cell]
+    }
+    set first NULL
+    if {[info exists sram_advance_chains]} {
+        set chains [concat $chains $sram_advance_chains]
+        set first [odb::dbInst_create $block [$db findMaster [lindex $sram_advance_cells 0]] ${name}_first]
+        $first setLocation [$pin_box xMin] [$pin_box yMin]
+        $first setPlacementStatus PLACED
+        set between [odb::dbNet_create $block ${name}_first_net]
+        $between setSigType CLOCK
+        [$first findITerm X] connect $between
+    }
+
     foreach tap $taps {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $tap
-        foreach cell $sram_advance_cells {
-            $buffer swapMaster [$db findMaster $cell]
+        foreach chain $chains {
+            [$buffer findITerm A] disconnect
+            if {$first ne "NULL"} {
+                [$first findITerm A] disconnect
+            }
+            if {[llength $chain] == 2} {
+                $first swapMaster [$db findMaster [lindex $chain 0]]
+                [$first findITerm A] connect $tap
+                [$buffer findITerm A] connect $between
+            } else {
+                [$buffer findITerm A] connect $tap
+            }
+            $buffer swapMaster [$db findMaster [lindex $chain end]]
             estimate_parasitics -placement
             set advance [expr {$registers_mean - [clock_arrival $pin_path]}]
             lassign [port_slacks $inst_name $pin_name] read input
             puts [format "Clock advance: %s from %s through %s, %.3f ns, read slack %.3f, input slack %.3f" \
-                $pin_path [$tap getName] $cell $advance $read $input]
+                $pin_path [$tap getName] [join $chain +] $advance $read $input]
             set miss [expr {abs($advance - $wanted)}]
             if {$miss < [lindex $best 0]} {
-                set best [list $miss $tap $cell $advance]
+                set best [list $miss $tap $chain $advance]
             }
         }
     }
 
     # Where the tree's own place of the pin comes nearest, the pin goes back
     # to its leaf.
-    lassign $best miss tap cell advance
+    lassign $best miss tap chain advance
+    [$buffer findITerm A] disconnect
+    if {$first ne "NULL"} {
+        [$first findITerm A] disconnect
+    }
     if {$tap eq "none"} {
         $iterm disconnect
         $iterm connect $leaf
@@ -161,22 +196,32 @@ foreach entry $sram_clock_advance {
         set tap_name $leaf_name
         set cell leaf
     } else {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $tap
-        $buffer swapMaster [$db findMaster $cell]
+        $buffer swapMaster [$db findMaster [lindex $chain end]]
+        if {[llength $chain] == 2} {
+            $first swapMaster [$db findMaster [lindex $chain 0]]
+            [$first findITerm A] connect $tap
+            [$buffer findITerm A] connect $between
+        } else {
+            [$buffer findITerm A] connect $tap
+        }
         set tap_name [$tap getName]
+        set cell [join $chain +]
+    }
+    if {$first ne "NULL" && ($tap eq "none" || [llength $chain] == 1)} {
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $between
     }
     estimate_parasitics -placement
     set after [expr {$registers_mean - [clock_arrival $pin_path]}]
     lassign [port_slacks $inst_name $pin_name] read input input_pin
-    lappend advance_report [format "%-24s %-12s %-20s %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %-8s" $pin_path $cell \
+    lappend advance_report [format "%-24s %-26s %-20s %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %-8s" $pin_path $cell \
         $tap_name $wanted $before $after $read_before $read $input_before $input $input_pin]
 }
 global_connect
 
 # Advance against the mean clock of the capture registers, and slacks
 # before and after, in ns at the estimates of this stage
-puts [format "%-24s %-12s %-20s %6s %6s %6s %6s %6s %6s %6s %-8s" "SRAM clock pin" buffer tap wanted before after \
+puts [format "%-24s %-26s %-20s %6s %6s %6s %6s %6s %6s %6s %-8s" "SRAM clock pin" buffer tap wanted before after \
     read0 read input0 input "worst in"]
 foreach line $advance_report {
     puts $line

@@ -31,12 +31,13 @@ proc clock_arrival {pin} {
     return $arrival
 }
 
-# Worst setup slack over a set of pins, with the pin that has it
-proc worst_slack {pins} {
+# Worst setup (slack_max) or hold (slack_min) slack over a set of pins,
+# with the pin that has it
+proc worst_slack {pins {property slack_max}} {
     set worst 1e9
     set where none
     foreach pin $pins {
-        set slack [get_property $pin slack_max]
+        set slack [get_property $pin $property]
         if {[string is double -strict $slack] && $slack < $worst} {
             set worst $slack
             set where [lindex [split [get_full_name $pin] /] end]
@@ -79,8 +80,14 @@ foreach inst [[ord::get_db_block] getInsts] {
             }
         }
         lassign [worst_slack $inputs] input input_pin
-        lappend rows [format "%-20s %-4s %8.3f %8.3f %8.3f %8.3f  %s" $name $port $registers $advance \
-            $read $input $input_pin]
+        set read_ends {}
+        foreach cell [get_cells -quiet -of_objects $ends] {
+            lappend read_ends {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
+        }
+        lassign [worst_slack $read_ends slack_min] read_hold
+        lassign [worst_slack $inputs slack_min] input_hold input_hold_pin
+        lappend rows [format "%-20s %-4s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s %s" $name $port $registers $advance \
+            $read $input $read_hold $input_hold $input_pin $input_hold_pin]
     }
 }
 
@@ -91,7 +98,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 set sink [open $::env(REPORT) w]
 puts $sink "# $corner corner, [file tail $::env(SDC)], parasitics [file tail $::env(SPEF)], in ns"
 puts $sink "# advance: mean clock of the read-data registers less the SRAM clock pin's"
-puts $sink [format "%-20s %-4s %8s %8s %8s %8s  %s" macro port capture advance read input "worst input"]
+puts $sink "# read and input: setup slack; read_hold: hold slack at the read-data registers' inputs"
+puts $sink [format "%-20s %-4s %8s %8s %8s %8s %8s %8s  %s" macro port capture advance read input \
+    read_hold input_hold "worst inputs (setup, hold)"]
 foreach row $rows {
     puts $sink $row
 }
