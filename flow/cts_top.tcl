@@ -125,8 +125,14 @@ proc mean_arrival {pins corner} {
 
 # The slice's own insertion at a given slew on its clock pin, from its timing
 # view: the middle of its earliest and latest clock pins, so that the top's
-# registers fall within the slice's own spread.
+# registers fall within the slice's own spread. Where the slice's earliest
+# pins are SRAM clock pins advanced by up to block_sram_advance (ns), its
+# earliest register lies that much later.
 proc block_insertion {corner slew} {
+    global block_sram_advance
+    if {![info exists block_sram_advance]} {
+        set block_sram_advance 0.0
+    }
     set lib [lindex [block_views lib $corner] 0]
     set source [open $lib]
     set text [read $source]
@@ -140,6 +146,9 @@ proc block_insertion {corner slew} {
         set values [split [string map {" " ""} $values] ,]
         if {$template eq "scalar"} {
             set sum [expr {$sum + [lindex $values 0]}]
+            if {$kind eq "min"} {
+                set sum [expr {$sum + $block_sram_advance}]
+            }
             continue
         }
         set pattern [format {lu_table_template\s*\(\s*%s\s*\)\s*\{[^\}]*?index_1\s*\(\s*"([^"]*)"} $template]
@@ -159,6 +168,9 @@ proc block_insertion {corner slew} {
             }
         }
         set sum [expr {$sum + $value}]
+        if {$kind eq "min"} {
+            set sum [expr {$sum + $block_sram_advance}]
+        }
     }
     return [expr {$sum / 2}]
 }

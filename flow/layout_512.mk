@@ -100,7 +100,7 @@ $(TOP_512_OUT)/3_place.odb: $(TOP_512_OUT)/2_floorplan.odb $(TOP_512_COMMON) $(S
 
 $(TOP_512_OUT)/3_place.def $(TOP_512_OUT)/3_place.v: $(TOP_512_OUT)/3_place.odb
 
-$(TOP_512_OUT)/4_cts.odb: $(TOP_512_OUT)/3_place.odb $(call flow_files,cts_top clock_trunk antenna_top)
+$(TOP_512_OUT)/4_cts.odb: $(TOP_512_OUT)/3_place.odb $(TOP_512_SETTINGS) $(call flow_files,cts_top clock_trunk antenna_top)
 	$(call layout_stage,tsf_top_512,cts_top,$(TOP_512_NETLIST),$(TOP_512_SDC),4_cts)
 	$(call layout_picture,tsf_top_512,4_cts,false,2000)
 

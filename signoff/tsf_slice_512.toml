@@ -105,3 +105,57 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
+
+# The top feeds each TopMetal1 strap at its north and south ends, where its
+# macro grid joins them, so the drop is taken from those joints (3 um inside
+# the die). The straps lie at a pitch of 60.48 um from the core's west edge;
+# these points follow the derivative's die of 1364.16 x 1625.40 um.
+sources.VDD = [
+    ["TopMetal1",    47.04,    3.00], ["TopMetal1",    47.04, 1622.40],
+    ["TopMetal1",   107.52,    3.00], ["TopMetal1",   107.52, 1622.40],
+    ["TopMetal1",   168.00,    3.00], ["TopMetal1",   168.00, 1622.40],
+    ["TopMetal1",   228.48,    3.00], ["TopMetal1",   228.48, 1622.40],
+    ["TopMetal1",   288.96,    3.00], ["TopMetal1",   288.96, 1622.40],
+    ["TopMetal1",   349.44,    3.00], ["TopMetal1",   349.44, 1622.40],
+    ["TopMetal1",   409.92,    3.00], ["TopMetal1",   409.92, 1622.40],
+    ["TopMetal1",   470.40,    3.00], ["TopMetal1",   470.40, 1622.40],
+    ["TopMetal1",   530.88,    3.00], ["TopMetal1",   530.88, 1622.40],
+    ["TopMetal1",   591.36,    3.00], ["TopMetal1",   591.36, 1622.40],
+    ["TopMetal1",   651.84,    3.00], ["TopMetal1",   651.84, 1622.40],
+    ["TopMetal1",   712.32,    3.00], ["TopMetal1",   712.32, 1622.40],
+    ["TopMetal1",   772.80,    3.00], ["TopMetal1",   772.80, 1622.40],
+    ["TopMetal1",   833.28,    3.00], ["TopMetal1",   833.28, 1622.40],
+    ["TopMetal1",   893.76,    3.00], ["TopMetal1",   893.76, 1622.40],
+    ["TopMetal1",   954.24,    3.00], ["TopMetal1",   954.24, 1622.40],
+    ["TopMetal1",  1014.72,    3.00], ["TopMetal1",  1014.72, 1622.40],
+    ["TopMetal1",  1075.20,    3.00], ["TopMetal1",  1075.20, 1622.40],
+    ["TopMetal1",  1135.68,    3.00], ["TopMetal1",  1135.68, 1622.40],
+    ["TopMetal1",  1196.16,    3.00], ["TopMetal1",  1196.16, 1622.40],
+    ["TopMetal1",  1256.64,    3.00], ["TopMetal1",  1256.64, 1622.40],
+    ["TopMetal1",  1317.12,    3.00], ["TopMetal1",  1317.12, 1622.40],
+]
+sources.VSS = [
+    ["TopMetal1",    16.80,    3.00], ["TopMetal1",    16.80, 1622.40],
+    ["TopMetal1",    77.28,    3.00], ["TopMetal1",    77.28, 1622.40],
+    ["TopMetal1",   137.76,    3.00], ["TopMetal1",   137.76, 1622.40],
+    ["TopMetal1",   198.24,    3.00], ["TopMetal1",   198.24, 1622.40],
+    ["TopMetal1",   258.72,    3.00], ["TopMetal1",   258.72, 1622.40],
+    ["TopMetal1",   319.20,    3.00], ["TopMetal1",   319.20, 1622.40],
+    ["TopMetal1",   379.68,    3.00], ["TopMetal1",   379.68, 1622.40],
+    ["TopMetal1",   440.16,    3.00], ["TopMetal1",   440.16, 1622.40],
+    ["TopMetal1",   500.64,    3.00], ["TopMetal1",   500.64, 1622.40],
+    ["TopMetal1",   561.12,    3.00], ["TopMetal1",   561.12, 1622.40],
+    ["TopMetal1",   621.60,    3.00], ["TopMetal1",   621.60, 1622.40],
+    ["TopMetal1",   682.08,    3.00], ["TopMetal1",   682.08, 1622.40],
+    ["TopMetal1",   742.56,    3.00], ["TopMetal1",   742.56, 1622.40],
+    ["TopMetal1",   803.04,    3.00], ["TopMetal1",   803.04, 1622.40],
+    ["TopMetal1",   863.52,    3.00], ["TopMetal1",   863.52, 1622.40],
+    ["TopMetal1",   924.00,    3.00], ["TopMetal1",   924.00, 1622.40],
+    ["TopMetal1",   984.48,    3.00], ["TopMetal1",   984.48, 1622.40],
+    ["TopMetal1",  1044.96,    3.00], ["TopMetal1",  1044.96, 1622.40],
+    ["TopMetal1",  1105.44,    3.00], ["TopMetal1",  1105.44, 1622.40],
+    ["TopMetal1",  1165.92,    3.00], ["TopMetal1",  1165.92, 1622.40],
+    ["TopMetal1",  1226.40,    3.00], ["TopMetal1",  1226.40, 1622.40],
+    ["TopMetal1",  1286.88,    3.00], ["TopMetal1",  1286.88, 1622.40],
+    ["TopMetal1",  1347.36,    3.00], ["TopMetal1",  1347.36, 1622.40],
+]
