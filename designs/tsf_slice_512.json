@@ -55,6 +55,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=rev2_load",
+      "+test=capacity",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_tap",
@@ -63,8 +65,6 @@
       "+test=dense",
       "+test=bist",
       "+test=apb",
-      "+test=merge_edge",
-      "+test=status_reset",
       "+test=late"
     ]
   },

@@ -76,6 +76,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=rev2_load",
+      "+test=capacity",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_tap",
@@ -84,8 +86,6 @@
       "+test=dense",
       "+test=bist",
       "+test=apb",
-      "+test=merge_edge",
-      "+test=status_reset",
       "+test=late"
     ]
   },

@@ -168,6 +168,6 @@ top       = "tsf_tb"
 files     = ["build/tsf_512/source/tb/tsf_tb.sv"]
 defines   = ["TSF_INNER_CHECKS", 'CASE_DIR="build/tsf_512/source/tests/cases/derivative"']
 timescale = "1ns/1ps"
-plusargs  = ["+test=workload", "+test=reset_core", "+test=reset_apb", "+test=reset_tap",
-             "+test=backpressure", "+test=enable", "+test=dense", "+test=bist", "+test=apb",
-             "+test=merge_edge", "+test=status_reset"]
+plusargs  = ["+test=workload", "+test=rev2_load", "+test=capacity", "+test=reset_core", "+test=reset_apb",
+             "+test=reset_tap", "+test=backpressure", "+test=enable", "+test=dense", "+test=bist",
+             "+test=apb", "+test=late"]
