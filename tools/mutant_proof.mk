@@ -13,6 +13,10 @@ MUTANT_FILE      ?= rtl/tsf_search.sv
 MUTANT_SOURCES   ?= $(SLICE_RTL)
 MUTANT_CONSTANTS ?=
 MUTANT_OUT       ?= $(BUILD)/mutant_proof
+# Another build's SRAM Liberty (MUTANT_SRAM_LIBS), with the full list for
+# the proof (MUTANT_LIBS)
+MUTANT_SRAM_LIBS ?=
+MUTANT_LIBS      ?= $(SLOW_LIBS)
 
 MUTANT_COPY   = $(MUTANT_OUT)/rtl/$(notdir $(MUTANT_FILE))
 MUTANT_RTL    = $(patsubst $(MUTANT_FILE),$(MUTANT_COPY),$(MUTANT_SOURCES))
@@ -26,15 +30,15 @@ mutant-proof:
 	patch -s -o - $(MUTANT_FILE) $(MUTANT_PATCH) > $(MUTANT_COPY)
 	! cmp -s $(MUTANT_FILE) $(MUTANT_COPY)
 	$(call synthesize,tsf_slice,$(MUTANT_OUT)/design/1_synth.v,$(MUTANT_OUT)/design/synth,\
-	  constraints/tsf_slice.func.sdc,,$(MUTANT_SOURCES))
+	  constraints/tsf_slice.func.sdc,,$(MUTANT_SOURCES),$(MUTANT_SRAM_LIBS))
 	$(call synthesize,tsf_slice,$(MUTANT_OUT)/mutant/1_synth.v,$(MUTANT_OUT)/mutant/synth,\
-	  constraints/tsf_slice.func.sdc,,$(MUTANT_RTL))
+	  constraints/tsf_slice.func.sdc,,$(MUTANT_RTL),$(MUTANT_SRAM_LIBS))
 	work=$$(realpath $(MUTANT_OUT))/equiv; \
 	mkdir -p $$work/in; \
 	cp $(MUTANT_OUT)/design/1_synth.v $$work/in/design.v; \
 	cp $(MUTANT_OUT)/mutant/1_synth.v $$work/in/mutant.v; \
 	sed -e "s|@TOP@|tsf_slice|g" -e "s|@RESET@|rst_n|" -e "s|@CLOCKS@|'clk'|" -e "s|@CONSTANTS@|$(MUTANT_CONSTANTS)|" \
-	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" \
+	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(MUTANT_LIBS),'$(lib)'))|" \
 	    tools/eqcheck/mutant.yaml > $$work/job.yaml; \
 	cd $$work && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }; \
 	tail -n 1 run.log
