@@ -346,6 +346,23 @@ mutant-proof-lp: lp-source
 	grep -h 'Verdict: NOT-EQUIVALENT' $(BUILD)/mutant_proof_lp_bad.log \
 	  || { tail -n 5 $(BUILD)/mutant_proof_lp_bad.log; echo "mutant-proof-lp: no difference found without the BIST term"; exit 1; }
 
+# The derivative's search keeps the marker wait of release 1.0, so its
+# surviving mutant 3 is proved equal there as well, and the one-cycle wait
+# must fail the proof.
+MUTANT_512 = MUTANT_SOURCES='$(SLICE_512_RTL)' MUTANT_FILE=$(D512_SOURCE)/rtl/tsf_search.sv \
+             MUTANT_SRAM_LIBS='$(SRAM_LIBS_512)' MUTANT_LIBS='$(SLOW_LIBS_512)'
+
+.PHONY: mutant-proof-512
+mutant-proof-512: d512-source
+	$(MAKE) --no-print-directory mutant-proof $(MUTANT_512) \
+	  MUTANT_PATCH=tests/cases/mutants/search_mark_wait.patch MUTANT_OUT=$(BUILD)/mutant_proof_512
+	if $(MAKE) --no-print-directory mutant-proof $(MUTANT_512) \
+	  MUTANT_PATCH=tests/cases/mutants/search_mark_wait_short.patch MUTANT_OUT=$(BUILD)/mutant_proof_512_bad \
+	  > $(BUILD)/mutant_proof_512_bad.log 2>&1; then \
+	  echo "mutant-proof-512: the one-cycle marker wait was proved equal"; exit 1; fi
+	grep -h 'Verdict: NOT-EQUIVALENT' $(BUILD)/mutant_proof_512_bad.log \
+	  || { tail -n 5 $(BUILD)/mutant_proof_512_bad.log; echo "mutant-proof-512: no difference found with the one-cycle wait"; exit 1; }
+
 # The low-power build's bench runs are revision 2's, on the patched sources.
 .PHONY: bench-lp
 bench-lp: lp-source
@@ -418,7 +435,8 @@ signoff-lp: $(SLICE_LP_FINAL) $(SLICE_LP_VIEWS) $(TOP_LP_FINAL)
 CI_STEPS := model model-eco1 bench bench-eco1 bench-160 bench-lp mutants mutant-proof mutant-proof-lp place-slice \
             equiv-slice-placed \
             signoff-early signoff-early-160 signoff-early-lp check-floorplan check-floorplan-160 check-floorplan-lp \
-            check-cases
+            check-cases \
+            d512-source bench-512 mutants-512 place-slice-512 equiv-slice-512-placed signoff-early-512 check-floorplan-512
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
