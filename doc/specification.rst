@@ -2005,3 +2005,211 @@ The ``dense`` set of revision 2 has a row of 143 clusters, which a row of
 the derivative stores whole, so its records are revision 2's and its
 ``DROPPED`` counters read 0 where revision 2 reads 15. The drops of a full
 row are tested by ``full_row``.
+
+The bench holds at most twelve runs, so some runs play several sets in
+turn, with all three resets and a fresh watchdog between them. The runs are
+given in the following table.
+
+================  ================================================
+Run               Sets
+================  ================================================
+``workload``      ``workload``
+``rev2_load``     ``rev2_load``
+``capacity``      ``full_row``, ``high_rank``, ``row_end``
+``bist``          ``bist``, ``status_reset``
+``late``          ``late``, ``merge_edge``
+Seven more        ``reset_core``, ``reset_apb``, ``reset_tap``,
+                  ``backpressure``, ``enable``, ``dense``, ``apb``,
+                  one set each
+================  ================================================
+
+Before its windows, ``full_row`` resets the core alone in mid-traffic, once
+a row holds 200 clusters, and reads ``ID`` and IDCODE in the first cycles
+after the reset ends, so a core reset is seen at the new capacity as well.
+The ``bist`` run polls the status over APB and requires the BIST to end
+within the cycles of section 12.5. The bench with the checks at the macro
+pins then forces a stuck bit in word 300 of bucket SRAM 1 of slice 2 and
+runs the BIST again, which must end with ``done`` high, ``pass`` low and
+fail flag 0x0200 over both the TAP and APB.
+
+12.7 Read timing of the 512-word macros
+---------------------------------------
+
+The 512-word macros give their read data about 1.3 ns later than the
+256-word ones, so a read path that ends in an ordinary scan flop lacks
+about 0.16 ns at the slow corner with ideal clocks (run 15, placement). A
+second read cycle is not possible, because the refill reads each bucket
+SRAM in every cycle, and no register stage is added in front of a macro,
+because a stage between the fit and a bank would add a cycle to the
+14-cycle path and to the row-change hold. The read paths are therefore
+closed in two steps, and the pipeline, the stall terms and the latency
+bound stay revision 2's.
+
+The path is shortened first. Every read-data register sits in its wrapper
+on the macro's DOUT pin, with no other load on that net, as in revision 2.
+Each register that takes read data is placed as ``sg13g2_sdfbbp_1``, the
+scan flop whose setup is least at the tree's slews (0.21 to 0.26 ns at the
+slow corner, against 0.32 to 0.34 ns for ``sg13g2_sdfrbpq_1``, in the same
+footprint). Its set input joins its reset input, which is tied high, since
+the read-data registers have no reset. This gained about 0.1 ns on every
+read. Each advanced clock pin is then driven by a buffer of its own that
+stands at the pin and drives nothing else, so the pin sees a sharp slew.
+
+Each macro's clock pins are then advanced against the registers that
+capture their read data. The clock tree stage takes each listed pin off its
+leaf and drives it from one of the three nets above the leaf, through one
+buffer or two in a chain. Of these, it keeps the choice whose advance comes
+nearest the wanted figure. The amounts wanted and the reasons are given in
+the following table, in ns.
+
+=====================  ====  ======  ===============================================
+Macro                  Port  Wanted  Reason
+=====================  ====  ======  ===============================================
+``u_bucket0.u_macro``  A     0.35    BIST reads. Read slack lacking on the first
+                                     tree with the faster capture flops, plus
+                                     0.1 ns for routing.
+``u_bucket0.u_macro``  B     0.40    Refill reads. As for port A, and more, since
+                                     the repairs after the tree took 0.1 ns off
+                                     them.
+``u_bucket1.u_macro``  A     0.32    BIST reads, as for ``u_bucket0``.
+``u_bucket1.u_macro``  B     0.40    Refill reads, as for ``u_bucket0``.
+``u_bank0.u_macro``    A     0.20    State reads, as for the buckets' port A.
+``u_bank1.u_macro``    A     0.18    State reads, as for the buckets' port A.
+=====================  ====  ======  ===============================================
+
+The advance reached and the worst slacks of each port are given in the
+following table for run 15, in ns, on sign-off's own parasitics. The
+advance is counted from the mean clock of the registers that capture the
+port's read data. Read and input slacks are setup slacks in func at the
+slow corner, and hold slacks at the fast corner. In bist the read slacks
+are the same and the BIST's own inputs have at least +1.44 ns of setup.
+
+=====================  ====  =======  ======  ======  ===========================  ==========
+Macro                  Port  Advance  Read    Read    Worst input, setup           Worst
+                                      setup   hold                                 input hold
+=====================  ====  =======  ======  ======  ===========================  ==========
+``u_bucket0.u_macro``  A     0.339    +0.230  +0.153  +1.022 (``A_DIN[5]``)        +0.252
+``u_bucket0.u_macro``  B     0.513    +0.289  +0.148  +0.544 (``B_MEN``)           +0.293
+``u_bucket1.u_macro``  A     0.219    +0.083  +0.143  +1.156 (``A_DIN[5]``)        +0.227
+``u_bucket1.u_macro``  B     0.502    +0.337  +0.159  +0.571 (``B_MEN``)           +0.259
+``u_bank0.u_macro``    A     0.180    +0.104  +0.141  +1.107 (``A_DIN[1]``)        +0.233
+``u_bank1.u_macro``    A     0.142    +0.096  +0.137  +1.140 (``A_MEN``)           +0.222
+=====================  ====  =======  ======  ======  ===========================  ==========
+
+Every port keeps more setup slack on its inputs than on its reads. The
+inputs of port B keep +0.54 ns against the plan's +0.7 ns, because port B's
+enable comes from the refill's choice in the same cycle. The advances of
+port B lie above the plan's 0.35 to 0.40 ns, because the nets above a leaf
+are shared by the six pins under the tree's fanout limit of 8, so the
+nearest choice for both B pins came 0.1 ns over the wanted figure. The
+report is made by ``make sram-report-512``.
+
+12.8 Outline
+------------
+
+The outline follows from the derivative's first synthesis, with every flop
+counted at the size of its scan twin, as in section 7.2. The macros of one
+slice are given in the following table. The slice holds two of each.
+
+===============================  ==============  ===============  ==========
+Macro                            Use             Size (um)        Area (um2)
+===============================  ==============  ===============  ==========
+RM_IHPSG13_2P_512x32_c2_bm_bist  Bucket SRAM     685.49 x 219.77  150,650
+RM_IHPSG13_1P_512x64_c2_bm_bist  Candidate bank  784.48 x 191.34  150,103
+Total of four                                                     601,505
+===============================  ==============  ===============  ==========
+
+The first synthesis (run 15) gave the slice 27,191 cells, 5,317 of them
+registers, against the estimate of 25,000 and the ceiling of 50,000. Their
+area is 455,098 um2 as synthesized and 532,419 um2 with the scan twins,
+against the estimate of about 530,000 um2. The top's own logic gave 9,060
+cells against 10,000 and 20,000. The slice's core area at 52% and the 3:1
+arithmetic of section 7.2 give the following::
+
+    core area    (532,419 + 601,505) / 0.52          = 2,180,623 um2
+    ratio 3      4 Wc^2 - 591.6 Wc - 3 x 2,180,623   = 0
+                 Wc                                   = 1,354.9 um
+    column       1,354.9 - 784.48 - 5.00              = 565.4, taken as 565 um
+    width        784.48 + 5.00 + 565                  = 1,354.48 um
+                 rounded up to 2,822 sites            = 1,354.56 um
+    height       2,180,623 / 1,354.56                 = 1,609.85 um
+                 rounded up to 426 rows               = 1,610.28 um
+    utilization  1,133,924 / (1,354.56 x 1,610.28)    = 52.0%
+    die          core, 4.80 um east and west,
+                 7.56 um north and south              = 1,364.16 x 1,625.40 um
+    bands        (1,610.28 - 2 x 219.77 - 2 x 191.34 - 10) / 2
+                                                      = 389.03 um each
+
+The top keeps release 1.0's channels (30.24 um between slices and 39.84 um
+at the ends), strips (75.60 um north and 120.96 um south), halos and
+margins, so its die follows from the slice's::
+
+    top width    4 x 1,364.16 + 3 x 30.24 + 2 x 39.84 + 2 x 30.24
+                                                      = 5,687.52 um
+    top height   1,625.40 + 75.60 + 120.96 + 2 x 7.56 + 2 x 30.24
+                                                      = 1,897.56 um
+    ratio        5,687.52 / 1,897.56                  = 3.00
+
+Against release 1.0's top of 4,896.48 x 1,632.96 um the derivative's top is
+16% wider and 35% larger (10.79 against 8.00 mm2).
+
+12.9 Floorplan
+--------------
+
+The slice keeps release 1.0's arrangement, because the data flow is
+unchanged. The four macros stand flush west with their pins facing two
+bands: the bucket SRAMs (``u_bucket0`` at R0, ``u_bucket1`` at MX) face
+the search band, where the refill, the queues and the lanes take their read
+data, and the candidate banks (``u_bank0`` at R0, ``u_bank1`` at MX) face
+the fit band, where the state reads and writes are. The east column of
+565 um holds the bucket writer, the emitter, the candidate table's flags
+and the pins. The cluster and window pins lie on the north edge and the
+record, configuration, event and test pins on the south edge, both over the
+east column, in release 1.0's order, and the scan pins face the next
+slice's across the channels, four in each band. The bucket SRAMs are 99 um
+narrower than the banks, and the column reaches into the search band by
+that much.
+
+The stack takes 822 um of the 1,610 um core height against 512 um in
+release 1.0, and each band is 389 um high against 412 um. The floorplan was
+judged at placement and global route (run 15). With ideal clocks, scan
+flops, clock gates, the 5% derate and the uncertainty, the placed slice had
+a worst setup slack of -0.160 ns (2.2% of the period), on the bucket SRAMs'
+reads alone, which the clock advance closes. The first global route
+converged to 24 tracks over capacity on 24 edges, and the routed slice left
+42 edges over the adjusted capacity and no router marker. No path needed an
+RTL change.
+
+12.10 Clock
+-----------
+
+The clock keeps release 1.0's structure: a trunk east along the top's south
+strip and a balanced H to the four slices' clock pins, and in each slice a
+tree bounded to 0.15 ns of skew with the advanced SRAM pins. The insertion
+budget is 3.5 ns to each slice's pin and 1.6 ns inside the slice. The
+slice's earliest clock pins are its advanced SRAM pins, so the top's own
+registers are aimed at the slices' registers with 0.20 ns of the largest
+advance counted (layout settings of the top). Aimed at all the slice's
+clock pins, the top's registers came 0.3 ns ahead of the slices' registers,
+and aimed with the whole advance of 0.46 ns, the top's own spread of 0.4 ns
+took its latest registers past the slices' latest and the flat skew to
+0.720 ns.
+
+The flat clock figures of run 15 are given in the following table, in ns,
+over every register and SRAM clock pin of both levels.
+
+=============================  ===========  ===========  =========
+Figure                         Slow corner  Fast corner  Limit
+=============================  ===========  ===========  =========
+Slice pins (trunk and H)       2.338-2.360  0.978-0.984  3.5
+Insertion, latest pin          3.857        1.577        5.1
+Flat skew                      0.631        0.233        0.7
+Registers alone, spread        0.392        0.167        0.28 (plan)
+Top's own registers, spread    0.368        0.164
+Largest SRAM advance           0.540        0.201
+=============================  ===========  ===========  =========
+
+The flat skew holds at both corners. The registers' own spread is over the
+plan's budget of 0.28 ns, because the top's own registers spread over
+0.37 ns at the slow corner, against the slices' 0.23 ns. Within the limit
+of 0.7 ns this leaves 0.07 ns.
