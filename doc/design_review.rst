@@ -22,8 +22,9 @@ A second review of the same kind took the fixed plan (section 3), a third
 and a fourth took the design with the changes made since then (sections 4
 and 5), and a fifth took the changes made while closing the layout
 (section 6). Section 7 lists the changes, section 8 the mutants that
-survived the release's mutant run, section 9 the review of revision 2, and
-section 10 the review of the 160 MHz grade.
+survived the release's mutant run, section 9 the review of revision 2,
+section 10 the review of the 160 MHz grade, section 11 the review of the
+low-power build and section 12 the review of the 512-entry derivative.
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -873,3 +874,84 @@ the following table.
        measures were chosen (run 12, section 3), and its measures were
        taken from that breakdown.
      - Run 12 and the top's sign-off power of run 13
+
+12. 512-entry derivative
+========================
+
+The plan of the 512-entry derivative (Slough-TSF specification, section 12)
+was given a ninth review of the same kind. The reviewer had no part in the
+plan and took the requirements, the whole plan and the kit's Liberty and
+LEF views of the 512-word macros. Its findings are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Covered by
+   * - 18
+     - The first plan put a register in front of every macro input, since
+       the clock advance comes off their setup. A register between the fit
+       and a bank writes each state one cycle later, which adds a cycle to
+       the accept-to-written path and to the row-change hold, so a
+       16-cluster row measures about 95% of the formula. About 250 new
+       paths into the macros would also need hold cells.
+     - Medium
+     - Fixed. No register stage is added. The pipeline, the 14-cycle bound
+       and the stall terms are revision 2's, and each advance is chosen
+       against the inputs' slacks, which keep at least +0.54 ns (Slough-TSF
+       specification, section 12.7).
+     - The 14-cycle assertion in every bench run, the ``workload`` run
+       (throughput 100%) and the SRAM report of run 15
+   * - 19
+     - The first plan sized the advance with 0.11 ns of flop setup, which
+       ``sg13g2_sdfrbp_1`` reaches only at a 2.5 ns clock slew (0.30 ns at
+       the tree's slews), and release 1.0's bucket read took 0.23 ns more
+       than the Liberty sum. With 0.35 ns kept for the registers' spread,
+       the flat skew would reach 0.72 to 0.76 ns against 0.7 ns.
+     - Medium
+     - Fixed. The read paths are shortened first: the read-data registers
+       take ``sg13g2_sdfbbp_1``, whose setup is about 0.1 ns less, and each
+       advanced pin has a buffer of its own. The advances are then 0.14 to
+       0.51 ns, and the flat timing check reports the registers' spread and
+       each advance beside the flat skew. In run 15 the flat skew is
+       0.631 ns at the slow corner. The registers' own spread is 0.392 ns
+       against the plan's 0.28 ns, because the top's registers spread over
+       0.37 ns, and stays listed.
+     - Flat timing of ``make checks-512`` and ``make sram-report-512``
+       (run 15)
+   * - 20
+     - Against the plan's first estimate of the top the derivative's top
+       would be 53% larger and 22% wider, and the drop by the spread-load
+       solution about 0.95%. Against release 1.0's real die of 4.90 x
+       1.63 mm the plan's growth holds.
+     - Low
+     - Fixed. The plan names release 1.0's die as the basis. The first
+       synthesis gives a top of 5,687.52 x 1,897.56 um, 16% wider and 35%
+       larger than release 1.0's, as the plan estimated.
+     - Outline of run 15 (Slough-TSF specification, section 12.8) and the
+       top's drop by both methods (section 12.11)
+   * - 21
+     - The enables' setup at the slow corner is up to 0.97 ns, not
+       0.85 ns, and the plan's table quoted the single-port macro's
+       lightest row beside the two-port macro's whole table.
+     - Low
+     - Fixed in the plan. The input slacks of section 12.7 are sign-off's
+       own, with the Liberty's setup of every pin.
+     - SRAM report of run 15
+   * - 22
+     - 768 flag flops alone take about 53,000 um2, so 6,000 more cells in
+       60,000 to 80,000 um2 leave about 5 um2 a cell for the rest, below
+       the smallest inverter.
+     - Low
+     - Fixed. The estimate is about 100,000 um2 and 25,000 cells. The first
+       synthesis gave 27,191 cells and 532,419 um2 with the scan twins,
+       102,858 um2 more than revision 2. The flags take four rows of 256,
+       1,024 flops more than revision 2, not the plan's 768, because the
+       emitted row ``r - 3`` is live beside rows ``r`` to ``r - 2``
+       (Slough-TSF specification, section 12.3).
+     - Synthesis of run 15 (section 12.8)

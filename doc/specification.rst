@@ -2177,7 +2177,7 @@ flops, clock gates, the 5% derate and the uncertainty, the placed slice had
 a worst setup slack of -0.160 ns (2.2% of the period), on the bucket SRAMs'
 reads alone, which the clock advance closes. The first global route
 converged to 24 tracks over capacity on 24 edges, and the routed slice left
-42 edges over the adjusted capacity and no router marker. No path needed an
+41 edges over the adjusted capacity and no router marker. No path needed an
 RTL change.
 
 12.10 Clock
