@@ -369,7 +369,8 @@ bench-lp: lp-source
 	$(SIGNOFF) run signoff/tsf_top_lp.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_lp.bench
 
 # The whole run: release 1.0 with revision 2 on one side, and the 160 MHz
-# grade and then the low-power build on the other. Three sides at once went
+# grade, the low-power build and the 512-entry derivative in turn on the
+# other. Three sides at once went
 # over the machine's 48 GB in the sign-off command's routing check, so the
 # two builds take turns. Each side builds its levels (four layout threads),
 # then runs the command on its slice first, since a top reads its slice's views and
@@ -382,8 +383,8 @@ SIGNOFF_LOGS  := $(BUILD)/signoff/logs
 signoff_run    = $(if $(filter --record,$(SIGNOFF_FLAGS)),flock $(REAL_BUILD)/signoff/record.lock) \
                  $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-release signoff-160 signoff-lp
-signoff: eco-source lp-source
+.PHONY: signoff signoff-release signoff-160 signoff-lp signoff-512
+signoff: eco-source lp-source d512-source
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	start=$$(date +%s); \
@@ -391,10 +392,11 @@ signoff: eco-source lp-source
 	{ side=0; \
 	  $(MAKE) --no-print-directory signoff-160 > $(SIGNOFF_LOGS)/grade_160.log 2>&1 || side=1; \
 	  $(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/low_power.log 2>&1 || side=1; \
+	  $(MAKE) --no-print-directory signoff-512 > $(SIGNOFF_LOGS)/derivative_512.log 2>&1 || side=1; \
 	  exit $$side; } & builds=$$!; \
 	wait $$release || status=1; \
 	wait $$builds || status=1; \
-	for side in release grade_160 low_power; do \
+	for side in release grade_160 low_power derivative_512; do \
 	  echo "== $$side ($(SIGNOFF_LOGS)/$$side.log)"; \
 	  grep -hE '^SIGNOFF |^[a-z0-9-]+( [a-z0-9-]+)*: (PASS|FAIL)|^make.*Error' $(SIGNOFF_LOGS)/$$side.log || tail -n 20 $(SIGNOFF_LOGS)/$$side.log; \
 	done; \
@@ -425,6 +427,14 @@ signoff-lp: $(SLICE_LP_FINAL) $(SLICE_LP_VIEWS) $(TOP_LP_FINAL)
 	$(call signoff_run,tsf_slice_lp) || status=1; \
 	$(call signoff_run,tsf_top_lp) || status=1; \
 	$(MAKE) -k checks-lp || status=1; \
+	exit $$status
+
+signoff-512: $(SLICE_512_FINAL) $(SLICE_512_VIEWS) $(TOP_512_FINAL)
+	$(if $(and $(SLICE_512_FINAL),$(TOP_512_FINAL)),,$(error the layout rules give no final layout of each derivative level))
+	status=0; \
+	$(call signoff_run,tsf_slice_512) || status=1; \
+	$(call signoff_run,tsf_top_512) || status=1; \
+	$(MAKE) -k checks-512 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -460,4 +470,4 @@ check-floorplan-512: place-slice-512
 
 .PHONY: all
 all: synth-slice synth-top $(SLICE_FINAL) $(TOP_FINAL) $(ECO_FINAL) $(SLICE_160_FINAL) $(TOP_160_FINAL) \
-     $(SLICE_LP_FINAL) $(TOP_LP_FINAL)
+     $(SLICE_LP_FINAL) $(TOP_LP_FINAL) $(SLICE_512_FINAL) $(TOP_512_FINAL)

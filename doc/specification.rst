@@ -2213,3 +2213,56 @@ The flat skew holds at both corners. The registers' own spread is over the
 plan's budget of 0.28 ns, because the top's own registers spread over
 0.37 ns at the slow corner, against the slices' 0.23 ns. Within the limit
 of 0.7 ns this leaves 0.07 ns.
+
+12.11 Grid and IR drop
+----------------------
+
+Both levels keep release 1.0's grid: TopMetal1 straps 6 um wide at a pitch
+of 60.48 um over the slice, Metal5 straps over each SRAM, and at the top a
+TopMetal2 ring fed by five taps a rail, three on the south edge and two on
+the north, with TopMetal2 pairs across the slices in the corridors that the
+slice's metal fill leaves free. The slice is 277 um taller, so it keeps 13
+corridors at release 1.0's pitch of 120 um, against 10. The drops of run 15
+are given in the following table, at the workload's power on the typical
+corner (49.49 mW a slice and 215.85 mW in all, estimates on the kit's
+typical SRAM Liberty).
+
+==================================  ========  ========  =========
+Drop                                VDD       VSS       Limit
+==================================  ========  ========  =========
+Slice, sign-off                     0.152%    0.141%    0.5%
+Top, sign-off                       0.624%    0.423%    1.1%
+Top, spread-load solution           0.778%    0.614%    1.1%
+Sum at 1.25 times full load         0.971%    0.705%    2.0%
+==================================  ========  ========  =========
+
+The top's drop is 0.10% and 0.13% over release 1.0's 0.525% by sign-off
+and 0.647% by the spread-load solution, below the plan's estimate of about
+0.71% and 0.88%, and within the top's share of 1.1%.
+
+12.12 First pass and RTL freeze
+-------------------------------
+
+Both levels went through scan, clock tree, routing, fill and GDS in the
+outlines of section 12.8 and passed sign-off in every mode at the first
+full pass (run 15). The own checks (``make checks-512``) passed: flat timing
+with setup, hold, raw reset, skew and insertion at both corners, scan shift
+through all eight chains of each level, the four-state reset, BIST and TAP
+on the final netlist with IDCODE 0x2A5F1C9D at zero delay and with the
+extracted delays of both corners, with a fault above word 255 found, the IR
+sum and the spread-load drop, spares, decap and the starting utilization.
+No report, review or failing test called for an RTL change after the
+derivative's RTL patch. The testbench then covered 99.85% of the lines and
+99.42% of the branches at the top, and 99.77% and 99.64% in the slice.
+
+The derivative's RTL freeze is declared at commit ``2a4aab3``, whose
+``derivative/rtl.patch`` is the frozen RTL, and both outlines are fixed with
+it. They are given in the following table. Later derivative RTL changes
+need a reason from a report, a review or a failing test.
+
+=============  =========================  =========================
+Level          Die (um)                   Core (um)
+=============  =========================  =========================
+tsf_slice_512  1,364.16 x 1,625.40        1,354.56 x 1,610.28
+tsf_top_512    5,687.52 x 1,897.56        5,627.04 x 1,837.08
+=============  =========================  =========================

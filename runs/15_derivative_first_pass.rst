@@ -140,10 +140,31 @@ bench and what depends on it::
     SIGNOFF FAIL tsf_top_512 (not signed off): 25 passed; failed: bench,
     coverage, mutants, gatesim, levels, record
 
-With the testbench patch the slice signed off::
+With the testbench patch both levels signed off::
 
     SIGNOFF PASS tsf_slice_512: 28 passed; not applicable: frozen, rebuilt,
     levels, goals, faults, record
+    SIGNOFF PASS tsf_top_512: 30 passed; not applicable: frozen, rebuilt,
+    faults, record
+
+Mutants and coverage were those of the top's bench, as given in the
+following table, with release 1.1's bars of 26 of 30 and 18 of 20.
+
+==================================  ==============  ==============
+Figure                              tsf_slice_512   tsf_top_512
+==================================  ==============  ==============
+Mutants caught, all                 27 of 30        29 of 30
+Mutants caught, control             19 of 20        19 of 20
+Lines covered                       99.77%          99.85%
+Branches covered                    99.64%          99.42%
+==================================  ==============  ==============
+
+The top's figures count its bench with the checks at the macro pins. Its
+own bench alone caught 27 of 30 and 18 of 20. The survivors are mutant 3
+(the marker wait, proved equal on the derivative's slice by ``make
+mutant-proof-512``) and mutant 109 (throughput only, open since release
+1.1) at the top, and mutants 7, 18, 21 and 91 in the slice, which are still
+to be answered.
 
 The figures of both levels are given in the following table. Power is at
 the typical corner on the workload, on the kit's typical SRAM Liberty, so
@@ -155,6 +176,7 @@ Figure                            tsf_slice_512    tsf_top_512      Limit
 Setup slack, slow                 +0.084 ns        +0.775 ns        0
 Hold slack, fast                  +0.102 ns        +0.068 ns        0
 IR drop at workload power, VDD    0.152%           0.624%           0.5%, 1.1%
+IR drop sum at 1.25 x, VDD                         0.971%           2.0%
 Workload power (estimate)         49.49 mW         215.85 mW
 Cell area                         612,164 um2      321,640 um2
 Spare reach                       96.8 um          97.6 um          120 um
@@ -176,8 +198,12 @@ The own checks (``make checks-512``) gave the following lines::
     ir-total: FAIL, build/signoff/tsf_top_512/report.json takes the drop
     without the power of the slices (levels check fail, macro power 197.969 mW)
 
-The sum check failed only because the top's first sign-off run took its
-drop without the slices' power while the slice had not passed.
+The sum check failed only because the top's first sign-off run had a
+failing slice. On the second run it passed::
+
+    ir-total: VDD       0.152%     0.624%       0.190%     0.781%     0.971%
+    ir-total: VSS       0.141%     0.423%       0.176%     0.529%     0.705%
+    ir-total: PASS
 
 5. Not run or unchecked
 =======================

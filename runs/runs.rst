@@ -51,6 +51,10 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 14    tsf_top_160         release    +0.582     0         +0.065  18         0      314,274 cells
 14    tsf_slice_lp        release    +0.416     0         +0.098  69         0      495,302 cells
 14    tsf_top_lp          release    +0.847     0         +0.090  8          0      314,806 cells
+15    tsf_slice_512       placement  -0.160     -20.833   n/a     24         n/a    581,767 cells
+15    tsf_slice_512       sign-off   +0.084     0         +0.102  41         0      612,164 cells
+15    tsf_top_512         sign-off   +0.775     0         +0.068  12         0      5,687.52 x
+                                                                                    1,897.56 die
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell
@@ -64,3 +68,7 @@ The grade's slack (run 10 onwards) is against its 6.25 ns core clock.
 Run 12 broke release 1.2's workload power down and laid nothing out, so it
 has no row. The low-power build's top (run 13) has its worst setup in shift
 mode, on the scan input into the TAP.
+
+Run 15 is the 512-entry derivative's first full pass. Its slice's
+placement row is with ideal clocks, before the SRAM clock advance, and
+misses on the bucket SRAMs' reads alone.

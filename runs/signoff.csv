@@ -33,6 +33,25 @@ tsf_slice_160,setup_slack_ns,0.176922
 tsf_slice_160,synth_cells,22223
 tsf_slice_160,timed_endpoints,28065
 tsf_slice_160,wire_length_um,1.71569e+06
+tsf_slice_512,bench_flush_cycles,284
+tsf_slice_512,bench_rev2_flush_cycles,92
+tsf_slice_512,bench_rev2_throughput_pct,100
+tsf_slice_512,bench_throughput_pct,100
+tsf_slice_512,bench_workload_end_ns,60207.9
+tsf_slice_512,bench_workload_start_ns,143.5
+tsf_slice_512,cell_area_um2,612164
+tsf_slice_512,core_area_um2,2.18122e+06
+tsf_slice_512,die_area_um2,2.21731e+06
+tsf_slice_512,excepted_endpoints,200
+tsf_slice_512,exceptions,11
+tsf_slice_512,hold_slack_ns,0.101659
+tsf_slice_512,max_delays_ns,3.65
+tsf_slice_512,period_ns,7.299
+tsf_slice_512,power_mw,49.4924
+tsf_slice_512,setup_slack_ns,0.083914
+tsf_slice_512,synth_cells,27187
+tsf_slice_512,timed_endpoints,34722
+tsf_slice_512,wire_length_um,2.1079e+06
 tsf_slice_lp,bench_flush_cycles,92
 tsf_slice_lp,bench_throughput_pct,100
 tsf_slice_lp,bench_workload_end_ns,62989.2
@@ -84,6 +103,25 @@ tsf_top_160,setup_slack_ns,0.581848
 tsf_top_160,synth_cells,9073
 tsf_top_160,timed_endpoints,21150
 tsf_top_160,wire_length_um,1.71149e+06
+tsf_top_512,bench_flush_cycles,284
+tsf_top_512,bench_rev2_flush_cycles,92
+tsf_top_512,bench_rev2_throughput_pct,100
+tsf_top_512,bench_throughput_pct,100
+tsf_top_512,bench_workload_end_ns,60207.9
+tsf_top_512,bench_workload_start_ns,143.5
+tsf_top_512,cell_area_um2,321644
+tsf_top_512,core_area_um2,1.03373e+07
+tsf_top_512,die_area_um2,1.07924e+07
+tsf_top_512,excepted_endpoints,1113
+tsf_top_512,exceptions,24
+tsf_top_512,hold_slack_ns,0.067715
+tsf_top_512,max_delays_ns,80.949
+tsf_top_512,period_ns,7.299
+tsf_top_512,power_mw,215.85
+tsf_top_512,setup_slack_ns,0.775072
+tsf_top_512,synth_cells,9056
+tsf_top_512,timed_endpoints,21214
+tsf_top_512,wire_length_um,1.928e+06
 tsf_top_eco1,bench_flush_cycles,92
 tsf_top_eco1,bench_throughput_pct,100
 tsf_top_eco1,bench_workload_end_ns,62989.2

@@ -10,7 +10,8 @@ the top (`tsf_top`), which holds the cluster distributor, the segment merger,
 the APB registers, the memory BIST controller and a TAP. A 160 MHz grade
 (`tsf_slice_160`, `tsf_top_160`) and a low-power build of the 137 MHz part
 (`tsf_slice_lp`, `tsf_top_lp`) are laid out anew in the same outlines, pins
-and supply taps.
+and supply taps. A 512-entry derivative (`tsf_slice_512`, `tsf_top_512`)
+on the 512-word SRAM macros has outlines of its own.
 
 ![Top-level layout](runs/07_top_final.png)
 
@@ -64,18 +65,38 @@ routes, and the items of the Slough-TSF integration notes, sections 9 to
 
 ## 512-entry derivative
 
-A derivative for the inner readout sectors, whose rows carry up to twice
-the hits, is in development. It is revision 2's function without the
-low-power build's gates, on the kit's 512-word SRAM macros at 137 MHz, in
-new outlines. Its levels are `tsf_slice_512` and `tsf_top_512`, its changes
-are patches in `derivative/` that `make d512-source` applies to a copy of
-revision 2's sources in `build/tsf_512/source`, and its sign-off
+The derivative serves the inner readout sectors, whose rows carry up to
+twice the hits. It is revision 2's function without the low-power build's
+gates, on the kit's 512-word SRAM macros at 137 MHz, in new outlines (the
+Slough-TSF specification, section 12). Its levels are `tsf_slice_512` and
+`tsf_top_512`, its changes are patches in `derivative/` that `make
+d512-source` applies to a copy of revision 2's sources, and its sign-off
 configurations are `signoff/tsf_slice_512.toml` and
-`signoff/tsf_top_512.toml`. It has not reached RTL freeze or sign-off, and
-no release includes it.
+`signoff/tsf_top_512.toml`. No release includes it yet.
 
-**Derivative status.** The derivative's specification is section 12 of the
-Slough-TSF specification. Its first layout pass is in progress.
+Its RTL is frozen at commit `2a4aab3`, with a slice die of 1,364.16 x
+1,625.40 um (core 1,354.56 x 1,610.28 um) and a top die of 5,687.52 x
+1,897.56 um (core 5,627.04 x 1,837.08 um). Its first full pass (run 15,
+`runs/15_derivative_first_pass.rst`, on the sources of commit `74225d4`)
+gave the figures in the following table. Both levels gave `SIGNOFF PASS`,
+and `make checks-512` passed.
+
+| Target | Limit | Derivative, run 15 |
+|---|---|---|
+| Slice setup, hold slack | >= 0 | +0.084, +0.102 ns |
+| Top setup, hold slack | >= 0 | +0.775, +0.068 ns |
+| Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.857, 0.631 ns |
+| Largest SRAM clock advance, registers' spread | (0.28 ns planned) | 0.540, 0.392 ns |
+| Throughput, derivative's and revision 2's workload | >= 100% | 100.0%, 100.0% |
+| Slice, top IR drop at workload power (VDD) | <= 0.5%, <= 1.1% | 0.152%, 0.624% |
+| IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.971% |
+| Mutants caught, slice and top | >= 26 of 30 | 27, 29 |
+| Cells, slice and top | <= 50,000, <= 20,000 | 27,191, 9,060 |
+
+Open: the run of `signoff run --release` with the outlines in the
+specification's limits, the registers' flat spread over the plan's 0.28 ns,
+the slice's surviving mutants 7, 18, 21 and 91, and the control mutant 109
+(throughput only) as in release 1.1.
 
 ## Building and testing
 
@@ -85,12 +106,12 @@ content of its inputs changes, and `build/` may be a link elsewhere.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Model tests, the testbenches, mutants and coverage through sign-off, the mutant proofs, the slice flow through placement with its equivalence, early sign-off and floorplan checks of every released level and the own checks' bad inputs |
+| `make ci` | Model tests, the testbenches, mutants and coverage through sign-off, the mutant proofs, the slice flow through placement with its equivalence, early sign-off and floorplan checks of every level and the own checks' bad inputs |
 | `make gds-slice`, `make gds-top` | A level from RTL to a filled GDS (`-160` and `-lp` for the grade and the low-power build) |
 | `make eco1`, `make lp-source` | Revision 2's metal-only patch, and the low-power build's patched sources |
-| `make d512-source`, `make bench-512`, `make gds-slice-512`, `make gds-top-512`, `make signoff-early-512` | The derivative's patched sources, its testbench, its layouts and their early sign-off |
+| `make d512-source`, `make bench-512`, `make gds-slice-512`, `make gds-top-512`, `make signoff-512`, `make checks-512`, `make sram-report-512` | The derivative's patched sources, its testbench, its layouts, their sign-off and own checks, and its SRAM clock advances |
 | `make bench`, `make mutants`, `make model` | Testbench, mutants and coverage, model tests (`bench-eco1`, `bench-160`, `bench-lp` for the variants) |
-| `make signoff` | Every released level rebuilt to GDS, the sign-off command on each and the own checks of every top, as two sides that run at once |
+| `make signoff` | Every level rebuilt to GDS, the sign-off command on each and the own checks of every top, as two sides that run at once |
 | `make checks` | The own checks (`-eco1`, `-160`, `-lp` for the variants) |
 | `make handoff` | Hand-off views of both levels, each read back, in `build/handoff` (`-eco1`, `-160`, `-lp` for the variants) |
 | `make antenna-strict`, `make ir-spread` | The stricter antenna deck on the top, and the top's drop with spread slice loads |
