@@ -205,10 +205,18 @@ failing slice. On the second run it passed::
     ir-total: VSS       0.141%     0.423%       0.176%     0.529%     0.705%
     ir-total: PASS
 
+The kit's extra DRC rules and the stricter antenna deck ran apart on the
+top's GDS, with the slices merged in::
+
+    signoff run signoff/tsf_top_512_decks.toml --only drc
+    PASS  drc          3 of 3 items passed, 1444 s (862 KLayout rules, density)
+    make antenna-strict ANTENNA_GDS=build/tsf_top_512/6_final.gds
+    antenna-strict: PASS, no gate at or over the scaled limits
+
 5. Not run or unchecked
 =======================
 
-The kit's extra DRC rules and the stricter antenna deck were not run on the
-derivative's GDS. The top's floorplan check reads the release's slice views
-and does not yet serve the derivative's top, so only the slice's floorplan
-check runs.
+``signoff run --release`` was not run, since the outlines are not yet in
+the specification's limits. The top's floorplan check reads the release's
+slice views and does not yet serve the derivative's top, so only the
+slice's floorplan check runs, in CI.
