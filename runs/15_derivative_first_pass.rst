@@ -38,7 +38,7 @@ tsf_slice_lp       e9ce4c0df0d31a34
 tsf_top_lp         8f43c144a965c3f3
 =================  ==================
 
-A clean checkout of commit ``c54ef10`` rebuilt the derivative's final DEFs
+A clean checkout of commit ``e5fa690`` rebuilt the derivative's final DEFs
 exactly, slice ``3a72af2d82cc6858`` and top ``a83b5bc51a973ffb`` by the same
 measure, so the figures below hold for it.
 

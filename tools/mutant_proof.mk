@@ -7,7 +7,9 @@
 # synthesized alike and compared from reset, netlist against netlist.
 # MUTANT_SOURCES names another build's slice sources, and MUTANT_CONSTANTS
 # holds inputs through the run (such as "scan_en: 0, test_mode: 0" for a
-# mutant of a clock gate's enable).
+# mutant of a clock gate's enable). MUTANT_TOP compares a module around the
+# slice instead, such as the slice behind its distributor stage.
+MUTANT_TOP       ?= tsf_slice
 MUTANT_PATCH     ?= tests/cases/mutants/search_mark_wait.patch
 MUTANT_FILE      ?= rtl/tsf_search.sv
 MUTANT_SOURCES   ?= $(SLICE_RTL)
@@ -29,15 +31,15 @@ mutant-proof:
 	mkdir -p $(MUTANT_OUT)/rtl
 	patch -s -o - $(MUTANT_FILE) $(MUTANT_PATCH) > $(MUTANT_COPY)
 	! cmp -s $(MUTANT_FILE) $(MUTANT_COPY)
-	$(call synthesize,tsf_slice,$(MUTANT_OUT)/design/1_synth.v,$(MUTANT_OUT)/design/synth,\
+	$(call synthesize,$(MUTANT_TOP),$(MUTANT_OUT)/design/1_synth.v,$(MUTANT_OUT)/design/synth,\
 	  constraints/tsf_slice.func.sdc,,$(MUTANT_SOURCES),$(MUTANT_SRAM_LIBS))
-	$(call synthesize,tsf_slice,$(MUTANT_OUT)/mutant/1_synth.v,$(MUTANT_OUT)/mutant/synth,\
+	$(call synthesize,$(MUTANT_TOP),$(MUTANT_OUT)/mutant/1_synth.v,$(MUTANT_OUT)/mutant/synth,\
 	  constraints/tsf_slice.func.sdc,,$(MUTANT_RTL),$(MUTANT_SRAM_LIBS))
 	work=$$(realpath $(MUTANT_OUT))/equiv; \
 	mkdir -p $$work/in; \
 	cp $(MUTANT_OUT)/design/1_synth.v $$work/in/design.v; \
 	cp $(MUTANT_OUT)/mutant/1_synth.v $$work/in/mutant.v; \
-	sed -e "s|@TOP@|tsf_slice|g" -e "s|@RESET@|rst_n|" -e "s|@CLOCKS@|'clk'|" -e "s|@CONSTANTS@|$(MUTANT_CONSTANTS)|" \
+	sed -e "s|@TOP@|$(MUTANT_TOP)|g" -e "s|@RESET@|rst_n|" -e "s|@CLOCKS@|'clk'|" -e "s|@CONSTANTS@|$(MUTANT_CONSTANTS)|" \
 	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(MUTANT_LIBS),'$(lib)'))|" \
 	    tools/eqcheck/mutant.yaml > $$work/job.yaml; \
 	cd $$work && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }; \
