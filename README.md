@@ -77,8 +77,9 @@ configurations are `signoff/tsf_slice_512.toml` and
 Its RTL is frozen at commit `2a4aab3`, with a slice die of 1,364.16 x
 1,625.40 um (core 1,354.56 x 1,610.28 um) and a top die of 5,687.52 x
 1,897.56 um (core 5,627.04 x 1,837.08 um). Its first full pass (run 15,
-`runs/15_derivative_first_pass.rst`, on the sources of commit `74225d4`)
-gave the figures in the following table. Both levels gave `SIGNOFF PASS`,
+`runs/15_derivative_first_pass.rst`, on the sources of commit `74225d4`,
+whose final DEFs a clean checkout of `e5fa690` rebuilt exactly) gave the
+figures in the following table. Both levels gave `SIGNOFF PASS`,
 and `make checks-512` passed.
 
 | Target | Limit | Derivative, run 15 |
@@ -86,7 +87,7 @@ and `make checks-512` passed.
 | Slice setup, hold slack | >= 0 | +0.084, +0.102 ns |
 | Top setup, hold slack | >= 0 | +0.775, +0.068 ns |
 | Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.857, 0.631 ns |
-| Largest SRAM clock advance, registers' spread | (0.28 ns planned) | 0.540, 0.392 ns |
+| Registers' own flat spread (largest SRAM advance) | 0.28 ns planned | 0.392 ns (0.540 ns) |
 | Throughput, derivative's and revision 2's workload | >= 100% | 100.0%, 100.0% |
 | Slice, top IR drop at workload power (VDD) | <= 0.5%, <= 1.1% | 0.152%, 0.624% |
 | IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.971% |
