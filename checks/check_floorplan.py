@@ -114,6 +114,14 @@ def read_settings(paths):
     return values
 
 
+def block_dir(settings, block):
+    """Build folder of a hard block: its own name, unless hard_block_dirs names another."""
+    dirs = tcl_list(settings.get("hard_block_dirs", ""))
+    if len(dirs) % 2:
+        raise CheckError(f"hard_block_dirs is not a list of pairs: {settings['hard_block_dirs']}")
+    return dict(zip(dirs[0::2], dirs[1::2])).get(block, block)
+
+
 def number(settings, name):
     if name not in settings:
         raise CheckError(f"setting {name} is missing")
@@ -781,7 +789,7 @@ def block_chain_lengths(design, library, settings, build, settings_dir):
         block_settings = read_settings([Path(settings_dir) / "platform.tcl", Path(settings_dir) / f"{block}.tcl"])
         if number(block_settings, "scan_chains") != number(settings, "scan_chains"):
             raise CheckError(f"{block} has {block_settings['scan_chains']} chains, this level {settings['scan_chains']}")
-        inner = NetlistDesign(Path(build) / block / settings["scan_block_netlist"])
+        inner = NetlistDesign(Path(build) / block_dir(settings, block) / settings["scan_block_netlist"])
         chains, _ = trace_chains(inner, library, block_settings)
         lengths[block] = [sum(1 for element in chain if element[0] == "flop") for chain in chains]
     return lengths
@@ -944,7 +952,7 @@ def main():
         for master in tcl_list(settings["sram_masters"]):
             library.read(f"{settings['sram_dir']}/lef/{master}.lef")
         for block in tcl_list(settings.get("hard_blocks", "")):
-            library.read(Path(args.build) / block / f"{block}.lef")
+            library.read(Path(args.build) / block_dir(settings, block) / f"{block}.lef")
         if not limits_path.exists():
             raise CheckError(f"missing limits {limits_path}")
         limits = tomllib.loads(limits_path.read_text())

@@ -221,6 +221,12 @@ top's GDS, with the slices merged in::
 =======================
 
 ``signoff run --release`` was not run, since the outlines are not yet in
-the specification's limits. The top's floorplan check reads the release's
-slice views and does not yet serve the derivative's top, so only the
-slice's floorplan check runs, in CI.
+the specification's limits. The top's floorplan check read the release's
+slice views at first, and now takes the derivative's from the top's
+settings::
+
+    PASS slice row: 4 blocks west to east, channels 30.24, 30.24, 30.24 um,
+    no cell between
+    PASS scan chains: 8 chains of 3076 to 3077 flops, 365 to 369 own and the
+    rest in 4 blocks, 2946 own flops, 17 lockup latches
+    5 passed, 0 failed
