@@ -217,6 +217,17 @@ top's GDS, with the slices merged in::
     make antenna-strict ANTENNA_GDS=build/tsf_top_512/6_final.gds
     antenna-strict: PASS, no gate at or over the scaled limits
 
+``make signoff`` from a clean checkout of commit ``d8b856a`` beside the
+project then built and signed off all nine levels in 119 minutes, with
+exit 0::
+
+    SIGNOFF PASS tsf_slice_512: 29 passed; not applicable: frozen, rebuilt,
+    levels, goals, faults
+    SIGNOFF PASS tsf_top_512: 31 passed; not applicable: frozen, rebuilt, faults
+    checks-512: PASS, checks-160: PASS, checks-lp: PASS, checks-eco1: PASS
+
+The seven released levels gave ``SIGNOFF PASS`` as in run 14.
+
 5. Not run or unchecked
 =======================
 
