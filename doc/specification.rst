@@ -328,8 +328,10 @@ row that has no further hits to load has the limit 255. Otherwise its limit
 is ``last - 5``, raised to ``h + 4`` when the queue and the reads in flight
 hold at least ``LANES / 2`` hits, where ``last`` is the pad of the last hit
 in the queue and ``h`` is the pad of the ``LANES / 2``-th hit from the end.
-The limit saturates at 255. A row whose limit is below 0 closes the window
-(``win_open`` low). Within an open row, ``win_pad`` holds its highest value.
+While that hit is still being read, its pad is not yet known, and the limit
+is raised only to ``last + 4``. The limit saturates at 255. A row whose limit
+is below 0 closes the window (``win_open`` low). Within an open row,
+``win_pad`` holds its highest value.
 These limits guarantee that the queue holds the tested set of any cluster
 with ``pc <= win_pad`` when it is compared. ``win_mark`` is a one-cycle pulse
 followed by at least two cycles low, so a second marker cannot be offered
