@@ -19,6 +19,7 @@ export BUILD
 
 include tools/tools.mk
 include tools/mutant_proof.mk
+include tests/formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -446,8 +447,8 @@ CI_STEPS := model model-eco1 bench bench-eco1 bench-160 bench-lp mutants mutant-
             equiv-slice-placed \
             signoff-early signoff-early-160 signoff-early-lp check-floorplan check-floorplan-160 check-floorplan-lp \
             check-cases \
-            d512-source bench-512 mutants-512 mutant-proof-512 place-slice-512 equiv-slice-512-placed signoff-early-512 \
-            check-floorplan-512
+            d512-source bench-512 mutants-512 mutant-proof-512 mutant-formal-512 place-slice-512 \
+            equiv-slice-512-placed signoff-early-512 check-floorplan-512
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
