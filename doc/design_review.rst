@@ -24,7 +24,8 @@ and 5), and a fifth took the changes made while closing the layout
 (section 6). Section 7 lists the changes, section 8 the mutants that
 survived the release's mutant run, section 9 the review of revision 2,
 section 10 the review of the 160 MHz grade, section 11 the review of the
-low-power build and section 12 the review of the 512-entry derivative.
+low-power build, section 12 the review of the 512-entry derivative and
+section 13 the mutants that survived the derivative slice's mutant run.
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -955,3 +956,68 @@ table.
        emitted row ``r - 3`` is live beside rows ``r`` to ``r - 2``
        (Slough-TSF specification, section 12.3).
      - Synthesis of run 15 (section 12.8)
+
+13. Mutant survivors of the 512-entry derivative
+================================================
+
+The first mutant run of the derivative's slice (run 15) caught 27 of the 30
+mutants of the general draw and 19 of the 20 of the control draw, with the
+design's own bench alone. The slice's sign-off configuration now also runs
+the inner-check bench, as the top's does, and the bench checks ``win_pad``
+at the slice against the refill reads. The survivors are given in the
+following table, numbered as in that run, with the test or proof that now
+answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - No.
+     - Mutant
+     - Draw
+     - Outcome
+     - Covered by
+   * - 7
+     - ``tsf_slice_bist.sv:91``, ``mem_wen`` stuck at 1. Every BIST read
+       becomes a write, so no read is compared and a faulty memory passes.
+     - General
+     - Caught by the BIST port check, since the march's reads show a write
+       (``port A operation 512 has write 1 and read 1, the march a
+       read``).
+     - Inner-check bench, ``reset_tap`` and ``bist`` runs
+   * - 18
+     - ``tsf_search.sv:483``, ``window_tail`` without its reset.
+     - General
+     - Equivalent. A row's first load sets the tail before any read, limit
+       or lane uses it. A miter of the search and its mutant is proved by
+       k-induction to give equal outputs in every cycle after a reset, and
+       the same proof finds a difference with a marker wait of one cycle
+       and with a tail that the first load does not set.
+     - ``make mutant-formal-512``
+   * - 21
+     - ``tsf_search.sv:572``, bit 6 of the oldest needed pad stuck at 0
+       for one queue entry of row ``r - 1``. The window's limit falls
+       below the specification's, and only timing changes.
+     - General
+     - Caught by the window check, which holds ``win_pad`` to at least the
+       limit that the refill reads define (``win_pad 203 in row 14, below
+       the limits 206 and 204 of rows 13 and 12``).
+     - Inner-check bench, ``capacity`` run
+   * - 91
+     - ``tsf_emitter.sv:84``, ``marker_start`` loaded by an accepted
+       marker in every state, not only in ``RUN``.
+     - Control
+     - Equivalent in the top. The distributor's stage offers a marker only
+       after ``win_mark``, which the search raises only in ``RUN``, so the
+       slice accepts a marker only in ``RUN``, where both load the same
+       value. The invariant is proved on one sector stage and the slice
+       together by PDR, and fails on the bare slice and behind a stage
+       that offers a marker without ``win_mark``.
+     - ``make mutant-formal-512``
+
+The window check was written from the Slough-TSF specification, section
+4.2, and showed that the section did not state the limit while the hit
+that sets it is still being read. The section now does. With both benches
+the slice's mutant run catches 29 of 30 and 19 of 20, and the design's own
+bench alone stays at 27 of 30 and 19 of 20. Lines and branches stay covered
+at 99.77% and 99.64%.

@@ -91,13 +91,17 @@ and `make checks-512` passed.
 | Throughput, derivative's and revision 2's workload | >= 100% | 100.0%, 100.0% |
 | Slice, top IR drop at workload power (VDD) | <= 0.5%, <= 1.1% | 0.152%, 0.624% |
 | IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.971% |
-| Mutants caught, slice and top | >= 26 of 30 | 27, 29 |
+| Mutants caught, slice and top (design's own bench alone) | >= 26 of 30 | 29 (27), 29 (27) |
 | Cells, slice and top | <= 50,000, <= 20,000 | 27,191, 9,060 |
+
+The slice's four surviving mutants of run 15 are answered (run 16,
+`runs/16_derivative_mutants.rst`). Mutants 7 and 21 are caught by the
+inner-check bench, which the slice's mutant run now includes, and mutants
+18 and 91 are proved equivalent by `make mutant-formal-512`.
 
 Open: the run of `signoff run --release` with the outlines in the
 specification's limits, the registers' flat spread over the plan's 0.28 ns,
-the slice's surviving mutants 7, 18, 21 and 91, and the control mutant 109
-(throughput only) as in release 1.1.
+and the control mutant 109 (throughput only) as in release 1.1.
 
 ## Building and testing
 
@@ -116,7 +120,7 @@ content of its inputs changes, and `build/` may be a link elsewhere.
 | `make checks` | The own checks (`-eco1`, `-160`, `-lp` for the variants) |
 | `make handoff` | Hand-off views of both levels, each read back, in `build/handoff` (`-eco1`, `-160`, `-lp` for the variants) |
 | `make antenna-strict`, `make ir-spread` | The stricter antenna deck on the top, and the top's drop with spread slice loads |
-| `make mutant-proof`, `make mutant-proof-lp` | The equivalence proofs of the surviving mutants |
+| `make mutant-proof`, `make mutant-proof-lp`, `make mutant-formal-512` | The proofs of the surviving mutants that are equivalent |
 | `make power-analysis`, `make sram-report-160` | Workload power by unit and register group, and the grade's SRAM clock advances |
 
 ## Required tools
@@ -125,6 +129,7 @@ content of its inputs changes, and `build/` may be a link elsewhere.
   the design off, and the project neither wraps nor repeats its checks.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step each one runs.
-- OpenROAD and KLayout (pictures and the GDS merge), Python 3 with NumPy,
+- OpenROAD and KLayout (pictures and the GDS merge), SymbiYosys with Yosys,
+  Yices and ABC (the mutant proofs in `tests/formal`), Python 3 with NumPy,
   GNU make.
 - The IHP SG13G2 kit under `$PDK_ROOT`.
