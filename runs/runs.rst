@@ -69,6 +69,9 @@ Run 12 broke release 1.2's workload power down and laid nothing out, so it
 has no row. The low-power build's top (run 13) has its worst setup in shift
 mode, on the scan input into the TAP.
 
+Run 16 answered the derivative slice's surviving mutants and laid nothing
+out, so it has no row.
+
 Run 15 is the 512-entry derivative's first full pass. Its slice's
 placement row is with ideal clocks, before the SRAM clock advance, and
 misses on the bucket SRAMs' reads alone.

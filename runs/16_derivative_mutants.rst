@@ -1,0 +1,106 @@
+..  ==========================================================================
+..  16_derivative_mutants.rst
+..  Surviving mutants of the derivative's slice
+..  ==========================================================================
+
+===================================================
+Run 16: surviving mutants of the derivative's slice
+===================================================
+
+1. What was run
+===============
+
+Run 15 left four mutants of the derivative slice's mutant run uncaught.
+This run answers them without a change to the derivative's RTL. The slice's
+mutant run was repeated with the design's own bench alone (``signoff run
+signoff/tsf_slice_512.toml --only coverage,mutants``), then again with the
+inner-check bench added to the slice's configuration, as the top's
+configuration already has it. The top's bench and mutant run were repeated
+with the same testbench patch. ``make mutant-formal-512`` ran the two new
+proofs and their bad inputs. No layout was made for this run, so it has no
+row in the run table. The sign-off command was version 1.6d.
+
+2. Survivors
+============
+
+The survivors of the design's own bench were those of run 15, as given in
+the following table.
+
+====  ======  ==========================================================
+No.   Draw    Change
+====  ======  ==========================================================
+7     All     ``tsf_slice_bist.sv:91``, ``u_bist.mem_wen`` stuck at 1
+18    All     ``tsf_search.sv:483``, ``u_search.window_tail`` never reset
+21    All     ``tsf_search.sv:572``, bit 6 of ``{8{oldest_needed[index]}}
+              & entry_pad[w][index]`` stuck at 0
+91    Ctrl.   ``tsf_emitter.sv:84``, the match of ``if (accept_marker)``
+              stuck at 1 for ``u_emitter.marker_start``
+====  ======  ==========================================================
+
+Sign-off does not let the design's own bench reach inside the design, and
+its runs can neither force an SRAM fault nor see ``win_pad``, so mutants 7
+and 21 could only be caught by the inner-check bench. That bench was not
+part of the slice's configuration. It now is, and its new window check
+holds ``win_pad`` at the slice to at least the limit that the refill reads
+define (Slough-TSF specification, section 4.2). Two runs then failed::
+
+    BENCH FAIL reset_tap: tsf_tb.dut.u_slice0.u_bank0.u_macro.u_bank_check.u_port_a:
+      port A operation 512 has write 1 and read 1, the march a read (at 17280000)
+    BENCH FAIL capacity/full_row: tsf_tb.dut.u_slice0.u_window_check:
+      win_pad 203 in row 14, below the limits 206 and 204 of rows 13 and 12 (at 1958000)
+
+Mutant 21 changes timing only. The workload run gave the same figures with
+it as without it (throughput 100.00%, end at 60,207.9 ns), and the check
+fired only in the ``capacity`` run, on full rows whose refill lags behind
+the clusters. Writing the check showed that section 4.2 did not state the
+limit while the hit that sets it is still being read. The RTL then raises
+the limit only to ``last + 4``, and the section now says so.
+
+Mutants 18 and 91 change no output of the slice in the top, and no test can
+catch them. An earlier comparison of whole synthesized netlists ended with
+no verdict for both. The proofs in ``tests/formal`` therefore work on the
+smallest sound scope, as given in the following table.
+
+====  ==========================  =================================  =======
+No.   Proof                       Scope                              Result
+====  ==========================  =================================  =======
+18    Equal outputs in every      Miter of the search and its        PASS,
+      cycle after a reset         mutant, free inputs, k-induction   251 s
+                                  with invariants
+91    A marker is accepted only   One sector stage and the slice,    PASS,
+      in ``RUN``                  SRAMs cut out, PDR                 13 s
+====  ==========================  =================================  =======
+
+Each proof fails on a bad input. A marker wait of one cycle and a tail that
+the first load does not set give output differences at steps 7 and 3, and
+the bare slice and a stage that offers a marker without ``win_mark`` break
+the invariant at steps 11 and 13. ``make mutant-formal-512`` took 6.2
+minutes and now runs in CI.
+
+3. Figures
+==========
+
+The mutant and coverage figures before and after are given in the following
+table, with release 1.1's bars of 26 of 30 and 18 of 20.
+
+==================================  ==============  ==============  ==============
+Figure                              Slice, before   Slice, after    Top, after
+==================================  ==============  ==============  ==============
+Mutants caught, all                 27 of 30        29 of 30        29 of 30
+Mutants caught, control             19 of 20        19 of 20        19 of 20
+Own bench alone, all and control    27, 19          27, 19          27, 18
+Lines covered                       99.77%          99.77%          99.85%
+Branches covered                    99.64%          99.64%          99.42%
+Coverage and mutants, time          469 s           1,083 s         808 s
+==================================  ==============  ==============  ==============
+
+The slice's remaining survivors (18 and 91) are the two proved mutants. The
+top's are mutant 3, proved by ``make mutant-proof-512``, and mutant 109,
+which changes throughput only and stays open as in release 1.1. The top's
+bench passed with 17 of 17 items, throughput 100% and a flush of 284 cycles.
+
+4. Not run
+==========
+
+The slice's full sign-off with the new configuration is given in section 5
+once it has run. Nothing else in the derivative changed.
