@@ -99,8 +99,20 @@ top's are mutant 3, proved by ``make mutant-proof-512``, and mutant 109,
 which changes throughput only and stays open as in release 1.1. The top's
 bench passed with 17 of 17 items, throughput 100% and a flush of 284 cycles.
 
-4. Not run
-==========
+4. Full sign-off of the slice
+=============================
 
-The slice's full sign-off with the new configuration is given in section 5
-once it has run. Nothing else in the derivative changed.
+The slice was laid out again from a clean build (``make gds-slice-512``,
+2.4 minutes) and signed off whole with the new configuration, in 28.5
+minutes::
+
+    SIGNOFF PASS tsf_slice_512: 29 passed; not applicable: frozen, rebuilt,
+    levels, goals, faults
+
+Its layout figures equal run 15's (setup +0.084 ns at the slow corner, hold
++0.102 ns at the fast corner, IR drop 0.152% of VDD, 49.49 mW of workload
+power on the typical SRAM Liberty, an estimate), and the mutant class gave
+the figures of section 3. The run was made without ``--record``, so
+``runs/signoff.csv`` keeps run 15's figures. The top's whole sign-off was not
+repeated. Its bench, coverage and mutant classes ran with the changed
+testbench (section 3), and its layout did not change.
