@@ -91,7 +91,7 @@ and `make checks-512` passed.
 | Throughput, derivative's and revision 2's workload | >= 100% | 100.0%, 100.0% |
 | Slice, top IR drop at workload power (VDD) | <= 0.5%, <= 1.1% | 0.152%, 0.624% |
 | IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.971% |
-| Mutants caught, slice and top (design's own bench alone) | >= 26 of 30 | 29 (27), 29 (27) |
+| Mutants caught, slice and top, run 16 (own bench alone) | >= 26 of 30 | 29 (27), 29 (27) |
 | Cells, slice and top | <= 50,000, <= 20,000 | 27,191, 9,060 |
 
 The slice's four surviving mutants of run 15 are answered (run 16,
