@@ -116,3 +116,38 @@ the figures of section 3. The run was made without ``--record``, so
 ``runs/signoff.csv`` keeps run 15's figures. The top's whole sign-off was not
 repeated. Its bench, coverage and mutant classes ran with the changed
 testbench (section 3), and its layout did not change.
+
+5. Rebuild on a new machine
+===========================
+
+The build machine was replaced before this run. ``make signoff`` was run
+from a clean checkout of ``a36b53a`` (the state before this run) beside the
+work above, and ended in 179 minutes with all nine levels at ``SIGNOFF
+PASS`` and ``make checks``, ``checks-eco1``, ``checks-160``, ``checks-lp``
+and ``checks-512`` passing. It took 60 minutes longer than on the old
+machine, because the runs of sections 2 to 4 and a CI run shared the cores.
+The final DEFs are given in the following table, by the first 16 digits of
+their SHA-256. The seven released levels equal run 14's, and the
+derivative's slice equals the build of section 4.
+
+=================  ==================
+Level              Final DEF
+=================  ==================
+tsf_slice          185b8d791864c1fd
+tsf_top            72f2af84953896bc
+tsf_top_eco1       87a6dc960a24d860
+tsf_slice_160      8f0df2d159587cb9
+tsf_top_160        f3d500ea305c4e65
+tsf_slice_lp       e9ce4c0df0d31a34
+tsf_top_lp         8f43c144a965c3f3
+tsf_slice_512      3a72af2d82cc6858
+tsf_top_512        a83b5bc51a973ffb
+=================  ==================
+
+The derivative's own checks gave run 15's figures, among them::
+
+    flat-timing slow: skew 0.631 ns over 24469 clock pins, earliest 3.226 ns
+      at u_slice3/u_bucket0.u_macro/B_CLK (limit 0.7)
+    flat-timing slow: registers alone spread 0.392 ns over 24445 clock pins
+    ir-spread: PASS, VDD 9.34 mV (0.778%), VSS 7.36 mV (0.614%), limit 1.10%
+    checks-512: PASS, logs in build/checks_512
