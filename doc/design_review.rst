@@ -24,8 +24,9 @@ and 5), and a fifth took the changes made while closing the layout
 (section 6). Section 7 lists the changes, section 8 the mutants that
 survived the release's mutant run, section 9 the review of revision 2,
 section 10 the review of the 160 MHz grade, section 11 the review of the
-low-power build, section 12 the review of the 512-entry derivative and
-section 13 the mutants that survived the derivative slice's mutant run.
+low-power build, section 12 the review of the 512-entry derivative,
+section 13 the mutants that survived the derivative slice's mutant run and
+section 14 the change of the tested set.
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -240,14 +241,12 @@ the following table, with the outcome now in the design.
        of the row held whichever hits the refill had loaded, so the model and
        the RTL tested different sets.
      - Medium
-     - Partly fixed. The tested set is defined (Slough-TSF specification,
-       section 3.2), so the result no longer depends on timing, and the model
-       and the RTL agree. In the case above it holds the hits on pads 96 to
-       99, so the hit on pad 100 is not tested. Open: the limit of
-       ``LANES / 2`` hits per row (three at six lanes) is tied to ``LANES``,
-       and a cluster with more than that many hits of one previous row within
-       its reach can miss the continuation of its track.
-     - The ``dense`` run.
+     - Fixed. The tested set is the run of ``LANES / 2`` consecutive hits
+       nearest to the cluster's pad (Slough-TSF specification, section 3.2),
+       so the result does not depend on timing, and no hit within reach is
+       left out for one farther away. In the case above the hits on pads 98,
+       99 and 100 are tested (finding 23).
+     - The ``straight`` run and the model tests of the tested set.
    * - 2.6
      - A row of 16 clusters follows rows that hold 32 hits, 20 of them in
        even pad bins. Port B of the even bucket gives one hit per cycle, so
@@ -260,7 +259,7 @@ the following table, with the outcome now in the design.
        plan's formula is removed (Slough-TSF specification, section 4.4).
      - The ``workload`` run (throughput). The ``dense`` run.
 
-Finding 2.5 is the only finding of the second review that stays open.
+Every finding of the second review is closed.
 
 4. Third review
 ===============
@@ -1021,3 +1020,36 @@ that sets it is still being read. The section now does. With both benches
 the slice's mutant run catches 29 of 30 and 19 of 20, and the design's own
 bench alone stays at 27 of 30 and 19 of 20. Lines and branches stay covered
 at 99.77% and 99.64%.
+
+14. Tested set
+==============
+
+The tested set of section 3.2 of the Slough-TSF specification was changed
+after the derivative's first pass, in every configuration. The failing case
+and the change are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Covered by
+   * - 23
+     - Rows 10 to 15 hold a straight track on pad 100, and rows 10 to 14
+       hold columns on pads 96, 97 and 98 as well, far from the track in
+       time. The three hits left of the cluster took the lanes, since the
+       tested set was the first ``LANES / 2`` hits from ``pc - 4`` on, so
+       the hit on pad 100 was never tested and the track was lost. In rows
+       of a hit on every pad no straight track could be extended, and none
+       of the 32 straight tracks among 128 hits a row of the ``straight``
+       set was found whole.
+     - High
+     - Fixed. The tested set is drawn from the run of ``LANES / 2``
+       consecutive hits nearest to the cluster's pad, from ``pc - 4`` on.
+       No hit within reach that is left out is nearer than a tested hit,
+       and the lanes, the model and the RTL follow the same rule.
+     - The ``straight`` run (also ``straight_512`` in the derivative) and
+       the model tests of the tested set

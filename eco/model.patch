@@ -1,7 +1,7 @@
 Revision 2 of the reference model, its tests and the case generator
 
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 93fa1ff..4b87f4c 100644
+index f9d3916..0604536 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -161,9 +161,10 @@ def parallel_window(rng, tracks, spacing=48):
@@ -139,22 +139,22 @@ index 93fa1ff..4b87f4c 100644
 +    finish(case, models)
 +
 +
- CASES = {
-     "workload": case_workload,
-     "backpressure": case_backpressure,
-@@ -1153,6 +1255,7 @@ CASES = {
+ # ============================================================================
+ # Tested set and refill
+ # ============================================================================
+@@ -1317,6 +1419,7 @@ CASES = {
      "apb": case_apb,
      "merge_edge": case_merge_edge,
      "status_reset": case_status_reset,
 +    "late": case_late,
+     "straight": case_straight,
+     "refill": case_refill,
  }
- 
- 
 diff --git a/model/test_model.py b/model/test_model.py
-index db26aef..9cb95e8 100755
+index 05c45e1..695189a 100755
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -434,7 +434,7 @@ def test_join_at_close():
+@@ -503,7 +503,7 @@ def test_join_at_close():
      ends = [m.unpack_record(w) for w in top.end_records()]
      check("closed window end records", [(e["window"], e["sectors"], e["count"]) for e in ends],
            [(31, 1, 1), (32, 3, 0)])
@@ -163,7 +163,7 @@ index db26aef..9cb95e8 100755
  
      try:
          m.Top().feed(0, m.pack_marker(1), at_close=True)
-@@ -444,6 +444,45 @@ def test_join_at_close():
+@@ -513,6 +513,45 @@ def test_join_at_close():
          pass
  
  
@@ -210,7 +210,7 @@ index db26aef..9cb95e8 100755
  # Throughput formula
  # ============================================================================
 diff --git a/model/tsf_model.py b/model/tsf_model.py
-index 050fc73..f849e90 100644
+index 802b7ce..c9c3ba4 100644
 --- a/model/tsf_model.py
 +++ b/model/tsf_model.py
 @@ -39,7 +39,7 @@ REG_DISCARDED = 0x040
@@ -222,7 +222,7 @@ index 050fc73..f849e90 100644
  
  
  # ============================================================================
-@@ -506,13 +506,14 @@ class Top:
+@@ -507,13 +507,14 @@ class Top:
      # Distributor
      # ------------------------------------------------------------------------
  
@@ -239,7 +239,7 @@ index 050fc73..f849e90 100644
          sent = len(self.output)
          state = self.sectors[sector]
          enabled = (self.ctrl >> sector) & 1
-@@ -545,6 +546,20 @@ class Top:
+@@ -546,6 +547,20 @@ class Top:
                  state.last_cluster = position
                  self._forward(sector, word)
  
@@ -260,7 +260,7 @@ index 050fc73..f849e90 100644
          self._merge()
          return self.output[sent:]
  
-@@ -604,7 +619,8 @@ class Top:
+@@ -605,7 +620,8 @@ class Top:
                      progress = True
                      is_end = record_type(word) == RECORD_END
                      if distance < 0:

@@ -1141,6 +1141,170 @@ def case_status_reset():
     finish(case, models)
 
 
+# ============================================================================
+# Tested set and refill
+# ============================================================================
+
+def configure(case, phase, cfg):
+    """Holds every source at barrier 1 until CFG is written, so that the
+    first window starts with it."""
+    for sector in range(SECTORS):
+        phase.barrier(sector, 1)
+    for sector in range(SECTORS):
+        case.step(OP_WAIT_BARRIER, sector, 1)
+    case.step(OP_READY, 1)
+    case.step(OP_WRITE, m.REG_CFG, cfg[0] | cfg[1] << 8 | cfg[2] << 16)
+    for sector in range(SECTORS):
+        case.step(OP_RELEASE, sector, 1)
+    phase.action(1, lambda model: model.set_cfg(*cfg))
+    case.param(0, cfg[0] | cfg[1] << 8 | cfg[2] << 16)
+
+
+def logged_search(phase, cfg):
+    """Runs a phase and returns the model and every search as (slice, row,
+    pad, d), with d None where no hit matched."""
+    log = []
+    original = m.Slice.search
+
+    def logging_search(self, row, xc, pad, tc):
+        best = original(self, row, xc, pad, tc)
+        log.append((id(self), row, pad, None if best is None else best[3]))
+        return best
+
+    m.Slice.search = logging_search
+    model = run_phase(phase, cfg=cfg)
+    m.Slice.search = original
+    return model, log
+
+
+def column_window(rng):
+    """A straight track on pad 100 in rows 10 to 15, and before it on pads 96
+    to 98 columns in rows 10 to 14, far from the track in time. Returns the
+    words and the tracks, the columns first."""
+    tracks = [Track(10, 5, 4 * pad, 0.0, time, 0.0) for pad, time in ((96, 1000), (97, 950), (98, 900))]
+    tracks.append(Track(10, 6, 4 * 100, 0.0, 500, 0.0))
+    points = [point for track in tracks for point in track.hits()]
+    return sorted_window(rng, points), tracks
+
+
+def crowded_track_window(rng, hits, first=30, rows=12, tracks=8):
+    """Rows of one hit on each of the first `hits` pads, with a straight
+    track in the middle of every run of hits / tracks pads. The other hits
+    lie outside the tracks' time band. Returns the words and the tracks."""
+    group = hits // tracks
+    lines = {}
+    for k in range(tracks):
+        pad = group * k + group // 2
+        lines[pad] = Track(first, rows, 4 * pad + 1, 0.0, 420 + 20 * k + rng.uniform(0, 10),
+                           rng.uniform(-1.5, 1.5))
+    points = []
+    for pad, track in lines.items():
+        points += track.hits()
+    for row in range(first, first + rows):
+        for pad in range(hits):
+            if pad not in lines:
+                time = rng.choice((rng.randrange(0, 300), rng.randrange(720, 1024)))
+                points.append((row, 4 * pad + rng.randrange(4), time))
+    return sorted_window(rng, points), list(lines.values())
+
+
+def check_tracks_whole(name, model, sector, tracks):
+    """Every track leaves as one record that holds all of its hits."""
+    records = [m.unpack_record(word) for word in model.sector_records(sector)]
+    for track in tracks:
+        span = (track.first_row, track.first_row + track.rows - 1, track.rows)
+        whole = [r for r in records if (r["first_row"], r["last_row"], r["nhits"]) == span
+                 and abs(r["x"] - round(track.x0)) <= 1]
+        if len(whole) != 1:
+            raise RuntimeError(f"{name}: sector {sector} finds the track on x {round(track.x0)} "
+                               f"{len(whole)} times whole")
+
+
+def case_straight():
+    rng = random.Random(4413)
+    cfg = (3, 24, 24)
+    case = Case("straight")
+    phase = case.phase()
+    configure(case, phase, cfg)
+    tracks = []
+    for sector in range(SECTORS):
+        columns, column_tracks = column_window(rng)
+        crowded, crowded_tracks = crowded_track_window(rng, 128)
+        phase.words(sector, [m.pack_marker(0x20)] + columns + [m.pack_marker(0x21)])
+        phase.words(sector, crowded + [m.pack_marker(0x22)])
+        tracks.append(column_tracks + crowded_tracks)
+    model = run_phase(phase)
+
+    # the three columns and the track alone in the first window
+    for sector in range(SECTORS):
+        first = [m.unpack_record(word) for word in model.sector_records(sector)]
+        first = [(r["first_row"], r["last_row"], r["nhits"], r["x"]) for r in first if r["window"] == 0x21]
+        if first != [(10, 14, 5, 384), (10, 14, 5, 388), (10, 14, 5, 392), (10, 15, 6, 400)]:
+            raise RuntimeError(f"straight: sector {sector} sends {first} in the first window")
+        check_tracks_whole("straight", model, sector, tracks[sector])
+    case.check(TAG_PHASE0, model, COUNTER_REGS + STATE_REGS)
+    finish(case, [model])
+
+
+def refill_window(rng, pads, sparse):
+    """Rows 40 and 41 on the given pads, row 42 on the sparse pads alone, and
+    rows 43 and 44 on the given pads again. A cluster extends the hit on its
+    own pad one row back. The pads that row 42 lacks are 400 time bins later
+    in rows 43 and 44, so that nothing matches two rows back."""
+    words = []
+    for row in range(40, 45):
+        for pad in (sparse if row == 42 else pads):
+            time = 100 + (3 * pad) % 300
+            if row > 42 and pad not in sparse:
+                time += 400
+            words.append(cluster(rng, row, 4 * pad + 1, time))
+    return words
+
+
+def refill_case(name, seed, windows):
+    """Windows of refill_window, every port offering a word in every cycle,
+    with no record due. Each window is bounded by the formula alone."""
+    rng = random.Random(seed)
+    cfg = (15, 12, 12)
+    case = Case(name)
+    phase = case.phase()
+    configure(case, phase, cfg)
+    rows = {}
+    for sector in range(SECTORS):
+        phase.words(sector, [m.pack_marker(0x40)])
+        for number, (pads, sparse) in enumerate(windows):
+            window = 0x41 + number
+            words = refill_window(rng, pads, sparse)
+            phase.words(sector, words + [m.pack_marker(window)])
+            case.registers.append((TAG_BOUND, (sector << 8) | window, row_bound(words, cfg)))
+            rows[window], _ = m.row_workload([m.pack_marker(0)] + words + [m.pack_marker(1)])
+    model, log = logged_search(phase, cfg)
+
+    # no record, and every match one row back
+    far = sum(1 for entry in log if entry[3] == 2)
+    found = sum(1 for entry in log if entry[3] == 1)
+    expected = sum(2 * (len(pads) + len(sparse)) for pads, sparse in windows) * SECTORS
+    segments = sum(len(model.sector_records(s)) for s in range(SECTORS))
+    if far or segments or found != expected:
+        raise RuntimeError(f"{name}: {far} matches two rows back, {found} of {expected} one row back, "
+                           f"{segments} segment records")
+
+    # rows 40 to 43 against the formula, for the case's README
+    for window, pairs in rows.items():
+        cycles = ", ".join(f"row {row} N {n} H {h} {m.formula_cycles(n, h)}"
+                           for row, (n, h) in zip(range(40, 44), pairs))
+        print(f"{name:13s} window {window:02x}: {cycles}")
+    case.check(TAG_PHASE0, model, COUNTER_REGS + STATE_REGS)
+    finish(case, [model])
+
+
+def case_refill():
+    even = list(range(0, 256, 2))
+    refill_case("refill", 4414, [(even, list(range(0, 256, 4))),
+                                 (even, list(range(154, 256, 2))),
+                                 (even, list(range(0, 256, 8)))])
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -1153,6 +1317,8 @@ CASES = {
     "apb": case_apb,
     "merge_edge": case_merge_edge,
     "status_reset": case_status_reset,
+    "straight": case_straight,
+    "refill": case_refill,
 }
 
 

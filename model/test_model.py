@@ -128,24 +128,81 @@ def test_emission_rows():
 # Tested set
 # ============================================================================
 
-def test_tested_set_limit():
-    slice_model = m.Slice(min_hits=1, tol_x=127, tol_t=16)
-    for x, time in ((63, 100), (64, 300), (68, 300), (72, 300), (73, 300), (76, 100)):
-        slice_model.push(cluster(0, x, time))
+def tested_row(pads, pad):
+    """Ranks that a cluster at pad tests in a previous row of hits on pads."""
+    slice_model = m.Slice()
+    for hit_pad in pads:
+        slice_model.push(m.pack_cluster(0, hit_pad, 0, 0))
+    return slice_model.tested_hits(0, pad)
 
-    # pad 15 is below 20 - 4, and the only hit in time (pad 19) is the fifth
-    check("limit tested", slice_model.tested_hits(0, 20), [1, 2, 3])
-    slice_model.push(cluster(1, 80, 100))
-    check("limit no match", slice_model.read_state(1, 0)["nhits"], 1)
 
-    check("limit at pad 21", slice_model.tested_hits(0, 21), [2, 3, 4])
-    slice_model.push(cluster(1, 84, 100))
-    check("limit still no match", slice_model.read_state(1, 1)["nhits"], 1)
+def test_tested_left_crowd():
+    # Columns on pads 96 to 98 lie left of a track on pad 100, and every row
+    # holds all four. The run moves past pad 96, so the track is extended.
+    slice_model = m.Slice(min_hits=3, tol_x=24, tol_t=24)
+    slice_model.push(m.pack_marker(0, start=True))
+    for row in range(10, 16):
+        if row < 15:
+            for pad, time in ((96, 1000), (97, 950), (98, 900)):
+                slice_model.push(m.pack_cluster(row, pad, 0, time))
+        slice_model.push(m.pack_cluster(row, 100, 0, 500))
+        if row == 10:
+            check("left crowd tested", slice_model.tested_hits(10, 100), [1, 2, 3])
+            check("left crowd column", slice_model.tested_hits(10, 96), [0, 1, 2])
 
-    # at pad 22 the set moves on to ranks 3 to 5
-    check("limit at pad 22", slice_model.tested_hits(0, 22), [3, 4, 5])
-    slice_model.push(cluster(1, 88, 100))
-    check("limit moved", slice_model.read_state(1, 2), state(0, 2, 12, 704, 96, 800, 0))
+    records = [m.unpack_record(w) for w in slice_model.push(m.pack_marker(1))]
+    check("left crowd records",
+          [(r["first_row"], r["last_row"], r["nhits"], r["x"]) for r in records if r["type"] == 0],
+          [(10, 14, 5, 384), (10, 14, 5, 388), (10, 14, 5, 392), (10, 15, 6, 400)])
+
+
+def test_tested_every_pad():
+    pads = list(range(128))
+    check("every pad at 60", tested_row(pads, 60), [59, 60, 61])
+    check("every pad at 0", tested_row(pads, 0), [0, 1, 2])
+    check("every pad at 1", tested_row(pads, 1), [0, 1, 2])
+    check("every pad at 127", tested_row(pads, 127), [125, 126, 127])
+    check("every pad beyond the row", tested_row(pads, 130), [126, 127])
+
+
+def test_tested_one_pad():
+    # Of the five hits on pad 97, the later ones lie nearer in rank to the
+    # cluster's place and stay in the run.
+    pads = [97] * 5 + [100]
+    check("one pad at 100", tested_row(pads, 100), [3, 4, 5])
+    check("one pad at 99", tested_row(pads, 99), [3, 4, 5])
+    check("one pad at 97", tested_row(pads, 97), [0, 1, 2])
+
+    slice_model = m.Slice(min_hits=1, tol_x=16, tol_t=16)
+    for pad, time in zip(pads, (300, 340, 380, 420, 460, 700)):
+        slice_model.push(m.pack_cluster(0, pad, 0, time))
+    slice_model.push(m.pack_cluster(1, 100, 0, 700))
+    check("one pad match", slice_model.matched[0][:6], [False] * 5 + [True])
+
+
+def test_tested_equal_distance():
+    # 98 and 102 are two pads from the cluster, and the lower pad is kept
+    check("tie after a move", tested_row([96, 98, 99, 101, 102], 100), [1, 2, 3])
+    check("tie at the start", tested_row([98, 99, 101, 102, 104], 100), [0, 1, 2])
+    check("nearer on the right", tested_row([97, 98, 101, 102], 100), [1, 2, 3])
+
+
+def test_tested_beyond_reach():
+    # The run at pad 102 holds the hit on pad 107, which is out of reach
+    pads = [96, 97, 98, 100, 107, 108]
+    check("reach at 100", tested_row(pads, 100), [1, 2, 3])
+    check("reach at 102", tested_row(pads, 102), [2, 3])
+    check("reach at 103", tested_row(pads, 103), [3, 4])
+
+
+def test_tested_few_hits():
+    check("two hits", tested_row([99, 101], 100), [0, 1])
+    check("one hit out of reach", tested_row([90], 100), [])
+    check("no hit", tested_row([], 100), [])
+    check("one hit within reach", tested_row([96, 105], 100), [0])
+
+    # the run stops where no hit lies three ranks past it
+    check("run at the row end", tested_row([96, 97, 98, 99, 100], 100), [2, 3, 4])
 
 
 def test_half_width():
@@ -168,12 +225,12 @@ def test_full_row():
     check("full row stored", slice_model.stored, 128)
     check("full row dropped", slice_model.dropped, 2)
 
-    # Only hits 123 to 125 are tested at pad 127, so hit 125 wins over the
-    # closer hit 126.
+    # Hits 125 to 127 are tested at pad 127, and hit 127 lies in line. At
+    # pad 129 the run is the same, and only hit 127 is within tolerance.
     slice_model.push(m.pack_cluster(1, 127, 0, 127))
-    check("full row best", slice_model.read_state(1, 0), state(0, 2, 10, 4064, 64, 1016, 16))
+    check("full row best", slice_model.read_state(1, 0), state(0, 2, 0, 4064, 0, 1016, 0))
     slice_model.push(m.pack_cluster(1, 129, 0, 129))
-    check("full row last hit", slice_model.matched[0][125:128], [True, False, True])
+    check("full row last hit", slice_model.matched[0][125:128], [False, False, True])
 
     check("bucket of row 1 hit 0", m.Slice.bucket_location(1, 0), (1, 64))
     check("bucket of row 1 hit 1", m.Slice.bucket_location(1, 1), (0, 64))
@@ -203,6 +260,19 @@ def test_fork():
 # Storage against a plain row list
 # ============================================================================
 
+def nearest_run(hits, pad):
+    """The three consecutive hits from pad - 4 on that lie nearest the pad,
+    the lower pad first at equal distance."""
+    hits = [(k, h) for k, h in hits if h["x"] >> 2 >= pad - 4]
+    best = 0
+    for start in range(1, max(len(hits) - 2, 1)):
+        left = pad - (hits[start - 1][1]["x"] >> 2)
+        right = (hits[start + 2][1]["x"] >> 2) - pad
+        if right < left:
+            best = start
+    return hits[best:best + 3]
+
+
 def plain_window(clusters, min_hits, tol_x, tol_t, window):
     rows = {}
     for row, x, time in clusters:
@@ -211,8 +281,7 @@ def plain_window(clusters, min_hits, tol_x, tol_t, window):
             continue
         best = None
         for d in (1, 2):
-            candidates = [(k, h) for k, h in enumerate(rows.get(row - d, []))
-                          if h["x"] >> 2 >= (x >> 2) - 4][:3]
+            candidates = nearest_run(list(enumerate(rows.get(row - d, []))), x >> 2)
             for k, h in candidates:
                 if h["x"] >> 2 > (x >> 2) + 4:
                     continue

@@ -391,17 +391,18 @@ class Slice:
         if previous_row < 0 or self.slot_row[slot] != previous_row:
             return []
         # pads are kept beside the bucket words to speed up the scan
-        ranks = []
-        taken = 0
-        for rank, hit_pad in enumerate(self.slot_pads[slot]):
-            if hit_pad < pad - PAD_HALF_WIDTH:
-                continue
-            if taken == TESTED_PER_ROW:
-                break
-            taken += 1
-            if hit_pad <= pad + PAD_HALF_WIDTH:
-                ranks.append(rank)
-        return ranks
+        pads = self.slot_pads[slot]
+        start = 0
+        while start < len(pads) and pads[start] < pad - PAD_HALF_WIDTH:
+            start += 1
+
+        # slide the run while the hit just past it is strictly nearer
+        while (start + TESTED_PER_ROW < len(pads)
+               and pads[start + TESTED_PER_ROW] - pad < pad - pads[start]):
+            start += 1
+
+        end = min(start + TESTED_PER_ROW, len(pads))
+        return [rank for rank in range(start, end) if pads[rank] <= pad + PAD_HALF_WIDTH]
 
     def search(self, row, xc, pad, tc):
         """Best match as ((d, score, rank), row, rank, d), or None."""
