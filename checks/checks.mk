@@ -283,6 +283,38 @@ bist-tap-sdf:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# TAP reset release
+# ----------------------------------------------------------------------------
+
+# trst_n clears the TAP's registers directly, so the timer must take its
+# release as recovery and removal against tck at every one of them. The
+# check times the top's synthesized netlist, which it builds when that is
+# the netlist asked for, at both corners under each constraint set that
+# times the TAP.
+TRST_NETLIST ?= $(TOP_NETLIST)
+TRST_SDCS    ?= constraints/tsf_top.func.sdc constraints/tsf_top.bist.sdc \
+                constraints/tsf_top_160.func.sdc constraints/tsf_top_160.bist.sdc
+
+.PHONY: trst-timing
+trst-timing: $(TRST_NETLIST)
+	$(call need_files,trst-timing,$(TRST_NETLIST) $(TRST_SDCS))
+	mkdir -p $(CHECK_OUT)
+	status=0; runs=0; \
+	for sdc in $(TRST_SDCS); do \
+	  for corner in slow fast; do \
+	    log=$(CHECK_OUT)/trst_timing_$$(basename $$sdc .sdc)_$$corner.log; \
+	    runs=$$((runs + 1)); \
+	    $(call check_timer,checks/trst_timing.tcl,CORNER=$$corner CLOCK=tck PLATFORM_DIR=$(PLATFORM_DIR) \
+	      PLATFORM_SETTINGS=$(CHECK_SETUP) TOP_NETLIST=$(TRST_NETLIST) SDC=$$sdc) > $$log 2>&1 || status=1; \
+	    grep -h '^trst-timing' $$log || tail -n 20 $$log; \
+	    grep -q "^trst-timing $$(basename $$sdc) $$corner: PASS$$" $$log || status=1; \
+	  done; \
+	done; \
+	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
+	echo "trst-timing: $$verdict, $$runs runs on $(TRST_NETLIST)"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # IR drop across the hierarchy
 # ----------------------------------------------------------------------------
 
@@ -612,6 +644,8 @@ check-cases:
 	  CHECK_TOP_NETLIST=$(CHECK_CASES)/sdf_crossing_top.v CHECK_SLICE_NETLIST=$(CHECK_CASES)/sdf_crossing_slice.v \
 	  NETLIST_TOP_SPEF=$(CHECK_CASES)/sdf_crossing_top.spef \
 	  NETLIST_SLICE_SPEF=$(CHECK_CASES)/sdf_crossing_slice.spef,u_unsynchronized (sg13g2_dfrbpq_1) violated at)
+	$(call expect_failure,trst_untimed,trst-timing,CHECK_OUT=$(CASE_OUT) TRST_NETLIST=$(CHECK_CASES)/trst_top.v \
+	  TRST_SDCS=$(CHECK_CASES)/trst_untimed.sdc,is a path delay with clock tck)
 	$(call expect_failure,flagged_gate,antenna-strict-report,ANTENNA_REPORT=$(CHECK_CASES)/antenna_flagged.lyrdb,\
 	  Ant.b_Metal3 flags 1 gates)
 	$(call expect_failure,ir_over_budget,ir-total,IR_SLICE_REPORT=$(CHECK_CASES)/ir_slice_report.json \

@@ -15,7 +15,8 @@ set_input_delay 0.0 -clock clk [get_ports rst_n]
 
 # Removal: the release is asynchronous to clk and each synchronizer takes it
 # up in any cycle, so the path is only held to be no shorter than zero. The
-# functional SDC's hold exception on the three resets is replaced to allow it.
-unset_path_exceptions -hold -from [get_ports {rst_n presetn trst_n}]
-set_false_path -hold -from [get_ports {presetn trst_n}]
+# functional SDC's hold exception on the two synchronized resets is replaced
+# to allow it.
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports presetn]
 set_min_delay 0.0 -ignore_clock_latency -from [get_ports rst_n]

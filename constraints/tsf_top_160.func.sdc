@@ -65,13 +65,12 @@ set_false_path -hold                       -from [get_clocks clk] -to [get_clock
 # Resets
 # ----------------------------------------------------------------------------
 
-# Each reset is asserted asynchronously and released through a synchronizer
-# of its own domain, so it is bounded by that domain's period and has no hold
-# check.
+# rst_n and presetn are asserted asynchronously and released through a
+# synchronizer of their own domain, so each is bounded by that domain's
+# period and has no hold check. trst_n is timed with the TAP's ports below.
 set_max_delay  6.25  -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay  20.0  -ignore_clock_latency -from [get_ports presetn]
-set_max_delay  50.0  -ignore_clock_latency -from [get_ports trst_n]
-set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # rst_n also goes raw to every slice, which releases it through its own
 # synchronizer. The bound to the slice pins is half a core period, because
@@ -120,3 +119,9 @@ set_input_delay  {*}$test -max 22.0 $test_in
 set_input_delay  {*}$test -min 0.0  $test_in
 set_output_delay {*}$test -max 22.0 $test_out
 set_output_delay {*}$test -min 0.0  $test_out
+
+# trst_n clears the TAP's registers directly, so its release must meet
+# recovery and removal at each of them within the same budget. At the
+# falling-edge registers recovery has only the 3 ns from 22 ns to the edge.
+set_input_delay  {*}$test -max 22.0 [get_ports trst_n]
+set_input_delay  {*}$test -min 0.0  [get_ports trst_n]

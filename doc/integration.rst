@@ -157,17 +157,25 @@ Reset        Domain    Synchronization
                        slice
 ``presetn``  pclk      Asserted asynchronously, released through a
                        two-stage synchronizer
-``trst_n``   tck       Asynchronous, resets the TAP only
+``trst_n``   tck       Asserted asynchronously, released within the
+                       TAP's input budget, resets the TAP only
 ===========  ========  ==================================================
 
-The release of a reset needs no timing relation to its clock. The top and
-the slices have their own synchronizers, so they may leave reset one
-``clk`` cycle apart. This is not visible at the ports, because every sector
-waits for its first marker after a core reset.
+The release of ``rst_n`` or ``presetn`` needs no timing relation to its
+clock. The top and the slices have their own synchronizers, so they may
+leave reset one ``clk`` cycle apart. This is not visible at the ports,
+because every sector waits for its first marker after a core reset.
 
-``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at
-least two ``clk`` cycles. A core reset clears the SRAMs' memory enables at
+``rst_n`` must stay low for at least two ``clk`` cycles. ``clk`` must run
+for the first two cycles of a core reset and from its release on, and may
+stop in between. A core reset clears the SRAMs' memory enables at
 once and their BIST enables one cycle later, which needs a clock edge.
+
+``trst_n`` clears the TAP's registers directly, so its release must meet
+recovery and removal to ``tck``. The chip must release it within the TAP's
+input budget against ``tck`` (section 6), or hold ``tms`` high while it
+rises, as IEEE 1149.1 recommends. With ``tms`` high the first edge leaves
+the TAP in Test-Logic-Reset, whether or not it sees the release.
 
 In test mode the synchronizers are bypassed, and ``rst_n`` and ``presetn``
 reach the registers directly under the tester's control.
@@ -227,12 +235,15 @@ APB         pclk   9 ns     func, bist    ``paddr``, ``psel``, ``penable``,
                                           ``pready``, ``pslverr``
 TAP, scan   tck    22 ns    func, shift,  ``tms``, ``tdi``, ``tdo``,
                             bist          ``scan_in``, ``scan_out``
+TAP reset   tck    22 ns    func, bist    ``trst_n``
 ==========  =====  =======  ============  ==================================
 
 ``tdo`` changes on the falling edge of ``tck``. It is 0 outside Shift-IR and
 Shift-DR and never floats, so a chip-level TAP chain must select it. The
-resets, ``scan_en`` and ``test_mode`` have no budget. The tester holds
-``scan_en`` and ``test_mode`` steady for a whole shift or capture phase.
+budget of ``trst_n`` applies to its release, which is timed as recovery and
+removal, and in shift it is held high. ``rst_n``, ``presetn``, ``scan_en``
+and ``test_mode`` have no budget. The tester holds ``scan_en`` and
+``test_mode`` steady for a whole shift or capture phase.
 
 Inside the block every port path meets its budget with the slack given in
 the following table, in ns, for run 07 in functional mode. The figures come

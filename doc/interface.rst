@@ -46,7 +46,9 @@ prdata               out    32      pclk      APB read data
 pready               out    1       pclk      APB ready
 pslverr              out    1       pclk      APB error
 tck                  in     1       tck       Test clock
-trst_n               in     1       async     TAP reset
+trst_n               in     1       tck       TAP reset, asserted
+                                              asynchronously, released
+                                              against ``tck``
 tms                  in     1       tck       TAP mode select
 tdi                  in     1       tck       TAP data in
 tdo                  out    1       tck       TAP data out (falling edge)
@@ -133,12 +135,16 @@ Offset   Name             Access  Reset       Fields
                                               end and disables it (reads 0)
 0x00C    CFG              RW      0x00101004  [3:0] min_hits, [14:8] tol_x,
                                               [22:16] tol_t
-0x010    STATUS           RO      0           [3:0] sectors enabled in
-                                              effect, [7:4] sectors in the
-                                              merge,
-                                              [8] BIST busy, [9] BIST done,
-                                              [10] BIST pass, [11] ports
-                                              closed after BIST
+0x010    STATUS           RO      0           [3:0] sectors that forward
+                                              clusters, from their start
+                                              marker to their leave marker
+                                              or ``KILL`` (0 after a core
+                                              reset until then), [7:4]
+                                              sectors in the merge, [8] BIST
+                                              busy, [9] BIST done, [10] BIST
+                                              pass, [11] cluster ports closed
+                                              for BIST, from the request to
+                                              the next core reset
 0x014    BIST_FAIL        RO      0           [4s+i] fail flag of SRAM i of
                                               slice s
 0x020    STORED0..3       RO      0           Clusters stored, sector s at
@@ -149,24 +155,32 @@ Offset   Name             Access  Reset       Fields
                                               (order, disabled sector, before
                                               the first marker, dropped by
                                               KILL or when the ports close
-                                              for BIST)
+                                              for BIST), and start markers
+                                              that the merger refuses
 0x050    SEGMENTS0..3     RO      0           Segment records emitted by the
                                               slice
-0x060    WINDOWS          RO      0           Window-end records sent
+0x060    WINDOWS          RO      0           End records formed by the
+                                              merger, counted up to two
+                                              records before they are taken
+                                              on ``seg_tdata``
 0x064    LATE             RO      0           Segment records discarded by the
                                               merger (release 1.0 counts end
                                               records too, section 7)
 =======  ===============  ======  ==========  ==================================
 
-Counters are 32 bits and wrap. A write to a read-only register, or any
-access to an offset not in the table, completes with ``pslverr`` and has no
-effect. Reads of ``KILL`` return 0.
+Bits not listed read 0, and writes to them have no effect. Counters are 32
+bits and wrap. A write to a read-only register, or any access to an offset
+not in the table, completes with ``pslverr`` and has no effect. Reads of
+``KILL`` return 0. During and after BIST, ``STATUS[7:4]`` keep their meaning,
+and the leave flag of an end record that BIST discards still takes its
+sector out.
 
 5. TAP
 ======
 
 The TAP follows the IEEE 1149.1 state machine, with a 4-bit instruction
-register that captures ``0001``. Test-Logic-Reset selects IDCODE. ``tdo``
+register that captures ``0001``. Test-Logic-Reset selects IDCODE, and
+Update-IR loads the instruction on the falling edge of ``tck``. ``tdo``
 changes on the falling edge of ``tck`` and is driven only in Shift-IR and
 Shift-DR (it is 0 otherwise). The instructions are given in the following
 table. Every other code selects BYPASS.
@@ -175,7 +189,9 @@ table. Every other code selects BYPASS.
 Instruction  Code   DR     Function
 ===========  =====  =====  ================================================
 IDCODE       0001   32     Captures the revision's code (section 7)
-BIST_CTRL    0010   1      Update-DR with 1 requests a BIST run
+BIST_CTRL    0010   1      Captures 0. Update-DR with 1 requests a BIST
+                           run, on the falling edge of ``tck`` in
+                           Update-DR
 BIST_STATUS  0011   19     Captures [18] busy, [17] done, [16] pass,
                            [15:0] the fail flags of ``BIST_FAIL``
 BYPASS       1111   1      Captures 0
@@ -184,20 +200,20 @@ BYPASS       1111   1      Captures 0
 A BIST request while a run is busy is ignored. ``done`` and ``pass`` hold
 until the next core reset or the next run.
 
-``BIST_STATUS`` captures a copy of the flags that the core refreshes through
-a handshake, so a capture can lag the flags by a few ``tck`` cycles. A core
-reset clears the flags at once, and the copy follows only after the reset.
-For a core reset of at least four ``tck`` cycles in functional mode, the
-value captured at each rising edge of ``tck`` after ``rst_n`` rises is given
-in the following table. This holds whether ``clk`` runs during the reset or
-stops, provided that it runs from the rise of ``rst_n`` on.
+``BIST_STATUS`` captures a copy of the flags that a handshake between the
+TAP and the core refreshes every six ``tck`` cycles, so a capture can lag
+the flags by up to ten ``tck`` cycles. A core reset clears the flags at
+once, and the copy follows only after the reset. For a core reset in
+functional mode, the value captured at each rising edge of ``tck`` after
+``rst_n`` rises is given in the following table. It holds under the clock
+rule of a core reset in the Slough-TSF integration notes, section 4.
 
 ==================  ==============================================
 Capture edge        ``BIST_STATUS`` shows
 ==================  ==============================================
-First to third      The flags from before the reset
-Fourth              Either
-Fifth and later     The cleared flags
+First to fourth     The flags from before the reset
+Fifth to tenth      Either
+Eleventh and later  The cleared flags
 ==================  ==============================================
 
 6. Shared resources
@@ -240,10 +256,14 @@ edge that puts the merger's     closes. It is discarded if it names an earlier
 end record of a window on       first window, even when no sector is left in
 ``seg_tdata`` (``seg_tready``   the merge.
 high)
-APB access in the cycles        The order is free. The access either lands
-around a core reset's release   or completes with ``pslverr`` and no effect.
+APB access in the cycles        An access that starts less than 20 ``clk``
+around a core reset's release   cycles plus 3 ``pclk`` cycles after ``rst_n``
+                                rises may complete with ``pslverr`` and no
+                                effect. A later one lands.
 Core reset while a BIST         The order is free. The run either starts
 request crosses from the TAP    after the reset or is lost.
+TAP reset after an Update-DR    The order is free. The run either starts or
+that requests BIST              is lost.
 ==============================  =============================================
 
 7. Revisions

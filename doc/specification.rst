@@ -183,12 +183,26 @@ previous row that holds no hits, or whose slot holds another row, is empty.
 A cluster of row ``r`` at position ``xc``, pad ``pc`` and time ``tc`` is tested
 against hits of rows ``r - 1`` and ``r - 2`` (row distance ``d`` of 1 or 2).
 
-**Tested set.** In each previous row, the tested hits are those with
-``pad >= pc - 4``, in rank order, limited to the first ``C``, and of those
-only the ones with ``pad <= pc + 4``. The pad half-width is 4, and
-``C = LANES / 2``, since each previous row has half of the comparator lanes.
-The design has ``LANES = 6``, so ``C = 3``.
-The result never depends on timing.
+**Tested set.** The hits ``h_j`` of a previous row are taken in rank order,
+which is also pad order, since pads never fall within a row. The tested set
+of a cluster in that row is drawn from a run of ``C`` consecutive hits, with
+``C = LANES / 2`` because each previous row has half of the comparator
+lanes. The design has ``LANES = 6``, so ``C = 3``. The pad half-width is 4.
+The run starts at hit ``h_s`` and the tested hits are chosen from it as
+follows::
+
+    s       first j with pad(h_j) >= pc - 4, for which h_(j+C) does not
+            exist or pad(h_(j+C)) - pc >= pc - pad(h_j)
+    run     h_s to h_(s+C-1), as far as they exist
+    tested  the hits of the run with pad <= pc + 4
+
+The run therefore holds the ``C`` hits from ``pc - 4`` on that lie nearest
+to ``pc``. At equal distance on opposite sides the lower pad is kept, and
+of several hits on one pad those nearer in rank to the cluster's place are
+kept. For example, in a row with hits on pads 96, 97, 98 and 100, a cluster
+at pad 100 tests the hits on pads 97, 98 and 100. No hit within reach that
+is left out is nearer to ``pc`` than a tested hit, and the result never
+depends on timing.
 
 **Extrapolation.** A hit is extrapolated to row ``r`` in units of 1/8 pad and
 1/2 time bin::
@@ -306,36 +320,98 @@ The rules are as follows.
 ----------------------
 
 Each previous row has a queue of ``LANES + 2`` hits (eight at six lanes), in
-rank order. An entry holds a hit's extrapolated ``xe`` and ``te``, its pad and its rank.
-The refill reads one hit from each bucket SRAM per cycle on port B, two in
-all, and a read of two consecutive hits of one row always uses both SRAMs.
-The refill reads a hit of the row being written only after the hit has been
-written (the row-completion scoreboard), so the two ports of a bucket SRAM
-never touch one word in the same cycle.
+rank order. An entry holds a hit's extrapolated ``xe`` and ``te``, its pad
+and its rank. The refill reads one hit from each bucket SRAM per cycle on
+port B, two in all, and a read of two consecutive hits of one row always
+uses both SRAMs. The refill reads a hit of the row being written only after
+the hit has been written (the row-completion scoreboard), so the two ports
+of a bucket SRAM never touch one word in the same cycle. A hit read in cycle
+``t`` is in the read data register at the macro in cycle ``t + 2`` and in
+its queue entry from cycle ``t + 3``. It is said to have arrived from cycle
+``t + 2`` and to have landed from cycle ``t + 3``.
 
-A hit leaves its queue when its pad is below ``p - 4``, where ``p`` is the pad
-of the head word on ``clu_data`` or, while there is no head word, of the last
-cluster of the row that was accepted. The lanes of an accepted cluster are
-copied into its pipeline registers in cycle 1, so a hit that leaves later
-never changes its compare. Pads never fall within a row, so a hit never
-leaves while a later cluster of the row could still test it, and a gap in
-the stream does not empty the queue. The lanes of a cluster
-are selected in the cycle after its acceptance as the first ``LANES / 2``
-queue entries with ``pad >= pc - 4``, so they hold the cluster's tested set.
+**Drop.** Let ``p`` be the pad of the head word on ``clu_data`` or, while
+there is no head word, of the last cluster of the row that was accepted. A
+landed entry ``j`` leaves its queue when it is stale or dominated::
 
-The slice computes ``win_pad`` as the smallest of the two rows' limits. A
-row that has no further hits to load has the limit 255. Otherwise its limit
-is ``last - 5``, raised to ``h + 4`` when the queue and the reads in flight
-hold at least ``LANES / 2`` hits, where ``last`` is the pad of the last hit
-in the queue and ``h`` is the pad of the ``LANES / 2``-th hit from the end.
-While that hit is still being read, its pad is not yet known, and the limit
-is raised only to ``last + 4``. The limit saturates at 255. A row whose limit
-is below 0 closes the window (``win_open`` low). Within an open row,
-``win_pad`` holds its highest value.
-These limits guarantee that the queue holds the tested set of any cluster
-with ``pc <= win_pad`` when it is compared. ``win_mark`` is a one-cycle pulse
-followed by at least two cycles low, so a second marker cannot be offered
-before the first has been seen.
+    stale       pad(j) < p - 4
+    dominated   entry j + C has landed and pad(j) + pad(j + C) < 2p
+
+Entry ``j + C`` is the entry ``C`` places later in rank order. It counts
+only when it lies before the queue's tail, because with a full queue the
+index ``j + C`` wraps round to the head. Pads never fall within a row, so
+every later cluster of the row has ``pc >= p``. A stale hit is out of reach
+of all of them, and a dominated hit is in the run (section 3.2) of none of
+them. Both conditions hold for an entry whenever they hold for a later one,
+so the entries that leave are a run from the head of the queue. The lanes of an
+accepted cluster are copied into its pipeline registers in cycle 1, so a
+hit that leaves later never changes its compare, and a gap in the stream
+does not empty the queue.
+
+**Lanes.** The lanes of a cluster are selected in the cycle after its
+acceptance, when the cluster is the head word. They are the ``C`` queue
+entries from the first one that stays, and each is tested when it has
+landed and has ``pad <= pc + 4``. They then hold the cluster's run and its
+tested set.
+
+**Limits.** The slice computes ``win_pad`` as the smallest of the two rows'
+limits. A limit is formed in each cycle ``t``, with the reads of cycle
+``t`` counted as in flight. A row that has no further hits to load has the
+limit 255. Otherwise let ``L`` be the pad of the last hit that has arrived,
+and ``h`` the pad of the ``C``-th hit from the end of the queue and the
+reads in flight. While that hit has not arrived, ``h = L``. The row's limit
+is given in the following table.
+
+==========================================  ====================================
+Hits in the queue and in flight              Limit
+==========================================  ====================================
+None arrived                                 -1
+Fewer than ``C``                             ``L - 5``
+At least ``C``                               ``max(L - 5, floor((h + L) / 2))``
+==========================================  ====================================
+
+A row whose limit is below 0 closes the window (``win_open`` low). The
+limit saturates at 255, and within an open row ``win_pad`` holds its
+highest value. A limit formed in cycle ``t`` is on ``win_pad`` in cycle
+``t + 1``, so the cluster that it admits is accepted in cycle ``t + 2`` at
+the earliest and has its lanes selected in cycle ``t + 3``, when every hit
+read up to cycle ``t`` has landed. The limits therefore guarantee that the
+queue holds the run of any cluster with ``pc <= win_pad``. Every hit not
+yet read has a pad of at least ``L``. Where ``pc <= (h + L) / 2``, none of
+the last ``C`` hits read lies farther from ``pc`` than such a hit, so none
+of them is dominated by it and the run ends before it. Where
+``pc <= L - 5``, no such hit is within reach.
+
+**Refill order.** The reads of both previous rows are decided together in
+each cycle. A row can take a read when the entry at its queue's tail is
+free or leaves in that cycle and its next hit has been written, and two
+reads when the next entry and the next hit allow it as well. The first row
+of the following table that applies decides the reads.
+
+==========================================  ===============================
+Case                                         Reads
+==========================================  ===============================
+Only one row can take reads                  That row, two if it can
+One row is behind, the other is not, and     The row behind, two
+the row behind can take two
+The rows' next hits are in different SRAMs   One each
+The rows' next hits are in the same SRAM     The leading row, two if it can,
+                                             or the other row when only it
+                                             can take two
+==========================================  ===============================
+
+A row is behind when none of its hits has landed or its last landed hit has
+``pad < p + 4``, so the head word's reach is not yet covered. The leading
+row is the row whose last landed hit has the lower pad. A row none of whose
+hits has landed counts as the lower, and row ``r - 1`` leads at a tie. In
+the first cycle of a new row neither row is behind, and the
+first hits of rows ``r - 1`` and ``r - 2`` lie in different SRAMs, so each
+previous row takes its first hit, and a single previous row its first two.
+The order serves first the row whose hits the next clusters need, and
+leaves no SRAM idle while a row can take a read from it.
+
+``win_mark`` is a one-cycle pulse followed by at least two cycles low, so a
+second marker cannot be offered before the first has been seen.
 
 4.3 Pipeline
 ------------
@@ -381,8 +457,10 @@ one acceptance cycle.
 **Row-change hold.** The first state read of a new row (cycle 3) uses bank
 ``~r[0]``, which the previous row's last writes (cycle 8) may still use. The
 first cluster of a row is therefore accepted no earlier than 7 cycles after
-the last cluster of the previous row, 6 cycles without an acceptance. This
-also covers the refill of the new row's queues. A write of the previous row
+the last cluster of the previous row, 6 cycles without an acceptance. The
+refill of the new row's queues runs in these cycles, and where the first
+cluster needs more hits than they load, the row start term of section 4.4
+applies. A write of the previous row
 still in the buffer is served like any other, under the bank hold.
 
 **Latency bound.** A cluster's flight holds 8 stages and at most four
@@ -413,16 +491,66 @@ from its first acceptance to the next row's first acceptance. The term 6 is
 the row-change hold. This equals the requirement's figure of one cycle per
 cluster and one more for each two previous-row hits beyond twice the
 clusters, with the fixed hold added. Further cycles come only from the stall
-terms of this specification, which are the bank hold (one cycle for each
-read that displaces a write), emitter reads that find no free bank cycle or
-a full output queue (the merger serves one record per cycle for all four
-slices, and waits for the slowest sector at each window), the queue refill
-(when the tested hits of the next cluster lie beyond the ``LANES + 2`` hits
-that the queue holds from the head's pad, the next cluster waits about five
-cycles for the head to move and the refill to reach them; a previous row
-with a hit on every pad and clusters six pads apart shows it), the turnaround
-after a short row (the new row's first window waits for hits of the previous
-row that are not yet written) and the flush at a window's end.
+terms given in the following table.
+
+============  ==========================================================  ============================
+Term          Cause                                                        Cycles
+============  ==========================================================  ============================
+Bank hold     A state read displaces a buffered write                      One for each such read
+Emitter       An emitter read finds no free bank cycle, or the output      The emitter's wait
+              queue is full (the merger serves one record per cycle
+              for all four slices, and waits for the slowest sector at
+              each window)
+Row start     The first cluster of the next row waits for the hits that    ``max(e_0(0), e_1(0)) - 1``
+              its limits need
+Refill        The refill cannot read the hits that the clusters need in    ``R - max(N, ceil(H / 2))``
+              time
+Turnaround    After a short row, the new row's first window waits for      The writes' wait
+              hits of the previous row that are not yet written
+Flush         The end of a window                                          The flush
+============  ==========================================================  ============================
+
+The row start and refill terms are given cluster by cluster. Cluster ``k``
+of a row (``k = 0`` for the first) lies at pad ``pc_k``, and for each
+previous row ``w``, ``s_w(k)`` is the rank of the first hit of its run
+(section 3.2). With the hits of row ``w`` arriving in rank order, ``e_w(k)``
+is the number of them that the limits of section 4.2 need before they
+admit ``pc_k``, and the other quantities follow from it::
+
+    e_w(k)  smallest n with limit(n) >= pc_k, where limit(n) is the limit of
+            section 4.2 once hits 0 to n - 1 of row w have arrived and none
+            is in flight (255 when they are all of the row's hits)
+    m_k     hits of both rows with rank at least max(e_w(0), ..., e_w(k - 1))
+            and below e_w(k)
+    q_k     hits of both rows with rank at least that maximum and below
+            s_w(k)
+    late    e_w(k) > s_w(max(k - 5, 0)) + LANES + 2 in either row
+    c_0     1
+    c_k     max(1, ceil(m_k / 2))                             when not late
+            ceil(m_k / 2) + 5 + 3 * floor(q_k / (LANES + 2))  when late
+    R       c_0 + c_1 + ... + c_(N-1)
+
+**Row start.** The refill of a row's queues starts when the row's first
+cluster becomes the head word, and a hit takes four cycles from its read to
+``win_pad``. The first cluster is accepted at most
+``max(e_0(0), e_1(0)) - 1`` cycles later than the row-change hold alone
+allows. These cycles count to the previous row. A row whose first cluster
+lies beyond many hits of the previous rows therefore reads them before its
+first acceptance, and takes fewer cycles after it.
+
+**Refill.** With no other term, a row takes at most
+``max(N, ceil(H / 2), R) + 6`` cycles. The refill reads two hits a cycle,
+so a cluster that needs ``m_k`` hits beyond those of the clusters before it
+takes ``ceil(m_k / 2)`` cycles. The formula spreads the reads over the
+whole row, but a queue cannot read more than ``LANES + 2`` hits ahead, so
+``R`` exceeds it where the previous rows' hits crowd under one stretch of
+the row and thin out under another. A cluster is late when its limits need
+hits beyond the ``LANES + 2`` from the start of the run of the cluster five
+places before it, because such hits are read only after that cluster has
+become the head word. A previous row with a hit on every second pad under
+clusters five pads apart shows it. Hits that a run passes over hold their
+entries until they have landed, which costs three more cycles for each
+``LANES + 2`` of them.
 
 The sustained workload runs all four slices at full cluster rate. Its tracks
 cross every row, and its rows hold at least 16 clusters, so only the
@@ -475,7 +603,9 @@ A forced disable (``KILL``) is for a dead link. A word already offered to
 the slice is completed first, and ``KILL`` has no effect while the ports are
 closed for BIST. A sector whose leave marker is still queued counts as
 enabled in effect, so it still gets its forced marker. ``KILL`` closes the
-port for a few cycles even when it only drops queued words. The distributor stops taking
+port of a sector that is enabled in effect for a few cycles, even when it
+only drops queued words. A disabled sector's port never stalls. The
+distributor stops taking
 the sector's port, drops the words queued for it (counted in ``DISCARDED``), and
 forwards a marker with the leave flag for the sector's current window (one
 more than the last marker forwarded to the slice). The sector is then
@@ -541,6 +671,43 @@ later. A TAP reset does not stop a running BIST. BIST overwrites the buckets
 and banks, so after a run the cluster ports stay closed until the next core
 reset.
 
+The TAP sets its BIST request on the falling edge of ``tck`` in Update-DR,
+with ``BIST_CTRL`` selected and a shifted 1, and loads the instruction
+register on the falling edge in Update-IR, as IEEE 1149.1 requires. An update
+is therefore complete even when ``tck`` stops low after it. The request
+reaches the controller through a two-stage synchronizer, and the TAP clears
+it once it sees the controller's acknowledge through a synchronizer of its
+own. ``trst_n`` clears the request and selects IDCODE at once.
+
+The TAP's ``BIST_STATUS`` register captures a copy of the controller's
+``busy``, ``done``, ``pass`` and fail flags, which a four-phase handshake
+started by the TAP refreshes. The TAP raises ``status_request`` while its
+synchronized ``status_held`` is low. The controller loads a snapshot of the
+flags in every cycle in which its synchronized request is low, and
+``status_held`` follows that request. The TAP loads its copy at the first
+edge at which it sees ``status_held`` high with its request still high, and
+then drops the request. It acts on its synchronized ``status_held`` only
+when the request has not changed at the two edges before, so that every
+value it acts on was sampled after the request's last change. The
+controller's request synchronizer resets to 1, and ``status_held`` resets
+to 0 and follows the request only from the third cycle after a core reset's
+release, so the synchronizer's reset value never raises it. The TAP's
+synchronizer of ``status_held`` resets to 1, so after a TAP reset the TAP
+first waits for ``status_held`` low. Neither the snapshot nor the copy is
+reset.
+
+The snapshot never changes while the TAP may load it. The TAP loads only
+while its request is high and it sees ``status_held`` high in a sample taken
+after the request rose. The controller raises ``status_held`` only after it
+has sampled that request high, and from then on it holds the snapshot until
+it samples the request low, which the TAP drops only at its load. A core
+reset holds the snapshot through the synchronizer's reset value and lowers
+``status_held``. A TAP that sees that low raises or keeps its request, and
+the controller holds the snapshot again before it raises ``status_held``,
+because it raises it only in answer to the request that it samples after the
+reset. A TAP reset lowers the request and leaves the TAP waiting for
+``status_held`` low, so its next load belongs to a new handshake.
+
 6. Clocks, resets and modes
 ===========================
 
@@ -570,8 +737,12 @@ asynchronously and released through a synchronizer in their domain, and each
 slice has its own synchronizer for ``rst_n``. ``trst_n`` resets the TAP
 directly, so that the controller moves on the first rising edge of ``tck``
 after its release, as IEEE 1149.1 requires. Its release must therefore meet
-recovery to ``tck``. The
-effect of each reset alone is given in the following table.
+recovery and removal at every TAP register. The constraints give ``trst_n``
+the TAP's input budget against ``tck`` (Slough-TSF integration notes,
+section 6), so the timer checks its release at the registers of either edge
+of ``tck``, and those that update on the falling edge have the 3 ns from the
+end of the budget to that edge. The effect of each reset alone is given in
+the following table.
 
 =========  ===================================================================
 Reset      Effect
@@ -1827,15 +1998,15 @@ cycle ``N + 2``, and the emission takes the following cycles::
     last state read of row q + 3       cycle N + 2
     256 emitter reads, one a cycle     cycles N + 3 to N + 258
     last record in the output register cycle N + 261
-    first cluster of row q + 4         about cycle N + 263
+    first cluster of row q + 4         at most cycle N + 263
     formula for row q + 3              N + 6 cycles (N >= H / 2)
 
-With the merger serving this slice alone, one record leaves every cycle,
-the output queue never fills, and row ``q + 4`` starts about 257 cycles
-later than the formula gives (519 against 262 cycles at ``N = 256``). When
-all four slices end a full row in the same cycle, the merger's one record a
-cycle is shared by 1,024 records. It serves the lowest sector first, so
-sector 3 sends its last record about 1,024 cycles after the banks came
+With one slice served alone and ``seg_tready`` high, one record leaves every
+cycle, the output queue never fills, and row ``q + 4`` starts at most 257
+cycles later than the formula gives (519 against 262 cycles at
+``N = 256``). When all four slices end a full row in the same cycle, the
+merger's one record a cycle is shared by 1,024 records. This design serves
+the lowest sector first, and the order stays free (section 5.2), so sector 3 sends its last record about 1,024 cycles after the banks came
 free, and its row ``q + 4`` starts about ``N + 1,030`` cycles after row
 ``q + 3``. A slice whose queue is full stops reading until the merger takes
 a record. Each cycle in which ``seg_tready`` is low adds to the wait. These
@@ -1858,7 +2029,8 @@ the last hold no record, and the last row holds one record for each of the
 
 The merger sends one record a cycle for all four slices, and takes each
 sector's records through an input buffer of two (section 5.2). Among the
-sectors with a record of the current window it serves the lowest first. A
+sectors with a record of the current window this design serves the lowest
+first, and the order stays free (section 5.2). A
 slice keeps up with one record a cycle when the merger serves it alone,
 because the emitter reads one state a cycle while fewer than eight records
 are queued or in flight, and a record reaches the output register three
@@ -1868,7 +2040,8 @@ record on the merger always finds one waiting. Sector 0 is served first,
 while sectors 1 to 3 fill their queues and buffers (ten records each), and
 each of them then carries on at one record a cycle from its own emitter.
 The flush therefore takes the merger's 256 cycles and a fixed part, and no
-queue depth can make it shorter::
+queue depth can make it shorter. The figures below are the workloads'
+results, not limits::
 
     revision 2's workload flush, 64 records     92 cycles
     fixed part                                  92 - 64       = 28 cycles
@@ -1878,8 +2051,8 @@ The fixed part covers the marker's way through the distributor, the
 clusters still in flight, the emitter's scan of the last rows, the slices'
 end records and the merger's own end record. The output queue therefore
 stays eight records. The testbench reports the flush as ``FIGURE
-flush_cycles``, about 284 cycles in the derivative's workload and 92 in
-revision 2's.
+flush_cycles``, 284 cycles in the derivative's workload and 92 in revision
+2's (run 15), which are results and not limits.
 
 12.5 Memory BIST over 512 words
 -------------------------------
@@ -1936,13 +2109,13 @@ The sustained workload (the ``workload`` run) runs all four slices at full
 cluster rate. Each sector has two windows of 15 rows, and every row holds
 one cluster on each of the 256 pads, 128 of each rank parity. Of these, 64
 belong to tracks that start in the window's first row on pads
-``2 + floor(7k / 2)`` (``k`` = 0 to 63) and climb two pads a row, so every
+``2 + floor(7k / 2)`` (``k`` = 0 to 63) and climb one pad a row, so every
 track crosses every row of its window and stays inside the pad range. The
 other 192 are single clusters in a time band of their own for each row
 modulo 3, apart from the tracks' band, so they match no hit and start
 candidates that never reach ``cfg_min_hits``. A track's cluster on pad
-``p`` tests the hits on pads ``p - 4`` to ``p - 2`` of the row before, the
-last of which is its own track's, and extends it. One hit a pad keeps the
+``p`` tests the hits on pads ``p - 1`` to ``p + 1`` of the row before, the
+first of which is its own track's, and extends it. One hit a pad keeps the
 refill at one hit of each previous row per accepted cluster. No cluster
 extends a hit two rows back, no row is short, and no candidate ends with
 ``enough`` set before its window ends, so only the row-change hold applies.
@@ -1980,18 +2153,18 @@ Set            Contents and checks
                their hits of the row before, two rows back.
 ``high_rank``  One window of ten rows on each sector, starting at a
                different row on each. Every row holds one hit a pad. A
-               track has a hit every other row and climbs two pads from
+               track has a hit every other row and climbs one pad from
                one to the next, and even and odd rows hold separate tracks
                in time bands apart. From the window's third row on, every
-               cluster extends the hit two rows back on the pad two below
+               cluster extends the hit two rows back on the pad one below
                its own, in both banks and both bucket SRAMs, so the states
-               of ranks 0 to 253 are read and those of ranks 2 to 255
+               of ranks 0 to 254 are read and those of ranks 1 to 255
                written. Tracks that leave the pad range end inside
                the window and the others at its end, and every candidate
                of four hits or more is emitted.
 ``row_end``    In each of two windows, with row ``q`` in bank 0 (row 6)
                and in bank 1 (row 17), rows ``q - 3`` to ``q`` hold one
-               hit a pad on tracks that climb two pads a row, so that 250
+               hit a pad on tracks that climb one pad a row, so that 253
                candidates of the full row ``q`` have four hits. Row
                ``q + 1`` is empty and row ``q + 2`` extends none of them,
                so all end at once, and the 128 clusters of row ``q + 3``
@@ -2018,11 +2191,13 @@ Run               Sets
 ``workload``      ``workload``
 ``rev2_load``     ``rev2_load``
 ``capacity``      ``full_row``, ``high_rank``, ``row_end``
-``bist``          ``bist``, ``status_reset``
+``dense``         ``dense``, ``straight``, ``refill``,
+                  ``straight_512``, ``refill_512``
+``bist``          ``bist``, ``status_reset``, ``tap_update``,
+                  ``status_handshake``
 ``late``          ``late``, ``merge_edge``
-Seven more        ``reset_core``, ``reset_apb``, ``reset_tap``,
-                  ``backpressure``, ``enable``, ``dense``, ``apb``,
-                  one set each
+Six more          ``reset_core``, ``reset_apb``, ``reset_tap``,
+                  ``backpressure``, ``enable``, ``apb``, one set each
 ================  ================================================
 
 Before its windows, ``full_row`` resets the core alone in mid-traffic, once

@@ -27,7 +27,7 @@ index f6845a1..091fcde 100644
        member <= remaining | join_pulse;
        for (int sector = 0; sector < 4; sector++) begin
 diff --git a/rtl/tsf_tap.sv b/rtl/tsf_tap.sv
-index 1728d82..429d07d 100644
+index fe2e5e7..78bb139 100644
 --- a/rtl/tsf_tap.sv
 +++ b/rtl/tsf_tap.sv
 @@ -41,7 +41,7 @@ module tsf_tap (

@@ -11,8 +11,8 @@ module tsf_mbist (
   input  logic        start_request,
   output logic        start_ack,
   output logic [18:0] status_snapshot,
-  output logic        status_valid,
-  input  logic        status_ack,
+  output logic        status_held,
+  input  logic        status_request,
 
   input  logic [3:0]  offer_idle,
   input  logic [3:0]  slice_idle,
@@ -255,32 +255,36 @@ module tsf_mbist (
   // Status for the TAP
   // --------------------------------------------------------------------------
 
-  // Four-phase loop that refreshes a held copy continuously. The copy is not
-  // reset, so the TAP never samples it while it changes.
-  logic status_ack_synced;
-  logic snapshot_load;
-  logic snapshot_clk;
+  // The request synchronizer resets to 1, so a core reset holds the snapshot
+  // until the TAP's real request has been sampled. status_held follows the
+  // request only from the third cycle after the release, so that the
+  // synchronizer's reset value never raises it. The snapshot is not reset.
+  logic       status_request_synced;
+  logic [1:0] settled;
+  logic       snapshot_load;
+  logic       snapshot_clk;
 
   tsf_sync #(
     .RESET_VALUE (1'b1)
-  ) u_status_ack_sync (
+  ) u_status_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (status_ack),
-    .q     (status_ack_synced)
+    .d     (status_request),
+    .q     (status_request_synced)
   );
-
-  assign snapshot_load = ~status_valid & ~status_ack_synced;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_valid <= 1'b0;
-    end else if (snapshot_load) begin
-      status_valid <= 1'b1;
-    end else if (status_ack_synced) begin
-      status_valid <= 1'b0;
+      settled     <= 2'b00;
+      status_held <= 1'b0;
+    end else begin
+      settled     <= {settled[0], 1'b1};
+      status_held <= settled[1] & status_request_synced;
     end
   end
+
+  // snapshot loads while the TAP does not request
+  assign snapshot_load = ~status_request_synced;
 
   tsf_clock_gate u_snapshot_gate (
     .clk         (clk),

@@ -54,7 +54,6 @@ module tsf_search #(
 
   localparam int C     = LANES / 2;
   localparam int DEPTH = LANES + 2;
-  localparam int OCCW  = $clog2(DEPTH + 1);
 
   // one-hot rotation, positive shifts towards higher entries
   function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] value, input int shift);
@@ -73,11 +72,13 @@ module tsf_search #(
   logic [6:0] head_row;
   logic [7:0] head_pad;
   logic [8:0] head_pad_high;
+  logic [8:0] head_pad_low;
 
   assign head_marker   = head_data[39];
   assign head_row      = head_data[38:32];
   assign head_pad      = head_data[31:24];
   assign head_pad_high = {1'b0, head_pad} + 9'd4;
+  assign head_pad_low  = {1'b0, head_pad} - 9'd4;
 
   // ==========================================================================
   // Row sequencer
@@ -156,30 +157,51 @@ module tsf_search #(
   // ==========================================================================
 
   logic                        drop_enable;
+  logic [8:0]                  head_twice;
   logic [1:0][DEPTH-1:0]       stale;
+  logic [1:0][DEPTH-1:0]       dominated;
+  logic [1:0][DEPTH-1:0]       drop;
   logic [1:0][DEPTH-1:0]       in_reach;
   logic [1:0][DEPTH-1:0]       first_good;
   logic [1:0][DEPTH-1:0]       head_next;
   logic [1:0][DEPTH-1:0]       keep;
 
   assign drop_enable = head_current & ~flush_busy;
+  assign head_twice  = {head_pad, 1'b0};
 
+  // Entry j is dominated when entry j+C, later in rank, lies nearer to p,
+  // which is pad(j) + pad(j+C) < 2p. With a full queue, index j+C can wrap
+  // to the head, so the successor counts only when no tail lies between them.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       for (int index = 0; index < DEPTH; index++) begin
-        stale[w][index] = drop_enable & entry_valid[w][index] & entry_landed[w][index]
-                        & (({1'b0, entry_pad[w][index]} + 9'd4) < {1'b0, head_pad});
-        in_reach[w][index] = {1'b0, entry_pad[w][index]} <= head_pad_high;
-      end
+        logic [8:0] pair_sum;
+        logic       successor;
+        int         later;
 
-      // the stale entries are a run from the head, so the first good one ends it
+        later     = (index + C) % DEPTH;
+        pair_sum  = {1'b0, entry_pad[w][index]} + {1'b0, entry_pad[w][later]};
+        successor = entry_valid[w][later] & entry_landed[w][later];
+        for (int step = 1; step <= C; step++) begin
+          successor = successor & ~window_tail[w][(index + step) % DEPTH];
+        end
+
+        stale[w][index]     = drop_enable & entry_valid[w][index] & entry_landed[w][index]
+                            & ~head_pad_low[8] & ({1'b0, entry_pad[w][index]} < head_pad_low);
+        dominated[w][index] = drop_enable & entry_valid[w][index] & entry_landed[w][index]
+                            & successor & (pair_sum < head_twice);
+        in_reach[w][index]  = {1'b0, entry_pad[w][index]} <= head_pad_high;
+      end
+      drop[w] = stale[w] | dominated[w];
+
+      // the dropped entries are a run from the head, so the first kept one ends it
       for (int index = 0; index < DEPTH; index++) begin
-        first_good[w][index] = ~stale[w][index]
-                             & (window_head[w][index] | stale[w][(index + DEPTH - 1) % DEPTH]);
+        first_good[w][index] = ~drop[w][index]
+                             & (window_head[w][index] | drop[w][(index + DEPTH - 1) % DEPTH]);
       end
 
       head_next[w] = (|first_good[w]) ? first_good[w] : window_tail[w];
-      keep[w]      = entry_valid[w] & ~stale[w];
+      keep[w]      = entry_valid[w] & ~drop[w];
     end
   end
 
@@ -211,20 +233,33 @@ module tsf_search #(
   // Refill requests
   // ==========================================================================
 
-  // the read amounts of both windows, at most one read per bucket
+  // Read amounts of both windows, at most one read per bucket. A window whose
+  // last landed hit is still below the head's reach takes both buckets from
+  // a window that is past it. Otherwise each window reads from its own
+  // bucket, and on a shared bucket the one with the lower last pad goes
+  // first, unless only the other can take two reads.
   function automatic logic [1:0][1:0] decide(input logic [1:0] one, input logic [1:0] two,
-                                             input logic [1:0] bucket, input logic far_first);
+                                             input logic [1:0] bucket, input logic [1:0] behind,
+                                             input logic far_first);
     logic [1:0][1:0] amount;
+    int              lead;
+    int              other;
 
+    lead   = far_first ? 1 : 0;
+    other  = 1 - lead;
     amount = '0;
-    if (one[0] && one[1] && (bucket[0] != bucket[1])) begin
-      amount[0] = 2'd1;
-      amount[1] = 2'd1;
-    end else if (one[0] && one[1]) begin
-      if (far_first) begin
-        amount[1] = two[1] ? 2'd2 : 2'd1;
+    if (one[0] && one[1]) begin
+      if (behind[0] && !behind[1] && two[0]) begin
+        amount[0] = 2'd2;
+      end else if (behind[1] && !behind[0] && two[1]) begin
+        amount[1] = 2'd2;
+      end else if (bucket[0] != bucket[1]) begin
+        amount[0] = 2'd1;
+        amount[1] = 2'd1;
+      end else if (two[other] && !two[lead]) begin
+        amount[other] = 2'd2;
       end else begin
-        amount[0] = two[0] ? 2'd2 : 2'd1;
+        amount[lead] = two[lead] ? 2'd2 : 2'd1;
       end
     end else if (one[0]) begin
       amount[0] = two[0] ? 2'd2 : 2'd1;
@@ -239,7 +274,8 @@ module tsf_search #(
   logic [1:0]                  run_one;
   logic [1:0]                  run_two;
   logic [1:0]                  run_bucket;
-  logic [1:0][OCCW-1:0]        run_fill;
+  logic                        run_far;
+  logic [1:0]                  run_behind;
   logic [1:0][1:0]             run_amount;
   logic [1:0][6:0]             fresh_row;
   logic [1:0][7:0]             fresh_count;
@@ -264,17 +300,15 @@ module tsf_search #(
       logic [1:0] fresh_slot;
       logic       fresh_held;
 
+      // an entry that leaves in this cycle takes a read at once
       run_written[w] = slot_written[window_row[w][1:0]];
-      run_one[w]     = refill_active & row_active & ~|(entry_valid[w] & window_tail[w])
+      run_one[w]     = refill_active & row_active & ~|(keep[w] & window_tail[w])
                      & (window_next[w] < window_count[w]) & (window_next[w] < run_written[w]);
-      run_two[w]     = run_one[w] & ~|(entry_valid[w] & rotate(window_tail[w], 1))
+      run_two[w]     = run_one[w] & ~|(keep[w] & rotate(window_tail[w], 1))
                      & ((window_next[w] + 8'd1) < window_count[w])
                      & ((window_next[w] + 8'd1) < run_written[w]);
       run_bucket[w]  = window_next[w][0] ^ window_row[w][0];
-      run_fill[w]    = '0;
-      for (int index = 0; index < DEPTH; index++) begin
-        run_fill[w] = run_fill[w] + OCCW'(entry_valid[w][index]);
-      end
+      run_behind[w]  = ~window_last_valid[w] | ({1'b0, window_last_pad[w]} < head_pad_high);
 
       fresh_row[w]     = head_row - 7'(w + 1);
       fresh_slot       = fresh_row[w][1:0];
@@ -285,8 +319,10 @@ module tsf_search #(
       fresh_two[w]     = fresh_one[w] & (fresh_count[w] > 8'd1) & (fresh_written[w] > 8'd1);
     end
 
-    run_amount   = decide(run_one, run_two, run_bucket, run_fill[1] < run_fill[0]);
-    fresh_amount = decide(fresh_one, fresh_two, {fresh_row[1][0], fresh_row[0][0]}, 1'b0);
+    run_far      = window_last_valid[0]
+                 & (~window_last_valid[1] | (window_last_pad[1] < window_last_pad[0]));
+    run_amount   = decide(run_one, run_two, run_bucket, run_behind, run_far);
+    fresh_amount = decide(fresh_one, fresh_two, {fresh_row[1][0], fresh_row[0][0]}, 2'b00, 1'b0);
 
     for (int w = 0; w < 2; w++) begin
       if (new_row) begin
@@ -439,6 +475,43 @@ module tsf_search #(
     end
   end
 
+  // A landing read's pad is in the read data register a cycle before its
+  // queue entry holds it, so the limits take it from there.
+  logic [1:0]                  arrived_valid;
+  logic [1:0][7:0]             arrived_last;
+  logic [1:0][DEPTH-1:0]       arrived;
+  logic [1:0][DEPTH-1:0][7:0]  arrived_pad;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      logic [1:0] land_here;
+
+      for (int bucket = 0; bucket < 2; bucket++) begin
+        land_here[bucket] = land_valid[bucket] & (land_window[bucket] == 1'(w));
+      end
+
+      // the second read of a pair holds the later hit
+      arrived_valid[w] = window_last_valid[w] | (|land_here);
+      arrived_last[w]  = window_last_pad[w];
+      for (int bucket = 0; bucket < 2; bucket++) begin
+        if (land_here[bucket] && !(land_here[1 - bucket] && land_second[1 - bucket])) begin
+          arrived_last[w] = land_word[bucket][33:26];
+        end
+      end
+
+      arrived[w] = entry_landed[w] | land_any[w];
+      for (int index = 0; index < DEPTH; index++) begin
+        if (land_from[w][index]) begin
+          arrived_pad[w][index] = land_word[1][33:26];
+        end else if (land_any[w][index]) begin
+          arrived_pad[w][index] = land_word[0][33:26];
+        end else begin
+          arrived_pad[w][index] = entry_pad[w][index];
+        end
+      end
+    end
+  end
+
   genvar gw;
   genvar gi;
 
@@ -507,21 +580,11 @@ module tsf_search #(
           entry_valid[w]       <= allocate[w];
           entry_landed[w]      <= '0;
         end else begin
-          window_head[w]  <= head_next[w];
-          entry_valid[w]  <= keep[w] | allocate[w];
-          entry_landed[w] <= (entry_landed[w] & keep[w] & ~allocate[w]) | land_any[w];
-          if (land_valid[0] && (land_window[0] == 1'(w))) begin
-            if (!(land_valid[1] && (land_window[1] == 1'(w)) && land_second[1])) begin
-              window_last_pad[w] <= land_word[0][33:26];
-            end
-            window_last_valid[w] <= 1'b1;
-          end
-          if (land_valid[1] && (land_window[1] == 1'(w))) begin
-            if (!(land_valid[0] && (land_window[0] == 1'(w)) && land_second[0])) begin
-              window_last_pad[w] <= land_word[1][33:26];
-            end
-            window_last_valid[w] <= 1'b1;
-          end
+          window_head[w]       <= head_next[w];
+          entry_valid[w]       <= keep[w] | allocate[w];
+          entry_landed[w]      <= (entry_landed[w] & keep[w] & ~allocate[w]) | land_any[w];
+          window_last_pad[w]   <= arrived_last[w];
+          window_last_valid[w] <= arrived_valid[w];
         end
         window_tail[w] <= tail_moved[w];
         window_next[w] <= load_next[w] + 8'(load_amount[w]);
@@ -533,28 +596,30 @@ module tsf_search #(
   // Window status
   // ==========================================================================
 
-  // A window serves a cluster at pad p when the row is fully requested, when
-  // the C newest entries all have pad p-4 or more, or when the last landed
-  // pad is above p+4 so that no unloaded hit can be tested. The limit is
-  // formed for each possible read amount and picked by the amount last.
+  // A window serves a cluster at pad p when the row is fully requested, or
+  // when p <= max(L - 5, (h + L) / 2). L is the pad of the last hit that has
+  // arrived and h that of the C-th hit from the end of the queue and the
+  // reads in flight, taken as L while it is still read. The limit is formed
+  // for each possible read amount and picked by the amount last.
   logic [1:0][9:0] window_limit;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       logic [2:0][9:0] limit_for;
       logic [9:0]      limit_last;
-      logic [9:0]      limit_above;
+      logic [9:0]      limit_arrived;
 
-      limit_last  = window_last_valid[w] ? ({2'b00, window_last_pad[w]} - 10'd5) : 10'h3ff;
-      limit_above = {2'b00, window_last_pad[w]} + 10'd4;
+      limit_last    = arrived_valid[w] ? ({2'b00, arrived_last[w]} - 10'd5) : 10'h3ff;
+      limit_arrived = {2'b00, arrived_last[w]};
 
       for (int amount = 0; amount < 3; amount++) begin
         logic [DEPTH-1:0] oldest_needed;
         logic [DEPTH-1:0] allocated;
-        logic [7:0]       oldest_pad;
         logic [9:0]       limit_oldest;
+        logic [7:0]       oldest_pad;
+        logic [8:0]       pair_sum;
         logic             oldest_exists;
-        logic             oldest_landed;
+        logic             oldest_arrived;
 
         oldest_needed = rotate(window_tail[w], amount - C);
         allocated     = '0;
@@ -565,23 +630,25 @@ module tsf_search #(
           allocated = allocated | rotate(window_tail[w], 1);
         end
 
-        oldest_exists = |(oldest_needed & (keep[w] | allocated));
-        oldest_landed = |(oldest_needed & entry_landed[w] & keep[w] & ~allocated);
-        oldest_pad    = 8'd0;
+        oldest_exists  = |(oldest_needed & (entry_valid[w] | allocated));
+        oldest_arrived = |(oldest_needed & arrived[w] & entry_valid[w] & ~allocated);
+        oldest_pad     = 8'd0;
         for (int index = 0; index < DEPTH; index++) begin
-          oldest_pad = oldest_pad | ({8{oldest_needed[index]}} & entry_pad[w][index]);
+          oldest_pad = oldest_pad | ({8{oldest_needed[index]}} & arrived_pad[w][index]);
         end
-        limit_oldest = {2'b00, oldest_pad} + 10'd4;
-        if ($signed(limit_last) > $signed(limit_oldest)) begin
+        pair_sum = {1'b0, oldest_pad} + {1'b0, arrived_last[w]};
+        if (({1'b0, oldest_pad} + 9'd10) >= {1'b0, arrived_last[w]}) begin
+          limit_oldest = {1'b0, pair_sum} >> 1;
+        end else begin
           limit_oldest = limit_last;
         end
 
         if ((window_next[w] + 8'(amount)) == window_count[w]) begin
           limit_for[amount] = 10'd255;
-        end else if (oldest_exists && oldest_landed) begin
+        end else if (oldest_exists && oldest_arrived) begin
           limit_for[amount] = limit_oldest;
-        end else if (oldest_exists && window_last_valid[w]) begin
-          limit_for[amount] = limit_above;
+        end else if (oldest_exists && arrived_valid[w]) begin
+          limit_for[amount] = limit_arrived;
         end else begin
           limit_for[amount] = limit_last;
         end

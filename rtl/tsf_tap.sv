@@ -13,8 +13,8 @@ module tsf_tap (
   output logic        bist_request,
   input  logic        bist_request_ack,
   input  logic [18:0] status_snapshot,
-  input  logic        status_valid,
-  output logic        status_ack
+  input  logic        status_held,
+  output logic        status_request
 );
 
   // Test-Logic-Reset is 0, so the state register resets to 0 and is kept
@@ -154,14 +154,20 @@ module tsf_tap (
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       instruction_shift <= IR_IDCODE;
-      instruction       <= IR_IDCODE;
     end else begin
       instruction_shift <= {instruction_top, instruction_held[2:0]};
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= instruction_shift;
-      end
+    end
+  end
+
+  // IEEE 1149.1 updates on the falling edge of tck, so that an update is
+  // complete even when tck stops low after it.
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -251,7 +257,8 @@ module tsf_tap (
     .q     (request_ack_synced)
   );
 
-  always_ff @(posedge tck or negedge rst_n) begin
+  // set on the falling edge in Update-DR, like the instruction
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 1'b0;
     end else if (request_ack_synced) begin
@@ -265,26 +272,41 @@ module tsf_tap (
   // BIST status from the core
   // --------------------------------------------------------------------------
 
-  logic status_valid_synced;
+  logic       held_synced;
+  logic [1:0] request_before;
+  logic       request_steady;
 
-  tsf_sync u_status_valid_sync (
+  // After a TAP reset the TAP first waits for status_held low.
+  tsf_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_status_held_sync (
     .clk   (tck),
     .rst_n (rst_n),
-    .d     (status_valid),
-    .q     (status_valid_synced)
+    .d     (status_held),
+    .q     (held_synced)
   );
 
+  // A core reset can drop and raise status_held with no change of the
+  // request, so held_synced counts only once it was sampled after the
+  // request's last change.
+  assign request_steady = (request_before[0] == status_request) & (request_before[1] == status_request);
+
+  // request while status_held is low
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      status_ack <= 1'b0;
+      status_request <= 1'b0;
+      request_before <= 2'b00;
     end else begin
-      status_ack <= status_valid_synced;
+      request_before <= {request_before[0], status_request};
+      if (request_steady) begin
+        status_request <= ~held_synced;
+      end
     end
   end
 
   // held copy, loaded once per handshake
   always_ff @(posedge tck) begin
-    if (status_valid_synced & ~status_ack) begin
+    if (status_request & request_steady & held_synced) begin
       status_copy <= status_snapshot;
     end
   end

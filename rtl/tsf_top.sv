@@ -432,8 +432,8 @@ module tsf_top (
   logic        bist_request;
   logic        bist_request_ack;
   logic [18:0] status_snapshot;
-  logic        status_valid;
-  logic        status_ack;
+  logic        status_held;
+  logic        status_request;
 
   tsf_mbist u_mbist (
     .clk             (core_clk),
@@ -442,8 +442,8 @@ module tsf_top (
     .start_request   (bist_request),
     .start_ack       (bist_request_ack),
     .status_snapshot (status_snapshot),
-    .status_valid    (status_valid),
-    .status_ack      (status_ack),
+    .status_held     (status_held),
+    .status_request  (status_request),
     .offer_idle      (offer_idle),
     .slice_idle      (slice_idle),
     .slice_fail      (slice_bist_fail),
@@ -472,8 +472,8 @@ module tsf_top (
     .bist_request     (bist_request),
     .bist_request_ack (bist_request_ack),
     .status_snapshot  (status_snapshot),
-    .status_valid     (status_valid),
-    .status_ack       (status_ack)
+    .status_held      (status_held),
+    .status_request   (status_request)
   );
 
 endmodule

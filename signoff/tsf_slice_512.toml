@@ -100,8 +100,9 @@ reason = "record bits that are 0 in every record a slice sends: the sector field
 # ----------------------------------------------------------------------------
 
 # The slice's bench again, with its checks at the SRAM macro, counter-gate
-# and slice pins built in. They reach inside the design, so they stay out of
-# the design's own bench and count only outside a release.
+# and slice pins and of the BIST status copy built in. They reach inside the
+# design, so they stay out of the design's own bench and count only outside
+# a release.
 [[extra_bench]]
 top       = "tsf_tb"
 files     = [

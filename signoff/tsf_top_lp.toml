@@ -32,6 +32,17 @@ name = "bist"
 sdc  = ["constraints/tsf_top.bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# trst_n gets the TAP's input budget, so that its release is timed at the
+# TAP's registers against tck.
+[[timing.port]]
+name     = ["trst_n"]
+modes    = ["func", "bist"]
+input_ns = [0.0, 22.0]
+
+# ----------------------------------------------------------------------------
 # Hardened slice
 # ----------------------------------------------------------------------------
 
@@ -101,13 +112,13 @@ modes  = ["func", "bist"]
 reason = "core and APB resets, each asserted asynchronously and released by a synchronizer of its own domain"
 
 # IEEE 1149.1 has the TAP leave reset on the first rising edge of tck, so
-# trst_n clears the TAP's registers directly and its release is timed as
-# recovery to tck.
+# trst_n clears the TAP's registers directly, and the constraints give the
+# port a clock so that its release is timed at each of them.
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
 modes  = ["func", "bist"]
-reason = "TAP reset applied directly to the TAP's registers with no synchronizer, its release bounded by the SDC against tck"
+reason = "TAP reset applied directly to the TAP's registers with no synchronizer, its release timed as recovery and removal to tck within the TAP's input budget"
 
 # Four-phase handshakes between the core and the APB bridge, and between the
 # core's BIST controller and the TAP
@@ -115,7 +126,7 @@ reason = "TAP reset applied directly to the TAP's registers with no synchronizer
 scheme = "synchroniser"
 from   = ["u_apb_bridge.request", "u_apb_regs.ack", "u_apb_regs.alive",
           "u_tap.bist_request", "u_mbist.u_request_sync.stage2",
-          "u_mbist.status_valid", "u_tap.status_ack"]
+          "u_tap.status_request", "u_mbist.status_held"]
 reason = "handshake request and acknowledge flags, each into a two-stage synchronizer"
 
 [[crossing]]
@@ -131,7 +142,7 @@ reason = "core answer held still until the bridge has seen the synchronized ackn
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.status_snapshot"]
-reason = "BIST status copy held still while the TAP loads it after the synchronized valid flag"
+reason = "BIST status copy held still from the core's raising of status_held until the core sees the request low, and loaded by the TAP only while it sees status_held high"
 
 # ----------------------------------------------------------------------------
 # Decks
@@ -161,8 +172,9 @@ to_ns    = "workload_end_ns"
 # ----------------------------------------------------------------------------
 
 # The top's bench again, with its checks at the SRAM macro and counter-gate
-# pins built in. They reach inside the design, so they stay out of the
-# design's own bench and count only outside a release.
+# pins and of the BIST status copy built in. They reach inside the design,
+# so they stay out of the design's own bench and count only outside a
+# release.
 [[extra_bench]]
 top       = "tsf_tb"
 files     = ["build/tsf_lp/source/tb/tsf_tb.sv"]
@@ -170,4 +182,4 @@ defines   = ["TSF_INNER_CHECKS", 'CASE_DIR="build/tsf_lp/source/tests/cases"']
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload", "+test=reset_core", "+test=reset_apb", "+test=reset_tap",
              "+test=backpressure", "+test=enable", "+test=dense", "+test=bist", "+test=apb",
-             "+test=merge_edge", "+test=status_reset", "+test=late"]
+             "+test=late", "+test=straight", "+test=tap_update"]
