@@ -238,8 +238,32 @@ bench: bench-slice bench-top
 bench-slice:
 	$(SIGNOFF) run signoff/tsf_slice.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_slice.bench
 
+# The check of the BIST status handshake reaches inside the design, which the
+# design's own bench may not, so each top's bench target runs that set once
+# more on the RTL with the bench's inner checks built in. Only a last line of
+# BENCH PASS passes.
+# $(call inner_bench,TARGET,RTL,BENCH,SRAM MASTERS,PERIOD)
+INNER_BENCH_OUT := $(BUILD)/inner_bench
+
+inner_models = $(CELL_MODELS) $(CHECK_SRAM_DIR)/verilog/$(word 1,$(1)).v \
+               $(CHECK_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(CHECK_SRAM_DIR)/verilog/$(word 2,$(1)).v \
+               $(CHECK_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+define inner_bench
+	mkdir -p $(INNER_BENCH_OUT)
+	$(call check_simulation,tsf_tb,$(call inner_models,$(4)) $(2) $(3),\
+	  $(call check_define,TSF_INNER_CHECKS) +test=status_handshake +period_ns=$(5)) \
+	  > $(INNER_BENCH_OUT)/$(1).log 2>&1 || true
+	test "$$(tail -n 1 $(INNER_BENCH_OUT)/$(1).log)" = "BENCH PASS" \
+	  || { grep -h -m 1 'BENCH FAIL' $(INNER_BENCH_OUT)/$(1).log || tail -n 5 $(INNER_BENCH_OUT)/$(1).log; \
+	       echo "$(1): FAIL, status_handshake with the inner checks, log in $(INNER_BENCH_OUT)/$(1).log"; exit 1; }
+	echo "$(1): PASS, status_handshake with the inner checks"
+endef
+
 bench-top:
 	$(SIGNOFF) run signoff/tsf_top.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top.bench
+	$(call inner_bench,bench-top,$(TOP_RTL),tb/tsf_tb.sv,$(CHECK_SRAM_MASTERS),7.299)
 
 # Mutants and coverage of the whole RTL, through the top's bench
 .PHONY: mutants
@@ -255,6 +279,7 @@ model:
 .PHONY: bench-eco1 mutants-eco1 model-eco1
 bench-eco1: eco-source
 	$(SIGNOFF) run signoff/tsf_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_eco1.bench
+	$(call inner_bench,bench-eco1,$(call design_files,tsf_top_eco1),$(ECO_SOURCE)/tb/tsf_tb.sv,$(CHECK_SRAM_MASTERS),7.299)
 
 mutants-eco1: eco-source
 	$(SIGNOFF) run signoff/tsf_top_eco1.toml --only coverage,mutants --out $(BUILD)/signoff/tsf_top_eco1.mutants
@@ -322,6 +347,7 @@ signoff-early-top-512: $(TOP_512_EARLY) $(SLICE_512_VIEWS)
 .PHONY: bench-512 mutants-512
 bench-512: d512-source
 	$(SIGNOFF) run signoff/tsf_top_512.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_512.bench
+	$(call inner_bench,bench-512,$(TOP_512_RTL),$(D512_SOURCE)/tb/tsf_tb.sv,$(SRAM_512_MASTERS),7.299)
 
 mutants-512: d512-source
 	$(SIGNOFF) run signoff/tsf_top_512.toml --only coverage,mutants --out $(BUILD)/signoff/tsf_top_512.mutants
@@ -330,6 +356,7 @@ mutants-512: d512-source
 .PHONY: bench-160
 bench-160: eco-source
 	$(SIGNOFF) run signoff/tsf_top_160.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_160.bench
+	$(call inner_bench,bench-160,$(TOP_160_RTL),$(ECO_SOURCE)/tb/tsf_tb.sv,$(CHECK_SRAM_MASTERS),6.25)
 
 # The low-power build's surviving mutant of a bank's read gate adds register
 # loads only, which the equivalence proof shows with scan and test mode held
@@ -368,6 +395,7 @@ mutant-proof-512: d512-source
 .PHONY: bench-lp
 bench-lp: lp-source
 	$(SIGNOFF) run signoff/tsf_top_lp.toml --only lock,design,bench --out $(BUILD)/signoff/tsf_top_lp.bench
+	$(call inner_bench,bench-lp,$(TOP_LP_RTL),$(LP_SOURCE)/tb/tsf_tb.sv,$(CHECK_SRAM_MASTERS),7.299)
 
 # The whole run: release 1.0 with revision 2 on one side, and the 160 MHz
 # grade, the low-power build and the 512-entry derivative in turn on the
@@ -446,7 +474,7 @@ signoff-512: $(SLICE_512_FINAL) $(SLICE_512_VIEWS) $(TOP_512_FINAL)
 CI_STEPS := model model-eco1 bench bench-eco1 bench-160 bench-lp mutants mutant-proof mutant-proof-lp place-slice \
             equiv-slice-placed \
             signoff-early signoff-early-160 signoff-early-lp check-floorplan check-floorplan-160 check-floorplan-lp \
-            check-cases \
+            check-cases trst-timing \
             d512-source bench-512 mutants-512 mutant-proof-512 mutant-formal-512 place-slice-512 \
             equiv-slice-512-placed signoff-early-512 check-floorplan-512
 

@@ -49,7 +49,9 @@
       "+test=enable",
       "+test=dense",
       "+test=bist",
-      "+test=apb"
+      "+test=apb",
+      "+test=straight",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,9 +63,9 @@
       "+test=dense",
       "+test=bist",
       "+test=apb",
-      "+test=merge_edge",
-      "+test=status_reset",
-      "+test=late"
+      "+test=late",
+      "+test=straight",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,7 +54,8 @@
       "+test=bist",
       "+test=apb",
       "+test=merge_edge",
-      "+test=status_reset"
+      "+test=straight",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/specification.rst",

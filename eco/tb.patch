@@ -1,10 +1,10 @@
-Revision 2 of the testbench: ID, IDCODE, the case folder, the late run and the LATE balance
+Revision 2 of the testbench: ID, IDCODE, the case folder, the late run with the merger's edge after it, and the LATE balance
 
 diff --git a/tb/tsf_tb.sv b/tb/tsf_tb.sv
-index d6eb740..dd59383 100644
+index a2a3897..9cb4aa6 100644
 --- a/tb/tsf_tb.sv
 +++ b/tb/tsf_tb.sv
-@@ -42,10 +42,10 @@ module tsf_tb;
+@@ -43,10 +43,10 @@ module tsf_tb;
    localparam logic [11:0] REG_WINDOWS   = 12'h060;
    localparam logic [11:0] REG_LATE      = 12'h064;
  
@@ -17,7 +17,7 @@ index d6eb740..dd59383 100644
  
    // TAP instructions
    localparam logic [3:0] IR_IDCODE      = 4'b0001;
-@@ -181,6 +181,11 @@ module tsf_tb;
+@@ -190,6 +190,11 @@ module tsf_tb;
    // ==========================================================================
    // Case data
    // ==========================================================================
@@ -29,29 +29,29 @@ index d6eb740..dd59383 100644
    logic [63:0] stim     [SECTORS * STIM_DEPTH];
    logic [63:0] exp_seg  [SECTORS * SEG_DEPTH];
    logic [63:0] exp_end  [END_DEPTH];
-@@ -196,17 +201,17 @@ module tsf_tb;
+@@ -221,17 +226,17 @@ module tsf_tb;
      foreach (reg_list[i]) reg_list[i] = 64'hDEAD_DEAD_DEAD_DEAD;
  
      for (int s = 0; s < SECTORS; s++) begin
--      name = $sformatf("tests/cases/%s_s%0d.hex", test, s);
-+      name = $sformatf("%s/%s_s%0d.hex", `CASE_DIR, test, s);
+-      name = $sformatf("tests/cases/%s_s%0d.hex", case_set, s);
++      name = $sformatf("%s/%s_s%0d.hex", `CASE_DIR, case_set, s);
        $readmemh(name, stim, s * STIM_DEPTH);
        if (stim[s * STIM_DEPTH] === 64'hDEAD_DEAD_DEAD_DEAD) fail({"cannot read ", name});
--      name = $sformatf("tests/cases/%s_seg%0d.hex", test, s);
-+      name = $sformatf("%s/%s_seg%0d.hex", `CASE_DIR, test, s);
+-      name = $sformatf("tests/cases/%s_seg%0d.hex", case_set, s);
++      name = $sformatf("%s/%s_seg%0d.hex", `CASE_DIR, case_set, s);
        $readmemh(name, exp_seg, s * SEG_DEPTH);
        if (!list_end_found(1, s * SEG_DEPTH, SEG_DEPTH)) fail({"cannot read ", name});
      end
--    name = $sformatf("tests/cases/%s_end.hex", test);
-+    name = $sformatf("%s/%s_end.hex", `CASE_DIR, test);
+-    name = $sformatf("tests/cases/%s_end.hex", case_set);
++    name = $sformatf("%s/%s_end.hex", `CASE_DIR, case_set);
      $readmemh(name, exp_end);
      if (!list_end_found(2, 0, END_DEPTH)) fail({"cannot read ", name});
--    name = $sformatf("tests/cases/%s_regs.hex", test);
-+    name = $sformatf("%s/%s_regs.hex", `CASE_DIR, test);
+-    name = $sformatf("tests/cases/%s_regs.hex", case_set);
++    name = $sformatf("%s/%s_regs.hex", `CASE_DIR, case_set);
      $readmemh(name, reg_list);
      if (!list_end_found(3, 0, REG_DEPTH)) fail({"cannot read ", name});
      for (int s = 0; s < SECTORS; s++) begin
-@@ -264,6 +269,7 @@ module tsf_tb;
+@@ -289,6 +294,7 @@ module tsf_tb;
    int      exp_ptr [SECTORS] = '{default: 0};
    int      end_ptr       = 0;
    int      segments_seen = 0;
@@ -59,7 +59,7 @@ index d6eb740..dd59383 100644
    int      ends_seen     = 0;
    int      ends_shown    = 0;
    longint  end_edge      = 0;
-@@ -363,6 +369,7 @@ module tsf_tb;
+@@ -396,6 +402,7 @@ module tsf_tb;
            fail($sformatf("%s arrived while window %0d was open", record_text(r), exp_end[end_ptr][59:52]));
          exp_ptr[s]++;
          segments_seen++;
@@ -67,7 +67,7 @@ index d6eb740..dd59383 100644
        end
        2'd1: begin
          if (!last) fail({"no TLAST on ", record_text(r)});
-@@ -431,7 +438,8 @@ module tsf_tb;
+@@ -464,7 +471,8 @@ module tsf_tb;
  
      // segment stream
      if (rst_n !== 1'b1 || !core_reset_acted) begin
@@ -77,7 +77,7 @@ index d6eb740..dd59383 100644
      end else begin
        if (seg_hold && !(seg_tvalid === 1'b1 && seg_tdata === seg_held_data && seg_tlast === seg_held_last))
          fail($sformatf("segment stream changed a stalled word (%016h to valid %b data %016h)",
-@@ -858,9 +866,30 @@ module tsf_tb;
+@@ -891,9 +899,30 @@ module tsf_tb;
      tap_to_reset();
    endtask
  
@@ -108,7 +108,7 @@ index d6eb740..dd59383 100644
    endtask
  
    task automatic run_workload();
-@@ -1254,6 +1283,8 @@ module tsf_tb;
+@@ -1379,6 +1408,8 @@ module tsf_tb;
      check_bist_passed();
      wait_clk(300);
      ready_mode = 1;
@@ -117,7 +117,7 @@ index d6eb740..dd59383 100644
      core_reset(1, 4);
      ports_closed_expected = 1'b0;
      wait_phase_done();
-@@ -1284,6 +1315,7 @@ module tsf_tb;
+@@ -1409,6 +1440,7 @@ module tsf_tb;
      tap_check_idcode();
      wait_bist_done(400);
      check_bist_passed();
@@ -125,7 +125,7 @@ index d6eb740..dd59383 100644
      core_reset(3, 4);
      wait_phase_done();
      finish_counters(3);
-@@ -1386,6 +1418,93 @@ module tsf_tb;
+@@ -1619,6 +1651,93 @@ module tsf_tb;
      finish_counters(3);
    endtask
  
@@ -217,13 +217,29 @@ index d6eb740..dd59383 100644
 +  endtask
 +
    // ==========================================================================
-   // Main sequence and watchdog
+   // Case sets in turn
    // ==========================================================================
-@@ -1414,6 +1533,7 @@ module tsf_tb;
-       "apb":          run_apb();
-       "merge_edge":   run_merge_edge();
-       "status_reset": run_status_reset();
-+      "late":         run_late();
-       default:        fail({"unknown test ", test});
+@@ -1641,6 +1760,7 @@ module tsf_tb;
+     exp_ptr       = '{default: 0};
+     end_ptr       = 0;
+     segments_seen = 0;
++    segments_sent = 0;
+     ends_seen     = 0;
+     ends_shown    = 0;
+     end_edge      = 0;
+@@ -1710,6 +1830,7 @@ module tsf_tb;
+       "bist":       sets = '{"bist", "status_reset"};
+       "straight":   sets = '{"straight", "refill"};
+       "tap_update": sets = '{"tap_update", "status_handshake"};
++      "late":       sets = '{"late", "merge_edge"};
+       default:      sets = '{test};
      endcase
  
+@@ -1731,6 +1852,7 @@ module tsf_tb;
+         "refill":           run_refill();
+         "tap_update":       run_tap_update();
+         "status_handshake": run_status_handshake();
++        "late":             run_late();
+         default:            fail({"unknown case set ", case_set});
+       endcase
+     end

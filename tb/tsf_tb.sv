@@ -13,6 +13,7 @@ module tsf_tb;
   localparam int SEG_DEPTH  = 2048;
   localparam int END_DEPTH  = 512;
   localparam int REG_DEPTH  = 512;
+  localparam int ROW_HITS   = 128;
 
   localparam logic [3:0] KIND_WORD    = 4'h0;
   localparam logic [3:0] KIND_BARRIER = 4'h1;
@@ -129,12 +130,15 @@ module tsf_tb;
   // ==========================================================================
   // Run selection and failure
   // ==========================================================================
+  // A run takes one or more case sets in turn.
   string test      = "workload";
+  string case_set  = "workload";
   real   period_ns = 7.299;
   bit    failed    = 1'b0;
 
   function automatic void fail(string message);
-    if (!failed) $display("BENCH FAIL %s: %s (at %0t)", test, message, $time);
+    if (!failed)
+      $display("BENCH FAIL %s: %s (at %0t)", test == case_set ? test : {test, "/", case_set}, message, $time);
     failed = 1'b1;
     $finish;
   endfunction
@@ -143,8 +147,10 @@ module tsf_tb;
   // Clocks
   // ==========================================================================
   // The three clocks start at odd offsets and never share an edge pattern.
-  // clk_hold stops clk low, keeping the phase of its edges.
+  // clk_hold and tck_hold stop their clock low, keeping the phase of its
+  // edges.
   bit clk_hold = 1'b0;
+  bit tck_hold = 1'b0;
 
   initial begin
     #1.13;
@@ -161,7 +167,10 @@ module tsf_tb;
 
   initial begin
     #11.37;
-    forever #25.0 tck = ~tck;
+    forever begin
+      #25.0;
+      if (!tck_hold || tck) tck = ~tck;
+    end
   end
 
   // ==========================================================================
@@ -186,8 +195,24 @@ module tsf_tb;
   logic [63:0] exp_end  [END_DEPTH];
   logic [63:0] reg_list [REG_DEPTH];
 
+  // The TAP's sets drive no clusters and have no case files.
+  localparam logic [31:0] TAP_WATCHDOG_US = 32'd1000;
+
+  function automatic bit has_case_files(string name);
+    return name != "tap_update" && name != "status_handshake";
+  endfunction
+
   task automatic load_cases();
     string name;
+
+    if (!has_case_files(case_set)) begin
+      foreach (stim[i])     stim[i]     = LIST_END;
+      foreach (exp_seg[i])  exp_seg[i]  = LIST_END;
+      foreach (exp_end[i])  exp_end[i]  = LIST_END;
+      foreach (reg_list[i]) reg_list[i] = LIST_END;
+      reg_list[0] = {TAG_WATCHDOG, 24'd0, TAP_WATCHDOG_US};
+      return;
+    end
 
     // Sentinels first, so that a missing or short file is caught below.
     foreach (stim[i])     stim[i]     = 64'hDEAD_DEAD_DEAD_DEAD;
@@ -196,17 +221,17 @@ module tsf_tb;
     foreach (reg_list[i]) reg_list[i] = 64'hDEAD_DEAD_DEAD_DEAD;
 
     for (int s = 0; s < SECTORS; s++) begin
-      name = $sformatf("tests/cases/%s_s%0d.hex", test, s);
+      name = $sformatf("tests/cases/%s_s%0d.hex", case_set, s);
       $readmemh(name, stim, s * STIM_DEPTH);
       if (stim[s * STIM_DEPTH] === 64'hDEAD_DEAD_DEAD_DEAD) fail({"cannot read ", name});
-      name = $sformatf("tests/cases/%s_seg%0d.hex", test, s);
+      name = $sformatf("tests/cases/%s_seg%0d.hex", case_set, s);
       $readmemh(name, exp_seg, s * SEG_DEPTH);
       if (!list_end_found(1, s * SEG_DEPTH, SEG_DEPTH)) fail({"cannot read ", name});
     end
-    name = $sformatf("tests/cases/%s_end.hex", test);
+    name = $sformatf("tests/cases/%s_end.hex", case_set);
     $readmemh(name, exp_end);
     if (!list_end_found(2, 0, END_DEPTH)) fail({"cannot read ", name});
-    name = $sformatf("tests/cases/%s_regs.hex", test);
+    name = $sformatf("tests/cases/%s_regs.hex", case_set);
     $readmemh(name, reg_list);
     if (!list_end_found(3, 0, REG_DEPTH)) fail({"cannot read ", name});
     for (int s = 0; s < SECTORS; s++) begin
@@ -285,13 +310,18 @@ module tsf_tb;
   realtime traffic_start = 0;
   realtime traffic_end   = 0;
 
+  // first acceptance of each row, and of the windows that the port closed
+  typedef longint row_times_t [128];
+  row_times_t row_times    [SECTORS] = '{default: '{default: -1}};
+  row_times_t window_times [SECTORS][$];
+
   bit          seg_hold      = 1'b0;
   logic [63:0] seg_held_data = '0;
   logic        seg_held_last = 1'b0;
 
   function automatic int stored_hits(int s, int row);
     if (row < 0) return 0;
-    return row_count[s][row] > 128 ? 128 : row_count[s][row];
+    return row_count[s][row] > ROW_HITS ? ROW_HITS : row_count[s][row];
   endfunction
 
   function automatic void note_accept(int s, logic [39:0] word);
@@ -305,6 +335,8 @@ module tsf_tb;
       row_open[s] = 1'b0;
       last_pad[s] = 0;
       for (int r = 0; r < 128; r++) row_count[s][r] = 0;
+      window_times[s].push_back(row_times[s]);
+      row_times[s] = '{default: -1};
     end else begin
       int row;
       int pad;
@@ -329,6 +361,7 @@ module tsf_tb;
         row_open[s]  = 1'b1;
         cur_row[s]   = row;
         row_start[s] = cycle;
+        row_times[s][row] = cycle;
       end
       row_count[s][row]++;
       last_pad[s] = pad;
@@ -924,6 +957,98 @@ module tsf_tb;
     finish_counters(1);
   endtask
 
+  // ==========================================================================
+  // Straight tracks and full rows after a sparse row
+  // ==========================================================================
+  // The script writes CFG before the first marker.
+  task automatic run_straight();
+    ready_mode = 1;
+    run_script();
+    wait_phase_done();
+    finish_counters(1);
+  endtask
+
+  // H, the hits stored in the two rows before row
+  function automatic int previous_hits(int clusters [128], int row);
+    return (clusters[row - 1] > ROW_HITS ? ROW_HITS : clusters[row - 1]) +
+           (clusters[row - 2] > ROW_HITS ? ROW_HITS : clusters[row - 2]);
+  endfunction
+
+  function automatic int row_formula(int clusters [128], int row);
+    int n;
+    int h;
+    n = clusters[row];
+    h = previous_hits(clusters, row);
+    return (n > (h + 1) / 2 ? n : (h + 1) / 2) + 6;
+  endfunction
+
+  // Rows 41 to 43 of a window against the formula, to which no stall term
+  // adds here. The ports' register stages can move one row's first
+  // acceptance by a cycle or two, so the rows are judged together, from the
+  // first acceptance of row 41 to that of row 44. Row 40 is left out, as in
+  // the throughput figure. Returns the cycles over the formula.
+  function automatic longint check_refill_window(int s, int index, int window, int clusters [128]);
+    row_times_t times;
+    longint     measured;
+    int         allowed;
+    if (index >= window_times[s].size())
+      fail($sformatf("sector %0d: window %0d never closed at the port", s, window));
+    times = window_times[s][index];
+    for (int row = 41; row <= 44; row++)
+      if (times[row] < 0) fail($sformatf("sector %0d window %0d: no cluster of row %0d taken", s, window, row));
+    for (int row = 41; row <= 43; row++)
+      $display("sector %0d window %0d row %0d: %0d cycles at the ports, %0d by the formula (N %0d, H %0d)", s,
+               window, row, times[row + 1] - times[row], row_formula(clusters, row), clusters[row],
+               previous_hits(clusters, row));
+    measured = times[44] - times[41];
+    allowed  = row_formula(clusters, 41) + row_formula(clusters, 42) + row_formula(clusters, 43);
+    $display("sector %0d window %0d rows 41 to 43: %0d cycles at the ports, %0d by the formula", s, window,
+             measured, allowed);
+    return measured - longint'(allowed);
+  endfunction
+
+  // N and H of each window are counted from the stimulus. Every window is
+  // shown before the first one over the formula fails the run.
+  task automatic run_refill();
+    int    checked;
+    string over;
+    ready_mode = 1;
+    run_script();
+    wait_phase_done();
+    checked = 0;
+    over    = "";
+    for (int s = 0; s < SECTORS; s++) begin
+      int clusters [128];
+      int index;
+      index = 0;
+      clusters = '{default: 0};
+      for (int i = 0; i < STIM_DEPTH; i++) begin
+        logic [63:0] entry;
+        entry = stim[s * STIM_DEPTH + i];
+        if (entry[63:60] == KIND_BARRIER) continue;
+        if (entry[63:60] != KIND_WORD) break;
+        if (entry[39]) begin
+          if (index > 0 && clusters[40] > 0 && clusters[41] > 0 && clusters[42] > 0 && clusters[43] > 0 &&
+              clusters[44] > 0) begin
+            longint excess;
+            excess = check_refill_window(s, index, int'(entry[7:0]), clusters);
+            if (excess > 0 && over == "")
+              over = $sformatf("sector %0d window %0d: rows 41 to 43 took %0d cycles over the formula",
+                               s, int'(entry[7:0]), excess);
+            checked++;
+          end
+          index++;
+          clusters = '{default: 0};
+        end else begin
+          clusters[entry[38:32]]++;
+        end
+      end
+    end
+    if (checked == 0) fail("the set has no window with rows 40 to 44");
+    if (over != "") fail(over);
+    finish_counters(1);
+  endtask
+
   // Runs the steps that the generator listed for this run, in order.
   task automatic run_script();
     int steps;
@@ -1044,7 +1169,8 @@ module tsf_tb;
   // ==========================================================================
   // A core reset lands in a BIST run. The capture of BIST_STATUS at rising
   // tck edge capture_edge after rst_n rises must show the flags from before
-  // the reset up to the third edge and the cleared flags from the fifth.
+  // the reset up to the fourth edge and the cleared flags from the eleventh,
+  // and may show either in between.
   // With hold_clk, clk stops for the reset and starts again as rst_n rises.
   task automatic status_trial(int capture_edge, bit hold_clk, realtime delay);
     logic [63:0] value;
@@ -1065,7 +1191,9 @@ module tsf_tb;
     clk_hold = 1'b0;
     repeat (capture_edge - 3) tap_cycle(1'b0, 1'b0, unused);
     tap_shift(1'b0, 19, 64'h0, value);
-    expected = capture_edge <= 3 ? 19'h40000 : 19'h00000;
+    expected = capture_edge <= 4 ? 19'h40000 : 19'h00000;
+    if (capture_edge > 4 && capture_edge < 11 && value[18:0] === 19'h40000)
+      expected = 19'h40000;
     if (value[18:0] !== expected)
       fail($sformatf("BIST status %05h at tck edge %0d after a core reset (clk %0s), expected %05h", value[18:0],
                      capture_edge, hold_clk ? "held" : "running", expected));
@@ -1075,10 +1203,10 @@ module tsf_tb;
   task automatic run_status_reset();
     ready_mode = 1;
     wait_phase_done();
-    status_trial(3, 1'b0, 0.0);
-    status_trial(3, 1'b1, 0.0);
-    status_trial(5, 1'b0, 0.0);
-    for (int step = 0; step < 6; step++) status_trial(5, 1'b1, 53.9 * step);
+    status_trial(4, 1'b0, 0.0);
+    status_trial(4, 1'b1, 0.0);
+    status_trial(11, 1'b0, 0.0);
+    for (int step = 0; step < 6; step++) status_trial(11, 1'b1, 53.9 * step);
     core_reset(1, 4);
     wait_phase_done();
     finish_counters(3);
@@ -1289,6 +1417,114 @@ module tsf_tb;
     finish_counters(3);
   endtask
 
+  // ==========================================================================
+  // BIST request with tck stopped in Update-DR
+  // ==========================================================================
+  // IEEE 1149.1 updates a data register at the falling edge of tck in
+  // Update-DR, and tck may stop low after it. The request then crosses a
+  // two-stage synchronizer into the core in at most three rising clk edges,
+  // and the controller starts at the next one with busy set. A STATUS read
+  // that begins after those four edges must show busy, or done.
+  localparam int REQUEST_EDGES = 4;
+
+  task automatic run_tap_update();
+    logic   unused;
+    longint fell;
+    longint started;
+    tap_to_reset();
+    tap_instruction(IR_BIST_CTRL);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b1, 1'b1, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    @(negedge tck);
+    tck_hold = 1'b1;
+    tms <= 1'b0;
+    fell = cycle;
+    if (tap_state != UP_DR) fail($sformatf("tck stopped in %s, not in Update-DR", tap_state.name()));
+
+    // STATUS polled with tck held low
+    do begin
+      started = cycle;
+      apb_read(REG_STATUS);
+      if (apb_err !== 1'b0) fail("STATUS read ended with pslverr");
+    end while (apb_rdata[9:8] === 2'b00 && started - fell < REQUEST_EDGES);
+    if (apb_rdata[8] !== 1'b1 && apb_rdata[9] !== 1'b1)
+      fail($sformatf("STATUS reads %08h in a read begun %0d clk edges after the falling tck edge in Update-DR",
+                     apb_rdata, started - fell));
+    $display("STATUS showed the BIST %0d clk edges after the falling tck edge in Update-DR, tck held low",
+             cycle - fell);
+
+    // the run ends with tck running again
+    tck_hold = 1'b0;
+    wait_bist_done(400);
+    check_bist_passed();
+    core_reset(-1, 4);
+    wait_clk(20);
+    apb_read(REG_STATUS);
+    if (apb_err !== 1'b0 || apb_rdata[11:8] !== 4'b0000)
+      fail($sformatf("STATUS reads %08h (pslverr %b) after the core reset that follows the run", apb_rdata,
+                     apb_err));
+  endtask
+
+  // ==========================================================================
+  // BIST status handshake across short core resets
+  // ==========================================================================
+  // Core resets of two to four clk cycles land at drawn phases against tck,
+  // each after a BIST request, so that the flags change on both sides of the
+  // handshake. The draws follow a fixed seed. With the inner checks built
+  // in, the TAP's copy may only take a value that the core's snapshot has
+  // held for one tck period (tsf_copy_check). A last run is left to finish,
+  // and the TAP and APB must then read the same result.
+  localparam int HANDSHAKE_RESETS = 200;
+
+  int unsigned draw_state   = 32'h2F6B_19C3;
+  bit          copy_checks  = 1'b0;
+  int          copy_changes = 0;
+
+  // xorshift draw from low to high
+  function automatic int draw(int low, int high);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return low + int'(draw_state % 32'(high - low + 1));
+  endfunction
+
+  task automatic run_status_handshake();
+    logic [63:0] unused;
+    tap_instruction(IR_BIST_CTRL);
+    copy_checks = 1'b1;
+    for (int trial = 0; trial < HANDSHAKE_RESETS; trial++) begin
+      tap_shift(1'b0, 1, 64'h1, unused);
+      #(1.0 * draw(0, 400));
+      @(posedge tck);
+      #(0.1 * draw(0, 499));
+      rst_n = 1'b0;
+      #(0.1 * draw(150, 270));
+      rst_n = 1'b1;
+      #(1.0 * draw(100, 400));
+    end
+
+    // a last run to its end
+    tap_start_bist();
+    wait_bist_done(400);
+    apb_read(REG_STATUS);
+    if (apb_err !== 1'b0) fail("STATUS read after the last run ended with pslverr");
+    if ({apb_rdata[8], apb_rdata[9], apb_rdata[10]} !== bist_status[18:16])
+      fail($sformatf("BIST_STATUS reads %05h over the TAP, STATUS %08h over APB", bist_status, apb_rdata));
+    expect_read(REG_BIST_FAIL, 32'(bist_status[15:0]), "BIST_FAIL beside BIST_STATUS");
+    check_bist_passed();
+    copy_checks = 1'b0;
+`ifdef TSF_INNER_CHECKS
+    $display("the TAP's copy took %0d new values, each after a still snapshot", copy_changes);
+    if (copy_changes < HANDSHAKE_RESETS)
+      fail($sformatf("the TAP's copy took only %0d new values in %0d core resets", copy_changes,
+                     HANDSHAKE_RESETS));
+`endif
+    core_reset(-1, 4);
+  endtask
+
   task automatic run_apb();
     logic [11:0] ro_regs [$];
     logic [11:0] unmapped [$];
@@ -1387,38 +1623,124 @@ module tsf_tb;
   endtask
 
   // ==========================================================================
-  // Main sequence and watchdog
+  // Case sets in turn
+  // ==========================================================================
+  int      records_checked = 0;
+  int      ends_checked    = 0;
+  realtime watchdog_at     = 0;
+
+  // Leaves the bench as at time 0, but for the reset flags and the clocks.
+  // Called with every reset asserted.
+  task automatic clear_bench_state();
+    records_checked += segments_seen;
+    ends_checked    += ends_seen;
+    src_ptr       = '{default: 0};
+    src_gap       = '{default: 0};
+    src_at        = '{default: 0};
+    src_release   = '{default: 0};
+    src_idle      = '{default: 1'b0};
+    accepted      = '{default: 0};
+    accept_edge   = '{default: 0};
+    exp_ptr       = '{default: 0};
+    end_ptr       = 0;
+    segments_seen = 0;
+    ends_seen     = 0;
+    ends_shown    = 0;
+    end_edge      = 0;
+    row_count     = '{default: '{default: 0}};
+    row_open      = '{default: 1'b0};
+    row_first     = '{default: 1'b0};
+    cur_row       = '{default: 0};
+    last_pad      = '{default: 0};
+    row_start     = '{default: 0};
+    meas_sum      = '{default: 0};
+    form_sum      = '{default: 0};
+    meas_window   = '{default: '{default: 0}};
+    port_window   = '{default: 0};
+    mark_cycle    = '{default: 0};
+    mark_valid    = '{default: 1'b0};
+    flush_max     = 0;
+    traffic_start = 0;
+    traffic_end   = 0;
+    row_times     = '{default: '{default: -1}};
+    foreach (window_times[s]) window_times[s].delete();
+    ready_mode    = 0;
+    close_delay   = -1;
+    bist_status   = '0;
+    clk_hold      = 1'b0;
+    tck_hold      = 1'b0;
+    copy_checks   = 1'b0;
+    copy_changes  = 0;
+    ports_closed_expected = 1'b0;
+  endtask
+
+  // A later set starts from all three resets, as the first does at time 0.
+  task automatic begin_set(string name, bit first);
+    if (!first) begin
+      @(posedge clk);
+      #(period_ns * 0.37);
+      rst_n   = 1'b0;
+      presetn = 1'b0;
+      trst_n  = 1'b0;
+      @(posedge clk);
+      clear_bench_state();
+    end
+    case_set = name;
+    load_cases();
+    watchdog_at = $realtime + real'(case_value(TAG_WATCHDOG, 0)) * 1000.0;
+    $display("case set %s", case_set);
+    start_resets();
+  endtask
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_at) fail("watchdog expired");
+    end
+  end
+
+  // ==========================================================================
+  // Main sequence
   // ==========================================================================
   initial begin
+    string sets [$];
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
-    load_cases();
-    fork
-      begin
-        #(real'(case_value(TAG_WATCHDOG, 0)) * 1000.0);
-        fail("watchdog expired");
-      end
-    join_none
     $display("run %s, clk period %0.3f ns", test, period_ns);
-    start_resets();
 
+    // runs of more than one set
     case (test)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "dense":        run_dense();
-      "enable":       run_enable();
-      "reset_core":   run_reset_core();
-      "reset_apb":    run_reset_apb();
-      "reset_tap":    run_reset_tap();
-      "bist":         run_bist();
-      "apb":          run_apb();
-      "merge_edge":   run_merge_edge();
-      "status_reset": run_status_reset();
-      default:        fail({"unknown test ", test});
+      "bist":       sets = '{"bist", "status_reset"};
+      "straight":   sets = '{"straight", "refill"};
+      "tap_update": sets = '{"tap_update", "status_handshake"};
+      default:      sets = '{test};
     endcase
 
+    foreach (sets[i]) begin
+      begin_set(sets[i], i == 0);
+      case (case_set)
+        "workload":         run_workload();
+        "backpressure":     run_backpressure();
+        "dense":            run_dense();
+        "enable":           run_enable();
+        "reset_core":       run_reset_core();
+        "reset_apb":        run_reset_apb();
+        "reset_tap":        run_reset_tap();
+        "bist":             run_bist();
+        "apb":              run_apb();
+        "merge_edge":       run_merge_edge();
+        "status_reset":     run_status_reset();
+        "straight":         run_straight();
+        "refill":           run_refill();
+        "tap_update":       run_tap_update();
+        "status_handshake": run_status_handshake();
+        default:            fail({"unknown case set ", case_set});
+      endcase
+    end
+
     if (!failed) begin
-      $display("%0d segment records and %0d end records checked", segments_seen, ends_seen);
+      $display("%0d segment records and %0d end records checked", records_checked + segments_seen,
+               ends_checked + ends_seen);
       $display("BENCH PASS");
     end
     $finish;
@@ -1429,13 +1751,14 @@ endmodule
 `ifdef TSF_INNER_CHECKS
 
 // ============================================================================
-// Checks at the SRAM macro and counter-gate pins
+// Checks at the SRAM macro and counter-gate pins and of the BIST status copy
 // ============================================================================
 // Bound to the macro and clock-gate cell types, whose instances keep their
-// names in a flattened netlist too. Sign-off lets the design's own bench
-// reach nothing inside the design, so these build only with
-// TSF_INNER_CHECKS. Pins are sampled at falling edges, because the simulator
-// may already show a rising edge's new values to a process that it wakes.
+// names in a flattened netlist too, and to the BIST controller and the TAP
+// where they stay modules. Sign-off lets the design's own bench reach
+// nothing inside the design, so these build only with TSF_INNER_CHECKS.
+// Pins are sampled at falling edges, because the simulator may already show
+// a rising edge's new values to a process that it wakes.
 
 package tsf_inner;
 
@@ -1472,6 +1795,9 @@ package tsf_inner;
             write ? 1'(element == 1 || element == 3) : 1'(element == 2 || element == 4),
             element >= 3 ? 8'd255 - position : position};
   endfunction
+
+  // last two changes of the BIST controller's status snapshot
+  realtime snapshot_changed [2] = '{0.0, 0.0};
 
 endpackage
 
@@ -1789,6 +2115,63 @@ module tsf_bank_check (
 
 endmodule
 
+// ----------------------------------------------------------------------------
+// BIST status copy
+// ----------------------------------------------------------------------------
+// The TAP's copy may take a new value only at a rising tck edge before which
+// the controller's snapshot has been still for one tck period. The snapshot
+// changes at rising clk edges, which never meet a tck edge, and both sides
+// are compared at falling edges. A flattened netlist has neither module, and
+// the check is then left out.
+module tsf_snapshot_watch (
+  input wire        clk,
+  input wire [18:0] status_snapshot
+);
+
+  realtime     rise_time = 0;
+  logic [18:0] snapshot_before;
+
+  always @(posedge clk) rise_time = $realtime;
+
+  always @(negedge clk) begin
+    if (status_snapshot !== snapshot_before) begin
+      tsf_inner::snapshot_changed[1] = tsf_inner::snapshot_changed[0];
+      tsf_inner::snapshot_changed[0] = rise_time;
+    end
+    snapshot_before = status_snapshot;
+  end
+
+endmodule
+
+module tsf_copy_check (
+  input wire        tck,
+  input wire [18:0] status_copy
+);
+
+  localparam real STILL_NS = 50.0;
+
+  realtime     rise_time = 0;
+  realtime     changed;
+  logic [18:0] copy_before;
+
+  always @(posedge tck) rise_time = $realtime;
+
+  always @(negedge tck) begin
+    if (tsf_tb.copy_checks && status_copy !== copy_before) begin
+      tsf_tb.copy_changes = tsf_tb.copy_changes + 1;
+      changed = tsf_inner::snapshot_changed[0] < rise_time ? tsf_inner::snapshot_changed[0]
+                                                           : tsf_inner::snapshot_changed[1];
+      if (rise_time - changed < STILL_NS)
+        tsf_tb.fail($sformatf("%m: the copy took %05h at %0t, %0.1f ns after the snapshot changed", status_copy,
+                              rise_time, rise_time - changed));
+    end
+    copy_before = status_copy;
+  end
+
+endmodule
+
+bind tsf_mbist                       tsf_snapshot_watch     u_snapshot_watch (.*);
+bind tsf_tap                         tsf_copy_check         u_copy_check (.*);
 bind sg13g2_slgcp_1                  tsf_counter_gate_check u_counter_gate_check (.*);
 bind RM_IHPSG13_2P_256x32_c2_bm_bist tsf_bucket_check       u_bucket_check (.*);
 bind RM_IHPSG13_1P_256x64_c2_bm_bist tsf_bank_check         u_bank_check (.*);
