@@ -123,6 +123,10 @@ set scan_edge_root      {}
 set sync_first_stage    {*sync*stage1*}
 set scan_column_width   40.0
 
+# No chain ends on a spare flop, whose tied data pin would give the next
+# slice's scan inputs one constant, which the top's timer refuses.
+set scan_end_on_spare   0
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
