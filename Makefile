@@ -253,7 +253,7 @@ inner_models = $(CELL_MODELS) $(CHECK_SRAM_DIR)/verilog/$(word 1,$(1)).v \
 define inner_bench
 	mkdir -p $(INNER_BENCH_OUT)
 	$(call check_simulation,tsf_tb,$(call inner_models,$(4)) $(2) $(3),\
-	  $(call check_define,TSF_INNER_CHECKS) +test=status_handshake +period_ns=$(5)) \
+	  $(call check_define,TSF_INNER_CHECKS) +test=status_handshake +handshake_probes +period_ns=$(5)) \
 	  > $(INNER_BENCH_OUT)/$(1).log 2>&1 || true
 	test "$$(tail -n 1 $(INNER_BENCH_OUT)/$(1).log)" = "BENCH PASS" \
 	  || { grep -h -m 1 'BENCH FAIL' $(INNER_BENCH_OUT)/$(1).log || tail -n 5 $(INNER_BENCH_OUT)/$(1).log; \

@@ -1481,6 +1481,7 @@ module tsf_tb;
 
   int unsigned draw_state   = 32'h2F6B_19C3;
   bit          copy_checks  = 1'b0;
+  bit          copy_probe   = 1'b0;
   int          copy_changes = 0;
 
   // xorshift draw from low to high
@@ -1517,10 +1518,15 @@ module tsf_tb;
     check_bist_passed();
     copy_checks = 1'b0;
 `ifdef TSF_INNER_CHECKS
-    $display("the TAP's copy took %0d new values, each after a still snapshot", copy_changes);
-    if (copy_changes < HANDSHAKE_RESETS)
+    // A design flattened into one module leaves the probes unbound. Only a
+    // run that asks for them with +handshake_probes then fails.
+    if (!copy_probe && !$test$plusargs("handshake_probes")) begin
+      $display("the handshake probes are not bound in this design, so only the port checks ran");
+    end else if (copy_changes < HANDSHAKE_RESETS)
       fail($sformatf("the TAP's copy took only %0d new values in %0d core resets", copy_changes,
                      HANDSHAKE_RESETS));
+    else
+      $display("the TAP's copy took %0d new values, each after a still snapshot", copy_changes);
 `endif
     core_reset(-1, 4);
   endtask
@@ -2153,6 +2159,8 @@ module tsf_copy_check (
   realtime     rise_time = 0;
   realtime     changed;
   logic [18:0] copy_before;
+
+  initial tsf_tb.copy_probe = 1'b1;
 
   always @(posedge tck) rise_time = $realtime;
 
