@@ -32,6 +32,10 @@ set core_space          {7.56 7.56 4.80 4.80}
 # cell area makes the top about 0.1 squarer.
 set east_column         367
 
+# Core height fixed at RTL freeze, in um, so that a later netlist keeps the
+# outline and the top's channels.
+set frozen_core_height  1345.68
+
 # Share of the free height that the search band takes; the fit band has the rest.
 set search_band_share   0.50
 

@@ -21,6 +21,9 @@ set sram_masters        {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2
 # 1354.9 - 784.48 - 5.0 = 565 um.
 set east_column         565
 
+# Core height fixed at the derivative's RTL freeze, in um.
+set frozen_core_height  1610.28
+
 # ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------
