@@ -96,6 +96,37 @@ names  = ["seg_data[60]", "seg_data[61]", "seg_data[63]"]
 reason = "record bits that are 0 in every record a slice sends: the sector field, which the merger fills, and the upper type bit"
 
 # ----------------------------------------------------------------------------
+# Checks inside the design
+# ----------------------------------------------------------------------------
+
+# The slice's bench again, with its checks at the SRAM macro, counter-gate
+# and slice pins and of the BIST status copy built in. They reach inside the
+# design, so they stay out of the design's own bench and count only outside
+# a release.
+[[extra_bench]]
+top       = "tsf_tb"
+files     = [
+    "build/tsf_top_eco1/source/rtl/tsf_top.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_distributor.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_sector_stage.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_merger.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_record_buffer.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_apb_bridge.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_apb_regs.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_event_counter.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_mbist.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_tap.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_sync.sv",
+    "build/tsf_top_eco1/source/rtl/tsf_clock_mux.sv",
+    "build/tsf_top_eco1/source/tb/tsf_tb.sv",
+]
+defines   = ["TSF_INNER_CHECKS", 'CASE_DIR="build/tsf_top_eco1/source/tests/cases"']
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=reset_core", "+test=reset_apb", "+test=reset_tap", "+test=backpressure",
+             "+test=enable", "+test=dense", "+test=bist", "+test=apb", "+test=late", "+test=straight",
+             "+test=tap_update"]
+
+# ----------------------------------------------------------------------------
 # Power workload
 # ----------------------------------------------------------------------------
 

@@ -1757,14 +1757,15 @@ endmodule
 `ifdef TSF_INNER_CHECKS
 
 // ============================================================================
-// Checks at the SRAM macro and counter-gate pins and of the BIST status copy
+// Checks at the SRAM macro, counter-gate and slice pins and of the BIST
+// status copy
 // ============================================================================
 // Bound to the macro and clock-gate cell types, whose instances keep their
-// names in a flattened netlist too, and to the BIST controller and the TAP
-// where they stay modules. Sign-off lets the design's own bench reach
-// nothing inside the design, so these build only with TSF_INNER_CHECKS.
-// Pins are sampled at falling edges, because the simulator may already show
-// a rising edge's new values to a process that it wakes.
+// names in a flattened netlist too, and to the slice, the BIST controller
+// and the TAP where they stay modules. Sign-off lets the design's own bench
+// reach nothing inside the design, so these build only with
+// TSF_INNER_CHECKS. Pins are sampled at falling edges, because the simulator
+// may already show a rising edge's new values to a process that it wakes.
 
 package tsf_inner;
 
@@ -1783,23 +1784,41 @@ package tsf_inner;
     return -1;
   endfunction
 
-  // March C- operation as {write, data, address}
-  localparam int MARCH_LENGTH = 10 * 256;
+  // SRAM words and address bits
+  localparam int ADDRESS_BITS = 8;
+  localparam int WORDS        = 1 << ADDRESS_BITS;
 
-  function automatic logic [9:0] march_operation(int index);
-    int         element;
-    int         remainder;
-    logic [7:0] position;
-    logic       write;
-    if (index < 256) return {1'b1, 1'b0, 8'(index)};
-    if (index >= 9 * 256) return {1'b0, 1'b0, 8'(index - 9 * 256)};
-    element   = 1 + (index - 256) / 512;
-    remainder = (index - 256) % 512;
-    position  = 8'(remainder / 2);
+  // March C- operation as {write, data, address}
+  localparam int MARCH_LENGTH = 10 * WORDS;
+
+  function automatic logic [ADDRESS_BITS+1:0] march_operation(int index);
+    int                      element;
+    int                      remainder;
+    logic [ADDRESS_BITS-1:0] position;
+    logic                    write;
+    if (index < WORDS) return {1'b1, 1'b0, ADDRESS_BITS'(index)};
+    if (index >= 9 * WORDS) return {1'b0, 1'b0, ADDRESS_BITS'(index - 9 * WORDS)};
+    element   = 1 + (index - WORDS) / (2 * WORDS);
+    remainder = (index - WORDS) % (2 * WORDS);
+    position  = ADDRESS_BITS'(remainder / 2);
     write     = 1'(remainder % 2);
     return {write,
             write ? 1'(element == 1 || element == 3) : 1'(element == 2 || element == 4),
-            element >= 3 ? 8'd255 - position : position};
+            element >= 3 ? ADDRESS_BITS'(WORDS - 1) - position : position};
+  endfunction
+
+  // Refill reads at port B of the buckets, by slice, row slot and rank. A
+  // row holds up to WORDS / 2 hits, and 256 ranks cover every SRAM size.
+  localparam int RANKS = 256;
+
+  longint read_cycle    [4][4][RANKS];
+  int     read_pad      [4][4][RANKS];
+  longint restart_cycle [4][4];
+
+  function automatic void note_read(int slice, int slot, int rank, longint cycle);
+    if (rank == 0) restart_cycle[slice][slot] = cycle;
+    read_cycle[slice][slot][rank] = cycle;
+    read_pad[slice][slot][rank]   = -1;
   endfunction
 
   // last two changes of the BIST controller's status snapshot
@@ -1915,20 +1934,22 @@ module tsf_march_port #(
   parameter string NAME  = "port A",
   parameter int    WIDTH = 32
 ) (
-  input  logic             clk,
-  input  logic             steady,
-  input  logic             due,
-  input  logic             bist_en,
-  input  logic             men,
-  input  logic             wen,
-  input  logic             ren,
-  input  logic [7:0]       addr,
-  input  logic [WIDTH-1:0] din,
-  output logic             done
+  input  logic                               clk,
+  input  logic                               steady,
+  input  logic                               due,
+  input  logic                               bist_en,
+  input  logic                               men,
+  input  logic                               wen,
+  input  logic                               ren,
+  input  logic [tsf_inner::ADDRESS_BITS-1:0] addr,
+  input  logic [WIDTH-1:0]                   din,
+  output logic                               done
 );
 
-  int         index = 0;
-  logic [9:0] expected;
+  localparam int W = tsf_inner::ADDRESS_BITS;
+
+  int           index = 0;
+  logic [W+1:0] expected;
 
   assign done     = index == tsf_inner::MARCH_LENGTH;
   assign expected = tsf_inner::march_operation(index);
@@ -1940,15 +1961,15 @@ module tsf_march_port #(
     end else if (men === 1'b1) begin
       if (!due || done)
         tsf_tb.fail($sformatf("%m: %s enabled where the march does not use it", NAME));
-      else if (wen !== expected[9] || (!expected[9] && ren !== 1'b1))
+      else if (wen !== expected[W+1] || (!expected[W+1] && ren !== 1'b1))
         tsf_tb.fail($sformatf("%m: %s operation %0d has write %b and read %b, the march a %0s", NAME, index,
-                              wen, ren, expected[9] ? "write" : "read"));
-      else if (addr !== expected[7:0])
+                              wen, ren, expected[W+1] ? "write" : "read"));
+      else if (addr !== expected[W-1:0])
         tsf_tb.fail($sformatf("%m: %s operation %0d at address %0d, the march at %0d", NAME, index, addr,
-                              expected[7:0]));
-      else if (expected[9] && din !== {WIDTH{expected[8]}})
+                              expected[W-1:0]));
+      else if (expected[W+1] && din !== {WIDTH{expected[W]}})
         tsf_tb.fail($sformatf("%m: %s operation %0d writes %h, the march all %b", NAME, index, din,
-                              expected[8]));
+                              expected[W]));
       index <= index + 1;
     end else if (men !== 1'b0 || (index != 0 && !done)) begin
       tsf_tb.fail($sformatf("%m: %s enable %b after operation %0d of the march", NAME, men, index));
@@ -1964,22 +1985,26 @@ endmodule
 // a run ends early only by a core reset. Outside BIST each functional write
 // belongs to a stored cluster, so a macro never has more than STORED.
 module tsf_bucket_check (
-  input wire        A_CLK,
-  input wire        A_MEN,
-  input wire        A_BIST_EN,
-  input wire        A_BIST_MEN,
-  input wire        A_BIST_WEN,
-  input wire        A_BIST_REN,
-  input wire [7:0]  A_BIST_ADDR,
-  input wire [31:0] A_BIST_DIN,
-  input wire        B_MEN,
-  input wire        B_BIST_EN,
-  input wire        B_BIST_MEN,
-  input wire        B_BIST_WEN,
-  input wire        B_BIST_REN,
-  input wire [7:0]  B_BIST_ADDR,
-  input wire [31:0] B_BIST_DIN
+  input wire                               A_CLK,
+  input wire                               A_MEN,
+  input wire                               A_BIST_EN,
+  input wire                               A_BIST_MEN,
+  input wire                               A_BIST_WEN,
+  input wire                               A_BIST_REN,
+  input wire [tsf_inner::ADDRESS_BITS-1:0] A_BIST_ADDR,
+  input wire [31:0]                        A_BIST_DIN,
+  input wire                               B_MEN,
+  input wire                               B_BIST_EN,
+  input wire                               B_BIST_MEN,
+  input wire                               B_BIST_WEN,
+  input wire                               B_BIST_REN,
+  input wire [tsf_inner::ADDRESS_BITS-1:0] B_BIST_ADDR,
+  input wire [31:0]                        B_BIST_DIN,
+  input wire [tsf_inner::ADDRESS_BITS-1:0] B_ADDR,
+  input wire [31:0]                        B_DOUT
 );
+
+  localparam int W = tsf_inner::ADDRESS_BITS;
 
   logic        steady;
   logic        a_done;
@@ -1988,11 +2013,15 @@ module tsf_bucket_check (
   logic        men_last      = 1'b0;
   int unsigned writes        = 0;
   int          slice         = -1;
+  int          bucket        = -1;
   int          resets        = 0;
   int          resets_at_run = 0;
   wire         men_any       = A_MEN | A_BIST_MEN | B_MEN | B_BIST_MEN;
 
-  initial slice = tsf_inner::number_after($sformatf("%m"), "u_slice");
+  initial begin
+    slice  = tsf_inner::number_after($sformatf("%m"), "u_slice");
+    bucket = tsf_inner::number_after($sformatf("%m"), "u_bucket");
+  end
 
   always @(negedge tsf_tb.rst_n) resets++;
 
@@ -2000,6 +2029,27 @@ module tsf_bucket_check (
     .clk    (A_CLK),
     .steady (steady)
   );
+
+  // Refill reads for the window check, with the pad of the hit word that
+  // port B shows in the next cycle. The address holds the row slot above
+  // the rank, whose lowest bit is the bucket and the row's parity.
+  logic         read_seen = 1'b0;
+  logic [1:0]   read_slot;
+  logic [W-2:0] read_rank;
+  logic [W-2:0] rank_now;
+
+  assign rank_now = {B_ADDR[W-3:0], B_ADDR[W-2] ^ 1'(bucket)};
+
+  always @(negedge A_CLK) begin
+    if (read_seen) tsf_inner::read_pad[slice][read_slot][read_rank] = int'(B_DOUT[31:24]);
+    read_seen <= 1'b0;
+    if (slice >= 0 && bucket >= 0 && steady && B_BIST_EN === 1'b0 && B_MEN === 1'b1) begin
+      tsf_inner::note_read(slice, int'(B_ADDR[W-1:W-2]), int'(rank_now), tsf_tb.cycle);
+      read_slot <= B_ADDR[W-1:W-2];
+      read_rank <= rank_now;
+      read_seen <= 1'b1;
+    end
+  end
 
   tsf_march_port #(.NAME("port A"), .WIDTH(32)) u_port_a (
     .clk     (A_CLK),
@@ -2054,15 +2104,15 @@ module tsf_bucket_check (
 endmodule
 
 module tsf_bank_check (
-  input wire        A_CLK,
-  input wire        A_MEN,
-  input wire        A_WEN,
-  input wire        A_BIST_EN,
-  input wire        A_BIST_MEN,
-  input wire        A_BIST_WEN,
-  input wire        A_BIST_REN,
-  input wire [7:0]  A_BIST_ADDR,
-  input wire [63:0] A_BIST_DIN
+  input wire                               A_CLK,
+  input wire                               A_MEN,
+  input wire                               A_WEN,
+  input wire                               A_BIST_EN,
+  input wire                               A_BIST_MEN,
+  input wire                               A_BIST_WEN,
+  input wire                               A_BIST_REN,
+  input wire [tsf_inner::ADDRESS_BITS-1:0] A_BIST_ADDR,
+  input wire [63:0]                        A_BIST_DIN
 );
 
   logic        steady;
@@ -2118,6 +2168,129 @@ module tsf_bank_check (
     .offset (12'h020 + 12'(4 * slice)),
     .floor  (writes)
   );
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Window limits
+// ----------------------------------------------------------------------------
+// Once the LANES / 2-th hit from the end of a previous row's refill reads is
+// in its queue, that row's limit is at least the hit's pad plus 4, so an
+// open window's win_pad may not fall below the lower of the two rows'
+// bounds. While that hit is still in flight the slice cannot know its pad
+// and may hold the limit lower, so no bound is taken for the row. A hit is
+// taken as landed four cycles after its read, one more than the refill
+// needs, and as possibly gone once a head word of the row lies more than
+// four pads above it. Both can only skip a comparison. A flattened top has
+// no slice module, and the check is then left out.
+module tsf_window_check (
+  input wire        clk,
+  input wire [39:0] clu_data,
+  input wire        clu_pend,
+  input wire        clu_valid,
+  input wire        clu_ready,
+  input wire        win_open,
+  input wire [6:0]  win_row,
+  input wire [7:0]  win_pad,
+  input wire        bist_en
+);
+
+  localparam int C = 3;
+
+  int     slice    = -1;
+  logic   steady;
+  longint now      = 0;
+  longint changed  = 0;
+  int     last_row = -1;
+  int     near     = -1;
+  int     far      = -1;
+  int     head_max [128];
+
+  initial begin
+    slice = tsf_inner::number_after($sformatf("%m"), "u_slice");
+    foreach (head_max[r]) head_max[r] = 0;
+    if (slice >= 0) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        tsf_inner::restart_cycle[slice][slot] = -1;
+        for (int rank = 0; rank < tsf_inner::RANKS; rank++) begin
+          tsf_inner::read_cycle[slice][slot][rank] = -1;
+          tsf_inner::read_pad[slice][slot][rank]   = -1;
+        end
+      end
+    end
+  end
+
+  tsf_reset_watch u_reset_watch (
+    .clk    (clk),
+    .steady (steady)
+  );
+
+  // bound of previous row `row` of row `current` in cycle `at`, or -1 where
+  // the reads leave it open
+  function automatic int row_bound(int current, int row, longint at);
+    int     slot;
+    int     count;
+    int     rank;
+    int     last;
+    int     top;
+    int     low;
+    int     bound;
+    longint start;
+    if (row < 0) return -1;
+    slot  = row % 4;
+    start = tsf_inner::restart_cycle[slice][slot];
+    if (start < changed - 1 || start > at) return -1;
+    count = 0;
+    for (int k = 0; k < tsf_inner::RANKS; k++) begin
+      if (tsf_inner::read_cycle[slice][slot][k] < start || tsf_inner::read_cycle[slice][slot][k] > at) break;
+      count = k + 1;
+    end
+    last = -1;
+    for (int k = count - 1; k >= 0; k--) begin
+      if (tsf_inner::read_cycle[slice][slot][k] <= at - 3) begin
+        last = k;
+        break;
+      end
+    end
+    if (last < 0) return -1;
+    top = tsf_inner::read_pad[slice][slot][last];
+    if (top < 0) return -1;
+    bound = top - 5;
+    if (count >= C) begin
+      rank = count - C;
+      low  = (tsf_inner::read_cycle[slice][slot][rank] <= at - 3) ? tsf_inner::read_pad[slice][slot][rank] : top;
+      if (low < 0 || low + 4 < head_max[current]) return -1;
+      if ((low + top) / 2 > bound) bound = (low + top) / 2;
+    end
+    if (bound < 0) return -1;
+    return bound > 255 ? 255 : bound;
+  endfunction
+
+  always @(negedge clk) begin
+    now = tsf_tb.cycle;
+
+    // the previous cycle's bound against this cycle's win_pad
+    near = -1;
+    far  = -1;
+    if (slice >= 0 && steady && win_open === 1'b1 && int'(win_row) == last_row && changed < now - 1) begin
+      near = row_bound(last_row, last_row - 1, now - 1);
+      far  = row_bound(last_row, last_row - 2, now - 1);
+    end
+    if (near >= 0 && far >= 0 && int'(win_pad) < (near < far ? near : far))
+      tsf_tb.fail($sformatf("%m: win_pad %0d in row %0d, below the limits %0d and %0d of rows %0d and %0d",
+                            win_pad, last_row, near, far, last_row - 1, last_row - 2));
+
+    // row changes, markers, BIST and resets void the reads before them
+    if (!steady || tsf_tb.rst_n !== 1'b1 || bist_en !== 1'b0
+        || (clu_valid === 1'b1 && clu_ready === 1'b1 && clu_data[39] === 1'b1)) begin
+      changed = now;
+      foreach (head_max[r]) head_max[r] = 0;
+    end
+    if (int'(win_row) != last_row) changed = now;
+    last_row = int'(win_row);
+    if (clu_pend === 1'b1 && clu_data[39] === 1'b0 && int'(clu_data[31:24]) > head_max[clu_data[38:32]])
+      head_max[clu_data[38:32]] = int'(clu_data[31:24]);
+  end
 
 endmodule
 
@@ -2178,6 +2351,7 @@ module tsf_copy_check (
 
 endmodule
 
+bind tsf_slice                       tsf_window_check       u_window_check (.*);
 bind tsf_mbist                       tsf_snapshot_watch     u_snapshot_watch (.*);
 bind tsf_tap                         tsf_copy_check         u_copy_check (.*);
 bind sg13g2_slgcp_1                  tsf_counter_gate_check u_counter_gate_check (.*);
