@@ -55,6 +55,13 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 15    tsf_slice_512       sign-off   +0.084     0         +0.102  41         0      612,164 cells
 15    tsf_top_512         sign-off   +0.775     0         +0.068  12         0      5,687.52 x
                                                                                     1,897.56 die
+17    tsf_slice           sign-off   +0.849     0         +0.119  n/a        0      512,573 cells
+17    tsf_top             sign-off   +0.881     0         +0.059  n/a        0      314,969 cells
+17    tsf_slice_160       sign-off   +0.147     0         +0.108  n/a        0      517,754 cells
+17    tsf_top_160         sign-off   +0.684     0         +0.081  n/a        0      319,077 cells
+17    tsf_slice_lp        sign-off   +0.392     0         +0.110  n/a        0      516,017 cells
+17    tsf_top_lp          sign-off   +0.960     0         +0.102  n/a        0      317,442 cells
+17    tsf_slice_512       sign-off   +0.123     0         +0.135  n/a        0      625,533 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell
@@ -68,6 +75,9 @@ The grade's slack (run 10 onwards) is against its 6.25 ns core clock.
 Run 12 broke release 1.2's workload power down and laid nothing out, so it
 has no row. The low-power build's top (run 13) has its worst setup in shift
 mode, on the scan input into the TAP.
+
+Run 17 laid out every level anew after the repairs. Its overflow was not
+read from the global-route reports.
 
 Run 16 answered the derivative slice's surviving mutants and laid nothing
 out, so it has no row.

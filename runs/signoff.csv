@@ -3,106 +3,106 @@ tsf_slice,bench_flush_cycles,92
 tsf_slice,bench_throughput_pct,100
 tsf_slice,bench_workload_end_ns,62989.2
 tsf_slice,bench_workload_start_ns,143.5
-tsf_slice,cell_area_um2,498231
+tsf_slice,cell_area_um2,512573
 tsf_slice,core_area_um2,1.55668e+06
 tsf_slice,die_area_um2,1.58724e+06
 tsf_slice,excepted_endpoints,199
 tsf_slice,exceptions,11
-tsf_slice,hold_slack_ns,0.095212
+tsf_slice,hold_slack_ns,0.119299
 tsf_slice,max_delays_ns,3.65
 tsf_slice,period_ns,7.299
-tsf_slice,power_mw,42.4214
-tsf_slice,setup_slack_ns,0.916293
-tsf_slice,synth_cells,21901
+tsf_slice,power_mw,43.1792
+tsf_slice,setup_slack_ns,0.848548
+tsf_slice,synth_cells,23377
 tsf_slice,timed_endpoints,28065
-tsf_slice,wire_length_um,1.70284e+06
+tsf_slice,wire_length_um,1.77791e+06
 tsf_slice_160,bench_flush_cycles,92
 tsf_slice_160,bench_throughput_pct,100
 tsf_slice_160,bench_workload_end_ns,53941.8
 tsf_slice_160,bench_workload_start_ns,135.5
-tsf_slice_160,cell_area_um2,499784
+tsf_slice_160,cell_area_um2,517754
 tsf_slice_160,core_area_um2,1.55668e+06
 tsf_slice_160,die_area_um2,1.58724e+06
 tsf_slice_160,excepted_endpoints,199
 tsf_slice_160,exceptions,11
-tsf_slice_160,hold_slack_ns,0.133018
+tsf_slice_160,hold_slack_ns,0.107671
 tsf_slice_160,max_delays_ns,3.125
 tsf_slice_160,period_ns,6.25
-tsf_slice_160,power_mw,49.7337
-tsf_slice_160,setup_slack_ns,0.176922
-tsf_slice_160,synth_cells,22223
+tsf_slice_160,power_mw,50.8582
+tsf_slice_160,setup_slack_ns,0.146823
+tsf_slice_160,synth_cells,23978
 tsf_slice_160,timed_endpoints,28065
-tsf_slice_160,wire_length_um,1.71569e+06
+tsf_slice_160,wire_length_um,1.84913e+06
 tsf_slice_512,bench_flush_cycles,284
 tsf_slice_512,bench_rev2_flush_cycles,92
 tsf_slice_512,bench_rev2_throughput_pct,100
 tsf_slice_512,bench_throughput_pct,100
 tsf_slice_512,bench_workload_end_ns,60207.9
 tsf_slice_512,bench_workload_start_ns,143.5
-tsf_slice_512,cell_area_um2,612164
+tsf_slice_512,cell_area_um2,625533
 tsf_slice_512,core_area_um2,2.18122e+06
 tsf_slice_512,die_area_um2,2.21731e+06
 tsf_slice_512,excepted_endpoints,200
 tsf_slice_512,exceptions,11
-tsf_slice_512,hold_slack_ns,0.101659
+tsf_slice_512,hold_slack_ns,0.134645
 tsf_slice_512,max_delays_ns,3.65
 tsf_slice_512,period_ns,7.299
-tsf_slice_512,power_mw,49.4924
-tsf_slice_512,setup_slack_ns,0.083914
-tsf_slice_512,synth_cells,27187
+tsf_slice_512,power_mw,49.7267
+tsf_slice_512,setup_slack_ns,0.1227
+tsf_slice_512,synth_cells,28446
 tsf_slice_512,timed_endpoints,34722
-tsf_slice_512,wire_length_um,2.1079e+06
+tsf_slice_512,wire_length_um,2.21759e+06
 tsf_slice_lp,bench_flush_cycles,92
 tsf_slice_lp,bench_throughput_pct,100
 tsf_slice_lp,bench_workload_end_ns,62989.2
 tsf_slice_lp,bench_workload_start_ns,143.5
-tsf_slice_lp,cell_area_um2,495302
+tsf_slice_lp,cell_area_um2,516017
 tsf_slice_lp,core_area_um2,1.55668e+06
 tsf_slice_lp,die_area_um2,1.58724e+06
 tsf_slice_lp,excepted_endpoints,202
 tsf_slice_lp,exceptions,11
-tsf_slice_lp,hold_slack_ns,0.098272
+tsf_slice_lp,hold_slack_ns,0.109967
 tsf_slice_lp,max_delays_ns,3.65
 tsf_slice_lp,period_ns,7.299
-tsf_slice_lp,power_mw,38.0875
-tsf_slice_lp,setup_slack_ns,0.415675
-tsf_slice_lp,synth_cells,21796
+tsf_slice_lp,power_mw,39.2104
+tsf_slice_lp,setup_slack_ns,0.391512
+tsf_slice_lp,synth_cells,23477
 tsf_slice_lp,timed_endpoints,28362
-tsf_slice_lp,wire_length_um,1.7756e+06
+tsf_slice_lp,wire_length_um,1.88056e+06
 tsf_top,bench_flush_cycles,92
 tsf_top,bench_throughput_pct,100
 tsf_top,bench_workload_end_ns,62989.2
 tsf_top,bench_workload_start_ns,143.5
-tsf_top,cell_area_um2,311986
+tsf_top,cell_area_um2,314969
 tsf_top,core_area_um2,7.60451e+06
 tsf_top,die_area_um2,7.99576e+06
-tsf_top,excepted_endpoints,1113
-tsf_top,exceptions,24
-tsf_top,hold_slack_ns,0.100537
-tsf_top,max_delays_ns,80.949
+tsf_top,excepted_endpoints,909
+tsf_top,exceptions,23
+tsf_top,hold_slack_ns,0.058821
+tsf_top,max_delays_ns,30.949
 tsf_top,period_ns,7.299
-tsf_top,power_mw,185.65
-tsf_top,setup_slack_ns,0.884953
-tsf_top,synth_cells,9036
-tsf_top,timed_endpoints,21150
-tsf_top,wire_length_um,1.69437e+06
+tsf_top,power_mw,188.876
+tsf_top,setup_slack_ns,0.88104
+tsf_top,synth_cells,9077
+tsf_top,timed_endpoints,21179
+tsf_top,wire_length_um,1.73201e+06
 tsf_top_160,bench_flush_cycles,92
 tsf_top_160,bench_throughput_pct,100
 tsf_top_160,bench_workload_end_ns,53941.8
 tsf_top_160,bench_workload_start_ns,135.5
-tsf_top_160,cell_area_um2,314274
+tsf_top_160,cell_area_um2,319077
 tsf_top_160,core_area_um2,7.60451e+06
 tsf_top_160,die_area_um2,7.99576e+06
-tsf_top_160,excepted_endpoints,1113
-tsf_top_160,exceptions,24
-tsf_top_160,hold_slack_ns,0.065088
-tsf_top_160,max_delays_ns,79.375
+tsf_top_160,excepted_endpoints,909
+tsf_top_160,exceptions,23
+tsf_top_160,hold_slack_ns,0.080544
+tsf_top_160,max_delays_ns,29.375
 tsf_top_160,period_ns,6.25
-tsf_top_160,power_mw,217.4
-tsf_top_160,setup_slack_ns,0.581848
-tsf_top_160,synth_cells,9073
-tsf_top_160,timed_endpoints,21150
-tsf_top_160,wire_length_um,1.71149e+06
+tsf_top_160,power_mw,222.109
+tsf_top_160,setup_slack_ns,0.684432
+tsf_top_160,synth_cells,9085
+tsf_top_160,timed_endpoints,21179
+tsf_top_160,wire_length_um,1.76655e+06
 tsf_top_512,bench_flush_cycles,284
 tsf_top_512,bench_rev2_flush_cycles,92
 tsf_top_512,bench_rev2_throughput_pct,100
@@ -143,16 +143,16 @@ tsf_top_lp,bench_flush_cycles,92
 tsf_top_lp,bench_throughput_pct,100
 tsf_top_lp,bench_workload_end_ns,62989.2
 tsf_top_lp,bench_workload_start_ns,143.5
-tsf_top_lp,cell_area_um2,314806
+tsf_top_lp,cell_area_um2,317442
 tsf_top_lp,core_area_um2,7.60451e+06
 tsf_top_lp,die_area_um2,7.99576e+06
-tsf_top_lp,excepted_endpoints,1125
-tsf_top_lp,exceptions,24
-tsf_top_lp,hold_slack_ns,0.090023
-tsf_top_lp,max_delays_ns,80.949
+tsf_top_lp,excepted_endpoints,921
+tsf_top_lp,exceptions,23
+tsf_top_lp,hold_slack_ns,0.102258
+tsf_top_lp,max_delays_ns,30.949
 tsf_top_lp,period_ns,7.299
-tsf_top_lp,power_mw,166.078
-tsf_top_lp,setup_slack_ns,0.846638
-tsf_top_lp,synth_cells,8822
-tsf_top_lp,timed_endpoints,21213
-tsf_top_lp,wire_length_um,1.70473e+06
+tsf_top_lp,power_mw,170.862
+tsf_top_lp,setup_slack_ns,0.959938
+tsf_top_lp,synth_cells,8832
+tsf_top_lp,timed_endpoints,21242
+tsf_top_lp,wire_length_um,1.75599e+06

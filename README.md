@@ -24,6 +24,42 @@ the low-power build. All seven configurations gave `SIGNOFF PASS` under
 verdicts, closed items and every figure, is in
 [Slough-TSF releases](doc/releases.rst).
 
+## Repairs after release 1.3
+
+The sources at this commit carry five repairs in every configuration, so
+no release includes them yet: the search tests the three hits nearest to a
+cluster instead of the first three from four pads left of it, the refill
+serves the row whose hits the next clusters need, the TAP updates the BIST
+request and the instruction on the falling edge of `tck`, the TAP starts
+each BIST status handshake so that a short core reset can no longer change
+the snapshot while the TAP loads it, and the release of `trst_n` is timed
+as recovery and removal against `tck`. Each has a testbench set or check
+that fails before the repair (run 17, `runs/17_repairs.rst`). All nine
+levels were laid out anew in their frozen outlines, and revision 2 again
+as a metal-only patch of the new release top. Their sign-off is given in
+run 17 and below; the releases' figures further down are those of the
+released layouts.
+
+The verdicts of run 17 are given in the following table, with setup slack
+at the slow corner and hold at the fast corner from the sign-off command.
+
+| Level | Verdict | Setup, hold (ns) | What failed |
+|---|---|---|---|
+| `tsf_slice` | SIGNOFF PASS, 29 passed | +0.849, +0.119 | none |
+| `tsf_top` | SIGNOFF PASS, 30 passed | +0.881, +0.059 | none |
+| `tsf_top_eco1` | not run (section 4 of run 17) | | |
+| `tsf_slice_160` | SIGNOFF FAIL, 28 passed | +0.147, +0.108 | mutants (24 of 30), run before the window check joined its inner bench |
+| `tsf_top_160` | SIGNOFF FAIL, 29 passed | +0.684, +0.081 | levels (its slice's verdict) |
+| `tsf_slice_lp` | SIGNOFF FAIL, 27 passed | +0.392, +0.110 | mutants (23 of 30, as for the grade), power 39.21 mW and energy 2,464 nJ against 39.0 mW and 2,452 nJ |
+| `tsf_top_lp` | SIGNOFF FAIL, 27 passed | +0.960, +0.102 | power 170.86 mW and energy 10,738 nJ against 170.8 mW and 10,733 nJ, levels, and mutants (an old testbench copy) |
+| `tsf_slice_512` | SIGNOFF PASS, 28 passed | +0.123, +0.135 | none |
+| `tsf_top_512` | not finished at this commit | | |
+
+The design is therefore not signed off at this commit. The low-power
+build's power and energy goals are missed by 0.5% in the slice and 0.04%
+at the top, because the repaired search adds about 8% of the slice's
+cells; no recovery has been tried yet.
+
 ## Targets and results
 
 The main targets of the specification are given against the signed-off
@@ -57,7 +93,8 @@ the own checks of every top and the hand-off views of each, read back.
 Revision 2 met its metal-only goals (no cell added, removed, moved or
 resized, 53 nets rerouted against a bound of 53).
 
-Still open are the kit's recommended 5 um TopMetal2 spacing, which the
+The repairs of run 17 are not yet signed off at every level (see above).
+Still open from the releases are the kit's recommended 5 um TopMetal2 spacing, which the
 grade's ring does not fit, the mutant of the control draw that changes
 throughput only, the nine nets that the router moved aside for revision 2's
 routes, and the items of the Slough-TSF integration notes, sections 9 to
@@ -122,6 +159,7 @@ content of its inputs changes, and `build/` may be a link elsewhere.
 | `make antenna-strict`, `make ir-spread` | The stricter antenna deck on the top, and the top's drop with spread slice loads |
 | `make mutant-proof`, `make mutant-proof-lp`, `make mutant-formal-512` | The proofs of the surviving mutants that are equivalent |
 | `make power-analysis`, `make sram-report-160` | Workload power by unit and register group, and the grade's SRAM clock advances |
+| `make trst-timing` | The release of `trst_n` as recovery and removal against `tck` at every TAP register, on the synthesized top |
 
 ## Required tools
 
