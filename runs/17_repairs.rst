@@ -121,13 +121,17 @@ which change only when rows open. The window check of section 4.2 then
 moved from the derivative's testbench into the base testbench's inner
 checks, and every slice's configuration runs it, so the release slice
 catches 27 of 30 and 19 of 20. The grade's and the low-power slice's whole
-runs had started before that change. Their mutant classes were run again
-alone with it (section 5).
+runs had started before that change. The grade slice's mutant class, run
+again alone with it (``signoff run signoff/tsf_slice_160.toml --only
+coverage,mutants``), passed with 27 of 30 and 19 of 20 and the same
+survivors as the release slice. The low-power slice's had not ended at
+this record.
 
 The sign-off verdicts are given in the following table. ``tsf_top_eco1``
-was stopped before its end, because five sign-off runs and a CI run at once
-left the machine without memory, and a first run of ``tsf_slice_512`` was
-killed for the same reason and run again.
+was stopped once, because five sign-off runs and a CI run at once left the
+machine without memory, and started again; it had not ended at this
+record. A first run of ``tsf_slice_512`` was killed for the same reason
+and run again.
 
 =================  ===========================  ================  ==========================================
 Level              Verdict                      Setup, hold (ns)  Failed
@@ -144,7 +148,7 @@ tsf_top_lp         SIGNOFF FAIL, 27 passed      +0.960, +0.102    goals, 170.86 
                                                                   (10,733); levels; mutants, run on a
                                                                   stale copy of the testbench
 tsf_slice_512      SIGNOFF PASS, 28 passed      +0.123, +0.135    none
-tsf_top_512        not finished at this commit
+tsf_top_512        SIGNOFF PASS, 30 passed      +0.515, +0.076    none
 =================  ===========================  ================  ==========================================
 
 Every layout class passed on every level that ran (slack, clocks,

@@ -62,6 +62,7 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 17    tsf_slice_lp        sign-off   +0.392     0         +0.110  n/a        0      516,017 cells
 17    tsf_top_lp          sign-off   +0.960     0         +0.102  n/a        0      317,442 cells
 17    tsf_slice_512       sign-off   +0.123     0         +0.135  n/a        0      625,533 cells
+17    tsf_top_512         sign-off   +0.515     0         +0.076  n/a        0      324,407 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell

@@ -109,19 +109,19 @@ tsf_top_512,bench_rev2_throughput_pct,100
 tsf_top_512,bench_throughput_pct,100
 tsf_top_512,bench_workload_end_ns,60207.9
 tsf_top_512,bench_workload_start_ns,143.5
-tsf_top_512,cell_area_um2,321644
+tsf_top_512,cell_area_um2,324407
 tsf_top_512,core_area_um2,1.03373e+07
 tsf_top_512,die_area_um2,1.07924e+07
-tsf_top_512,excepted_endpoints,1113
-tsf_top_512,exceptions,24
-tsf_top_512,hold_slack_ns,0.067715
-tsf_top_512,max_delays_ns,80.949
+tsf_top_512,excepted_endpoints,909
+tsf_top_512,exceptions,23
+tsf_top_512,hold_slack_ns,0.076268
+tsf_top_512,max_delays_ns,30.949
 tsf_top_512,period_ns,7.299
-tsf_top_512,power_mw,215.85
-tsf_top_512,setup_slack_ns,0.775072
-tsf_top_512,synth_cells,9056
-tsf_top_512,timed_endpoints,21214
-tsf_top_512,wire_length_um,1.928e+06
+tsf_top_512,power_mw,217.394
+tsf_top_512,setup_slack_ns,0.514847
+tsf_top_512,synth_cells,9074
+tsf_top_512,timed_endpoints,21243
+tsf_top_512,wire_length_um,1.92117e+06
 tsf_top_eco1,bench_flush_cycles,92
 tsf_top_eco1,bench_throughput_pct,100
 tsf_top_eco1,bench_workload_end_ns,62989.2

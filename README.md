@@ -47,13 +47,13 @@ at the slow corner and hold at the fast corner from the sign-off command.
 |---|---|---|---|
 | `tsf_slice` | SIGNOFF PASS, 29 passed | +0.849, +0.119 | none |
 | `tsf_top` | SIGNOFF PASS, 30 passed | +0.881, +0.059 | none |
-| `tsf_top_eco1` | not run (section 4 of run 17) | | |
-| `tsf_slice_160` | SIGNOFF FAIL, 28 passed | +0.147, +0.108 | mutants (24 of 30), run before the window check joined its inner bench |
+| `tsf_top_eco1` | not ended at this commit (run 17, section 4) | | |
+| `tsf_slice_160` | SIGNOFF FAIL, 28 passed | +0.147, +0.108 | mutants (24 of 30), run before the window check joined its inner bench; run again alone with it, 27 of 30 |
 | `tsf_top_160` | SIGNOFF FAIL, 29 passed | +0.684, +0.081 | levels (its slice's verdict) |
 | `tsf_slice_lp` | SIGNOFF FAIL, 27 passed | +0.392, +0.110 | mutants (23 of 30, as for the grade), power 39.21 mW and energy 2,464 nJ against 39.0 mW and 2,452 nJ |
 | `tsf_top_lp` | SIGNOFF FAIL, 27 passed | +0.960, +0.102 | power 170.86 mW and energy 10,738 nJ against 170.8 mW and 10,733 nJ, levels, and mutants (an old testbench copy) |
 | `tsf_slice_512` | SIGNOFF PASS, 28 passed | +0.123, +0.135 | none |
-| `tsf_top_512` | not finished at this commit | | |
+| `tsf_top_512` | SIGNOFF PASS, 30 passed | +0.515, +0.076 | none |
 
 The design is therefore not signed off at this commit. The low-power
 build's power and energy goals are missed by 0.5% in the slice and 0.04%
