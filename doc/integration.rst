@@ -522,7 +522,7 @@ Item               Revision 2                  Low-power build
 =================  ==========================  ================================
 Workload power     185.65 mW, 11,667 nJ        166.08 mW, 10,437 nJ, 10.5%
 and energy                                     less
-Clock gates        49 at the top, 42 in each   70 at the top, 131 in each
+Clock gates        49 at the top, 42 in each   70 at the top, 143 in each
                    slice                       slice
 Port timing        Run 07 (sections 3 and 6)   Run 13, given below
 Hand-off views     ``build/handoff_eco1``      ``build/handoff_lp``, from

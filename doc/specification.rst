@@ -1740,7 +1740,7 @@ clock tree 5.90 mW, with the trunk and H at 3.36 mW.
 11.3 Measures
 -------------
 
-The build takes four measures. Each is judged by the sign-off power of a
+The build takes five measures. Each is judged by the sign-off power of a
 placed and routed slice, since the layout tool's own estimate has no
 workload. The estimates and the savings measured on the slice are given in
 the following table.
@@ -1760,12 +1760,16 @@ Measure                                Estimate     Measured     Slack given up
    corner
 4. Hold repair at the tree stage only  0 to 0.1 mW  0.00 mW      None
    where it misses
+5. A clock gate on each search lane's  1.3 mW       1.08 mW      None (setup +0.392 to
+   hit, score and rank registers                                 +0.449 ns at sign-off)
 =====================================  ===========  ===========  ========================
 
 Measure 1 is measured as the slice with the patched RTL and the build's
 tree against revision 2's RTL with the same flow (42.58 mW), and measures 2
-to 4 each against measure 1 alone (38.49 mW). All four together give
-38.09 mW. Measure 3 saves little because most of the slice's logic is
+to 4 each against measure 1 alone (38.49 mW). The first four together gave
+38.09 mW with the search of release 1.3 (run 13), and 39.21 mW with the
+search of section 3.2 (run 17). Measure 5 is measured against the latter,
+with all five at 38.13 mW (run 18). Measure 3 saves little because most of the slice's logic is
 already at the smallest drive, and the repair puts back about 320 of the
 520 buffers that it takes out to restore the slew limits.
 
@@ -1791,6 +1795,8 @@ Bucket read data ``b_dout_q``             64     A read on the edge before    29
 ``u_search`` read and landing tags        68     A read issued or in flight   29.3%   112 uW
 ``u_search`` row and window counters      27     A new row or window          95.5%   149 uW
 ``u_search`` ``due_limit``                8      A new window or a due step   81.3%   35 uW
+``u_search`` lane hits, scores and        288    The lane's tested flag, a    78.3%   1.29 mW
+ranks                                            gate a lane
 ``u_bucket_writer`` slot registers        92     Each slot's load condition   86.8%   435 uW
 ``u_bucket_writer`` ``marker_data``       10     A marker at the port         98.8%   55 uW
 ``u_emitter`` marker, window, scan,       93     Each group's own condition   90 to   512 uW
@@ -1820,7 +1826,7 @@ section 4).
 11.5 Clock tree and repair
 --------------------------
 
-The slice has 131 clock gates, against 42 in revision 2. The registers
+The slice has 143 clock gates, against 42 in revision 2. The registers
 behind one gate can lie 400 um apart, and with release 1.0's tree a leaf of
 such a gate read 214 ps of slew at sign-off, against 150 ps. The tree
 builder therefore keeps each sink cluster within 220 um, and registers more
