@@ -409,7 +409,7 @@ bench-lp: lp-source
 # sides then take turns at the command, so that no row is lost.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/signoff/logs
-signoff_run    = $(if $(filter --record,$(SIGNOFF_FLAGS)),flock $(REAL_BUILD)/signoff/record.lock) \
+signoff_run    = $(if $(filter --record,$(SIGNOFF_FLAGS)),mkdir -p $(REAL_BUILD)/signoff && flock $(REAL_BUILD)/signoff/record.lock) \
                  $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS)
 
 .PHONY: signoff signoff-release signoff-160 signoff-lp signoff-512

@@ -360,10 +360,11 @@ SPARE_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
               $(SLICE_LAYOUT)/tsf_slice.lef
 SPARE_FINAL     ?= tsf_slice=$(SLICE_LAYOUT)/6_final.def tsf_top=$(TOP_LAYOUT)/6_final.def
 SPARE_FLOORPLAN ?= tsf_slice=$(SLICE_LAYOUT)/2_floorplan.def
+SPARE_SETTINGS  ?= $(CHECK_SETUP) flow/settings/tsf_slice.tcl
 
 spare-decap-util:
-	python3 checks/spare_decap_util.py --lef $(SPARE_LEFS) --final $(SPARE_FINAL) \
-	  --floorplan $(SPARE_FLOORPLAN) --decap-cells $(DECAP_CELLS) --fill-cells $(FILL_CELLS)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 checks/spare_decap_util.py --lef $(SPARE_LEFS) --final $(SPARE_FINAL) \
+	  --floorplan $(SPARE_FLOORPLAN) --settings $(SPARE_SETTINGS) --decap-cells $(DECAP_CELLS) --fill-cells $(FILL_CELLS)
 
 # The flow's spare map written again from a final DEF. It names the spare
 # cells that an ECO has taken and measures the reach over the clusters whose
@@ -442,6 +443,7 @@ checks-160:
 	  IR_SLICE_REPORT=$(IR_SLICE_160_REPORT) IR_TOP_REPORT=$(IR_TOP_160_REPORT) \
 	  SPARE_FINAL="tsf_slice_160=$(SLICE_160_LAYOUT)/6_final.def tsf_top_160=$(TOP_160_LAYOUT)/6_final.def" \
 	  SPARE_FLOORPLAN=tsf_slice_160=$(SLICE_160_LAYOUT)/2_floorplan.def SPARE_MAP_LEVEL=tsf_top_160 \
+	  SPARE_SETTINGS="$(CHECK_SETUP) flow/settings/tsf_slice.tcl flow/settings/tsf_slice_160.tcl" \
 	  SPARE_MAP_SETTINGS="$(CHECK_SETUP) flow/settings/tsf_top.tcl flow/settings/tsf_top_160.tcl" || status=1; \
 	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
 	echo "checks-160: $$verdict, logs in $(CHECK_160_OUT)"; \
@@ -474,6 +476,7 @@ checks-lp:
 	  IR_SLICE_REPORT=$(IR_SLICE_LP_REPORT) IR_TOP_REPORT=$(IR_TOP_LP_REPORT) \
 	  SPARE_FINAL="tsf_slice_lp=$(SLICE_LP_LAYOUT)/6_final.def tsf_top_lp=$(TOP_LP_LAYOUT)/6_final.def" \
 	  SPARE_FLOORPLAN=tsf_slice_lp=$(SLICE_LP_LAYOUT)/2_floorplan.def SPARE_MAP_LEVEL=tsf_top_lp \
+	  SPARE_SETTINGS="$(CHECK_SETUP) flow/settings/tsf_slice.tcl flow/settings/tsf_slice_lp.tcl" \
 	  SPARE_MAP_SETTINGS="$(CHECK_SETUP) flow/settings/tsf_top.tcl flow/settings/tsf_top_lp.tcl" || status=1; \
 	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
 	echo "checks-lp: $$verdict, logs in $(CHECK_LP_OUT)"; \
@@ -517,6 +520,7 @@ checks-512:
 	  IR_SLICE_LIMITS=signoff/tsf_slice_512.limits.toml IR_TOP_LIMITS=signoff/tsf_top_512.limits.toml \
 	  SPARE_FINAL="tsf_slice_512=$(SLICE_512_LAYOUT)/6_final.def tsf_top_512=$(TOP_512_LAYOUT)/6_final.def" \
 	  SPARE_FLOORPLAN=tsf_slice_512=$(SLICE_512_LAYOUT)/2_floorplan.def SPARE_MAP_LEVEL=tsf_top_512 \
+	  SPARE_SETTINGS="$(CHECK_SETUP) flow/settings/tsf_slice.tcl flow/settings/tsf_slice_512.tcl" \
 	  SPARE_MAP_SETTINGS="$(CHECK_SETUP) flow/settings/tsf_top.tcl flow/settings/tsf_top_512.tcl" || status=1; \
 	if (( status )); then verdict=FAIL; else verdict=PASS; fi; \
 	echo "checks-512: $$verdict, logs in $(CHECK_512_OUT)"; \

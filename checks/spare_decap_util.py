@@ -11,10 +11,10 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from check_floorplan import CheckError as SettingsError, number, read_settings
+
 SPARE_REACH_UM = 120.0
 DECAP_SHARE_MIN = 0.60
-UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE_PCT = 1.0
 CLUSTER = re.compile(r"^spare_(\d+_\d+)_")
 
 
@@ -196,7 +196,7 @@ def decap_share(level, path, masters, sites, decap_cells, fill_cells):
     return passed
 
 
-def utilization(level, path, masters, sites):
+def utilization(level, path, masters, sites, target_pct, tolerance_pct):
     """Cells and macros over the core, the core being the box of the rows and macros."""
     units, _, rows, components = read_def(path)
     known(components, masters)
@@ -222,9 +222,9 @@ def utilization(level, path, masters, sites):
             max(box[2] for box in boxes), max(box[3] for box in boxes))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     percent = 100.0 * area / core_area
-    passed = abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+    passed = abs(percent - target_pct) <= tolerance_pct + 1e-9
     print(f"spare-decap-util: {level} starting utilization: {area:.0f} um2 over {core_area:.0f} um2 of core, "
-          f"{percent:.1f}% (target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g}): "
+          f"{percent:.1f}% (target {target_pct:g} +- {tolerance_pct:g}): "
           f"{'PASS' if passed else 'FAIL'}")
     return passed
 
@@ -235,6 +235,8 @@ def main():
     parser.add_argument("--final", nargs="+", default=[], metavar="LEVEL=DEF", help="final DEF of each level")
     parser.add_argument("--floorplan", nargs="+", default=[], metavar="LEVEL=DEF",
                         help="floorplan DEF of each partition, with its scan flops")
+    parser.add_argument("--settings", nargs="+", default=[],
+                        help="layout settings of the partition, which give its utilization and margin")
     parser.add_argument("--decap-cells", nargs="+", required=True)
     parser.add_argument("--fill-cells", nargs="+", required=True)
     args = parser.parse_args()
@@ -246,12 +248,16 @@ def main():
             level, path = entry.split("=", 1)
             results.append(spare_reach(level, path, masters))
             results.append(decap_share(level, path, masters, sites, set(args.decap_cells), set(args.fill_cells)))
+        if args.floorplan:
+            settings = read_settings(args.settings)
+            target_pct = 100.0 * number(settings, "core_utilization")
+            tolerance_pct = 100.0 * number(settings, "utilization_margin")
         for entry in args.floorplan:
             level, path = entry.split("=", 1)
-            results.append(utilization(level, path, masters, sites))
+            results.append(utilization(level, path, masters, sites, target_pct, tolerance_pct))
         if not results:
             raise CheckError("no DEF given")
-    except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
+    except (CheckError, SettingsError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"spare-decap-util: FAIL, could not run: {error}")
         return 1
     failed = results.count(False)
