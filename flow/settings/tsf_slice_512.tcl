@@ -60,14 +60,15 @@ set clock_leaf_reach    200
 # 512-word macros give their read data about 1.3 ns later than the 256-word
 # ones, which the period does not hold without it. Each amount is the read
 # slack that the pin lacked on the first tree with the faster capture flops,
-# plus 0.1 ns for routing, and more on port B of the buckets, whose reads
-# lost 0.1 ns to the repairs after the tree. Port A of a bucket carries the
-# BIST's reads.
+# plus 0.1 ns for routing. Port A of a bucket carries the BIST's reads. Port
+# B of the buckets is the earliest clock pin of the whole design, and at
+# 0.40 ns it took the flat skew to 0.739 ns at the slow corner, over the
+# 0.7 ns limit, while its reads kept 0.16 to 0.26 ns of slack at sign-off.
 set sram_clock_advance {
     {u_bucket0.u_macro/A_CLK  0.35}
-    {u_bucket0.u_macro/B_CLK  0.40}
+    {u_bucket0.u_macro/B_CLK  0.32}
     {u_bucket1.u_macro/A_CLK  0.32}
-    {u_bucket1.u_macro/B_CLK  0.40}
+    {u_bucket1.u_macro/B_CLK  0.32}
     {u_bank0.u_macro/A_CLK    0.20}
     {u_bank1.u_macro/A_CLK    0.18}
 }
