@@ -36,10 +36,15 @@ foreach inst [$block getInsts] {
 }
 set tree_names [lsort -unique [lmap net $tree_nets {$net getName}]]
 
-# The library's fanout limit binds the roots of the trees as well.
+# The library's fanout limit binds the roots of the trees as well. A level
+# may bound the span of each sink cluster (cts_cluster_diameter, um).
 set_max_fanout $cell_max_fanout [current_design]
+set cts_options {}
+if {[info exists cts_cluster_diameter]} {
+    lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
 clock_tree_synthesis -clk_nets $tree_names -sink_clustering_size $cell_max_fanout \
-    -buf_list $cts_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew
+    -buf_list $cts_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Port delays count from the mean clock arrival of the registers, which the
