@@ -25,8 +25,9 @@ and 5), and a fifth took the changes made while closing the layout
 survived the release's mutant run, section 9 the review of revision 2,
 section 10 the review of the 160 MHz grade, section 11 the review of the
 low-power build, section 12 the review of the 512-entry derivative,
-section 13 the mutants that survived the derivative slice's mutant run and
-section 14 the change of the tested set.
+section 13 the mutants that survived the derivative slice's mutant run,
+section 14 the change of the tested set and section 15 the mutants that
+survived after that change.
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -1053,3 +1054,57 @@ and the change are given in the following table.
        and the lanes, the model and the RTL follow the same rule.
      - The ``straight`` run (also ``straight_512`` in the derivative) and
        the model tests of the tested set
+
+15. Mutant survivors of the repaired search
+===========================================
+
+The first mutant runs after the change of section 14 (run 17) left three
+survivors in the release slice and two in the top beyond those of sections
+8 and 13, numbered as in those runs. Each is given in the following table
+with the test or proof that now answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - No.
+     - Mutant
+     - Draw
+     - Outcome
+     - Covered by
+   * - Slice 17
+     - ``tsf_search.sv:384``, ``next_bucket[1]`` stuck at 1 in the
+       condition that tags the second hit of a two-hit read of row
+       ``r - 2``.
+     - General
+     - Equivalent. Only the last landed pad reads the tag, and bucket 1
+       lands last whenever bucket 0's read is not tagged as the second,
+       so the pad is the same. The slice's netlists differ and are proved
+       equal from reset.
+     - ``make mutant-proof`` with ``search_tag_second.patch``
+   * - Slice 21
+     - ``tsf_search.sv:507``, the landed pad of entry 6 of row ``r - 1``
+       taken from bucket 0's read register in every cycle. The window
+       limit rises above the specification's by up to 5 pads.
+     - General
+     - Caught by the window check, which now also holds ``win_pad`` to at
+       most the limit that the refill reads define (``win_pad 14 in row
+       44, above the ceiling 13 from the reads of rows 43 and 42``).
+     - Inner-check bench, ``straight`` run
+   * - Top 15
+     - ``tsf_tap.sv:310``, the load condition of the TAP's copy of the
+       BIST flags inverted, so the copy follows the snapshot in almost
+       every ``tck`` cycle.
+     - General
+     - Caught at the ports. After a core reset of two to three ``clk``
+       cycles that ends while the TAP's request is low, the third capture
+       shows the cleared flags, against the flags from before the reset
+       that Slough-TSF interface, section 5, gives for the first to fourth
+       captures (``BIST status 00000 at tck edge 3 after a core reset of
+       15.33 ns``).
+     - ``bist`` run, ``status_reset`` set
+
+With these tests the release slice's mutant run catches 28 of 30 and 19 of
+20, and the top's 29 of 30 and 19 of 20. The design's own bench alone
+catches 80.0% of the slice's general draw, below the 85% that a release
+requires, since mutant 21 is caught by the inner-check bench only.

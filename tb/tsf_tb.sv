@@ -1172,31 +1172,46 @@ module tsf_tb;
   // the reset up to the fourth edge and the cleared flags from the eleventh,
   // and may show either in between.
   // With hold_clk, clk stops for the reset and starts again as rst_n rises.
-  task automatic status_trial(int capture_edge, bit hold_clk, realtime delay);
+  // A nonzero low_ns gives a short reset instead, with clk running, from
+  // just after a rising tck edge to before the falling one. It ends before
+  // the TAP has seen status_held fall, so the TAP's request keeps the level
+  // that it had at the reset.
+  task automatic status_trial(int capture_edge, bit hold_clk, realtime delay, realtime low_ns = 0.0);
     logic [63:0] value;
     logic [18:0] expected;
     logic        unused;
+    string       kind;
     tap_start_bist();
     wait_clk(50);
     tap_read_bist_status();
     if (bist_status !== 19'h40000) fail($sformatf("BIST status %05h during the run", bist_status));
     #(delay);
-    @(posedge clk);
-    #(period_ns * 0.37);
-    clk_hold = hold_clk;
-    rst_n    = 1'b0;
-    repeat (5) @(posedge tck);
-    #2.0;
-    rst_n    = 1'b1;
-    clk_hold = 1'b0;
+    if (low_ns > 0.0) begin
+      @(posedge tck);
+      #0.5;
+      rst_n = 1'b0;
+      #(low_ns);
+      rst_n = 1'b1;
+      kind  = $sformatf("of %0.2f ns, clk running", low_ns);
+    end else begin
+      @(posedge clk);
+      #(period_ns * 0.37);
+      clk_hold = hold_clk;
+      rst_n    = 1'b0;
+      repeat (5) @(posedge tck);
+      #2.0;
+      rst_n    = 1'b1;
+      clk_hold = 1'b0;
+      kind     = hold_clk ? "with clk held" : "with clk running";
+    end
     repeat (capture_edge - 3) tap_cycle(1'b0, 1'b0, unused);
     tap_shift(1'b0, 19, 64'h0, value);
     expected = capture_edge <= 4 ? 19'h40000 : 19'h00000;
     if (capture_edge > 4 && capture_edge < 11 && value[18:0] === 19'h40000)
       expected = 19'h40000;
     if (value[18:0] !== expected)
-      fail($sformatf("BIST status %05h at tck edge %0d after a core reset (clk %0s), expected %05h", value[18:0],
-                     capture_edge, hold_clk ? "held" : "running", expected));
+      fail($sformatf("BIST status %05h at tck edge %0d after a core reset %0s, expected %05h", value[18:0],
+                     capture_edge, kind, expected));
     wait_clk(20);
   endtask
 
@@ -1207,6 +1222,9 @@ module tsf_tb;
     status_trial(4, 1'b1, 0.0);
     status_trial(11, 1'b0, 0.0);
     for (int step = 0; step < 6; step++) status_trial(11, 1'b1, 53.9 * step);
+
+    // short resets over one handshake period, at the earliest capture
+    for (int step = 0; step < 6; step++) status_trial(3, 1'b0, 53.9 * step, period_ns * (2.1 + 0.1 * step));
     core_reset(1, 4);
     wait_phase_done();
     finish_counters(3);
@@ -2181,8 +2199,17 @@ endmodule
 // and may hold the limit lower, so no bound is taken for the row. A hit is
 // taken as landed four cycles after its read, one more than the refill
 // needs, and as possibly gone once a head word of the row lies more than
-// four pads above it. Both can only skip a comparison. A flattened top has
-// no slice module, and the check is then left out.
+// four pads above it. Both can only skip a comparison.
+//
+// From above, the limit of a row whose reads have begun and that still has
+// hits to load is at most max(L - 5, floor((h + L) / 2)), with h taken as L
+// until that hit has arrived, and -1 before any hit has arrived. A hit
+// counts as arrived two cycles after its read, and a row holds the clusters
+// accepted for it in the window. win_pad keeps its highest value while the
+// window stays open, so it may not exceed the highest ceiling since the
+// cycle before the window opened. The ceiling is 255 where a read or a row
+// count is not known. A flattened top has no slice module, and both checks
+// are then left out.
 module tsf_window_check (
   input wire        clk,
   input wire [39:0] clu_data,
@@ -2197,18 +2224,24 @@ module tsf_window_check (
 
   localparam int C = 3;
 
-  int     slice    = -1;
+  int     slice        = -1;
   logic   steady;
-  longint now      = 0;
-  longint changed  = 0;
-  int     last_row = -1;
-  int     near     = -1;
-  int     far      = -1;
-  int     head_max [128];
+  longint now          = 0;
+  longint changed      = 0;
+  int     last_row     = -1;
+  int     near         = -1;
+  int     far          = -1;
+  int     head_max     [128];
+  int     hits         [128];
+  int     near_ceiling = 255;
+  int     far_ceiling  = 255;
+  int     ceiling      = 255;
+  logic   was_open     = 1'b0;
 
   initial begin
     slice = tsf_inner::number_after($sformatf("%m"), "u_slice");
     foreach (head_max[r]) head_max[r] = 0;
+    foreach (hits[r]) hits[r] = 0;
     if (slice >= 0) begin
       for (int slot = 0; slot < 4; slot++) begin
         tsf_inner::restart_cycle[slice][slot] = -1;
@@ -2266,8 +2299,56 @@ module tsf_window_check (
     return bound > 255 ? 255 : bound;
   endfunction
 
+  // highest limit of previous row `row` in cycle `at`
+  function automatic int row_ceiling(int row, longint at);
+    int     slot;
+    int     count;
+    int     last;
+    int     top;
+    int     low;
+    longint start;
+    if (row < 0 || hits[row] == 0) return 255;
+    slot  = row % 4;
+    start = tsf_inner::restart_cycle[slice][slot];
+    if (start < changed - 1 || start > at) return 255;
+    count = 0;
+    for (int k = 0; k < tsf_inner::RANKS; k++) begin
+      if (tsf_inner::read_cycle[slice][slot][k] < start || tsf_inner::read_cycle[slice][slot][k] > at) break;
+      count = k + 1;
+    end
+    if (count >= hits[row]) return 255;
+    last = -1;
+    for (int k = count - 1; k >= 0; k--) begin
+      if (tsf_inner::read_cycle[slice][slot][k] <= at - 2) begin
+        last = k;
+        break;
+      end
+    end
+    if (last < 0) return -1;
+    top = tsf_inner::read_pad[slice][slot][last];
+    if (top < 0) return 255;
+    if (count < C || tsf_inner::read_cycle[slice][slot][count - C] > at - 2) return top;
+    low = tsf_inner::read_pad[slice][slot][count - C];
+    if (low < 0) return 255;
+    return (low + top) / 2 > top - 5 ? (low + top) / 2 : top - 5;
+  endfunction
+
   always @(negedge clk) begin
     now = tsf_tb.cycle;
+
+    // the previous cycle's ceiling, the highest since the window opened
+    near_ceiling = 255;
+    far_ceiling  = 255;
+    if (slice >= 0 && steady && int'(win_row) == last_row) begin
+      near_ceiling = row_ceiling(last_row - 1, now - 1);
+      far_ceiling  = row_ceiling(last_row - 2, now - 1);
+    end
+    if (near_ceiling > far_ceiling) near_ceiling = far_ceiling;
+    if (was_open !== 1'b1 || near_ceiling > ceiling) ceiling = near_ceiling;
+    was_open = win_open;
+    if (slice >= 0 && steady && win_open === 1'b1 && int'(win_pad) > ceiling)
+      tsf_tb.fail($sformatf("%m: win_pad %0d in row %0d, above the ceiling %0d from the reads of rows %0d and %0d",
+                            win_pad, last_row, ceiling, last_row - 1, last_row - 2));
 
     // the previous cycle's bound against this cycle's win_pad
     near = -1;
@@ -2285,11 +2366,15 @@ module tsf_window_check (
         || (clu_valid === 1'b1 && clu_ready === 1'b1 && clu_data[39] === 1'b1)) begin
       changed = now;
       foreach (head_max[r]) head_max[r] = 0;
+      foreach (hits[r]) hits[r] = 0;
     end
     if (int'(win_row) != last_row) changed = now;
     last_row = int'(win_row);
     if (clu_pend === 1'b1 && clu_data[39] === 1'b0 && int'(clu_data[31:24]) > head_max[clu_data[38:32]])
       head_max[clu_data[38:32]] = int'(clu_data[31:24]);
+    if (clu_valid === 1'b1 && clu_ready === 1'b1 && clu_data[39] === 1'b0
+        && hits[clu_data[38:32]] < tsf_inner::WORDS / 2)
+      hits[clu_data[38:32]]++;
   end
 
 endmodule
