@@ -12,12 +12,13 @@ import re
 import shutil
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "checks"))
 
-from ir_total import rail_drops  # noqa: E402
+from ir_total import level_limit, rail_drops  # noqa: E402
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
@@ -148,9 +149,21 @@ def stale_views(args, level):
     return faults
 
 
+def ir_limit(level, path):
+    """The drop limit of the configuration that the sign-off report comes from."""
+    name = json.loads(Path(path).read_text()).get("name")
+    config = Path("signoff") / f"{name}.toml"
+    if not config.is_file():
+        raise HandoffError(f"{path} names the configuration {name}, which has no {config}")
+    include = tomllib.loads(config.read_text()).get("include")
+    if not isinstance(include, str):
+        raise HandoffError(f"{config} includes no single limits file")
+    return level_limit(level, include)
+
+
 def ir_report(args, level, path, out):
     """Writes the IR part of the level's sign-off report, for the layout in the build."""
-    drops, _, power = rail_drops(level, path)
+    drops, _, power = rail_drops(level, path, ir_limit(level, path))
     run = json.loads(Path(path).read_text())
     final = layout(args, level) / "6_final.def"
     named = [key for key in run.get("inputs", {}) if key.endswith(f"{final.parent.name}/6_final.def")]
