@@ -63,6 +63,15 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 17    tsf_top_lp          sign-off   +0.960     0         +0.102  n/a        0      317,442 cells
 17    tsf_slice_512       sign-off   +0.123     0         +0.135  n/a        0      625,533 cells
 17    tsf_top_512         sign-off   +0.515     0         +0.076  n/a        0      324,407 cells
+18    tsf_slice           sign-off   +0.849     0         +0.119  n/a        0      512,573 cells
+18    tsf_top             sign-off   +0.881     0         +0.059  n/a        0      314,969 cells
+18    tsf_top_eco1        sign-off   +0.837     0         +0.059  n/a        0      314,969 cells
+18    tsf_slice_160       sign-off   +0.147     0         +0.108  n/a        0      517,754 cells
+18    tsf_top_160         sign-off   +0.684     0         +0.081  n/a        0      319,077 cells
+18    tsf_slice_lp        sign-off   +0.449     0         +0.117  n/a        0      517,766 cells
+18    tsf_top_lp          sign-off   +0.867     0         +0.054  n/a        0      316,034 cells
+18    tsf_slice_512       sign-off   +0.109     0         +0.114  n/a        0      625,279 cells
+18    tsf_top_512         sign-off   +0.756     0         +0.081  n/a        0      323,858 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell
@@ -76,6 +85,10 @@ The grade's slack (run 10 onwards) is against its 6.25 ns core clock.
 Run 12 broke release 1.2's workload power down and laid nothing out, so it
 has no row. The low-power build's top (run 13) has its worst setup in shift
 mode, on the scan input into the TAP.
+
+Run 18 signed every level off after the repairs. The low-power levels and
+the derivative were laid out again with the fixes of that run, and the
+other levels' rows repeat run 17's layouts.
 
 Run 17 laid out every level anew after the repairs. Its overflow was not
 read from the global-route reports.

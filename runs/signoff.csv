@@ -39,36 +39,36 @@ tsf_slice_512,bench_rev2_throughput_pct,100
 tsf_slice_512,bench_throughput_pct,100
 tsf_slice_512,bench_workload_end_ns,60207.9
 tsf_slice_512,bench_workload_start_ns,143.5
-tsf_slice_512,cell_area_um2,625533
+tsf_slice_512,cell_area_um2,625279
 tsf_slice_512,core_area_um2,2.18122e+06
 tsf_slice_512,die_area_um2,2.21731e+06
 tsf_slice_512,excepted_endpoints,200
 tsf_slice_512,exceptions,11
-tsf_slice_512,hold_slack_ns,0.134645
+tsf_slice_512,hold_slack_ns,0.113664
 tsf_slice_512,max_delays_ns,3.65
 tsf_slice_512,period_ns,7.299
-tsf_slice_512,power_mw,49.7267
-tsf_slice_512,setup_slack_ns,0.1227
+tsf_slice_512,power_mw,49.6981
+tsf_slice_512,setup_slack_ns,0.108554
 tsf_slice_512,synth_cells,28446
 tsf_slice_512,timed_endpoints,34722
-tsf_slice_512,wire_length_um,2.21759e+06
+tsf_slice_512,wire_length_um,2.2353e+06
 tsf_slice_lp,bench_flush_cycles,92
 tsf_slice_lp,bench_throughput_pct,100
 tsf_slice_lp,bench_workload_end_ns,62989.2
 tsf_slice_lp,bench_workload_start_ns,143.5
-tsf_slice_lp,cell_area_um2,516017
+tsf_slice_lp,cell_area_um2,517766
 tsf_slice_lp,core_area_um2,1.55668e+06
 tsf_slice_lp,die_area_um2,1.58724e+06
 tsf_slice_lp,excepted_endpoints,202
 tsf_slice_lp,exceptions,11
-tsf_slice_lp,hold_slack_ns,0.109967
+tsf_slice_lp,hold_slack_ns,0.117237
 tsf_slice_lp,max_delays_ns,3.65
 tsf_slice_lp,period_ns,7.299
-tsf_slice_lp,power_mw,39.2104
-tsf_slice_lp,setup_slack_ns,0.391512
-tsf_slice_lp,synth_cells,23477
-tsf_slice_lp,timed_endpoints,28362
-tsf_slice_lp,wire_length_um,1.88056e+06
+tsf_slice_lp,power_mw,38.1279
+tsf_slice_lp,setup_slack_ns,0.44893
+tsf_slice_lp,synth_cells,23676
+tsf_slice_lp,timed_endpoints,28398
+tsf_slice_lp,wire_length_um,1.92143e+06
 tsf_top,bench_flush_cycles,92
 tsf_top,bench_throughput_pct,100
 tsf_top,bench_workload_end_ns,62989.2
@@ -109,50 +109,50 @@ tsf_top_512,bench_rev2_throughput_pct,100
 tsf_top_512,bench_throughput_pct,100
 tsf_top_512,bench_workload_end_ns,60207.9
 tsf_top_512,bench_workload_start_ns,143.5
-tsf_top_512,cell_area_um2,324407
+tsf_top_512,cell_area_um2,323858
 tsf_top_512,core_area_um2,1.03373e+07
 tsf_top_512,die_area_um2,1.07924e+07
 tsf_top_512,excepted_endpoints,909
 tsf_top_512,exceptions,23
-tsf_top_512,hold_slack_ns,0.076268
+tsf_top_512,hold_slack_ns,0.081349
 tsf_top_512,max_delays_ns,30.949
 tsf_top_512,period_ns,7.299
-tsf_top_512,power_mw,217.394
-tsf_top_512,setup_slack_ns,0.514847
+tsf_top_512,power_mw,217.088
+tsf_top_512,setup_slack_ns,0.756254
 tsf_top_512,synth_cells,9074
 tsf_top_512,timed_endpoints,21243
-tsf_top_512,wire_length_um,1.92117e+06
+tsf_top_512,wire_length_um,1.92895e+06
 tsf_top_eco1,bench_flush_cycles,92
 tsf_top_eco1,bench_throughput_pct,100
 tsf_top_eco1,bench_workload_end_ns,62989.2
 tsf_top_eco1,bench_workload_start_ns,143.5
-tsf_top_eco1,cell_area_um2,311986
+tsf_top_eco1,cell_area_um2,314969
 tsf_top_eco1,core_area_um2,7.60451e+06
 tsf_top_eco1,die_area_um2,7.99576e+06
-tsf_top_eco1,excepted_endpoints,1113
-tsf_top_eco1,exceptions,24
-tsf_top_eco1,hold_slack_ns,0.099978
-tsf_top_eco1,max_delays_ns,80.949
+tsf_top_eco1,excepted_endpoints,909
+tsf_top_eco1,exceptions,23
+tsf_top_eco1,hold_slack_ns,0.058517
+tsf_top_eco1,max_delays_ns,30.949
 tsf_top_eco1,period_ns,7.299
-tsf_top_eco1,power_mw,185.651
-tsf_top_eco1,setup_slack_ns,0.877517
-tsf_top_eco1,synth_cells,9029
-tsf_top_eco1,timed_endpoints,21150
-tsf_top_eco1,wire_length_um,1.69719e+06
+tsf_top_eco1,power_mw,188.877
+tsf_top_eco1,setup_slack_ns,0.837078
+tsf_top_eco1,synth_cells,8981
+tsf_top_eco1,timed_endpoints,21179
+tsf_top_eco1,wire_length_um,1.73467e+06
 tsf_top_lp,bench_flush_cycles,92
 tsf_top_lp,bench_throughput_pct,100
 tsf_top_lp,bench_workload_end_ns,62989.2
 tsf_top_lp,bench_workload_start_ns,143.5
-tsf_top_lp,cell_area_um2,317442
+tsf_top_lp,cell_area_um2,316034
 tsf_top_lp,core_area_um2,7.60451e+06
 tsf_top_lp,die_area_um2,7.99576e+06
 tsf_top_lp,excepted_endpoints,921
 tsf_top_lp,exceptions,23
-tsf_top_lp,hold_slack_ns,0.102258
+tsf_top_lp,hold_slack_ns,0.054309
 tsf_top_lp,max_delays_ns,30.949
 tsf_top_lp,period_ns,7.299
-tsf_top_lp,power_mw,170.862
-tsf_top_lp,setup_slack_ns,0.959938
+tsf_top_lp,power_mw,166.71
+tsf_top_lp,setup_slack_ns,0.867109
 tsf_top_lp,synth_cells,8832
 tsf_top_lp,timed_endpoints,21242
-tsf_top_lp,wire_length_um,1.75599e+06
+tsf_top_lp,wire_length_um,1.73542e+06

@@ -13,7 +13,7 @@ the APB registers, the memory BIST controller and a TAP. A 160 MHz grade
 and supply taps. A 512-entry derivative (`tsf_slice_512`, `tsf_top_512`)
 on the 512-word SRAM macros has outlines of its own.
 
-![Top-level layout](runs/07_top_final.png)
+![Top-level layout](runs/17_top_final.png)
 
 **Release 1.3** is commit `3d93725` and is signed off. It holds release 1.0
 (commit `0f2ebe6`), revision 2 of the top (`tsf_top_eco1`, release 1.1,
@@ -36,69 +36,84 @@ the snapshot while the TAP loads it, and the release of `trst_n` is timed
 as recovery and removal against `tck`. Each has a testbench set or check
 that fails before the repair (run 17, `runs/17_repairs.rst`). All nine
 levels were laid out anew in their frozen outlines, and revision 2 again
-as a metal-only patch of the new release top. Their sign-off is given in
-run 17 and below; the releases' figures further down are those of the
-released layouts.
+as a metal-only patch of the new release top.
 
-The verdicts of run 17 are given in the following table, with setup slack
-at the slow corner and hold at the fast corner from the sign-off command.
+Run 18 (`runs/18_signoff.rst`) signed every level off on these sources.
+On the way the low-power build gained a clock gate on each search lane, so
+that it stays within its power and energy goals with the larger search,
+its top's tree keeps each sink cluster within 220 um, and the derivative
+advances port B of its bucket SRAMs by 0.32 ns instead of 0.40 ns, so that
+its flat skew stays within 0.7 ns. The verdicts at this commit are given
+in the following table, with setup slack at the slow corner and hold at
+the fast corner from the sign-off command.
 
-| Level | Verdict | Setup, hold (ns) | What failed |
-|---|---|---|---|
-| `tsf_slice` | SIGNOFF PASS, 29 passed | +0.849, +0.119 | none |
-| `tsf_top` | SIGNOFF PASS, 30 passed | +0.881, +0.059 | none |
-| `tsf_top_eco1` | not ended at this commit (run 17, section 4) | | |
-| `tsf_slice_160` | SIGNOFF FAIL, 28 passed | +0.147, +0.108 | mutants (24 of 30), run before the window check joined its inner bench; run again alone with it, 27 of 30 |
-| `tsf_top_160` | SIGNOFF FAIL, 29 passed | +0.684, +0.081 | levels (its slice's verdict) |
-| `tsf_slice_lp` | SIGNOFF FAIL, 27 passed | +0.392, +0.110 | mutants (23 of 30, as for the grade), power 39.21 mW and energy 2,464 nJ against 39.0 mW and 2,452 nJ |
-| `tsf_top_lp` | SIGNOFF FAIL, 27 passed | +0.960, +0.102 | power 170.86 mW and energy 10,738 nJ against 170.8 mW and 10,733 nJ, levels, and mutants (an old testbench copy) |
-| `tsf_slice_512` | SIGNOFF PASS, 28 passed | +0.123, +0.135 | none |
-| `tsf_top_512` | SIGNOFF PASS, 30 passed | +0.515, +0.076 | none |
+| Level | Verdict | Setup, hold |
+|---|---|---|
+| `tsf_slice` | SIGNOFF PASS | +0.849, +0.119 ns |
+| `tsf_top` | SIGNOFF PASS | +0.881, +0.059 ns |
+| `tsf_top_eco1` | SIGNOFF PASS | +0.837, +0.059 ns |
+| `tsf_slice_160` | SIGNOFF PASS | +0.147, +0.108 ns |
+| `tsf_top_160` | SIGNOFF PASS | +0.684, +0.081 ns |
+| `tsf_slice_lp` | SIGNOFF PASS | +0.449, +0.117 ns |
+| `tsf_top_lp` | SIGNOFF PASS | +0.867, +0.054 ns |
+| `tsf_slice_512` | SIGNOFF PASS | +0.109, +0.114 ns |
+| `tsf_top_512` | SIGNOFF PASS | +0.756, +0.081 ns |
 
-The design is therefore not signed off at this commit. The low-power
-build's power and energy goals are missed by 0.5% in the slice and 0.04%
-at the top, because the repaired search adds about 8% of the slice's
-cells; no recovery has been tried yet.
+These come from one `make signoff` from a clean checkout of commit
+`1e2d534`, which rebuilt every level from RTL, and the own checks of every
+configuration passed in the same run (run 18, section 7). The hand-off
+views of release 1.0's levels, revision 2, the grade and the low-power
+build were written and read back from the same checkout (`make handoff`,
+`handoff-eco1`, `handoff-160`, `handoff-lp`, each PASS).
 
 ## Targets and results
 
-The main targets of the specification are given against the signed-off
-figures in the following table. Slack is at the slow corner with 5% derate,
+The main targets of the specification are given against the figures of
+run 18 in the following table. Slack is at the slow corner with 5% derate,
 hold at the fast corner. The grade's core clock is 6.25 ns, and the
-low-power build has goals on the workload's power and energy. Every other
-target is in Slough-TSF releases, section 6.
+low-power build has goals on the workload's power and energy. The
+released layouts' figures and every other target are in Slough-TSF
+releases, section 6.
 
-| Target | Limit | Release 1.0 | Revision 2 | 160 MHz grade | Low-power build |
+| Target | Limit | Release 1.0 levels | Revision 2 | 160 MHz grade | Low-power build |
 |---|---|---|---|---|---|
-| Slice setup, hold slack | >= 0 | +0.916, +0.095 ns | the same | +0.177, +0.133 ns | +0.416, +0.098 ns |
-| Top setup, hold slack | >= 0 | +0.885, +0.101 ns | +0.878, +0.100 ns | +0.582, +0.065 ns | +0.847, +0.090 ns |
-| Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.587, 0.342 ns | 3.585, 0.341 ns | 3.544, 0.369 ns | 3.749, 0.491 ns |
+| Slice setup, hold slack | >= 0 | +0.849, +0.119 ns | the same | +0.147, +0.108 ns | +0.449, +0.117 ns |
+| Top setup, hold slack | >= 0 | +0.881, +0.059 ns | +0.837, +0.059 ns | +0.684, +0.081 ns | +0.867, +0.054 ns |
+| Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.573, 0.343 ns | 3.572, 0.344 ns | 3.576, 0.475 ns | 3.777, 0.597 ns |
 | Cluster accepted to state written | <= 14 cycles | 12 | 12 | 12 | within 14 |
 | Throughput against the formula | >= 100% | 100.0% | 100.0% | 100.0% | 100.0% |
-| Top IR drop at workload power (VDD) | <= 0.8% | 0.525% | 0.525% | 0.624% | 0.481% |
-| IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.816% | 0.816% | 0.965% | 0.755% |
+| Top IR drop at workload power (VDD) | <= 0.8% | 0.547% | 0.547% | 0.621% | 0.477% |
+| IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.862% | 0.862% | 0.975% | 0.731% |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
-| Mutants caught, slice and top | >= 26 of 30 | 27, 27 | 27, 27 | 27, 27 | 26, 26 |
-| Lines, branches covered | >= 90% | 99.9%, 99.4% | the same | the same | 99.8%, 99.3% (slice) |
-| Workload power, slice and top | <= 39.0, <= 170.8 mW (low-power build) | 42.42, 185.65 mW | the same | 49.73, 217.40 mW | 38.09, 166.08 mW |
+| Mutants caught, slice and top (by the own bench alone, which binds at a release) | >= 26 of 30 | 28 (24), 29 (27) | 28 (24), 29 (27) | 28 (24), 29 (27) | 28 (23), 28 (26) |
+| Lines, branches covered by the own bench | >= 90% | 99.6, 99.3%; 99.7, 99.2% | 99.7, 99.2% (top) | 99.6, 99.3%; 99.7, 99.2% | 99.6, 99.0%; 99.7, 99.1% |
+| Workload power, slice and top | <= 39.0, <= 170.8 mW (low-power build) | 43.18, 188.88 mW | the same | 50.86, 222.11 mW | 38.13, 166.71 mW |
+| Workload energy, slice and top | <= 2,452, <= 10,733 nJ (low-power build) | 2,714, 11,870 nJ | the same | 2,736, 11,951 nJ | 2,396, 10,477 nJ |
 
 Figures that rest on the SRAM macros' Liberty views are estimates, since
 the kit's macro views are abstract.
 
 ## Closed and open
 
-Every target above and in Slough-TSF releases, section 6, is closed for
-release 1.0, revision 2, the grade and the low-power build, with sign-off,
-the own checks of every top and the hand-off views of each, read back.
-Revision 2 met its metal-only goals (no cell added, removed, moved or
-resized, 53 nets rerouted against a bound of 53).
+Every target above is met by the sources at this commit, with sign-off
+and the own checks of every configuration (run 18), but for the slices'
+mutants caught by the own bench alone, which bind only at a release.
+Revision 2 met its metal-only goals again on the new release top (no cell
+added, removed, moved or resized). The repaired sources have not yet been
+through `signoff run --release` or a release.
 
-The repairs of run 17 are not yet signed off at every level (see above).
-Still open from the releases are the kit's recommended 5 um TopMetal2 spacing, which the
+Still open are the kit's recommended 5 um TopMetal2 spacing, which the
 grade's ring does not fit, the mutant of the control draw that changes
-throughput only, the nine nets that the router moved aside for revision 2's
-routes, and the items of the Slough-TSF integration notes, sections 9 to
-12. Their figures are in Slough-TSF releases, section 7.
+throughput only, the nine nets that the router moved aside for revision
+2's routes in release 1.1, and the items of the Slough-TSF integration
+notes, sections 9 to 12, whose figures are in Slough-TSF releases, section
+7. The port-timing tables of the integration notes give the released
+layouts' figures, not those of run 18. The design's own bench alone
+catches 80.0% of the release and grade slices' general mutant draw, 76.7%
+of the low-power slice's and 83.3% of the derivative slice's, below the
+85% that `--release` requires, since mutants such as slice mutant 21 are
+caught only by the inner-check bench (Slough-TSF design review, section
+15).
 
 ## 512-entry derivative
 
@@ -114,27 +129,26 @@ configurations are `signoff/tsf_slice_512.toml` and
 Its RTL is frozen at commit `2a4aab3`, with a slice die of 1,364.16 x
 1,625.40 um (core 1,354.56 x 1,610.28 um) and a top die of 5,687.52 x
 1,897.56 um (core 5,627.04 x 1,837.08 um). Its first full pass (run 15,
-`runs/15_derivative_first_pass.rst`, on the sources of commit `74225d4`,
-whose final DEFs a clean checkout of `e5fa690` rebuilt exactly) gave the
-figures in the following table. Both levels gave `SIGNOFF PASS`,
-and `make checks-512` passed.
+`runs/15_derivative_first_pass.rst`) and its layouts with the repairs of
+run 17 (run 18) gave the figures in the following table. Both levels gave
+`SIGNOFF PASS` in both, and `make checks-512` passed.
 
-| Target | Limit | Derivative, run 15 |
-|---|---|---|
-| Slice setup, hold slack | >= 0 | +0.084, +0.102 ns |
-| Top setup, hold slack | >= 0 | +0.775, +0.068 ns |
-| Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.857, 0.631 ns |
-| Registers' own flat spread (largest SRAM advance) | 0.28 ns planned | 0.392 ns (0.540 ns) |
-| Throughput, derivative's and revision 2's workload | >= 100% | 100.0%, 100.0% |
-| Slice, top IR drop at workload power (VDD) | <= 0.5%, <= 1.1% | 0.152%, 0.624% |
-| IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.971% |
-| Mutants caught, slice and top, run 16 (own bench alone) | >= 26 of 30 | 29 (27), 29 (27) |
-| Cells, slice and top | <= 50,000, <= 20,000 | 27,191, 9,060 |
+| Target | Limit | Run 15 | Run 18 |
+|---|---|---|---|
+| Slice setup, hold slack | >= 0 | +0.084, +0.102 ns | +0.109, +0.114 ns |
+| Top setup, hold slack | >= 0 | +0.775, +0.068 ns | +0.756, +0.081 ns |
+| Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.857, 0.631 ns | 3.964, 0.536 ns |
+| Registers' own flat spread (largest SRAM advance) | 0.28 ns planned | 0.392 ns (0.540 ns) | 0.300 ns (0.396 ns) |
+| Throughput, derivative's and revision 2's workload | >= 100% | 100.0%, 100.0% | 100.0%, 100.0% |
+| Slice, top IR drop at workload power (VDD) | <= 0.5%, <= 1.1% | 0.152%, 0.624% | 0.166%, 0.642% |
+| IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.971% | 1.011% |
+| Mutants caught, slice and top | >= 26 of 30 | 29, 29 (run 16) | 28 (25), 29 (27) |
+| Cells, slice and top | <= 50,000, <= 20,000 | 27,191, 9,060 | 28,446, 9,074 |
 
-The slice's four surviving mutants of run 15 are answered (run 16,
-`runs/16_derivative_mutants.rst`). Mutants 7 and 21 are caught by the
-inner-check bench, which the slice's mutant run now includes, and mutants
-18 and 91 are proved equivalent by `make mutant-formal-512`.
+The slice's surviving mutants of run 15 are answered (run 16,
+`runs/16_derivative_mutants.rst`): mutants 7 and 21 are caught by the
+inner-check bench, which the slice's mutant run includes, and mutants 18
+and 91 are proved equivalent by `make mutant-formal-512`.
 
 Open: the run of `signoff run --release` with the outlines in the
 specification's limits, the registers' flat spread over the plan's 0.28 ns,
