@@ -95,7 +95,19 @@ set_timing_derate -late 1.10 -cell_delay
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $report_dir/stages
+# A slice's outline is frozen and its starting utilization is held to
+# 52 +- 1%, so slices get the longest search for area at the same clock. The
+# layout keeps the netlist's fanout trees, so they are built to stay
+# (hand_over 0) and not as buffers for placement to build anew. The top stays
+# at the default, since revision 2's patch finds its probe nets in the top's
+# netlist by function.
+set effort medium
+if {[llength $boxes] == 0} {
+  set_layout_estimate -figures {hand_over 0}
+  set effort max
+}
+
+synthesize -effort $effort -stages $report_dir/stages
 
 write_netlist -flat -paths $netlist
 
