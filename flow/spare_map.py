@@ -12,7 +12,9 @@ from collections import defaultdict
 from pathlib import Path
 
 CLUSTER = re.compile(r"^spare_(\d+_\d+)_(\w+)$")
-BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+# Timing-driven placement may repeat a long scan wire with a pair of
+# inverters, so the scan path is followed through inverters as well.
+REPEATER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 
 # A spare flop keeps its clock, scan enable and scan data from the stitch.
 SCAN_PINS = {"CLK", "SCE", "SCD"}
@@ -181,7 +183,7 @@ class Netlist:
 
     def scan_sinks_only(self, instance, pin):
         """Whether an output reaches only scan data pins, lockup latches and
-        ports, through buffers."""
+        ports, through buffers and inverters."""
         pending, seen = [(instance, pin)], set()
         while pending:
             driver = pending.pop()
@@ -189,7 +191,7 @@ class Netlist:
                 master = self.masters.get(load, "")
                 if load == "PIN" or load_pin == "SCD" or (self.lockup and master == self.lockup):
                     continue
-                if BUFFER.match(master) and load not in seen:
+                if REPEATER.match(master) and load not in seen:
                     seen.add(load)
                     pending += [(load, out) for out, kind in self.pins.get(master, {}).items() if kind == "OUTPUT"]
                     continue
