@@ -15,10 +15,6 @@ source [file join [file dirname [info script]] tsf_slice.tcl]
 # from east_column as before.
 set frozen_core_height  1345.68
 
-# In the frozen outline the utilization follows the netlist. The search of
-# run 17 raised it to 53.2%, so the floorplan check allows 1.5% here.
-set utilization_margin  0.015
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
