@@ -142,14 +142,14 @@ index f9d3916..0604536 100644
  # ============================================================================
  # Tested set and refill
  # ============================================================================
-@@ -1317,6 +1419,7 @@ CASES = {
+@@ -1339,6 +1441,7 @@ CASES = {
      "apb": case_apb,
      "merge_edge": case_merge_edge,
      "status_reset": case_status_reset,
 +    "late": case_late,
      "straight": case_straight,
      "refill": case_refill,
- }
+     "one_previous": case_one_previous,
 diff --git a/model/test_model.py b/model/test_model.py
 index 05c45e1..695189a 100755
 --- a/model/test_model.py

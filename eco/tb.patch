@@ -229,14 +229,14 @@ index a2a3897..9cb4aa6 100644
      end_edge      = 0;
 @@ -1710,6 +1830,7 @@ module tsf_tb;
        "bist":       sets = '{"bist", "status_reset"};
-       "straight":   sets = '{"straight", "refill"};
+       "straight":   sets = '{"straight", "refill", "one_previous"};
        "tap_update": sets = '{"tap_update", "status_handshake"};
 +      "late":       sets = '{"late", "merge_edge"};
        default:      sets = '{test};
      endcase
  
 @@ -1731,6 +1852,7 @@ module tsf_tb;
-         "refill":           run_refill();
+         "one_previous":     run_refill();
          "tap_update":       run_tap_update();
          "status_handshake": run_status_handshake();
 +        "late":             run_late();

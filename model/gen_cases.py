@@ -1261,9 +1261,25 @@ def refill_window(rng, pads, sparse):
     return words
 
 
-def refill_case(name, seed, windows):
-    """Windows of refill_window, every port offering a word in every cycle,
-    with no record due. Each window is bounded by the formula alone."""
+def one_previous_window(rng, pads, next_pads):
+    """Row 40 on the given pads, row 41 on next_pads with row 40 as its only
+    previous row, and rows 42 and 43 on the pads of row 40 again. Each row
+    lies in a time band of its own, so that nothing matches."""
+    rows = ((pads, lambda pad: 100 + (3 * pad) % 300),
+            (next_pads, lambda pad: 600 + (3 * pad) % 300),
+            (pads, lambda pad: 450 + (3 * pad) % 100),
+            (pads, lambda pad: pad % 50))
+    words = []
+    for row, (row_pads, time) in enumerate(rows, 40):
+        words += [cluster(rng, row, 4 * pad + 1, time(pad)) for pad in row_pads]
+    return words
+
+
+def refill_case(name, seed, windows, build=refill_window, matching=True):
+    """Windows of build, every port offering a word in every cycle, with no
+    record due. Each window is bounded by the formula alone. In windows of
+    refill_window every cluster after row 40 extends a hit one row back, and
+    with matching False no cluster may match."""
     rng = random.Random(seed)
     cfg = (15, 12, 12)
     case = Case(name)
@@ -1274,7 +1290,7 @@ def refill_case(name, seed, windows):
         phase.words(sector, [m.pack_marker(0x40)])
         for number, (pads, sparse) in enumerate(windows):
             window = 0x41 + number
-            words = refill_window(rng, pads, sparse)
+            words = build(rng, pads, sparse)
             phase.words(sector, words + [m.pack_marker(window)])
             case.registers.append((TAG_BOUND, (sector << 8) | window, row_bound(words, cfg)))
             rows[window], _ = m.row_workload([m.pack_marker(0)] + words + [m.pack_marker(1)])
@@ -1283,13 +1299,13 @@ def refill_case(name, seed, windows):
     # no record, and every match one row back
     far = sum(1 for entry in log if entry[3] == 2)
     found = sum(1 for entry in log if entry[3] == 1)
-    expected = sum(2 * (len(pads) + len(sparse)) for pads, sparse in windows) * SECTORS
+    expected = sum(2 * (len(pads) + len(sparse)) for pads, sparse in windows) * SECTORS if matching else 0
     segments = sum(len(model.sector_records(s)) for s in range(SECTORS))
     if far or segments or found != expected:
         raise RuntimeError(f"{name}: {far} matches two rows back, {found} of {expected} one row back, "
                            f"{segments} segment records")
 
-    # rows 40 to 43 against the formula, for the case's README
+    # every row but the last against the formula, for the case's README
     for window, pairs in rows.items():
         cycles = ", ".join(f"row {row} N {n} H {h} {m.formula_cycles(n, h)}"
                            for row, (n, h) in zip(range(40, 44), pairs))
@@ -1303,6 +1319,12 @@ def case_refill():
     refill_case("refill", 4414, [(even, list(range(0, 256, 4))),
                                  (even, list(range(154, 256, 2))),
                                  (even, list(range(0, 256, 8)))])
+
+
+def case_one_previous():
+    even = list(range(0, 256, 2))
+    refill_case("one_previous", 4415, [(even, list(range(0, 256, step))) for step in (3, 4, 5)],
+                one_previous_window, matching=False)
 
 
 CASES = {
@@ -1319,6 +1341,7 @@ CASES = {
     "status_reset": case_status_reset,
     "straight": case_straight,
     "refill": case_refill,
+    "one_previous": case_one_previous,
 }
 
 

@@ -982,33 +982,36 @@ module tsf_tb;
     return (n > (h + 1) / 2 ? n : (h + 1) / 2) + 6;
   endfunction
 
-  // Rows 41 to 43 of a window against the formula, to which no stall term
-  // adds here. The ports' register stages can move one row's first
+  // Rows 41 to last - 1 of a window against the formula, to which no stall
+  // term adds here. The ports' register stages can move one row's first
   // acceptance by a cycle or two, so the rows are judged together, from the
-  // first acceptance of row 41 to that of row 44. Row 40 is left out, as in
-  // the throughput figure. Returns the cycles over the formula.
-  function automatic longint check_refill_window(int s, int index, int window, int clusters [128]);
+  // first acceptance of row 41 to that of the last row. Row 40 is left out,
+  // as in the throughput figure. Returns the cycles over the formula.
+  function automatic longint check_refill_window(int s, int index, int window, int clusters [128], int last);
     row_times_t times;
     longint     measured;
     int         allowed;
     if (index >= window_times[s].size())
       fail($sformatf("sector %0d: window %0d never closed at the port", s, window));
     times = window_times[s][index];
-    for (int row = 41; row <= 44; row++)
+    for (int row = 41; row <= last; row++)
       if (times[row] < 0) fail($sformatf("sector %0d window %0d: no cluster of row %0d taken", s, window, row));
-    for (int row = 41; row <= 43; row++)
+    allowed = 0;
+    for (int row = 41; row < last; row++) begin
       $display("sector %0d window %0d row %0d: %0d cycles at the ports, %0d by the formula (N %0d, H %0d)", s,
                window, row, times[row + 1] - times[row], row_formula(clusters, row), clusters[row],
                previous_hits(clusters, row));
-    measured = times[44] - times[41];
-    allowed  = row_formula(clusters, 41) + row_formula(clusters, 42) + row_formula(clusters, 43);
-    $display("sector %0d window %0d rows 41 to 43: %0d cycles at the ports, %0d by the formula", s, window,
-             measured, allowed);
+      allowed += row_formula(clusters, row);
+    end
+    measured = times[last] - times[41];
+    $display("sector %0d window %0d rows 41 to %0d: %0d cycles at the ports, %0d by the formula", s, window,
+             last - 1, measured, allowed);
     return measured - longint'(allowed);
   endfunction
 
-  // N and H of each window are counted from the stimulus. Every window is
-  // shown before the first one over the formula fails the run.
+  // N and H of each window are counted from the stimulus, and its last row
+  // is the end of the run of rows from row 40. Every window is shown before
+  // the first one over the formula fails the run.
   task automatic run_refill();
     int    checked;
     string over;
@@ -1028,13 +1031,15 @@ module tsf_tb;
         if (entry[63:60] == KIND_BARRIER) continue;
         if (entry[63:60] != KIND_WORD) break;
         if (entry[39]) begin
-          if (index > 0 && clusters[40] > 0 && clusters[41] > 0 && clusters[42] > 0 && clusters[43] > 0 &&
-              clusters[44] > 0) begin
+          int last;
+          last = 39;
+          while (last < 127 && clusters[last + 1] > 0) last++;
+          if (index > 0 && last >= 43) begin
             longint excess;
-            excess = check_refill_window(s, index, int'(entry[7:0]), clusters);
+            excess = check_refill_window(s, index, int'(entry[7:0]), clusters, last);
             if (excess > 0 && over == "")
-              over = $sformatf("sector %0d window %0d: rows 41 to 43 took %0d cycles over the formula",
-                               s, int'(entry[7:0]), excess);
+              over = $sformatf("sector %0d window %0d: rows 41 to %0d took %0d cycles over the formula",
+                               s, int'(entry[7:0]), last - 1, excess);
             checked++;
           end
           index++;
@@ -1044,7 +1049,7 @@ module tsf_tb;
         end
       end
     end
-    if (checked == 0) fail("the set has no window with rows 40 to 44");
+    if (checked == 0) fail("the set has no window with rows 40 to 43");
     if (over != "") fail(over);
     finish_counters(1);
   endtask
@@ -1735,7 +1740,7 @@ module tsf_tb;
     // runs of more than one set
     case (test)
       "bist":       sets = '{"bist", "status_reset"};
-      "straight":   sets = '{"straight", "refill"};
+      "straight":   sets = '{"straight", "refill", "one_previous"};
       "tap_update": sets = '{"tap_update", "status_handshake"};
       default:      sets = '{test};
     endcase
@@ -1756,6 +1761,7 @@ module tsf_tb;
         "status_reset":     run_status_reset();
         "straight":         run_straight();
         "refill":           run_refill();
+        "one_previous":     run_refill();
         "tap_update":       run_tap_update();
         "status_handshake": run_status_handshake();
         default:            fail({"unknown case set ", case_set});
