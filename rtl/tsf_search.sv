@@ -52,14 +52,34 @@ module tsf_search #(
   output logic [6:0]              s3_rank
 );
 
-  localparam int C     = LANES / 2;
-  localparam int DEPTH = LANES + 2;
+  localparam int C       = LANES / 2;
+  localparam int DEPTH   = LANES + 2;
+  localparam int ENTRIES = 2 * DEPTH;
 
-  // one-hot rotation, positive shifts towards higher entries
-  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] value, input int shift);
-    logic [DEPTH-1:0] result;
-    for (int index = 0; index < DEPTH; index++) begin
-      result[(index + shift + 2 * DEPTH) % DEPTH] = value[index];
+  localparam int INDEX   = $clog2(ENTRIES);
+
+  localparam logic [ENTRIES-1:0] LOWER = {{DEPTH{1'b0}}, {DEPTH{1'b1}}};
+
+  // One-hot rotation, positive shifts towards higher entries. Each window
+  // turns within its own half, or over both halves when whole is set.
+  function automatic logic [ENTRIES-1:0] rotate(input logic [ENTRIES-1:0] value, input int shift,
+                                                input logic whole);
+    logic [ENTRIES-1:0] result;
+    for (int index = 0; index < ENTRIES; index++) begin
+      int base;
+      base = (index / DEPTH) * DEPTH;
+      result[index] = whole ? value[(index - shift + 2 * ENTRIES) % ENTRIES]
+                            : value[base + (index - base - shift + 2 * DEPTH) % DEPTH];
+    end
+    return result;
+  endfunction
+
+  // index of a one-hot entry
+  function automatic logic [INDEX-1:0] position(input logic [ENTRIES-1:0] value);
+    logic [INDEX-1:0] result;
+    result = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      result = result | ({INDEX{value[index]}} & INDEX'(index));
     end
     return result;
   endfunction
@@ -136,12 +156,20 @@ module tsf_search #(
   // Window state
   // ==========================================================================
 
-  // window 0 holds row r-1, window 1 holds row r-2
+  // Window 0 holds row r-1 and window 1 row r-2, each in its own half of
+  // the entries. When only one of the two rows holds hits, window 0 takes
+  // that row over all entries (single), with single_far set for row r-2.
+  logic                        single;
+  logic                        single_far;
   logic [1:0][6:0]             window_row;
   logic [1:0][7:0]             window_count;
   logic [1:0][7:0]             window_next;
-  logic [1:0][DEPTH-1:0]       window_head;
-  logic [1:0][DEPTH-1:0]       window_tail;
+  logic [ENTRIES-1:0]          window0_head;
+  logic [ENTRIES-1:0]          window0_tail;
+  logic [DEPTH-1:0]            window1_head;
+  logic [DEPTH-1:0]            window1_tail;
+  logic [1:0][ENTRIES-1:0]     window_head;
+  logic [1:0][ENTRIES-1:0]     window_tail;
   logic [1:0][7:0]             window_last_pad;
   logic [1:0]                  window_last_valid;
 
@@ -152,19 +180,40 @@ module tsf_search #(
   logic [1:0][DEPTH-1:0][12:0] entry_te;
   logic [1:0][DEPTH-1:0][6:0]  entry_rank;
 
+  logic [ENTRIES-1:0]          valid_all;
+  logic [ENTRIES-1:0]          landed_all;
+  logic [ENTRIES-1:0][7:0]     pad_all;
+  logic [1:0][ENTRIES-1:0]     own;
+  logic [1:0]                  whole;
+  logic [ENTRIES-1:0]          head_all;
+  logic [ENTRIES-1:0]          tail_all;
+
+  assign window_head = {window1_head, {DEPTH{1'b0}}, window0_head};
+  assign window_tail = {window1_tail, {DEPTH{1'b0}}, window0_tail};
+  assign valid_all   = entry_valid;
+  assign landed_all  = entry_landed;
+  assign pad_all     = entry_pad;
+  assign own[0]      = single ? '1 : LOWER;
+  assign own[1]      = single ? '0 : ~LOWER;
+  assign whole       = {1'b0, single};
+  assign head_all    = single ? window_head[0] : (window_head[0] | window_head[1]);
+  assign tail_all    = single ? window_tail[0] : (window_tail[0] | window_tail[1]);
+
   // ==========================================================================
   // Drop and lane selection
   // ==========================================================================
 
   logic                        drop_enable;
   logic [8:0]                  head_twice;
-  logic [1:0][DEPTH-1:0]       stale;
-  logic [1:0][DEPTH-1:0]       dominated;
-  logic [1:0][DEPTH-1:0]       drop;
-  logic [1:0][DEPTH-1:0]       in_reach;
-  logic [1:0][DEPTH-1:0]       first_good;
-  logic [1:0][DEPTH-1:0]       head_next;
-  logic [1:0][DEPTH-1:0]       keep;
+  logic [ENTRIES-1:0]          stale;
+  logic [ENTRIES-1:0]          dominated;
+  logic [ENTRIES-1:0]          drop;
+  logic [ENTRIES-1:0]          in_reach;
+  logic [ENTRIES-1:0]          good_all;
+  logic [ENTRIES-1:0]          keep_all;
+  logic [1:0][ENTRIES-1:0]     first_good;
+  logic [1:0][ENTRIES-1:0]     head_next;
+  logic [1:0][ENTRIES-1:0]     keep;
 
   assign drop_enable = head_current & ~flush_busy;
   assign head_twice  = {head_pad, 1'b0};
@@ -173,58 +222,100 @@ module tsf_search #(
   // which is pad(j) + pad(j+C) < 2p. With a full queue, index j+C can wrap
   // to the head, so the successor counts only when no tail lies between them.
   always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      int         base;
+      int         later_half;
+      int         later_whole;
+      int         prior_half;
+      int         prior_whole;
+      logic       successor_half;
+      logic       successor_whole;
+      logic       successor;
+      logic [7:0] later_pad;
+      logic [8:0] pair_sum;
+
+      base           = (index / DEPTH) * DEPTH;
+      later_half     = base + (index - base + C) % DEPTH;
+      later_whole    = (index + C) % ENTRIES;
+      successor_half  = valid_all[later_half] & landed_all[later_half];
+      successor_whole = valid_all[later_whole] & landed_all[later_whole];
+      for (int step = 1; step <= C; step++) begin
+        successor_half  = successor_half & ~tail_all[base + (index - base + step) % DEPTH];
+        successor_whole = successor_whole & ~tail_all[(index + step) % ENTRIES];
+      end
+      successor = single ? successor_whole : successor_half;
+      later_pad = single ? pad_all[later_whole] : pad_all[later_half];
+      pair_sum  = {1'b0, pad_all[index]} + {1'b0, later_pad};
+
+      stale[index]     = drop_enable & valid_all[index] & landed_all[index]
+                       & ~head_pad_low[8] & ({1'b0, pad_all[index]} < head_pad_low);
+      dominated[index] = drop_enable & valid_all[index] & landed_all[index]
+                       & successor & (pair_sum < head_twice);
+      in_reach[index]  = {1'b0, pad_all[index]} <= head_pad_high;
+    end
+    drop = stale | dominated;
+
+    // the dropped entries are a run from the head, so the first kept one ends it
+    for (int index = 0; index < ENTRIES; index++) begin
+      int   base;
+      logic prior_dropped;
+
+      base          = (index / DEPTH) * DEPTH;
+      prior_dropped = single ? drop[(index + ENTRIES - 1) % ENTRIES]
+                             : drop[base + (index - base + DEPTH - 1) % DEPTH];
+      good_all[index] = ~drop[index] & (head_all[index] | prior_dropped);
+    end
+    keep_all = valid_all & ~drop;
+
     for (int w = 0; w < 2; w++) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        logic [8:0] pair_sum;
-        logic       successor;
-        int         later;
-
-        later     = (index + C) % DEPTH;
-        pair_sum  = {1'b0, entry_pad[w][index]} + {1'b0, entry_pad[w][later]};
-        successor = entry_valid[w][later] & entry_landed[w][later];
-        for (int step = 1; step <= C; step++) begin
-          successor = successor & ~window_tail[w][(index + step) % DEPTH];
-        end
-
-        stale[w][index]     = drop_enable & entry_valid[w][index] & entry_landed[w][index]
-                            & ~head_pad_low[8] & ({1'b0, entry_pad[w][index]} < head_pad_low);
-        dominated[w][index] = drop_enable & entry_valid[w][index] & entry_landed[w][index]
-                            & successor & (pair_sum < head_twice);
-        in_reach[w][index]  = {1'b0, entry_pad[w][index]} <= head_pad_high;
-      end
-      drop[w] = stale[w] | dominated[w];
-
-      // the dropped entries are a run from the head, so the first kept one ends it
-      for (int index = 0; index < DEPTH; index++) begin
-        first_good[w][index] = ~drop[w][index]
-                             & (window_head[w][index] | drop[w][(index + DEPTH - 1) % DEPTH]);
-      end
-
-      head_next[w] = (|first_good[w]) ? first_good[w] : window_tail[w];
-      keep[w]      = entry_valid[w] & ~drop[w];
+      first_good[w] = good_all & own[w];
+      head_next[w]  = (|first_good[w]) ? first_good[w] : window_tail[w];
+      keep[w]       = keep_all & own[w];
     end
   end
 
-  logic [1:0][C-1:0]           lane_tested;
-  logic [1:0][C-1:0][12:0]     lane_xe;
-  logic [1:0][C-1:0][12:0]     lane_te;
-  logic [1:0][C-1:0][6:0]      lane_rank;
+  // A single row's picks reach the upper half through window 1's
+  // multiplexers, which then serve no lane of their own.
+  logic [1:0][C-1:0][ENTRIES-1:0] pick;
+  logic [1:0][C-1:0]              lane_tested;
+  logic [1:0][C-1:0][32:0]        lane_word;
+  logic [1:0][C-1:0][12:0]        lane_xe;
+  logic [1:0][C-1:0][12:0]        lane_te;
+  logic [1:0][C-1:0][6:0]         lane_rank;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       for (int lane = 0; lane < C; lane++) begin
-        logic [DEPTH-1:0] pick;
+        pick[w][lane]        = rotate(first_good[w], lane, whole[w]);
+        lane_tested[w][lane] = |(pick[w][lane] & keep[w] & landed_all & in_reach);
+      end
+    end
 
-        pick = rotate(first_good[w], lane);
-        lane_tested[w][lane] = |(pick & keep[w] & entry_landed[w] & in_reach[w]);
-        lane_xe[w][lane]     = 13'd0;
-        lane_te[w][lane]     = 13'd0;
-        lane_rank[w][lane]   = 7'd0;
-        for (int index = 0; index < DEPTH; index++) begin
-          lane_xe[w][lane]   = lane_xe[w][lane]   | ({13{pick[index]}} & entry_xe[w][index]);
-          lane_te[w][lane]   = lane_te[w][lane]   | ({13{pick[index]}} & entry_te[w][index]);
-          lane_rank[w][lane] = lane_rank[w][lane] | ({7{pick[index]}}  & entry_rank[w][index]);
+    for (int w = 0; w < 2; w++) begin
+      for (int lane = 0; lane < C; lane++) begin
+        logic [DEPTH-1:0] select;
+
+        select = pick[w][lane][w * DEPTH +: DEPTH];
+        if (w == 1 && single) begin
+          select = pick[0][lane][DEPTH +: DEPTH];
         end
+        lane_word[w][lane] = '0;
+        for (int index = 0; index < DEPTH; index++) begin
+          lane_word[w][lane] = lane_word[w][lane]
+                             | ({33{select[index]}} & {entry_rank[w][index], entry_xe[w][index], entry_te[w][index]});
+        end
+      end
+    end
+
+    for (int w = 0; w < 2; w++) begin
+      for (int lane = 0; lane < C; lane++) begin
+        logic [32:0] word;
+
+        word = lane_word[w][lane];
+        if (w == 0 && single) begin
+          word = word | lane_word[1][lane];
+        end
+        {lane_rank[w][lane], lane_xe[w][lane], lane_te[w][lane]} = word;
       end
     end
   end
@@ -282,12 +373,19 @@ module tsf_search #(
   logic [1:0][7:0]             fresh_written;
   logic [1:0]                  fresh_one;
   logic [1:0]                  fresh_two;
+  logic                        fresh_single;
+  logic                        fresh_far;
+  logic [1:0][6:0]             start_row;
+  logic [1:0][7:0]             start_count;
+  logic [1:0]                  start_one;
+  logic [1:0]                  start_two;
   logic [1:0][1:0]             fresh_amount;
 
   logic [1:0][6:0]             load_row;
   logic [1:0][7:0]             load_count;
   logic [1:0][7:0]             load_next;
-  logic [1:0][DEPTH-1:0]       load_tail;
+  logic [1:0][ENTRIES-1:0]     load_tail;
+  logic [1:0]                  load_whole;
   logic [1:0]                  next_bucket;
   logic [1:0][1:0]             load_amount;
 
@@ -304,7 +402,7 @@ module tsf_search #(
       run_written[w] = slot_written[window_row[w][1:0]];
       run_one[w]     = refill_active & row_active & ~|(keep[w] & window_tail[w])
                      & (window_next[w] < window_count[w]) & (window_next[w] < run_written[w]);
-      run_two[w]     = run_one[w] & ~|(keep[w] & rotate(window_tail[w], 1))
+      run_two[w]     = run_one[w] & ~|(keep[w] & rotate(window_tail[w], 1, whole[w]))
                      & ((window_next[w] + 8'd1) < window_count[w])
                      & ((window_next[w] + 8'd1) < run_written[w]);
       run_bucket[w]  = window_next[w][0] ^ window_row[w][0];
@@ -319,24 +417,38 @@ module tsf_search #(
       fresh_two[w]     = fresh_one[w] & (fresh_count[w] > 8'd1) & (fresh_written[w] > 8'd1);
     end
 
+    // a new row with hits in one previous row only gives it window 0 whole
+    fresh_single   = (fresh_count[0] == 8'd0) | (fresh_count[1] == 8'd0);
+    fresh_far      = (fresh_count[0] == 8'd0) & (fresh_count[1] != 8'd0);
+    start_row[0]   = fresh_far ? fresh_row[1] : fresh_row[0];
+    start_count[0] = fresh_far ? fresh_count[1] : fresh_count[0];
+    start_one[0]   = fresh_far ? fresh_one[1] : fresh_one[0];
+    start_two[0]   = fresh_far ? fresh_two[1] : fresh_two[0];
+    start_row[1]   = fresh_row[1];
+    start_count[1] = fresh_single ? 8'd0 : fresh_count[1];
+    start_one[1]   = fresh_one[1] & ~fresh_single;
+    start_two[1]   = fresh_two[1] & ~fresh_single;
+
     run_far      = window_last_valid[0]
                  & (~window_last_valid[1] | (window_last_pad[1] < window_last_pad[0]));
     run_amount   = decide(run_one, run_two, run_bucket, run_behind, run_far);
-    fresh_amount = decide(fresh_one, fresh_two, {fresh_row[1][0], fresh_row[0][0]}, 2'b00, 1'b0);
+    fresh_amount = decide(start_one, start_two, {start_row[1][0], start_row[0][0]}, 2'b00, 1'b0);
 
     for (int w = 0; w < 2; w++) begin
       if (new_row) begin
-        load_row[w]     = fresh_row[w];
-        load_count[w]   = fresh_count[w];
+        load_row[w]     = start_row[w];
+        load_count[w]   = start_count[w];
         load_next[w]    = 8'd0;
-        load_tail[w]    = DEPTH'(1);
-        next_bucket[w]  = fresh_row[w][0];
+        load_tail[w]    = ENTRIES'(1) << (w * DEPTH);
+        load_whole[w]   = (w == 0) & fresh_single;
+        next_bucket[w]  = start_row[w][0];
         load_amount[w]  = fresh_amount[w];
       end else begin
         load_row[w]     = window_row[w];
         load_count[w]   = window_count[w];
         load_next[w]    = window_next[w];
         load_tail[w]    = window_tail[w];
+        load_whole[w]   = whole[w];
         next_bucket[w]  = run_bucket[w];
         load_amount[w]  = run_amount[w];
       end
@@ -348,9 +460,10 @@ module tsf_search #(
   logic [1:0]                  tag_window;
   logic [1:0]                  tag_second;
   logic [1:0][6:0]             tag_rank;
-  logic [1:0][DEPTH-1:0]       tag_entry;
+  logic [1:0][INDEX-1:0]       tag_entry;
 
-  logic [1:0][DEPTH-1:0]       allocate;
+  logic [1:0][ENTRIES-1:0]     allocate;
+  logic [ENTRIES-1:0]          allocate_all;
 
   logic [1:0][6:0] second_rank;
 
@@ -374,12 +487,12 @@ module tsf_search #(
             tag_valid[bucket]   = 1'b1;
             tag_window[bucket]  = 1'(w);
             tag_rank[bucket]    = load_next[w][6:0];
-            tag_entry[bucket]   = load_tail[w];
+            tag_entry[bucket]   = position(load_tail[w]);
           end
         end
       end
       if (load_amount[w] == 2'd2) begin
-        allocate[w] = allocate[w] | rotate(load_tail[w], 1);
+        allocate[w] = allocate[w] | rotate(load_tail[w], 1, load_whole[w]);
         for (int bucket = 0; bucket < 2; bucket++) begin
           if (next_bucket[w] != 1'(bucket)) begin
             bucket_men[bucket]  = 1'b1;
@@ -388,23 +501,24 @@ module tsf_search #(
             tag_window[bucket]  = 1'(w);
             tag_second[bucket]  = 1'b1;
             tag_rank[bucket]    = second_rank[w];
-            tag_entry[bucket]   = rotate(load_tail[w], 1);
+            tag_entry[bucket]   = position(rotate(load_tail[w], 1, load_whole[w]));
           end
         end
       end
     end
+    allocate_all = allocate[0] | allocate[1];
   end
 
   logic [1:0]                  read_valid;
   logic [1:0]                  read_window;
   logic [1:0]                  read_second;
   logic [1:0][6:0]             read_rank;
-  logic [1:0][DEPTH-1:0]       read_entry;
+  logic [1:0][INDEX-1:0]       read_entry;
   logic [1:0]                  land_valid;
   logic [1:0]                  land_window;
   logic [1:0]                  land_second;
   logic [1:0][6:0]             land_rank;
-  logic [1:0][DEPTH-1:0]       land_entry;
+  logic [1:0][INDEX-1:0]       land_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -452,7 +566,7 @@ module tsf_search #(
       hit_t   = bucket_dout_q[bucket][21:12];
       slope_x = 13'(signed'(bucket_dout_q[bucket][11:6]));
       slope_t = 13'(signed'(bucket_dout_q[bucket][5:0]));
-      if (land_window[bucket]) begin
+      if (land_window[bucket] || single_far) begin
         slope_x = slope_x << 1;
         slope_t = slope_t << 1;
       end
@@ -462,16 +576,13 @@ module tsf_search #(
     end
   end
 
-  logic [1:0][DEPTH-1:0] land_from;
-  logic [1:0][DEPTH-1:0] land_any;
+  logic [ENTRIES-1:0] land_from;
+  logic [ENTRIES-1:0] land_any;
 
   always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        land_from[w][index] = land_valid[1] & (land_window[1] == 1'(w)) & land_entry[1][index];
-        land_any[w][index]  = land_from[w][index]
-                            | (land_valid[0] & (land_window[0] == 1'(w)) & land_entry[0][index]);
-      end
+    for (int index = 0; index < ENTRIES; index++) begin
+      land_from[index] = land_valid[1] & (land_entry[1] == INDEX'(index));
+      land_any[index]  = land_from[index] | (land_valid[0] & (land_entry[0] == INDEX'(index)));
     end
   end
 
@@ -479,8 +590,8 @@ module tsf_search #(
   // queue entry holds it, so the limits take it from there.
   logic [1:0]                  arrived_valid;
   logic [1:0][7:0]             arrived_last;
-  logic [1:0][DEPTH-1:0]       arrived;
-  logic [1:0][DEPTH-1:0][7:0]  arrived_pad;
+  logic [ENTRIES-1:0]          arrived;
+  logic [ENTRIES-1:0][7:0]     arrived_pad;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -498,16 +609,16 @@ module tsf_search #(
           arrived_last[w] = land_word[bucket][33:26];
         end
       end
+    end
 
-      arrived[w] = entry_landed[w] | land_any[w];
-      for (int index = 0; index < DEPTH; index++) begin
-        if (land_from[w][index]) begin
-          arrived_pad[w][index] = land_word[1][33:26];
-        end else if (land_any[w][index]) begin
-          arrived_pad[w][index] = land_word[0][33:26];
-        end else begin
-          arrived_pad[w][index] = entry_pad[w][index];
-        end
+    arrived = landed_all | land_any;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (land_from[index]) begin
+        arrived_pad[index] = land_word[1][33:26];
+      end else if (land_any[index]) begin
+        arrived_pad[index] = land_word[0][33:26];
+      end else begin
+        arrived_pad[index] = pad_all[index];
       end
     end
   end
@@ -523,13 +634,13 @@ module tsf_search #(
 
         tsf_clock_gate u_gate (
           .clk         (clk),
-          .enable      (land_any[gw][gi]),
+          .enable      (land_any[gw * DEPTH + gi]),
           .test_enable (scan_en),
           .gclk        (entry_clk)
         );
 
         always_ff @(posedge entry_clk) begin
-          entry_word <= land_from[gw][gi] ? land_word[1] : land_word[0];
+          entry_word <= land_from[gw * DEPTH + gi] ? land_word[1] : land_word[0];
         end
 
         assign {entry_rank[gw][gi], entry_pad[gw][gi], entry_xe[gw][gi], entry_te[gw][gi]} = entry_word;
@@ -541,13 +652,13 @@ module tsf_search #(
   // Window registers
   // ==========================================================================
 
-  logic [1:0][DEPTH-1:0] tail_moved;
+  logic [1:0][ENTRIES-1:0] tail_moved;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       case (load_amount[w])
-        2'd1:    tail_moved[w] = rotate(load_tail[w], 1);
-        2'd2:    tail_moved[w] = rotate(load_tail[w], 2);
+        2'd1:    tail_moved[w] = rotate(load_tail[w], 1, load_whole[w]);
+        2'd2:    tail_moved[w] = rotate(load_tail[w], 2, load_whole[w]);
         default: tail_moved[w] = load_tail[w];
       endcase
     end
@@ -555,40 +666,52 @@ module tsf_search #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      single            <= 1'b0;
+      single_far        <= 1'b0;
       window_row        <= '0;
       window_count      <= '0;
       window_next       <= '0;
-      window_head       <= '0;
-      window_tail       <= '0;
+      window0_head      <= '0;
+      window0_tail      <= '0;
+      window1_head      <= '0;
+      window1_tail      <= '0;
       window_last_pad   <= '0;
       window_last_valid <= '0;
       entry_valid       <= '0;
       entry_landed      <= '0;
     end else if (window_reset) begin
+      single            <= 1'b0;
+      single_far        <= 1'b0;
       window_count      <= '0;
       window_next       <= '0;
       window_last_valid <= '0;
       entry_valid       <= '0;
       entry_landed      <= '0;
     end else begin
+      if (new_row) begin
+        single       <= fresh_single;
+        single_far   <= fresh_far;
+        entry_valid  <= allocate_all;
+        entry_landed <= '0;
+      end else begin
+        entry_valid  <= keep_all | allocate_all;
+        entry_landed <= (landed_all & keep_all & ~allocate_all) | land_any;
+      end
       for (int w = 0; w < 2; w++) begin
         if (new_row) begin
           window_row[w]        <= load_row[w];
           window_count[w]      <= load_count[w];
-          window_head[w]       <= DEPTH'(1);
           window_last_valid[w] <= 1'b0;
-          entry_valid[w]       <= allocate[w];
-          entry_landed[w]      <= '0;
         end else begin
-          window_head[w]       <= head_next[w];
-          entry_valid[w]       <= keep[w] | allocate[w];
-          entry_landed[w]      <= (entry_landed[w] & keep[w] & ~allocate[w]) | land_any[w];
           window_last_pad[w]   <= arrived_last[w];
           window_last_valid[w] <= arrived_valid[w];
         end
-        window_tail[w] <= tail_moved[w];
         window_next[w] <= load_next[w] + 8'(load_amount[w]);
       end
+      window0_head <= new_row ? load_tail[0] : head_next[0];
+      window1_head <= new_row ? load_tail[1][DEPTH +: DEPTH] : head_next[1][DEPTH +: DEPTH];
+      window0_tail <= tail_moved[0];
+      window1_tail <= tail_moved[1][DEPTH +: DEPTH];
     end
   end
 
@@ -613,28 +736,28 @@ module tsf_search #(
       limit_arrived = {2'b00, arrived_last[w]};
 
       for (int amount = 0; amount < 3; amount++) begin
-        logic [DEPTH-1:0] oldest_needed;
-        logic [DEPTH-1:0] allocated;
-        logic [9:0]       limit_oldest;
-        logic [7:0]       oldest_pad;
-        logic [8:0]       pair_sum;
-        logic             oldest_exists;
-        logic             oldest_arrived;
+        logic [ENTRIES-1:0] oldest_needed;
+        logic [ENTRIES-1:0] allocated;
+        logic [9:0]         limit_oldest;
+        logic [7:0]         oldest_pad;
+        logic [8:0]         pair_sum;
+        logic               oldest_exists;
+        logic               oldest_arrived;
 
-        oldest_needed = rotate(window_tail[w], amount - C);
+        oldest_needed = rotate(window_tail[w], amount - C, whole[w]);
         allocated     = '0;
         if (amount >= 1) begin
           allocated = allocated | window_tail[w];
         end
         if (amount >= 2) begin
-          allocated = allocated | rotate(window_tail[w], 1);
+          allocated = allocated | rotate(window_tail[w], 1, whole[w]);
         end
 
-        oldest_exists  = |(oldest_needed & (entry_valid[w] | allocated));
-        oldest_arrived = |(oldest_needed & arrived[w] & entry_valid[w] & ~allocated);
+        oldest_exists  = |(oldest_needed & (valid_all | allocated));
+        oldest_arrived = |(oldest_needed & arrived & valid_all & ~allocated);
         oldest_pad     = 8'd0;
-        for (int index = 0; index < DEPTH; index++) begin
-          oldest_pad = oldest_pad | ({8{oldest_needed[index]}} & arrived_pad[w][index]);
+        for (int index = 0; index < ENTRIES; index++) begin
+          oldest_pad = oldest_pad | ({8{oldest_needed[index]}} & arrived_pad[index]);
         end
         pair_sum = {1'b0, oldest_pad} + {1'b0, arrived_last[w]};
         if (({1'b0, oldest_pad} + 9'd10) >= {1'b0, arrived_last[w]}) begin
@@ -724,6 +847,7 @@ module tsf_search #(
   logic [1:0][C-1:0][12:0]     s2_xe;
   logic [1:0][C-1:0][12:0]     s2_te;
   logic [1:0][C-1:0][6:0]      s2_lane_rank;
+  logic                        s2_single_far;
 
   tsf_clock_gate u_gate_lanes (
     .clk         (clk),
@@ -733,14 +857,15 @@ module tsf_search #(
   );
 
   always_ff @(posedge lane_clk) begin
-    s2_x         <= head_data[31:22];
-    s2_t         <= head_data[21:12];
-    s2_row       <= head_row;
-    s2_rank      <= store_rank;
-    s2_tested    <= lane_tested;
-    s2_xe        <= lane_xe;
-    s2_te        <= lane_te;
-    s2_lane_rank <= lane_rank;
+    s2_x          <= head_data[31:22];
+    s2_t          <= head_data[21:12];
+    s2_row        <= head_row;
+    s2_rank       <= store_rank;
+    s2_tested     <= lane_tested;
+    s2_xe         <= lane_xe;
+    s2_te         <= lane_te;
+    s2_lane_rank  <= lane_rank;
+    s2_single_far <= single_far;
   end
 
   // ==========================================================================
@@ -781,6 +906,7 @@ module tsf_search #(
   logic [1:0][C-1:0][6:0]      s3_lane_rank;
   logic [1:0]                  s3_slot_near;
   logic [1:0]                  s3_slot_far;
+  logic                        s3_single_far;
 
   tsf_clock_gate u_gate_compare (
     .clk         (clk),
@@ -799,14 +925,15 @@ module tsf_search #(
   end
 
   always_ff @(posedge s3_clk) begin
-    s3_score     <= compare_score;
-    s3_lane_rank <= s2_lane_rank;
-    s3_x         <= s2_x;
-    s3_t         <= s2_t;
-    s3_row       <= s2_row;
-    s3_rank      <= s2_rank;
-    s3_slot_near <= s2_row[1:0] - 2'd1;
-    s3_slot_far  <= s2_row[1:0] - 2'd2;
+    s3_score      <= compare_score;
+    s3_lane_rank  <= s2_lane_rank;
+    s3_x          <= s2_x;
+    s3_t          <= s2_t;
+    s3_row        <= s2_row;
+    s3_rank       <= s2_rank;
+    s3_slot_near  <= s2_row[1:0] - 2'd1;
+    s3_slot_far   <= s2_row[1:0] - 2'd2;
+    s3_single_far <= s2_single_far;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -852,9 +979,10 @@ module tsf_search #(
     end
   end
 
+  // window 0 holds row r-2 when that row is the only one with hits
   assign s3_matched    = window_match[0] | window_match[1];
-  assign s3_far        = ~window_match[0];
-  assign s3_match_slot = window_match[0] ? s3_slot_near : s3_slot_far;
+  assign s3_far        = ~window_match[0] | s3_single_far;
+  assign s3_match_slot = (window_match[0] && !s3_single_far) ? s3_slot_near : s3_slot_far;
   assign s3_match_rank = window_match[0] ? window_rank[0] : window_rank[1];
 
 endmodule
