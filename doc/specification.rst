@@ -321,7 +321,12 @@ The rules are as follows.
 
 Each previous row has a queue of ``LANES + 2`` hits (eight at six lanes), in
 rank order. An entry holds a hit's extrapolated ``xe`` and ``te``, its pad
-and its rank. The refill reads one hit from each bucket SRAM per cycle on
+and its rank. When only one of a row's two previous rows holds hits, that
+row's queue takes the entries of both queues, ``2 (LANES + 2)`` hits
+(sixteen), because the other row has nothing to load. This is decided when
+the row's first cluster becomes the head word and holds for the whole row.
+The deeper queue lets a single previous row be read far enough ahead of its
+clusters to serve one cluster a cycle (section 4.4). The refill reads one hit from each bucket SRAM per cycle on
 port B, two in all, and a read of two consecutive hits of one row always
 uses both SRAMs. The refill reads a hit of the row being written only after
 the hit has been written (the row-completion scoreboard), so the two ports
@@ -522,13 +527,16 @@ admit ``pc_k``, and the other quantities follow from it::
             is in flight (255 when they are all of the row's hits)
     m_k     hits of both rows with rank at least max(e_w(0), ..., e_w(k - 1))
             and below e_w(k)
-    q_k     hits of both rows with rank at least that maximum and below
-            s_w(k)
-    late    e_w(k) > s_w(max(k - 5, 0)) + LANES + 2 in either row
     c_0     1
-    c_k     max(1, ceil(m_k / 2))                             when not late
-            ceil(m_k / 2) + 5 + 3 * floor(q_k / (LANES + 2))  when late
-    R       c_0 + c_1 + ... + c_(N-1)
+    c_k     max(1, ceil(m_k / 2))
+    D_w     entries of row w's queue, 2 (LANES + 2) when w is the only
+            previous row that holds hits and LANES + 2 otherwise
+    j_w(k)  smallest j <= k with e_w(k) <= s_w(j) + D_w, or k if there is
+            none
+    t_0     0
+    t_k     max(t_(k-1) + c_k, t_(j-1) + 6), with j = j_w(k) in each row w
+            where j_w(k) >= 1
+    R       t_(N-1) + 1
 
 **Row start.** The refill of a row's queues starts when the row's first
 cluster becomes the head word, and a hit takes four cycles from its read to
@@ -541,16 +549,40 @@ first acceptance, and takes fewer cycles after it.
 **Refill.** With no other term, a row takes at most
 ``max(N, ceil(H / 2), R) + 6`` cycles. The refill reads two hits a cycle,
 so a cluster that needs ``m_k`` hits beyond those of the clusters before it
-takes ``ceil(m_k / 2)`` cycles. The formula spreads the reads over the
-whole row, but a queue cannot read more than ``LANES + 2`` hits ahead, so
-``R`` exceeds it where the previous rows' hits crowd under one stretch of
-the row and thin out under another. A cluster is late when its limits need
-hits beyond the ``LANES + 2`` from the start of the run of the cluster five
-places before it, because such hits are read only after that cluster has
-become the head word. A previous row with a hit on every second pad under
-clusters five pads apart shows it. Hits that a run passes over hold their
-entries until they have landed, which costs three more cycles for each
-``LANES + 2`` of them.
+takes ``c_k = ceil(m_k / 2)`` cycles, and ``R`` is at least the sum of the
+``c_k``. It exceeds the sum only through the reach of a queue. A queue holds
+hits from the start of the head word's run on, so the hits that cluster
+``k``'s limits need can be read only once the head word is a cluster ``j``
+whose run starts at most ``D_w`` hits before them. The head word shows
+cluster ``j`` from the second cycle after cluster ``j - 1`` is accepted, and
+a hit read in that cycle admits a cluster four cycles later, which gives the
+term ``t_(j-1) + 6``. Hits that a run passes over cost only their reads,
+because two reads a cycle land within three cycles and so hold at most six
+entries.
+
+With a queue of ``LANES + 2`` the reach binds where a previous row holds
+more than about 1.2 hits a cluster under a stretch of the row while the
+other previous row holds hits as well. With a single previous row the
+queue of ``2 (LANES + 2)`` covers the next clusters, and ``R`` is the sum
+of the ``c_k`` in every row of the following table. The table gives rows of
+86 clusters on every third pad (``x = 4p + 1``) and of 128 clusters on
+every second pad, with the design's cycles from the row's first acceptance
+to the next row's at the slice (run 19).
+
+===============================================  =====  =====  ========  ======  ========
+Previous rows                                     N      H      Formula   Bound   Design
+===============================================  =====  =====  ========  ======  ========
+Row ``r - 1`` on every even pad only              86     128    92        92      92
+Row ``r - 2`` on every even pad only              86     128    92        92      92
+Row ``r - 1`` on every even pad, row ``r - 2``    86     136    92        133     132
+on every 32nd pad
+Both rows on every even pad                       86     256    134       134     133
+Row ``r - 1`` on every pad only (derivative)      128    256    134       134     134
+===============================================  =====  =====  ========  ======  ========
+
+In the third row the reach of eight hits admits about three clusters in
+five cycles, and the design comes within one cycle of the bound. The
+testbench holds rows of this kind to the bound (set ``one_previous``).
 
 The sustained workload runs all four slices at full cluster rate. Its tracks
 cross every row, and its rows hold at least 16 clusters, so only the
