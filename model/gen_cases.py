@@ -36,6 +36,7 @@ TAG_WATCHDOG = 0xF1
 TAG_PARAM = 0xF2
 TAG_SCRIPT = 0xF3
 TAG_BOUND = 0xF4
+TAG_REFILL = 0xF5
 
 OP_WAIT_BARRIER = 1
 OP_RELEASE = 2
@@ -1275,17 +1276,56 @@ def one_previous_window(rng, pads, next_pads):
     return words
 
 
-def refill_case(name, seed, windows, build=refill_window, matching=True):
+def reach_window(rng, first, second):
+    """Row 40 on pads first, row 41 on pads second, row 42 on every third pad
+    and rows 43 and 44 on every even pad. Each row lies in a time band of its
+    own, so that nothing matches."""
+    rows = ((first, lambda pad: 100 + (3 * pad) % 300),
+            (second, lambda pad: 600 + (3 * pad) % 300),
+            (list(range(0, 256, 3)), lambda pad: 450 + (3 * pad) % 100),
+            (list(range(0, 256, 2)), lambda pad: pad % 50),
+            (list(range(0, 256, 2)), lambda pad: 950 + pad % 50))
+    words = []
+    for row, (row_pads, time) in enumerate(rows, 40):
+        words += [cluster(rng, row, 4 * pad + 1, time(pad)) for pad in row_pads]
+    return words
+
+
+def refill_rows(words):
+    """Timed rows of one window in order, as (row, N, H, R, bound, row start
+    of the next row), for a window of ordered clusters."""
+    clusters = {}
+    for word in words:
+        fields = m.unpack_word(word)
+        clusters.setdefault(fields["row"], []).append(fields["pad"])
+    order = sorted(clusters)
+    stored = {row: pads[:m.ROW_HITS] for row, pads in clusters.items()}
+
+    def previous(row):
+        return stored.get(row - 1, []), stored.get(row - 2, [])
+
+    rows = []
+    for row, after in zip(order[1:-1], order[2:]):
+        near, far = previous(row)
+        refill, bound = m.refill_cycles(clusters[row], near, far)
+        start = m.row_start_cycles(clusters[after], *previous(after))
+        rows.append((row, len(clusters[row]), len(near) + len(far), refill, bound, start))
+    return rows
+
+
+def refill_case(name, seed, windows, build=refill_window, matching=True, reach=()):
     """Windows of build, every port offering a word in every cycle, with no
     record due. Each window is bounded by the formula alone. In windows of
     refill_window every cluster after row 40 extends a hit one row back, and
-    with matching False no cluster may match."""
+    with matching False no cluster may match. The windows of reach_window
+    that follow are bounded by the refill term instead."""
     rng = random.Random(seed)
     cfg = (15, 12, 12)
     case = Case(name)
     phase = case.phase()
     configure(case, phase, cfg)
     rows = {}
+    reach_rows = {}
     for sector in range(SECTORS):
         phase.words(sector, [m.pack_marker(0x40)])
         for number, (pads, sparse) in enumerate(windows):
@@ -1294,6 +1334,12 @@ def refill_case(name, seed, windows, build=refill_window, matching=True):
             phase.words(sector, words + [m.pack_marker(window)])
             case.registers.append((TAG_BOUND, (sector << 8) | window, row_bound(words, cfg)))
             rows[window], _ = m.row_workload([m.pack_marker(0)] + words + [m.pack_marker(1)])
+        for window, (first, second) in enumerate(reach, 0x41 + len(windows)):
+            words = reach_window(rng, first, second)
+            phase.words(sector, words + [m.pack_marker(window)])
+            reach_rows[window] = refill_rows(words)
+            allowed = sum(bound + start for _, _, _, _, bound, start in reach_rows[window])
+            case.registers.append((TAG_REFILL, (sector << 8) | window, allowed))
     model, log = logged_search(phase, cfg)
 
     # no record, and every match one row back
@@ -1310,6 +1356,11 @@ def refill_case(name, seed, windows, build=refill_window, matching=True):
         cycles = ", ".join(f"row {row} N {n} H {h} {m.formula_cycles(n, h)}"
                            for row, (n, h) in zip(range(40, 44), pairs))
         print(f"{name:13s} window {window:02x}: {cycles}")
+    for window, timed in reach_rows.items():
+        cycles = ", ".join(f"row {row} N {n} H {h} R {refill} {bound} + {start}"
+                           for row, n, h, refill, bound, start in timed)
+        allowed = sum(bound + start for _, _, _, _, bound, start in timed)
+        print(f"{name:13s} window {window:02x}: {cycles}, {allowed} in all")
     case.check(TAG_PHASE0, model, COUNTER_REGS + STATE_REGS)
     finish(case, [model])
 
@@ -1323,8 +1374,10 @@ def case_refill():
 
 def case_one_previous():
     even = list(range(0, 256, 2))
+    sparse = list(range(0, 256, 32))
     refill_case("one_previous", 4415, [(even, list(range(0, 256, step))) for step in (3, 4, 5)],
-                one_previous_window, matching=False)
+                one_previous_window, matching=False,
+                reach=[(even, sparse), (even, even), (sparse, even)])
 
 
 CASES = {

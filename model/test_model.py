@@ -529,6 +529,32 @@ def test_formula():
     check("row workload", m.row_workload(words), ([(3, 0), (2, 3)], 17))
 
 
+def test_refill_bound():
+    even = list(range(0, 256, 2))
+    third = list(range(0, 256, 3))
+    sparse = list(range(0, 256, 32))
+    check("limit none arrived", m.refill_limit(even, 0), -1)
+    check("limit two arrived", m.refill_limit(even, 2), -3)
+    check("limit three arrived", m.refill_limit(even, 3), 2)
+    check("limit all arrived", m.refill_limit(sparse, len(sparse)), 255)
+    check("run start", m.run_start([96, 97, 98, 100], 100), 1)
+    check("run start beyond", m.run_start(sparse, 250), len(sparse))
+
+    # R is the plain sum with a single previous row, and the reach of eight
+    # binds once both rows hold hits
+    check("refill near only", m.refill_cycles(third, even, []), (86, 92))
+    check("refill far only", m.refill_cycles(third, [], even), (86, 92))
+    check("refill near dense", m.refill_cycles(third, even, sparse), (127, 133))
+    check("refill far dense", m.refill_cycles(third, sparse, even), (127, 133))
+    check("refill both dense", m.refill_cycles(third, even, even), (127, 134))
+    check("refill one hit a pad", m.refill_cycles(even, list(range(256)), []), (128, 134))
+    check("refill no previous hits", m.refill_cycles(third, [], []), (86, 92))
+
+    check("row start", m.row_start_cycles(third, even, sparse), 2)
+    check("row start beyond the hits", m.row_start_cycles([200], even, []), 101)
+    check("row start no previous hits", m.row_start_cycles(third, [], []), 0)
+
+
 def main():
     for name, test in list(globals().items()):
         if name.startswith("test_") and callable(test):

@@ -727,6 +727,72 @@ def formula_cycles(n_clusters, h_prev_two_rows):
     return max(n_clusters, (h_prev_two_rows + 1) // 2) + ROW_CHANGE_HOLD
 
 
+# Cycles from an acceptance to the first cluster that a read made behind the
+# next head word can admit: two until the head word shows, four read to admit.
+REACH_CYCLES = 6
+
+
+def refill_limit(pads, count):
+    """Limit of a previous row once its first count hits have arrived, with
+    none in flight."""
+    if count == len(pads):
+        return 255
+    if count == 0:
+        return -1
+    last = pads[count - 1]
+    limit = last - 5
+    if count >= TESTED_PER_ROW:
+        limit = max(limit, (pads[count - TESTED_PER_ROW] + last) // 2)
+    return min(limit, 255)
+
+
+def hits_needed(pads, pad):
+    return next(n for n in range(len(pads) + 1) if refill_limit(pads, n) >= pad)
+
+
+def run_start(pads, pad):
+    for rank, hit in enumerate(pads):
+        if hit < pad - PAD_HALF_WIDTH:
+            continue
+        after = rank + TESTED_PER_ROW
+        if after >= len(pads) or pads[after] - pad >= pad - hit:
+            return rank
+    return len(pads)
+
+
+def refill_cycles(cluster_pads, near_pads, far_pads):
+    """R and the cycle bound of a row, from its clusters' pads and the pads of
+    the stored hits of rows r - 1 and r - 2, each in rank order."""
+    rows = [pads for pads in (near_pads, far_pads)]
+    depth = 2 * (LANES + 2) if sum(1 for pads in rows if pads) == 1 else LANES + 2
+    needed = [[hits_needed(pads, pad) for pad in cluster_pads] for pads in rows]
+    starts = [[run_start(pads, pad) for pad in cluster_pads] for pads in rows]
+
+    times = []
+    for k in range(len(cluster_pads)):
+        if k == 0:
+            times.append(0)
+            continue
+        more = sum(max(0, row[k] - max(row[:k])) for row in needed)
+        time = times[-1] + max(1, (more + 1) // 2)
+        for row, start in zip(needed, starts):
+            reach = next((j for j in range(k + 1) if row[k] <= start[j] + depth), k)
+            if reach >= 1:
+                time = max(time, times[reach - 1] + REACH_CYCLES)
+        times.append(time)
+
+    refill = times[-1] + 1 if times else 0
+    hits = len(near_pads) + len(far_pads)
+    return refill, max(len(cluster_pads), (hits + 1) // 2, refill) + ROW_CHANGE_HOLD
+
+
+def row_start_cycles(cluster_pads, near_pads, far_pads):
+    """Cycles that a row's first cluster adds to the row before it."""
+    if not cluster_pads:
+        return 0
+    return max(0, max(hits_needed(pads, cluster_pads[0]) for pads in (near_pads, far_pads)) - 1)
+
+
 def row_workload(words, after_reset=True):
     """Per-row (N, H) of every row but the last of each window of one
     sector's port words, and the sum of formula_cycles over them."""

@@ -28,6 +28,7 @@ module tsf_tb;
   localparam logic [7:0]  TAG_PARAM    = 8'hF2;
   localparam logic [7:0]  TAG_SCRIPT   = 8'hF3;
   localparam logic [7:0]  TAG_BOUND    = 8'hF4;
+  localparam logic [7:0]  TAG_REFILL   = 8'hF5;
 
   // register map
   localparam logic [11:0] REG_ID        = 12'h000;
@@ -271,6 +272,15 @@ module tsf_tb;
     end
     fail($sformatf("case data lacks value %02h/%0d", tag, key));
     return '0;
+  endfunction
+
+  // whether the generator gave such a value
+  function automatic bit case_holds(logic [7:0] tag, logic [15:0] key);
+    for (int i = 0; i < REG_DEPTH; i++) begin
+      if (reg_list[i] === LIST_END) break;
+      if (reg_list[i][63:56] == tag && reg_list[i][47:32] == key) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // ==========================================================================
@@ -986,11 +996,15 @@ module tsf_tb;
   // term adds here. The ports' register stages can move one row's first
   // acceptance by a cycle or two, so the rows are judged together, from the
   // first acceptance of row 41 to that of the last row. Row 40 is left out,
-  // as in the throughput figure. Returns the cycles over the formula.
-  function automatic longint check_refill_window(int s, int index, int window, int clusters [128], int last);
-    row_times_t times;
-    longint     measured;
-    int         allowed;
+  // as in the throughput figure. A window with an F5 entry is judged by the
+  // refill bound that the model gives instead. Returns the cycles over the
+  // limit, and names the limit in basis.
+  function automatic longint check_refill_window(int s, int index, int window, int clusters [128], int last,
+                                                 output string basis);
+    row_times_t  times;
+    longint      measured;
+    int          allowed;
+    logic [15:0] key;
     if (index >= window_times[s].size())
       fail($sformatf("sector %0d: window %0d never closed at the port", s, window));
     times = window_times[s][index];
@@ -1004,6 +1018,14 @@ module tsf_tb;
       allowed += row_formula(clusters, row);
     end
     measured = times[last] - times[41];
+    key = 16'((s << 8) | window);
+    if (case_holds(TAG_REFILL, key)) begin
+      basis = "the refill bound";
+      $display("sector %0d window %0d rows 41 to %0d: %0d cycles at the ports, %0d by the refill bound (formula %0d)",
+               s, window, last - 1, measured, case_value(TAG_REFILL, key), allowed);
+      return measured - longint'(case_value(TAG_REFILL, key));
+    end
+    basis = "the formula";
     $display("sector %0d window %0d rows 41 to %0d: %0d cycles at the ports, %0d by the formula", s, window,
              last - 1, measured, allowed);
     return measured - longint'(allowed);
@@ -1011,7 +1033,7 @@ module tsf_tb;
 
   // N and H of each window are counted from the stimulus, and its last row
   // is the end of the run of rows from row 40. Every window is shown before
-  // the first one over the formula fails the run.
+  // the first one over its limit fails the run.
   task automatic run_refill();
     int    checked;
     string over;
@@ -1036,10 +1058,11 @@ module tsf_tb;
           while (last < 127 && clusters[last + 1] > 0) last++;
           if (index > 0 && last >= 43) begin
             longint excess;
-            excess = check_refill_window(s, index, int'(entry[7:0]), clusters, last);
+            string  basis;
+            excess = check_refill_window(s, index, int'(entry[7:0]), clusters, last, basis);
             if (excess > 0 && over == "")
-              over = $sformatf("sector %0d window %0d: rows 41 to %0d took %0d cycles over the formula",
-                               s, int'(entry[7:0]), last - 1, excess);
+              over = $sformatf("sector %0d window %0d: rows 41 to %0d took %0d cycles over %s",
+                               s, int'(entry[7:0]), last - 1, excess, basis);
             checked++;
           end
           index++;
