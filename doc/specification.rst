@@ -321,12 +321,15 @@ The rules are as follows.
 
 Each previous row has a queue of ``LANES + 2`` hits (eight at six lanes), in
 rank order. An entry holds a hit's extrapolated ``xe`` and ``te``, its pad
-and its rank. When only one of a row's two previous rows holds hits, that
-row's queue takes the entries of both queues, ``2 (LANES + 2)`` hits
-(sixteen), because the other row has nothing to load. This is decided when
-the row's first cluster becomes the head word and holds for the whole row.
-The deeper queue lets a single previous row be read far enough ahead of its
-clusters to serve one cluster a cycle (section 4.4). The refill reads one hit from each bucket SRAM per cycle on
+and its rank. When only one of a row's two previous rows holds stored hits,
+that row's queue takes the entries of both queues, ``2 (LANES + 2)`` hits
+(sixteen), because the other row has nothing to load. This is decided from
+the rows' hit counts when the row's first cluster becomes the head word,
+which is after the flush at a window's first row, and holds for the whole
+row. The deeper queue lets a single previous row be read far enough ahead
+of its clusters to serve one cluster a cycle where nothing else holds the
+row (section 4.4). Reads still in flight when the head word shows a new row
+are discarded and count in none of its limits. The refill reads one hit from each bucket SRAM per cycle on
 port B, two in all, and a read of two consecutive hits of one row always
 uses both SRAMs. The refill reads a hit of the row being written only after
 the hit has been written (the row-completion scoreboard), so the two ports
@@ -516,11 +519,10 @@ Flush         The end of a window                                          The f
 ============  ==========================================================  ============================
 
 The row start and refill terms are given cluster by cluster. Cluster ``k``
-of a row (``k = 0`` for the first) lies at pad ``pc_k``, and for each
-previous row ``w``, ``s_w(k)`` is the rank of the first hit of its run
-(section 3.2). With the hits of row ``w`` arriving in rank order, ``e_w(k)``
-is the number of them that the limits of section 4.2 need before they
-admit ``pc_k``, and the other quantities follow from it::
+of a row (``k = 0`` for the first) lies at pad ``pc_k``. With the stored
+hits of previous row ``w`` arriving in rank order, ``e_w(k)`` is the number
+of them that the limits of section 4.2 need before they admit ``pc_k``, and
+the other quantities follow from it::
 
     e_w(k)  smallest n with limit(n) >= pc_k, where limit(n) is the limit of
             section 4.2 once hits 0 to n - 1 of row w have arrived and none
@@ -529,61 +531,60 @@ admit ``pc_k``, and the other quantities follow from it::
             and below e_w(k)
     c_0     1
     c_k     max(1, ceil(m_k / 2))
-    D_w     entries of row w's queue, 2 (LANES + 2) when w is the only
-            previous row that holds hits and LANES + 2 otherwise
-    j_w(k)  smallest j <= k with e_w(k) <= s_w(j) + D_w, or k if there is
-            none
-    t_0     0
-    t_k     max(t_(k-1) + c_k, t_(j-1) + 6), with j = j_w(k) in each row w
-            where j_w(k) >= 1
-    R       t_(N-1) + 1
+    Q       cycles from the row's first acceptance to its last, plus one,
+            when the queues, reads and limits of section 4.2 and the offers
+            of section 4.1 are followed cycle by cycle and nothing else holds
+            the row
+    R       max(c_0 + c_1 + ... + c_(N-1), Q)
 
 **Row start.** The refill of a row's queues starts when the row's first
 cluster becomes the head word, and a hit takes four cycles from its read to
 ``win_pad``. The first cluster is accepted at most
-``max(e_0(0), e_1(0)) - 1`` cycles later than the row-change hold alone
-allows. These cycles count to the previous row. A row whose first cluster
+``max(e_(r-1)(0), e_(r-2)(0)) - 1`` cycles later than the row-change hold
+alone allows, and no later than that hold where neither previous row holds
+hits. These cycles count to the previous row. A row whose first cluster
 lies beyond many hits of the previous rows therefore reads them before its
 first acceptance, and takes fewer cycles after it.
 
 **Refill.** With no other term, a row takes at most
 ``max(N, ceil(H / 2), R) + 6`` cycles. The refill reads two hits a cycle,
 so a cluster that needs ``m_k`` hits beyond those of the clusters before it
-takes ``c_k = ceil(m_k / 2)`` cycles, and ``R`` is at least the sum of the
-``c_k``. It exceeds the sum only through the reach of a queue. A queue holds
-hits from the start of the head word's run on, so the hits that cluster
-``k``'s limits need can be read only once the head word is a cluster ``j``
-whose run starts at most ``D_w`` hits before them. The head word shows
-cluster ``j`` from the second cycle after cluster ``j - 1`` is accepted, and
-a hit read in that cycle admits a cluster four cycles later, which gives the
-term ``t_(j-1) + 6``. Hits that a run passes over cost only their reads,
-because two reads a cycle land within three cycles and so hold at most six
-entries.
+takes ``c_k`` cycles. ``Q`` counts what the queues add to this. A queue holds
+hits from the start of the head word's run on, and a hit read in the cycle
+in which the head word moves admits a cluster four cycles later. A queue of
+``LANES + 2`` therefore holds a row back where one previous row is dense
+under a stretch of the row's clusters while the other holds hits as well.
+The dense row's hits for the next clusters then wait for entries, and
+entries that a run passes over leave only once they and the entry ``C``
+places later have landed. With a single previous row the queue of
+``2 (LANES + 2)`` holds the hits of the next clusters in every row of the
+following table, and ``Q`` is within the sum of the ``c_k`` there. The
+reference model computes ``Q`` (``queue_cycles``),
+and the design's cycles equal it in every row simulated (run 19).
 
-With a queue of ``LANES + 2`` the reach binds where a previous row holds
-more than about 1.2 hits a cluster under a stretch of the row while the
-other previous row holds hits as well. With a single previous row the
-queue of ``2 (LANES + 2)`` covers the next clusters, and ``R`` is the sum
-of the ``c_k`` in every row of the following table. The table gives rows of
-86 clusters on every third pad (``x = 4p + 1``) and of 128 clusters on
-every second pad, with the design's cycles from the row's first acceptance
-to the next row's at the slice (run 19).
+The table gives rows whose clusters match no hit, so no bank hold applies.
+Their clusters lie at ``x = 4p + 1`` on the given pads, and the design's
+cycles are those from the row's first acceptance to the next row's at the
+slice, in run 19. The previous rows are row ``r - 1`` on every even pad and
+row ``r - 2`` as given, or the reverse where the table says so.
 
-===============================================  =====  =====  ========  ======  ========
-Previous rows                                     N      H      Formula   Bound   Design
-===============================================  =====  =====  ========  ======  ========
-Row ``r - 1`` on every even pad only              86     128    92        92      92
-Row ``r - 2`` on every even pad only              86     128    92        92      92
-Row ``r - 1`` on every even pad, row ``r - 2``    86     136    92        133     132
-on every 32nd pad
-Both rows on every even pad                       86     256    134       134     133
-Row ``r - 1`` on every pad only (derivative)      128    256    134       134     134
-===============================================  =====  =====  ========  ======  ========
+=========================================  ====  ===  =======  =====  =====  ======
+Clusters, row ``r - 2``                    N     H    Formula  Q      Bound  Design
+=========================================  ====  ===  =======  =====  =====  ======
+Every third pad, no hits                   86    128  92       86     92     92
+Every third pad, no hits in ``r - 1``      86    128  92       86     92     92
+and every even pad in ``r - 2``
+Every third pad, every 32nd pad            86    136  92       126    132    132
+Every tenth pad, every 32nd pad            26    136  74       100    106    106
+Every third pad, every even pad            86    256  134      127    134    133
+Every second pad, no hits, with row        128   256  134      128    134    134
+``r - 1`` on every pad (derivative)
+=========================================  ====  ===  =======  =====  =====  ======
 
-In the third row the reach of eight hits admits about three clusters in
-five cycles, and the design comes within one cycle of the bound. The
-testbench holds rows of this kind to the bound (set ``one_previous``).
-
+In the third and fourth rows the queue of eight admits about two clusters
+in three cycles and one cluster in four cycles, where the sum of the
+``c_k`` allows one a cycle and one in three. The testbench holds rows of this kind to the
+bound (set ``one_previous``).
 The sustained workload runs all four slices at full cluster rate. Its tracks
 cross every row, and its rows hold at least 16 clusters, so only the
 row-change hold applies. The testbench sums, over every row of a window but
@@ -1943,8 +1944,9 @@ workload's power, split between the levels as follows::
     1.1% of 1.20 V at workload power              = 13.2 mV at the top
 
 Everything else is revision 2's. This holds for the formats of section 2,
-the search of section 3 with ``LANES = 6`` and its queues of eight hits,
-the pipeline of section 4.3 and its 14-cycle bound, the bank and row-change
+the search of section 3 with ``LANES = 6`` and its queues of eight hits
+(sixteen for a single previous row), the pipeline of section 4.3 and its
+14-cycle bound, the bank and row-change
 holds, the stall terms and the throughput formula of section 4.4, the top's
 function of section 5, the modes, the scan chains, the APB map and the TAP
 instructions. It holds as well for the clocks, uncertainty, derate,
