@@ -1108,3 +1108,71 @@ With these tests the release slice's mutant run catches 28 of 30 and 19 of
 20, and the top's 29 of 30 and 19 of 20. The design's own bench alone
 catches 80.0% of the slice's general draw, below the 85% that a release
 requires, since mutant 21 is caught by the inner-check bench only.
+
+16. Queue of a single previous row
+==================================
+
+A row whose only previous row with stored hits is denser than the row was
+found to take far more than its formula, and the refill term of section
+4.4 of the Slough-TSF specification granted nearly every row several times
+the design's cycles. The queue of sections 4.2 and 4.4 was changed, and the
+change was reviewed as the plan was, by working concrete rows through the
+specification alone. The failing case and the review's findings are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Covered by
+   * - 24
+     - A row of 86 clusters on every third pad over a single previous row
+       of 128 hits on every even pad took 132 cycles against 92. The
+       queue of eight was full in every cycle, so the row read about one
+       hit a cycle while the other queue and half of the reads stayed
+       unused.
+     - High
+     - Fixed. A single previous row's queue takes both queues' entries,
+       and the row takes 92 cycles (70 and 69 with 64 and 52 clusters).
+     - ``one_previous`` (``one_previous_512`` in the derivative)
+   * - 25
+     - The first restatement of the refill term bounded the queues' effect
+       by their reach alone. Clusters on every tenth pad under one row on
+       every even pad and one on every 32nd pad take 106 cycles against its
+       82, since passed-over entries leave a queue of eight only once they
+       and the entry three places on have landed.
+     - High
+     - Fixed. The term takes ``Q``, the cycles that the queue rules give
+       the row, which the design meets exactly in every row simulated.
+     - ``one_previous`` windows with two previous rows, model tests
+   * - 26
+     - The sum of the ``c_k`` takes each cluster's reads by itself, so two
+       previous rows with two hits on every fourth pad under 256 clusters
+       get 318 cycles against the 262 that the design takes.
+     - Medium
+     - Kept. The sum is the count that the requirement's figure is judged
+       by, and the bound stays an upper bound.
+     - None
+   * - 27
+     - At a window's first row the previous window's rows could still hold
+       their slots when the queue size is chosen.
+     - Medium
+     - No change. The first head word of a window comes after the flush,
+       which frees the slots, and the specification now says so.
+     - ``dense`` and ``enable`` runs, which change windows in every run
+   * - 28
+     - Reads in flight at a row change were not said to be discarded.
+     - Low
+     - Stated. The design discards them, as before.
+     - Inner-check bench, ``straight`` run
+   * - 29
+     - Section 12.1 still gave the derivative queues of eight alone, and
+       the table's clusters were not said to match nothing, though a bank
+       hold would add to a row that extends hits two rows back.
+     - Low
+     - Both stated.
+     - None
