@@ -1152,7 +1152,7 @@ in the following table.
    * - 26
      - The sum of the ``c_k`` takes each cluster's reads by itself, so two
        previous rows with two hits on every fourth pad under 256 clusters
-       get 318 cycles against the 262 that the design takes.
+       get a bound of 324 cycles against a formula of 262.
      - Medium
      - Kept. The sum is the count that the requirement's figure is judged
        by, and the bound stays an upper bound.
