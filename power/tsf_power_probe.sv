@@ -96,8 +96,8 @@ module tsf_power_probe;
   logic [2:0]   buffer_count_last;
   logic [2:0]   queue_count_last;
   logic [7:0]   win_pad_last;
-  logic [15:0]  window_head_last;
-  logic [15:0]  window_tail_last;
+  logic [31:0]  window_head_last;
+  logic [31:0]  window_tail_last;
 
   logic [39:0]  word_last [4];
   logic [7:0]   merge_previous_last [4];
@@ -180,14 +180,14 @@ module tsf_power_probe;
       hold("u_search.window_last_pad", 8, ~window_reset & ~new_row
            & ((from0 & ~(from1 & `PROBE_SLICE.u_search.land_second[1]))
               | (from1 & ~(from0 & `PROBE_SLICE.u_search.land_second[0]))));
-      hold("u_search.window_head", 8, ~window_reset);
-      hold("u_search.window_tail", 8, ~window_reset);
+      hold("u_search.window_head", (w == 0) ? 16 : 8, ~window_reset);
+      hold("u_search.window_tail", (w == 0) ? 16 : 8, ~window_reset);
       hold("u_search.window_count", 8, window_reset | new_row);
       hold("u_search.window_row", 2, ~window_reset & new_row);
       hold("u_search.window_last_valid", 1, window_reset | new_row | landed[w]);
     end
-    same("u_search.window_head", 16, `PROBE_SLICE.u_search.window_head == window_head_last);
-    same("u_search.window_tail", 16, `PROBE_SLICE.u_search.window_tail == window_tail_last);
+    same("u_search.window_head", 24, `PROBE_SLICE.u_search.window_head == window_head_last);
+    same("u_search.window_tail", 24, `PROBE_SLICE.u_search.window_tail == window_tail_last);
     window_head_last = `PROBE_SLICE.u_search.window_head;
     window_tail_last = `PROBE_SLICE.u_search.window_tail;
     hold("u_search.win_pad", 8, ~(`PROBE_SLICE.u_search.open_next & `PROBE_SLICE.u_search.win_open
