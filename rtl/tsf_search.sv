@@ -164,10 +164,10 @@ module tsf_search #(
   logic [1:0][6:0]             window_row;
   logic [1:0][7:0]             window_count;
   logic [1:0][7:0]             window_next;
-  logic [ENTRIES-1:0]          window0_head;
-  logic [ENTRIES-1:0]          window0_tail;
-  logic [DEPTH-1:0]            window1_head;
-  logic [DEPTH-1:0]            window1_tail;
+  logic [INDEX-1:0]            window0_head;
+  logic [INDEX-1:0]            window0_tail;
+  logic [INDEX-2:0]            window1_head;
+  logic [INDEX-2:0]            window1_tail;
   logic [1:0][ENTRIES-1:0]     window_head;
   logic [1:0][ENTRIES-1:0]     window_tail;
   logic [1:0][7:0]             window_last_pad;
@@ -188,8 +188,8 @@ module tsf_search #(
   logic [ENTRIES-1:0]          head_all;
   logic [ENTRIES-1:0]          tail_all;
 
-  assign window_head = {window1_head, {DEPTH{1'b0}}, window0_head};
-  assign window_tail = {window1_tail, {DEPTH{1'b0}}, window0_tail};
+  assign window_head = {DEPTH'(1) << window1_head, {DEPTH{1'b0}}, ENTRIES'(1) << window0_head};
+  assign window_tail = {DEPTH'(1) << window1_tail, {DEPTH{1'b0}}, ENTRIES'(1) << window0_tail};
   assign valid_all   = entry_valid;
   assign landed_all  = entry_landed;
   assign pad_all     = entry_pad;
@@ -653,7 +653,10 @@ module tsf_search #(
   // ==========================================================================
 
   logic [1:0][ENTRIES-1:0] tail_moved;
+  logic [1:0][INDEX-1:0]   head_index;
+  logic [1:0][INDEX-1:0]   tail_index;
 
+  // heads and tails are held as entry indices
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       case (load_amount[w])
@@ -661,6 +664,8 @@ module tsf_search #(
         2'd2:    tail_moved[w] = rotate(load_tail[w], 2, load_whole[w]);
         default: tail_moved[w] = load_tail[w];
       endcase
+      head_index[w] = position(new_row ? load_tail[w] : head_next[w]);
+      tail_index[w] = position(tail_moved[w]);
     end
   end
 
@@ -708,10 +713,10 @@ module tsf_search #(
         end
         window_next[w] <= load_next[w] + 8'(load_amount[w]);
       end
-      window0_head <= new_row ? load_tail[0] : head_next[0];
-      window1_head <= new_row ? load_tail[1][DEPTH +: DEPTH] : head_next[1][DEPTH +: DEPTH];
-      window0_tail <= tail_moved[0];
-      window1_tail <= tail_moved[1][DEPTH +: DEPTH];
+      window0_head <= head_index[0];
+      window1_head <= head_index[1][INDEX-2:0];
+      window0_tail <= tail_index[0];
+      window1_tail <= tail_index[1][INDEX-2:0];
     end
   end
 
