@@ -1407,9 +1407,10 @@ Layout of both levels               Run 07, revision 2 as a    New, run 10
 SRAM clock pins of a slice          On the register tree       All six ahead of their
                                                                capture registers
                                                                (section 10.4)
-Slice cells after synthesis         21,901                     22,227, of them 4,233
-                                                               registers
-Slice starting utilization          51.9%                      52.1%
+Slice cells after synthesis         22,928, of them 4,203      23,552, of them 4,203
+(run 19)                            registers                  registers
+Slice starting utilization          52.38%                     52.77%
+(run 19)
 Top cells after synthesis           9,029 (patched RTL)        9,077
 Workload power, slice and top       42.4 mW, 185.7 mW          49.7 mW, 217.4 mW
 ==================================  =========================  =========================

@@ -186,6 +186,12 @@ set cts_max_skew        0.15
 set cts_max_slew        0.2
 set cts_spread_limit    0.35
 
+# The builder hung u_search.s3_x[3] on a leaf of the compare gate whose wire
+# spans 500 x 330 um, and sign-off read 160 ps of slew on its clock pin at
+# the typical corner, over 150 ps. Registers further than this from their
+# leaf's driver (um) join a nearer leaf of the same root.
+set clock_leaf_reach    200
+
 # Slack kept in hand by repair, in ns. After routing, hold must keep 0.1 ns
 # into the SRAMs, which IHP's SRAM models need to pass at sign-off, and 0.03
 # elsewhere. Global-route estimates read hold at the fast corner better than
