@@ -24,6 +24,8 @@ MUTANT_COPY   = $(MUTANT_OUT)/rtl/$(notdir $(MUTANT_FILE))
 MUTANT_RTL    = $(patsubst $(MUTANT_FILE),$(MUTANT_COPY),$(MUTANT_SOURCES))
 
 .PHONY: mutant-proof
+# Both netlists are built alike, so a proof takes the shorter synthesis run.
+mutant-proof: export SYNTH_EFFORT = medium
 mutant-proof:
 	$(call need_sources,tsf_slice,$(MUTANT_SOURCES))
 	$(if $(filter $(MUTANT_FILE),$(MUTANT_SOURCES)),,$(error $(MUTANT_FILE) is not a source of the slice))

@@ -107,6 +107,12 @@ if {[llength $boxes] == 0} {
   set effort max
 }
 
+# A mutant proof compares two netlists built alike, so it asks for a
+# shorter run (SYNTH_EFFORT).
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  set effort $::env(SYNTH_EFFORT)
+}
+
 synthesize -effort $effort -stages $report_dir/stages
 
 write_netlist -flat -paths $netlist
