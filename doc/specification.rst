@@ -558,7 +558,8 @@ The dense row's hits for the next clusters then wait for entries, and
 entries that a run passes over leave only once they and the entry ``C``
 places later have landed. With a single previous row the queue of
 ``2 (LANES + 2)`` holds the hits of the next clusters in every row of the
-following table, and ``Q`` is within the sum of the ``c_k`` there. The
+following table and in 25 rows of random pads (run 19), and ``Q`` is
+within the sum of the ``c_k`` there. The
 reference model computes ``Q`` (``queue_cycles``),
 and the design's cycles equal it in every row simulated (run 19).
 
