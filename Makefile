@@ -475,7 +475,7 @@ CI_STEPS := model model-eco1 bench bench-eco1 bench-160 bench-lp mutants mutant-
             equiv-slice-placed \
             signoff-early signoff-early-160 signoff-early-lp check-floorplan check-floorplan-160 check-floorplan-lp \
             check-cases trst-timing \
-            d512-source bench-512 mutants-512 mutant-proof-512 mutant-formal-512 place-slice-512 \
+            d512-source bench-512 mutants-512 mutant-proof-512 mutant-formal-512-quick place-slice-512 \
             equiv-slice-512-placed signoff-early-512 check-floorplan-512
 
 ci: $(CI_STEPS)

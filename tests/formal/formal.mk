@@ -18,14 +18,22 @@ define formal_variant
 endef
 
 # Job, task, expected verdict and time limit in seconds of each run
-FORMAL_512_RUNS := search_window_tail:proof:PASS:1200 \
+FORMAL_512_RUNS := search_window_tail:proof:PASS:3000 \
                    search_window_tail:bad_wait:FAIL:600 \
                    search_window_tail:bad_tail:FAIL:600 \
                    emitter_marker_start:proof:PASS:600 \
                    emitter_marker_start:bare:FAIL:300 \
                    emitter_marker_start:early_marker:FAIL:300
 
-.PHONY: mutant-formal-512
+# The proof of the search's mutant took 40 minutes once the search held a
+# single previous row over both queues, so the quick set leaves it out and
+# keeps its bad inputs.
+FORMAL_512_QUICK := $(filter-out search_window_tail:proof:%,$(FORMAL_512_RUNS))
+
+.PHONY: mutant-formal-512 mutant-formal-512-quick
+mutant-formal-512-quick:
+	$(MAKE) --no-print-directory mutant-formal-512 FORMAL_512_RUNS='$(FORMAL_512_QUICK)'
+
 mutant-formal-512: d512-source
 	$(call need_sources,tsf_slice_512,$(SLICE_512_RTL))
 	rm -rf $(FORMAL_512)

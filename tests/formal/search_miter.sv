@@ -164,30 +164,32 @@ module search_miter (
   // and starts free, and the design resets its own.
   always_comb begin
     if (first_step) begin
-      assume (u_mutant.read_window  == u_design.read_window);
-      assume (u_mutant.read_second  == u_design.read_second);
-      assume (u_mutant.read_rank    == u_design.read_rank);
-      assume (u_mutant.read_entry   == u_design.read_entry);
-      assume (u_mutant.land_window  == u_design.land_window);
-      assume (u_mutant.land_second  == u_design.land_second);
-      assume (u_mutant.land_rank    == u_design.land_rank);
-      assume (u_mutant.land_entry   == u_design.land_entry);
-      assume (u_mutant.s2_x         == u_design.s2_x);
-      assume (u_mutant.s2_t         == u_design.s2_t);
-      assume (u_mutant.s2_row       == u_design.s2_row);
-      assume (u_mutant.s2_rank      == u_design.s2_rank);
-      assume (u_mutant.s2_tested    == u_design.s2_tested);
-      assume (u_mutant.s2_xe        == u_design.s2_xe);
-      assume (u_mutant.s2_te        == u_design.s2_te);
-      assume (u_mutant.s2_lane_rank == u_design.s2_lane_rank);
-      assume (u_mutant.s3_score     == u_design.s3_score);
-      assume (u_mutant.s3_lane_rank == u_design.s3_lane_rank);
-      assume (u_mutant.s3_x         == u_design.s3_x);
-      assume (u_mutant.s3_t         == u_design.s3_t);
-      assume (u_mutant.s3_row       == u_design.s3_row);
-      assume (u_mutant.s3_rank      == u_design.s3_rank);
-      assume (u_mutant.s3_slot_near == u_design.s3_slot_near);
-      assume (u_mutant.s3_slot_far  == u_design.s3_slot_far);
+      assume (u_mutant.read_window   == u_design.read_window);
+      assume (u_mutant.read_second   == u_design.read_second);
+      assume (u_mutant.read_rank     == u_design.read_rank);
+      assume (u_mutant.read_entry    == u_design.read_entry);
+      assume (u_mutant.land_window   == u_design.land_window);
+      assume (u_mutant.land_second   == u_design.land_second);
+      assume (u_mutant.land_rank     == u_design.land_rank);
+      assume (u_mutant.land_entry    == u_design.land_entry);
+      assume (u_mutant.s2_x          == u_design.s2_x);
+      assume (u_mutant.s2_t          == u_design.s2_t);
+      assume (u_mutant.s2_row        == u_design.s2_row);
+      assume (u_mutant.s2_rank       == u_design.s2_rank);
+      assume (u_mutant.s2_tested     == u_design.s2_tested);
+      assume (u_mutant.s2_xe         == u_design.s2_xe);
+      assume (u_mutant.s2_te         == u_design.s2_te);
+      assume (u_mutant.s2_lane_rank  == u_design.s2_lane_rank);
+      assume (u_mutant.s2_single_far == u_design.s2_single_far);
+      assume (u_mutant.s3_score      == u_design.s3_score);
+      assume (u_mutant.s3_lane_rank  == u_design.s3_lane_rank);
+      assume (u_mutant.s3_x          == u_design.s3_x);
+      assume (u_mutant.s3_t          == u_design.s3_t);
+      assume (u_mutant.s3_row        == u_design.s3_row);
+      assume (u_mutant.s3_rank       == u_design.s3_rank);
+      assume (u_mutant.s3_slot_near  == u_design.s3_slot_near);
+      assume (u_mutant.s3_slot_far   == u_design.s3_slot_far);
+      assume (u_mutant.s3_single_far == u_design.s3_single_far);
     end
   end
 
@@ -226,6 +228,8 @@ module search_miter (
     assert (u_mutant.row_started       == u_design.row_started);
     assert (u_mutant.gap               == u_design.gap);
     assert (u_mutant.due_limit         == u_design.due_limit);
+    assert (u_mutant.single            == u_design.single);
+    assert (u_mutant.single_far        == u_design.single_far);
     assert (u_mutant.window_row        == u_design.window_row);
     assert (u_mutant.window_count      == u_design.window_count);
     assert (u_mutant.window_next       == u_design.window_next);
@@ -254,6 +258,7 @@ module search_miter (
     assert (u_mutant.s2_row            == u_design.s2_row);
     assert (u_mutant.s2_rank           == u_design.s2_rank);
     assert (u_mutant.s2_tested         == u_design.s2_tested);
+    assert (u_mutant.s2_single_far     == u_design.s2_single_far);
     assert (u_mutant.s3_match          == u_design.s3_match);
     assert (u_mutant.s3_x              == u_design.s3_x);
     assert (u_mutant.s3_t              == u_design.s3_t);
@@ -261,6 +266,7 @@ module search_miter (
     assert (u_mutant.s3_rank           == u_design.s3_rank);
     assert (u_mutant.s3_slot_near      == u_design.s3_slot_near);
     assert (u_mutant.s3_slot_far       == u_design.s3_slot_far);
+    assert (u_mutant.s3_single_far     == u_design.s3_single_far);
   end
 
   for (genvar w = 0; w < 2; w++) begin : g_window_check
