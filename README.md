@@ -171,7 +171,7 @@ content of its inputs changes, and `build/` may be a link elsewhere.
 | `make checks` | The own checks (`-eco1`, `-160`, `-lp` for the variants) |
 | `make handoff` | Hand-off views of both levels, each read back, in `build/handoff` (`-eco1`, `-160`, `-lp` for the variants) |
 | `make antenna-strict`, `make ir-spread` | The stricter antenna deck on the top, and the top's drop with spread slice loads |
-| `make mutant-proof`, `make mutant-proof-lp`, `make mutant-formal-512` | The proofs of the surviving mutants that are equivalent |
+| `make mutant-proof`, `make mutant-proof-lp`, `make mutant-formal-512` | The proofs of the surviving mutants that are equivalent (`make mutant-formal-512-quick`, which CI runs, leaves out the 40-minute proof of the derivative's mutant 18) |
 | `make power-analysis`, `make sram-report-160` | Workload power by unit and register group, and the grade's SRAM clock advances |
 | `make trst-timing` | The release of `trst_n` as recovery and removal against `tck` at every TAP register, on the synthesized top |
 
