@@ -1209,6 +1209,42 @@ def crowded_track_window(rng, hits, first=30, rows=12, tracks=8):
     return sorted_window(rng, points), list(lines.values())
 
 
+def skipped_row_window(rng):
+    """A straight track in rows 60 to 66 without row 63, which holds only far
+    hits. Row 62 holds hits on pads 10, 20, 99, 100, 101, 150 and 160, the
+    track's on pad 101. The track's cluster of row 64 tests ranks 2 to 4 of
+    row 62 and matches ranks 2 and 4, and rank 4 has the lower score."""
+    track = Track(60, 7, 4 * 101, 0.0, 500, 6.0, skip=(63,))
+    points = list(track.hits())
+    points += [(62, 4 * 10, 200), (62, 4 * 20, 250), (62, 4 * 99 + 2, 525),
+               (62, 4 * 100, 800), (62, 4 * 150, 300), (62, 4 * 160, 350)]
+    points += [(63, 4 * 20, 900), (63, 4 * 200, 950)]
+    return sorted_window(rng, points)
+
+
+def far_match_time(pad):
+    return 50 + (37 * pad) % 700
+
+
+def far_match_window(rng, matching):
+    """Row 40 on pads 0 to 127, row 41 on every 32nd pad and row 42 on every
+    third pad up to 126, so that row 42 waits for the hits of row 40 (as in
+    the one_previous set). A cluster of row 42 on a pad p in matching extends
+    the hit on pad p + 1 in row 40, the last of its run and the only one
+    within the time tolerance, and row 43 extends it. The other clusters
+    match nothing."""
+    words = []
+    for pad in range(128):
+        words.append(cluster(rng, 40, 4 * pad + 1, far_match_time(pad)))
+    for pad in range(0, 256, 32):
+        words.append(cluster(rng, 41, 4 * pad + 1, 900 + pad % 50))
+    for row in (42, 43):
+        for pad in range(0, 127, 3):
+            time = far_match_time(pad + 1) if pad in matching else 800 + pad % 50 + 20 * (row - 42)
+            words.append(cluster(rng, row, 4 * pad + 1, time))
+    return words
+
+
 def check_tracks_whole(name, model, sector, tracks):
     """Every track leaves as one record that holds all of its hits."""
     records = [m.unpack_record(word) for word in model.sector_records(sector)]
@@ -1234,7 +1270,14 @@ def case_straight():
         phase.words(sector, [m.pack_marker(0x20)] + columns + [m.pack_marker(0x21)])
         phase.words(sector, crowded + [m.pack_marker(0x22)])
         tracks.append(column_tracks + crowded_tracks)
-    model = run_phase(phase)
+
+    # Row 42 of window 0x24 is admitted by the limit of row 40 at pads 3, 51
+    # and 99, so a limit that runs ahead of the arrived hits loses the match.
+    far_pads = (3, 51, 99)
+    for sector in range(SECTORS):
+        phase.words(sector, skipped_row_window(rng) + [m.pack_marker(0x23)])
+        phase.words(sector, far_match_window(rng, far_pads) + [m.pack_marker(0x24)])
+    model, log = logged_search(phase, cfg)
 
     # the three columns and the track alone in the first window
     for sector in range(SECTORS):
@@ -1243,6 +1286,19 @@ def case_straight():
         if first != [(10, 14, 5, 384), (10, 14, 5, 388), (10, 14, 5, 392), (10, 15, 6, 400)]:
             raise RuntimeError(f"straight: sector {sector} sends {first} in the first window")
         check_tracks_whole("straight", model, sector, tracks[sector])
+
+    # the skipped row's track whole, and the far matches of row 42
+    for sector in range(SECTORS):
+        records = [m.unpack_record(word) for word in model.sector_records(sector)]
+        skipped = [(r["first_row"], r["last_row"], r["nhits"], r["x"]) for r in records if r["window"] == 0x23]
+        far = [(r["first_row"], r["last_row"], r["nhits"], r["x"] >> 2) for r in records if r["window"] == 0x24]
+        if skipped != [(60, 66, 6, 4 * 101)]:
+            raise RuntimeError(f"straight: sector {sector} sends {skipped} in window 0x23")
+        if far != [(40, 43, 3, pad) for pad in far_pads]:
+            raise RuntimeError(f"straight: sector {sector} sends {far} in window 0x24")
+    far = sum(1 for entry in log if entry[1] == 42 and entry[3] == 2)
+    if far != len(far_pads) * SECTORS:
+        raise RuntimeError(f"straight: {far} clusters of row 42 match two rows back")
     case.check(TAG_PHASE0, model, COUNTER_REGS + STATE_REGS)
     finish(case, [model])
 
