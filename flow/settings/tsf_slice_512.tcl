@@ -55,6 +55,12 @@ set scan_end_on_spare   0
 # leaf of the same root, so that no sink hangs on a long leaf wire.
 set clock_leaf_reach    200
 
+# The compare stage's registers behind one clock gate spread over the search
+# band, and sign-off read 167.5 ps on u_search.s3_score[34] at the typical
+# corner, over 150 ps. The tree builder keeps each sink cluster within this
+# span (um), as in the low-power slice.
+set cts_cluster_diameter 220
+
 # Each SRAM clock pin listed here is driven from the tree ahead of the
 # registers that capture its read data, by the advance given in ns. The
 # 512-word macros give their read data about 1.3 ns later than the 256-word
