@@ -72,6 +72,14 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 18    tsf_top_lp          sign-off   +0.867     0         +0.054  n/a        0      316,034 cells
 18    tsf_slice_512       sign-off   +0.109     0         +0.114  n/a        0      625,279 cells
 18    tsf_top_512         sign-off   +0.756     0         +0.081  n/a        0      323,858 cells
+19    tsf_slice           sign-off   +0.610     0         +0.116  n/a        0      513,090 cells
+19    tsf_top             sign-off   +0.926     0         +0.063  n/a        0      312,450 cells
+19    tsf_top_eco1        sign-off   +0.630     0         +0.063  n/a        0      312,450 cells
+19    tsf_slice_160       sign-off   +0.190     0         +0.131  n/a        0      520,930 cells
+19    tsf_top_160         sign-off   +0.559     0         +0.065  n/a        0      318,800 cells
+19    tsf_slice_lp        sign-off   +0.379     0         +0.113  n/a        0      521,390 cells
+19    tsf_top_lp          sign-off   +1.149     0         +0.044  n/a        0      320,000 cells
+19    tsf_slice_512       sign-off   +0.133     0         +0.106  n/a        0      632,730 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell
@@ -85,6 +93,10 @@ The grade's slack (run 10 onwards) is against its 6.25 ns core clock.
 Run 12 broke release 1.2's workload power down and laid nothing out, so it
 has no row. The low-power build's top (run 13) has its worst setup in shift
 mode, on the scan input into the TAP.
+
+Run 19 laid every level out anew with the single previous row's queue and
+the slices' synthesis at the highest effort. Its revision 2 failed only its
+goal on rerouted nets (54 against 53).
 
 Run 18 signed every level off after the repairs. The low-power levels and
 the derivative were laid out again with the fixes of that run, and the

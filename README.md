@@ -13,7 +13,7 @@ the APB registers, the memory BIST controller and a TAP. A 160 MHz grade
 and supply taps. A 512-entry derivative (`tsf_slice_512`, `tsf_top_512`)
 on the 512-word SRAM macros has outlines of its own.
 
-![Top-level layout](runs/17_top_final.png)
+![Top-level layout](runs/19_top_final.png)
 
 **Release 1.3** is commit `3d93725` and is signed off. It holds release 1.0
 (commit `0f2ebe6`), revision 2 of the top (`tsf_top_eco1`, release 1.1,
@@ -24,52 +24,58 @@ the low-power build. All seven configurations gave `SIGNOFF PASS` under
 verdicts, closed items and every figure, is in
 [Slough-TSF releases](doc/releases.rst).
 
-## Repairs after release 1.3
+## Changes after release 1.3
 
-The sources at this commit carry five repairs in every configuration, so
-no release includes them yet: the search tests the three hits nearest to a
-cluster instead of the first three from four pads left of it, the refill
-serves the row whose hits the next clusters need, the TAP updates the BIST
-request and the instruction on the falling edge of `tck`, the TAP starts
-each BIST status handshake so that a short core reset can no longer change
-the snapshot while the TAP loads it, and the release of `trst_n` is timed
-as recovery and removal against `tck`. Each has a testbench set or check
-that fails before the repair (run 17, `runs/17_repairs.rst`). All nine
-levels were laid out anew in their frozen outlines, and revision 2 again
-as a metal-only patch of the new release top.
+The sources at this commit carry, in every configuration, five repairs and
+three later changes, so no release includes them yet. The repairs (run 17,
+`runs/17_repairs.rst`) make the search test the three hits nearest to a
+cluster, make the refill serve the row whose hits the next clusters need,
+move the TAP's BIST request and instruction update to the falling edge of
+`tck`, let the TAP start each BIST status handshake, and time the release
+of `trst_n` as recovery and removal against `tck`.
 
-Run 18 (`runs/18_signoff.rst`) signed every level off on these sources.
-On the way the low-power build gained a clock gate on each search lane, so
-that it stays within its power and energy goals with the larger search,
-its top's tree keeps each sink cluster within 220 um, and the derivative
-advances port B of its bucket SRAMs by 0.32 ns instead of 0.40 ns, so that
-its flat skew stays within 0.7 ns. The verdicts at this commit are given
-in the following table, with setup slack at the slow corner and hold at
-the fast corner from the sign-off command.
+The later changes (run 19, `runs/19_single_row.rst`) are these. A row whose
+previous rows hold stored hits in one of them only now has that row queued
+over both windows' sixteen entries, so that a row of 86 clusters over 128
+hits takes its formula's 92 cycles, where it took 132 (testbench set
+`one_previous`). The specification's refill term counts the cycles that the
+queue rules give a row in place of its late clause, so that it grants no
+cycle to rows that run within the plain count. The slices are synthesized
+at the highest effort and hold their window heads and tails as indices, so
+that every slice starts within 52 +- 1% in its frozen outline with the
+release's margin.
+
+All nine levels were laid out anew in their frozen outlines, revision 2
+again as a metal-only patch of the new release top. The verdicts at this
+commit are given in the following table, with setup slack at the slow
+corner and hold at the fast corner from the sign-off command (run 19).
 
 | Level | Verdict | Setup, hold |
 |---|---|---|
-| `tsf_slice` | SIGNOFF PASS | +0.849, +0.119 ns |
-| `tsf_top` | SIGNOFF PASS | +0.881, +0.059 ns |
-| `tsf_top_eco1` | SIGNOFF PASS | +0.837, +0.059 ns |
-| `tsf_slice_160` | SIGNOFF PASS | +0.147, +0.108 ns |
-| `tsf_top_160` | SIGNOFF PASS | +0.684, +0.081 ns |
-| `tsf_slice_lp` | SIGNOFF PASS | +0.449, +0.117 ns |
-| `tsf_top_lp` | SIGNOFF PASS | +0.867, +0.054 ns |
-| `tsf_slice_512` | SIGNOFF PASS | +0.109, +0.114 ns |
-| `tsf_top_512` | SIGNOFF PASS | +0.756, +0.081 ns |
+| `tsf_slice` | SIGNOFF PASS | +0.610, +0.116 ns |
+| `tsf_top` | SIGNOFF PASS | +0.926, +0.063 ns |
+| `tsf_top_eco1` | SIGNOFF FAIL, goals only (54 nets rerouted, at most 53) | +0.630, +0.063 ns |
+| `tsf_slice_160` | SIGNOFF PASS | +0.190, +0.131 ns |
+| `tsf_top_160` | SIGNOFF PASS | +0.559, +0.065 ns |
+| `tsf_slice_lp` | SIGNOFF PASS | +0.379, +0.113 ns |
+| `tsf_top_lp` | SIGNOFF PASS | +1.149, +0.044 ns |
+| `tsf_slice_512` | SIGNOFF PASS | +0.133, +0.106 ns |
+| `tsf_top_512` | not signed off in run 19 (its run had not ended when this was recorded) | |
 
-These come from one `make signoff` from a clean checkout of commit
-`1e2d534`, which rebuilt every level from RTL, and the own checks of every
-configuration passed in the same run (run 18, section 7). The hand-off
-views of release 1.0's levels, revision 2, the grade and the low-power
-build were written and read back from the same checkout (`make handoff`,
-`handoff-eco1`, `handoff-160`, `handoff-lp`, each PASS).
+These come from `make signoff` runs with `--record` from clean checkouts
+(run 19, section 6): the grade's levels at commit `63f7baf`, the release's
+levels, revision 2 and the low-power build at `3b77672` after the release
+slice's clock-tree setting, and the derivative at `2d1d531` after its own.
+The own checks of each configuration passed in the same runs (`checks`,
+`checks-eco1`, `checks-160`, `checks-lp`). The hand-off views of release
+1.0's levels, revision 2, the grade and the low-power build were written
+and read back from the same checkouts (`make handoff`, `handoff-eco1`,
+`handoff-160`, `handoff-lp`, each PASS).
 
 ## Targets and results
 
 The main targets of the specification are given against the figures of
-run 18 in the following table. Slack is at the slow corner with 5% derate,
+run 19 in the following table. Slack is at the slow corner with 5% derate,
 hold at the fast corner. The grade's core clock is 6.25 ns, and the
 low-power build has goals on the workload's power and energy. The
 released layouts' figures and every other target are in Slough-TSF
@@ -77,18 +83,19 @@ releases, section 6.
 
 | Target | Limit | Release 1.0 levels | Revision 2 | 160 MHz grade | Low-power build |
 |---|---|---|---|---|---|
-| Slice setup, hold slack | >= 0 | +0.849, +0.119 ns | the same | +0.147, +0.108 ns | +0.449, +0.117 ns |
-| Top setup, hold slack | >= 0 | +0.881, +0.059 ns | +0.837, +0.059 ns | +0.684, +0.081 ns | +0.867, +0.054 ns |
-| Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.573, 0.343 ns | 3.572, 0.344 ns | 3.576, 0.475 ns | 3.777, 0.597 ns |
+| Slice setup, hold slack | >= 0 | +0.610, +0.116 ns | the same | +0.190, +0.131 ns | +0.379, +0.113 ns |
+| Top setup, hold slack | >= 0 | +0.926, +0.063 ns | +0.630, +0.063 ns | +0.559, +0.065 ns | +1.149, +0.044 ns |
+| Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.465, 0.417 ns | 3.465, 0.418 ns | 3.522, 0.446 ns | 3.784, 0.485 ns |
 | Cluster accepted to state written | <= 14 cycles | 12 | 12 | 12 | within 14 |
 | Throughput against the formula | >= 100% | 100.0% | 100.0% | 100.0% | 100.0% |
-| Top IR drop at workload power (VDD) | <= 0.8% | 0.547% | 0.547% | 0.621% | 0.477% |
-| IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.862% | 0.862% | 0.975% | 0.731% |
+| Slice starting utilization in the frozen outline | 52 +- 1% | 52.4% | the same | 52.8% | 52.6% |
+| Top IR drop at workload power (VDD) | <= 0.8% | 0.538% | 0.538% | 0.621% | 0.477% |
+| IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.830% | 0.830% | 0.959% | 0.740% |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
-| Mutants caught, slice and top (by the own bench alone, which binds at a release) | >= 26 of 30 | 28 (24), 29 (27) | 28 (24), 29 (27) | 28 (24), 29 (27) | 28 (23), 28 (26) |
-| Lines, branches covered by the own bench | >= 90% | 99.6, 99.3%; 99.7, 99.2% | 99.7, 99.2% (top) | 99.6, 99.3%; 99.7, 99.2% | 99.6, 99.0%; 99.7, 99.1% |
-| Workload power, slice and top | <= 39.0, <= 170.8 mW (low-power build) | 43.18, 188.88 mW | the same | 50.86, 222.11 mW | 38.13, 166.71 mW |
-| Workload energy, slice and top | <= 2,452, <= 10,733 nJ (low-power build) | 2,714, 11,870 nJ | the same | 2,736, 11,951 nJ | 2,396, 10,477 nJ |
+| Mutants caught, slice and top (by the own bench alone, which binds at a release) | >= 26 of 30 | 28 (27), 28 (26) | 28 (27), 28 (26) | 28 (27), 28 (26) | 28 (26), 27 (25) |
+| Lines, branches covered by the own bench | >= 90% | 99.6, 99.3%; 99.7, 99.3% | 99.7, 99.3% (top) | 99.6, 99.3%; 99.7, 99.3% | 99.6, 99.1%; 99.7, 99.1% |
+| Workload power, slice and top | <= 39.0, <= 170.8 mW (low-power build) | 43.28, 189.12 mW | the same | 50.95, 222.38 mW | 37.96, 166.00 mW |
+| Workload energy, slice and top | <= 2,452, <= 10,733 nJ (low-power build) | 2,720, 11,885 nJ | the same | 2,741, 11,965 nJ | 2,386, 10,432 nJ |
 
 Figures that rest on the SRAM macros' Liberty views are estimates, since
 the kit's macro views are abstract.
@@ -96,24 +103,34 @@ the kit's macro views are abstract.
 ## Closed and open
 
 Every target above is met by the sources at this commit, with sign-off
-and the own checks of every configuration (run 18), but for the slices'
-mutants caught by the own bench alone, which bind only at a release.
-Revision 2 met its metal-only goals again on the new release top (no cell
-added, removed, moved or resized). The repaired sources have not yet been
+and the own checks of every configuration (run 19), but for revision 2's
+metal-only patch, which rerouted 54 nets on the new release top against
+its bound of 53 (listed in `signoff/pending`), so `tsf_top_eco1` is not
+signed off at this commit, and for the derivative's top, whose run 19 had
+not ended when this was recorded, so `tsf_top_512` and `checks-512` have no
+verdict on these sources. The slice and top mutants that the own bench
+alone catches bind only at a release. The changed sources have not been
 through `signoff run --release` or a release.
+
+The starting utilization is counted from the floorplan (cells and macros
+over the core). The changes of run 19 bring every slice within 52 +- 1%
+with the release's margin, where run 18's search had put the grade at
+53.2% and the low-power slice at 53.1% with a margin of 1.5%.
 
 Still open are the kit's recommended 5 um TopMetal2 spacing, which the
 grade's ring does not fit, the mutant of the control draw that changes
 throughput only, the nine nets that the router moved aside for revision
-2's routes in release 1.1, and the items of the Slough-TSF integration
-notes, sections 9 to 12, whose figures are in Slough-TSF releases, section
-7. The port-timing tables of the integration notes give the released
-layouts' figures, not those of run 18. The design's own bench alone
-catches 80.0% of the release and grade slices' general mutant draw, 76.7%
-of the low-power slice's and 83.3% of the derivative slice's, below the
-85% that `--release` requires, since mutants such as slice mutant 21 are
-caught only by the inner-check bench (Slough-TSF design review, section
-15).
+2's routes in release 1.1 (ten on run 19's top), and the items of the
+Slough-TSF integration notes, sections 9 to 12, whose figures are in
+Slough-TSF releases, section 7. The port-timing tables of the integration
+notes give the released layouts' figures, not those of run 19. The two
+mutants that survived run 19's mutant runs are caught by new windows of
+the `straight` set, which ran after those runs, and the window-limit
+mutant only in the forms that pin its bit for every read amount or for two
+reads (run 19, section 5). The proof of the derivative's mutant 18 takes
+40 minutes and runs outside CI. CI took 37 and 49 minutes on a machine
+loaded with the sign-off runs, since the slices are now synthesized at the
+highest effort, against 22.5 minutes before on an idle one.
 
 ## 512-entry derivative
 
@@ -130,27 +147,29 @@ Its RTL is frozen at commit `2a4aab3`, with a slice die of 1,364.16 x
 1,625.40 um (core 1,354.56 x 1,610.28 um) and a top die of 5,687.52 x
 1,897.56 um (core 5,627.04 x 1,837.08 um). Its first full pass (run 15,
 `runs/15_derivative_first_pass.rst`) and its layouts with the repairs of
-run 17 (run 18) gave the figures in the following table. Both levels gave
-`SIGNOFF PASS` in both, and `make checks-512` passed.
+run 17 (run 18) and its layouts of run 19 gave the figures in the
+following table. Both levels gave `SIGNOFF PASS` in runs 15 and 18, and
+`make checks-512` passed.
 
-| Target | Limit | Run 15 | Run 18 |
-|---|---|---|---|
-| Slice setup, hold slack | >= 0 | +0.084, +0.102 ns | +0.109, +0.114 ns |
-| Top setup, hold slack | >= 0 | +0.775, +0.068 ns | +0.756, +0.081 ns |
-| Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.857, 0.631 ns | 3.964, 0.536 ns |
-| Registers' own flat spread (largest SRAM advance) | 0.28 ns planned | 0.392 ns (0.540 ns) | 0.300 ns (0.396 ns) |
-| Throughput, derivative's and revision 2's workload | >= 100% | 100.0%, 100.0% | 100.0%, 100.0% |
-| Slice, top IR drop at workload power (VDD) | <= 0.5%, <= 1.1% | 0.152%, 0.624% | 0.166%, 0.642% |
-| IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.971% | 1.011% |
-| Mutants caught, slice and top | >= 26 of 30 | 29, 29 (run 16) | 28 (25), 29 (27) |
-| Cells, slice and top | <= 50,000, <= 20,000 | 27,191, 9,060 | 28,446, 9,074 |
+| Target | Limit | Run 15 | Run 18 | Run 19 |
+|---|---|---|---|---|
+| Slice setup, hold slack | >= 0 | +0.084, +0.102 ns | +0.109, +0.114 ns | +0.133, +0.106 ns |
+| Top setup, hold slack | >= 0 | +0.775, +0.068 ns | +0.756, +0.081 ns | not run |
+| Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.857, 0.631 ns | 3.964, 0.536 ns | not run |
+| Registers' own flat spread (largest SRAM advance) | 0.28 ns planned | 0.392 ns (0.540 ns) | 0.300 ns (0.396 ns) | not run |
+| Throughput, derivative's and revision 2's workload | >= 100% | 100.0%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% |
+| Slice, top IR drop at workload power (VDD) | <= 0.5%, <= 1.1% | 0.152%, 0.624% | 0.166%, 0.642% | not run |
+| IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.971% | 1.011% | not run |
+| Mutants caught, slice and top | >= 26 of 30 | 29, 29 (run 16) | 28 (25), 29 (27) | 29 (28), not run |
+| Cells, slice and top | <= 50,000, <= 20,000 | 27,191, 9,060 | 28,446, 9,074 | 28,213, not run |
 
 The slice's surviving mutants of run 15 are answered (run 16,
 `runs/16_derivative_mutants.rst`): mutants 7 and 21 are caught by the
 inner-check bench, which the slice's mutant run includes, and mutants 18
 and 91 are proved equivalent by `make mutant-formal-512`.
 
-Open: the run of `signoff run --release` with the outlines in the
+Open: the derivative top's sign-off on run 19's layouts, the run of
+`signoff run --release` with the outlines in the
 specification's limits, the registers' flat spread over the plan's 0.28 ns,
 and the control mutant 109 (throughput only) as in release 1.1.
 
