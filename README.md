@@ -60,7 +60,7 @@ corner and hold at the fast corner from the sign-off command (run 19).
 | `tsf_slice_lp` | SIGNOFF PASS | +0.379, +0.113 ns |
 | `tsf_top_lp` | SIGNOFF PASS | +1.149, +0.044 ns |
 | `tsf_slice_512` | SIGNOFF PASS | +0.133, +0.106 ns |
-| `tsf_top_512` | not signed off in run 19 (its run had not ended when this was recorded) | |
+| `tsf_top_512` | SIGNOFF PASS (`checks-512` not run in run 19) | +0.668, +0.082 ns |
 
 These come from `make signoff` runs with `--record` from clean checkouts
 (run 19, section 6): the grade's levels at commit `63f7baf`, the release's
@@ -106,9 +106,8 @@ Every target above is met by the sources at this commit, with sign-off
 and the own checks of every configuration (run 19), but for revision 2's
 metal-only patch, which rerouted 54 nets on the new release top against
 its bound of 53 (listed in `signoff/pending`), so `tsf_top_eco1` is not
-signed off at this commit, and for the derivative's top, whose run 19 had
-not ended when this was recorded, so `tsf_top_512` and `checks-512` have no
-verdict on these sources. The slice and top mutants that the own bench
+signed off at this commit, and `checks-512`, which had not run on run 19's derivative layouts when
+this was recorded (its top gave SIGNOFF PASS). The slice and top mutants that the own bench
 alone catches bind only at a release. The changed sources have not been
 through `signoff run --release` or a release.
 
@@ -154,21 +153,21 @@ following table. Both levels gave `SIGNOFF PASS` in runs 15 and 18, and
 | Target | Limit | Run 15 | Run 18 | Run 19 |
 |---|---|---|---|---|
 | Slice setup, hold slack | >= 0 | +0.084, +0.102 ns | +0.109, +0.114 ns | +0.133, +0.106 ns |
-| Top setup, hold slack | >= 0 | +0.775, +0.068 ns | +0.756, +0.081 ns | not run |
+| Top setup, hold slack | >= 0 | +0.775, +0.068 ns | +0.756, +0.081 ns | +0.668, +0.082 ns |
 | Clock insertion, skew (flat, slow) | <= 5.1, <= 0.7 ns | 3.857, 0.631 ns | 3.964, 0.536 ns | not run |
 | Registers' own flat spread (largest SRAM advance) | 0.28 ns planned | 0.392 ns (0.540 ns) | 0.300 ns (0.396 ns) | not run |
 | Throughput, derivative's and revision 2's workload | >= 100% | 100.0%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% |
 | Slice, top IR drop at workload power (VDD) | <= 0.5%, <= 1.1% | 0.152%, 0.624% | 0.166%, 0.642% | not run |
 | IR drop sum at 1.25 x full load (VDD) | <= 2% | 0.971% | 1.011% | not run |
-| Mutants caught, slice and top | >= 26 of 30 | 29, 29 (run 16) | 28 (25), 29 (27) | 29 (28), not run |
-| Cells, slice and top | <= 50,000, <= 20,000 | 27,191, 9,060 | 28,446, 9,074 | 28,213, not run |
+| Mutants caught, slice and top | >= 26 of 30 | 29, 29 (run 16) | 28 (25), 29 (27) | 29 (28), 29 (27) |
+| Cells, slice and top | <= 50,000, <= 20,000 | 27,191, 9,060 | 28,446, 9,074 | 28,213, 9,074 |
 
 The slice's surviving mutants of run 15 are answered (run 16,
 `runs/16_derivative_mutants.rst`): mutants 7 and 21 are caught by the
 inner-check bench, which the slice's mutant run includes, and mutants 18
 and 91 are proved equivalent by `make mutant-formal-512`.
 
-Open: the derivative top's sign-off on run 19's layouts, the run of
+Open: `checks-512` on run 19's layouts, the run of
 `signoff run --release` with the outlines in the
 specification's limits, the registers' flat spread over the plan's 0.28 ns,
 and the control mutant 109 (throughput only) as in release 1.1.
