@@ -52,33 +52,26 @@ module tsf_search #(
   output logic [6:0]              s3_rank
 );
 
-  localparam int C       = LANES / 2;
-  localparam int DEPTH   = LANES + 2;
-  localparam int ENTRIES = 2 * DEPTH;
+  localparam int C     = LANES / 2;
+  localparam int DEPTH = 2 * LANES + 2;
+  localparam int INDEX = $clog2(DEPTH);
+  localparam int RANK  = $bits(store_rank);
+  localparam int COUNT = $bits(slot_count[0]);
 
-  localparam int INDEX   = $clog2(ENTRIES);
-
-  localparam logic [ENTRIES-1:0] LOWER = {{DEPTH{1'b0}}, {DEPTH{1'b1}}};
-
-  // One-hot rotation, positive shifts towards higher entries. Each window
-  // turns within its own half, or over both halves when whole is set.
-  function automatic logic [ENTRIES-1:0] rotate(input logic [ENTRIES-1:0] value, input int shift,
-                                                input logic whole);
-    logic [ENTRIES-1:0] result;
-    for (int index = 0; index < ENTRIES; index++) begin
-      int base;
-      base = (index / DEPTH) * DEPTH;
-      result[index] = whole ? value[(index - shift + 2 * ENTRIES) % ENTRIES]
-                            : value[base + (index - base - shift + 2 * DEPTH) % DEPTH];
+  // one-hot rotation within a window's ring, positive shifts towards higher entries
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] value, input int shift);
+    logic [DEPTH-1:0] result;
+    for (int index = 0; index < DEPTH; index++) begin
+      result[index] = value[(index - shift + 2 * DEPTH) % DEPTH];
     end
     return result;
   endfunction
 
   // index of a one-hot entry
-  function automatic logic [INDEX-1:0] position(input logic [ENTRIES-1:0] value);
+  function automatic logic [INDEX-1:0] position(input logic [DEPTH-1:0] value);
     logic [INDEX-1:0] result;
     result = '0;
-    for (int index = 0; index < ENTRIES; index++) begin
+    for (int index = 0; index < DEPTH; index++) begin
       result = result | ({INDEX{value[index]}} & INDEX'(index));
     end
     return result;
@@ -156,48 +149,34 @@ module tsf_search #(
   // Window state
   // ==========================================================================
 
-  // Window 0 holds row r-1 and window 1 row r-2, each in its own half of
-  // the entries. When only one of the two rows holds hits, window 0 takes
-  // that row over all entries (single), with single_far set for row r-2.
-  logic                        single;
-  logic                        single_far;
+  // Window 0 holds row r-1 and window 1 row r-2, each in a ring of DEPTH
+  // entries. A row's first read takes the entry whose index has the parity
+  // of the row's first bucket, so even entries always hold bucket 0's hits.
   logic [1:0][6:0]             window_row;
-  logic [1:0][7:0]             window_count;
-  logic [1:0][7:0]             window_next;
-  logic [INDEX-1:0]            window0_head;
-  logic [INDEX-1:0]            window0_tail;
-  logic [INDEX-2:0]            window1_head;
-  logic [INDEX-2:0]            window1_tail;
-  logic [1:0][ENTRIES-1:0]     window_head;
-  logic [1:0][ENTRIES-1:0]     window_tail;
-  logic [1:0][7:0]             window_last_pad;
+  logic [1:0][COUNT-1:0]       window_count;
+  logic [1:0][COUNT-1:0]       window_next;
+  logic [1:0][COUNT-1:0]       window_first;
+  logic [1:0][INDEX-1:0]       head_index;
+  logic [1:0][INDEX-1:0]       tail_index;
+  logic [1:0][DEPTH-1:0]       window_head;
+  logic [1:0][DEPTH-1:0]       window_tail;
   logic [1:0]                  window_last_valid;
+  logic [1:0][C-1:0][7:0]      window_history;
+  logic [1:0][7:0]             window_last_pad;
 
   logic [1:0][DEPTH-1:0]       entry_valid;
   logic [1:0][DEPTH-1:0]       entry_landed;
   logic [1:0][DEPTH-1:0][7:0]  entry_pad;
-  logic [1:0][DEPTH-1:0][12:0] entry_xe;
+  logic [1:0][DEPTH-1:0][7:0]  entry_xe;
   logic [1:0][DEPTH-1:0][12:0] entry_te;
-  logic [1:0][DEPTH-1:0][6:0]  entry_rank;
 
-  logic [ENTRIES-1:0]          valid_all;
-  logic [ENTRIES-1:0]          landed_all;
-  logic [ENTRIES-1:0][7:0]     pad_all;
-  logic [1:0][ENTRIES-1:0]     own;
-  logic [1:0]                  whole;
-  logic [ENTRIES-1:0]          head_all;
-  logic [ENTRIES-1:0]          tail_all;
-
-  assign window_head = {DEPTH'(1) << window1_head, {DEPTH{1'b0}}, ENTRIES'(1) << window0_head};
-  assign window_tail = {DEPTH'(1) << window1_tail, {DEPTH{1'b0}}, ENTRIES'(1) << window0_tail};
-  assign valid_all   = entry_valid;
-  assign landed_all  = entry_landed;
-  assign pad_all     = entry_pad;
-  assign own[0]      = single ? '1 : LOWER;
-  assign own[1]      = single ? '0 : ~LOWER;
-  assign whole       = {1'b0, single};
-  assign head_all    = single ? window_head[0] : (window_head[0] | window_head[1]);
-  assign tail_all    = single ? window_tail[0] : (window_tail[0] | window_tail[1]);
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      window_head[w]     = DEPTH'(1) << head_index[w];
+      window_tail[w]     = DEPTH'(1) << tail_index[w];
+      window_last_pad[w] = window_history[w][0];
+    end
+  end
 
   // ==========================================================================
   // Drop and lane selection
@@ -205,117 +184,77 @@ module tsf_search #(
 
   logic                        drop_enable;
   logic [8:0]                  head_twice;
-  logic [ENTRIES-1:0]          stale;
-  logic [ENTRIES-1:0]          dominated;
-  logic [ENTRIES-1:0]          drop;
-  logic [ENTRIES-1:0]          in_reach;
-  logic [ENTRIES-1:0]          good_all;
-  logic [ENTRIES-1:0]          keep_all;
-  logic [1:0][ENTRIES-1:0]     first_good;
-  logic [1:0][ENTRIES-1:0]     head_next;
-  logic [1:0][ENTRIES-1:0]     keep;
+  logic [1:0][DEPTH-1:0]       drop;
+  logic [1:0][DEPTH-1:0]       in_reach;
+  logic [1:0][DEPTH-1:0]       first_good;
+  logic [1:0][DEPTH-1:0]       head_next;
+  logic [1:0][DEPTH-1:0]       keep;
+  logic [1:0]                  all_dropped;
 
   assign drop_enable = head_current & ~flush_busy;
   assign head_twice  = {head_pad, 1'b0};
 
   // Entry j is dominated when entry j+C, later in rank, lies nearer to p,
-  // which is pad(j) + pad(j+C) < 2p. With a full queue, index j+C can wrap
+  // which is pad(j) + pad(j+C) < 2p. With a full ring, index j+C can wrap
   // to the head, so the successor counts only when no tail lies between them.
   always_comb begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      int         base;
-      int         later_half;
-      int         later_whole;
-      int         prior_half;
-      int         prior_whole;
-      logic       successor_half;
-      logic       successor_whole;
-      logic       successor;
-      logic [7:0] later_pad;
-      logic [8:0] pair_sum;
-
-      base           = (index / DEPTH) * DEPTH;
-      later_half     = base + (index - base + C) % DEPTH;
-      later_whole    = (index + C) % ENTRIES;
-      successor_half  = valid_all[later_half] & landed_all[later_half];
-      successor_whole = valid_all[later_whole] & landed_all[later_whole];
-      for (int step = 1; step <= C; step++) begin
-        successor_half  = successor_half & ~tail_all[base + (index - base + step) % DEPTH];
-        successor_whole = successor_whole & ~tail_all[(index + step) % ENTRIES];
-      end
-      successor = single ? successor_whole : successor_half;
-      later_pad = single ? pad_all[later_whole] : pad_all[later_half];
-      pair_sum  = {1'b0, pad_all[index]} + {1'b0, later_pad};
-
-      stale[index]     = drop_enable & valid_all[index] & landed_all[index]
-                       & ~head_pad_low[8] & ({1'b0, pad_all[index]} < head_pad_low);
-      dominated[index] = drop_enable & valid_all[index] & landed_all[index]
-                       & successor & (pair_sum < head_twice);
-      in_reach[index]  = {1'b0, pad_all[index]} <= head_pad_high;
-    end
-    drop = stale | dominated;
-
-    // the dropped entries are a run from the head, so the first kept one ends it
-    for (int index = 0; index < ENTRIES; index++) begin
-      int   base;
-      logic prior_dropped;
-
-      base          = (index / DEPTH) * DEPTH;
-      prior_dropped = single ? drop[(index + ENTRIES - 1) % ENTRIES]
-                             : drop[base + (index - base + DEPTH - 1) % DEPTH];
-      good_all[index] = ~drop[index] & (head_all[index] | prior_dropped);
-    end
-    keep_all = valid_all & ~drop;
-
     for (int w = 0; w < 2; w++) begin
-      first_good[w] = good_all & own[w];
-      head_next[w]  = (|first_good[w]) ? first_good[w] : window_tail[w];
-      keep[w]       = keep_all & own[w];
+      for (int index = 0; index < DEPTH; index++) begin
+        logic [8:0] pair_sum;
+        logic       successor;
+        logic       stale;
+        logic       dominated;
+        int         later;
+
+        later     = (index + C) % DEPTH;
+        pair_sum  = {1'b0, entry_pad[w][index]} + {1'b0, entry_pad[w][later]};
+        successor = entry_valid[w][later] & entry_landed[w][later];
+        for (int step = 1; step <= C; step++) begin
+          successor = successor & ~window_tail[w][(index + step) % DEPTH];
+        end
+
+        stale     = ~head_pad_low[8] & ({1'b0, entry_pad[w][index]} < head_pad_low);
+        dominated = successor & (pair_sum < head_twice);
+        drop[w][index]     = drop_enable & entry_valid[w][index] & entry_landed[w][index] & (stale | dominated);
+        in_reach[w][index] = {1'b0, entry_pad[w][index]} <= head_pad_high;
+      end
+
+      // the dropped entries are a run from the head, so the first kept one ends it
+      for (int index = 0; index < DEPTH; index++) begin
+        first_good[w][index] = ~drop[w][index]
+                             & (window_head[w][index] | drop[w][(index + DEPTH - 1) % DEPTH]);
+      end
+
+      all_dropped[w] = ~|first_good[w];
+      head_next[w]   = all_dropped[w] ? window_tail[w] : first_good[w];
+      keep[w]        = entry_valid[w] & ~drop[w];
     end
   end
 
-  // A single row's picks reach the upper half through window 1's
-  // multiplexers, which then serve no lane of their own.
-  logic [1:0][C-1:0][ENTRIES-1:0] pick;
-  logic [1:0][C-1:0]              lane_tested;
-  logic [1:0][C-1:0][32:0]        lane_word;
-  logic [1:0][C-1:0][12:0]        lane_xe;
-  logic [1:0][C-1:0][12:0]        lane_te;
-  logic [1:0][C-1:0][6:0]         lane_rank;
+  // A window holds consecutive ranks, so lane k holds the rank of the
+  // window's first kept entry plus k.
+  logic [1:0][COUNT-1:0]       rank_next;
+  logic [1:0][RANK-1:0]        lane_first;
+  logic [1:0][INDEX-1:0]       lane_start;
+  logic [1:0][C-1:0]           lane_tested;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      for (int lane = 0; lane < C; lane++) begin
-        pick[w][lane]        = rotate(first_good[w], lane, whole[w]);
-        lane_tested[w][lane] = |(pick[w][lane] & keep[w] & landed_all & in_reach);
+      logic [INDEX-1:0] moved;
+
+      moved = position(first_good[w]) - head_index[w];
+      if (position(first_good[w]) < head_index[w]) begin
+        moved = moved + INDEX'(DEPTH);
       end
-    end
+      rank_next[w]  = all_dropped[w] ? window_next[w] : window_first[w] + COUNT'(moved);
+      lane_first[w] = RANK'(rank_next[w]);
+      lane_start[w] = position(first_good[w]);
 
-    for (int w = 0; w < 2; w++) begin
       for (int lane = 0; lane < C; lane++) begin
-        logic [DEPTH-1:0] select;
+        logic [DEPTH-1:0] pick;
 
-        select = pick[w][lane][w * DEPTH +: DEPTH];
-        if (w == 1 && single) begin
-          select = pick[0][lane][DEPTH +: DEPTH];
-        end
-        lane_word[w][lane] = '0;
-        for (int index = 0; index < DEPTH; index++) begin
-          lane_word[w][lane] = lane_word[w][lane]
-                             | ({33{select[index]}} & {entry_rank[w][index], entry_xe[w][index], entry_te[w][index]});
-        end
-      end
-    end
-
-    for (int w = 0; w < 2; w++) begin
-      for (int lane = 0; lane < C; lane++) begin
-        logic [32:0] word;
-
-        word = lane_word[w][lane];
-        if (w == 0 && single) begin
-          word = word | lane_word[1][lane];
-        end
-        {lane_rank[w][lane], lane_xe[w][lane], lane_te[w][lane]} = word;
+        pick = rotate(first_good[w], lane);
+        lane_tested[w][lane] = |(pick & keep[w] & entry_landed[w] & in_reach[w]);
       end
     end
   end
@@ -361,7 +300,7 @@ module tsf_search #(
   endfunction
 
   logic                        refill_active;
-  logic [1:0][7:0]             run_written;
+  logic [1:0][COUNT-1:0]       run_written;
   logic [1:0]                  run_one;
   logic [1:0]                  run_two;
   logic [1:0]                  run_bucket;
@@ -369,23 +308,16 @@ module tsf_search #(
   logic [1:0]                  run_behind;
   logic [1:0][1:0]             run_amount;
   logic [1:0][6:0]             fresh_row;
-  logic [1:0][7:0]             fresh_count;
-  logic [1:0][7:0]             fresh_written;
+  logic [1:0][COUNT-1:0]       fresh_count;
+  logic [1:0][COUNT-1:0]       fresh_written;
   logic [1:0]                  fresh_one;
   logic [1:0]                  fresh_two;
-  logic                        fresh_single;
-  logic                        fresh_far;
-  logic [1:0][6:0]             start_row;
-  logic [1:0][7:0]             start_count;
-  logic [1:0]                  start_one;
-  logic [1:0]                  start_two;
   logic [1:0][1:0]             fresh_amount;
 
   logic [1:0][6:0]             load_row;
-  logic [1:0][7:0]             load_count;
-  logic [1:0][7:0]             load_next;
-  logic [1:0][ENTRIES-1:0]     load_tail;
-  logic [1:0]                  load_whole;
+  logic [1:0][COUNT-1:0]       load_count;
+  logic [1:0][COUNT-1:0]       load_next;
+  logic [1:0][DEPTH-1:0]       load_tail;
   logic [1:0]                  next_bucket;
   logic [1:0][1:0]             load_amount;
 
@@ -395,62 +327,46 @@ module tsf_search #(
   // by side, so the new-row compare only picks between the two.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      logic [1:0] fresh_slot;
-      logic       fresh_held;
-
       // an entry that leaves in this cycle takes a read at once
       run_written[w] = slot_written[window_row[w][1:0]];
       run_one[w]     = refill_active & row_active & ~|(keep[w] & window_tail[w])
                      & (window_next[w] < window_count[w]) & (window_next[w] < run_written[w]);
-      run_two[w]     = run_one[w] & ~|(keep[w] & rotate(window_tail[w], 1, whole[w]))
-                     & ((window_next[w] + 8'd1) < window_count[w])
-                     & ((window_next[w] + 8'd1) < run_written[w]);
+      run_two[w]     = run_one[w] & ~|(keep[w] & rotate(window_tail[w], 1))
+                     & ((window_next[w] + COUNT'(1)) < window_count[w])
+                     & ((window_next[w] + COUNT'(1)) < run_written[w]);
       run_bucket[w]  = window_next[w][0] ^ window_row[w][0];
       run_behind[w]  = ~window_last_valid[w] | ({1'b0, window_last_pad[w]} < head_pad_high);
 
       fresh_row[w]     = head_row - 7'(w + 1);
-      fresh_slot       = fresh_row[w][1:0];
-      fresh_held       = (head_row > 7'(w)) & slot_used[fresh_slot] & (slot_row[fresh_slot] == fresh_row[w]);
-      fresh_count[w]   = fresh_held ? slot_count[fresh_slot] : 8'd0;
-      fresh_written[w] = slot_written[fresh_slot];
-      fresh_one[w]     = refill_active & (fresh_count[w] != 8'd0) & (fresh_written[w] != 8'd0);
-      fresh_two[w]     = fresh_one[w] & (fresh_count[w] > 8'd1) & (fresh_written[w] > 8'd1);
+      fresh_count[w]   = '0;
+      fresh_written[w] = slot_written[fresh_row[w][1:0]];
+      if ((head_row > 7'(w)) && slot_used[fresh_row[w][1:0]] && (slot_row[fresh_row[w][1:0]] == fresh_row[w])) begin
+        fresh_count[w] = slot_count[fresh_row[w][1:0]];
+      end
+      fresh_one[w] = refill_active & (fresh_count[w] != '0) & (fresh_written[w] != '0);
+      fresh_two[w] = fresh_one[w] & (fresh_count[w] > COUNT'(1)) & (fresh_written[w] > COUNT'(1));
     end
-
-    // a new row with hits in one previous row only gives it window 0 whole
-    fresh_single   = (fresh_count[0] == 8'd0) | (fresh_count[1] == 8'd0);
-    fresh_far      = (fresh_count[0] == 8'd0) & (fresh_count[1] != 8'd0);
-    start_row[0]   = fresh_far ? fresh_row[1] : fresh_row[0];
-    start_count[0] = fresh_far ? fresh_count[1] : fresh_count[0];
-    start_one[0]   = fresh_far ? fresh_one[1] : fresh_one[0];
-    start_two[0]   = fresh_far ? fresh_two[1] : fresh_two[0];
-    start_row[1]   = fresh_row[1];
-    start_count[1] = fresh_single ? 8'd0 : fresh_count[1];
-    start_one[1]   = fresh_one[1] & ~fresh_single;
-    start_two[1]   = fresh_two[1] & ~fresh_single;
 
     run_far      = window_last_valid[0]
                  & (~window_last_valid[1] | (window_last_pad[1] < window_last_pad[0]));
     run_amount   = decide(run_one, run_two, run_bucket, run_behind, run_far);
-    fresh_amount = decide(start_one, start_two, {start_row[1][0], start_row[0][0]}, 2'b00, 1'b0);
+    fresh_amount = decide(fresh_one, fresh_two, {fresh_row[1][0], fresh_row[0][0]}, 2'b00, 1'b0);
 
     for (int w = 0; w < 2; w++) begin
       if (new_row) begin
-        load_row[w]     = start_row[w];
-        load_count[w]   = start_count[w];
-        load_next[w]    = 8'd0;
-        load_tail[w]    = ENTRIES'(1) << (w * DEPTH);
-        load_whole[w]   = (w == 0) & fresh_single;
-        next_bucket[w]  = start_row[w][0];
-        load_amount[w]  = fresh_amount[w];
+        load_row[w]    = fresh_row[w];
+        load_count[w]  = fresh_count[w];
+        load_next[w]   = '0;
+        load_tail[w]   = DEPTH'(1) << fresh_row[w][0];
+        next_bucket[w] = fresh_row[w][0];
+        load_amount[w] = fresh_amount[w];
       end else begin
-        load_row[w]     = window_row[w];
-        load_count[w]   = window_count[w];
-        load_next[w]    = window_next[w];
-        load_tail[w]    = window_tail[w];
-        load_whole[w]   = whole[w];
-        next_bucket[w]  = run_bucket[w];
-        load_amount[w]  = run_amount[w];
+        load_row[w]    = window_row[w];
+        load_count[w]  = window_count[w];
+        load_next[w]   = window_next[w];
+        load_tail[w]   = window_tail[w];
+        next_bucket[w] = run_bucket[w];
+        load_amount[w] = run_amount[w];
       end
     end
   end
@@ -459,13 +375,8 @@ module tsf_search #(
   logic [1:0]                  tag_valid;
   logic [1:0]                  tag_window;
   logic [1:0]                  tag_second;
-  logic [1:0][6:0]             tag_rank;
   logic [1:0][INDEX-1:0]       tag_entry;
-
-  logic [1:0][ENTRIES-1:0]     allocate;
-  logic [ENTRIES-1:0]          allocate_all;
-
-  logic [1:0][6:0] second_rank;
+  logic [1:0][DEPTH-1:0]       allocate;
 
   always_comb begin
     bucket_men  = '0;
@@ -473,51 +384,37 @@ module tsf_search #(
     tag_valid   = '0;
     tag_window  = '0;
     tag_second  = '0;
-    tag_rank    = '0;
     tag_entry   = '0;
     allocate    = '0;
     for (int w = 0; w < 2; w++) begin
-      second_rank[w] = load_next[w][6:0] + 7'd1;
-      if (load_amount[w] != 2'd0) begin
-        allocate[w] = allocate[w] | load_tail[w];
-        for (int bucket = 0; bucket < 2; bucket++) begin
-          if (next_bucket[w] == 1'(bucket)) begin
-            bucket_men[bucket]  = 1'b1;
-            bucket_addr[bucket] = {load_row[w][1:0], load_next[w][6:1]};
-            tag_valid[bucket]   = 1'b1;
-            tag_window[bucket]  = 1'(w);
-            tag_rank[bucket]    = load_next[w][6:0];
-            tag_entry[bucket]   = position(load_tail[w]);
-          end
-        end
-      end
-      if (load_amount[w] == 2'd2) begin
-        allocate[w] = allocate[w] | rotate(load_tail[w], 1, load_whole[w]);
-        for (int bucket = 0; bucket < 2; bucket++) begin
-          if (next_bucket[w] != 1'(bucket)) begin
-            bucket_men[bucket]  = 1'b1;
-            bucket_addr[bucket] = {load_row[w][1:0], second_rank[w][6:1]};
-            tag_valid[bucket]   = 1'b1;
-            tag_window[bucket]  = 1'(w);
-            tag_second[bucket]  = 1'b1;
-            tag_rank[bucket]    = second_rank[w];
-            tag_entry[bucket]   = position(rotate(load_tail[w], 1, load_whole[w]));
-          end
+      for (int read = 0; read < 2; read++) begin
+        logic [COUNT-1:0] rank;
+        logic [DEPTH-1:0] entry;
+        logic             bucket;
+
+        rank   = load_next[w] + COUNT'(read);
+        entry  = rotate(load_tail[w], read);
+        bucket = next_bucket[w] ^ 1'(read);
+        if (load_amount[w] > 2'(read)) begin
+          allocate[w]         = allocate[w] | entry;
+          bucket_men[bucket]  = 1'b1;
+          bucket_addr[bucket] = {load_row[w][1:0], rank[RANK-1:1]};
+          tag_valid[bucket]   = 1'b1;
+          tag_window[bucket]  = 1'(w);
+          tag_second[bucket]  = 1'(read);
+          tag_entry[bucket]   = position(entry);
         end
       end
     end
-    allocate_all = allocate[0] | allocate[1];
   end
 
   logic [1:0]                  read_valid;
   logic [1:0]                  read_window;
   logic [1:0]                  read_second;
-  logic [1:0][6:0]             read_rank;
   logic [1:0][INDEX-1:0]       read_entry;
   logic [1:0]                  land_valid;
   logic [1:0]                  land_window;
   logic [1:0]                  land_second;
-  logic [1:0][6:0]             land_rank;
   logic [1:0][INDEX-1:0]       land_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -536,11 +433,9 @@ module tsf_search #(
   always_ff @(posedge clk) begin
     read_window <= tag_window;
     read_second <= tag_second;
-    read_rank   <= tag_rank;
     read_entry  <= tag_entry;
     land_window <= read_window;
     land_second <= read_second;
-    land_rank   <= read_rank;
     land_entry  <= read_entry;
   end
 
@@ -550,8 +445,9 @@ module tsf_search #(
   // Landing and extrapolation
   // ==========================================================================
 
-  // xe = 2x + sx*d and te = 2t + st*d, in 1/8 pad and 1/2 time bin
-  logic [1:0][40:0] land_word;
+  // xe = 2x + sx*d and te = 2t + st*d, in 1/8 pad and 1/2 time bin. Only
+  // the low eight bits of xe are kept (see the lane compares).
+  logic [1:0][28:0] land_word;
 
   always_comb begin
     for (int bucket = 0; bucket < 2; bucket++) begin
@@ -559,66 +455,31 @@ module tsf_search #(
       logic [9:0]  hit_t;
       logic [12:0] slope_x;
       logic [12:0] slope_t;
-      logic [12:0] land_xe;
+      logic [7:0]  land_xe;
       logic [12:0] land_te;
 
       hit_x   = bucket_dout_q[bucket][31:22];
       hit_t   = bucket_dout_q[bucket][21:12];
       slope_x = 13'(signed'(bucket_dout_q[bucket][11:6]));
       slope_t = 13'(signed'(bucket_dout_q[bucket][5:0]));
-      if (land_window[bucket] || single_far) begin
+      if (land_window[bucket]) begin
         slope_x = slope_x << 1;
         slope_t = slope_t << 1;
       end
-      land_xe = {2'b00, hit_x, 1'b0} + slope_x;
+      land_xe = {hit_x[6:0], 1'b0} + slope_x[7:0];
       land_te = {2'b00, hit_t, 1'b0} + slope_t;
-      land_word[bucket] = {land_rank[bucket], hit_x[9:2], land_xe, land_te};
+      land_word[bucket] = {hit_x[9:2], land_xe, land_te};
     end
   end
 
-  logic [ENTRIES-1:0] land_from;
-  logic [ENTRIES-1:0] land_any;
-
-  always_comb begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      land_from[index] = land_valid[1] & (land_entry[1] == INDEX'(index));
-      land_any[index]  = land_from[index] | (land_valid[0] & (land_entry[0] == INDEX'(index)));
-    end
-  end
-
-  // A landing read's pad is in the read data register a cycle before its
-  // queue entry holds it, so the limits take it from there.
-  logic [1:0]                  arrived_valid;
-  logic [1:0][7:0]             arrived_last;
-  logic [ENTRIES-1:0]          arrived;
-  logic [ENTRIES-1:0][7:0]     arrived_pad;
+  // even entries take bucket 0's hits and odd entries bucket 1's
+  logic [1:0][DEPTH-1:0] land_at;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      logic [1:0] land_here;
-
-      for (int bucket = 0; bucket < 2; bucket++) begin
-        land_here[bucket] = land_valid[bucket] & (land_window[bucket] == 1'(w));
-      end
-
-      // the second read of a pair holds the later hit
-      arrived_valid[w] = window_last_valid[w] | (|land_here);
-      arrived_last[w]  = window_last_pad[w];
-      for (int bucket = 0; bucket < 2; bucket++) begin
-        if (land_here[bucket] && !(land_here[1 - bucket] && land_second[1 - bucket])) begin
-          arrived_last[w] = land_word[bucket][33:26];
-        end
-      end
-    end
-
-    arrived = landed_all | land_any;
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (land_from[index]) begin
-        arrived_pad[index] = land_word[1][33:26];
-      end else if (land_any[index]) begin
-        arrived_pad[index] = land_word[0][33:26];
-      end else begin
-        arrived_pad[index] = pad_all[index];
+      for (int index = 0; index < DEPTH; index++) begin
+        land_at[w][index] = land_valid[index % 2] & (land_window[index % 2] == 1'(w))
+                          & (land_entry[index % 2] == INDEX'(index));
       end
     end
   end
@@ -630,93 +491,150 @@ module tsf_search #(
     for (gw = 0; gw < 2; gw++) begin : g_window
       for (gi = 0; gi < DEPTH; gi++) begin : g_entry
         logic        entry_clk;
-        logic [40:0] entry_word;
+        logic [28:0] entry_word;
 
         tsf_clock_gate u_gate (
           .clk         (clk),
-          .enable      (land_any[gw * DEPTH + gi]),
+          .enable      (land_at[gw][gi]),
           .test_enable (scan_en),
           .gclk        (entry_clk)
         );
 
         always_ff @(posedge entry_clk) begin
-          entry_word <= land_from[gw * DEPTH + gi] ? land_word[1] : land_word[0];
+          entry_word <= land_word[gi % 2];
         end
 
-        assign {entry_rank[gw][gi], entry_pad[gw][gi], entry_xe[gw][gi], entry_te[gw][gi]} = entry_word;
+        assign {entry_pad[gw][gi], entry_xe[gw][gi], entry_te[gw][gi]} = entry_word;
       end
     end
   endgenerate
 
   // ==========================================================================
+  // Arrivals
+  // ==========================================================================
+
+  // A landing read's pad is in the read data register a cycle before its
+  // entry holds it, so the limits take it from there. A window's reads land
+  // in rank order, and the second read of a pair holds the later hit.
+  logic [1:0][1:0]             reading;
+  logic [1:0][1:0]             landing;
+  logic [1:0][7:0]             first_pad;
+  logic [1:0][7:0]             second_pad;
+  logic [1:0]                  arrived_valid;
+  logic [1:0][7:0]             arrived_last;
+  logic [1:0][C-1:0][7:0]      history_next;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      logic [1:0] land_here;
+
+      for (int bucket = 0; bucket < 2; bucket++) begin
+        land_here[bucket] = land_valid[bucket] & (land_window[bucket] == 1'(w));
+      end
+      reading[w] = 2'(read_valid[0] & (read_window[0] == 1'(w))) + 2'(read_valid[1] & (read_window[1] == 1'(w)));
+      landing[w] = 2'(land_here[0]) + 2'(land_here[1]);
+
+      first_pad[w]  = (land_here[0] && !(land_here[1] && !land_second[1])) ? land_word[0][28:21]
+                                                                            : land_word[1][28:21];
+      second_pad[w] = land_second[0] ? land_word[0][28:21] : land_word[1][28:21];
+
+      arrived_valid[w] = window_last_valid[w] | (|land_here);
+      case (landing[w])
+        2'd2:    arrived_last[w] = second_pad[w];
+        2'd1:    arrived_last[w] = first_pad[w];
+        default: arrived_last[w] = window_last_pad[w];
+      endcase
+
+      history_next[w] = window_history[w];
+      if (landing[w] == 2'd2) begin
+        for (int index = C - 1; index >= 2; index--) begin
+          history_next[w][index] = window_history[w][index - 2];
+        end
+        history_next[w][1] = first_pad[w];
+        history_next[w][0] = second_pad[w];
+      end else if (landing[w] == 2'd1) begin
+        for (int index = C - 1; index >= 1; index--) begin
+          history_next[w][index] = window_history[w][index - 1];
+        end
+        history_next[w][0] = first_pad[w];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Window registers
   // ==========================================================================
 
-  logic [1:0][ENTRIES-1:0] tail_moved;
-  logic [1:0][INDEX-1:0]   head_index;
-  logic [1:0][INDEX-1:0]   tail_index;
+  logic [1:0][INDEX-1:0] head_index_next;
+  logic [1:0][INDEX-1:0] tail_index_next;
 
   // heads and tails are held as entry indices
   always_comb begin
     for (int w = 0; w < 2; w++) begin
+      logic [DEPTH-1:0] tail_moved;
+
       case (load_amount[w])
-        2'd1:    tail_moved[w] = rotate(load_tail[w], 1, load_whole[w]);
-        2'd2:    tail_moved[w] = rotate(load_tail[w], 2, load_whole[w]);
-        default: tail_moved[w] = load_tail[w];
+        2'd1:    tail_moved = rotate(load_tail[w], 1);
+        2'd2:    tail_moved = rotate(load_tail[w], 2);
+        default: tail_moved = load_tail[w];
       endcase
-      head_index[w] = position(new_row ? load_tail[w] : head_next[w]);
-      tail_index[w] = position(tail_moved[w]);
+      head_index_next[w] = position(new_row ? load_tail[w] : head_next[w]);
+      tail_index_next[w] = position(tail_moved);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      single            <= 1'b0;
-      single_far        <= 1'b0;
       window_row        <= '0;
       window_count      <= '0;
       window_next       <= '0;
-      window0_head      <= '0;
-      window0_tail      <= '0;
-      window1_head      <= '0;
-      window1_tail      <= '0;
-      window_last_pad   <= '0;
+      window_first      <= '0;
+      head_index        <= '0;
+      tail_index        <= '0;
       window_last_valid <= '0;
       entry_valid       <= '0;
       entry_landed      <= '0;
     end else if (window_reset) begin
-      single            <= 1'b0;
-      single_far        <= 1'b0;
       window_count      <= '0;
       window_next       <= '0;
       window_last_valid <= '0;
       entry_valid       <= '0;
       entry_landed      <= '0;
     end else begin
-      if (new_row) begin
-        single       <= fresh_single;
-        single_far   <= fresh_far;
-        entry_valid  <= allocate_all;
-        entry_landed <= '0;
-      end else begin
-        entry_valid  <= keep_all | allocate_all;
-        entry_landed <= (landed_all & keep_all & ~allocate_all) | land_any;
-      end
       for (int w = 0; w < 2; w++) begin
         if (new_row) begin
           window_row[w]        <= load_row[w];
           window_count[w]      <= load_count[w];
+          window_first[w]      <= '0;
           window_last_valid[w] <= 1'b0;
+          entry_valid[w]       <= allocate[w];
+          entry_landed[w]      <= '0;
         end else begin
-          window_last_pad[w]   <= arrived_last[w];
+          window_first[w]      <= rank_next[w];
           window_last_valid[w] <= arrived_valid[w];
+          entry_valid[w]       <= keep[w] | allocate[w];
+          entry_landed[w]      <= (entry_landed[w] & keep[w] & ~allocate[w]) | land_at[w];
         end
-        window_next[w] <= load_next[w] + 8'(load_amount[w]);
+        window_next[w] <= load_next[w] + COUNT'(load_amount[w]);
       end
-      window0_head <= head_index[0];
-      window1_head <= head_index[1][INDEX-2:0];
-      window0_tail <= tail_index[0];
-      window1_tail <= tail_index[1][INDEX-2:0];
+      head_index <= head_index_next;
+      tail_index <= tail_index_next;
+    end
+  end
+
+  // a window's history moves only when one of its reads lands
+  for (genvar w = 0; w < 2; w++) begin : g_history
+    logic history_clk;
+
+    tsf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (landing[w] != 2'd0),
+      .test_enable (scan_en),
+      .gclk        (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      window_history[w] <= history_next[w];
     end
   end
 
@@ -726,9 +644,11 @@ module tsf_search #(
 
   // A window serves a cluster at pad p when the row is fully requested, or
   // when p <= max(L - 5, (h + L) / 2). L is the pad of the last hit that has
-  // arrived and h that of the C-th hit from the end of the queue and the
+  // arrived and h that of the C-th hit from the end of the ring and the
   // reads in flight, taken as L while it is still read. The limit is formed
-  // for each possible read amount and picked by the amount last.
+  // for each possible read amount and picked by the amount last. The C-th
+  // hit from the end is one of the last C that arrived, or one that lands
+  // in this cycle.
   logic [1:0][9:0] window_limit;
 
   always_comb begin
@@ -741,29 +661,26 @@ module tsf_search #(
       limit_arrived = {2'b00, arrived_last[w]};
 
       for (int amount = 0; amount < 3; amount++) begin
-        logic [ENTRIES-1:0] oldest_needed;
-        logic [ENTRIES-1:0] allocated;
-        logic [9:0]         limit_oldest;
-        logic [7:0]         oldest_pad;
-        logic [8:0]         pair_sum;
-        logic               oldest_exists;
-        logic               oldest_arrived;
+        logic [COUNT:0] oldest;
+        logic [2:0]     back;
+        logic           oldest_exists;
+        logic           oldest_arrived;
+        logic [7:0]     oldest_pad;
+        logic [8:0]     pair_sum;
+        logic [9:0]     limit_oldest;
 
-        oldest_needed = rotate(window_tail[w], amount - C, whole[w]);
-        allocated     = '0;
-        if (amount >= 1) begin
-          allocated = allocated | window_tail[w];
-        end
-        if (amount >= 2) begin
-          allocated = allocated | rotate(window_tail[w], 1, whole[w]);
+        oldest         = {1'b0, window_next[w]} + (COUNT + 1)'(amount) - (COUNT + 1)'(C);
+        back           = 3'(reading[w]) + 3'(landing[w]) + 3'(amount);
+        oldest_exists  = ({1'b0, window_next[w]} + (COUNT + 1)'(amount) >= (COUNT + 1)'(C))
+                       & (oldest[COUNT-1:0] >= window_first[w]);
+        oldest_arrived = oldest_exists & (3'(reading[w]) + 3'(amount) < 3'(C));
+        oldest_pad     = (back == 3'(C)) ? first_pad[w] : second_pad[w];
+        for (int index = 0; index < C; index++) begin
+          if (back == 3'(C - 1 - index)) begin
+            oldest_pad = window_history[w][index];
+          end
         end
 
-        oldest_exists  = |(oldest_needed & (valid_all | allocated));
-        oldest_arrived = |(oldest_needed & arrived & valid_all & ~allocated);
-        oldest_pad     = 8'd0;
-        for (int index = 0; index < ENTRIES; index++) begin
-          oldest_pad = oldest_pad | ({8{oldest_needed[index]}} & arrived_pad[index]);
-        end
         pair_sum = {1'b0, oldest_pad} + {1'b0, arrived_last[w]};
         if (({1'b0, oldest_pad} + 9'd10) >= {1'b0, arrived_last[w]}) begin
           limit_oldest = {1'b0, pair_sum} >> 1;
@@ -771,7 +688,7 @@ module tsf_search #(
           limit_oldest = limit_last;
         end
 
-        if ((window_next[w] + 8'(amount)) == window_count[w]) begin
+        if ((window_next[w] + COUNT'(amount)) == window_count[w]) begin
           limit_for[amount] = 10'd255;
         end else if (oldest_exists && oldest_arrived) begin
           limit_for[amount] = limit_oldest;
@@ -847,12 +764,10 @@ module tsf_search #(
   logic [9:0]                  s2_x;
   logic [9:0]                  s2_t;
   logic [6:0]                  s2_row;
-  logic [6:0]                  s2_rank;
+  logic [RANK-1:0]             s2_rank;
   logic [1:0][C-1:0]           s2_tested;
-  logic [1:0][C-1:0][12:0]     s2_xe;
-  logic [1:0][C-1:0][12:0]     s2_te;
-  logic [1:0][C-1:0][6:0]      s2_lane_rank;
-  logic                        s2_single_far;
+  logic [1:0][INDEX-1:0]       s2_start;
+  logic [1:0][RANK-1:0]        s2_first;
 
   tsf_clock_gate u_gate_lanes (
     .clk         (clk),
@@ -867,38 +782,60 @@ module tsf_search #(
     s2_row        <= head_row;
     s2_rank       <= store_rank;
     s2_tested     <= lane_tested;
-    s2_xe         <= lane_xe;
-    s2_te         <= lane_te;
-    s2_lane_rank  <= lane_rank;
-    s2_single_far <= single_far;
+    s2_start      <= lane_start;
+    s2_first      <= lane_first;
   end
 
   // ==========================================================================
   // Lane compares
   // ==========================================================================
 
-  logic [1:0][C-1:0]      compare_match;
-  logic [1:0][C-1:0][7:0] compare_score;
+  // The lanes read their entries in the cycle after the pick, from the
+  // first kept entry on. An entry that a lane tests is neither dropped nor
+  // written before that cycle ends.
+  logic [1:0][C-1:0][DEPTH-1:0] s2_pick;
+  logic [1:0][C-1:0][7:0]       s2_xe;
+  logic [1:0][C-1:0][12:0]      s2_te;
+  logic [1:0][C-1:0][7:0]       s2_pad;
+  logic [1:0][C-1:0]            compare_match;
+  logic [1:0][C-1:0][7:0]       compare_score;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       for (int lane = 0; lane < C; lane++) begin
-        logic signed [13:0] delta_x;
+        s2_pick[w][lane] = rotate(DEPTH'(1) << s2_start[w], lane);
+        s2_xe[w][lane]   = '0;
+        s2_te[w][lane]   = '0;
+        s2_pad[w][lane]  = '0;
+        for (int index = 0; index < DEPTH; index++) begin
+          s2_xe[w][lane]  = s2_xe[w][lane]  | ({8{s2_pick[w][lane][index]}}  & entry_xe[w][index]);
+          s2_te[w][lane]  = s2_te[w][lane]  | ({13{s2_pick[w][lane][index]}} & entry_te[w][index]);
+          s2_pad[w][lane] = s2_pad[w][lane] | ({8{s2_pick[w][lane][index]}}  & entry_pad[w][index]);
+        end
+      end
+    end
+
+    for (int w = 0; w < 2; w++) begin
+      for (int lane = 0; lane < C; lane++) begin
+        logic signed [7:0]  delta_x;
         logic signed [13:0] delta_t;
-        logic signed [13:0] minus_x;
+        logic signed [7:0]  minus_x;
         logic signed [13:0] minus_t;
         logic [7:0]         size_x;
         logic [7:0]         size_t;
 
-        // both signs of each difference at once, to keep one adder per path
-        delta_x = $signed({3'b000, s2_x, 1'b0}) - $signed({s2_xe[w][lane][12], s2_xe[w][lane]});
+        // A tested hit lies within four pads of the cluster, and its slope
+        // moves xe by at most 64, so 2x - xe lies within +-102 and the low
+        // eight bits of both give it exactly. Both signs of each difference
+        // are formed at once, to keep one adder per path.
+        delta_x = $signed({s2_x[6:0], 1'b0} - s2_xe[w][lane]);
         delta_t = $signed({3'b000, s2_t, 1'b0}) - $signed({s2_te[w][lane][12], s2_te[w][lane]});
-        minus_x = $signed({s2_xe[w][lane][12], s2_xe[w][lane]}) - $signed({3'b000, s2_x, 1'b0});
+        minus_x = $signed(s2_xe[w][lane] - {s2_x[6:0], 1'b0});
         minus_t = $signed({s2_te[w][lane][12], s2_te[w][lane]}) - $signed({3'b000, s2_t, 1'b0});
-        size_x  = delta_x[13] ? minus_x[7:0] : delta_x[7:0];
+        size_x  = delta_x[7] ? minus_x : delta_x;
         size_t  = delta_t[13] ? minus_t[7:0] : delta_t[7:0];
         compare_match[w][lane] = s2_tested[w][lane]
-                               & (delta_x <= $signed({7'd0, tol_x})) & (minus_x <= $signed({7'd0, tol_x}))
+                               & (delta_x <= $signed({1'b0, tol_x})) & (minus_x <= $signed({1'b0, tol_x}))
                                & (delta_t <= $signed({7'd0, tol_t})) & (minus_t <= $signed({7'd0, tol_t}));
         compare_score[w][lane] = size_x + size_t;
       end
@@ -908,10 +845,9 @@ module tsf_search #(
   logic                        s3_clk;
   logic [1:0][C-1:0]           s3_match;
   logic [1:0][C-1:0][7:0]      s3_score;
-  logic [1:0][C-1:0][6:0]      s3_lane_rank;
+  logic [1:0][RANK-1:0]        s3_first;
   logic [1:0]                  s3_slot_near;
   logic [1:0]                  s3_slot_far;
-  logic                        s3_single_far;
 
   tsf_clock_gate u_gate_compare (
     .clk         (clk),
@@ -931,14 +867,13 @@ module tsf_search #(
 
   always_ff @(posedge s3_clk) begin
     s3_score      <= compare_score;
-    s3_lane_rank  <= s2_lane_rank;
+    s3_first      <= s2_first;
     s3_x          <= s2_x;
     s3_t          <= s2_t;
     s3_row        <= s2_row;
     s3_rank       <= s2_rank;
     s3_slot_near  <= s2_row[1:0] - 2'd1;
     s3_slot_far   <= s2_row[1:0] - 2'd2;
-    s3_single_far <= s2_single_far;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -956,9 +891,9 @@ module tsf_search #(
   // ==========================================================================
 
   // smallest (d, score, rank); within a window the lanes are in rank order
-  logic [1:0][C-1:0] winner;
-  logic [1:0]        window_match;
-  logic [1:0][6:0]   window_rank;
+  logic [1:0][C-1:0]    winner;
+  logic [1:0]           window_match;
+  logic [1:0][RANK-1:0] window_rank;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -977,17 +912,41 @@ module tsf_search #(
         end
       end
       window_match[w] = |s3_match[w];
-      window_rank[w]  = 7'd0;
+      window_rank[w]  = s3_first[w];
       for (int lane = 0; lane < C; lane++) begin
-        window_rank[w] = window_rank[w] | ({7{winner[w][lane]}} & s3_lane_rank[w][lane]);
+        if (winner[w][lane]) begin
+          window_rank[w] = s3_first[w] + RANK'(lane);
+        end
       end
     end
   end
 
-  // window 0 holds row r-2 when that row is the only one with hits
   assign s3_matched    = window_match[0] | window_match[1];
-  assign s3_far        = ~window_match[0] | s3_single_far;
-  assign s3_match_slot = (window_match[0] && !s3_single_far) ? s3_slot_near : s3_slot_far;
+  assign s3_far        = ~window_match[0];
+  assign s3_match_slot = window_match[0] ? s3_slot_near : s3_slot_far;
   assign s3_match_rank = window_match[0] ? window_rank[0] : window_rank[1];
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // A tested lane's hit lies within four pads of its cluster, which keeps
+  // 2x - xe within the eight bits that the compare uses.
+  logic lane_far;
+
+  always_comb begin
+    lane_far = 1'b0;
+    for (int w = 0; w < 2; w++) begin
+      for (int lane = 0; lane < C; lane++) begin
+        if (s2_tested[w][lane] && (({1'b0, s2_pad[w][lane]} + 9'd4 < {1'b0, s2_x[9:2]})
+                                   || ({1'b0, s2_pad[w][lane]} > {1'b0, s2_x[9:2]} + 9'd4))) begin
+          lane_far = 1'b1;
+        end
+      end
+    end
+  end
+
+  a_lane_reach: assert property (@(posedge clk) disable iff (!rst_n)
+    1'b1 |=> (!s2_valid || !lane_far));
 
 endmodule

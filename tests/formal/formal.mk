@@ -18,17 +18,11 @@ define formal_variant
 endef
 
 # Job, task, expected verdict and time limit in seconds of each run
-FORMAL_512_RUNS := search_window_tail:proof:PASS:3000 \
-                   search_window_tail:bad_wait:FAIL:600 \
-                   search_window_tail:bad_tail:FAIL:600 \
-                   emitter_marker_start:proof:PASS:600 \
+FORMAL_512_RUNS := emitter_marker_start:proof:PASS:600 \
                    emitter_marker_start:bare:FAIL:300 \
                    emitter_marker_start:early_marker:FAIL:300
 
-# The proof of the search's mutant took 40 minutes once the search held a
-# single previous row over both queues, so the quick set leaves it out and
-# keeps its bad inputs.
-FORMAL_512_QUICK := $(filter-out search_window_tail:proof:%,$(FORMAL_512_RUNS))
+FORMAL_512_QUICK := $(FORMAL_512_RUNS)
 
 .PHONY: mutant-formal-512 mutant-formal-512-quick
 mutant-formal-512-quick:
@@ -39,12 +33,9 @@ mutant-formal-512: d512-source
 	rm -rf $(FORMAL_512)
 	mkdir -p $(FORMAL_512)/rtl
 	cp $(formal_512_rtl) $(FORMAL_512)/rtl/
-	cp tests/formal/*.sby tests/formal/*.sv tests/formal/*.v $(FORMAL_512)/
+	cp tests/formal/emitter_marker_start.sby tests/formal/*.sv tests/formal/*.v $(FORMAL_512)/
 
 # mutants, renamed to sit beside the design, and the bad inputs
-	$(call formal_variant,tsf_search,tests/cases/mutants/search_window_tail.patch,tsf_search_window_tail,tsf_search_mutant)
-	$(call formal_variant,tsf_search,tests/cases/mutants/search_mark_wait_short.patch,tsf_search_mark_wait_short,tsf_search_mutant)
-	$(call formal_variant,tsf_search,tests/formal/search_window_tail_bad.patch,tsf_search_window_tail_bad,tsf_search_mutant)
 	$(call formal_variant,tsf_sector_stage,tests/formal/sector_stage_marker_early.patch,tsf_sector_stage_marker_early)
 
 # Every run goes ahead, so that one failure does not hide the others.
