@@ -402,8 +402,17 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         if {![match_any [[lindex $flop 0] getName] $sync_first_stage]} {
             continue
         }
+        # An earlier flop of the same tree and edge is taken first; at the
+        # head of a chain only a later one is left.
         set swap -1
+        set candidates {}
         for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+            lappend candidates $j
+        }
+        for {set j [expr {$i + 2}]} {$j < [llength $chain($k)]} {incr j} {
+            lappend candidates $j
+        }
+        foreach j $candidates {
             set other [lindex $chain($k) $j]
             if {[lindex $other 3] eq $root && [lindex $other 4] == [lindex $flop 4]
                 && ![[[lindex $other 0] getMaster] isBlock]
