@@ -37,6 +37,7 @@ TAG_PARAM = 0xF2
 TAG_SCRIPT = 0xF3
 TAG_BOUND = 0xF4
 TAG_REFILL = 0xF5
+TAG_FROM = 0xF6
 
 OP_WAIT_BARRIER = 1
 OP_RELEASE = 2
@@ -1332,15 +1333,16 @@ def one_previous_window(rng, pads, next_pads):
     return words
 
 
-def reach_window(rng, first, second):
-    """Row 40 on pads first, row 41 on pads second, row 42 on every third pad
-    and rows 43 and 44 on every even pad. Each row lies in a time band of its
-    own, so that nothing matches."""
+def reach_window(rng, first, second, middle=range(0, 256, 3), late=range(0, 256, 2), last=None):
+    """Row 40 on pads first, row 41 on pads second, row 42 on pads middle
+    (every third pad), row 43 on pads late (every even pad) and row 44 on
+    pads last (late where not given). A pad may hold several clusters of a
+    row. Each row lies in a time band of its own, so that nothing matches."""
     rows = ((first, lambda pad: 100 + (3 * pad) % 300),
             (second, lambda pad: 600 + (3 * pad) % 300),
-            (list(range(0, 256, 3)), lambda pad: 450 + (3 * pad) % 100),
-            (list(range(0, 256, 2)), lambda pad: pad % 50),
-            (list(range(0, 256, 2)), lambda pad: 950 + pad % 50))
+            (middle, lambda pad: 450 + (3 * pad) % 100),
+            (late, lambda pad: pad % 50),
+            (late if last is None else last, lambda pad: 950 + pad % 50))
     words = []
     for row, (row_pads, time) in enumerate(rows, 40):
         words += [cluster(rng, row, 4 * pad + 1, time(pad)) for pad in row_pads]
@@ -1374,7 +1376,8 @@ def refill_case(name, seed, windows, build=refill_window, matching=True, reach=(
     record due. Each window is bounded by the formula alone. In windows of
     refill_window every cluster after row 40 extends a hit one row back, and
     with matching False no cluster may match. The windows of reach_window
-    that follow are bounded by the refill term instead."""
+    that follow are bounded by the refill term instead. Each is given as the
+    first timed row (41 or 42) and the pads of reach_window's rows."""
     rng = random.Random(seed)
     cfg = (15, 12, 12)
     case = Case(name)
@@ -1390,12 +1393,14 @@ def refill_case(name, seed, windows, build=refill_window, matching=True, reach=(
             phase.words(sector, words + [m.pack_marker(window)])
             case.registers.append((TAG_BOUND, (sector << 8) | window, row_bound(words, cfg)))
             rows[window], _ = m.row_workload([m.pack_marker(0)] + words + [m.pack_marker(1)])
-        for window, (first, second) in enumerate(reach, 0x41 + len(windows)):
-            words = reach_window(rng, first, second)
+        for window, (timed_from, *pads) in enumerate(reach, 0x41 + len(windows)):
+            words = reach_window(rng, *pads)
             phase.words(sector, words + [m.pack_marker(window)])
-            reach_rows[window] = refill_rows(words)
+            reach_rows[window] = [row for row in refill_rows(words) if row[0] >= timed_from]
             allowed = sum(bound + start for _, _, _, _, bound, start in reach_rows[window])
             case.registers.append((TAG_REFILL, (sector << 8) | window, allowed))
+            if timed_from != 41:
+                case.registers.append((TAG_FROM, (sector << 8) | window, timed_from))
     model, log = logged_search(phase, cfg)
 
     # no record, and every match one row back
@@ -1433,7 +1438,29 @@ def case_one_previous():
     sparse = list(range(0, 256, 32))
     refill_case("one_previous", 4415, [(even, list(range(0, 256, step))) for step in (3, 4, 5)],
                 one_previous_window, matching=False,
-                reach=[(even, sparse), (even, even), (sparse, even)])
+                reach=[(41, even, sparse), (41, even, even), (41, sparse, even)])
+
+
+def case_uneven():
+    """Windows in which one previous row of row 42 holds a single hit on pad
+    128, or eight on every 32nd pad, and the other a hit on every even pad,
+    in both orders. The ports take the first words of a row while the slice
+    still works through the few clusters before them, so each window is
+    timed from a row that follows a row of 128 clusters: rows 42 and 43
+    where row 40 is the short row, rows 41 to 43 where row 41 is.
+
+    In the fifth window row 41 lies far ahead of row 42's first clusters
+    (14 hits on pads 200 to 213) and row 40 holds a hit on each of pads 0
+    to 127, so that row 42's clusters on the even pads 0 to 126 need two
+    new hits of row 40 each while row 41's queue could still take reads.
+    Row 42 ends with 60 clusters on pad 130, row 43 holds 128 clusters on
+    pad 0 and row 44 one. It is timed from row 42."""
+    even = list(range(0, 256, 2))
+    sparse = list(range(0, 256, 32))
+    far_middle = list(range(0, 128, 2)) + [130] * 60
+    refill_case("uneven", 4416, [], matching=False,
+                reach=[(42, [128], even), (41, even, [128]), (42, sparse, even), (41, even, sparse),
+                       (42, list(range(128)), list(range(200, 214)), far_middle, [0] * 128, [0])])
 
 
 CASES = {
@@ -1451,6 +1478,7 @@ CASES = {
     "straight": case_straight,
     "refill": case_refill,
     "one_previous": case_one_previous,
+    "uneven": case_uneven,
 }
 
 

@@ -540,16 +540,15 @@ def test_refill_bound():
     check("run start", m.run_start([96, 97, 98, 100], 100), 1)
     check("run start beyond", m.run_start(sparse, 250), len(sparse))
 
-    # R is the plain sum with a single previous row, and a queue of eight
-    # holds the row once both previous rows hold hits
     check("refill near only", m.refill_cycles(third, even, []), (86, 92))
     check("refill far only", m.refill_cycles(third, [], even), (86, 92))
-    check("refill near dense", m.refill_cycles(third, even, sparse), (126, 132))
-    check("refill far dense", m.refill_cycles(third, sparse, even), (126, 132))
+    check("refill near single hit", m.refill_cycles(third, [128], even), (86, 92))
+    check("refill far single hit", m.refill_cycles(third, even, [128]), (86, 92))
+    check("refill near dense", m.refill_cycles(third, even, sparse), (88, 94))
+    check("refill far dense", m.refill_cycles(third, sparse, even), (88, 94))
     check("refill both dense", m.refill_cycles(third, even, even), (127, 134))
     check("refill one hit a pad", m.refill_cycles(even, list(range(256)), []), (128, 134))
-    check("refill tenth pads", m.refill_cycles(list(range(0, 256, 10)), even, sparse), (100, 106))
-    check("queue single row", m.queue_cycles([0, 2, 4], even, [])[:3], [0, 1, 2])
+    check("refill tenth pads", m.refill_cycles(list(range(0, 256, 10)), even, sparse), (75, 81))
     check("refill no previous hits", m.refill_cycles(third, [], []), (86, 92))
 
     check("row start", m.row_start_cycles(third, even, sparse), 2)

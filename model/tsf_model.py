@@ -755,117 +755,14 @@ def run_start(pads, pad):
     return len(pads)
 
 
-def _refill_reads(one, two, bucket, behind, far_first):
-    """Reads of both previous rows in one cycle, by the refill order."""
-    amount = [0, 0]
-    lead = 1 if far_first else 0
-    other = 1 - lead
-    if one[0] and one[1]:
-        if behind[0] and not behind[1] and two[0]:
-            amount[0] = 2
-        elif behind[1] and not behind[0] and two[1]:
-            amount[1] = 2
-        elif bucket[0] != bucket[1]:
-            amount = [1, 1]
-        elif two[other] and not two[lead]:
-            amount[other] = 2
-        else:
-            amount[lead] = 2 if two[lead] else 1
-    elif one[0]:
-        amount[0] = 2 if two[0] else 1
-    elif one[1]:
-        amount[1] = 2 if two[1] else 1
-    return amount
-
-
-def queue_cycles(cluster_pads, near_pads, far_pads):
-    """Acceptance cycles of a row's clusters, counted from the first, with
-    the queues, reads, limits and offers followed cycle by cycle and nothing
-    else holding the row. Cycle 0 is the first in which the head word shows
-    the row."""
-    rows = [list(near_pads), list(far_pads)]
-    if not rows[0]:
-        rows = [rows[1], []]
-    single = not rows[0] or not rows[1]
-    depth = [2 * (LANES + 2) if single else LANES + 2, LANES + 2]
-    queue = [[], []]
-    read_at = [{}, {}]
-    following = [0, 0]
-    last_pad = [None, None]
-    win_pad = None
-    accepted = []
-    cycle = 0
-    while len(accepted) < len(cluster_pads):
-        head = min(sum(1 for at in accepted if at <= cycle - 2), len(cluster_pads) - 1)
-        pad = cluster_pads[head]
-
-        # drops from the head of each queue
-        for w in range(2):
-            kept = queue[w]
-            landed = [read_at[w][rank] <= cycle - 3 for rank in kept]
-            drop = 0
-            while cycle > 0 and drop < len(kept) and landed[drop]:
-                hit = rows[w][kept[drop]]
-                later = drop + TESTED_PER_ROW
-                stale = hit < pad - PAD_HALF_WIDTH
-                dominated = later < len(kept) and landed[later] and hit + rows[w][kept[later]] < 2 * pad
-                if not (stale or dominated):
-                    break
-                drop += 1
-            queue[w] = kept[drop:]
-
-        # reads; consecutive ranks of one row lie in different SRAMs
-        one = [depth[w] - len(queue[w]) >= 1 and following[w] < len(rows[w]) for w in range(2)]
-        two = [depth[w] - len(queue[w]) >= 2 and following[w] + 1 < len(rows[w]) for w in range(2)]
-        bucket = [following[0] & 1, (following[1] & 1) ^ 1]
-        behind = [cycle > 0 and (last_pad[w] is None or last_pad[w] < pad + PAD_HALF_WIDTH) for w in range(2)]
-        far_first = (cycle > 0 and last_pad[0] is not None
-                     and (last_pad[1] is None or last_pad[1] < last_pad[0]))
-        for w, amount in enumerate(_refill_reads(one, two, bucket, behind, far_first)):
-            for _ in range(amount):
-                read_at[w][following[w]] = cycle
-                queue[w].append(following[w])
-                following[w] += 1
-
-        # limits, with this cycle's reads in flight
-        limit = 255
-        for w in range(2):
-            arrived = [rank for rank, at in read_at[w].items() if at <= cycle - 2]
-            last = rows[w][max(arrived)] if arrived else None
-            oldest = following[w] - TESTED_PER_ROW
-            if following[w] == len(rows[w]):
-                value = 255
-            elif oldest in queue[w] and oldest in arrived:
-                value = (rows[w][oldest] + last) // 2 if rows[w][oldest] + 10 >= last else last - 5
-            elif oldest in queue[w] and last is not None:
-                value = last
-            elif last is not None:
-                value = last - 5
-            else:
-                value = -1
-            limit = min(limit, value)
-            if arrived:
-                last_pad[w] = last
-
-        # a limit admits a cluster two cycles later, and the row-change
-        # hold keeps the first acceptance to cycle 5 or later
-        win_pad = None if limit < 0 else (limit if win_pad is None else max(win_pad, limit))
-        if win_pad is not None and win_pad >= cluster_pads[len(accepted)]:
-            accepted.append(max(cycle + 2, 5, accepted[-1] + 1 if accepted else 0))
-        cycle += 1
-    return [at - accepted[0] for at in accepted]
-
-
 def refill_cycles(cluster_pads, near_pads, far_pads):
     """R and the cycle bound of a row, from its clusters' pads and the pads of
     the stored hits of rows r - 1 and r - 2, each in rank order."""
     needed = [[hits_needed(pads, pad) for pad in cluster_pads] for pads in (near_pads, far_pads)]
-    total = 0
+    refill = 0
     for k in range(len(cluster_pads)):
         more = sum(max(0, row[k] - max(row[:k])) for row in needed) if k else 0
-        total += max(1, (more + 1) // 2)
-    queued = queue_cycles(cluster_pads, near_pads, far_pads)[-1] + 1 if cluster_pads else 0
-    refill = max(total, queued)
+        refill += max(1, (more + 1) // 2)
     hits = len(near_pads) + len(far_pads)
     return refill, max(len(cluster_pads), (hits + 1) // 2, refill) + ROW_CHANGE_HOLD
 

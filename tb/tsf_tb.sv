@@ -29,6 +29,7 @@ module tsf_tb;
   localparam logic [7:0]  TAG_SCRIPT   = 8'hF3;
   localparam logic [7:0]  TAG_BOUND    = 8'hF4;
   localparam logic [7:0]  TAG_REFILL   = 8'hF5;
+  localparam logic [7:0]  TAG_FROM     = 8'hF6;
 
   // register map
   localparam logic [11:0] REG_ID        = 12'h000;
@@ -997,10 +998,11 @@ module tsf_tb;
   // acceptance by a cycle or two, so the rows are judged together, from the
   // first acceptance of row 41 to that of the last row. Row 40 is left out,
   // as in the throughput figure. A window with an F5 entry is judged by the
-  // refill bound that the model gives instead. Returns the cycles over the
-  // limit, and names the limit in basis.
+  // refill bound that the model gives instead, from row 41 or from the row
+  // that its F6 entry names. Returns the cycles over the limit, and names
+  // the limit in basis and the first judged row in first.
   function automatic longint check_refill_window(int s, int index, int window, int clusters [128], int last,
-                                                 output string basis);
+                                                 output string basis, output int first);
     row_times_t  times;
     longint      measured;
     int          allowed;
@@ -1010,19 +1012,24 @@ module tsf_tb;
     times = window_times[s][index];
     for (int row = 41; row <= last; row++)
       if (times[row] < 0) fail($sformatf("sector %0d window %0d: no cluster of row %0d taken", s, window, row));
+    key   = 16'((s << 8) | window);
+    first = 41;
+    if (case_holds(TAG_REFILL, key) && case_holds(TAG_FROM, key)) first = int'(case_value(TAG_FROM, key));
+    if (first < 41 || first >= last)
+      fail($sformatf("sector %0d window %0d: no row %0d to judge from", s, window, first));
+
     allowed = 0;
     for (int row = 41; row < last; row++) begin
       $display("sector %0d window %0d row %0d: %0d cycles at the ports, %0d by the formula (N %0d, H %0d)", s,
                window, row, times[row + 1] - times[row], row_formula(clusters, row), clusters[row],
                previous_hits(clusters, row));
-      allowed += row_formula(clusters, row);
+      if (row >= first) allowed += row_formula(clusters, row);
     end
-    measured = times[last] - times[41];
-    key = 16'((s << 8) | window);
+    measured = times[last] - times[first];
     if (case_holds(TAG_REFILL, key)) begin
       basis = "the refill bound";
-      $display("sector %0d window %0d rows 41 to %0d: %0d cycles at the ports, %0d by the refill bound (formula %0d)",
-               s, window, last - 1, measured, case_value(TAG_REFILL, key), allowed);
+      $display("sector %0d window %0d rows %0d to %0d: %0d cycles at the ports, %0d by the refill bound (formula %0d)",
+               s, window, first, last - 1, measured, case_value(TAG_REFILL, key), allowed);
       return measured - longint'(case_value(TAG_REFILL, key));
     end
     basis = "the formula";
@@ -1059,10 +1066,11 @@ module tsf_tb;
           if (index > 0 && last >= 43) begin
             longint excess;
             string  basis;
-            excess = check_refill_window(s, index, int'(entry[7:0]), clusters, last, basis);
+            int     first;
+            excess = check_refill_window(s, index, int'(entry[7:0]), clusters, last, basis, first);
             if (excess > 0 && over == "")
-              over = $sformatf("sector %0d window %0d: rows 41 to %0d took %0d cycles over %s",
-                               s, int'(entry[7:0]), last - 1, excess, basis);
+              over = $sformatf("sector %0d window %0d: rows %0d to %0d took %0d cycles over %s",
+                               s, int'(entry[7:0]), first, last - 1, excess, basis);
             checked++;
           end
           index++;
@@ -1768,6 +1776,10 @@ module tsf_tb;
       default:      sets = '{test};
     endcase
 
+    // Revision 2's testbench patch takes the lines of the list above as its
+    // context, so the straight group's last set is added here.
+    if (test == "straight") sets.push_back("uneven");
+
     foreach (sets[i]) begin
       begin_set(sets[i], i == 0);
       case (case_set)
@@ -1784,6 +1796,7 @@ module tsf_tb;
         "status_reset":     run_status_reset();
         "straight":         run_straight();
         "refill":           run_refill();
+        "uneven":           run_refill();
         "one_previous":     run_refill();
         "tap_update":       run_tap_update();
         "status_handshake": run_status_handshake();
