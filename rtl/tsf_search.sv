@@ -300,6 +300,8 @@ module tsf_search #(
   endfunction
 
   logic                        refill_active;
+  logic [8:0]                  head_far;
+  logic [1:0]                  run_far_ahead;
   logic [1:0][COUNT-1:0]       run_written;
   logic [1:0]                  run_one;
   logic [1:0]                  run_two;
@@ -322,6 +324,7 @@ module tsf_search #(
   logic [1:0][1:0]             load_amount;
 
   assign refill_active = ~flush_busy & ~window_reset;
+  assign head_far      = {1'b0, head_pad} + 9'd16;
 
   // Reads of the running windows and of a new row's windows are decided side
   // by side, so the new-row compare only picks between the two.
@@ -345,6 +348,18 @@ module tsf_search #(
       end
       fresh_one[w] = refill_active & (fresh_count[w] != '0) & (fresh_written[w] != '0);
       fresh_two[w] = fresh_one[w] & (fresh_count[w] > COUNT'(1)) & (fresh_written[w] > COUNT'(1));
+    end
+
+    // A row whose last landed hit lies 16 or more pads beyond the head word
+    // leaves both SRAMs to a row that is nearer and can take two reads.
+    for (int w = 0; w < 2; w++) begin
+      run_far_ahead[w] = window_last_valid[w] & ({1'b0, window_last_pad[w]} >= head_far);
+    end
+    for (int w = 0; w < 2; w++) begin
+      if (run_far_ahead[w] && !run_far_ahead[1 - w] && run_two[1 - w]) begin
+        run_one[w] = 1'b0;
+        run_two[w] = 1'b0;
+      end
     end
 
     run_far      = window_last_valid[0]
