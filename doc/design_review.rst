@@ -26,8 +26,9 @@ survived the release's mutant run, section 9 the review of revision 2,
 section 10 the review of the 160 MHz grade, section 11 the review of the
 low-power build, section 12 the review of the 512-entry derivative,
 section 13 the mutants that survived the derivative slice's mutant run,
-section 14 the change of the tested set and section 15 the mutants that
-survived after that change.
+section 14 the change of the tested set, section 15 the mutants that
+survived after that change and section 16 the queues of the previous
+rows.
 
 A finding is closed when the test or run that covers it passes. The runs
 marked as not yet run need the layout.
@@ -1109,16 +1110,17 @@ With these tests the release slice's mutant run catches 28 of 30 and 19 of
 catches 80.0% of the slice's general draw, below the 85% that a release
 requires, since mutant 21 is caught by the inner-check bench only.
 
-16. Queue of a single previous row
-==================================
+16. Queues of the previous rows
+===============================
 
-A row whose only previous row with stored hits is denser than the row was
-found to take far more than its formula, and the refill term of section
-4.4 of the Slough-TSF specification granted nearly every row several times
-the design's cycles. The queue of sections 4.2 and 4.4 was changed, and the
-change was reviewed as the plan was, by working concrete rows through the
-specification alone. The failing case and the review's findings are given
-in the following table.
+Rows whose only previous row with stored hits is denser than the row were
+found to take far more than their formula, and the refill term of section
+4.4 of the Slough-TSF specification granted ordinary rows several times
+the design's cycles. Each previous row now has a ring of ``2 LANES + 2``
+entries, the refill term is the sum of the ``c_k`` alone, and the change
+was reviewed as the plan was, by working concrete rows through the
+specification alone and then through the design. The failing cases and
+the review's findings are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1132,23 +1134,28 @@ in the following table.
    * - 24
      - A row of 86 clusters on every third pad over a single previous row
        of 128 hits on every even pad took 132 cycles against 92. The
-       queue of eight was full in every cycle, so the row read about one
-       hit a cycle while the other queue and half of the reads stayed
-       unused.
+       queue of ``LANES + 2`` was full in every cycle, so the row read
+       about one hit a cycle while the other queue and half of the reads
+       stayed unused.
      - High
-     - Fixed. A single previous row's queue takes both queues' entries,
-       and the row takes 92 cycles (70 and 69 with 64 and 52 clusters).
-     - ``one_previous`` (``one_previous_512`` in the derivative)
+     - Fixed. Each previous row has a queue of fourteen entries and is
+       read at two hits a cycle whatever the other row holds. The row
+       takes 92 cycles (70 with 64 and with 52 clusters), and rows over
+       one row of 128 hits and one of a single hit or eight meet the bound
+       in both orders.
+     - ``one_previous`` and ``uneven`` (``one_previous_512`` and
+       ``uneven_512`` in the derivative)
    * - 25
-     - The first restatement of the refill term bounded the queues' effect
-       by their reach alone. Clusters on every tenth pad under one row on
-       every even pad and one on every 32nd pad take 106 cycles against its
-       82, since passed-over entries leave a queue of eight only once they
-       and the entry three places on have landed.
+     - The refill term's late clause granted ``ceil(m_k / 2) + 5`` cycles
+       or more to nearly every cluster once a previous row held more than
+       about 1.2 hits a cluster. Two previous rows on every even pad under
+       86 clusters on every third pad were granted 531 cycles, and the
+       design took 133.
      - High
-     - Fixed. The term takes ``Q``, the cycles that the queue rules give
-       the row, which the design meets exactly in every row simulated.
-     - ``one_previous`` windows with two previous rows, model tests
+     - Fixed. ``R`` is the sum of the ``c_k``, with no term for the queues.
+       Every row of the specification's table runs within
+       ``max(N, ceil(H / 2), R) + 6``.
+     - ``one_previous`` and ``uneven``, model tests
    * - 26
      - The sum of the ``c_k`` takes each cluster's reads by itself, so two
        previous rows with two hits on every fourth pad under 256 clusters
@@ -1158,21 +1165,52 @@ in the following table.
        by, and the bound stays an upper bound.
      - None
    * - 27
-     - At a window's first row the previous window's rows could still hold
-       their slots when the queue size is chosen.
-     - Medium
-     - No change. The first head word of a window comes after the flush,
-       which frees the slots, and the specification now says so.
-     - ``dense`` and ``enable`` runs, which change windows in every run
+     - The refill order gave a previous row far ahead of the head word one
+       of the two reads in every cycle, while the other row's hits were
+       needed two a cluster. A row of 124 clusters on the even pads 0 to
+       126 and on pad 130, over a row with hits on pads 0 to 127 and one
+       with hits on pads 200 to 213, took 136 cycles at the slice against
+       its bound of 130 and the next row's start term of 2.
+     - High
+     - Fixed. A row whose last landed hit lies 16 or more pads beyond the
+       head word takes no read when the other row can take two. The row
+       takes 130 cycles.
+     - ``uneven`` window 0x45 (also in ``uneven_512``), which fails by 2
+       cycles at the ports without the rule
    * - 28
+     - A row's first cluster can be admitted with a hit still in flight.
+       Where the row before took fewer cycles than its row start term
+       allowed, the row took one cycle over its own bound (107 against
+       106), though the two rows together stayed within their bounds.
+     - Low
+     - Stated. The bound holds for runs of consecutive rows with their row
+       start terms, and the testbench judges runs of rows.
+     - ``refill``, ``one_previous`` and ``uneven``
+   * - 29
      - Reads in flight at a row change were not said to be discarded.
      - Low
-     - Stated. The design discards them, as before.
+     - Stated. The design discards them.
      - Inner-check bench, ``straight`` run
-   * - 29
-     - Section 12.1 still gave the derivative queues of eight alone, and
-       the table's clusters were not said to match nothing, though a bank
-       hold would add to a row that extends hits two rows back.
+   * - 30
+     - The specification let entries leave while no head word waits, but
+       the design drops entries only while a head word of the current row
+       is at the port.
+     - Low
+     - Stated as the design does it. It delays a later cluster's lanes
+       where the stream has gaps and changes no compare.
+     - Inner-check bench, ``straight`` run
+   * - 31
+     - Section 12.1 gave the derivative's queues the old depth, and the
+       table's clusters were not said to match nothing, though a bank hold
+       would add to a row that extends hits two rows back.
      - Low
      - Both stated.
      - None
+
+The review also worked through the eight low bits of ``xe`` that an entry
+keeps, the lanes' entry reads one cycle after selection, the drops from a
+full ring, about 35,000 rows of random pads and counts over one or two
+previous rows, clumps of hits on a few pads and tight blocks of clusters,
+on the design before the rule of item 27. Nine of the random rows took one
+or two cycles over their own bound. The random rows were not run again on
+the design with that rule.

@@ -319,27 +319,30 @@ The rules are as follows.
 4.2 Windows and refill
 ----------------------
 
-Each previous row has a queue of ``LANES + 2`` hits (eight at six lanes), in
-rank order. An entry holds a hit's extrapolated ``xe`` and ``te``, its pad
-and its rank. When only one of a row's two previous rows holds stored hits,
-that row's queue takes the entries of both queues, ``2 (LANES + 2)`` hits
-(sixteen), because the other row has nothing to load. This is decided from
-the rows' hit counts when the row's first cluster becomes the head word,
-which is after the flush at a window's first row, and holds for the whole
-row. The deeper queue lets a single previous row be read far enough ahead
-of its clusters to serve one cluster a cycle where nothing else holds the
-row (section 4.4). Reads still in flight when the head word shows a new row
-are discarded and count in none of its limits. The refill reads one hit from each bucket SRAM per cycle on
-port B, two in all, and a read of two consecutive hits of one row always
-uses both SRAMs. The refill reads a hit of the row being written only after
+Each previous row has a queue of ``2 LANES + 2`` hits (fourteen at six
+lanes), in rank order, kept as a ring of entries. An entry holds a hit's
+pad, its extrapolated ``te`` and the low eight bits of its extrapolated
+``xe``. A tested hit lies within four pads of its cluster and its slope
+moves ``xe`` by at most 64, so ``dx`` of a tested hit lies within +-102 and
+its low eight bits give it exactly. A hit's rank is not stored, since a
+queue holds consecutive ranks. The refill reads one hit from each bucket SRAM per cycle
+on port B, two in all, and a read of two consecutive hits of one row always
+uses both SRAMs. A row's first read takes the entry whose index has the
+parity of its SRAM, so even entries are loaded from bucket 0 and odd
+entries from bucket 1 only. The depth lets either previous row be read at
+two hits a cycle far enough ahead of its clusters to serve one cluster a
+cycle, whatever the other row holds, since a hit takes four cycles from its
+read to ``win_pad`` and the queue also holds the head word's run. Reads
+still in flight when the head word shows a new row are discarded and count
+in none of its limits. The refill reads a hit of the row being written only after
 the hit has been written (the row-completion scoreboard), so the two ports
 of a bucket SRAM never touch one word in the same cycle. A hit read in cycle
 ``t`` is in the read data register at the macro in cycle ``t + 2`` and in
 its queue entry from cycle ``t + 3``. It is said to have arrived from cycle
 ``t + 2`` and to have landed from cycle ``t + 3``.
 
-**Drop.** Let ``p`` be the pad of the head word on ``clu_data`` or, while
-there is no head word, of the last cluster of the row that was accepted. A
+**Drop.** Entries leave a queue only while a head word of the current row
+waits on ``clu_data``, outside a flush. Let ``p`` be the head word's pad. A
 landed entry ``j`` leaves its queue when it is stale or dominated::
 
     stale       pad(j) < p - 4
@@ -354,13 +357,18 @@ them. Both conditions hold for an entry whenever they hold for a later one,
 so the entries that leave are a run from the head of the queue. The lanes of an
 accepted cluster are copied into its pipeline registers in cycle 1, so a
 hit that leaves later never changes its compare, and a gap in the stream
-does not empty the queue.
+does not empty the queue. While the port holds no word of the row, the
+queue keeps its entries and may stop taking reads, which delays the next
+cluster's lanes but not its compare.
 
 **Lanes.** The lanes of a cluster are selected in the cycle after its
 acceptance, when the cluster is the head word. They are the ``C`` queue
 entries from the first one that stays, and each is tested when it has
 landed and has ``pad <= pc + 4``. They then hold the cluster's run and its
-tested set.
+tested set. The lanes read their entries' ``xe`` and ``te`` in the next
+cycle. An entry that a lane tests is neither dropped nor loaded again
+before that cycle ends, because a freed entry is loaded three cycles after
+its read at the earliest.
 
 **Limits.** The slice computes ``win_pad`` as the smallest of the two rows'
 limits. A limit is formed in each cycle ``t``, with the reads of cycle
@@ -393,8 +401,11 @@ of them is dominated by it and the run ends before it. Where
 **Refill order.** The reads of both previous rows are decided together in
 each cycle. A row can take a read when the entry at its queue's tail is
 free or leaves in that cycle and its next hit has been written, and two
-reads when the next entry and the next hit allow it as well. The first row
-of the following table that applies decides the reads.
+reads when the next entry and the next hit allow it as well. A row is far
+ahead when its last landed hit has ``pad >= p + 16``. When one row is far
+ahead, the other is not and can take two reads, the row far ahead takes
+none in that cycle. Then the first row of the following table that applies
+decides the reads.
 
 ==========================================  ===============================
 Case                                         Reads
@@ -416,7 +427,9 @@ the first cycle of a new row neither row is behind, and the
 first hits of rows ``r - 1`` and ``r - 2`` lie in different SRAMs, so each
 previous row takes its first hit, and a single previous row its first two.
 The order serves first the row whose hits the next clusters need, and
-leaves no SRAM idle while a row can take a read from it.
+leaves no SRAM idle while a row can take a read from it. A row far ahead
+holds hits for clusters at least 12 pads on, while the clusters before
+them may need two new hits each of the other row.
 
 ``win_mark`` is a one-cycle pulse followed by at least two cycles low, so a
 second marker cannot be offered before the first has been seen.
@@ -431,7 +444,7 @@ following table. A stage's registers load at the end of its cycle.
 Cycle  Work
 =====  ===================================================================
 1      Port register, slot allocation, queue move and lane selection
-2      Lane compares
+2      Lane entry reads and lane compares
 3      Best-match select over the lanes, state read address at the bank
        (the SRAM takes it at the cycle's end)
 4      Read data registered at the macro edge, with no logic before it,
@@ -531,11 +544,7 @@ the other quantities follow from it::
             and below e_w(k)
     c_0     1
     c_k     max(1, ceil(m_k / 2))
-    Q       cycles from the row's first acceptance to its last, plus one,
-            when the queues, reads and limits of section 4.2 and the offers
-            of section 4.1 are followed cycle by cycle and nothing else holds
-            the row
-    R       max(c_0 + c_1 + ... + c_(N-1), Q)
+    R       c_0 + c_1 + ... + c_(N-1)
 
 **Row start.** The refill of a row's queues starts when the row's first
 cluster becomes the head word, and a hit takes four cycles from its read to
@@ -549,43 +558,62 @@ first acceptance, and takes fewer cycles after it.
 **Refill.** With no other term, a row takes at most
 ``max(N, ceil(H / 2), R) + 6`` cycles. The refill reads two hits a cycle,
 so a cluster that needs ``m_k`` hits beyond those of the clusters before it
-takes ``c_k`` cycles. ``Q`` counts what the queues add to this. A queue holds
-hits from the start of the head word's run on, and a hit read in the cycle
-in which the head word moves admits a cluster four cycles later. A queue of
-``LANES + 2`` therefore holds a row back where one previous row is dense
-under a stretch of the row's clusters while the other holds hits as well.
-The dense row's hits for the next clusters then wait for entries, and
-entries that a run passes over leave only once they and the entry ``C``
-places later have landed. With a single previous row the queue of
-``2 (LANES + 2)`` holds the hits of the next clusters in every row of the
-following table and in 25 rows of random pads (run 19), and ``Q`` is
-within the sum of the ``c_k`` there. The
-reference model computes ``Q`` (``queue_cycles``),
-and the design's cycles equal it in every row simulated (run 19).
+takes ``c_k`` cycles. A queue of ``2 LANES + 2`` holds the head word's run
+and the hits that the next clusters need with the reads in flight, so no
+term is added for the queues, whichever previous row is dense and whatever
+the other holds.
 
-The table gives rows whose clusters match no hit, so no bank hold applies.
-Their clusters lie at ``x = 4p + 1`` on the given pads, and the design's
-cycles are those from the row's first acceptance to the next row's at the
-slice, in run 19. The previous rows are row ``r - 1`` on every even pad and
-row ``r - 2`` as given, or the reverse where the table says so.
+The bound holds for a run of consecutive rows, each with its row start
+term: the sum of the rows' cycles is at most the sum of their bounds and of
+the row start terms of the rows that end them. A single row can exceed its
+own bound by one cycle where its first cluster is admitted with a hit still
+in flight and the row before it took fewer cycles than its row start term
+allowed.
 
-=========================================  ====  ===  =======  =====  =====  ======
-Clusters, row ``r - 2``                    N     H    Formula  Q      Bound  Design
-=========================================  ====  ===  =======  =====  =====  ======
-Every third pad, no hits                   86    128  92       86     92     92
-Every third pad, no hits in ``r - 1``      86    128  92       86     92     92
-and every even pad in ``r - 2``
-Every third pad, every 32nd pad            86    136  92       126    132    132
-Every tenth pad, every 32nd pad            26    136  74       100    106    106
-Every third pad, every even pad            86    256  134      127    134    133
-Every second pad, no hits, with row        128   256  134      128    134    134
+The following table gives rows whose clusters match no hit, so no bank
+hold applies. Their clusters lie at ``x = 4p + 1`` on the given pads. The
+design's cycles are those from the row's first acceptance to the next
+row's at the slice, from the probe of run 20. The previous rows are row
+``r - 1`` on every even pad and row ``r - 2`` as given, or the reverse
+where the table says so.
+
+=========================================  ====  ===  =======  ===  =====  ======
+Clusters, row ``r - 2``                    N     H    Formula  R    Bound  Design
+=========================================  ====  ===  =======  ===  =====  ======
+Every third pad, no hits                   86    128  92       86   92     92
+Every fourth pad, no hits                  64    128  70       64   70     70
+Every fifth pad, no hits                   52    128  70       52   70     70
+Every third pad, one hit on pad 128        86    129  92       86   92     92
+Every third pad, one hit on pad 128 in     86    129  92       86   92     92
+``r - 1`` and every even pad in ``r - 2``
+Every third pad, every 32nd pad            86    136  92       88   94     92
+Every third pad, every 32nd pad in         86    136  92       88   94     92
+``r - 1`` and every even pad in ``r - 2``
+Every tenth pad, every 32nd pad            26    136  74       75   81     71
+Every tenth pad, every 32nd pad in         26    136  74       75   81     71
+``r - 1`` and every even pad in ``r - 2``
+Every third pad, every even pad            86    256  134      86   134    133
+Every second pad, no hits, with row        128   256  134      128  134    134
 ``r - 1`` on every pad (derivative)
-=========================================  ====  ===  =======  =====  =====  ======
+Every third pad, no hits, with row         86    256  134      86   134    132
+``r - 1`` on every pad (derivative)
+Every second pad, every 32nd pad, with     128   264  134      134  140    137
+row ``r - 1`` on every pad (derivative)
+=========================================  ====  ===  =======  ===  =====  ======
 
-In the third and fourth rows the queue of eight admits about two clusters
-in three cycles and one cluster in four cycles, where the sum of the
-``c_k`` allows one a cycle and one in three. The testbench holds rows of this kind to the
-bound (set ``one_previous``).
+A row far ahead of the head word (section 4.2) gives the following case.
+Row ``r - 2`` holds a hit on each of pads 0 to 127 and row ``r - 1`` one on
+each of pads 200 to 213. Row ``r`` holds clusters on the even pads 0 to
+126, each of which needs two new hits of row ``r - 2``, and then 60
+clusters on pad 130, so ``N = 124``, ``H = 142``, ``R = 124`` and the bound
+is 130 cycles. The design takes 130 (run 20).
+
+The testbench holds rows of this kind to the bound over the timed rows of
+each window (sets ``one_previous`` and ``uneven``). It times them at the
+top's cluster ports, which take a row's first words while the slice still
+works through the rows before them, so a window is timed from a row that
+follows a row of 128 clusters.
+
 The sustained workload runs all four slices at full cluster rate. Its tracks
 cross every row, and its rows hold at least 16 clusters, so only the
 row-change hold applies. The testbench sums, over every row of a window but
@@ -1946,8 +1974,8 @@ workload's power, split between the levels as follows::
     1.1% of 1.20 V at workload power              = 13.2 mV at the top
 
 Everything else is revision 2's. This holds for the formats of section 2,
-the search of section 3 with ``LANES = 6`` and its queues of eight hits
-(sixteen for a single previous row), the pipeline of section 4.3 and its
+the search of section 3 with ``LANES = 6`` and its queues of fourteen
+hits, the pipeline of section 4.3 and its
 14-cycle bound, the bank and row-change
 holds, the stall terms and the throughput formula of section 4.4, the top's
 function of section 5, the modes, the scan chains, the APB map and the TAP
