@@ -55,6 +55,11 @@ set sram_clock_advance {
 }
 set sram_advance_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
+# The tree can hang all four bucket clock pins under one buffer, whose input
+# net and the net above it are then full once three of them tap there. A
+# third level up gives the last pin a tap with room.
+set sram_advance_levels 3
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
