@@ -1082,7 +1082,9 @@ with the test or proof that now answers it.
        lands last whenever bucket 0's read is not tagged as the second,
        so the pad is the same. The slice's netlists differ and are proved
        equal from reset.
-     - ``make mutant-proof`` with ``search_tag_second.patch``
+     - ``make mutant-proof`` with ``search_tag_second.patch``, on the
+       sources at commit 7694d45. The search of section 16 has no such
+       tag.
    * - Slice 21
      - ``tsf_search.sv:507``, the landed pad of entry 6 of row ``r - 1``
        taken from bucket 0's read register in every cycle. The window

@@ -1436,11 +1436,12 @@ Layout of both levels               Run 07, revision 2 as a    New, run 10
 SRAM clock pins of a slice          On the register tree       All six ahead of their
                                                                capture registers
                                                                (section 10.4)
-Slice cells after synthesis         22,928, of them 4,203      23,552, of them 4,203
-(run 19)                            registers                  registers
-Slice starting utilization          52.38%                     52.77%
-(run 19)
-Top cells after synthesis           9,029 (patched RTL)        9,077
+Slice cells after synthesis         21,512, of them 4,197      22,655, of them 4,197
+(run 20)                            registers                  registers
+Slice starting utilization          51.7%                      52.4%
+(run 20)
+Top cells after synthesis           9,081                      9,089
+(run 20)
 Workload power, slice and top       42.4 mW, 185.7 mW          49.7 mW, 217.4 mW
 ==================================  =========================  =========================
 
@@ -1451,8 +1452,8 @@ ns (Slough-TSF integration notes, section 6), the limits of 5.1 ns insertion
 and 0.7 ns skew with the SRAM clock pins counted, the 14-cycle latency bound
 and the throughput formula in cycles. It also holds for the IR-drop limits,
 the 120 um spare reach, the 60% decap share, and clean DRC, LVS, antennas
-and fill. The slice's core stays at 1,156.80 x 1,345.68 um, and its 22,227
-cells stand against the ceiling of 36,000. At 6.25 ns the testbench measures
+and fill. The slice's core stays at 1,156.80 x 1,345.68 um, and its 22,655
+cells after synthesis (run 20) stand against the ceiling of 36,000. At 6.25 ns the testbench measures
 a throughput of 100.0% of the formula and a flush of 92 cycles (run 10).
 
 The flow differs from release 1.0's in four ways. No scan chain ends on a

@@ -14,7 +14,8 @@ bind tsf_tb tsf_power_probe u_power_probe ();
 module tsf_power_probe;
 
   localparam int COLUMNS = 320;
-  localparam int DEPTH   = 8;
+  localparam int DEPTH   = 14;
+  localparam int INDEX   = 4;
   localparam int LANES   = 3;
 
   // Every line describes the clock edge just before the falling edge at
@@ -38,6 +39,15 @@ module tsf_power_probe;
   end
 
   final $fclose(file);
+
+  // ring sizes of the search
+  initial begin
+    if ($bits(`PROBE_SLICE.u_search.entry_valid) != 2 * DEPTH
+        || $bits(`PROBE_SLICE.u_search.head_index) != 2 * INDEX
+        || $bits(`PROBE_SLICE.u_search.window_history) != 2 * LANES * 8) begin
+      $fatal(1, "power probe: the search's rings differ from %0d entries and %0d lanes a window", DEPTH, LANES);
+    end
+  end
 
   task automatic put(input string name, input string measure, input int weight, input bit edge_value,
                      input logic [7:0] value);
@@ -84,11 +94,11 @@ module tsf_power_probe;
   logic [104:0] fit_s8_last;
   logic [63:0]  bank_dout_last [2];
   logic [31:0]  bucket_dout_last [2];
-  logic [16:0]  read_tag_last [2];
-  logic [16:0]  land_tag_last [2];
+  logic [5:0]   read_tag_last [2];
+  logic [5:0]   land_tag_last [2];
   logic [15:0]  window_next_last;
-  logic [15:0]  entry_landed_last;
-  logic [15:0]  entry_valid_last;
+  logic [27:0]  entry_landed_last;
+  logic [27:0]  entry_valid_last;
   logic [37:0]  head_data_last;
   logic [38:0]  bist_last;
   logic [7:0]   emit_read_last;
@@ -96,8 +106,8 @@ module tsf_power_probe;
   logic [2:0]   buffer_count_last;
   logic [2:0]   queue_count_last;
   logic [7:0]   win_pad_last;
-  logic [31:0]  window_head_last;
-  logic [31:0]  window_tail_last;
+  logic [7:0]   head_index_last;
+  logic [7:0]   tail_index_last;
 
   logic [39:0]  word_last [4];
   logic [7:0]   merge_previous_last [4];
@@ -114,7 +124,6 @@ module tsf_power_probe;
 
   // SRAM read bookkeeping
   bit           pending [2][DEPTH];
-  bit           source  [2][DEPTH];
   logic [7:0]   last_state_address [2];
   bit           last_state_valid [2];
 
@@ -177,19 +186,16 @@ module tsf_power_probe;
       from0 = `PROBE_SLICE.u_search.land_valid[0] & (`PROBE_SLICE.u_search.land_window[0] == 1'(w));
       from1 = `PROBE_SLICE.u_search.land_valid[1] & (`PROBE_SLICE.u_search.land_window[1] == 1'(w));
       landed[w] = from0 | from1;
-      hold("u_search.window_last_pad", 8, ~window_reset & ~new_row
-           & ((from0 & ~(from1 & `PROBE_SLICE.u_search.land_second[1]))
-              | (from1 & ~(from0 & `PROBE_SLICE.u_search.land_second[0]))));
-      hold("u_search.window_head", (w == 0) ? 16 : 8, ~window_reset);
-      hold("u_search.window_tail", (w == 0) ? 16 : 8, ~window_reset);
+      hold("u_search.head_index", INDEX, ~window_reset);
+      hold("u_search.tail_index", INDEX, ~window_reset);
       hold("u_search.window_count", 8, window_reset | new_row);
       hold("u_search.window_row", 2, ~window_reset & new_row);
       hold("u_search.window_last_valid", 1, window_reset | new_row | landed[w]);
     end
-    same("u_search.window_head", 24, `PROBE_SLICE.u_search.window_head == window_head_last);
-    same("u_search.window_tail", 24, `PROBE_SLICE.u_search.window_tail == window_tail_last);
-    window_head_last = `PROBE_SLICE.u_search.window_head;
-    window_tail_last = `PROBE_SLICE.u_search.window_tail;
+    same("u_search.head_index", 2 * INDEX, `PROBE_SLICE.u_search.head_index == head_index_last);
+    same("u_search.tail_index", 2 * INDEX, `PROBE_SLICE.u_search.tail_index == tail_index_last);
+    head_index_last = `PROBE_SLICE.u_search.head_index;
+    tail_index_last = `PROBE_SLICE.u_search.tail_index;
     hold("u_search.win_pad", 8, ~(`PROBE_SLICE.u_search.open_next & `PROBE_SLICE.u_search.win_open
                                  & (`PROBE_SLICE.u_search.pad_limit == `PROBE_SLICE.u_search.win_pad)
                                  & ((`PROBE_SLICE.u_search.limit[8] ? 8'd255 : `PROBE_SLICE.u_search.limit[7:0])
@@ -247,7 +253,7 @@ module tsf_power_probe;
     logic [152:0] fit_s6;
     logic [151:0] fit_s7;
     logic [104:0] fit_s8;
-    logic [16:0]  tag;
+    logic [5:0]   tag;
     logic [37:0]  head;
     logic [38:0]  bist;
     logic [7:0]   emit_read;
@@ -292,19 +298,19 @@ module tsf_power_probe;
 
     for (int bucket = 0; bucket < 2; bucket++) begin
       tag = {`PROBE_SLICE.u_search.read_window[bucket], `PROBE_SLICE.u_search.read_second[bucket],
-             `PROBE_SLICE.u_search.read_rank[bucket], `PROBE_SLICE.u_search.read_entry[bucket]};
-      idle("u_search.read_{window,second,rank,entry}", 17, `PROBE_SLICE.u_search.tag_valid[bucket]);
-      same("u_search.read_{window,second,rank,entry}", 17, tag == read_tag_last[bucket]);
+             `PROBE_SLICE.u_search.read_entry[bucket]};
+      idle("u_search.read_{window,second,entry}", 2 + INDEX, `PROBE_SLICE.u_search.tag_valid[bucket]);
+      same("u_search.read_{window,second,entry}", 2 + INDEX, tag == read_tag_last[bucket]);
       read_tag_last[bucket] = tag;
       tag = {`PROBE_SLICE.u_search.land_window[bucket], `PROBE_SLICE.u_search.land_second[bucket],
-             `PROBE_SLICE.u_search.land_rank[bucket], `PROBE_SLICE.u_search.land_entry[bucket]};
-      idle("u_search.land_{window,second,rank,entry}", 17, `PROBE_SLICE.u_search.read_valid[bucket]);
-      same("u_search.land_{window,second,rank,entry}", 17, tag == land_tag_last[bucket]);
+             `PROBE_SLICE.u_search.land_entry[bucket]};
+      idle("u_search.land_{window,second,entry}", 2 + INDEX, `PROBE_SLICE.u_search.read_valid[bucket]);
+      same("u_search.land_{window,second,entry}", 2 + INDEX, tag == land_tag_last[bucket]);
       land_tag_last[bucket] = tag;
     end
     same("u_search.window_next", 16, `PROBE_SLICE.u_search.window_next == window_next_last);
-    same("u_search.entry_landed", 16, `PROBE_SLICE.u_search.entry_landed == entry_landed_last);
-    same("u_search.entry_valid", 16, `PROBE_SLICE.u_search.entry_valid == entry_valid_last);
+    same("u_search.entry_landed", 2 * DEPTH, `PROBE_SLICE.u_search.entry_landed == entry_landed_last);
+    same("u_search.entry_valid", 2 * DEPTH, `PROBE_SLICE.u_search.entry_valid == entry_valid_last);
     window_next_last  = `PROBE_SLICE.u_search.window_next;
     entry_landed_last = `PROBE_SLICE.u_search.entry_landed;
     entry_valid_last  = `PROBE_SLICE.u_search.entry_valid;
@@ -385,7 +391,8 @@ module tsf_power_probe;
     end
 
     // A landed refill hit is used once a stored cluster compares it in a lane,
-    // and wasted when its entry is dropped or the row moves on first.
+    // and wasted when its entry is dropped or the row moves on first. Even
+    // entries are filled from bucket 0 and odd ones from bucket 1.
     used    = '{0, 0};
     wasted  = '{0, 0};
     restart = `PROBE_SLICE.u_search.new_row | `PROBE_SLICE.u_search.window_reset;
@@ -398,7 +405,7 @@ module tsf_power_probe;
           for (int index = 0; index < DEPTH; index++) begin
             if (tested[index] && pending[w][index]) begin
               pending[w][index] = 1'b0;
-              used[source[w][index]]++;
+              used[index % 2]++;
             end
           end
         end
@@ -411,7 +418,7 @@ module tsf_power_probe;
                 & (restart | ~`PROBE_SLICE.u_search.keep[w][index]);
         if (dropped && pending[w][index]) begin
           pending[w][index] = 1'b0;
-          wasted[source[w][index]]++;
+          wasted[index % 2]++;
         end
       end
     end
@@ -422,9 +429,8 @@ module tsf_power_probe;
     end else begin
       for (int w = 0; w < 2; w++) begin
         for (int index = 0; index < DEPTH; index++) begin
-          if (`PROBE_SLICE.u_search.land_any[w][index]) begin
+          if (`PROBE_SLICE.u_search.land_at[w][index]) begin
             pending[w][index] = 1'b1;
-            source[w][index]  = `PROBE_SLICE.u_search.land_from[w][index];
           end
         end
       end
