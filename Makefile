@@ -471,7 +471,7 @@ signoff-512: $(SLICE_512_FINAL) $(SLICE_512_VIEWS) $(TOP_512_FINAL)
 # ----------------------------------------------------------------------------
 
 .PHONY: ci check-floorplan check-floorplan-160 check-floorplan-lp check-floorplan-512
-CI_STEPS := model model-eco1 bench bench-eco1 bench-160 bench-lp mutants mutant-proof mutant-proof-lp place-slice \
+CI_STEPS := model model-eco1 bench bench-eco1 bench-160 bench-lp mutants mutant-proof mutant-proof-lp mutant-formal place-slice \
             equiv-slice-placed \
             signoff-early signoff-early-160 signoff-early-lp check-floorplan check-floorplan-160 check-floorplan-lp \
             check-cases trst-timing \

@@ -4,8 +4,10 @@
 // ============================================================================
 
 // STAGE selects the slice behind one sector stage (1) or the bare slice (0).
+// ADDR_BITS is the slice's BIST address width.
 module marker_check #(
-  parameter bit STAGE = 1'b1
+  parameter bit STAGE     = 1'b1,
+  parameter int ADDR_BITS = 9
 ) (
   input  logic        rst_n,
 
@@ -32,7 +34,7 @@ module marker_check #(
   input  logic        bist_ren,
   input  logic        bist_portb,
   input  logic        bist_data,
-  input  logic [8:0]  bist_addr,
+  input  logic [ADDR_BITS-1:0] bist_addr,
   input  logic [7:0]  scan_in
 );
 
@@ -84,7 +86,9 @@ module marker_check #(
     logic [7:0] join_window;
     logic       offer_idle;
 
-    tsf_sector_slice u_dut (
+    tsf_sector_slice #(
+      .ADDR_BITS (ADDR_BITS)
+    ) u_dut (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),

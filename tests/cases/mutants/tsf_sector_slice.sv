@@ -3,7 +3,11 @@
 // One sector's distributor stage in front of a slice
 // ============================================================================
 
-module tsf_sector_slice (
+// The BIST address is 8 bits wide on the 256-entry slice and 9 on the
+// 512-entry slice.
+module tsf_sector_slice #(
+  parameter int ADDR_BITS = 9
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -43,7 +47,7 @@ module tsf_sector_slice (
   input  logic        bist_ren,
   input  logic        bist_portb,
   input  logic        bist_data,
-  input  logic [8:0]  bist_addr,
+  input  logic [ADDR_BITS-1:0] bist_addr,
   output logic [3:0]  bist_fail
 );
 
