@@ -7,7 +7,11 @@
 # sram_clock_advance and sram_advance_cells set. Each listed SRAM clock pin
 # leaves its leaf net and takes the clock from the leaf buffer's input net,
 # or the net above that, through a buffer of its own. Of all taps and cells,
-# the one whose advance comes nearest the wanted one is kept.
+# the one whose advance comes nearest the wanted one is kept. Where
+# sram_advance_excess is set, no tap may advance a pin by more than that
+# over the wanted value, since the flat skew limit counts the SRAM clock
+# pins. A pin with no tap that has room or keeps within the excess stays on
+# its leaf, and the report shows it.
 
 # Latest clock arrival at a pin, in ns
 proc clock_arrival {pin} {
@@ -117,14 +121,17 @@ foreach entry $sram_clock_advance {
             lappend taps $net
         }
     }
-    if {![llength $taps]} {
-        stage_error "clock advance" "$pin_path has no net above its leaf with room for one more load"
-    }
-
     lassign [capture_arrival $inst_name $pin_name] registers_mean registers
     set before [expr {$registers_mean - [clock_arrival $pin_path]}]
     lassign [port_slacks $inst_name $pin_name] read_before input_before
     set best [list [expr {abs($before - $wanted)}] none none $before]
+    if {![llength $taps]} {
+        puts "Clock advance: $pin_path has no net above its leaf with room for one more load, and stays on its leaf"
+        lassign [port_slacks $inst_name $pin_name] read input input_pin
+        lappend advance_report [format "%-24s %-26s %-20s %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %-8s" $pin_path leaf \
+            $leaf_name $wanted $before $before $read_before $read $input_before $input $input_pin]
+        continue
+    }
 
     # The buffer stands at the SRAM's pin and drives that pin alone.
     set name [string map {. _ / _} $pin_path]_advance
@@ -175,6 +182,9 @@ foreach entry $sram_clock_advance {
             puts [format "Clock advance: %s from %s through %s, %.3f ns, read slack %.3f, input slack %.3f" \
                 $pin_path [$tap getName] [join $chain +] $advance $read $input]
             set miss [expr {abs($advance - $wanted)}]
+            if {[info exists sram_advance_excess] && $advance > $wanted + $sram_advance_excess} {
+                continue
+            }
             if {$miss < [lindex $best 0]} {
                 set best [list $miss $tap $chain $advance]
             }

@@ -45,20 +45,23 @@ set clock_leaf_reach    200
 # after routing, so both ports are listed. The candidate banks' reads were
 # then the slice's worst paths (0.07 ns) while their inputs had 0.46 ns, so
 # they take a smaller advance.
+#
+# The search's reads come first, since the pins share the few nets above
+# their leaves, whose fanout is bound, and a pin that finds no room stays on
+# its leaf. A tap three levels up advanced port B of u_bucket1 by 0.67 ns in
+# flat timing and took the flat skew to 0.79 ns, over the 0.7 ns limit, so
+# no tap may advance a pin by more than 0.15 ns over the wanted value.
 set sram_clock_advance {
-    {u_bucket0.u_macro/A_CLK  0.30}
     {u_bucket0.u_macro/B_CLK  0.25}
-    {u_bucket1.u_macro/A_CLK  0.30}
     {u_bucket1.u_macro/B_CLK  0.30}
+    {u_bucket0.u_macro/A_CLK  0.30}
+    {u_bucket1.u_macro/A_CLK  0.30}
     {u_bank0.u_macro/A_CLK    0.12}
     {u_bank1.u_macro/A_CLK    0.12}
 }
 set sram_advance_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-
-# The tree can hang all four bucket clock pins under one buffer, whose input
-# net and the net above it are then full once three of them tap there. A
-# third level up gives the last pin a tap with room.
 set sram_advance_levels 3
+set sram_advance_excess 0.15
 
 # ----------------------------------------------------------------------------
 # Repair
