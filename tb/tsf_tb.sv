@@ -1689,6 +1689,10 @@ module tsf_tb;
   int      ends_checked    = 0;
   realtime watchdog_at     = 0;
 
+  // kept by the slices' end-record checks, when they are bound
+  bit      end_count_probe = 1'b0;
+  int      slice_ends      = 0;
+
   // Leaves the bench as at time 0, but for the reset flags and the clocks.
   // Called with every reset asserted.
   task automatic clear_bench_state();
@@ -1803,6 +1807,16 @@ module tsf_tb;
         default:            fail({"unknown case set ", case_set});
       endcase
     end
+
+`ifdef TSF_INNER_CHECKS
+    // A top flattened into one module has no slice for the end-record check.
+    if (!end_count_probe)
+      $display("the slice end-record check is not bound in this design");
+    else if (slice_ends == 0 && ends_checked + ends_seen > 0)
+      fail("the merger sent end records, but no slice end record was checked");
+    else
+      $display("%0d slice end records checked against the segment records sent before them", slice_ends);
+`endif
 
     if (!failed) begin
       $display("%0d segment records and %0d end records checked", records_checked + segments_seen,
@@ -2422,6 +2436,47 @@ module tsf_window_check (
 endmodule
 
 // ----------------------------------------------------------------------------
+// Slice end records
+// ----------------------------------------------------------------------------
+// Bits 15:0 of a slice's end record count the segment records that the
+// slice sent since its previous end record or the last core reset,
+// saturating at 65,535. The top's merger counts the segments itself and
+// drops this field, so it is checked here, at the slice's seg_data. A record
+// is sent where seg_valid and seg_ready are both high at a falling edge,
+// since both come from registers. A flattened top has no slice module, and
+// the check is then left out.
+module tsf_end_count_check (
+  input wire        clk,
+  input wire [63:0] seg_data,
+  input wire        seg_valid,
+  input wire        seg_ready
+);
+
+  localparam int COUNT_LIMIT = 65535;
+
+  int sent = 0;
+
+  initial tsf_tb.end_count_probe = 1'b1;
+
+  always @(negedge tsf_tb.rst_n) sent = 0;
+
+  always @(negedge clk) begin
+    if (tsf_tb.rst_n === 1'b1 && seg_valid === 1'b1 && seg_ready === 1'b1) begin
+      if (seg_data[63:62] === 2'd0) begin
+        if (sent < COUNT_LIMIT) sent++;
+      end else if (seg_data[63:62] === 2'd1) begin
+        if (seg_data[15:0] !== 16'(sent))
+          tsf_tb.fail($sformatf("%m: end record of window %0d carries count %0d after %0d segment records",
+                                seg_data[59:52], seg_data[15:0], sent));
+        tsf_tb.slice_ends++;
+        sent = 0;
+      end
+    end
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
 // BIST status copy
 // ----------------------------------------------------------------------------
 // The TAP's copy may take a new value only at a rising tck edge before which
@@ -2479,6 +2534,7 @@ module tsf_copy_check (
 endmodule
 
 bind tsf_slice                       tsf_window_check       u_window_check (.*);
+bind tsf_slice                       tsf_end_count_check    u_end_count_check (.*);
 bind tsf_mbist                       tsf_snapshot_watch     u_snapshot_watch (.*);
 bind tsf_tap                         tsf_copy_check         u_copy_check (.*);
 bind sg13g2_slgcp_1                  tsf_counter_gate_check u_counter_gate_check (.*);
