@@ -1554,12 +1554,16 @@ the read needs.
 -----------------------
 
 Each advanced SRAM clock pin leaves its leaf of the slice's tree and is
-driven through a buffer of its own from the leaf buffer's input net or the
-net above it. The clock tree stage tries each such net with buffers of four
-sizes and keeps the one whose advance comes nearest the wanted figure. The
-BIST clock pins of the macros stay on their leaves. The wanted advance of
-each pin is set in the grade's layout settings, and the reasons are given in
-the following table, in ns.
+driven through a buffer of its own from one of the nets up to three levels
+above its leaf that has room for one more load under the fanout limit of
+8. The clock tree stage tries each such net with buffers of four sizes and
+keeps the one whose advance comes nearest the wanted figure, refusing any
+that advances the pin by more than 0.15 ns over it, since the flat skew
+limit counts the SRAM clock pins. The pins are taken in the order of the
+following table, the search's reads first, and a pin left with no such
+net stays on its leaf. The BIST clock pins of the macros stay on their
+leaves. The wanted advance of each pin is set in the grade's layout
+settings, and the reasons are given in the following table, in ns.
 
 ==========================  ======  ==============================================
 Pins                        Wanted  Reason
@@ -1572,6 +1576,11 @@ SRAMs                               short at sign-off of the first grade layout
 candidate banks                     worst paths at +0.07 ns once the buckets were
                                     advanced, while their inputs had +0.46 ns
 ==========================  ======  ==============================================
+
+In run 20 ``A_CLK`` of ``u_bucket1`` found no net with room and stays on its
+leaf, with a read slack of +0.112 ns at the clock tree stage, and ``B_CLK``
+of ``u_bucket1`` took a net further up (0.379 ns at the clock tree stage,
+0.431 ns in flat timing at the slow corner).
 
 The advance reached, the worst read slack and the worst slack into each port
 are given in the following table for run 10, in ns. The figures are at the

@@ -80,6 +80,15 @@ Run   Level               Stage      WNS (ns)   TNS (ns)  Hold    Overflow   DRC
 19    tsf_slice_lp        sign-off   +0.379     0         +0.113  n/a        0      521,390 cells
 19    tsf_top_lp          sign-off   +1.149     0         +0.044  n/a        0      320,000 cells
 19    tsf_slice_512       sign-off   +0.133     0         +0.106  n/a        0      632,730 cells
+20    tsf_slice           sign-off   +0.616     0         +0.031  n/a        0      505,401 cells
+20    tsf_top             sign-off   +0.775     0         +0.023  n/a        0      314,125 cells
+20    tsf_top_eco1        sign-off   +0.775     0         +0.022  n/a        0      314,125 cells
+20    tsf_slice_160       sign-off   +0.093     0         +0.108  n/a        0      512,967 cells
+20    tsf_top_160         sign-off   +0.502     0         +0.083  n/a        0      318,453 cells
+20    tsf_slice_lp        sign-off   +0.453     0         +0.093  n/a        0      501,357 cells
+20    tsf_top_lp          sign-off   +0.824     0         +0.101  n/a        0      318,367 cells
+20    tsf_slice_512       sign-off   +0.116     0         +0.125  n/a        0      616,410 cells
+20    tsf_top_512         sign-off   +0.676     0         +0.092  n/a        0      326,008 cells
 ====  ==================  =========  =========  ========  ======  =========  =====  ==============
 
 Overflow counts global-route tracks over capacity at placement and gcell
@@ -93,6 +102,11 @@ The grade's slack (run 10 onwards) is against its 6.25 ns core clock.
 Run 12 broke release 1.2's workload power down and laid nothing out, so it
 has no row. The low-power build's top (run 13) has its worst setup in shift
 mode, on the scan input into the TAP.
+
+Run 20 laid every level out anew with the rings of fourteen entries. Its
+grade levels are the third layout of that run, after two stops of the
+slice's SRAM clock advance, and revision 2 was signed off twice on one
+layout, the second time with the goal's pending row removed.
 
 Run 19 laid every level out anew with the single previous row's queue and
 the slices' synthesis at the highest effort. Its revision 2 failed only its
