@@ -115,25 +115,24 @@ The sign-off command's mutant runs (general draw of 30, control draw of
 20) left the following survivors. Each is either answered or listed in
 section 7.
 
-=================  ====================================  ==================
+=================  ====================================  ===========================
 Level, mutant      Change                                Answer
-=================  ====================================  ==================
-Slices (release,   ``marker_start`` loaded by a marker   Proved equivalent
-grade,             in every state (control 91)           by ``make
-derivative)                                              mutant-formal``
-                                                         (new) and
-                                                         ``mutant-formal-512``
-Low-power slice,   Clock gate enable of the emitter's    Caught by a new
-control 91         segment counter inverted              inner check
-Low-power slice,   ``current_valid`` stuck at 0 in the   Argued equivalent,
-control 108        load of ``current_row``               not proved
-Tops, general 3    Bit 1 of ``mark_wait - 1`` inverted   ``make
-or 4                                                     mutant-proof``
-Low-power top,     ``bist_ren`` stuck at 1 in a bank's   ``make
-general 12         ``read_last``                         mutant-proof-lp``
-Tops, control 109  ``row_started | accept_cluster``      Open, throughput
-                   stuck at 0 in ``buffer_ready``        only
-=================  ====================================  ==================
+=================  ====================================  ===========================
+Slices (release,   ``marker_start`` loaded by a marker   Proved equivalent by
+grade,             in every state (control 91)           ``make mutant-formal``
+derivative)                                              (new) and
+                                                         ``make mutant-formal-512``
+Low-power slice,   Clock gate enable of the emitter's    Caught by a new inner
+control 91         segment counter inverted              check
+Low-power slice,   ``current_valid`` stuck at 0 in the   Argued equivalent, not
+control 108        load of ``current_row``               proved
+Tops, general 3    Bit 1 of ``mark_wait - 1`` inverted   ``make mutant-proof``
+or 4
+Low-power top,     ``bist_ren`` stuck at 1 in a bank's   ``make mutant-proof-lp``
+general 12         ``read_last``
+Tops, control 109  ``row_started | accept_cluster``      Open, throughput only
+                   stuck at 0 in ``buffer_ready``
+=================  ====================================  ===========================
 
 The low-power slice's mutant 91 inverted the enable of the clock gate in
 front of the emitter's segment counter, so the slice's end records carried
