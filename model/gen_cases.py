@@ -576,8 +576,8 @@ def entry_window(rng, groups=16):
     whose clusters each meet one hit of a group at the edge of the position
     tolerance, one or two rows on, then two rows that carry each pair to four
     hits. The three hits of a group fill the three lanes of its clusters, and
-    hit k of a row lands in queue entry k mod (LANES + 2), so every lane
-    meets every entry of both queues. Each hit's xe has bit 4 set."""
+    the 48 hits of a row pass in turn through every entry of both rings of
+    2 LANES + 2. Each hit's xe has bit 4 set."""
     points = []
     for first, distance, offset in ((0, 1, 8), (6, 1, -8), (12, 2, 8), (20, 2, -8)):
         base = 2 if offset > 0 else 6
