@@ -239,7 +239,8 @@ draws 37.39 mW and 2,350 nJ on the workload against its goals of 39.0 mW
 and 2,452 nJ, and its top 163.63 mW and 10,283 nJ against 170.8 mW and
 10,733 nJ. CI ran at ``09fb94f`` and at ``b3def99`` from clean checkouts
 (``ci: 28 passed, 0 failed`` and ``ci: 29 passed, 0 failed``), in 58 and
-57 minutes on a machine loaded with the sign-off runs.
+57 minutes on a machine loaded with the sign-off runs, and at ``1ca4d94``
+on the idle machine in 33 minutes (``ci: 29 passed, 0 failed``).
 
 7. What is open
 ===============
@@ -256,7 +257,7 @@ and 2,452 nJ, and its top 163.63 mW and 10,283 nJ against 170.8 mW and
   rule, not after it.
 - No ``signoff run --release`` has been run on these sources, and no
   release includes them.
-- CI took 57 minutes on a loaded machine, against the goal of about 20.
+- CI took 33 minutes on an idle machine, against the goal of about 20.
 - The derivative's registers spread 0.382 ns in flat timing, more than the
   plan's 0.28 ns, within the flat skew limit.
 - Still open from earlier runs: the kit's recommended 5 um TopMetal2

@@ -132,8 +132,9 @@ The following remain open or were not run:
   97.9% on the release slice).
 - About 35,000 rows of random pads were run on the rings before the
   far-ahead rule, not after it.
-- CI (`ci: 28 passed, 0 failed`) took 58 minutes on a machine loaded with
-  the sign-off runs, against the goal of about 20.
+- CI (`ci: 29 passed, 0 failed`) took 33 minutes on an idle machine at
+  `1ca4d94`, and 57 minutes at `b3def99` on one loaded with the sign-off
+  runs, against the goal of about 20.
 - Still open from earlier runs: the kit's recommended 5 um TopMetal2
   spacing of the grade's ring, and the items of the Slough-TSF integration
   notes, sections 9 to 12, whose figures are in Slough-TSF releases,
